@@ -1,0 +1,432 @@
+Coho-SCH interface
+==================
+
+This page gives everything that is visible at the ports of ``coho_sch`` and of
+its partition ``coho_port``: the signals, the bit fields of every word, the
+register map, the ring frames and the outcome wherever two requests can meet
+on one bucket, row, bank or register. Cycle counts are core clock (``clk``)
+cycles unless a ring clock (``ring_clk``) cycle is named.
+
+Top-level ports
+---------------
+
+Lane ``i`` (0 to 7) of each wide bus is ``enq_data[64i+63:64i]``,
+``crd_data[16i+15:16i]`` and ``gnt_data[32i+31:32i]``. Lane ``i`` of the
+credit and grant buses always belongs to port ``i``. An enqueue lane can carry
+events for any port, since the event names its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``enq_valid``
+     - in
+     - 8
+     - ``clk``
+     - event on lane ``i`` is valid
+   * - ``enq_ready``
+     - out
+     - 8
+     - ``clk``
+     - lane ``i`` accepts an event in this cycle
+   * - ``enq_data``
+     - in
+     - 512
+     - ``clk``
+     - eight 64-bit enqueue events
+   * - ``crd_valid``
+     - in
+     - 8
+     - ``clk``
+     - credit return for port ``i`` is valid (no ready)
+   * - ``crd_data``
+     - in
+     - 128
+     - ``clk``
+     - eight 16-bit byte counts
+   * - ``gnt_valid``
+     - out
+     - 8
+     - ``clk``
+     - grant for port ``i`` is valid
+   * - ``gnt_ready``
+     - in
+     - 8
+     - ``clk``
+     - the buffer manager takes port ``i``'s grant
+   * - ``gnt_data``
+     - out
+     - 256
+     - ``clk``
+     - eight 32-bit grant words
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring beat is valid
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - ring beat
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring beat to the next node is valid
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - ring beat to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 during test: reset synchronizers are bypassed by ``rst_n`` and ``ring_rst_n``
+   * - ``scan_in``
+     - in
+     - 72
+     - ``clk``
+     - chain inputs: 0 to 7 the top's own chains, ``8 + 8p + k`` chain ``k`` of port ``p``
+   * - ``scan_out``
+     - out
+     - 72
+     - ``clk``
+     - chain outputs, numbered as ``scan_in``
+
+Every input is registered before use and every output comes from a register,
+except ``rst_n``, ``ring_rst_n``, the clocks and the scan ports. In functional
+mode ``scan_en`` and ``test_mode`` must be 0 and ``scan_out`` is 0.
+
+Handshakes
+----------
+
+``enq_valid`` and ``enq_ready`` form a valid/ready pair: an event moves in each
+cycle where both are high. ``enq_ready`` may fall with no warning. The buffer
+manager may raise ``enq_valid`` without waiting for ``enq_ready`` and must hold
+the event while ``enq_ready`` is low.
+
+``gnt_valid`` and ``gnt_ready`` form the same pair in the other direction. A
+grant is held unchanged while ``gnt_ready`` is low. Grants of one port leave in
+the order the scheduler made them.
+
+``crd_valid`` has no ready: every cycle with ``crd_valid[i]`` high adds the
+byte count of lane ``i`` to port ``i``'s credit.
+
+While the core reset is asserted, during the 128-cycle macro clear after it,
+and until all eight credit pools have been written, every ``enq_ready`` is 0.
+``gnt_valid[i]`` is 0 until port ``i``'s pool has been written, because the
+port has no credit before then. Credit returns of a port whose pool has not
+been written since the reset are dropped.
+
+Enqueue event
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [31:0]
+     - ``key``
+     - flow key, hashed into the bucket. For a return event, bits [8:0] are the bucket number and [31:9] are ignored
+   * - [45:32]
+     - ``length``
+     - packet length in bytes, 1 to 16,383. For a return event, the unspent bytes of a grant
+   * - [48:46]
+     - ``class``
+     - traffic class, 0 to 7. Ignored for a return event
+   * - [51:49]
+     - ``port``
+     - egress port, 0 to 7
+   * - [52]
+     - ``epoch``
+     - seed select: 0 hashes with ``SEED0``, 1 with ``SEED1``
+   * - [53]
+     - ``ret``
+     - return event: the named bucket's backlog and the port's credit both grow by ``length``
+   * - [63:54]
+     -
+     - reserved, ignored
+
+An event with ``length`` equal to 0 is accepted and has no effect.
+
+The bucket of an ordinary event is ``{class, hash(key ^ seed)}``, nine bits,
+where ``seed`` is ``SEED0`` or ``SEED1`` of the event's port and ``hash`` folds
+32 bits to 6. With ``x = key ^ seed``, ``y = x ^ rotl(x, 7) ^ rotl(x, 19)``
+and ``hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'b0, y[31:30]}``.
+The buffer manager applies the same function, so both sides agree on the
+bucket of every packet and change seeds on the same packet.
+
+A return event gives back the part of a grant that the buffer manager did not
+spend, because its next packet did not fit. The buffer manager sends one for
+every grant that leaves unspent bytes, on any lane, after the grant. Its bytes
+go back to the bucket's backlog and to the port's credit, so no credit is held
+in remainders (see the specification, Scheduling).
+
+Grant word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [8:0]
+     - ``bucket``
+     - granted bucket, ``{class, hash}``
+   * - [22:9]
+     - ``bytes``
+     - granted bytes, 1 to 16,383
+   * - [23]
+     - ``empty``
+     - 1 when the grant leaves the bucket with no backlog
+   * - [31:24]
+     -
+     - 0
+
+The buffer manager sends whole packets from the bucket's queue until the next
+packet does not fit in what is left of ``bytes``, and returns the rest with a
+return event. The quantum of every class is at least the largest packet, so
+each grant sends at least one packet.
+
+Credit word
+-----------
+
+``crd_data`` lane ``i`` is the number of bytes that port ``i``'s MAC has sent
+and frees, 0 to 65,535.
+
+Register ring
+-------------
+
+The ring is a daisy chain of 16-bit beats on ``ring_clk``. A frame is four
+beats in consecutive cycles with ``ring_in_valid`` high. The ring master sends
+a request and waits for its response before it sends the next request, so at
+most one frame is in any node at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - [15:14]
+     - type: 0 write request, 1 read request, 2 write response, 3 read response
+   * - 0
+     - [13:8]
+     - hop count
+   * - 0
+     - [7:0]
+     - tag, returned in the response
+   * - 1
+     - [15:0]
+     - register address
+   * - 2
+     - [15:0]
+     - data [31:16]
+   * - 3
+     - [15:0]
+     - data [15:0]
+
+A node that receives a request with hop count 0 takes it. Any other request
+leaves on ``ring_out`` with the hop count one lower, one ``ring_clk`` cycle
+after each beat arrived. Responses pass through unchanged. For a request it
+takes, the node performs the access on the core side and then sends a response
+frame with the same tag and address, hop count 0, and the read data (or the
+written data for a write). A request that arrives while the node is still busy
+with the previous one is dropped. A frame cut short by a ring reset is dropped.
+
+A read response leaves at most 40 ``ring_clk`` cycles after the request's last
+beat when the port behind the register is under full traffic (see Register
+access under load).
+
+Register map
+------------
+
+Registers are 32 bits wide and addressed by word. Unused bits read 0 and
+ignore writes. An unmapped address reads 0 and ignores writes. Reset values
+are given in hexadecimal.
+
+Top registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 434F4853
+     - block identifier
+   * - 0x0001
+     - ``VTIME_RATE``
+     - RW
+     - 10
+     - [8:0] virtual time advance per cycle, 0 to 511
+   * - 0x0002
+     - ``VTIME``
+     - RO
+     - 0
+     - [19:0] global virtual time V
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - 0
+     - [7:0] credit pool of port ``p`` written, [15:8] partition ``p`` has finished its macro clear
+   * - 0x0010 + p
+     - ``CREDIT_POOL``
+     - RW
+     - 0
+     - [23:0] a write adds the value to port ``p``'s credit and marks the pool written. Reads give the sum of writes since reset
+   * - 0x0020 + p
+     - ``CREDIT_RETURNED``
+     - RO
+     - 0
+     - [31:0] bytes returned by port ``p``'s MAC since reset, wrapping
+   * - 0x0030 + p
+     - ``GRANT_COUNT``
+     - RO
+     - 0
+     - [31:0] grants of port ``p`` taken by the buffer manager since reset, wrapping
+
+Partition registers, at ``0x8000 + 0x1000 p + offset`` for port ``p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000 + c
+     - ``QUANTUM``
+     - RW
+     - 2400
+     - [13:0] quantum Q of class ``c`` in bytes, at least the largest packet
+   * - 0x008
+     - ``SEED0``
+     - RW
+     - 0
+     - hash seed for epoch 0
+   * - 0x009
+     - ``SEED1``
+     - RW
+     - 9E3779B9
+     - hash seed for epoch 1
+   * - 0x00A
+     - ``CREDIT``
+     - RO
+     - 0
+     - [23:0] the port's credit allowance in bytes
+   * - 0x00B
+     - ``LOCAL_TIME``
+     - RO
+     - 0
+     - [19:0] the port's local virtual time L
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 1
+     - [0] macro clear in progress
+   * - 0x200 + b
+     - ``WEIGHT``
+     - RW
+     - 1
+     - [7:0] inverse weight W of bucket ``b``, 1 to 255. A write of 0 stores 1
+   * - 0x400 + b
+     - ``BACKLOG``
+     - RO
+     - 0
+     - [23:0] bytes queued in bucket ``b`` and not yet granted
+   * - 0x600 + b
+     - ``TAG``
+     - RO
+     - 0
+     - [19:0] finish tag F of bucket ``b``
+
+Software must keep Q x W below 2^18 for every bucket. The block saturates the
+product at 2^18 - 1 if it is larger.
+
+Where requests meet
+-------------------
+
+The block takes at most one event per port per cycle, so two requests meet
+only in the cases below. Each row gives the outcome that the testbench checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - enqueue to the bucket whose grant leaves in the same cycle (R4)
+     - the enqueue's bytes are added before the emptied test. The grant's ``empty`` is 0 and the bucket stays active
+   * - enqueue to a bucket whose next grant size is already computed
+     - the next grant keeps its size and the new bytes count towards the grant after it
+   * - two enqueues to one bucket in consecutive cycles, in any unit
+     - both are counted, in arrival order
+   * - enqueue and prefetch read of one bucket, or of one backlog row, in the same cycle
+     - the prefetch reads only a bucket that nothing owns and whose bit 0 differs from the enqueue's, so they never meet on one row. Both proceed
+   * - write to a table row on the edge where a read of that row is sampled (R3)
+     - the read returns the written data
+   * - ``WEIGHT`` write and a computation of the same bucket's tag in flight
+     - the tag in flight keeps the old weight. Every tag computation that starts after the write completes uses the new weight
+   * - ``BACKLOG`` or ``TAG`` read during traffic to the bucket
+     - the value held by the bucket's owner in one cycle between the request and the response. The order against the traffic is free
+   * - credit return and a grant of the same port in one cycle
+     - the grant is checked against the allowance before the return. The return is added at the end of the cycle
+   * - return event and a grant of the same port in one cycle
+     - as for a credit return
+   * - ``CREDIT_POOL`` write and a credit return of the same port
+     - both are added. The credit return goes first and the pool is added in 16-bit parts in cycles without a return
+   * - ``QUANTUM`` write and traffic of that class
+     - grant sizes computed after the write completes use the new quantum. Sizes already computed stand
+   * - ``SEED0`` or ``SEED1`` write and traffic with that epoch
+     - events taken after the write completes hash with the new seed. The buffer manager changes epoch only once every bucket of the old epoch is empty, so the order is free
+   * - ``VTIME_RATE`` write
+     - takes effect in the cycle after the write completes
+
+Register access under load
+--------------------------
+
+The register bus gets a slot on each table of a partition at least once every
+16 cycles, and the prefetch gives it up. A read of ``WEIGHT``, ``BACKLOG`` or
+``TAG`` under saturated traffic therefore completes within 16 + 12 core cycles
+of reaching the partition.
