@@ -1,0 +1,91 @@
+{
+ "top": "coho_port",
+ "files": [
+  "rtl/port/coho_port_pkg.sv",
+  "rtl/port/backlog_table.sv",
+  "rtl/port/cand_cache.sv",
+  "rtl/port/coho_port.sv",
+  "rtl/port/enq_path.sv",
+  "rtl/port/flow_table.sv",
+  "rtl/port/grant_stage.sv",
+  "rtl/port/port_regs.sv",
+  "rtl/port/prefetch.sv",
+  "rtl/port/tag_update.sv",
+  "rtl/port/write_buffer.sv",
+  "rtl/lib/clk_gate.sv",
+  "rtl/lib/sync_2ff.sv",
+  "rtl/lib/rst_sync.sv",
+  "rtl/lib/sram_2p_128x64.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "coho_sch_tb",
+  "files": [
+   "rtl/top/coho_sch.sv",
+   "rtl/top/credit_acct.sv",
+   "rtl/top/credit_port.sv",
+   "rtl/top/enq_lane.sv",
+   "rtl/top/enq_slot.sv",
+   "rtl/top/event_dist.sv",
+   "rtl/top/grant_collect.sv",
+   "rtl/top/grant_skid.sv",
+   "rtl/top/port_arbiter.sv",
+   "rtl/top/reg_bus.sv",
+   "rtl/top/ring_endpoint.sv",
+   "rtl/top/vtime_gen.sv",
+   "model/coho_ref.sv",
+   "tb/coho_order_check.sv",
+   "tb/coho_sch_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "instance": "dut.u_port0",
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=line_rate",
+   "+test=reset_core",
+   "+test=reset_ring",
+   "+test=reset_both +seed=7",
+   "+test=credit_stall",
+   "+test=weights",
+   "+test=reg_saturation",
+   "+test=even_buckets",
+   "+test=collisions",
+   "+test=one_bucket"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/coho_ref.sv",
+ "macros": [
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/coho_port/config.mk",
+  "sdc": [
+   "flow/sdc/coho_port.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_grant_rate_permille",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,151 @@
+Coho-SCH design review
+======================
+
+The plan was reviewed twice before design work by readers who had only the
+requirements and the plan. The first review gave R1 to R12 and the second
+gave S1 to S6. Each row keeps the failing case in short, its severity, the
+fix now in the specification and the bench run or flow run that covers it.
+Bench runs are named by their plusargs (``test=NAME``) in the top-level
+testbench. Rows M1 and up come from the Murphi models (see the Coho-SCH
+models document).
+
+Severity: high means lost or duplicated bytes, a broken invariant or a hang;
+medium means a missed rate, latency or timing target; low means a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A bucket popped with bytes left is in ``tag_update`` and not cached.
+       The prefetch reads its stale table copy and caches it a second time,
+       so its bytes are granted twice.
+     - high
+     - owned bit per bucket, set when a record leaves the tables and cleared
+       when its write-back enters a pending-write buffer. The prefetch takes
+       only unowned buckets
+     - Murphi message and pipeline models; ``test=workload`` and
+       ``test=even_buckets`` with byte conservation
+   * - R2
+     - A head popped with bytes left returns four cycles later, after larger
+       tags have left, and one bucket alone gets one grant in five cycles.
+     - high
+     - each entry carries its next tag and goes back in the pop cycle. The
+       cache takes two inserts a cycle
+     - order check on every run; ``test=one_bucket``
+   * - R3
+     - A write to a row on the edge where a read of that row is sampled
+       escapes the pending-write compare and the read returns old bytes.
+     - high
+     - the write a macro took on the read's edge stays in the compare set
+       for one cycle. The macro model returns unknown data for a same-row
+       read and write on one edge
+     - pipeline model; ``test=collisions``
+   * - R4
+     - An enqueue meets the head in the cycle its grant empties it, and the
+       bucket goes idle with bytes queued.
+     - high
+     - the lookup includes the record leaving the grant stage and the add
+       comes before the emptied test
+     - message model; ``test=collisions``
+   * - R5
+     - Lane FIFOs with head-of-line blocking accept 0.62 events per lane per
+       cycle, below the 0.70 that 64-byte packets need.
+     - medium
+     - slots per lane and port with a round-robin arbiter per port (now two
+       slots, see S3)
+     - ``test=line_rate`` prints ``accepted_events_permille``
+   * - R6
+     - During a long credit stall a new bucket's tag compares ahead of the
+       waiting ones and a stale tag is picked by the max.
+     - high
+     - tag window with quarter floor and age counts. Cache tags are compared
+       relative to the window base (see S2)
+     - ``test=credit_stall``; pipeline model
+   * - R7
+     - A weight written to the table while the bucket is cached is lost at
+       the cache's write-back.
+     - medium
+     - register accesses go through the ownership lookup and act on the
+       owner's copy
+     - message model with the register bus as an agent; ``test=weights``
+   * - R8
+     - A core reset alone strands queued bytes and credit.
+     - high
+     - a core reset flushes the scheduler, the integration notes require the
+       buffer manager and MACs to reset with it, and the block waits for the
+       credit pools
+     - ``test=reset_core``, ``test=reset_both``
+   * - R9
+     - Gated flops miss the synchronous reset and keep valid cache entries.
+     - high
+     - every clock gate ORs the synchronized reset into its enable
+     - ``test=reset_both`` from a random start; four-state Icarus check
+   * - R10
+     - A congested port starves the register bus, and a ring reset during an
+       access lets a new request take the old acknowledge.
+     - medium
+     - one register slot per table in every 16 cycles. Each reset is
+       synchronized into the other domain and cancels the handshake
+     - ``test=reg_saturation``, ``test=reset_ring``
+   * - R11
+     - The ``enq_ready`` round trip overfills a small pending-write buffer.
+     - high
+     - 16 entries per table, ``enq_ready`` low below 8 free, prefetch paused
+       at the same mark
+     - ``test=even_buckets``; pipeline model
+   * - R12
+     - With the top tree balanced to the partitions, hold on the
+       buffer-manager inputs fails and port registers spread.
+     - medium
+     - port budgets count from the mean clock arrival at the port
+       registers, which stay within 30 ps of their mean. Hold padding room
+       in the strip
+     - ``signoff`` timing and clocks at both levels; flat timing in sta
+   * - S1
+     - Per-bucket remainders kept by the buffer manager hold credit that no
+       MAC returns. With 24 buckets of 5,000-byte packets and Q = 9,216 a
+       64 KB pool runs dry and the port hangs.
+     - high
+     - return events give unspent bytes back to the bucket and the credit.
+       Q is at least the largest packet
+     - ``test=collisions`` (remainder phase)
+   * - S2
+     - Tags kept within 2^19 of V can still be 3 x 2^18 apart, so a modulo
+       compare sorts a newer tag ahead of an older one after a long stall.
+     - high
+     - cache compares ``F - base`` unsigned, with the base moving at each
+       quarter crossing of the local time
+     - ``test=credit_stall`` (late activation phase)
+   * - S3
+     - One slot per lane and port with a registered slot-free return lets a
+       lane send to a port only every other cycle.
+     - medium
+     - two slots per lane and port
+     - ``test=line_rate`` (one lane to one port)
+   * - S4
+     - Steady small enqueues to the head keep restarting its next-tag
+       computation, so the head and every bucket behind it wait.
+     - medium
+     - the next grant's size and tag are frozen when their computation
+       starts. Later bytes count towards the grant after
+     - ``test=collisions`` (head-enqueue phase)
+   * - S5
+     - With a global V the clamp cuts every backlogged tag to V + 2^18 and
+       the weights stop acting.
+     - high
+     - each port's local time follows its granted tags, and the clamp and
+       floor use local time
+     - ``test=weights`` (4:1 share)
+   * - S6
+     - A minimum core reset shorter than a ring period lets a cancelled
+       register write run after the reset.
+     - high
+     - minimum reset of 60 ns with both clocks running, covering the ring
+       side's clear and the core's synchronizer
+     - ``test=reset_core``, ``test=reset_ring``
