@@ -1,0 +1,248 @@
+// Enqueue path: hash, ownership lookup, activation and backlog update.
+// Events and register record accesses share two stages. The first hashes
+// the key and reads both tables for the bucket whatever its state, and the
+// second decides from the bitmaps: an idle bucket is activated from the
+// flow-state read, an owned one is updated wherever its record is, and a
+// table-resident one gets a read, add and write of its backlog.
+
+module enq_path
+  import coho_port_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        clear_busy,
+  input  logic [19:0] base,
+
+  input  logic        event_valid,
+  input  logic [63:0] event_data,
+  output logic        ready_next,
+
+  input  logic [31:0] seed0,
+  input  logic [31:0] seed1,
+  input  logic [4:0]  flow_free,
+  input  logic [4:0]  backlog_free,
+
+  input  logic        access_valid,
+  input  logic [1:0]  access_kind,
+  input  logic [8:0]  access_bucket,
+  input  logic [7:0]  access_weight,
+  input  logic [17:0] access_quantum_weight,
+  output logic        access_taken,
+  output logic        access_done,
+  output logic [31:0] access_data,
+
+  output logic        e1_read_valid,
+  output logic [8:0]  e1_bucket,
+  output logic        e2_valid,
+  output logic [8:0]  e2_bucket,
+  input  logic        e2_active,
+  input  logic        e2_owned,
+  input  logic [1:0]  e2_age,
+  input  logic [41:0] e2_word,
+  input  logic [23:0] e2_backlog,
+
+  output logic        activate_valid,
+  output lane_input_t activate_record,
+  output owner_op_t   owner_op,
+  input  owner_view_t cache_view,
+  input  owner_view_t lane_view,
+  input  owner_view_t prefetch_view,
+
+  output logic        update_valid,
+  output logic [23:0] update_backlog,
+  output logic        weight_valid,
+  output logic [41:0] weight_word,
+
+  output logic        return_valid,
+  output logic [13:0] return_length
+);
+
+  localparam int SKID_DEPTH = 8;
+
+  localparam logic [1:0] ACCESS_WEIGHT_WRITE = 2'd0;
+  localparam logic [1:0] ACCESS_WEIGHT_READ = 2'd1;
+  localparam logic [1:0] ACCESS_BACKLOG_READ = 2'd2;
+
+  typedef struct packed {
+    logic [31:0] key;
+    logic [13:0] length;
+    logic [2:0]  class_id;
+    logic        epoch;
+    logic        ret;
+  } event_t;
+
+  function automatic event_t unpack_event(input logic [63:0] data);
+    unpack_event.key = data[31:0];
+    unpack_event.length = data[45:32];
+    unpack_event.class_id = data[48:46];
+    unpack_event.epoch = data[52];
+    unpack_event.ret = data[53];
+  endfunction
+
+  function automatic logic [5:0] bucket_hash(input logic [31:0] key, input logic [31:0] seed);
+    logic [31:0] x;
+    logic [31:0] y;
+    x = key ^ seed;
+    y = x ^ {x[24:0], x[31:25]} ^ {x[12:0], x[31:13]};
+    bucket_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
+  endfunction
+
+  // Skid buffer behind the pin register
+  event_t                  skid [SKID_DEPTH];
+  logic [3:0]              skid_count;
+  event_t                  pin_event;
+  logic                    stall;
+  logic                    take_access;
+  logic                    take_skid;
+  logic                    take_pin;
+  logic                    push;
+  logic [3:0]              skid_count_next;
+
+  assign pin_event = unpack_event(event_data);
+  assign stall = clear_busy || flow_free < 5'd6 || backlog_free < 5'd6;
+  assign take_access = !stall && access_valid;
+  assign take_skid = !stall && !access_valid && skid_count != 4'd0;
+  assign take_pin = !stall && !access_valid && skid_count == 4'd0 && event_valid;
+  assign push = event_valid && !take_pin;
+  assign skid_count_next = skid_count + 4'(push) - 4'(take_skid);
+  assign access_taken = take_access;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      skid_count <= '0;
+    else
+      skid_count <= skid_count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (push && 4'(i) == skid_count - 4'(take_skid))
+        skid[i] <= pin_event;
+      else if (take_skid)
+        skid[i] <= (i + 1 < SKID_DEPTH) ? skid[(i + 1) % SKID_DEPTH] : skid[i];
+    end
+  end
+
+  // The partition must take four more events after enq_ready falls
+  assign ready_next = !clear_busy && skid_count_next <= 4'd2 && flow_free >= 5'd8 && backlog_free >= 5'd8;
+
+  // Lookup stage
+  event_t     chosen;
+  logic [8:0] chosen_bucket;
+
+  assign chosen = take_skid ? skid[0] : pin_event;
+
+  always_comb begin
+    if (take_access)
+      chosen_bucket = access_bucket;
+    else if (chosen.ret)
+      chosen_bucket = chosen.key[8:0];
+    else
+      chosen_bucket = {chosen.class_id, bucket_hash(chosen.key, chosen.epoch ? seed1 : seed0)};
+  end
+
+  // Length 0 is accepted and dropped here
+  assign e1_read_valid = take_access || ((take_skid || take_pin) && chosen.length != 14'd0);
+  assign e1_bucket = chosen_bucket;
+
+  logic        e2_access;
+  logic        e2_return;
+  logic [13:0] e2_length;
+  logic [1:0]  e2_kind;
+  logic [7:0]  e2_weight;
+  logic [17:0] e2_quantum_weight;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      e2_valid <= 1'b0;
+    else
+      e2_valid <= e1_read_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (e1_read_valid) begin
+      e2_bucket <= chosen_bucket;
+      e2_access <= take_access;
+      e2_return <= chosen.ret;
+      e2_length <= chosen.length;
+      e2_kind <= access_kind;
+      e2_weight <= access_weight;
+      e2_quantum_weight <= access_quantum_weight;
+    end
+  end
+
+  // Decision stage
+  logic e2_event;
+
+  assign e2_event = e2_valid && !e2_access;
+
+  assign activate_valid = e2_event && !e2_active;
+  always_comb begin
+    activate_record.rec.bucket = e2_bucket;
+    activate_record.rec.tag = window_tag(e2_word[19:0], base, e2_age);
+    activate_record.rec.size = e2_word[33:20];
+    activate_record.rec.weight = e2_word[41:34];
+    activate_record.rec.backlog = 24'(e2_length);
+    activate_record.fresh = 1'b1;
+    activate_record.use_local = 1'b1;
+  end
+
+  always_comb begin
+    owner_op.valid = e2_valid && e2_owned;
+    owner_op.bucket = e2_bucket;
+    owner_op.add = e2_event;
+    owner_op.length = e2_length;
+    owner_op.set_weight = e2_access && e2_kind == ACCESS_WEIGHT_WRITE;
+    owner_op.weight = e2_weight;
+    owner_op.quantum_weight = e2_quantum_weight;
+  end
+
+  assign update_valid = e2_event && e2_active && !e2_owned;
+  assign update_backlog = e2_backlog + 24'(e2_length);
+
+  assign weight_valid = e2_valid && e2_access && e2_kind == ACCESS_WEIGHT_WRITE && !e2_owned;
+  assign weight_word = {e2_weight, e2_word[33:0]};
+
+  assign return_valid = e2_event && e2_return;
+  assign return_length = e2_length;
+
+  // Register access result
+  owner_view_t view;
+
+  assign view = cache_view | lane_view | prefetch_view;
+
+  always_comb begin
+    access_done = e2_valid && e2_access;
+    access_data = '0;
+    if (e2_kind == ACCESS_WEIGHT_WRITE) begin
+      access_data = 32'(e2_weight);
+    end else if (e2_owned) begin
+      if (e2_kind == ACCESS_WEIGHT_READ)
+        access_data = 32'(view.weight);
+      else if (e2_kind == ACCESS_BACKLOG_READ)
+        access_data = 32'(view.backlog);
+      else
+        access_data = 32'(20'(view.tag + base));
+    end else begin
+      if (e2_kind == ACCESS_WEIGHT_READ)
+        access_data = 32'(e2_word[41:34]);
+      else if (e2_kind == ACCESS_BACKLOG_READ)
+        access_data = e2_active ? 32'(e2_backlog) : 32'd0;
+      else
+        access_data = 32'(e2_word[19:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && skid_count == 4'(SKID_DEPTH) && !take_skid)) else $error("enq_path: skid buffer overflow");
+      if (e2_valid) begin
+        assert (int'(cache_view.hit) + int'(lane_view.hit) + int'(prefetch_view.hit) == (e2_owned ? 1 : 0))
+          else $error("enq_path: bucket %0d owned=%0b but found in %0d places", e2_bucket, e2_owned,
+                      int'(cache_view.hit) + int'(lane_view.hit) + int'(prefetch_view.hit));
+        assert (!(e2_owned && !e2_active)) else $error("enq_path: bucket %0d owned while idle", e2_bucket);
+      end
+    end
+  end
+
+endmodule

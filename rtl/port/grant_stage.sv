@@ -1,0 +1,62 @@
+// Credit check, pop and the grant register at the pins
+
+module grant_stage (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        clear_busy,
+
+  input  logic        credit_valid,
+  input  logic [15:0] credit_bytes,
+  input  logic        return_valid,
+  input  logic [13:0] return_length,
+  input  logic        grant_open,
+
+  input  logic        head_valid,
+  input  logic        head_settled,
+  input  logic [8:0]  head_bucket,
+  input  logic [13:0] head_size,
+  input  logic        head_empty,
+  output logic        pop,
+
+  output logic [23:0] allowance,
+  output logic        gnt_valid,
+  output logic [31:0] gnt_data
+);
+
+  assign pop = head_valid && head_settled && grant_open && !clear_busy
+               && allowance >= 24'(head_size);
+
+  // Returns are added after the check of the same cycle
+  logic [24:0] allowance_sum;
+
+  assign allowance_sum = 25'(allowance) - 25'(pop ? head_size : 14'd0)
+                         + 25'(credit_valid ? credit_bytes : 16'd0)
+                         + 25'(return_valid ? return_length : 14'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      allowance <= '0;
+    else if (allowance_sum[24])
+      allowance <= {24{1'b1}};
+    else
+      allowance <= allowance_sum[23:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gnt_valid <= 1'b0;
+      gnt_data <= '0;
+    end else begin
+      gnt_valid <= pop;
+      if (pop)
+        gnt_data <= {8'd0, head_empty, head_size, head_bucket};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && pop)
+      assert (allowance >= 24'(head_size) && head_size != 14'd0)
+        else $error("grant_stage: bucket %0d granted %0d bytes against %0d", head_bucket, head_size, allowance);
+  end
+
+endmodule
