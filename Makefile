@@ -1,0 +1,58 @@
+# Coho-SCH: models, benches, flows and checks
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CORES ?= 4
+
+# Stages rerun on content, not dates
+ifeq ($(filter content-dates,$(MAKECMDGOALS)),)
+  $(shell $(ROOT)/scripts/content_dates.sh)
+endif
+
+include $(ROOT)/flow/coho_port.mk
+include $(ROOT)/flow/coho_sch.mk
+
+.DEFAULT_GOAL := help
+
+.PHONY: help
+help:
+	@echo "make model     Murphi models of record ownership and the pipeline (outside CI)"
+	@echo "make bench     signoff lock, design and bench at both levels"
+	@echo "make ci        everything CI runs"
+	@echo "make port-place top-place   flows through placement"
+
+# Models
+.PHONY: model
+model:
+	$(MAKE) -C $(ROOT)/model/murphi model
+
+# Benches through signoff, each in its own folder
+.PHONY: bench bench-port bench-sch
+bench: bench-port bench-sch
+
+bench-port:
+	signoff run signoff/coho_port.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_coho_port
+
+bench-sch:
+	signoff run signoff/coho_sch.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_coho_sch
+
+# Early sign-off: the partition on its placed database, the top on its netlist
+.PHONY: early-port early-sch
+early-port: $(PORT_BUILD)/5_1_global_place.odb
+	signoff run signoff/coho_port.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_coho_port
+
+early-sch: $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/coho_sch.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
+
+# CI
+CI_STEPS := bench-port bench-sch ci-place port-check-cases early-port early-sch
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

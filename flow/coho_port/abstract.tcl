@@ -1,0 +1,15 @@
+# coho_port abstract for the top: LEF once, Liberty for one corner per session
+
+source $::env(COHO_ROOT)/flow/common/setup.tcl
+read_stage $::env(STAGE_IN)
+set_routing_layers -signal M2-M6 -clock M4-M6
+estimate_parasitics -placement
+
+set corner $::env(FLOW_CORNERS)
+set tag [dict get {ss SS ff FF tt TT} $corner]
+set directory $::env(ABSTRACT_DIR)
+file mkdir $directory
+write_timing_model -library_name coho_port_$tag -cell_name coho_port $directory/coho_port_$tag.lib
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $directory/coho_port.lef
+}

@@ -1,0 +1,37 @@
+# Libraries, constraints and parasitics shared by the own flow stages
+
+set kit $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_CORES)
+source $kit/liberty_suppressions.tcl
+
+# Corners
+# FLOW_CORNERS names the corners to load (ss for setup, ff for hold).
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss"}]
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  set tag [dict get {ss SS ff FF tt TT} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach file [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  # The macro has a typical view only, which stands in at every corner
+  read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# Design
+proc read_stage {odb} {
+  read_db $odb
+  read_sdc $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Stage output, renamed into place so that make never sees half a database
+proc write_stage {odb} {
+  file mkdir [file dirname $odb]
+  write_db $odb.tmp
+  file rename -force $odb.tmp $odb
+  puts "wrote $odb"
+}

@@ -1,0 +1,107 @@
+# coho_sch top level, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk ring_clk}]
+}
+
+# Test pins
+# The flow leaves scan_en and test_mode free (FLOW_TEST_PINS_FREE=1) so that shift
+# and bypass paths get repaired too. Sign-off holds them at their functional values.
+set test_pins_free [expr {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)}]
+if {!$test_pins_free} {
+  # Scan shift is off in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+  # Reset synchronizer bypass is off in functional operation
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# On-chip variation
+# The partition views are written per corner, so no instance here needs the typical-only margin.
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Buffer-manager interfaces
+set bm_inputs [get_ports {enq_valid* enq_data* gnt_ready*}]
+set bm_outputs [get_ports {enq_ready* gnt_valid* gnt_data*}]
+set_input_delay {*}$core -max 470 $bm_inputs
+set_input_delay {*}$core -min 0 $bm_inputs
+set_output_delay {*}$core -max 470 $bm_outputs
+set_output_delay {*}$core -min 0 $bm_outputs
+
+# MAC credit returns
+set_input_delay {*}$core -max 590 [get_ports crd_*]
+set_input_delay {*}$core -min 0 [get_ports crd_*]
+
+# Register ring
+set_input_delay {*}$ring -max 4500 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Scan ports
+# They carry nothing in the functional mode, where scan_en is low and scan_out
+# is held at 0. They keep a timed path, with a tenth of the period outside.
+set scan_inputs [get_ports scan_in*]
+if {$test_pins_free} {
+  set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+}
+set_input_delay {*}$core -max 118 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 118 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Asynchronous resets
+# rst_n and ring_rst_n assert the reset synchronizers of both domains
+# asynchronously, and the release is resolved by the synchronizers. We bound
+# the wire to one core period so that assertion reaches every synchronizer
+# within a cycle, and a removal check against either clock does not apply.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# Assertion reaches every reset synchronizer within one core period
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Removal at the synchronizers is resolved by their second stage
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring and core handshake
+# The request and acknowledge each cross through a two-flop synchronizer.
+# The request fields and the read data are held steady while their control is
+# high, and the control takes two cycles of the receiving clock through the
+# synchronizer, so one core period bounds every one of these wires with margin.
+set request_sync [get_cells u_reg_bus.u_request_sync.stage1*]
+set ack_sync [get_cells u_ring_endpoint.u_ack_sync.stage1*]
+set request_fields [get_cells {u_ring_endpoint.request_write* u_ring_endpoint.request_address* u_ring_endpoint.request_data*}]
+set read_data [get_cells u_reg_bus.read_data*]
+
+# Request into its synchronizer, bounded to one core period
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
+# Hold across the asynchronous boundary is not defined, and the synchronizer resolves it
+set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
+
+# Acknowledge into its synchronizer, bounded to one core period
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
+# Hold across the asynchronous boundary is not defined, and the synchronizer resolves it
+set_false_path -hold -from [get_clocks clk] -to $ack_sync
+
+# Request fields, settled one core period after they are written
+set_max_delay 1176 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
+# The fields are held from before the request rises until after the acknowledge is seen
+set_false_path -hold -from $request_fields -to [get_clocks clk]
+
+# Read data, settled one core period after it is written
+set_max_delay 1176 -ignore_clock_latency -from $read_data -to [get_clocks ring_clk]
+# The read data is held while the acknowledge is high and is taken only after it is seen
+set_false_path -hold -from $read_data -to [get_clocks ring_clk]

@@ -1,0 +1,73 @@
+# coho_sch top level, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk ring_clk}]
+}
+
+# Test pins
+# Every scan flop takes its scan input during shift
+set_case_analysis 1 [get_ports scan_en]
+# Test mode drives every flop reset straight from rst_n and ring_rst_n
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+# The partition views are written per corner, so no instance here needs the typical-only margin.
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Ports
+# A tester drives every input, so each side gets half the shift period.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+set core_inputs [get_ports {enq_valid* enq_data* gnt_ready* crd_* scan_in* rst_n}]
+set core_outputs [get_ports {enq_ready* gnt_valid* gnt_data* scan_out*}]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring -max 5000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Ring and core handshake
+# The clocks stay asynchronous during shift. The same one-core-period bound as
+# in the functional mode covers the synchronizers and the held request and
+# read data, whose control crosses through the synchronizers.
+set request_sync [get_cells u_reg_bus.u_request_sync.stage1*]
+set ack_sync [get_cells u_ring_endpoint.u_ack_sync.stage1*]
+set request_fields [get_cells {u_ring_endpoint.request_write* u_ring_endpoint.request_address* u_ring_endpoint.request_data*}]
+set read_data [get_cells u_reg_bus.read_data*]
+
+# Request into its synchronizer, bounded to one core period
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
+# Hold across the asynchronous boundary is not defined, and the synchronizer resolves it
+set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
+
+# Acknowledge into its synchronizer, bounded to one core period
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
+# Hold across the asynchronous boundary is not defined, and the synchronizer resolves it
+set_false_path -hold -from [get_clocks clk] -to $ack_sync
+
+# Request fields, settled one core period after they are written
+set_max_delay 1176 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
+# The fields are held from before the request rises until after the acknowledge is seen
+set_false_path -hold -from $request_fields -to [get_clocks clk]
+
+# Read data, settled one core period after it is written
+set_max_delay 1176 -ignore_clock_latency -from $read_data -to [get_clocks ring_clk]
+# The read data is held while the acknowledge is high and is taken only after it is seen
+set_false_path -hold -from $read_data -to [get_clocks ring_clk]
