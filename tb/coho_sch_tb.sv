@@ -1,0 +1,2219 @@
+// Self-checking top-level testbench of coho_sch
+`timescale 1ns/1ps
+
+module coho_sch_tb;
+  import coho_ref::*;
+  import coho_order::*;
+
+  localparam int PORTS = 8;
+  localparam int LANES = 8;
+  localparam int LATENCY_LIMIT = 14;
+  localparam int CACHE_MIN = 16;
+  localparam int CLEAR_CYCLES = 128;
+  localparam real RESET_NS = 60.0;
+  localparam int READ_BOUND = 40;
+  localparam int RING_TIMEOUT = 200;
+  localparam int MAX_ERRORS = 20;
+
+  // Grants the design may hold between its pop and the top output register
+  // beyond the two-cycle path. We only lean on it to date a pop from the
+  // cycle its grant showed at the top.
+  localparam int GRANT_QUEUE = 8;
+
+  // Packet sizes that divide the reset quantum (9,216 bytes). A bucket
+  // holds packets of one size and its quantum is a multiple of it, so grants
+  // leave no unspent bytes, except in the runs that are about remainders.
+  localparam int unsigned PACKET_SIZES[6] = '{64, 64, 64, 576, 1152, 4608};
+
+  // clocks
+  real clk_period;
+  logic clk = 0;
+  logic ring_clk = 0;
+
+  initial begin
+    clk_period = 1.176;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 ring_clk = ~ring_clk;
+
+  // design under test
+  logic         rst_n = 1;
+  logic         ring_rst_n = 1;
+  logic [7:0]   enq_valid = 0;
+  logic [7:0]   enq_ready;
+  logic [511:0] enq_data = 0;
+  logic [7:0]   crd_valid = 0;
+  logic [127:0] crd_data = 0;
+  logic [7:0]   gnt_valid;
+  logic [7:0]   gnt_ready = 0;
+  logic [255:0] gnt_data;
+  logic         ring_in_valid = 0;
+  logic [15:0]  ring_in_data = 0;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [71:0]  scan_in = 0;
+  logic [71:0]  scan_out;
+
+  coho_sch dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enq_valid     (enq_valid),
+    .enq_ready     (enq_ready),
+    .enq_data      (enq_data),
+    .crd_valid     (crd_valid),
+    .crd_data      (crd_data),
+    .gnt_valid     (gnt_valid),
+    .gnt_ready     (gnt_ready),
+    .gnt_data      (gnt_data),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Run state
+
+  string test_name;
+  int seed;
+  int errors;
+  longint cycle;
+  longint ring_cycle;
+  bit running;
+
+  // core reset as the bench sees it
+  bit core_reset_seen;
+  longint reset_assert_cycle;
+  longint release_cycle;
+  longint pools_started;
+  longint pool_start_cycle[PORTS];
+  bit pool_started[PORTS];
+
+  // checks that a run may relax, with the reason in the run
+  int in_lag;
+  int empty_lag;
+  bit order_on[PORTS];
+
+  // ------------------------------------------------------------------
+  // Buffer manager, MAC and accounting
+
+  typedef struct {
+    bit [31:0] key;
+    bit [2:0] class_id;
+    int unsigned size;
+    int bucket;
+  } flow_t;
+
+  typedef struct {
+    bit [63:0] word;
+    int port;
+    int bucket;
+  } event_t;
+
+  flow_t flows[PORTS][$];
+  event_t lane_q[LANES][$];
+  int lane_of_port[PORTS];
+  bit [31:0] seed_reg[PORTS][2];
+  bit epoch[PORTS];
+
+  int unsigned packets[PORTS][BUCKETS][$];
+  longint enq_total[PORTS][BUCKETS];
+  longint gnt_total[PORTS][BUCKETS];
+  longint hist_t[PORTS][BUCKETS][$];
+  longint hist_e[PORTS][BUCKETS][$];
+  longint hist_base[PORTS][BUCKETS];
+
+  // per-bucket grant history
+  int seg_grants[PORTS][BUCKETS];
+  longint vis_last[PORTS][BUCKETS];
+  longint lb_last[PORTS][BUCKETS];
+  longint lb_prev[PORTS][BUCKETS];
+  longint act_lb[PORTS][BUCKETS];
+  longint act_accept[PORTS][BUCKETS];
+  longint empty_vis[PORTS][BUCKETS];
+  bit ever_active[PORTS][BUCKETS];
+  int weight_unsettled[PORTS][BUCKETS];
+  longint bucket_grants[PORTS][BUCKETS];
+  int empty_handed[PORTS][BUCKETS];
+
+  int unsigned quantum[PORTS][8];
+  int unsigned weight[PORTS][BUCKETS];
+  int unsigned weight_old[PORTS][BUCKETS];
+
+  longint port_backlog[PORTS];
+  int active_count[PORTS];
+  longint over_time[PORTS];
+  longint last_enq[PORTS];
+  longint lane_last_accept[LANES];
+  int returns_queued[PORTS];
+
+  // credit
+  longint credit_in[PORTS];
+  longint credit_out[PORTS];
+  longint credit_in_hist[PORTS][64];
+  longint pool_sum[PORTS];
+  longint mac_due[PORTS][1024];
+  longint mac_pending[PORTS];
+  longint mac_sent[PORTS];
+  bit mac_hold[PORTS];
+  int mac_delay[PORTS];
+
+  // grant path
+  int unsigned stall_bits[PORTS][64];
+  int stall64[PORTS];
+  longint stall_total[PORTS];
+  longint stall_cum[PORTS][4096];
+  bit held[PORTS];
+  bit [31:0] held_word[PORTS];
+  longint held_vis[PORTS];
+  longint grants_taken[PORTS];
+  longint pops_at[PORTS][1024];
+  longint lb_of_pop[PORTS][256];
+  longint no_packet_grants;
+  int stall_permille[PORTS];
+  longint last_grant_cycle[PORTS];
+
+  // latency probes
+  bit probe_open[PORTS];
+  int probe_bucket[PORTS];
+  longint probe_start[PORTS];
+  int worst_latency;
+  int probes_dropped;
+  int latency_samples;
+
+  // traffic generator
+  bit gen_on[PORTS];
+  int gen_permille[PORTS];
+  int lane_depth;
+  longint gen_skipped;
+  longint accepted_events;
+  longint offered_cycles;
+  bit count_accepts;
+
+  order_check orders[PORTS];
+  port_model shadow;
+
+  // register ring
+  typedef struct {
+    bit [1:0] kind;
+    bit [5:0] hop;
+    bit [7:0] tag;
+    bit [15:0] addr;
+    bit [31:0] data;
+  } frame_t;
+
+  frame_t ring_tx_q[$];
+  frame_t ring_rx_q[$];
+  longint ring_rx_at[$];
+  frame_t tx_frame;
+  int tx_beat;
+  bit tx_busy;
+  longint tx_done_at;
+  bit [15:0] rx_beat[4];
+  int rx_count;
+  bit [7:0] next_tag;
+  bit ring_checks_on;
+  int ring_abandon;
+  bit ring_busy;
+  int ring_quiet;
+  bit first_done;
+  int unsigned vtime_rate;
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string text);
+    if (errors >= MAX_ERRORS)
+      return;
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Keys for chosen buckets. The hash is linear over GF(2), so a key for
+  // any bucket follows from one key per hash value and the seed's hash.
+
+  bit [31:0] key_of_hash[64];
+  bit [31:0] null_keys[$];
+
+  function automatic void build_key_tables();
+    bit seen[64];
+    int found;
+    foreach (seen[h])
+      seen[h] = 0;
+    seen[0] = 1;
+    key_of_hash[0] = 0;
+    found = 1;
+    null_keys.delete();
+    for (bit [31:0] k = 1; found < 64 || null_keys.size() < 64; k++) begin
+      bit [5:0] h;
+      h = flow_hash(k, 0);
+      if (h == 0 && null_keys.size() < 64)
+        null_keys.push_back(k);
+      if (!seen[h]) begin
+        seen[h] = 1;
+        key_of_hash[h] = k;
+        found++;
+      end
+    end
+  endfunction
+
+  function automatic bit [31:0] key_for(int p, int b, int variant);
+    bit [5:0] h;
+    h = b[5:0] ^ flow_hash(seed_reg[p][epoch[p]], 0);
+    return key_of_hash[h] ^ null_keys[variant % 64];
+  endfunction
+
+  function automatic int bucket_of_key(int p, bit [31:0] key, bit [2:0] class_id);
+    return flow_bucket(key, class_id, seed_reg[p][epoch[p]]);
+  endfunction
+
+  function automatic int lane_for(int p, int b);
+    if (lane_of_port[p] >= 0)
+      return lane_of_port[p];
+    return (b + 3 * p) % LANES;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bench state
+
+  function automatic void clear_traffic_state();
+    for (int i = 0; i < LANES; i++) begin
+      lane_q[i].delete();
+      lane_last_accept[i] = -1000;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        packets[p][b].delete();
+        hist_t[p][b].delete();
+        hist_e[p][b].delete();
+        hist_base[p][b] = 0;
+        enq_total[p][b] = 0;
+        gnt_total[p][b] = 0;
+        seg_grants[p][b] = 0;
+        vis_last[p][b] = -1;
+        lb_last[p][b] = -1;
+        lb_prev[p][b] = -1;
+        act_lb[p][b] = 0;
+        act_accept[p][b] = -1;
+        empty_vis[p][b] = -1;
+        ever_active[p][b] = 0;
+        weight_unsettled[p][b] = 0;
+        bucket_grants[p][b] = 0;
+        empty_handed[p][b] = 0;
+      end
+      port_backlog[p] = 0;
+      active_count[p] = 0;
+      over_time[p] = -1000;
+      last_enq[p] = -1000;
+      returns_queued[p] = 0;
+      credit_in[p] = 0;
+      credit_out[p] = 0;
+      for (int i = 0; i < 64; i++) begin
+        credit_in_hist[p][i] = 0;
+        stall_bits[p][i] = 0;
+      end
+      for (int i = 0; i < 1024; i++) begin
+        mac_due[p][i] = 0;
+        pops_at[p][i] = 0;
+      end
+      for (int i = 0; i < 256; i++)
+        lb_of_pop[p][i] = 0;
+      mac_pending[p] = 0;
+      mac_sent[p] = 0;
+      pool_sum[p] = 0;
+      stall64[p] = 0;
+      stall_total[p] = 0;
+      for (int i = 0; i < 4096; i++)
+        stall_cum[p][i] = 0;
+      held[p] = 0;
+      grants_taken[p] = 0;
+      probe_open[p] = 0;
+      pool_started[p] = 0;
+      last_grant_cycle[p] = cycle;
+      orders[p] = new(p);
+    end
+    pools_started = 0;
+  endfunction
+
+  // A core reset returns every register to its reset value.
+  function automatic void reset_config();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 8; c++)
+        quantum[p][c] = QUANTUM_RESET;
+      for (int b = 0; b < BUCKETS; b++) begin
+        weight[p][b] = 1;
+        weight_old[p][b] = 1;
+      end
+      seed_reg[p][0] = SEED0_RESET;
+      seed_reg[p][1] = SEED1_RESET;
+      epoch[p] = 0;
+      foreach (flows[p][i])
+        flows[p][i].bucket = bucket_of_key(p, flows[p][i].key, flows[p][i].class_id);
+    end
+    vtime_rate = 'h10;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Byte history of a bucket: cumulative enqueued bytes (packets and
+  // returns) against the cycle they were accepted.
+
+  function automatic longint e_at(int p, int b, longint t);
+    longint value;
+    value = hist_base[p][b];
+    foreach (hist_t[p][b][i]) begin
+      if (hist_t[p][b][i] > t)
+        break;
+      value = hist_e[p][b][i];
+    end
+    return value;
+  endfunction
+
+  function automatic bit e_taken_in(int p, int b, longint lo, longint hi, longint value);
+    if (e_at(p, b, lo) == value)
+      return 1;
+    foreach (hist_t[p][b][i])
+      if (hist_t[p][b][i] > lo && hist_t[p][b][i] <= hi && hist_e[p][b][i] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void prune_history(int p, int b, longint cutoff);
+    while (hist_t[p][b].size() > 0 && hist_t[p][b][0] <= cutoff) begin
+      hist_base[p][b] = hist_e[p][b][0];
+      void'(hist_t[p][b].pop_front());
+      void'(hist_e[p][b].pop_front());
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Accepted events
+
+  function automatic void accept_event(int lane, event_t ev);
+    bit [63:0] w;
+    int p;
+    int b;
+    int unsigned length;
+    bit is_return;
+    w = ev.word;
+    p = w[51:49];
+    length = w[45:32];
+    is_return = w[53];
+    b = is_return ? int'(w[8:0]) : bucket_of_key(p, w[31:0], w[48:46]);
+    if (p != ev.port || b != ev.bucket)
+      fail($sformatf("bench: event decoded to port %0d bucket %0d, meant %0d/%0d", p, b, ev.port, ev.bucket));
+    lane_last_accept[lane] = cycle;
+    if (count_accepts)
+      accepted_events++;
+    if (is_return)
+      returns_queued[p]--;
+
+    // Idle-port latency probe. Any later event for the port before the
+    // grant is contention, and the probe is dropped.
+    if (probe_open[p]) begin
+      probe_open[p] = 0;
+      probes_dropped++;
+    end else if (!is_return && length > 0)
+      try_probe(p, b, lane);
+
+    last_enq[p] = cycle;
+    if (length == 0)
+      return;
+    if (!is_return)
+      packets[p][b].push_back(length);
+    else
+      credit_in[p] += length;
+
+    if (enq_total[p][b] == gnt_total[p][b]) begin
+      active_count[p]++;
+      if (!ever_active[p][b]) begin
+        ever_active[p][b] = 1;
+        act_lb[p][b] = cycle + 4;
+        act_accept[p][b] = cycle;
+      end
+    end
+    if (act_accept[p][b] < 0 && empty_vis[p][b] >= 0 && cycle >= empty_vis[p][b] - 2)
+      act_accept[p][b] = cycle;
+    enq_total[p][b] += length;
+    port_backlog[p] += length;
+    hist_t[p][b].push_back(cycle);
+    hist_e[p][b].push_back(enq_total[p][b]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Idle latency. We time an enqueue only when nothing else can delay it:
+  // the port has no bytes and no recent events, the lane has been quiet,
+  // the grant path is open and the port holds credit for any grant.
+
+  function automatic void try_probe(int p, int b, int lane);
+    longint settled;
+    settled = credit_in_hist[p][(cycle + 1) % 64];
+    if (probe_open[p] || port_backlog[p] != 0 || returns_queued[p] != 0)
+      return;
+    if (last_enq[p] > cycle - 24 || lane_last_accept[lane] > cycle - 8 && lane_last_accept[lane] != cycle)
+      return;
+    if (!gnt_ready[p] || stall64[p] != 0 || !pool_started[p] || cycle < pool_start_cycle[p] + 300)
+      return;
+    if (settled - credit_out[p] < 16384 || mac_hold[p])
+      return;
+    probe_open[p] = 1;
+    probe_bucket[p] = b;
+    probe_start[p] = cycle;
+  endfunction
+
+  function automatic void check_probes();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!probe_open[p])
+        continue;
+      if (!gnt_ready[p]) begin
+        probe_open[p] = 0;
+        continue;
+      end
+      if (cycle - probe_start[p] > LATENCY_LIMIT) begin
+        fail($sformatf("latency: port %0d bucket %0d enqueued at cycle %0d on an idle port, no grant after %0d cycles (limit %0d)",
+                       p, probe_bucket[p], probe_start[p], cycle - probe_start[p], LATENCY_LIMIT));
+        probe_open[p] = 0;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Grants taken by the buffer manager
+
+  function automatic void take_grant(int p, bit [31:0] word, longint vis);
+    int b;
+    int unsigned bytes;
+    bit empty;
+    int unsigned q;
+    longint backlog;
+    longint pop_lb;
+    longint g_after;
+    int k;
+    bit settled;
+    longint increment;
+    int unsigned remaining;
+    int unsigned sent;
+
+    b = word[8:0];
+    bytes = word[22:9];
+    empty = word[23];
+    q = quantum[p][b >> 6];
+    backlog = enq_total[p][b] - gnt_total[p][b];
+    pop_lb = pop_bound(p, vis);
+    g_after = gnt_total[p][b] + bytes;
+    k = seg_grants[p][b] + 1;
+
+    // word format and size rules
+    if (word[31:24] != 0)
+      fail($sformatf("grant word: port %0d bits [31:24] = %0h, must be 0", p, word[31:24]));
+    if (bytes == 0 || bytes > q)
+      fail($sformatf("grant size: port %0d bucket %0d granted %0d bytes, quantum %0d (sizes are 1 to Q)", p, b, bytes, q));
+    if (bytes > backlog)
+      fail($sformatf("conservation: port %0d bucket %0d granted %0d bytes with at most %0d queued", p, b, bytes, backlog));
+
+    // A grant below the quantum takes the whole backlog seen when its size
+    // was settled, and that size is frozen once its computation starts.
+    if (bytes < q && bytes <= backlog) begin
+      longint lo;
+      longint hi;
+      lo = (k <= 2 ? act_lb[p][b] : lb_prev[p][b]) - in_lag;
+      hi = (k == 1 ? vis : vis_last[p][b]) - 2;
+      if (!e_taken_in(p, b, lo, hi, g_after))
+        fail($sformatf("grant size: port %0d bucket %0d grant %0d of its run is %0d bytes, which matches no backlog between cycles %0d and %0d (frozen next grant rule)",
+                       p, b, k, bytes, lo, hi));
+    end
+
+    // empty flag
+    if (!empty && enq_total[p][b] <= g_after)
+      fail($sformatf("empty flag: port %0d bucket %0d granted %0d bytes with empty=0 but no bytes remain", p, b, bytes));
+    if (empty && e_at(p, b, pop_lb - empty_lag) > g_after)
+      fail($sformatf("empty flag: port %0d bucket %0d empty=1 but %0d bytes accepted by cycle %0d are not granted",
+                     p, b, e_at(p, b, pop_lb - empty_lag) - g_after, pop_lb - empty_lag));
+
+    // credit
+    if (credit_out[p] + bytes > credit_in[p])
+      fail($sformatf("credit: port %0d bucket %0d granted %0d bytes with %0d of credit given", p, b, bytes, credit_in[p] - credit_out[p]));
+
+    // order
+    settled = weight_unsettled[p][b] == 0;
+    if (!settled) begin
+      orders[p].restart_bucket(b);
+      weight_unsettled[p][b] = weight_unsettled[p][b] > 0 ? weight_unsettled[p][b] - 1 : weight_unsettled[p][b];
+    end
+    increment = settled ? tag_advance(bytes, weight[p][b])
+                        : min_bytes(tag_advance(bytes, weight[p][b]), tag_advance(bytes, weight_old[p][b]));
+    if (order_on[p]) begin
+      bit window_ok;
+      longint first_from;
+      longint anchor;
+      longint late_from;
+      window_ok = k > 1 ? over_time[p] < vis_last[p][b] - 64 : over_time[p] < act_accept_bound(p, b) - 64;
+      first_from = k == 1 ? pops_from(p, act_accept_bound(p, b) + in_lag + 10) : -1;
+      anchor = act_lb[p][b] - 2 >= cycle - 1000 ? pops_at[p][(act_lb[p][b] - 2) % 1024] : 0;
+      // bytes of this grant that came after the last pop's size was settled
+      late_from = -1;
+      if (k > 1 && e_at(p, b, lb_last[p][b] - in_lag) < g_after)
+        late_from = pops_from(p, max_time(vis_last[p][b], first_accept_since_value(p, b, g_after)) + in_lag + 10);
+      if (orders[p].grant(b, increment, empty, window_ok, first_from, anchor, late_from))
+        fail({"order: ", orders[p].message});
+    end else begin
+      // keep pop indices in step with grants_taken
+      orders[p].clear();
+      orders[p].pops++;
+    end
+
+    // latency probe
+    if (probe_open[p] && probe_bucket[p] == b) begin
+      int latency;
+      latency = int'(vis - probe_start[p]);
+      probe_open[p] = 0;
+      latency_samples++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("latency: port %0d bucket %0d idle latency %0d cycles (limit %0d)", p, b, latency, LATENCY_LIMIT));
+    end
+
+    // accounting
+    gnt_total[p][b] = g_after;
+    port_backlog[p] -= bytes;
+    credit_out[p] += bytes;
+    if (enq_total[p][b] == g_after)
+      active_count[p]--;
+    bucket_grants[p][b]++;
+    grants_taken[p]++;
+    lb_of_pop[p][(grants_taken[p] - 1) % 256] = pop_lb;
+    last_grant_cycle[p] = cycle;
+
+    lb_prev[p][b] = lb_last[p][b];
+    lb_last[p][b] = pop_lb;
+    vis_last[p][b] = vis;
+    if (empty) begin
+      seg_grants[p][b] = 0;
+      empty_vis[p][b] = vis;
+      act_lb[p][b] = pop_lb;
+      act_accept[p][b] = -1;
+      if (enq_total[p][b] > g_after)
+        act_accept[p][b] = first_accept_since(p, b, vis - 2);
+      prune_history(p, b, pop_lb - in_lag - 2);
+    end else begin
+      seg_grants[p][b] = k;
+      if (lb_prev[p][b] >= 0)
+        prune_history(p, b, lb_prev[p][b] - in_lag - 2);
+    end
+
+    // buffer manager sends whole packets, returns the rest
+    remaining = bytes;
+    sent = 0;
+    while (packets[p][b].size() > 0 && packets[p][b][0] <= remaining) begin
+      remaining -= packets[p][b][0];
+      sent += packets[p][b][0];
+      void'(packets[p][b].pop_front());
+    end
+    if (sent == 0) begin
+      no_packet_grants++;
+      empty_handed[p][b]++;
+      if (empty_handed[p][b] == 64)
+        fail($sformatf("liveness: port %0d bucket %0d: 64 grants in a row sent no packet (last %0d bytes, head packet %0d bytes, %0d bytes queued)",
+                       p, b, bytes, packets[p][b].size() > 0 ? packets[p][b][0] : 0, enq_total[p][b] - gnt_total[p][b]));
+    end else
+      empty_handed[p][b] = 0;
+    if (remaining > 0)
+      push_return(p, b, remaining);
+    if (sent > 0) begin
+      int due;
+      due = int'((cycle + mac_delay[p] + $urandom_range(0, 7)) % 1024);
+      mac_due[p][due] += sent;
+    end
+  endfunction
+
+  // Earliest cycle in which a grant first shown in cycle vis can have left
+  // the cache: every cycle it waited beyond the path and the queue ahead of
+  // it was a cycle in which the top output was stalled.
+  function automatic longint pop_bound(int p, longint vis);
+    longint target;
+    longint t;
+    target = vis - 2 - GRANT_QUEUE;
+    t = target;
+    while (t > vis - 4000 && t > 0 && t + (stall_cum[p][vis % 4096] - stall_cum[p][t % 4096]) > target)
+      t--;
+    return t;
+  endfunction
+
+  // first event accepted at or after t, or t when the activating event
+  // was already in flight
+  function automatic longint first_accept_since(int p, int b, longint t);
+    foreach (hist_t[p][b][i])
+      if (hist_t[p][b][i] >= t)
+        return hist_t[p][b][i];
+    return t;
+  endfunction
+
+  function automatic longint max_time(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // cycle in which the bucket's enqueued total first reached value
+  function automatic longint first_accept_since_value(int p, int b, longint value);
+    foreach (hist_t[p][b][i])
+      if (hist_e[p][b][i] >= value)
+        return hist_t[p][b][i];
+    return cycle;
+  endfunction
+
+  function automatic longint act_accept_bound(int p, int b);
+    if (act_accept[p][b] >= 0)
+      return act_accept[p][b];
+    return empty_vis[p][b] >= 0 ? empty_vis[p][b] - 2 : cycle;
+  endfunction
+
+  // first pop index from which every pop happened at or after cycle t
+  function automatic longint pops_from(int p, longint t);
+    longint i;
+    i = grants_taken[p];
+    while (i > 0 && i > grants_taken[p] - 255 && lb_of_pop[p][(i - 1) % 256] >= t)
+      i--;
+    return i;
+  endfunction
+
+  function automatic void push_return(int p, int b, int unsigned bytes);
+    event_t ev;
+    ev.word = {$urandom_range(0, 1023), 1'b1, 1'($urandom), 3'(p), 3'($urandom), 14'(bytes), 23'($urandom), 9'(b)};
+    ev.port = p;
+    ev.bucket = b;
+    lane_q[lane_for(p, b)].push_back(ev);
+    returns_queued[p]++;
+  endfunction
+
+  function automatic event_t make_event(int p, bit [31:0] key, bit [2:0] class_id, int unsigned bytes);
+    event_t ev;
+    ev.word = {$urandom_range(0, 1023), 1'b0, epoch[p], 3'(p), class_id, 14'(bytes), key};
+    ev.port = p;
+    ev.bucket = bucket_of_key(p, key, class_id);
+    return ev;
+  endfunction
+
+  // directed packet to a chosen bucket
+  function automatic void push_packet(int p, int b, int unsigned bytes, int variant = 0);
+    event_t ev;
+    ev = make_event(p, key_for(p, b, variant), b >> 6, bytes);
+    lane_q[lane_for(p, b)].push_back(ev);
+  endfunction
+
+  function automatic int unsigned flow_size(int p, flow_t f);
+    int unsigned q;
+    q = quantum[p][f.class_id];
+    return f.size > q ? q : f.size;
+  endfunction
+
+  function automatic int unsigned pick_size();
+    return PACKET_SIZES[$urandom_range(0, 5)];
+  endfunction
+
+  function automatic void generate_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      flow_t f;
+      event_t ev;
+      int lane;
+      if (!gen_on[p] || flows[p].size() == 0 || $urandom_range(0, 999) >= gen_permille[p])
+        continue;
+      f = flows[p][$urandom_range(0, flows[p].size() - 1)];
+      lane = lane_for(p, f.bucket);
+      if (lane_q[lane].size() >= lane_depth) begin
+        gen_skipped++;
+        continue;
+      end
+      ev = make_event(p, f.key, f.class_id, flow_size(p, f));
+      lane_q[lane].push_back(ev);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core clock cycle. On the falling edge the outputs already hold their
+  // values for the next rising edge, so the bench drives its inputs first and
+  // then settles the handshakes that this rising edge will complete.
+
+
+  always @(negedge clk) begin
+    if (running)
+      core_cycle();
+  end
+
+  task automatic core_cycle();
+    bit judge;
+    bit ready_allowed;
+
+    judge = rst_n && core_reset_seen == 0 && cycle > release_cycle + 3;
+
+    // core reset seen by the bench
+    if (!rst_n && !core_reset_seen) begin
+      core_reset_seen = 1;
+      reset_assert_cycle = cycle;
+      clear_traffic_state();
+      reset_config();
+    end
+    if (rst_n && core_reset_seen) begin
+      core_reset_seen = 0;
+      release_cycle = cycle;
+    end
+
+    // no transfer while the logic behind a port is in reset or clearing
+    ready_allowed = rst_n && !core_reset_seen && cycle >= release_cycle + CLEAR_CYCLES && pools_started == PORTS;
+    if (cycle > reset_assert_cycle + 3 && !ready_allowed && enq_ready != 0)
+      fail($sformatf("reset: enq_ready = %02h while the core is in reset, clearing or without credit pools (release at cycle %0d, %0d pools written)",
+                     enq_ready, release_cycle, pools_started));
+    for (int p = 0; p < PORTS; p++)
+      if (cycle > reset_assert_cycle + 3 && gnt_valid[p] && (!rst_n || core_reset_seen || !pool_started[p]))
+        fail($sformatf("reset: gnt_valid[%0d] before port %0d's credit pool is written", p, p));
+
+    // grants
+    for (int p = 0; p < PORTS; p++)
+      gnt_ready[p] = $urandom_range(0, 999) >= stall_permille[p];
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] word;
+      bit stalled;
+      word = gnt_data[32 * p +: 32];
+      stalled = judge && gnt_valid[p] && !gnt_ready[p];
+      stall_total[p] += stalled;
+      stall_cum[p][cycle % 4096] = stall_total[p];
+      stall64[p] -= stall_bits[p][cycle % 64];
+      stall_bits[p][cycle % 64] = stalled;
+      stall64[p] += stalled;
+      if (!judge)
+        held[p] = 0;
+      else begin
+        if (held[p] && (!gnt_valid[p] || word != held_word[p]))
+          fail($sformatf("grant hold: port %0d grant %08h changed to valid=%0b %08h while gnt_ready was low", p, held_word[p], gnt_valid[p], word));
+        if (gnt_valid[p]) begin
+          longint vis;
+          vis = held[p] ? held_vis[p] : cycle;
+          if (gnt_ready[p]) begin
+            held[p] = 0;
+            take_grant(p, word, vis);
+          end else begin
+            held[p] = 1;
+            held_word[p] = word;
+            held_vis[p] = vis;
+          end
+        end else
+          held[p] = 0;
+      end
+      pops_at[p][cycle % 1024] = grants_taken[p];
+      if (active_count[p] > CACHE_MIN)
+        over_time[p] = cycle;
+    end
+    check_probes();
+
+    // MAC credit returns
+    for (int p = 0; p < PORTS; p++) begin
+      mac_pending[p] += mac_due[p][cycle % 1024];
+      mac_due[p][cycle % 1024] = 0;
+      crd_valid[p] = 0;
+      crd_data[16 * p +: 16] = 16'($urandom);
+      if (injected_credit[p] != 0) begin
+        crd_valid[p] = 1;
+        crd_data[16 * p +: 16] = 16'(injected_credit[p]);
+      end
+      if (!mac_hold[p] && mac_pending[p] > 0) begin
+        longint amount;
+        amount = mac_pending[p] > 65535 ? 65535 : mac_pending[p];
+        crd_valid[p] = 1;
+        crd_data[16 * p +: 16] = 16'(amount);
+        mac_pending[p] -= amount;
+        mac_sent[p] += amount;
+        credit_in[p] += amount;
+      end
+      credit_in_hist[p][cycle % 64] = credit_in[p];
+    end
+
+    // enqueues, held until taken
+    generate_traffic();
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_q[i].size() > 0) begin
+        enq_valid[i] = 1;
+        enq_data[64 * i +: 64] = lane_q[i][0].word;
+        if (enq_ready[i] && ready_allowed) begin
+          event_t ev;
+          ev = lane_q[i].pop_front();
+          accept_event(i, ev);
+        end
+      end else begin
+        enq_valid[i] = 0;
+        enq_data[64 * i +: 64] = {$urandom, $urandom};
+      end
+    end
+    if (count_accepts)
+      offered_cycles++;
+    cycle++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register ring master. The node is the only one on the bench's ring,
+  // and its ring_out comes back here.
+
+  always @(negedge ring_clk) begin
+    if (running)
+      ring_step();
+  end
+
+  task automatic ring_step();
+    ring_cycle++;
+
+    // receive
+    if (!ring_rst_n) begin
+      rx_count = 0;
+    end else if (ring_out_valid) begin
+      rx_beat[rx_count] = ring_out_data;
+      rx_count++;
+      if (rx_count == 4) begin
+        frame_t f;
+        f.kind = rx_beat[0][15:14];
+        f.hop = rx_beat[0][13:8];
+        f.tag = rx_beat[0][7:0];
+        f.addr = rx_beat[1];
+        f.data = {rx_beat[2], rx_beat[3]};
+        ring_rx_q.push_back(f);
+        ring_rx_at.push_back(ring_cycle);
+        rx_count = 0;
+      end
+    end else if (rx_count != 0) begin
+      if (ring_checks_on)
+        fail($sformatf("ring: frame of %0d beats on ring_out, frames are 4 consecutive beats", rx_count));
+      rx_count = 0;
+    end
+
+    // Transmit. The master is the upstream node, which takes the ring reset
+    // through its own two-flop synchronizer, so its first beat after a ring
+    // reset comes two ring cycles after the release.
+    if (!ring_rst_n)
+      ring_quiet = 2;
+    if (!ring_rst_n || ring_quiet > 0) begin
+      if (ring_rst_n)
+        ring_quiet--;
+      tx_busy = 0;
+      ring_in_valid = 0;
+      ring_in_data = 16'($urandom);
+      return;
+    end
+    if (!tx_busy && ring_tx_q.size() > 0) begin
+      tx_frame = ring_tx_q.pop_front();
+      tx_busy = 1;
+      tx_beat = 0;
+    end
+    if (tx_busy) begin
+      ring_in_valid = 1;
+      case (tx_beat)
+        0: ring_in_data = {tx_frame.kind, tx_frame.hop, tx_frame.tag};
+        1: ring_in_data = tx_frame.addr;
+        2: ring_in_data = tx_frame.data[31:16];
+        default: ring_in_data = tx_frame.data[15:0];
+      endcase
+      tx_beat++;
+      if (tx_beat == 4) begin
+        tx_busy = 0;
+        tx_done_at = ring_cycle;
+      end
+    end else begin
+      ring_in_valid = 0;
+      ring_in_data = 16'($urandom);
+    end
+  endtask
+
+  function automatic bit [15:0] part_addr(int p, int offset);
+    return 16'h8000 | 16'(p << 12) | 16'(offset);
+  endfunction
+
+  // One request and its response. ok is 0 when no response came.
+  // The master has one request outstanding, so concurrent callers queue.
+  task automatic ring_access(input bit is_read, input bit [15:0] addr, input bit [31:0] data,
+                             output bit [31:0] rdata, output bit ok, output int wait_cycles,
+                             input int timeout = RING_TIMEOUT);
+    while (ring_busy)
+      @(negedge ring_clk);
+    ring_busy = 1;
+    ring_exchange(is_read, addr, data, rdata, ok, wait_cycles, timeout);
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_exchange(input bit is_read, input bit [15:0] addr, input bit [31:0] data,
+                               output bit [31:0] rdata, output bit ok, output int wait_cycles,
+                               input int timeout);
+    frame_t f;
+    longint sent_at;
+    int abandon;
+    abandon = ring_abandon;
+    f.kind = is_read ? 2'd1 : 2'd0;
+    f.hop = 0;
+    f.tag = next_tag;
+    next_tag++;
+    f.addr = addr;
+    f.data = data;
+    ok = 0;
+    rdata = 0;
+    wait_cycles = 0;
+    tx_done_at = -1;
+    while (ring_rx_q.size() > 0) begin
+      frame_t stray;
+      stray = ring_rx_q.pop_front();
+      void'(ring_rx_at.pop_front());
+      if (ring_checks_on)
+        fail($sformatf("ring: frame kind %0d tag %0d addr %04h arrived with no request outstanding", stray.kind, stray.tag, stray.addr));
+    end
+    ring_tx_q.push_back(f);
+    while (tx_done_at < 0) begin
+      @(negedge ring_clk);
+      if (!ring_rst_n || abandon != ring_abandon)
+        return;
+    end
+    sent_at = tx_done_at;
+    while (ring_cycle - sent_at <= timeout) begin
+      @(negedge ring_clk);
+      if (abandon != ring_abandon)
+        return;
+      while (ring_rx_q.size() > 0) begin
+        frame_t r;
+        longint at;
+        r = ring_rx_q.pop_front();
+        at = ring_rx_at.pop_front();
+        if (r.tag != f.tag || r.kind != f.kind + 2) begin
+          if (ring_checks_on)
+            fail($sformatf("ring: unexpected frame kind %0d tag %0d addr %04h while waiting for tag %0d", r.kind, r.tag, r.addr, f.tag));
+          continue;
+        end
+        if (r.hop != 0 || r.addr != f.addr)
+          fail($sformatf("ring: response to tag %0d has hop %0d addr %04h, sent addr %04h", f.tag, r.hop, r.addr, f.addr));
+        if (!is_read && r.data != data)
+          fail($sformatf("ring: write response to %04h carries %08h, written %08h", addr, r.data, data));
+        ok = 1;
+        rdata = r.data;
+        // counted from the request's last beat to the response's first
+        wait_cycles = int'(at - sent_at) - 3;
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(bit [15:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit ok;
+    int waited;
+    ring_access(0, addr, data, rdata, ok, waited);
+    if (!ok)
+      fail($sformatf("ring: no response to a write of %08h to %04h", data, addr));
+  endtask
+
+  task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
+    bit ok;
+    int waited;
+    ring_access(1, addr, 0, data, ok, waited);
+    if (!ok)
+      fail($sformatf("ring: no response to a read of %04h", addr));
+    else if (ring_checks_on && waited > READ_BOUND)
+      fail($sformatf("ring: read of %04h answered after %0d ring cycles (bound %0d)", addr, waited, READ_BOUND));
+  endtask
+
+  task automatic expect_reg(bit [15:0] addr, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if (value != expected)
+      fail($sformatf("register: %s at %04h reads %08h, expected %08h", what, addr, value, expected));
+  endtask
+
+  // configuration writes keep the bench's copies
+  task automatic set_quantum(int p, int class_id, int unsigned bytes);
+    reg_write(part_addr(p, class_id), bytes);
+    quantum[p][class_id] = bytes;
+  endtask
+
+  task automatic set_weight(int p, int b, int unsigned w);
+    weight_old[p][b] = weight[p][b];
+    weight_unsettled[p][b] = -1;
+    reg_write(part_addr(p, 'h200 + b), w);
+    weight[p][b] = w == 0 ? 1 : w;
+    // computations already in flight keep the old weight
+    weight_unsettled[p][b] = 3;
+  endtask
+
+  task automatic set_rate(int unsigned rate);
+    reg_write(16'h0001, rate);
+    vtime_rate = rate;
+  endtask
+
+  task automatic set_seed(int p, int which, bit [31:0] value);
+    reg_write(part_addr(p, 'h8 + which), value);
+    seed_reg[p][which] = value;
+  endtask
+
+  task automatic write_pool(int p, int unsigned bytes);
+    pool_sum[p] += bytes;
+    credit_in[p] += bytes;
+    if (!pool_started[p]) begin
+      pool_started[p] = 1;
+      pool_start_cycle[p] = cycle;
+      pools_started++;
+    end
+    reg_write(16'h0010 + 16'(p), bytes);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets, asserted between clock edges with both clocks running
+
+  task automatic pulse_resets(bit core, bit ring, real length_ns);
+    if (core)
+      rst_n = 0;
+    if (ring)
+      ring_rst_n = 0;
+    #(length_ns);
+    if (core)
+      rst_n = 1;
+    if (ring)
+      ring_rst_n = 1;
+  endtask
+
+  // Registers after a core reset, then the pools that open the block.
+  task automatic bring_up(int unsigned pool, int unsigned rate);
+    wait_cycles(4);
+    while (cycle < release_cycle + 8)
+      wait_cycles(1);
+    if (rate != vtime_rate)
+      set_rate(rate);
+    for (int p = 0; p < PORTS; p++)
+      write_pool(p, pool);
+  endtask
+
+  task automatic check_reset_values();
+    expect_reg(16'h0000, 32'h434F4853, "ID");
+    expect_reg(16'h0001, 32'h10, "VTIME_RATE");
+    expect_reg(part_addr(3, 0), QUANTUM_RESET, "QUANTUM");
+    expect_reg(part_addr(5, 'h9), SEED1_RESET, "SEED1");
+    expect_reg(part_addr(6, 'h200 + 77), 1, "WEIGHT");
+    expect_reg(16'h0012, 0, "CREDIT_POOL");
+    expect_reg(16'h0034, 0, "GRANT_COUNT");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Flows
+
+  function automatic void add_flow(int p, bit [31:0] key, bit [2:0] class_id, int unsigned size);
+    flow_t f;
+    f.key = key;
+    f.class_id = class_id;
+    f.size = size;
+    f.bucket = bucket_of_key(p, key, class_id);
+    flows[p].push_back(f);
+  endfunction
+
+  // flows spread over the given buckets, several flows per bucket
+  // size 0 picks one size per bucket
+  function automatic void flows_on_buckets(int p, int buckets[$], int per_bucket, int unsigned size);
+    foreach (buckets[i]) begin
+      int unsigned bucket_size;
+      bucket_size = size == 0 ? pick_size() : size;
+      for (int v = 0; v < per_bucket; v++)
+        add_flow(p, key_for(p, buckets[i], v + 1), buckets[i] >> 6, bucket_size);
+    end
+  endfunction
+
+  function automatic void random_buckets(output int buckets[$], input int count, input int stride, input int avoid);
+    buckets.delete();
+    while (buckets.size() < count) begin
+      int b;
+      bit seen;
+      b = $urandom_range(0, BUCKETS / stride - 1) * stride;
+      seen = b == avoid;
+      foreach (buckets[i])
+        if (buckets[i] == b)
+          seen = 1;
+      if (!seen)
+        buckets.push_back(b);
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 0;
+  endfunction
+
+  function automatic void start_traffic(int permille);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 1;
+      gen_permille[p] = permille;
+    end
+  endfunction
+
+  function automatic void set_stalls(int permille);
+    for (int p = 0; p < PORTS; p++)
+      stall_permille[p] = permille;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // End of run: every byte granted, every credit back
+
+  task automatic drain(int limit);
+    longint start;
+    bit busy;
+    stop_traffic();
+    set_stalls(0);
+    for (int p = 0; p < PORTS; p++)
+      mac_hold[p] = 0;
+    start = cycle;
+    do begin
+      wait_cycles(16);
+      busy = 0;
+      for (int i = 0; i < LANES; i++)
+        busy |= lane_q[i].size() > 0;
+      for (int p = 0; p < PORTS; p++)
+        busy |= port_backlog[p] != 0 || returns_queued[p] != 0 || mac_in_flight(p) != 0;
+    end while (busy && cycle - start < limit);
+    wait_cycles(64);
+    if (busy) begin
+      string text;
+      text = "";
+      for (int i = 0; i < LANES; i++)
+        text = {text, $sformatf(" lane%0d:%0d", i, lane_q[i].size())};
+      for (int p = 0; p < PORTS; p++)
+        text = {text, $sformatf(" port%0d:%0d/%0d/%0d", p, port_backlog[p], returns_queued[p], mac_in_flight(p))};
+      fail({"drain: not done after the limit:", text});
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int shown;
+      shown = 0;
+      for (int b = 0; b < BUCKETS; b++)
+        if (enq_total[p][b] != gnt_total[p][b] && shown < 4) begin
+          fail($sformatf("conservation: port %0d bucket %0d keeps %0d of %0d enqueued bytes after the drain",
+                         p, b, enq_total[p][b] - gnt_total[p][b], enq_total[p][b]));
+          shown++;
+        end
+      for (int b = 0; b < BUCKETS; b++)
+        if (packets[p][b].size() != 0 && enq_total[p][b] == gnt_total[p][b])
+          fail($sformatf("bench: port %0d bucket %0d has %0d packets unsent with no backlog", p, b, packets[p][b].size()));
+    end
+  endtask
+
+  function automatic longint mac_in_flight(int p);
+    longint total;
+    total = mac_pending[p];
+    for (int i = 0; i < 1024; i++)
+      total += mac_due[p][i];
+    return total;
+  endfunction
+
+  // registers that must match the bench's books once everything is back
+  task automatic final_registers();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_reg(part_addr(p, 'hA), 32'(pool_sum[p]), $sformatf("CREDIT of port %0d after the drain", p));
+      expect_reg(16'h0030 + 16'(p), 32'(grants_taken[p]), $sformatf("GRANT_COUNT of port %0d", p));
+    end
+    expect_reg(16'h0022, 32'(mac_sent[2]), "CREDIT_RETURNED of port 2");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  function automatic void grant_window_start(output longint taken[PORTS], output longint at);
+    foreach (taken[p])
+      taken[p] = grants_taken[p];
+    at = cycle;
+  endfunction
+
+  // Sustained workload: a dozen buckets per port with mixed packets, a
+  // stall phase that builds deep backlogs, the saturated phase that gives
+  // the grant rate, then single packets on idle ports for the latency.
+  task automatic run_workload();
+    int buckets[$];
+    longint taken[PORTS];
+    longint window_at;
+    longint total;
+    int window;
+    int permille;
+
+    // One packet per grant (Q equal to the packet size), so that a port fed
+    // at one event per cycle keeps its backlog through the saturated phase.
+    // Most packets are small, as on a real link, and the flows are spread so
+    // that every bucket is fed at least as fast as it is served.
+    bring_up(32'h100000, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      set_quantum(p, 0, 64);
+      set_quantum(p, 1, 1500);
+    end
+    for (int p = 0; p < PORTS; p += 2)
+      set_weight(p, 64 + 5 * p, 2 + p / 2);
+    for (int p = 0; p < PORTS; p++) begin
+      random_buckets(buckets, 4, 1, -1);
+      foreach (buckets[i])
+        buckets[i] = buckets[i] % 64;
+      flows_on_buckets(p, buckets, 8, 64);
+      random_buckets(buckets, 6, 1, -1);
+      foreach (buckets[i])
+        buckets[i] = 64 + buckets[i] % 64;
+      if (p % 2 == 0)
+        buckets[0] = 64 + 5 * p;
+      flows_on_buckets(p, buckets, 1, 1500);
+      random_buckets(buckets, 2, 1, -1);
+      foreach (buckets[i])
+        buckets[i] = 384 + buckets[i] % 64;
+      flows_on_buckets(p, buckets, 1, 9216);
+    end
+
+    // ramp
+    start_traffic(600);
+    set_stalls(50);
+    wait_cycles(1500);
+
+    // grant path stalled while every port fills
+    start_traffic(1000);
+    set_stalls(1000);
+    wait_cycles(2500);
+
+    // saturated phase
+    set_stalls(0);
+    wait_cycles(40);
+    grant_window_start(taken, window_at);
+    window = 1500;
+    wait_cycles(window);
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total += grants_taken[p] - taken[p];
+      note($sformatf("workload: port %0d granted %0d times in the %0d-cycle saturated window", p, grants_taken[p] - taken[p], window));
+      if (port_backlog[p] < 64 * 1024)
+        note($sformatf("workload: port %0d backlog fell to %0d bytes in the saturated phase", p, port_backlog[p]));
+    end
+    permille = int'(total * 1000 / (PORTS * window));
+    $display("FIGURE grant_rate_permille %0d", permille);
+
+    // tail with stalls
+    start_traffic(500);
+    set_stalls(100);
+    wait_cycles(1000);
+    drain(20000);
+
+    // seed change on empty buckets, as the buffer manager does it
+    for (int p = 0; p < 4; p++) begin
+      epoch[p] = 1;
+      foreach (flows[p][i])
+        flows[p][i].bucket = bucket_of_key(p, flows[p][i].key, flows[p][i].class_id);
+    end
+    set_seed(4, 0, 32'h5EED_0004);
+    foreach (flows[4][i])
+      flows[4][i].bucket = bucket_of_key(4, flows[4][i].key, flows[4][i].class_id);
+
+    // idle latency: one packet per port and round, each on its own lane
+    worst_latency = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        flow_t f;
+        event_t ev;
+        f = flows[p][$urandom_range(0, flows[p].size() - 1)];
+        ev = make_event(p, f.key, f.class_id, flow_size(p, f));
+        lane_q[(p + round) % LANES].push_back(ev);
+      end
+      wait_cycles(48);
+    end
+    $display("FIGURE idle_latency_cycles %0d", worst_latency);
+    if (latency_samples < 32)
+      fail($sformatf("latency: only %0d idle probes were timed", latency_samples));
+    drain(4000);
+    final_registers();
+  endtask
+
+  // Line rate: 64-byte packets with uniform random ports on every lane
+  task automatic run_line_rate();
+    longint gaps;
+    longint first;
+    int permille;
+
+    bring_up(32'h100000, 2);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 64; i++)
+        add_flow(p, $urandom, 3'($urandom), 64);
+
+    // every lane offered an event every cycle
+    lane_depth = 4;
+    fill_lanes_until(cycle + 200);
+    accepted_events = 0;
+    offered_cycles = 0;
+    count_accepts = 1;
+    fill_lanes_until(cycle + 2000);
+    count_accepts = 0;
+    permille = int'(accepted_events * 1000 / (LANES * offered_cycles));
+    $display("FIGURE accepted_events_permille %0d", permille);
+    if (permille < 700)
+      fail($sformatf("line rate: %0d events accepted per 1000 lane-cycles, 64-byte line rate needs 700", permille));
+    drain(20000);
+
+    // one lane alone feeding one port must be taken every cycle
+    for (int pair = 0; pair < 3; pair++) begin
+      int lane;
+      int p;
+      int buckets[$];
+      lane = (3 * pair + 1) % LANES;
+      p = (pair * 5 + 2) % PORTS;
+      lane_of_port[p] = lane;
+      random_buckets(buckets, 8, 1, -1);
+      for (int i = 0; i < 300; i++)
+        push_packet(p, buckets[i % 8], 64, i);
+      first = -1;
+      gaps = 0;
+      while (lane_q[lane].size() > 0) begin
+        wait_cycles(1);
+        if (first < 0 && lane_last_accept[lane] == cycle - 1)
+          first = cycle;
+        else if (first >= 0 && lane_q[lane].size() > 0 && lane_last_accept[lane] != cycle - 1)
+          gaps++;
+      end
+      if (gaps != 0)
+        fail($sformatf("line rate: lane %0d alone feeding port %0d missed %0d cycles of 300 events", lane, p, gaps));
+      lane_of_port[p] = -1;
+      drain(4000);
+    end
+    final_registers();
+  endtask
+
+  task automatic fill_lanes_until(longint end_cycle);
+    while (cycle < end_cycle) begin
+      for (int i = 0; i < LANES; i++)
+        while (lane_q[i].size() < lane_depth) begin
+          int p;
+          flow_t f;
+          p = $urandom_range(0, PORTS - 1);
+          f = flows[p][$urandom_range(0, flows[p].size() - 1)];
+          lane_of_port[p] = i;
+          lane_q[i].push_back(make_event(p, f.key, f.class_id, 64));
+          lane_of_port[p] = -1;
+        end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Traffic with mixed packets on every port, at the given load
+  task automatic background_traffic(int buckets_per_port, int permille, int avoid_port, int avoid_bucket);
+    int buckets[$];
+    for (int p = 0; p < PORTS; p++) begin
+      random_buckets(buckets, buckets_per_port, 1, p == avoid_port ? avoid_bucket : -1);
+      flows_on_buckets(p, buckets, 2, 0);
+    end
+    start_traffic(permille);
+  endtask
+
+  // Give up a request that a reset has cancelled
+  task automatic abandon_ring();
+    ring_abandon++;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    tx_busy = 0;
+    ring_tx_q.delete();
+    ring_rx_q.delete();
+    ring_rx_at.delete();
+  endtask
+
+  // A ring access whose reset may cancel it
+  task automatic loose_access(bit is_read, bit [15:0] addr, bit [31:0] data, int timeout);
+    bit [31:0] rdata;
+    bit ok;
+    int waited;
+    ring_access(is_read, addr, data, rdata, ok, waited, timeout);
+  endtask
+
+  // first access after a reset ends, sent in the first ring cycle allowed
+  task automatic first_access(bit [15:0] addr, bit [31:0] expected, string what, int bound);
+    bit [31:0] rdata;
+    bit ok;
+    int waited;
+    ring_access(1, addr, 0, rdata, ok, waited, 400);
+    if (!ok)
+      fail($sformatf("reset: no response to the first access after reset (%s)", what));
+    else begin
+      if (rdata != expected)
+        fail($sformatf("reset: first access after reset reads %s = %08h, expected %08h", what, rdata, expected));
+      if (waited > bound)
+        fail($sformatf("reset: first access after reset answered after %0d ring cycles (bound %0d)", waited, bound));
+      note($sformatf("first access after reset (%s) answered in %0d ring cycles", what, waited));
+    end
+  endtask
+
+  // Core reset alone, in mid-traffic, at the minimum length
+  task automatic run_reset_core();
+    bring_up(32'h40000, 2);
+    background_traffic(10, 600, -1, -1);
+    set_stalls(50);
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(600 + 97 * round);
+
+      // a register request in flight when the reset hits
+      ring_checks_on = 0;
+      fork
+        loose_access(1, 16'h0031, 0, 60);
+      join_none
+      while (!tx_busy)
+        @(negedge ring_clk);
+      #(10.0 * (2 + round) + 1.3 * round);
+      pulse_resets(1, 0, RESET_NS);
+      ring_abandon++;
+
+      // register access and enqueues in the first cycle after the reset
+      first_done = 0;
+      fork
+        begin
+          first_access(16'h0001, 32'h10, "VTIME_RATE", 60);
+          first_done = 1;
+        end
+      join_none
+      start_traffic(1000);
+      wait (first_done);
+      ring_checks_on = 1;
+      check_reset_values();
+      expect_reg(16'h0003, 32'h0000FF00, "STATUS before the pools");
+      expect_reg(part_addr(2, 'hC), 0, "partition STATUS after the clear");
+
+      // a credit return before the pool is written is dropped
+      inject_credit(7, 1000);
+      for (int p = 0; p < PORTS; p++)
+        write_pool(p, 32'h40000);
+      set_rate(2);
+      start_traffic(600);
+    end
+    wait_cycles(1000);
+    drain(20000);
+    final_registers();
+  endtask
+
+  int unsigned injected_credit[PORTS];
+
+  task automatic inject_credit(int p, int unsigned bytes);
+    @(negedge clk);
+    injected_credit[p] = bytes;
+    @(negedge clk);
+    injected_credit[p] = 0;
+  endtask
+
+  // Ring reset alone, swept over a ring-to-core transfer, traffic running
+  task automatic run_reset_ring();
+    int unsigned old_weight;
+    bit [31:0] value;
+    longint taken[PORTS];
+    longint at;
+
+    bring_up(32'h100000, 2);
+    background_traffic(12, 700, 7, 511);
+    set_stalls(50);
+    wait_cycles(500);
+    old_weight = 1;
+    grant_window_start(taken, at);
+
+    for (int position = 0; position < 30; position++) begin
+      int unsigned written;
+      written = 2 + position % 7;
+
+      // the write, and a ring reset at 'position' half ring cycles after its first beat
+      ring_checks_on = 0;
+      @(negedge ring_clk);
+      fork
+        loose_access(0, part_addr(7, 'h200 + 511), written, 30);
+      join_none
+      @(negedge ring_clk);
+      #(5.0 * position + 0.7);
+      pulse_resets(0, 1, RESET_NS);
+      ring_abandon++;
+      ring_rx_q.delete();
+      ring_rx_at.delete();
+
+      // first access after the reset: the write either took effect or not
+      ring_checks_on = 1;
+      begin
+        bit ok;
+        int waited;
+        ring_access(1, part_addr(7, 'h200 + 511), 0, value, ok, waited, 100);
+        if (!ok)
+          fail($sformatf("reset: no response to the first access after a ring reset at position %0d", position));
+        else if (waited > READ_BOUND)
+          fail($sformatf("reset: first access after a ring reset answered after %0d ring cycles", waited));
+        else if (value != old_weight && value != written)
+          fail($sformatf("reset: WEIGHT reads %0d after a ring reset during its write of %0d (was %0d)", value, written, old_weight));
+        else
+          old_weight = value;
+      end
+      wait_cycles(20);
+    end
+
+    // traffic went on through every reset
+    for (int p = 0; p < PORTS; p++)
+      if (grants_taken[p] - taken[p] < (cycle - at) / 8)
+        fail($sformatf("reset: port %0d granted %0d times in %0d cycles of ring resets", p, grants_taken[p] - taken[p], cycle - at));
+
+    forward_checks();
+    drain(20000);
+    final_registers();
+  endtask
+
+  // Requests for other nodes leave with the hop count one lower, a ring
+  // cycle after each beat, and responses pass unchanged.
+  task automatic forward_checks();
+    frame_t f;
+    frame_t r;
+    longint sent;
+    f = '{kind: 1, hop: 3, tag: 8'h5A, addr: 16'h1234, data: 32'hCAFE_F00D};
+    for (int n = 0; n < 2; n++) begin
+      ring_rx_q.delete();
+      ring_rx_at.delete();
+      tx_done_at = -1;
+      ring_tx_q.push_back(f);
+      while (tx_done_at < 0)
+        @(negedge ring_clk);
+      sent = tx_done_at;
+      repeat (4) @(negedge ring_clk);
+      if (ring_rx_q.size() != 1)
+        fail($sformatf("ring: %0d frames came back for a frame passing through", ring_rx_q.size()));
+      else begin
+        r = ring_rx_q.pop_front();
+        if (r.kind != f.kind || r.hop != (f.kind < 2 ? f.hop - 1 : f.hop) || r.tag != f.tag || r.addr != f.addr || r.data != f.data)
+          fail($sformatf("ring: frame kind %0d hop %0d passed as kind %0d hop %0d tag %0h addr %04h data %08h",
+                         f.kind, f.hop, r.kind, r.hop, r.tag, r.addr, r.data));
+        if (ring_rx_at[0] != sent + 1)
+          fail($sformatf("ring: forwarded frame ended %0d ring cycles after the incoming one, expected 1", ring_rx_at[0] - sent));
+      end
+      f = '{kind: 3, hop: 0, tag: 8'hA5, addr: 16'h8001, data: 32'h1357_9BDF};
+    end
+    ring_rx_q.delete();
+    ring_rx_at.delete();
+  endtask
+
+  // Both resets together from a random start and random traffic
+  task automatic run_reset_both();
+    bring_up(32'h20000 + 4096 * $urandom_range(0, 64), $urandom_range(0, 3));
+    background_traffic(6 + $urandom_range(0, 20), $urandom_range(200, 1000), -1, -1);
+    set_stalls($urandom_range(0, 300));
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles($urandom_range(300, 1500));
+      ring_checks_on = 0;
+      if ($urandom_range(0, 1))
+        fork
+          loose_access(1, 16'h0002, 0, 60);
+        join_none
+      #($urandom_range(0, 9999) / 1000.0);
+      pulse_resets(1, 1, RESET_NS);
+      ring_abandon++;
+      ring_tx_q.delete();
+      ring_rx_q.delete();
+      ring_rx_at.delete();
+      first_done = 0;
+      fork
+        begin
+          first_access(16'h0000, 32'h434F4853, "ID", 60);
+          first_done = 1;
+        end
+      join_none
+      start_traffic($urandom_range(300, 1000));
+      set_stalls($urandom_range(0, 300));
+      wait (first_done);
+      ring_checks_on = 1;
+      expect_reg(16'h0001, 32'h10, "VTIME_RATE");
+      for (int p = 0; p < PORTS; p++)
+        write_pool(p, 32'h20000 + 4096 * $urandom_range(0, 64));
+    end
+    wait_cycles(800);
+    drain(20000);
+    final_registers();
+  endtask
+
+  // Credit held at zero for 2^20/R + 1,000 cycles with full caches
+  task automatic run_credit_stall();
+    int old_buckets[$];
+    int full_buckets[$];
+    int late0;
+    int late1;
+    longint release_at;
+    longint stall_start;
+    longint stall_grants[2];
+    longint since_release[BUCKETS];
+    int stall_cycles;
+
+    bring_up(0, 1);
+    for (int p = 0; p < PORTS; p++)
+      if (p > 1)
+        write_pool(p, 0);
+    write_pool(0, 65536);
+    write_pool(1, 65536);
+    random_buckets(old_buckets, 12, 1, -1);
+    random_buckets(full_buckets, 48, 1, -1);
+    late0 = 0;
+    foreach (old_buckets[i])
+      if (old_buckets[i] == late0)
+        late0++;
+    late1 = 0;
+    foreach (full_buckets[i])
+      if (full_buckets[i] == late1)
+        late1 += 7;
+    flows_on_buckets(0, old_buckets, 1, 1152);
+    flows_on_buckets(1, full_buckets, 1, 1152);
+
+    // deep backlogs while the grant path is stalled
+    gen_on[0] = 1;
+    gen_on[1] = 1;
+    gen_permille[0] = 1000;
+    gen_permille[1] = 1000;
+    stall_permille[0] = 1000;
+    stall_permille[1] = 1000;
+    wait_cycles(900);
+    stop_traffic();
+
+    // the MACs keep their credit, so the pools run dry
+    mac_hold[0] = 1;
+    mac_hold[1] = 1;
+    stall_permille[0] = 0;
+    stall_permille[1] = 0;
+    while (cycle - last_grant_cycle[0] < 100 || cycle - last_grant_cycle[1] < 100)
+      wait_cycles(10);
+
+    // fast virtual time, so that the stall spans 2^20 of it
+    set_rate(511);
+    stall_start = cycle;
+    stall_grants[0] = grants_taken[0];
+    stall_grants[1] = grants_taken[1];
+    stall_cycles = (1 << 20) / 511 + 1000;
+    wait_cycles(3 * (1 << 18) / 511);
+    // one packet of a full quantum, which the credit left cannot cover
+    push_packet(0, late0 + 1, 9216);
+    push_packet(1, late1 + 1, 9216);
+    while (cycle < stall_start + stall_cycles - 150)
+      wait_cycles(10);
+    push_packet(0, late0, 9216);
+    push_packet(1, late1, 9216);
+    while (cycle < stall_start + stall_cycles - 100)
+      wait_cycles(10);
+    if (grants_taken[0] != stall_grants[0] || grants_taken[1] != stall_grants[1])
+      fail("credit stall: grants left while the credit was zero");
+
+    // release: tags were floored during the stall
+    set_rate(1);
+    orders[0].restart_all();
+    orders[1].restart_all();
+    for (int b = 0; b < BUCKETS; b++)
+      since_release[b] = 0;
+    release_at = grants_taken[0];
+    mac_hold[0] = 0;
+    mac_hold[1] = 0;
+
+    // the late bucket's tag is above every floored one
+    while (bucket_grants[0][late0] == 0 && cycle < stall_start + stall_cycles + 20000) begin
+      longint earlier[BUCKETS];
+      foreach (old_buckets[i])
+        earlier[old_buckets[i]] = bucket_grants[0][old_buckets[i]];
+      wait_cycles(1);
+      foreach (old_buckets[i])
+        if (bucket_grants[0][old_buckets[i]] != earlier[old_buckets[i]])
+          since_release[old_buckets[i]] = 1;
+      if (bucket_grants[0][late0] != 0)
+        foreach (old_buckets[i])
+          if (!since_release[old_buckets[i]] && enq_total[0][old_buckets[i]] != gnt_total[0][old_buckets[i]])
+            fail($sformatf("credit stall: port 0 bucket %0d activated late in the stall was granted before floored bucket %0d",
+                           late0, old_buckets[i]));
+    end
+    drain(30000);
+    final_registers();
+  endtask
+
+  // Shares of two backlogged buckets with weights 1 and 4
+  task automatic share_check(int p, int heavy, int light, longint count_heavy, longint count_light, string what);
+    real ratio;
+    ratio = count_light == 0 ? 0.0 : real'(count_heavy) / real'(count_light);
+    $display("weights: %s port %0d buckets %0d:%0d granted %0d:%0d (%0.3f)", what, p, heavy, light, count_heavy, count_light, ratio);
+    if (ratio < 3.8 || ratio > 4.2)
+      fail($sformatf("weights: %s port %0d shares %0d:%0d = %0.3f, expected 4:1 within 5%%", what, p, count_heavy, count_light, ratio));
+  endtask
+
+  // The reference model's share for the same backlog
+  function automatic real model_share(int unsigned bytes, int unsigned q, int packets_each, int grants);
+    grant_t g;
+    int count_a;
+    int count_b;
+    shadow.reset();
+    shadow.set_quantum(1, q);
+    shadow.set_weight(64 + 1, 1);
+    shadow.set_weight(64 + 2, 4);
+    shadow.add_credit(32'h7FFF_FFFF);
+    for (int i = 0; i < packets_each; i++) begin
+      shadow.enqueue(64 + 1, bytes, 0);
+      shadow.enqueue(64 + 2, bytes, 0);
+    end
+    count_a = 0;
+    count_b = 0;
+    for (int i = 0; i < grants; i++) begin
+      shadow.set_vtime(0);
+      if (shadow.pop(g))
+        if (g.bucket == 64 + 1)
+          count_a++;
+        else
+          count_b++;
+    end
+    return count_b == 0 ? 0.0 : real'(count_a) / real'(count_b);
+  endfunction
+
+  task automatic preload_pair(int p, int a, int b, int unsigned bytes, int count_a, int count_b);
+    stall_permille[p] = 1000;
+    // interleaved, so that both buckets start together
+    for (int i = 0, j = 0; i < count_a || j < count_b; ) begin
+      if (i < count_a) begin
+        push_packet(p, a, bytes, i);
+        i++;
+      end
+      if (j < count_b && j * count_a <= i * count_b) begin
+        push_packet(p, b, bytes, j);
+        j++;
+      end
+    end
+    while (lane_q[lane_for(p, a)].size() > 0 || lane_q[lane_for(p, b)].size() > 0)
+      wait_cycles(10);
+  endtask
+
+  // grants of a and b among the next n grants of port p
+  task automatic count_grants(int p, int a, int b, int n, output longint count_a, output longint count_b);
+    longint start_a;
+    longint start_b;
+    longint start;
+    start_a = bucket_grants[p][a];
+    start_b = bucket_grants[p][b];
+    start = grants_taken[p];
+    while (grants_taken[p] - start < n)
+      wait_cycles(1);
+    count_a = bucket_grants[p][a] - start_a;
+    count_b = bucket_grants[p][b] - start_b;
+  endtask
+
+  task automatic run_weights();
+    longint count_a;
+    longint count_b;
+    bit [31:0] value;
+    real model;
+    int heavy_set[$];
+
+    bring_up(32'h100000, 0);
+    for (int p = 0; p < 3; p++)
+      set_quantum(p, 1, 1500);
+    set_quantum(2, 2, 64);
+    set_weight(0, 64 + 2, 4);
+    set_weight(2, 64 + 2, 4);
+    set_weight(2, 128 + 2, 4);
+    lane_of_port[0] = 0;
+    lane_of_port[1] = 1;
+    lane_of_port[2] = 2;
+
+    // background traffic with weight writes on ports 3 to 7
+    for (int p = 3; p < PORTS; p++) begin
+      int buckets[$];
+      random_buckets(buckets, 10, 1, -1);
+      flows_on_buckets(p, buckets, 2, 0);
+      gen_on[p] = 1;
+      gen_permille[p] = 500;
+      stall_permille[p] = 100;
+      heavy_set.push_back(buckets[0]);
+    end
+
+    // velocity far too slow: the local time must follow the served tags
+    model = model_share(1500, 1500, 1000, 1000);
+    $display("weights: reference model share %0.3f", model);
+    if (model < 3.8 || model > 4.2)
+      fail($sformatf("weights: reference model gives %0.3f for weights 1 and 4", model));
+    fork
+      preload_pair(0, 64 + 1, 64 + 2, 1500, 900, 260);
+      preload_pair(1, 64 + 1, 64 + 2, 1500, 700, 400);
+    join
+    stall_permille[0] = 0;
+    stall_permille[1] = 0;
+    fork
+      begin
+        count_grants(0, 64 + 1, 64 + 2, 1000, count_a, count_b);
+        share_check(0, 64 + 1, 64 + 2, count_a, count_b, "VTIME_RATE 0");
+      end
+      begin
+        // R7: a weight write to a cached bucket during traffic
+        longint c_a;
+        longint c_b;
+        wait_cycles(150);
+        set_weight(1, 64 + 2, 4);
+        expect_reg(part_addr(1, 'h200 + 64 + 2), 4, "WEIGHT of a cached bucket");
+        wait_cycles(20);
+        count_grants(1, 64 + 1, 64 + 2, 400, c_a, c_b);
+        $display("weights: port 1 after the write granted %0d:%0d", c_a, c_b);
+        if (c_b == 0 || real'(c_a) / real'(c_b) < 3.6 || real'(c_a) / real'(c_b) > 4.4)
+          fail($sformatf("weights: port 1 shares %0d:%0d after W=4 was written to a cached bucket", c_a, c_b));
+      end
+      begin
+        // weight writes to busy buckets on the other ports
+        for (int i = 0; i < heavy_set.size(); i++) begin
+          wait_cycles(100);
+          set_weight(3 + i, heavy_set[i], 3 + i);
+        end
+      end
+    join
+    drain(20000);
+    expect_reg(part_addr(1, 'h200 + 64 + 2), 4, "WEIGHT after the bucket's record went back to the table");
+    foreach (heavy_set[i])
+      expect_reg(part_addr(3 + i, 'h200 + heavy_set[i]), 3 + i, "WEIGHT written during traffic");
+
+    // velocity far too fast, with large and with small packets
+    set_rate(511);
+    order_on[2] = 0;
+    fork
+      preload_pair(0, 64 + 1, 64 + 2, 1500, 900, 260);
+      preload_pair(2, 128 + 1, 128 + 2, 64, 900, 260);
+    join
+    stall_permille[0] = 0;
+    stall_permille[2] = 0;
+    fork
+      begin
+        count_grants(0, 64 + 1, 64 + 2, 1000, count_a, count_b);
+        share_check(0, 64 + 1, 64 + 2, count_a, count_b, "VTIME_RATE 511, 1500-byte packets");
+      end
+      begin
+        longint c_a;
+        longint c_b;
+        count_grants(2, 128 + 1, 128 + 2, 1000, c_a, c_b);
+        share_check(2, 128 + 1, 128 + 2, c_a, c_b, "VTIME_RATE 511, 64-byte packets");
+      end
+    join
+    drain(20000);
+    final_registers();
+  endtask
+
+  // Register reads complete in bounded time under saturated traffic
+  task automatic run_reg_saturation();
+    int buckets[PORTS][$];
+    bit [31:0] value;
+
+    bring_up(32'h100000, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      random_buckets(buckets[p], 64, 1, 511);
+      flows_on_buckets(p, buckets[p], 1, 64);
+    end
+    for (int p = 0; p < PORTS; p += 3)
+      set_weight(p, buckets[p][0], 7);
+    start_traffic(1000);
+    set_stalls(1000);
+    wait_cycles(600);
+    set_stalls(0);
+    wait_cycles(100);
+
+    for (int i = 0; i < 36; i++) begin
+      int p;
+      int b;
+      longint earlier;
+      longint after;
+      p = $urandom_range(0, PORTS - 1);
+      b = buckets[p][$urandom_range(0, 63)];
+      case (i % 6)
+        0: expect_reg(part_addr(p, 'h200 + b), weight[p][b], "WEIGHT under load");
+        1: begin
+          longint bound;
+          bound = enq_total[p][b];
+          earlier = gnt_total[p][b];
+          reg_read(part_addr(p, 'h400 + b), value);
+          if (value > enq_total[p][b] - earlier)
+            fail($sformatf("register: BACKLOG of port %0d bucket %0d reads %0d, at most %0d were queued", p, b, value, enq_total[p][b] - earlier));
+        end
+        2: expect_reg(part_addr(p, 'h600 + 511), 0, "TAG of a bucket that never held bytes");
+        3: begin
+          earlier = grants_taken[p];
+          reg_read(16'h0030 + 16'(p), value);
+          if (value < earlier || value > grants_taken[p])
+            fail($sformatf("register: GRANT_COUNT of port %0d reads %0d, bench counts %0d to %0d", p, value, earlier, grants_taken[p]));
+        end
+        4: begin
+          earlier = mac_sent[p];
+          reg_read(16'h0020 + 16'(p), value);
+          if (value + 4 * 65535 < earlier || value > mac_sent[p])
+            fail($sformatf("register: CREDIT_RETURNED of port %0d reads %0d, bench sent %0d to %0d", p, value, earlier, mac_sent[p]));
+        end
+        default: begin
+          expect_reg(16'h0010 + 16'(p), 32'(pool_sum[p]), "CREDIT_POOL");
+          expect_reg(16'h0003, 32'h0000FFFF, "STATUS");
+        end
+      endcase
+    end
+    drain(20000);
+    final_registers();
+  endtask
+
+  // All traffic on even buckets, most of it on flow-state bank 0 and
+  // backlog macro 0
+  task automatic run_even_buckets();
+    bring_up(32'h100000, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      int buckets[$];
+      random_buckets(buckets, 32, 4, -1);
+      flows_on_buckets(p, buckets, 1, 64);
+      random_buckets(buckets, 16, 4, -1);
+      foreach (buckets[i])
+        buckets[i] += 2;
+      flows_on_buckets(p, buckets, 1, 576);
+    end
+    in_lag = 512;
+    empty_lag = 512;
+    start_traffic(1000);
+    set_stalls(200);
+    wait_cycles(3000);
+    set_stalls(600);
+    wait_cycles(1000);
+    drain(30000);
+    final_registers();
+  endtask
+
+  // Meeting requests: R3 row collisions, R4 enqueue on the emptying head,
+  // the frozen next grant under line-rate enqueues, and the remainder case
+  task automatic run_collisions();
+    longint taken;
+    longint start;
+
+    bring_up(32'h100000, 2);
+    write_pool(2, 65536 - 32'h100000 + 32'h100000);
+    set_quantum(6, 1, 1500);
+    for (int p = 0; p < 4; p++)
+      lane_of_port[p] = p;
+    for (int p = 4; p < PORTS; p++)
+      lane_of_port[p] = p;
+
+    // R3: buckets in pairs that share a backlog word, ports 0 and 1
+    for (int p = 0; p < 2; p++) begin
+      int buckets[$];
+      random_buckets(buckets, 20, 4, -1);
+      for (int i = 0; i < 20; i++)
+        buckets.push_back(buckets[i] ^ 2);
+      flows_on_buckets(p, buckets, 1, 64);
+      gen_on[p] = 1;
+      gen_permille[p] = 1000;
+      stall_permille[p] = 300;
+    end
+    in_lag = 512;
+
+    // remainder: 5,000-byte packets, Q = 9,216, port 2
+    begin
+      int buckets[$];
+      random_buckets(buckets, 24, 1, -1);
+      foreach (buckets[i])
+        buckets[i] = buckets[i] % 64;
+      flows_on_buckets(2, buckets, 1, 5000);
+      gen_on[2] = 1;
+      gen_permille[2] = 300;
+    end
+
+    fork
+      // R4 sweep on ports 4, 5 and 7: the second packet meets the first one's pop
+      begin
+        for (int p = 4; p < PORTS; p++)
+          if (p != 6)
+            empty_lag = 512;
+        for (int d = 0; d < 16; d++) begin
+          for (int p = 4; p < PORTS; p++)
+            if (p != 6)
+              push_packet(p, 16 * d + p, 64);
+          wait_cycles(d);
+          for (int p = 4; p < PORTS; p++)
+            if (p != 6)
+              push_packet(p, 16 * d + p, 64 + d);
+          wait_cycles(40 - d);
+        end
+      end
+
+      // frozen next grant on port 6
+      begin
+        longint misses;
+        stall_permille[6] = 1000;
+        for (int b = 0; b < 6; b++)
+          for (int i = 0; i < 100; i++)
+            push_packet(6, 64 + 8 * b + 3, 1500, i);
+        for (int i = 0; i < 100; i++)
+          push_packet(6, 1, 64, i);
+        while (lane_q[6].size() > 0)
+          wait_cycles(10);
+        stall_permille[6] = 0;
+        wait_cycles(30);
+        taken = grants_taken[6];
+        start = cycle;
+        for (int i = 0; i < 800; i++) begin
+          push_packet(6, 1, 64, i);
+          wait_cycles(1);
+        end
+        misses = 800 - (grants_taken[6] - taken);
+        $display("collisions: port 6 head fed at line rate, %0d grants in %0d cycles", grants_taken[6] - taken, cycle - start);
+        if (grants_taken[6] - taken < 760)
+          fail($sformatf("frozen next grant: port 6 granted %0d times in %0d cycles while its head took an enqueue every cycle",
+                         grants_taken[6] - taken, cycle - start));
+      end
+
+      // remainder case must keep granting
+      begin
+        wait_cycles(600);
+        for (int w = 0; w < 8; w++) begin
+          longint earlier;
+          earlier = grants_taken[2];
+          wait_cycles(250);
+          if (grants_taken[2] == earlier && port_backlog[2] > 0)
+            fail($sformatf("remainder: port 2 made no grant in 250 cycles with %0d bytes queued", port_backlog[2]));
+        end
+      end
+    join
+    $display("collisions: %0d grants sent no packet", no_packet_grants);
+    drain(30000);
+    final_registers();
+  endtask
+
+  // One bucket alone per port at line rate with a deep backlog
+  task automatic run_one_bucket();
+    int bucket[PORTS];
+    longint misses[PORTS];
+    bring_up(32'h100000, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      set_quantum(p, 3, p == PORTS - 1 ? 1152 : 1500);
+      lane_of_port[p] = p;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      bucket[p] = 192 + $urandom_range(0, 63);
+      add_flow(p, key_for(p, bucket[p], 1), 3, p == PORTS - 1 ? 1152 : 1500);
+    end
+    start_traffic(1000);
+    set_stalls(1000);
+    wait_cycles(700);
+    set_stalls(0);
+    start_traffic(700);
+    wait_cycles(40);
+    foreach (misses[p])
+      misses[p] = 0;
+    for (int i = 0; i < 1500; i++) begin
+      wait_cycles(1);
+      for (int p = 0; p < PORTS; p++)
+        if (!gnt_valid[p])
+          misses[p]++;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (misses[p] != 0)
+        fail($sformatf("one bucket: port %0d bucket %0d had no grant in %0d of 1500 cycles with a deep backlog", p, bucket[p], misses[p]));
+    drain(20000);
+    final_registers();
+  endtask
+
+  task automatic run_test(string name);
+    note($sformatf("run %s, seed %0d, clock %0.3f ns", name, seed, clk_period));
+    case (name)
+      "workload": run_workload();
+      "line_rate": run_line_rate();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "credit_stall": run_credit_stall();
+      "weights": run_weights();
+      "reg_saturation": run_reg_saturation();
+      "even_buckets": run_even_buckets();
+      "collisions": run_collisions();
+      "one_bucket": run_one_bucket();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+    note($sformatf("%0d cycles, %0d idle latency samples (%0d dropped for contention), worst %0d, order constraints %0d",
+                   cycle, latency_samples, probes_dropped, worst_latency, order_constraints()));
+  endtask
+
+  function automatic longint order_constraints();
+    longint total;
+    total = 0;
+    foreach (orders[p])
+      total += orders[p].constraints;
+    return total;
+  endfunction
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (running);
+    while (cycle < limit)
+      #1000;
+    $display("BENCH FAIL watchdog: run %s still going at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    release_cycle = 1 << 30;
+    reset_assert_cycle = 0;
+    core_reset_seen = 0;
+    in_lag = 64;
+    empty_lag = 64;
+    lane_depth = 8;
+    gen_skipped = 0;
+    no_packet_grants = 0;
+    accepted_events = 0;
+    offered_cycles = 0;
+    count_accepts = 0;
+    worst_latency = 0;
+    latency_samples = 0;
+    probes_dropped = 0;
+    next_tag = 0;
+    tx_busy = 0;
+    rx_count = 0;
+    ring_checks_on = 1;
+    ring_abandon = 0;
+    ring_busy = 0;
+    ring_quiet = 0;
+    first_done = 0;
+    vtime_rate = 'h10;
+    for (int p = 0; p < PORTS; p++) begin
+      order_on[p] = 1;
+      gen_on[p] = 0;
+      gen_permille[p] = 0;
+      mac_hold[p] = 0;
+      mac_delay[p] = 40 + 4 * p;
+      stall_permille[p] = 0;
+      lane_of_port[p] = -1;
+      injected_credit[p] = 0;
+      flows[p].delete();
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    build_key_tables();
+    clear_traffic_state();
+    reset_config();
+    shadow = new();
+
+    // both resets at the minimum length from whatever state the design starts in
+    #(3.3);
+    running = 1;
+    core_reset_seen = 0;
+    pulse_resets(1, 1, RESET_NS);
+    wait_cycles(2);
+
+    run_test(test_name);
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
