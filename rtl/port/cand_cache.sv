@@ -9,7 +9,7 @@
 module cand_cache
   import coho_port_pkg::*;
 #(
-  parameter int DEPTH = 24
+  parameter int DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -23,6 +23,8 @@ module cand_cache
   input  next_result_t     next_result,
   output next_request_t    next_request,
 
+  input  logic             lookup_valid,
+  input  logic [8:0]       lookup_bucket,
   input  owner_op_t        owner_op,
   output owner_view_t      owner_view,
 
@@ -40,6 +42,7 @@ module cand_cache
   output logic             backlog_writeback_valid,
   output logic             writeback_emptied,
   output logic [8:0]       writeback_bucket,
+  output logic [19:0]      writeback_tag,
   output logic [41:0]      writeback_word,
   output logic [23:0]      writeback_backlog,
 
@@ -49,8 +52,12 @@ module cand_cache
 
   entry_t entry [DEPTH];
 
-  // Owner lookup, one shared adder for the matching backlog
+  // Owner lookup, one shared adder for the matching backlog. The entries
+  // are compared with the bucket of the lookup stage a cycle ahead, and the
+  // match bits move with the shift as the entries do.
   logic [DEPTH-1:0] hit;
+  logic [DEPTH-1:0] owner_match;
+  logic [DEPTH:0]   owner_match_next;
   logic             insert_hit;
   logic [23:0]      added_backlog;
 
@@ -59,7 +66,7 @@ module cand_cache
     for (int i = 0; i < DEPTH; i++) begin
       entry_t item;
       item = entry[i];
-      hit[i] = owner_op.valid && item.valid && item.rec.bucket == owner_op.bucket;
+      hit[i] = owner_op.valid && owner_match[i];
       if (hit[i]) begin
         owner_view.hit = 1'b1;
         owner_view.tag = owner_view.tag | item.rec.tag;
@@ -76,7 +83,7 @@ module cand_cache
     end
   end
 
-  assign added_backlog = owner_view.backlog + 24'(owner_op.length);
+  assign added_backlog = fast_add(owner_view.backlog, 24'(owner_op.length));
 
   // Next-grant request, nearest the head first
   logic [DEPTH-1:0] request_select;
@@ -112,11 +119,6 @@ module cand_cache
       entry_t item;
       item = entry[i];
       result_hit[i] = next_result.valid && item.valid && item.busy && item.rec.bucket == next_result.bucket;
-      if (hit[i] && owner_op.add) begin
-        item.rec.backlog = added_backlog;
-        if (item.settled && item.next_size == 14'd0)
-          item.settled = 1'b0;
-      end
       if (result_hit[i]) begin
         item.next_size = next_result.next_size;
         item.next_tag = next_result.next_tag;
@@ -137,8 +139,6 @@ module cand_cache
     end
 
     incoming = insert;
-    if (insert_hit && owner_op.add)
-      incoming.rec.backlog = added_backlog;
     if (insert_hit && owner_op.set_weight) begin
       incoming.rec.weight = owner_op.weight;
       incoming.quantum_weight = owner_op.quantum_weight;
@@ -149,15 +149,23 @@ module cand_cache
   end
 
   // Head and its return with the next grant. When the bytes beyond the
-  // next grant fill a quantum, the grant after it is known here too.
+  // next grant fill a quantum, the grant after it is known here too. The
+  // tests on those bytes compare the backlog with sums of sizes, so no
+  // subtraction sits in front of them. A popped head is settled and so has
+  // no result arriving, which lets them start from the registered entry.
   entry_t      head;
   logic [23:0] head_remaining;
-  logic [23:0] beyond_next;
+  logic [15:0] next_total;
+  logic [16:0] quantum_total;
+  logic        beyond_zero;
+  logic        beyond_quantum;
   logic [13:0] head_quantum;
   logic        has_next;
   entry_t      returning;
   logic        returning_valid;
   logic        emptied;
+  logic        head_added;
+  logic [23:0] added_remaining;
 
   entry_t first;
 
@@ -168,11 +176,16 @@ module cand_cache
   assign head_bucket = first.rec.bucket;
   assign head_size = first.rec.size;
   assign head_tag = first.rec.tag;
-  assign head_remaining = head.rec.backlog - 24'(head.rec.size);
-  assign head_empty = head_remaining == 24'd0;
-  assign has_next = head.next_size != 14'd0;
-  assign beyond_next = head_remaining - 24'(head.next_size);
-  assign head_quantum = quantum[head.rec.bucket[8:6]];
+  assign head_remaining = fast_subtract(first.rec.backlog, 24'(first.rec.size));
+  assign head_added = hit[0] && owner_op.add;
+  assign added_remaining = fast_add(head_remaining, 24'(owner_op.length));
+  assign head_empty = first.rec.backlog == 24'(first.rec.size) && !head_added;
+  assign has_next = first.next_size != 14'd0;
+  assign head_quantum = quantum[first.rec.bucket[8:6]];
+  assign next_total = 16'(first.rec.size) + 16'(first.next_size);
+  assign quantum_total = 17'(next_total) + 17'(head_quantum);
+  assign beyond_zero = first.rec.backlog == 24'(next_total);
+  assign beyond_quantum = fast_at_least(first.rec.backlog, 24'(quantum_total));
 
   assign returning_valid = pop && has_next;
   assign emptied = pop && !has_next && head_empty;
@@ -186,13 +199,13 @@ module cand_cache
     returning.busy = 1'b0;
     if (head.stale) begin
       returning.settled = 1'b0;
-    end else if (beyond_next == 24'd0) begin
+    end else if (beyond_zero) begin
       returning.settled = 1'b1;
       returning.next_size = 14'd0;
-    end else if (beyond_next >= 24'(head_quantum)) begin
+    end else if (beyond_quantum) begin
       returning.settled = 1'b1;
       returning.next_size = head_quantum;
-      returning.next_tag = clamp_tag(21'(head.next_tag) + 21'(head.quantum_weight));
+      returning.next_tag = clamp_sum2(first.next_tag, first.quantum_weight);
     end else begin
       returning.settled = 1'b0;
     end
@@ -202,7 +215,7 @@ module cand_cache
   // grant from tag_update, counted on from the tag it just left with.
   always_comb begin
     restart_record.rec = head.rec;
-    restart_record.rec.backlog = head_remaining;
+    restart_record.rec.backlog = head_added ? added_remaining : head_remaining;
     restart_record.fresh = 1'b1;
     restart_record.use_local = 1'b0;
   end
@@ -219,8 +232,8 @@ module cand_cache
     for (int i = 0; i < DEPTH; i++) begin
       entry_t item;
       item = entry[i];
-      returning_after[i] = item.valid && item.rec.tag <= first.next_tag;
-      incoming_after[i] = item.valid && item.rec.tag <= insert.rec.tag;
+      returning_after[i] = item.valid && fast_at_least(24'(first.next_tag), 24'(item.rec.tag));
+      incoming_after[i] = item.valid && fast_at_least(24'(insert.rec.tag), 24'(item.rec.tag));
     end
     shifted_returning_after = '0;
     shifted_incoming_after = '0;
@@ -238,7 +251,7 @@ module cand_cache
   end
 
   assign both = returning_valid && insert.valid;
-  assign incoming_first = insert.rec.tag < first.next_tag;
+  assign incoming_first = !fast_at_least(24'(insert.rec.tag), 24'(first.next_tag));
 
   // "pos < k" for a record that lands after every list entry at or below
   // its tag, plus one when the other incoming record goes first
@@ -256,14 +269,32 @@ module cand_cache
   logic [DEPTH:0]     from_upper;
   logic [DEPTH:0]     from_same;
   logic [DEPTH:0]     from_lower;
+  entry_t shifted_slot [DEPTH+1];
   entry_t slot [DEPTH+1];
   logic   [DEPTH:0]   slot_changes;
+  logic   [DEPTH:0]   slot_added;
+
+  // The floor of a crossing goes on every source ahead of the slot
+  // selects, since it keeps the order that the compares found.
+  function automatic entry_t floored(input entry_t item, input logic step);
+    floored = item;
+    if (step) begin
+      floored.rec.tag = floor_tag(item.rec.tag);
+      floored.next_tag = floor_tag(item.next_tag);
+    end
+  endfunction
+
+  entry_t returning_source;
+  entry_t incoming_source;
+
+  assign returning_source = floored(returning, crossing);
+  assign incoming_source = floored(incoming, crossing);
 
   always_comb begin
     for (int i = 0; i < DEPTH + 3; i++)
       neighbour[i] = '0;
     for (int i = 0; i < DEPTH; i++)
-      neighbour[i + 1] = updated[i];
+      neighbour[i + 1] = floored(updated[i], crossing);
   end
 
   always_comb begin
@@ -288,8 +319,8 @@ module cand_cache
 
       // The five selects are exclusive, so the slot is a plain AND-OR
       shifted = !returning_here[k] && !incoming_here[k];
-      slot[k] = ({$bits(entry_t){returning_here[k]}} & returning)
-              | ({$bits(entry_t){incoming_here[k]}} & incoming)
+      shifted_slot[k] = ({$bits(entry_t){returning_here[k]}} & returning_source)
+              | ({$bits(entry_t){incoming_here[k]}} & incoming_source)
               | ({$bits(entry_t){shifted && from_upper[k]}} & neighbour[k + 2])
               | ({$bits(entry_t){shifted && from_same[k]}} & neighbour[k + 1])
               | ({$bits(entry_t){shifted && from_lower[k]}} & neighbour[k]);
@@ -297,9 +328,67 @@ module cand_cache
     end
   end
 
+  // An enqueue's bytes land after the shift, on whichever slot its record
+  // takes. Keeping the adder off the sort and settle logic is what lets the
+  // pop, the return and the add share one cycle. A zero next grant that
+  // gets bytes is computed again, as for any cached entry.
+  always_comb begin
+    logic [DEPTH+2:0] added_neighbour;
+    added_neighbour = {2'b00, hit & {DEPTH{owner_op.add}}, 1'b0};
+    for (int k = 0; k <= DEPTH; k++) begin
+      if (returning_here[k])
+        slot_added[k] = head_added;
+      else if (incoming_here[k])
+        slot_added[k] = insert_hit && owner_op.add;
+      else if (from_upper[k])
+        slot_added[k] = added_neighbour[k + 2];
+      else if (from_same[k])
+        slot_added[k] = added_neighbour[k + 1];
+      else
+        slot_added[k] = added_neighbour[k];
+      slot[k] = shifted_slot[k];
+      if (slot_added[k]) begin
+        slot[k].rec.backlog = returning_here[k] ? added_remaining : added_backlog;
+        if (shifted_slot[k].settled && shifted_slot[k].next_size == 14'd0)
+          slot[k].settled = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [DEPTH-1:0] early;
+    logic [DEPTH+2:0] early_neighbour;
+    logic             early_insert;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_t item;
+      item = entry[i];
+      early[i] = item.valid && item.rec.bucket == lookup_bucket;
+    end
+    early_insert = insert.valid && insert.rec.bucket == lookup_bucket;
+    early_neighbour = {2'b00, early, 1'b0};
+    for (int k = 0; k <= DEPTH; k++) begin
+      if (returning_here[k])
+        owner_match_next[k] = early[0];
+      else if (incoming_here[k])
+        owner_match_next[k] = early_insert;
+      else if (from_upper[k])
+        owner_match_next[k] = early_neighbour[k + 2];
+      else if (from_same[k])
+        owner_match_next[k] = early_neighbour[k + 1];
+      else
+        owner_match_next[k] = early_neighbour[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid)
+      owner_match <= owner_match_next[DEPTH-1:0];
+  end
+
   // Write-back of an emptied head or of the record pushed out
   entry_t leaving;
   logic   displaced;
+  logic   leaving_valid;
 
   entry_t overflow;
 
@@ -309,12 +398,44 @@ module cand_cache
   assign displaced = 32'(count) == DEPTH && insert.valid && !(pop && !has_next);
   assign leaving = emptied ? head : overflow;
 
-  assign flow_writeback_valid = emptied || displaced;
-  assign backlog_writeback_valid = displaced;
-  assign writeback_emptied = emptied;
-  assign writeback_bucket = leaving.rec.bucket;
-  assign writeback_word = {leaving.rec.weight, emptied ? 14'd0 : leaving.rec.size, leaving.rec.tag + base};
-  assign writeback_backlog = leaving.rec.backlog;
+  assign leaving_valid = emptied || displaced;
+
+  // The record leaves through a register, so the pending-write buffers and
+  // the bitmaps see it one cycle later. It stays owned meanwhile, and the
+  // enqueue path reads it from here. Its tag stays relative and takes the
+  // floor of a crossing like every other tag.
+  logic        writeback_clk;
+  logic [13:0] writeback_size;
+  logic [7:0]  writeback_weight;
+
+  clk_gate u_gate_writeback (
+    .clk        (clk),
+    .enable     (leaving_valid || reset),
+    .test_enable(scan_en),
+    .gated_clk  (writeback_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flow_writeback_valid <= 1'b0;
+      backlog_writeback_valid <= 1'b0;
+      writeback_emptied <= 1'b0;
+    end else begin
+      flow_writeback_valid <= leaving_valid;
+      backlog_writeback_valid <= displaced;
+      writeback_emptied <= emptied;
+    end
+  end
+
+  always_ff @(posedge writeback_clk) begin
+    writeback_bucket <= leaving.rec.bucket;
+    writeback_tag <= (emptied && crossing) ? floor_tag(leaving.rec.tag) : leaving.rec.tag;
+    writeback_size <= emptied ? 14'd0 : leaving.rec.size;
+    writeback_weight <= leaving.rec.weight;
+    writeback_backlog <= leaving.rec.backlog;
+  end
+
+  assign writeback_word = {writeback_weight, writeback_size, absolute_tag(writeback_tag, base)};
 
   // Entries, each behind its own clock gate
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
@@ -343,10 +464,6 @@ module cand_cache
         value.stale <= 1'b0;
       end else begin
         value <= next_value;
-        if (crossing) begin
-          value.rec.tag <= floor_tag(next_value.rec.tag);
-          value.next_tag <= floor_tag(next_value.next_tag);
-        end
       end
     end
 
@@ -408,6 +525,11 @@ module cand_cache
             else $error("cand_cache: bucket %0d popped at tag %0h below %0h", first.rec.bucket, first.rec.tag, order_tag);
       end
       assert (!(emptied && displaced)) else $error("cand_cache: emptied and displaced in one cycle");
+      assert (!(pop && result_hit[0])) else $error("cand_cache: result for the head being popped");
+      if (owner_op.valid)
+        for (int i = 0; i < DEPTH; i++)
+          assert (owner_match[i] == (entry[i].valid && entry[i].rec.bucket == owner_op.bucket))
+            else $error("cand_cache: early owner match of entry %0d is wrong", i);
       assert (displaced == overflow.valid) else $error("cand_cache: write-back count mismatch");
       assert (32'(count) <= DEPTH) else $error("cand_cache: count %0d above depth", count);
       for (int i = 1; i < DEPTH; i++) begin

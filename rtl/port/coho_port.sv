@@ -3,7 +3,7 @@
 module coho_port
   import coho_port_pkg::*;
 #(
-  parameter int CACHE_DEPTH = 24
+  parameter int CACHE_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -92,6 +92,7 @@ module coho_port
   logic [31:0] access_data;
 
   logic        e1_read_valid;
+  logic        e1_candidate;
   logic [8:0]  e1_bucket;
   logic        e2_valid;
   logic [8:0]  e2_bucket;
@@ -142,6 +143,7 @@ module coho_port
   logic        backlog_writeback_valid;
   logic        writeback_emptied;
   logic [8:0]  writeback_bucket;
+  logic [19:0] writeback_tag;
   logic [41:0] writeback_word;
   logic [23:0] writeback_backlog;
   logic [23:0] allowance;
@@ -196,6 +198,7 @@ module coho_port
     .access_done          (access_done),
     .access_data          (access_data),
     .e1_read_valid        (e1_read_valid),
+    .e1_candidate         (e1_candidate),
     .e1_bucket            (e1_bucket),
     .e2_valid             (e2_valid),
     .e2_bucket            (e2_bucket),
@@ -215,7 +218,13 @@ module coho_port
     .weight_valid         (weight_valid),
     .weight_word          (weight_word),
     .return_valid         (return_valid),
-    .return_length        (return_length)
+    .return_length        (return_length),
+    .writeback_valid      (flow_writeback_valid),
+    .writeback_emptied    (writeback_emptied),
+    .writeback_bucket     (writeback_bucket),
+    .writeback_tag        (writeback_tag),
+    .writeback_word       (writeback_word),
+    .writeback_backlog    (writeback_backlog)
   );
 
   flow_table u_flow (
@@ -225,6 +234,7 @@ module coho_port
     .clear_busy      (clear_busy),
     .clear_row       (clear_row),
     .e1_read_valid   (e1_read_valid),
+    .e1_candidate    (e1_candidate),
     .e1_bucket       (e1_bucket),
     .p0_read_valid   (p0_read_valid),
     .p0_bucket       (p0_bucket),
@@ -246,6 +256,7 @@ module coho_port
     .clear_busy       (clear_busy),
     .clear_row        (clear_row),
     .e1_read_valid    (e1_read_valid),
+    .e1_candidate     (e1_candidate),
     .e1_bucket        (e1_bucket),
     .p0_read_valid    (p0_read_valid),
     .p0_bucket        (p0_bucket),
@@ -269,6 +280,7 @@ module coho_port
     .crossing         (crossing),
     .base             (base),
     .e1_read_valid    (e1_read_valid),
+    .e1_candidate     (e1_candidate),
     .e1_bucket        (e1_bucket),
     .e2_valid         (e2_valid),
     .e2_bucket        (e2_bucket),
@@ -329,6 +341,8 @@ module coho_port
     .quantum_write          (quantum_write),
     .insert                 (insert),
     .next_result            (next_result),
+    .lookup_valid           (e1_read_valid),
+    .lookup_bucket          (e1_bucket),
     .next_request           (next_request),
     .owner_op               (owner_op),
     .owner_view             (cache_view),
@@ -344,6 +358,7 @@ module coho_port
     .backlog_writeback_valid(backlog_writeback_valid),
     .writeback_emptied      (writeback_emptied),
     .writeback_bucket       (writeback_bucket),
+    .writeback_tag          (writeback_tag),
     .writeback_word         (writeback_word),
     .writeback_backlog      (writeback_backlog),
     .restart_valid          (restart_valid),

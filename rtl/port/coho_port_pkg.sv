@@ -70,6 +70,96 @@ package coho_port_pkg;
     logic        stale;
   } next_result_t;
 
+  // Arithmetic in the one-cycle loops uses a Kogge-Stone carry tree, so a
+  // 24-bit carry takes five levels. Synthesis maps a plain + to a ripple
+  // chain here, which alone takes most of a cycle at the slow corner.
+  function automatic logic [24:0] fast_sum(input logic [23:0] a,
+                                           input logic [23:0] b,
+                                           input logic        carry_in);
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    logic [23:0] group_generate;
+    logic [23:0] group_propagate;
+    logic [23:0] next_generate;
+    logic [23:0] next_propagate;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 24; span = span * 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int i = span; i < 24; i++) begin
+        next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        next_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    fast_sum[0] = propagate_bits[0] ^ carry_in;
+    for (int i = 1; i < 24; i++)
+      fast_sum[i] = propagate_bits[i] ^ group_generate[i - 1];
+    fast_sum[24] = group_generate[23];
+  endfunction
+
+  function automatic logic [23:0] fast_add(input logic [23:0] a, input logic [23:0] b);
+    logic [24:0] total;
+    total = fast_sum(a, b, 1'b0);
+    fast_add = total[23:0];
+  endfunction
+
+  function automatic logic [23:0] fast_subtract(input logic [23:0] a, input logic [23:0] b);
+    logic [24:0] total;
+    total = fast_sum(a, ~b, 1'b1);
+    fast_subtract = total[23:0];
+  endfunction
+
+  // a >= b, unsigned
+  function automatic logic fast_at_least(input logic [23:0] a, input logic [23:0] b);
+    logic [24:0] total;
+    total = fast_sum(a, ~b, 1'b1);
+    fast_at_least = total[24];
+  endfunction
+
+  // 14 x 8 product: partial products reduced by carry-save rows, then one
+  // fast carry
+  function automatic logic [21:0] fast_product(input logic [13:0] a, input logic [7:0] b);
+    logic [21:0] rows [8];
+    logic [21:0] sum_a;
+    logic [21:0] carry_a;
+    logic [21:0] sum_b;
+    logic [21:0] carry_b;
+    logic [21:0] sum_c;
+    logic [21:0] carry_c;
+    logic [21:0] sum_d;
+    logic [21:0] carry_d;
+    logic [21:0] sum_e;
+    logic [21:0] carry_e;
+    logic [21:0] sum_f;
+    logic [21:0] carry_f;
+    logic [23:0] total;
+    for (int r = 0; r < 8; r++)
+      rows[r] = b[r] ? (22'(a) << r) : 22'd0;
+    {sum_a, carry_a} = carry_save(rows[0], rows[1], rows[2]);
+    {sum_b, carry_b} = carry_save(rows[3], rows[4], rows[5]);
+    {sum_c, carry_c} = carry_save(sum_a, carry_a, sum_b);
+    {sum_d, carry_d} = carry_save(carry_b, rows[6], rows[7]);
+    {sum_e, carry_e} = carry_save(sum_c, carry_c, sum_d);
+    {sum_f, carry_f} = carry_save(sum_e, carry_e, carry_d);
+    total = fast_add(24'(sum_f), 24'(carry_f));
+    fast_product = total[21:0];
+  endfunction
+
+  // Three rows to two: sum and carry, the carry already shifted
+  function automatic logic [43:0] carry_save(input logic [21:0] x, input logic [21:0] y, input logic [21:0] z);
+    logic [21:0] sum;
+    logic [21:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    carry_save = {sum, carry};
+  endfunction
+
   // Quarter crossing: the base moves up 2^18 and lower tags rise to it
   function automatic logic [19:0] floor_tag(input logic [19:0] tag);
     if (tag[19:18] != 2'd0)
@@ -79,10 +169,27 @@ package coho_port_pkg;
   endfunction
 
   function automatic logic [19:0] clamp_tag(input logic [20:0] sum);
-    if (sum > {1'b0, TAG_LIMIT})
+    if (sum[20] || sum[19:18] == 2'd3)
       clamp_tag = TAG_LIMIT;
     else
       clamp_tag = sum[19:0];
+  endfunction
+
+  // Three tag terms added with the clamp
+  function automatic logic [19:0] clamp_sum3(input logic [19:0] tag, input logic [17:0] first_term,
+                                             input logic [17:0] second_term);
+    logic [21:0] sum;
+    logic [21:0] carry;
+    logic [23:0] total;
+    {sum, carry} = carry_save(22'(tag), 22'(first_term), 22'(second_term));
+    total = fast_add(24'(sum), 24'(carry));
+    clamp_sum3 = clamp_tag(total[20:0]);
+  endfunction
+
+  function automatic logic [19:0] clamp_sum2(input logic [19:0] tag, input logic [17:0] term);
+    logic [23:0] total;
+    total = fast_add(24'(tag), 24'(term));
+    clamp_sum2 = clamp_tag(total[20:0]);
   endfunction
 
   function automatic logic [17:0] saturate_product(input logic [21:0] product);
@@ -94,20 +201,27 @@ package coho_port_pkg;
 
   // Absolute table tag to the window, floored by the bucket's age count.
   // An age of 3 means three crossings since the write, so the tag is
-  // below the base whatever its bits say.
+  // below the base whatever its bits say. The base has zeros below bit
+  // 18, so only the top two bits take part in the subtraction.
   function automatic logic [19:0] window_tag(input logic [19:0] absolute,
                                              input logic [19:0] base,
                                              input logic [1:0]  age);
-    logic [19:0] distance;
-    distance = absolute - base;
-    if (age == 2'd3 || distance[19])
+    logic [1:0] distance_high;
+    distance_high = absolute[19:18] - base[19:18];
+    if (age == 2'd3 || distance_high[1])
       window_tag = 20'd0;
     else
-      window_tag = distance;
+      window_tag = {distance_high, absolute[17:0]};
+  endfunction
+
+  // Relative tag back to an absolute one for the table
+  function automatic logic [19:0] absolute_tag(input logic [19:0] relative,
+                                               input logic [19:0] base);
+    absolute_tag = {relative[19:18] + base[19:18], relative[17:0]};
   endfunction
 
   function automatic logic [13:0] min_size(input logic [23:0] bytes, input logic [13:0] quantum);
-    if (bytes > {10'd0, quantum})
+    if (!fast_at_least(24'(quantum), bytes))
       min_size = quantum;
     else
       min_size = bytes[13:0];

@@ -32,6 +32,7 @@ module enq_path
   output logic [31:0] access_data,
 
   output logic        e1_read_valid,
+  output logic        e1_candidate,
   output logic [8:0]  e1_bucket,
   output logic        e2_valid,
   output logic [8:0]  e2_bucket,
@@ -54,7 +55,14 @@ module enq_path
   output logic [41:0] weight_word,
 
   output logic        return_valid,
-  output logic [13:0] return_length
+  output logic [13:0] return_length,
+
+  input  logic        writeback_valid,
+  input  logic        writeback_emptied,
+  input  logic [8:0]  writeback_bucket,
+  input  logic [19:0] writeback_tag,
+  input  logic [41:0] writeback_word,
+  input  logic [23:0] writeback_backlog
 );
 
   localparam int SKID_DEPTH = 8;
@@ -87,10 +95,13 @@ module enq_path
     bucket_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
   endfunction
 
-  // Skid buffer behind the pin register
+  // Skid buffer behind the pin register. Events are hashed as they leave
+  // the pin register, so the lookup stage only selects a bucket number.
   event_t                  skid [SKID_DEPTH];
+  logic [8:0]              skid_bucket [SKID_DEPTH];
   logic [3:0]              skid_count;
   event_t                  pin_event;
+  logic [8:0]              pin_bucket;
   logic                    stall;
   logic                    take_access;
   logic                    take_skid;
@@ -99,6 +110,13 @@ module enq_path
   logic [3:0]              skid_count_next;
 
   assign pin_event = unpack_event(event_data);
+
+  always_comb begin
+    if (pin_event.ret)
+      pin_bucket = pin_event.key[8:0];
+    else
+      pin_bucket = {pin_event.class_id, bucket_hash(pin_event.key, pin_event.epoch ? seed1 : seed0)};
+  end
   assign stall = clear_busy || flow_free < 5'd6 || backlog_free < 5'd6;
   assign take_access = !stall && access_valid;
   assign take_skid = !stall && !access_valid && skid_count != 4'd0;
@@ -116,10 +134,13 @@ module enq_path
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (push && 4'(i) == skid_count - 4'(take_skid))
+      if (push && 4'(i) == skid_count - 4'(take_skid)) begin
         skid[i] <= pin_event;
-      else if (take_skid)
+        skid_bucket[i] <= pin_bucket;
+      end else if (take_skid) begin
         skid[i] <= (i + 1 < SKID_DEPTH) ? skid[(i + 1) % SKID_DEPTH] : skid[i];
+        skid_bucket[i] <= (i + 1 < SKID_DEPTH) ? skid_bucket[(i + 1) % SKID_DEPTH] : skid_bucket[i];
+      end
     end
   end
 
@@ -135,14 +156,18 @@ module enq_path
   always_comb begin
     if (take_access)
       chosen_bucket = access_bucket;
-    else if (chosen.ret)
-      chosen_bucket = chosen.key[8:0];
+    else if (take_skid)
+      chosen_bucket = skid_bucket[0];
     else
-      chosen_bucket = {chosen.class_id, bucket_hash(chosen.key, chosen.epoch ? seed1 : seed0)};
+      chosen_bucket = pin_bucket;
   end
 
   // Length 0 is accepted and dropped here
   assign e1_read_valid = take_access || ((take_skid || take_pin) && chosen.length != 14'd0);
+
+  // A request waits in the lookup stage, taken or not. Its bucket steers
+  // the prefetch and the drains without waiting for the stall decision.
+  assign e1_candidate = access_valid || skid_count != 4'd0 || event_valid;
   assign e1_bucket = chosen_bucket;
 
   logic        e2_access;
@@ -171,24 +196,37 @@ module enq_path
     end
   end
 
-  // Decision stage
-  logic e2_event;
+  // Decision stage. A record in the cache's write-back register has left
+  // its owner but is not in a pending-write buffer yet, and the bitmaps
+  // still show it owned. It is taken from there as a table record: an
+  // emptied one is idle, a displaced one is active and unowned.
+  logic        e2_event;
+  logic        writeback_hit;
+  logic        owned_now;
+  logic        active_now;
+  logic [41:0] word_now;
+  logic [23:0] backlog_now;
 
   assign e2_event = e2_valid && !e2_access;
+  assign writeback_hit = writeback_valid && writeback_bucket == e2_bucket;
+  assign owned_now = e2_owned && !writeback_hit;
+  assign active_now = e2_active && !(writeback_hit && writeback_emptied);
+  assign word_now = writeback_hit ? writeback_word : e2_word;
+  assign backlog_now = writeback_hit ? writeback_backlog : e2_backlog;
 
-  assign activate_valid = e2_event && !e2_active;
+  assign activate_valid = e2_event && !active_now;
   always_comb begin
     activate_record.rec.bucket = e2_bucket;
-    activate_record.rec.tag = window_tag(e2_word[19:0], base, e2_age);
-    activate_record.rec.size = e2_word[33:20];
-    activate_record.rec.weight = e2_word[41:34];
+    activate_record.rec.tag = writeback_hit ? writeback_tag : window_tag(e2_word[19:0], base, e2_age);
+    activate_record.rec.size = word_now[33:20];
+    activate_record.rec.weight = word_now[41:34];
     activate_record.rec.backlog = 24'(e2_length);
     activate_record.fresh = 1'b1;
     activate_record.use_local = 1'b1;
   end
 
   always_comb begin
-    owner_op.valid = e2_valid && e2_owned;
+    owner_op.valid = e2_valid;
     owner_op.bucket = e2_bucket;
     owner_op.add = e2_event;
     owner_op.length = e2_length;
@@ -197,11 +235,17 @@ module enq_path
     owner_op.quantum_weight = e2_quantum_weight;
   end
 
-  assign update_valid = e2_event && e2_active && !e2_owned;
-  assign update_backlog = e2_backlog + 24'(e2_length);
+  assign update_valid = e2_event && active_now && !owned_now;
+  // Both sums are formed while the write-back compare settles
+  logic [23:0] table_sum;
+  logic [23:0] writeback_sum;
 
-  assign weight_valid = e2_valid && e2_access && e2_kind == ACCESS_WEIGHT_WRITE && !e2_owned;
-  assign weight_word = {e2_weight, e2_word[33:0]};
+  assign table_sum = fast_add(e2_backlog, 24'(e2_length));
+  assign writeback_sum = fast_add(writeback_backlog, 24'(e2_length));
+  assign update_backlog = writeback_hit ? writeback_sum : table_sum;
+
+  assign weight_valid = e2_valid && e2_access && e2_kind == ACCESS_WEIGHT_WRITE && !owned_now;
+  assign weight_word = {e2_weight, word_now[33:0]};
 
   assign return_valid = e2_event && e2_return;
   assign return_length = e2_length;
@@ -216,20 +260,20 @@ module enq_path
     access_data = '0;
     if (e2_kind == ACCESS_WEIGHT_WRITE) begin
       access_data = 32'(e2_weight);
-    end else if (e2_owned) begin
+    end else if (owned_now) begin
       if (e2_kind == ACCESS_WEIGHT_READ)
         access_data = 32'(view.weight);
       else if (e2_kind == ACCESS_BACKLOG_READ)
         access_data = 32'(view.backlog);
       else
-        access_data = 32'(20'(view.tag + base));
+        access_data = 32'(absolute_tag(view.tag, base));
     end else begin
       if (e2_kind == ACCESS_WEIGHT_READ)
-        access_data = 32'(e2_word[41:34]);
+        access_data = 32'(word_now[41:34]);
       else if (e2_kind == ACCESS_BACKLOG_READ)
-        access_data = e2_active ? 32'(e2_backlog) : 32'd0;
+        access_data = active_now ? 32'(backlog_now) : 32'd0;
       else
-        access_data = 32'(e2_word[19:0]);
+        access_data = 32'(word_now[19:0]);
     end
   end
 
@@ -237,10 +281,11 @@ module enq_path
     if (!reset) begin
       assert (!(push && skid_count == 4'(SKID_DEPTH) && !take_skid)) else $error("enq_path: skid buffer overflow");
       if (e2_valid) begin
-        assert (int'(cache_view.hit) + int'(lane_view.hit) + int'(prefetch_view.hit) == (e2_owned ? 1 : 0))
-          else $error("enq_path: bucket %0d owned=%0b but found in %0d places", e2_bucket, e2_owned,
+        assert (int'(cache_view.hit) + int'(lane_view.hit) + int'(prefetch_view.hit) == (owned_now ? 1 : 0))
+          else $error("enq_path: bucket %0d owned=%0b but found in %0d places", e2_bucket, owned_now,
                       int'(cache_view.hit) + int'(lane_view.hit) + int'(prefetch_view.hit));
         assert (!(e2_owned && !e2_active)) else $error("enq_path: bucket %0d owned while idle", e2_bucket);
+        assert (!writeback_hit || e2_owned) else $error("enq_path: bucket %0d in write-back but not owned", e2_bucket);
       end
     end
   end

@@ -11,6 +11,7 @@ module flow_table
   output logic [6:0]  clear_row,
 
   input  logic        e1_read_valid,
+  input  logic        e1_candidate,
   input  logic [8:0]  e1_bucket,
   input  logic        p0_read_valid,
   input  logic [8:0]  p0_bucket,
@@ -50,6 +51,12 @@ module flow_table
   logic [8:0]       e2_bucket;
   logic [8:0]       p1_bucket;
 
+  // An update of the record in the write-back register carries its data
+  // forward, so the older write-back is dropped.
+  logic writeback_replaced;
+
+  assign writeback_replaced = update_valid && update_bucket == writeback_bucket;
+
   write_buffer #(
     .CHANNEL_BITS(0),
     .DATA_WIDTH(42),
@@ -58,9 +65,11 @@ module flow_table
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .insert_valid ({update_valid, writeback_valid}),
+    .insert_valid ({update_valid, writeback_valid && !writeback_replaced}),
     .insert_bucket({update_bucket, writeback_bucket}),
     .insert_data  ({update_word, writeback_word}),
+    .lookup_load  ({p0_read_valid, e1_read_valid}),
+    .lookup_next_bucket({p0_bucket, e1_bucket}),
     .lookup_bucket({p1_bucket, e2_bucket}),
     .lookup_hit   (lookup_hit),
     .lookup_data  (lookup_data),
@@ -87,13 +96,16 @@ module flow_table
     logic enqueue_read;
     logic prefetch_read;
 
+    logic enqueue_here;
+
+    assign enqueue_here = e1_candidate && e1_bucket[1:0] == 2'(bank);
     assign enqueue_read = e1_read_valid && e1_bucket[1:0] == 2'(bank);
     assign prefetch_read = p0_read_valid && p0_bucket[1:0] == 2'(bank);
     assign read_enable[bank] = enqueue_read || prefetch_read;
-    assign read_address[bank] = enqueue_read ? e1_bucket[8:2] : p0_bucket[8:2];
+    assign read_address[bank] = enqueue_here ? e1_bucket[8:2] : p0_bucket[8:2];
 
     assign drain_written[bank] = drain_valid && drain_bucket[1:0] == 2'(bank)
-                                 && !(read_enable[bank] && read_address[bank] == drain_bucket[8:2]);
+                                 && !((enqueue_here || prefetch_read) && read_address[bank] == drain_bucket[8:2]);
 
     always_comb begin
       if (clear_busy) begin

@@ -1,6 +1,8 @@
 // Credit check, pop and the grant register at the pins
 
-module grant_stage (
+module grant_stage
+  import coho_port_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        clear_busy,
@@ -24,7 +26,7 @@ module grant_stage (
 );
 
   assign pop = head_valid && head_settled && grant_open && !clear_busy
-               && allowance >= 24'(head_size);
+               && fast_at_least(allowance, 24'(head_size));
 
   // Returns are added after the check of the same cycle
   logic [24:0] allowance_sum;

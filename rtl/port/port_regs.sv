@@ -204,8 +204,11 @@ module port_regs
     end
   end
 
+  logic [13:0] access_quantum;
+
   always_ff @(posedge clk) begin
     if (executing) begin
+      access_quantum <= quantum[offset[8:6]];
       access_kind <= record_kind;
       access_bucket <= offset[8:0];
       access_weight <= written_weight;
@@ -215,7 +218,7 @@ module port_regs
         response <= request_data;
     end
     if (state == PRODUCT)
-      access_quantum_weight <= saturate_product(quantum[access_bucket[8:6]] * access_weight);
+      access_quantum_weight <= saturate_product(fast_product(access_quantum, access_weight));
     if (state == WAIT && access_done && access_kind != 2'd0)
       response <= access_data;
   end

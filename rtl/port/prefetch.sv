@@ -8,7 +8,7 @@
 module prefetch
   import coho_port_pkg::*;
 #(
-  parameter int CACHE_DEPTH = 24
+  parameter int CACHE_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -17,6 +17,7 @@ module prefetch
   input  logic [19:0] base,
 
   input  logic        e1_read_valid,
+  input  logic        e1_candidate,
   input  logic [8:0]  e1_bucket,
 
   input  logic        e2_valid,
@@ -55,9 +56,47 @@ module prefetch
   logic [511:0]      owned;
   logic [1:0]        age [512];
 
-  assign e2_active = active[e2_bucket];
-  assign e2_owned = owned[e2_bucket];
-  assign e2_age = age[e2_bucket];
+  // Bucket state for the enqueue, looked up a cycle ahead with the bucket
+  // of the lookup stage and corrected for the writes on the edge between
+  // the stages. The prefetch read on that edge has the other parity, so it
+  // never meets the enqueue's bucket.
+  logic       lookup_activated;
+  logic       lookup_written;
+
+  assign lookup_activated = activate_valid && activate_bucket == e1_bucket;
+  assign lookup_written = writeback_valid && writeback_bucket == e1_bucket;
+
+  // The class bits of the bucket come straight from the event, while the
+  // low six come out of the hash, so the class is selected first.
+  logic [63:0]      class_active;
+  logic [63:0]      class_owned;
+  logic [63:0][1:0] class_age;
+  logic             lookup_active;
+  logic             lookup_owned;
+  logic [1:0]       lookup_age;
+
+  always_comb begin
+    class_active = active[64 * e1_bucket[8:6] +: 64];
+    class_owned = owned[64 * e1_bucket[8:6] +: 64];
+    for (int i = 0; i < 64; i++)
+      class_age[i] = age[{e1_bucket[8:6], 6'(i)}];
+    lookup_active = class_active[e1_bucket[5:0]];
+    lookup_owned = class_owned[e1_bucket[5:0]];
+    lookup_age = class_age[e1_bucket[5:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (e1_read_valid) begin
+      e2_active <= lookup_activated || (lookup_active && !(lookup_written && writeback_emptied));
+      e2_owned <= lookup_activated || (lookup_owned && !lookup_written);
+      if (lookup_written)
+        e2_age <= {1'b0, crossing};
+      else if (crossing)
+        e2_age <= advance_age(lookup_age);
+      else
+        e2_age <= lookup_age;
+    end
+  end
 
   // Picker, one bucket of each parity. Each parity's 256 buckets form 16
   // groups, visited round-robin, and a group offers its lowest candidate.
@@ -143,7 +182,7 @@ module prefetch
     end
   end
 
-  assign parity = e1_read_valid ? !e1_bucket[0] : !pick_ready[0];
+  assign parity = e1_candidate ? !e1_bucket[0] : !pick_ready[0];
   assign room = 7'(cache_count) + 7'(lane_count) + 7'(p1_valid) + 7'(queue_count) < 7'(CACHE_DEPTH)
                 && 3'(queue_count) + 3'(p1_valid) < 3'(QUEUE_DEPTH);
   assign issue = pick_ready[parity] && room && !pause && !clear_busy;
@@ -179,30 +218,43 @@ module prefetch
     restart_age[writeback_bucket] = writeback_valid;
   end
 
+  function automatic logic [1:0] advance_age(input logic [1:0] count);
+    advance_age = {count[1] || count[0], count[1] || !count[0]};
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 512; b++) begin
       if (reset || restart_age[b])
         age[b] <= {1'b0, crossing && !reset};
       else if (crossing)
-        age[b] <= {age[b][1] || age[b][0], age[b][1] || !age[b][0]};
+        age[b] <= advance_age(age[b]);
     end
   end
 
-  // Read data stage
+  // Read data stage. The age goes along with the read, counted on if a
+  // crossing falls on the issue edge. The bucket is owned from that edge,
+  // so no write-back meets it.
+  logic [1:0] p1_age;
+  logic [1:0] p0_age;
+
+  assign p0_age = parity ? age[pick_bucket[1]] : age[pick_bucket[0]];
+
   always_ff @(posedge clk) begin
     if (reset)
       p1_valid <= 1'b0;
     else
       p1_valid <= issue;
-    if (issue)
+    if (issue) begin
       p1_bucket <= p0_bucket;
+      p1_age <= crossing ? advance_age(p0_age) : p0_age;
+    end
   end
 
   lane_input_t fetched;
 
   always_comb begin
     fetched.rec.bucket = p1_bucket;
-    fetched.rec.tag = window_tag(p1_word[19:0], base, age[p1_bucket]);
+    fetched.rec.tag = window_tag(p1_word[19:0], base, p1_age);
     fetched.rec.size = p1_word[33:20];
     fetched.rec.weight = p1_word[41:34];
     fetched.rec.backlog = p1_backlog;
@@ -220,7 +272,7 @@ module prefetch
   function automatic lane_input_t apply_op(input lane_input_t in, input logic hit, input owner_op_t op);
     apply_op = in;
     if (hit && op.add)
-      apply_op.rec.backlog = in.rec.backlog + 24'(op.length);
+      apply_op.rec.backlog = fast_add(in.rec.backlog, 24'(op.length));
     if (hit && op.set_weight)
       apply_op.rec.weight = op.weight;
   endfunction
@@ -284,14 +336,19 @@ module prefetch
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      if (activate_valid)
+      if (activate_valid && !(writeback_valid && writeback_emptied && writeback_bucket == activate_bucket))
         assert (!active[activate_bucket] && !owned[activate_bucket]) else $error("prefetch: activation of active bucket %0d", activate_bucket);
       if (issue)
         assert (!owned[p0_bucket] && active[p0_bucket]) else $error("prefetch: fetch of owned or idle bucket %0d", p0_bucket);
+      if (p1_valid && writeback_valid)
+        assert (p1_bucket != writeback_bucket) else $error("prefetch: read of bucket %0d in write-back", p1_bucket);
       if (writeback_valid)
         assert (owned[writeback_bucket]) else $error("prefetch: write-back of unowned bucket %0d", writeback_bucket);
       if (issue && e1_read_valid)
         assert (p0_bucket[0] != e1_bucket[0]) else $error("prefetch: read on the enqueue's macro");
+      if (e2_valid)
+        assert (e2_active == active[e2_bucket] && e2_owned == owned[e2_bucket] && e2_age == age[e2_bucket])
+          else $error("prefetch: early lookup of bucket %0d differs from the bitmaps", e2_bucket);
       assert (!(record_taken && !record_valid)) else $error("prefetch: queue underflow");
     end
   end

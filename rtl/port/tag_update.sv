@@ -78,15 +78,39 @@ module tag_update
   logic        a1_hit;
   logic [13:0] a1_quantum;
   logic [13:0] a1_size;
-  logic [23:0] a1_remainder;
   logic [13:0] a1_next_size;
   logic [19:0] a1_base_tag;
 
   assign a1_hit = owner_op.valid && a1_valid && a1.rec.bucket == owner_op.bucket;
   assign a1_quantum = quantum[a1.rec.bucket[8:6]];
-  assign a1_size = a1.fresh ? min_size(a1.rec.backlog, a1_quantum) : a1.rec.size;
-  assign a1_remainder = a1.rec.backlog - 24'(a1_size);
-  assign a1_next_size = min_size(a1_remainder, a1_quantum);
+
+  // Grant sizes. A fresh record takes min(B, Q) and then min(B - Q, Q),
+  // both found from compares of B with Q and 2Q side by side.
+  logic        over_quantum;
+  logic        over_two_quanta;
+  logic [23:0] beyond_quantum;
+  logic [23:0] beyond_size;
+
+  assign over_quantum = !fast_at_least(24'(a1_quantum), a1.rec.backlog);
+  assign over_two_quanta = !fast_at_least({9'd0, a1_quantum, 1'b0}, a1.rec.backlog);
+  assign beyond_quantum = fast_subtract(a1.rec.backlog, 24'(a1_quantum));
+  assign beyond_size = fast_subtract(a1.rec.backlog, 24'(a1.rec.size));
+
+  always_comb begin
+    if (!a1.fresh) begin
+      a1_size = a1.rec.size;
+      a1_next_size = min_size(beyond_size, a1_quantum);
+    end else if (over_two_quanta) begin
+      a1_size = a1_quantum;
+      a1_next_size = a1_quantum;
+    end else if (over_quantum) begin
+      a1_size = a1_quantum;
+      a1_next_size = beyond_quantum[13:0];
+    end else begin
+      a1_size = a1.rec.backlog[13:0];
+      a1_next_size = 14'd0;
+    end
+  end
   assign a1_base_tag = (a1.fresh && a1.use_local && local_tag > a1.rec.tag) ? local_tag : a1.rec.tag;
 
   // Lane A, stage two
@@ -122,7 +146,7 @@ module tag_update
     a2_size <= a1_size;
     a2_next_size <= a1_next_size;
     a2_weight <= (a1_hit && owner_op.set_weight) ? owner_op.weight : a1.rec.weight;
-    a2_backlog <= (a1_hit && owner_op.add) ? a1.rec.backlog + 24'(owner_op.length) : a1.rec.backlog;
+    a2_backlog <= (a1_hit && owner_op.add) ? fast_add(a1.rec.backlog, 24'(owner_op.length)) : a1.rec.backlog;
     a2_quantum <= a1_quantum;
     a2_fresh <= a1.fresh;
     a2_stale <= a1_stale || quantum_write;
@@ -134,9 +158,9 @@ module tag_update
   logic [17:0] a2_quantum_weight;
 
   assign a2_hit = owner_op.valid && a2_valid && a2_bucket == owner_op.bucket;
-  assign a2_size_weight = a2_fresh ? saturate_product(a2_size * a2_weight) : 18'd0;
-  assign a2_next_weight = saturate_product(a2_next_size * a2_weight);
-  assign a2_quantum_weight = saturate_product(a2_quantum * a2_weight);
+  assign a2_size_weight = a2_fresh ? saturate_product(fast_product(a2_size, a2_weight)) : 18'd0;
+  assign a2_next_weight = saturate_product(fast_product(a2_next_size, a2_weight));
+  assign a2_quantum_weight = saturate_product(fast_product(a2_quantum, a2_weight));
 
   // Lane A, stage three
   logic        a3_valid;
@@ -174,7 +198,7 @@ module tag_update
     a3_size <= a2_size;
     a3_next_size <= a2_next_size;
     a3_weight <= (a2_hit && owner_op.set_weight) ? owner_op.weight : a2_weight;
-    a3_backlog <= (a2_hit && owner_op.add) ? a2_backlog + 24'(owner_op.length) : a2_backlog;
+    a3_backlog <= (a2_hit && owner_op.add) ? fast_add(a2_backlog, 24'(owner_op.length)) : a2_backlog;
     a3_size_weight <= a2_size_weight;
     a3_next_weight <= a2_next_weight;
     a3_quantum_weight <= (a2_hit && owner_op.set_weight) ? owner_op.quantum_weight : a2_quantum_weight;
@@ -186,8 +210,8 @@ module tag_update
   logic [19:0] a3_next_tag;
 
   assign a3_hit = owner_op.valid && a3_valid && a3_bucket == owner_op.bucket;
-  assign a3_tag = clamp_tag(21'(a3_base_tag) + 21'(a3_size_weight));
-  assign a3_next_tag = clamp_tag(21'(a3_base_tag) + 21'(a3_size_weight) + 21'(a3_next_weight));
+  assign a3_tag = clamp_sum2(a3_base_tag, a3_size_weight);
+  assign a3_next_tag = clamp_sum3(a3_base_tag, a3_size_weight, a3_next_weight);
 
   // Output register to the cache
   logic   insert_clk;
@@ -217,7 +241,7 @@ module tag_update
     insert_body.rec.tag <= crossing ? floor_tag(a3_tag) : a3_tag;
     insert_body.rec.size <= a3_size;
     insert_body.rec.weight <= (a3_hit && owner_op.set_weight) ? owner_op.weight : a3_weight;
-    insert_body.rec.backlog <= (a3_hit && owner_op.add) ? a3_backlog + 24'(owner_op.length) : a3_backlog;
+    insert_body.rec.backlog <= (a3_hit && owner_op.add) ? fast_add(a3_backlog, 24'(owner_op.length)) : a3_backlog;
     insert_body.next_size <= a3_next_size;
     insert_body.next_tag <= crossing ? floor_tag(a3_next_tag) : a3_next_tag;
     insert_body.quantum_weight <= (a3_hit && owner_op.set_weight) ? owner_op.quantum_weight : a3_quantum_weight;
@@ -285,7 +309,7 @@ module tag_update
   logic [13:0] b1_next_size;
 
   assign b1_quantum = quantum[b1.bucket[8:6]];
-  assign b1_next_size = min_size(b1.backlog - 24'(b1.size), b1_quantum);
+  assign b1_next_size = min_size(fast_subtract(b1.backlog, 24'(b1.size)), b1_quantum);
 
   // Lane B, stage two
   logic        b2_valid;
@@ -348,15 +372,15 @@ module tag_update
     b3_bucket <= b2_bucket;
     b3_tag <= crossing ? floor_tag(b2_tag) : b2_tag;
     b3_next_size <= b2_next_size;
-    b3_next_weight <= saturate_product(b2_next_size * b2_weight);
-    b3_quantum_weight <= saturate_product(b2_quantum * b2_weight);
+    b3_next_weight <= saturate_product(fast_product(b2_next_size, b2_weight));
+    b3_quantum_weight <= saturate_product(fast_product(b2_quantum, b2_weight));
     b3_stale <= b2_stale || quantum_write;
   end
 
   logic [19:0] b3_next_tag;
   logic        result_clk;
 
-  assign b3_next_tag = clamp_tag(21'(b3_tag) + 21'(b3_next_weight));
+  assign b3_next_tag = clamp_sum2(b3_tag, b3_next_weight);
 
   clk_gate u_gate_result (
     .clk        (clk),

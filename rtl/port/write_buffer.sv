@@ -13,6 +13,8 @@ module write_buffer #(
   input  logic [1:0][8:0]                  insert_bucket,
   input  logic [1:0][DATA_WIDTH-1:0]       insert_data,
 
+  input  logic [1:0]                       lookup_load,
+  input  logic [1:0][8:0]                  lookup_next_bucket,
   input  logic [1:0][8:0]                  lookup_bucket,
   output logic [1:0]                       lookup_hit,
   output logic [1:0][DATA_WIDTH-1:0]       lookup_data,
@@ -76,14 +78,30 @@ module write_buffer #(
     allocate[1] = (insert_valid[1] && !merge[1]) ? free_high : '0;
   end
 
-  // Drain outcome of this edge
+  // Drain outcome, registered. A written entry is freed one cycle after
+  // its write, so the macro's write enable, which waits on the reads of
+  // the same edge, does not reach the entry flags. Until then it forwards
+  // the data the macro already holds. An entry that took new data on
+  // either edge stays and drains again.
   logic [DEPTH-1:0] drained;
+  logic [DEPTH-1:0] written;
+  logic [DEPTH-1:0] refreshed;
 
   always_comb begin
     drained = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (current_valid[c] && drain_written[c])
         drained[current_index[c]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written <= '0;
+      refreshed <= '0;
+    end else begin
+      written <= drained;
+      refreshed <= match[0] | match[1];
     end
   end
 
@@ -95,7 +113,7 @@ module write_buffer #(
       for (int i = 0; i < DEPTH; i++) begin
         if (allocate[0][i] || allocate[1][i])
           valid[i] <= 1'b1;
-        else if (drained[i] && !match[0][i] && !match[1][i])
+        else if (written[i] && !refreshed[i] && !match[0][i] && !match[1][i])
           valid[i] <= 1'b0;
       end
     end
@@ -146,7 +164,7 @@ module write_buffer #(
         found = 1'b0;
         current_valid[c] <= 1'b0;
         for (int i = 0; i < DEPTH; i++) begin
-          if (!found && valid[i] && on_channel(bucket[i], c)
+          if (!found && valid[i] && on_channel(bucket[i], c) && !(written[i] && !refreshed[i])
               && !(current_valid[c] && current_index[c] == INDEX_BITS'(i))) begin
             found = 1'b1;
             current_valid[c] <= drain_enable;
@@ -165,16 +183,44 @@ module write_buffer #(
     end
   end
 
-  // Forwarding to reads in flight, at most one entry per bucket
+  // Forwarding to reads in flight, at most one entry per bucket. Each read
+  // is compared with the entries as they will stand after this edge, while
+  // its address goes to the macro, so the data stage only selects.
+  logic [DEPTH-1:0] lookup_match [2];
+  logic [1:0]       lookup_active;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (reset) begin
+        lookup_match[port] <= '0;
+        lookup_active[port] <= 1'b0;
+      end else begin
+        lookup_active[port] <= lookup_load[port];
+      end
+      if (!reset && lookup_load[port]) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          logic stays;
+          logic same;
+          stays = !(written[i] && !refreshed[i] && !match[0][i] && !match[1][i]);
+          if (allocate[0][i])
+            same = lookup_next_bucket[port] == insert_bucket[0];
+          else if (allocate[1][i])
+            same = lookup_next_bucket[port] == insert_bucket[1];
+          else
+            same = valid[i] && stays && lookup_next_bucket[port] == bucket[i];
+          lookup_match[port][i] <= same;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      lookup_hit[port] = 1'b0;
+      lookup_hit[port] = |lookup_match[port];
       lookup_data[port] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (valid[i] && bucket[i] == lookup_bucket[port]) begin
-          lookup_hit[port] = 1'b1;
+        if (lookup_match[port][i])
           lookup_data[port] = lookup_data[port] | data[i];
-        end
       end
     end
   end
@@ -202,6 +248,10 @@ module write_buffer #(
           assert (|allocate[port]) else $error("write_buffer: insert %0d finds no free entry", port);
       end
       assert ((allocate[0] & allocate[1]) == '0) else $error("write_buffer: both inserts take one entry");
+      for (int port = 0; port < 2; port++)
+        for (int i = 0; i < DEPTH; i++)
+          assert (!lookup_active[port] || lookup_match[port][i] == (valid[i] && bucket[i] == lookup_bucket[port]))
+            else $error("write_buffer: early compare of port %0d disagrees at entry %0d", port, i);
       if (insert_valid[0] && insert_valid[1])
         assert (insert_bucket[0] != insert_bucket[1]) else $error("write_buffer: two inserts of bucket %0d", insert_bucket[0]);
     end
