@@ -158,7 +158,7 @@ module port_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int c = 0; c < 8; c++)
-        quantum[c] <= 14'd2400;
+        quantum[c] <= 14'd9216;
       seed0 <= 32'h0000_0000;
       seed1 <= 32'h9E37_79B9;
     end else if (executing && operation == OP_WRITE) begin
