@@ -149,3 +149,24 @@ medium means a missed rate, latency or timing target; low means a margin.
      - minimum reset of 60 ns with both clocks running, covering the ring
        side's clear and the core's synchronizer
      - ``test=reset_core``, ``test=reset_ring``
+   * - M1
+     - The prefetch reads a row before a backlog update of that bucket lands,
+       and a byte is lost (message model, 14 steps, with the rule switched
+       off).
+     - high
+     - the prefetch skips a bucket with a backlog update in flight
+     - message model (``PREFETCH_AFTER_UPDATE``)
+   * - M2
+     - R3 holds for the flow-state table too: a bucket emptied in one cycle
+       and activated by the next packet one cycle later reads its row on the
+       edge its write-back drains (pipeline model, 8 edges).
+     - high
+     - the same-edge forward on both tables
+     - pipeline model (``FORWARD_SAME_EDGE``); ``test=collisions``
+   * - M3
+     - The frozen next grant is sized before the return event of the grant
+       ahead of it arrives, so it can be smaller than the head packet and
+       the bucket stops (found by the bench, not the models).
+     - high
+     - a return event unfreezes the next grant (specification, open rule)
+     - ``test=collisions`` (fails, listed)

@@ -389,3 +389,60 @@ Sizes
 The cache depth ``CACHE_DEPTH`` is the sizing parameter, 16 to 32, planned at
 24. It is set at the first synthesis to bring a partition nearest 24,000
 cells (see the Coho-SCH implementation notes, Size).
+
+Details settled in the implementation
+-------------------------------------
+
+The rules below were left open by the plan and are fixed here, because the
+bench and the models depend on them.
+
+Partition:
+
+* Each pending-write buffer holds one entry per bucket, and a newer write to
+  the same bucket replaces the older one. The flow buffer drains one write a
+  cycle and the backlog buffer one per macro.
+* A drain that would write the row that a read samples on the same edge is
+  held back for a cycle, and the read forwards from the buffer. This gives the
+  same outcome as keeping the last write in the compare set (R3).
+* The lookup stage reads both tables for every event and ownership is
+  decided one stage later.
+* A register access to a record takes an enqueue slot. Events wait in an
+  8-entry skid meanwhile.
+* ``tag_update`` takes activations first, then restarts of emptied heads that
+  met an enqueue, then prefetched records.
+* A head that met an enqueue in its emptying cycle restarts with the popped
+  tag plus ``C x W``, without the max against local time.
+* A ``QUANTUM`` write marks every cached and in-flight record stale, so its
+  next grant goes through ``tag_update`` with the new ``Q x W``.
+* A new record sorts after equal tags, so a record equal to the tail of a full
+  cache is not admitted.
+* The picker splits each parity's 256 buckets into 16 groups of 16, visits the
+  groups round-robin and takes the lowest candidate of a group.
+* A register write is answered with the data written. ``TAG`` of a record in
+  the tables returns the stored tag without the floor. A ``WEIGHT`` write to a
+  record in the tables is a read, modify and write that leaves its age alone.
+* A record written back on the edge of a quarter crossing restarts its age at
+  1.
+* A displaced entry's next-grant computation is cancelled by bucket.
+
+Top:
+
+* The top takes a partition's clear as finished once it has seen that
+  partition's ``enq_ready`` high since the reset.
+* ``gnt_ready`` drives the enable of the grant output register directly,
+  because a registered ready would repeat a grant. It is the one top input
+  that is not registered before use.
+* The grant skid holds 8 grants and tells the partition to stop while fewer
+  than 7 entries are free.
+* The ring node forwards a beat from its pins through the hop-count decode into
+  its output register in one ``ring_clk`` cycle. The frame decoder has no
+  reset, so a frame that starts in the first ring cycle after ``ring_rst_n``
+  rises is not lost in the synchronizer's release.
+* ``CREDIT_RETURNED`` counts only returns that were added to the credit.
+
+Open rule: a return event must unfreeze the bucket's next grant. A next grant
+is frozen before the return of the grant ahead of it arrives, so it is sized
+from a backlog that lacks the returned bytes and can be smaller than the head
+packet. The buffer manager then sends nothing and returns the whole grant,
+and the same repeats. The testbench shows it (run ``test=collisions``). The
+RTL does not implement the rule yet.
