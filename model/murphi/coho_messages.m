@@ -87,7 +87,7 @@ var
   weight_written : array [Bucket] of Weight;
 
 
--- helpers
+-- functions
 
 function smaller(a : Bytes; b : Bytes) : Bytes;
 begin

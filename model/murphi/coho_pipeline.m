@@ -118,7 +118,7 @@ var
   flow_version : array [Bucket] of Version;
 
 
--- helpers
+-- functions
 
 function next_version(v : Version) : Version;
 begin
