@@ -35,6 +35,9 @@ bench-port:
 bench-sch:
 	signoff run signoff/coho_sch.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_coho_sch
 
+# The top reads the partition views that the abstract stage writes
+$(PORT_VIEWS): $(PORT_ABSTRACT)/READY ;
+
 # Early sign-off: the partition on its placed database, the top on its netlist
 .PHONY: early-port early-sch
 early-port: $(PORT_BUILD)/5_1_global_place.odb
@@ -44,7 +47,7 @@ early-sch: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/coho_sch.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
 
 # CI
-CI_STEPS := bench-port bench-sch ci-place port-check-cases early-port early-sch
+CI_STEPS := bench-port bench-sch ci-place port-check-cases port-check-floorplan early-port early-sch
 
 .PHONY: ci
 ci:

@@ -9,7 +9,7 @@ TOP_FLOW    := $(COHO_ROOT)/flow/coho_sch
 TOP_CORES   := 3
 TOP_RTL     ?= $(sort $(wildcard $(COHO_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(COHO_ROOT)/rtl/top/*.sv))
 PORT_VIEW_DIR ?= $(COHO_ROOT)/build/coho_port/abstract
-PORT_VIEWS  := $(PORT_VIEW_DIR)/coho_port.lef $(PORT_VIEW_DIR)/coho_port_ss.lib $(PORT_VIEW_DIR)/coho_port_ff.lib
+PORT_VIEWS  := $(PORT_VIEW_DIR)/coho_port.lef $(PORT_VIEW_DIR)/coho_port_SS.lib $(PORT_VIEW_DIR)/coho_port_FF.lib
 
 # Synthesis
 # DONT_USE_CELLS goes on the command line because the platform sets it after the

@@ -31,6 +31,15 @@ Runs
      - not measured
      - not run
      - 9,247 cells and taps, 1,685 macros, 19,407 core
+   * - ``port_place_62e2938``
+     - partition
+     - detailed placement
+     - +1.2
+     - 0
+     - not timed
+     - not measured
+     - not run
+     - 9,352 cells and taps, 1,685 macros, 19,586 core
    * - ``top_place_standin``
      - top (stand-in partition)
      - detailed placement

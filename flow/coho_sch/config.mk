@@ -16,9 +16,9 @@ export SDC_FILE           = $(COHO_ROOT)/flow/sdc/coho_sch.sdc
 # Without it the partition's RTL is read as a black box, which gives the same
 # netlist but no database, since the LEF is missing.
 PORT_VIEW_DIR ?= $(COHO_ROOT)/build/coho_port/abstract
-ifneq ($(wildcard $(PORT_VIEW_DIR)/coho_port_ss.lib),)
+ifneq ($(wildcard $(PORT_VIEW_DIR)/coho_port_SS.lib),)
 export ADDITIONAL_LEFS = $(PORT_VIEW_DIR)/coho_port.lef
-export ADDITIONAL_LIBS = $(PORT_VIEW_DIR)/coho_port_ss.lib
+export ADDITIONAL_LIBS = $(PORT_VIEW_DIR)/coho_port_SS.lib
 else
 export VERILOG_FILES     += $(sort $(wildcard $(COHO_ROOT)/rtl/port/*.sv))
 export SYNTH_BLACKBOXES   = coho_port

@@ -13,7 +13,7 @@ six `fakeregfile_128x64` two-port macros (48 in all).
 The picture shows the placed partition: the six macros along the north edge (four
 flow-state banks in the middle, the backlog macros at the ends), standard cells in
 blue. It was drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`
-from the placement database of the run `runs/port_place_v4.rst`.
+from the placement database of the run `runs/port_place_62e2938.rst`.
 
 **Status: not signed off.** The design has been taken through placement at both
 levels. Clock trees, routing, GDS and the full `signoff` run are not done yet.
@@ -22,15 +22,15 @@ levels. Clock trees, routing, GDS and the full `signoff` run are not done yet.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition at placement, SS, 5% OCV, 35 ps | 1.176 ns (WNS no worse than -59 ps at placement) | WNS +0.7 ps, TNS 0 | `runs/port_place_v4.rst` (RTL between 26bb466 and 2c91b5a) |
+| core clock, partition at placement, SS, 5% OCV, 35 ps, scan flops in | 1.176 ns (WNS no worse than -59 ps at placement) | WNS +1.2 ps, TNS 0 | `runs/port_place_62e2938.rst` (62e2938) |
 | core clock, top at placement | 1.176 ns | WNS +3.9 ps, TNS 0 with a stand-in partition view (estimate) | `runs/top_place_standin.rst` (02c050f) |
 | grant rate, sustained workload | 1000 permille | 991 | bench `test=workload` (f159cc0) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | bench `test=workload` (f159cc0) |
 | enqueue acceptance, 64-byte line rate, random ports | at least 700 permille per lane | 850 | bench `test=line_rate` (f159cc0) |
-| partition cells | about 24,000 (limit 48,000, synthesis at most 1.5 times) | 71,002 after synthesis at CACHE_DEPTH 16 | `runs/port_place_v4.rst` |
+| partition cells | about 24,000 (limit 48,000, synthesis at most 1.5 times) | 72,159 after synthesis at CACHE_DEPTH 16, 64,269 placed logic cells | `runs/port_place_62e2938.rst` (62e2938) |
 | top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` |
-| SLVT share | at most 25% | partition 10.4%, top 0% | as above |
-| partition starting utilization | 53% | 53.0% (56.3% after placement) | as above |
+| SLVT share | at most 25% | partition 10.6%, top 0% | as above |
+| partition starting utilization | 53% | 53.0% (56.4% after placement) | as above |
 | channels between partitions | at most 12 um | 10.4 um (stand-in partition size) | `runs/top_place_standin.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in the kit copy, netlists, LEF sets or floorplans checked | `scripts/check_withdrawn.sh` in CI |
 | static IR drop, timing with extracted parasitics, DRC, LVS | see the specification | not run | |
@@ -62,8 +62,8 @@ Open (each that signoff judges stands in `signoff/pending`):
   mutants need; mutants and coverage are not in CI yet.
 - Top placement on the real partition abstract, clock trees, routing, GDS, IR drop
   and the full `signoff` run.
-- The outline is not fixed: the partition came out at 19,400 um2 of core instead of
-  about 11,400, so the die grows beyond the planned 530 x 240 um.
+- The outline is not fixed: the partition came out at 157 x 124 um of core (19,600 um2)
+  instead of about 120 x 95 um, so the die grows beyond the planned 530 x 240 um.
 
 ## Use
 
