@@ -49,6 +49,15 @@ Runs
      - not measured
      - not run
      - 6,400 cells
+   * - ``top_place_abstract``
+     - top (partition abstract)
+     - detailed placement
+     - -0.9
+     - -0.0009
+     - not timed
+     - none at global route (probe)
+     - not run
+     - 45,057 cells, die 209,760
    * - ``bench_f159cc0``
      - both
      - RTL bench

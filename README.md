@@ -23,7 +23,7 @@ levels. Clock trees, routing, GDS and the full `signoff` run are not done yet.
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | core clock, partition at placement, SS, 5% OCV, 35 ps, scan flops in | 1.176 ns (WNS no worse than -59 ps at placement) | WNS +1.2 ps, TNS 0 | `runs/port_place_62e2938.rst` (62e2938) |
-| core clock, top at placement | 1.176 ns | WNS +3.9 ps, TNS 0 with a stand-in partition view (estimate) | `runs/top_place_standin.rst` (02c050f) |
+| core clock, top at placement | 1.176 ns | WNS -0.9 ps, TNS -0.9 ps on the partition abstract (estimate: abstract from a placed partition with ideal clocks) | `runs/top_place_abstract.rst` (top RTL 02c050f, flow 6081cef) |
 | grant rate, sustained workload | 1000 permille | 991 | bench `test=workload` (f159cc0) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | bench `test=workload` (f159cc0) |
 | enqueue acceptance, 64-byte line rate, random ports | at least 700 permille per lane | 850 | bench `test=line_rate` (f159cc0) |
@@ -31,7 +31,7 @@ levels. Clock trees, routing, GDS and the full `signoff` run are not done yet.
 | top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` |
 | SLVT share | at most 25% | partition 10.6%, top 0% | as above |
 | partition starting utilization | 53% | 53.0% (56.4% after placement) | as above |
-| channels between partitions | at most 12 um | 10.4 um (stand-in partition size) | `runs/top_place_standin.rst` |
+| channels between partitions | at most 12 um | 10.31 to 10.53 um, die 688.2 x 304.8 um (2.26:1) | `runs/top_place_abstract.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in the kit copy, netlists, LEF sets or floorplans checked | `scripts/check_withdrawn.sh` in CI |
 | static IR drop, timing with extracted parasitics, DRC, LVS | see the specification | not run | |
 
@@ -60,10 +60,11 @@ Open (each that signoff judges stands in `signoff/pending`):
 - Sustained grant rate 991 permille against 1000.
 - The bench runs take 75 s together against the 40 s that gate simulation and
   mutants need; mutants and coverage are not in CI yet.
-- Top placement on the real partition abstract, clock trees, routing, GDS, IR drop
-  and the full `signoff` run.
+- Scan capacity at the top: 12,360 core scan flops against 10,500 that seven core
+  chains of 1,500 allow; the top needs at least ten chains or fewer flops.
+- Clock trees, routing, GDS, IR drop and the full `signoff` run.
 - The outline is not fixed: the partition came out at 157 x 124 um of core (19,600 um2)
-  instead of about 120 x 95 um, so the die grows beyond the planned 530 x 240 um.
+  instead of about 120 x 95 um, so the die grows to 688 x 305 um against the planned 530 x 240 um.
 
 ## Use
 
