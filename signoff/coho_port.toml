@@ -2,7 +2,7 @@ include = "signoff/coho_port.limits.toml"
 design = "designs/coho_port.json"
 
 [files]
-synth = "build/coho_port/orfs/results/asap7/coho_port/base/1_synth.v"
+synth = "build/coho_port/orfs/results/asap7/coho_port/base/1_2_yosys.v"
 odb = "build/coho_port/5_place.odb"
 
 [[mode]]
