@@ -43,8 +43,10 @@ medium means a missed rate, latency or timing target; low means a margin.
        escapes the pending-write compare and the read returns old bytes.
      - high
      - the write a macro took on the read's edge stays in the compare set
-       for one cycle. The macro model returns unknown data for a same-row
-       read and write on one edge
+       for one cycle. This is done by holding back a drain whose row the
+       waiting request or the prefetch reads, so the read forwards from the
+       buffer. The macro model returns unknown data for a same-row read and
+       write on one edge
      - pipeline model; ``test=collisions``
    * - R4
      - An enqueue meets the head in the cycle its grant empties it, and the
@@ -97,7 +99,9 @@ medium means a missed rate, latency or timing target; low means a margin.
      - The ``enq_ready`` round trip overfills a small pending-write buffer.
      - high
      - 16 entries per table, ``enq_ready`` low below 8 free, prefetch paused
-       at the same mark
+       at the same mark. An entry is freed one cycle after its macro write
+       and the free count is registered, and the mark of 8 covers both
+       cycles
      - ``test=even_buckets``; pipeline model
    * - R12
      - With the top tree balanced to the partitions, hold on the
@@ -133,7 +137,9 @@ medium means a missed rate, latency or timing target; low means a margin.
        computation, so the head and every bucket behind it wait.
      - medium
      - the next grant's size and tag are frozen when their computation
-       starts. Later bytes count towards the grant after
+       starts. Later bytes count towards the grant after. The result of
+       ``tag_update`` goes to the cache from its last stage, so a head fed
+       this way is granted at least once in every 5 cycles
      - ``test=collisions`` (head-enqueue phase)
    * - S5
      - With a global V the clamp cuts every backlogged tag to V + 2^18 and
@@ -168,5 +174,9 @@ medium means a missed rate, latency or timing target; low means a margin.
        ahead of it arrives, so it can be smaller than the head packet and
        the bucket stops (found by the bench, not the models).
      - high
-     - a return event unfreezes the next grant (specification, open rule)
-     - ``test=collisions`` (fails, listed)
+     - a return event to an active bucket grows its pending grant by the
+       returned bytes up to ``Q`` and keeps its tag, wherever the record is
+       (specification, Tag rules). A bucket that went idle before its return
+       arrives is activated by it, and its pieces join when one return
+       finds another waiting
+     - ``test=collisions`` (remainder phase and liveness check)

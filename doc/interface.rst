@@ -115,13 +115,13 @@ events for any port, since the event names its port.
      - 1 during test: reset synchronizers are bypassed by ``rst_n`` and ``ring_rst_n``
    * - ``scan_in``
      - in
-     - 72
-     - ``clk``
-     - chain inputs: 0 to 7 the top's own chains, ``8 + 8p + k`` chain ``k`` of port ``p``
+     - 76
+     - ``clk``, ``ring_clk``
+     - chain inputs: 0 to 10 the top's core-clock chains, 11 its ring-clock chain, ``12 + 8p + k`` chain ``k`` of port ``p``
    * - ``scan_out``
      - out
-     - 72
-     - ``clk``
+     - 76
+     - ``clk``, ``ring_clk``
      - chain outputs, numbered as ``scan_in``
 
 Every input is registered before use and every output comes from a register,
@@ -175,7 +175,7 @@ Enqueue event
      - seed select: 0 hashes with ``SEED0``, 1 with ``SEED1``
    * - [53]
      - ``ret``
-     - return event: the named bucket's backlog and the port's credit both grow by ``length``
+     - return event: the named bucket's backlog, its pending grant (up to its quantum) and the port's credit grow by ``length``
    * - [63:54]
      -
      - reserved, ignored
@@ -268,6 +268,10 @@ takes, the node performs the access on the core side and then sends a response
 frame with the same tag and address, hop count 0, and the read data (or the
 written data for a write). A request that arrives while the node is still busy
 with the previous one is dropped. A frame cut short by a ring reset is dropped.
+``ring_in_valid`` must be 0 while ``ring_rst_n`` is low. The node's frame
+decoder has no reset and finds the frame start again after any cycle without
+a beat, so it needs no reset of its own and sees a frame that starts in the
+first ``ring_clk`` cycle after the reset.
 
 A read response leaves at most 40 ``ring_clk`` cycles after the request's last
 beat when the port behind the register is under full traffic (see Register
@@ -400,6 +404,8 @@ only in the cases below. Each row gives the outcome that the testbench checks.
      - the enqueue's bytes are added before the emptied test. The grant's ``empty`` is 0 and the bucket stays active
    * - enqueue to a bucket whose next grant size is already computed
      - the next grant keeps its size and the new bytes count towards the grant after it
+   * - return event to an active bucket whose grant sizes are already computed
+     - the pending grant grows by the returned bytes up to the quantum and keeps its tag. The next grant keeps its size unless the pending grant reached the quantum (see the specification, Tag rules)
    * - two enqueues to one bucket in consecutive cycles, in any unit
      - both are counted, in arrival order
    * - enqueue and prefetch read of one bucket, or of one backlog row, in the same cycle
@@ -419,7 +425,7 @@ only in the cases below. Each row gives the outcome that the testbench checks.
    * - ``QUANTUM`` write and traffic of that class
      - grant sizes computed after the write completes use the new quantum. Sizes already computed stand
    * - ``SEED0`` or ``SEED1`` write and traffic with that epoch
-     - events taken after the write completes hash with the new seed. The buffer manager changes epoch only once every bucket of the old epoch is empty, so the order is free
+     - events that reach the partition after the write completes hash with the new seed, and events already inside keep their bucket. The buffer manager changes epoch only once every bucket of the old epoch is empty, so the order is free
    * - ``VTIME_RATE`` write
      - takes effect in the cycle after the write completes
 

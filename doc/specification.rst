@@ -54,12 +54,15 @@ Levels, clocks, resets and modes
      - capture runs at the ``func`` clock
 
 Every flop outside the reset synchronizers has a synchronous reset or none,
-because no ASAP7 scan flop has an asynchronous reset. Each clock gate ORs its
-domain's synchronized reset into its enable, so gated flops see the reset. The
-partition sees only ``clk``, a staged copy of the synchronized core reset and
-its test pins. The only clock-domain crossing is the request and acknowledge
-handshake between the ring endpoint and the core register bus, plus the two
-resets, each of which is synchronized into the other domain.
+because no ASAP7 scan flop has an asynchronous reset. A flop without a reset
+holds only data whose use a reset flop qualifies (a valid bit, a count or a
+state), so after a reset of the minimum length the block behaves the same
+from any start state. Each clock gate ORs its domain's synchronized reset
+into its enable, so gated flops see the reset. The partition sees only
+``clk``, a staged copy of the synchronized core reset and its test pins. The
+only clock-domain crossing is the request and acknowledge handshake between
+the ring endpoint and the core register bus, plus the two resets, each of
+which is synchronized into the other domain.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -143,8 +146,26 @@ Tag rules
   Bytes that arrive later count towards the grant after ``C'``. A next grant
   of 0 bytes (nothing beyond ``C`` was queued) is recomputed when bytes
   arrive, so the head waits for at most one computation.
-* Return event: the bucket's ``B`` and the port's credit both grow by the
-  returned bytes. For an idle bucket it is an activation.
+* Return event: the port's credit grows by the returned bytes ``r``. For an
+  idle bucket the event is an activation with ``B = r``. For an active bucket
+  ``B`` grows by ``r`` and the pending grant becomes ``C = min(C + r, Q)``,
+  while its tag ``F`` stays, because those bytes were charged to the tag
+  when they were first granted. ``B - C`` is then unchanged unless ``C``
+  reached ``Q``, so the next grant stands. In that case the bytes beyond
+  count towards the grant after ``C'``, and a next grant of 0 is recomputed
+  as for any arrival. A return that reaches the cache head holds its grant
+  for one cycle, so the grant leaves with the returned bytes in it.
+
+The return rule keeps a packet that did not fit from being split across
+grants. Take a bucket with two 5,000-byte packets and ``Q`` = 9,216. Its
+first grant is 9,216 and its next grant is frozen at 784. The buffer manager
+sends one packet and returns 4,216. If the 784-byte grant is still waiting,
+it grows to 5,000 and sends the second packet. Had only the next grant been
+recomputed, the bucket would be granted 784 and 4,216 in turn, each smaller
+than the packet, and would never send it. A bucket that went idle before a
+return arrived is activated by it, and its pieces join as soon as one return
+finds another piece waiting. The rule applies wherever the record is: in the
+cache, in ``tag_update``, in the prefetch queue and in the tables.
 
 Tags are compared in a window that moves with local time. Let the quarter of
 ``L`` be ``L[19:18]`` and let the base be the start of that quarter less
@@ -183,8 +204,31 @@ which the head can leave and the grant path is free, one grant leaves.
 A popped head with bytes left goes straight back into the cache in the same
 cycle, with ``F'`` and ``C'``. If the bytes beyond ``C'`` are at least a
 quantum, the following next grant is ``Q`` with tag ``F' + Q x W``, and the
-cache computes it in the same cycle. Otherwise ``tag_update`` computes it.
-So one bucket alone with a deep backlog is granted every cycle.
+cache computes it in the same cycle. If there are none, the following next
+grant is 0. Otherwise ``tag_update`` computes it. So one bucket alone with a
+deep backlog is granted every cycle.
+
+This step in the loop counts the bytes beyond ``C'`` from ``B`` as it stood
+before the pop cycle. Bytes that an enqueue adds in the pop cycle are added
+to ``B`` of the returning record but do not take part in the step, so a
+following next grant of 0 found there is recomputed by ``tag_update``. The
+step uses the ``Q x W`` that the entry carries, formed when the record last
+passed ``tag_update``. A ``WEIGHT`` write that reaches the entry replaces it,
+and after a ``QUANTUM`` write the entry's next step goes through
+``tag_update`` instead.
+
+When the bytes beyond ``C'`` are more than 0 and less than ``Q``, the
+following next grant needs a multiply, which does not fit in the loop, so
+``tag_update`` computes it and the returning entry cannot leave until it is
+back. The request leaves the cache in the cycle after the pop, passes the
+three stages of ``tag_update``, and the entry takes the result at the end of
+the third stage. A bucket that stays at the head and keeps bytes queued
+beyond its next grant is therefore granted at least once in every 5 cycles,
+given credit and ``gnt_ready``, and one cycle later for each return event
+that meets it at the head. For example, with ``Q`` = 256 and one 64-byte
+enqueue per cycle to the head bucket, its grants leave every cycle while at
+least ``Q`` bytes wait beyond the next grant, and the longest gap between
+two of its grants is 4 cycles once the backlog has run down.
 
 A head popped with no bytes left is emptied. Its grant carries ``empty`` =
 1, its tag and weight go back to the table and the bucket becomes idle. An
@@ -251,7 +295,15 @@ buffer. The prefetch takes only active buckets that nothing owns and that
 have no backlog update in flight. An enqueue or a register access that finds
 the record owned acts on the owner's copy. An enqueue to an active bucket
 that nothing owns updates ``B`` in the backlog table by a read, an add and a
-write.
+write. A return event to such a bucket also rewrites ``C`` in its flow-state
+word.
+
+A record that leaves the cache (an emptied head, a displaced tail or a record
+not admitted) passes a write-back register and enters the pending-write
+buffers one cycle later. The cache owns it until then, so its owned bit stays
+set, and an enqueue or register access in that cycle acts on the copy in the
+register as on a table record: an emptied record is idle and a displaced one
+is active.
 
 Memory traffic
 ~~~~~~~~~~~~~~
@@ -291,6 +343,10 @@ compared with every pending write and with the write that its macro took on
 the edge where the read was sampled, and the newer data is forwarded (R3).
 The macro model returns unknown data for a read and a write of one row on one
 edge, so a missed forward shows in simulation.
+
+A pending write frees its buffer entry one cycle after its macro write, and
+it forwards to reads in that cycle from the buffer. A write that took new data
+for its bucket on either of those edges stays and drains again.
 
 Each pending-write buffer holds 16 entries. The ``enq_ready`` round trip
 through the partition and top registers lets four more events in after the
@@ -360,7 +416,7 @@ Top
    * - ``event_dist``
      - lane input registers and skid buffers, two slots per lane and port (128) at the port's column with a registered credit return to the lane, and a round-robin arbiter per port over its eight lanes
    * - ``vtime_gen``
-     - ``V``, advanced every cycle by ``VTIME_RATE``, registered to every partition
+     - ``V``, advanced every cycle by ``VTIME_RATE``, registered to the lower row and through a second register to the upper row
    * - ``credit_acct``
      - MAC credit input registers, pool loading, statistics, and the credit path to each partition
    * - ``grant_collect``
@@ -383,6 +439,61 @@ data [31:16] and data [15:0]. The response is two beats on
 ``reg_rsp_data``: data [31:16] and data [15:0]. One request per partition is
 outstanding at a time.
 
+The upper row (the odd ports) is reached through a second register between
+the rows, for ``V`` and for the request beats, so its copy of ``V`` is one
+cycle older than the lower row's and its register requests arrive a cycle
+later. Each port's local time follows its own copy of ``V``, so the lag
+shifts nothing but that port's local time, by one step of ``VTIME_RATE``. A
+``CREDIT_POOL`` write is registered next to its port before it is added, so
+the pool's written bit in ``STATUS`` rises a cycle after the write. The
+32-bit statistics (``CREDIT_RETURNED``, ``GRANT_COUNT``) count in two 16-bit
+halves with the carry a cycle behind, and a read adds any carry still on its
+way, so it always returns the full count.
+
+Test
+----
+
+The block has full scan. Synthesis maps every flop to a plain flop, and the
+scan stage swaps each one for an ASAP7 scan flop, except the stages of the
+synchronizers, which stay plain because their inputs are asynchronous. The
+chains are stitched after placement from neighbouring flops, so they follow
+the layout and not the RTL hierarchy. ASAP7 scan flops have only an inverted
+output, so the data inverts at every stage of a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - top scan ports
+   * - top
+     - 11
+     - ``clk``
+     - ``scan_in[10:0]``, ``scan_out[10:0]``
+   * - top
+     - 1
+     - ``ring_clk``
+     - ``scan_in[11]``, ``scan_out[11]``
+   * - partition ``u_port<p>``
+     - 8 (``k`` = 0 to 7)
+     - ``clk``
+     - ``scan_in[12 + 8p + k]``, ``scan_out[12 + 8p + k]``
+
+A partition's chains leave at its own ``scan_in[k]`` and ``scan_out[k]``,
+and the top wires them straight to its ports, so 76 chains leave the block.
+Every chain holds at most 1,500 flops and the flops of one clock only, so no
+chain needs a lockup latch. No chain ends on a synchronizer's first stage.
+
+Every clock gate (``clk_gate``) takes ``scan_en`` as its test enable, so
+every gated flop shifts. ``test_mode`` is held at 1 during test, and it makes
+each reset synchronizer (``rst_sync``) pass ``rst_n`` and ``ring_rst_n``
+straight through, so the tester controls both resets directly. The partition
+has no reset synchronizer of its own, since its reset pin register takes the
+top's staged reset and is an ordinary scan flop. Shift runs at 100 MHz on
+both clocks with ``scan_en`` at 1, and capture runs at the ``func`` clock.
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+
 Sizes
 -----
 
@@ -401,15 +512,25 @@ Partition:
 * Each pending-write buffer holds one entry per bucket, and a newer write to
   the same bucket replaces the older one. The flow buffer drains one write a
   cycle and the backlog buffer one per macro.
-* A drain that would write the row that a read samples on the same edge is
-  held back for a cycle, and the read forwards from the buffer. This gives the
-  same outcome as keeping the last write in the compare set (R3).
+* A drain is held back for a cycle when its row is the row of the request
+  waiting in the lookup stage (an event or a record access, whether or not it
+  is taken in that cycle) or of the prefetch read on the same edge. The read
+  forwards from the buffer. This gives the same outcome as keeping the last
+  write in the compare set (R3), and the hold-back does not wait for the
+  stall decision.
+* An event is hashed in the cycle it leaves the partition's pin register,
+  with the seeds of that cycle. An event that then waits in the skid keeps
+  its bucket, so a ``SEED0`` or ``SEED1`` write applies to the events that
+  reach the partition after the write completes.
 * The lookup stage reads both tables for every event and ownership is
   decided one stage later.
 * A register access to a record takes an enqueue slot. Events wait in an
   8-entry skid meanwhile.
 * ``tag_update`` takes activations first, then restarts of emptied heads that
   met an enqueue, then prefetched records.
+* Credit returns and return events are summed into a register and reach the
+  allowance one cycle after they enter the grant stage, after the credit
+  check of that cycle.
 * A head that met an enqueue in its emptying cycle restarts with the popped
   tag plus ``C x W``, without the max against local time.
 * A ``QUANTUM`` write marks every cached and in-flight record stale, so its
@@ -440,9 +561,3 @@ Top:
   rises is not lost in the synchronizer's release.
 * ``CREDIT_RETURNED`` counts only returns that were added to the credit.
 
-Open rule: a return event must unfreeze the bucket's next grant. A next grant
-is frozen before the return of the grant ahead of it arrives, so it is sized
-from a backlog that lacks the returned bytes and can be smaller than the head
-packet. The buffer manager then sends nothing and returns the whole grant,
-and the same repeats. The testbench shows it (run ``test=collisions``). The
-RTL does not implement the rule yet.

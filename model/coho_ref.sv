@@ -168,7 +168,7 @@ package coho_ref;
     endfunction
 
     // enqueue event, or a return event of unspent grant bytes
-    function void enqueue(int b, int unsigned bytes, bit is_return);
+    virtual function void enqueue(int b, int unsigned bytes, bit is_return);
       if (is_return)
         credit += bytes;
       if (bytes == 0)
@@ -177,6 +177,10 @@ package coho_ref;
         activate(b, bytes);
         return;
       end
+      // Returned bytes join the pending grant up to the quantum, and its tag
+      // stays, because they were charged when first granted.
+      if (is_return)
+        size[b] = min_bytes(size[b] + bytes, class_quantum(b));
       backlog[b] += bytes;
       if (next_size[b] == 0)
         settle_next(b);
@@ -202,7 +206,7 @@ package coho_ref;
       end
     endfunction
 
-    function int head();
+    virtual function int head();
       int best;
       best = -1;
       foreach (active_list[i]) begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# South-edge pin order of coho_sch, written from the interface document's port table
+# Pin order of coho_sch on its south, north and west edges, from the interface document's port table
 # Usage: tclsh scripts/pin_order.tcl doc/interface.rst doc/pin_order.csv
 
 lassign $argv interface_file csv_file
@@ -15,23 +15,42 @@ close $handle
 
 set section [lindex [regexp -inline {Top-level ports\n-+\n(.*?)\n[^\n]+\n-{4,}\n} $text] 1]
 set widths {}
-foreach {match name direction width} [regexp -all -inline {\* - ``(\w+)``\n\s+- (in|out)\n\s+- (\d+)} $section] {
+set functions {}
+foreach {match name direction width function} [regexp -all -inline {\* - ``(\w+)``\n\s+- (in|out)\n\s+- (\d+)\n\s+-[^\n]*\n\s+- ([^\n]*)} $section] {
   dict set widths $name $width
+  dict set functions $name $function
 }
 
-# Lane widths
-# Each wide bus is eight lanes, and each one-bit-per-lane signal is eight bits.
+proc width_of {name} {
+  if {![dict exists $::widths $name]} {
+    puts stderr "pin_order: $name is not in the port table of $::interface_file"
+    exit 1
+  }
+  return [dict get $::widths $name]
+}
+
+proc bits {name} {
+  set width [width_of $name]
+  if {$width == 1} {
+    return [list $name]
+  }
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# South edge
+# Eight lane groups, port 0 at the west. Each wide bus is eight lanes, and each
+# one-bit-per-lane signal is eight bits.
 set lane_signals {
   enq_valid enq_ready enq_data
   crd_valid crd_data
   gnt_valid gnt_ready gnt_data
 }
 foreach name $lane_signals {
-  if {![dict exists $widths $name]} {
-    puts stderr "pin_order: $name is not in the port table of $interface_file"
-    exit 1
-  }
-  set width [dict get $widths $name]
+  set width [width_of $name]
   if {$width % 8} {
     puts stderr "pin_order: $name is $width bits, not eight lanes"
     exit 1
@@ -39,33 +58,107 @@ foreach name $lane_signals {
   dict set lane_width $name [expr {$width / 8}]
 }
 
-# Groups, port 0 at the west
-set rows {}
+set south {}
 for {set lane 0} {$lane < 8} {incr lane} {
   foreach name $lane_signals {
     set width [dict get $lane_width $name]
     for {set bit 0} {$bit < $width} {incr bit} {
       set index [expr {$lane * $width + $bit}]
-      lappend rows [list $lane "$name\[$index\]"]
+      lappend south [list $lane "$name\[$index\]"]
     }
   }
 }
 
 # Core clock and reset at the centre, between groups 3 and 4
-set centre [expr {[llength $rows] / 2}]
-if {[lindex $rows $centre-1 0] != 3 || [lindex $rows $centre 0] != 4} {
+set centre [expr {[llength $south] / 2}]
+if {[lindex $south $centre-1 0] != 3 || [lindex $south $centre 0] != 4} {
   puts stderr "pin_order: the groups are not of equal size, so the centre is not between groups 3 and 4"
   exit 1
 }
-set rows [linsert $rows $centre {centre clk} {centre rst_n}]
+set south [linsert $south $centre {centre clk} {centre rst_n}]
+
+# North edge
+# The numbering of the scan chains comes from the scan_in row: the top's own
+# chains first, then chain k of port p at FIRST + PER_PORT p + k. Each port's
+# chains stand above its column, input and output side by side, and the top's
+# own chains with scan_en and test_mode above the middle channel.
+set scan_width [width_of scan_in]
+if {[width_of scan_out] != $scan_width} {
+  puts stderr "pin_order: scan_in and scan_out differ in width"
+  exit 1
+}
+if {![regexp {``(\d+) \+ (\d+)p \+ k``} [dict get $functions scan_in] -> first_port_chain per_port]} {
+  puts stderr "pin_order: the scan_in row does not give the partition chain numbering"
+  exit 1
+}
+if {$first_port_chain + 8 * $per_port != $scan_width} {
+  puts stderr "pin_order: $first_port_chain top chains and 8 x $per_port partition chains are not $scan_width"
+  exit 1
+}
+
+proc chain_pins {first count} {
+  set names {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+
+set north {}
+foreach port {0 1 2 3} {
+  foreach pin [chain_pins [expr {$first_port_chain + $per_port * $port}] $per_port] {
+    lappend north [list p$port $pin]
+  }
+  if {$port == 3} {
+    foreach pin [concat scan_en test_mode [chain_pins 0 $first_port_chain]] {
+      lappend north [list top $pin]
+    }
+  }
+}
+foreach port {4 5 6 7} {
+  foreach pin [chain_pins [expr {$first_port_chain + $per_port * $port}] $per_port] {
+    lappend north [list p$port $pin]
+  }
+}
+
+# West edge, the register ring from the south
+set west {}
+foreach name {ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data} {
+  foreach pin [bits $name] {
+    lappend west [list ring $pin]
+  }
+}
+
+# Every port of the table once
+set placed {}
+foreach row [concat $south $north $west] {
+  dict incr placed [lindex $row 1]
+}
+set expected 0
+dict for {name width} $widths {
+  foreach pin [bits $name] {
+    incr expected
+    if {![dict exists $placed $pin]} {
+      puts stderr "pin_order: $pin has no edge"
+      exit 1
+    }
+  }
+}
+if {[dict size $placed] != $expected} {
+  puts stderr "pin_order: [dict size $placed] pins placed for $expected ports bits"
+  exit 1
+}
 
 set handle [open $csv_file w]
 puts $handle "# Generated by scripts/pin_order.tcl from the Coho-SCH interface, Top-level ports. Do not edit."
-puts $handle "position,group,pin"
-set position 0
-foreach row $rows {
-  puts $handle "$position,[lindex $row 0],[lindex $row 1]"
-  incr position
+puts $handle "# South and north run from west to east, west from south to north."
+puts $handle "position,edge,group,pin"
+foreach {edge rows} [list south $south north $north west $west] {
+  set position 0
+  foreach row $rows {
+    puts $handle "$position,$edge,[lindex $row 0],[lindex $row 1]"
+    incr position
+  }
 }
 close $handle
-puts "pin_order: [llength $rows] south-edge pins written to $csv_file"
+puts "pin_order: [llength $south] south, [llength $north] north and [llength $west] west pins written to $csv_file"

@@ -27,6 +27,15 @@ module backlog_table (
   output logic [4:0]  free_count
 );
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   logic [1:0]       drain_valid;
   logic [1:0][8:0]  drain_bucket;
   logic [1:0][23:0] drain_data;
@@ -122,16 +131,17 @@ module backlog_table (
     );
 
     always_ff @(posedge clk) begin
-      if (!reset)
+      if (checking && !reset)
         assert (!(enqueue_read && prefetch_read)) else $error("backlog_table: two reads on macro %0d", macro);
     end
   end
 
+  // The read buckets load every cycle, unlike the enqueue path's and the
+  // prefetch's copies, so synthesis keeps this table's own copy to drive
+  // the read muxes. Only the cycle after a read uses them.
   always_ff @(posedge clk) begin
-    if (e1_read_valid)
-      e2_bucket <= e1_bucket;
-    if (p0_read_valid)
-      p1_bucket <= p0_bucket;
+    e2_bucket <= e1_bucket;
+    p1_bucket <= p0_bucket;
   end
 
   logic [63:0] e2_row;

@@ -4,7 +4,7 @@
 // with both incoming tags, and each slot then takes one of its neighbours
 // or an incoming record, so the shift needs no priority chain. A record
 // pushed past the last slot, whether the tail or an incoming one, goes
-// back to the tables.
+// back to the tables through a write-back register.
 
 module cand_cache
   import coho_port_pkg::*;
@@ -20,6 +20,7 @@ module cand_cache
   input  logic             quantum_write,
 
   input  entry_t           insert,
+  input  logic             insert_match,
   input  next_result_t     next_result,
   output next_request_t    next_request,
 
@@ -74,7 +75,7 @@ module cand_cache
         owner_view.backlog = owner_view.backlog | item.rec.backlog;
       end
     end
-    insert_hit = owner_op.valid && insert.valid && insert.rec.bucket == owner_op.bucket;
+    insert_hit = owner_op.valid && insert.valid && insert_match;
     if (insert_hit) begin
       owner_view.hit = 1'b1;
       owner_view.tag = owner_view.tag | insert.rec.tag;
@@ -83,7 +84,43 @@ module cand_cache
     end
   end
 
-  assign added_backlog = fast_add(owner_view.backlog, 24'(owner_op.length));
+  // The sum is formed from the match bits alone and used only where a hit
+  // lands, so the valid of the enqueue stage stays off the adder.
+  logic [23:0] matched_backlog;
+
+  always_comb begin
+    matched_backlog = (insert_match && insert.valid) ? insert.rec.backlog : 24'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_t item;
+      item = entry[i];
+      if (owner_match[i])
+        matched_backlog = matched_backlog | item.rec.backlog;
+    end
+  end
+
+  assign added_backlog = fast_add(matched_backlog, 24'(owner_op.length));
+
+  // Returned bytes grow the pending grant of the matched record up to the
+  // quantum. The room under the quantum comes registered with the event,
+  // so the compare runs beside the add.
+  logic [13:0] matched_size;
+  logic [23:0] grow_total;
+  logic        grow_capped;
+  logic [13:0] grown_matched;
+
+  always_comb begin
+    matched_size = (insert_match && insert.valid) ? insert.rec.size : 14'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_t item;
+      item = entry[i];
+      if (owner_match[i])
+        matched_size = matched_size | item.rec.size;
+    end
+  end
+
+  assign grow_total = fast_add(24'(matched_size), 24'(owner_op.length));
+  assign grow_capped = owner_op.room[14] || !fast_at_least(24'(owner_op.room[13:0]), 24'(matched_size));
+  assign grown_matched = grow_capped ? owner_op.quantum : grow_total[13:0];
 
   // Next-grant request, nearest the head first
   logic [DEPTH-1:0] request_select;
@@ -156,7 +193,9 @@ module cand_cache
   entry_t      head;
   logic [23:0] head_remaining;
   logic [15:0] next_total;
-  logic [16:0] quantum_total;
+  logic [21:0] quantum_sum;
+  logic [21:0] quantum_carry;
+  logic [23:0] quantum_total;
   logic        beyond_zero;
   logic        beyond_quantum;
   logic [13:0] head_quantum;
@@ -172,7 +211,10 @@ module cand_cache
   assign first = entry[0];
   assign head = updated[0];
   assign head_valid = first.valid;
-  assign head_settled = first.settled;
+
+  // A return that meets the head holds its pop for a cycle, so the grant
+  // leaves with the returned bytes in it
+  assign head_settled = first.settled && !(owner_op.grow && owner_match[0]);
   assign head_bucket = first.rec.bucket;
   assign head_size = first.rec.size;
   assign head_tag = first.rec.tag;
@@ -183,9 +225,10 @@ module cand_cache
   assign has_next = first.next_size != 14'd0;
   assign head_quantum = quantum[first.rec.bucket[8:6]];
   assign next_total = 16'(first.rec.size) + 16'(first.next_size);
-  assign quantum_total = 17'(next_total) + 17'(head_quantum);
+  assign {quantum_sum, quantum_carry} = carry_save(22'(first.rec.size), 22'(first.next_size), 22'(head_quantum));
+  assign quantum_total = fast_add(24'(quantum_sum), 24'(quantum_carry));
   assign beyond_zero = first.rec.backlog == 24'(next_total);
-  assign beyond_quantum = fast_at_least(first.rec.backlog, 24'(quantum_total));
+  assign beyond_quantum = fast_at_least(first.rec.backlog, quantum_total);
 
   assign returning_valid = pop && has_next;
   assign emptied = pop && !has_next && head_empty;
@@ -331,7 +374,9 @@ module cand_cache
   // An enqueue's bytes land after the shift, on whichever slot its record
   // takes. Keeping the adder off the sort and settle logic is what lets the
   // pop, the return and the add share one cycle. A zero next grant that
-  // gets bytes is computed again, as for any cached entry.
+  // gets bytes is computed again, as for any cached entry. Returned bytes
+  // also go into the grant, and they leave B - C unchanged unless the
+  // grant reached the quantum, so only then is a zero next grant redone.
   always_comb begin
     logic [DEPTH+2:0] added_neighbour;
     added_neighbour = {2'b00, hit & {DEPTH{owner_op.add}}, 1'b0};
@@ -349,7 +394,9 @@ module cand_cache
       slot[k] = shifted_slot[k];
       if (slot_added[k]) begin
         slot[k].rec.backlog = returning_here[k] ? added_remaining : added_backlog;
-        if (shifted_slot[k].settled && shifted_slot[k].next_size == 14'd0)
+        if (owner_op.grow)
+          slot[k].rec.size = grown_matched;
+        if (shifted_slot[k].settled && shifted_slot[k].next_size == 14'd0 && !(owner_op.grow && !grow_capped))
           slot[k].settled = 1'b0;
       end
     end
@@ -516,8 +563,17 @@ module cand_cache
     end
   end
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       if (pop) begin
         assert (first.valid && first.settled) else $error("cand_cache: pop of an unsettled head");
         if (!late[0])
@@ -525,7 +581,10 @@ module cand_cache
             else $error("cand_cache: bucket %0d popped at tag %0h below %0h", first.rec.bucket, first.rec.tag, order_tag);
       end
       assert (!(emptied && displaced)) else $error("cand_cache: emptied and displaced in one cycle");
+      assert (!(pop && hit[0] && owner_op.grow)) else $error("cand_cache: return met the head being popped");
       assert (!(pop && result_hit[0])) else $error("cand_cache: result for the head being popped");
+      if (owner_op.valid && insert.valid)
+        assert (insert_match == (insert.rec.bucket == owner_op.bucket)) else $error("cand_cache: early insert match is wrong");
       if (owner_op.valid)
         for (int i = 0; i < DEPTH; i++)
           assert (owner_match[i] == (entry[i].valid && entry[i].rec.bucket == owner_op.bucket))

@@ -116,8 +116,8 @@ module coho_port
   owner_view_t prefetch_view;
   logic        update_valid;
   logic [23:0] update_backlog;
-  logic        weight_valid;
-  logic [41:0] weight_word;
+  logic        flow_update_valid;
+  logic [41:0] flow_update_word;
   logic        return_valid;
   logic [13:0] return_length;
 
@@ -127,6 +127,7 @@ module coho_port
   logic        restart_valid;
   lane_input_t restart_record;
   entry_t      insert;
+  logic        insert_match;
   logic [2:0]  lane_count;
   next_request_t next_request;
   next_result_t  next_result;
@@ -187,6 +188,7 @@ module coho_port
     .ready_next           (enq_ready_next),
     .seed0                (seed0),
     .seed1                (seed1),
+    .quantum              (quantum),
     .flow_free            (flow_free),
     .backlog_free         (backlog_free),
     .access_valid         (access_valid),
@@ -215,8 +217,8 @@ module coho_port
     .prefetch_view        (prefetch_view),
     .update_valid         (update_valid),
     .update_backlog       (update_backlog),
-    .weight_valid         (weight_valid),
-    .weight_word          (weight_word),
+    .flow_update_valid    (flow_update_valid),
+    .flow_update_word     (flow_update_word),
     .return_valid         (return_valid),
     .return_length        (return_length),
     .writeback_valid      (flow_writeback_valid),
@@ -243,9 +245,9 @@ module coho_port
     .writeback_valid (flow_writeback_valid),
     .writeback_bucket(writeback_bucket),
     .writeback_word  (writeback_word),
-    .update_valid    (weight_valid),
+    .update_valid    (flow_update_valid),
     .update_bucket   (e2_bucket),
-    .update_word     (weight_word),
+    .update_word     (flow_update_word),
     .free_count      (flow_free)
   );
 
@@ -323,7 +325,10 @@ module coho_port
     .fetched_taken  (fetched_taken),
     .owner_op       (owner_op),
     .owner_view     (lane_view),
+    .lookup_valid   (e1_read_valid),
+    .lookup_bucket  (e1_bucket),
     .insert         (insert),
+    .insert_match   (insert_match),
     .lane_count     (lane_count),
     .next_request   (next_request),
     .next_result    (next_result)
@@ -340,6 +345,7 @@ module coho_port
     .quantum                (quantum),
     .quantum_write          (quantum_write),
     .insert                 (insert),
+    .insert_match           (insert_match),
     .next_result            (next_result),
     .lookup_valid           (e1_read_valid),
     .lookup_bucket          (e1_bucket),

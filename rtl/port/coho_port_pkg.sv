@@ -39,7 +39,10 @@ package coho_port_pkg;
     logic        valid;
     logic [8:0]  bucket;
     logic        add;
+    logic        grow;
     logic [13:0] length;
+    logic [13:0] quantum;
+    logic [14:0] room;
     logic        set_weight;
     logic [7:0]  weight;
     logic [17:0] quantum_weight;
@@ -122,33 +125,41 @@ package coho_port_pkg;
     fast_at_least = total[24];
   endfunction
 
-  // 14 x 8 product: partial products reduced by carry-save rows, then one
-  // fast carry
+  // 14 x 8 product: eight partial products reduced by two ranks of 4:2
+  // compressors, then one fast carry
   function automatic logic [21:0] fast_product(input logic [13:0] a, input logic [7:0] b);
     logic [21:0] rows [8];
-    logic [21:0] sum_a;
-    logic [21:0] carry_a;
-    logic [21:0] sum_b;
-    logic [21:0] carry_b;
-    logic [21:0] sum_c;
-    logic [21:0] carry_c;
-    logic [21:0] sum_d;
-    logic [21:0] carry_d;
-    logic [21:0] sum_e;
-    logic [21:0] carry_e;
-    logic [21:0] sum_f;
-    logic [21:0] carry_f;
+    logic [43:0] low_pair;
+    logic [43:0] high_pair;
+    logic [43:0] final_pair;
     logic [23:0] total;
     for (int r = 0; r < 8; r++)
       rows[r] = b[r] ? (22'(a) << r) : 22'd0;
-    {sum_a, carry_a} = carry_save(rows[0], rows[1], rows[2]);
-    {sum_b, carry_b} = carry_save(rows[3], rows[4], rows[5]);
-    {sum_c, carry_c} = carry_save(sum_a, carry_a, sum_b);
-    {sum_d, carry_d} = carry_save(carry_b, rows[6], rows[7]);
-    {sum_e, carry_e} = carry_save(sum_c, carry_c, sum_d);
-    {sum_f, carry_f} = carry_save(sum_e, carry_e, carry_d);
-    total = fast_add(24'(sum_f), 24'(carry_f));
+    low_pair = compress_four(rows[0], rows[1], rows[2], rows[3]);
+    high_pair = compress_four(rows[4], rows[5], rows[6], rows[7]);
+    final_pair = compress_four(low_pair[43:22], low_pair[21:0], high_pair[43:22], high_pair[21:0]);
+    total = fast_add(24'(final_pair[43:22]), 24'(final_pair[21:0]));
     fast_product = total[21:0];
+  endfunction
+
+  // Four rows to two in three XOR delays. The carry into each column comes
+  // from the majority of the column below, which does not wait on its own
+  // carry in, so nothing ripples.
+  function automatic logic [43:0] compress_four(input logic [21:0] w, input logic [21:0] x,
+                                                input logic [21:0] y, input logic [21:0] z);
+    logic [21:0] first_parity;
+    logic [21:0] across;
+    logic [21:0] carry_in;
+    logic [21:0] parity;
+    logic [21:0] sum;
+    logic [21:0] carry;
+    first_parity = w ^ x ^ y;
+    across = (w & x) | (w & y) | (x & y);
+    carry_in = across << 1;
+    parity = first_parity ^ z;
+    sum = parity ^ carry_in;
+    carry = ((parity & carry_in) | (~parity & z)) << 1;
+    compress_four = {sum, carry};
   endfunction
 
   // Three rows to two: sum and carry, the carry already shifted
@@ -218,6 +229,31 @@ package coho_port_pkg;
   function automatic logic [19:0] absolute_tag(input logic [19:0] relative,
                                                input logic [19:0] base);
     absolute_tag = {relative[19:18] + base[19:18], relative[17:0]};
+  endfunction
+
+  // A return event's bytes go into the pending grant, up to the quantum.
+  // The room under the quantum, negative when the bytes alone exceed it,
+  // is registered ahead with the event, so the compare runs beside the add.
+  function automatic logic [13:0] grown_in_room(input logic [13:0] size, input logic [13:0] bytes,
+                                                input logic [13:0] quantum, input logic [14:0] room);
+    logic [23:0] total;
+    total = fast_add(24'(size), 24'(bytes));
+    if (room[14] || !fast_at_least(24'(room[13:0]), 24'(size)))
+      grown_in_room = quantum;
+    else
+      grown_in_room = total[13:0];
+  endfunction
+
+  function automatic logic [14:0] quantum_room(input logic [13:0] quantum, input logic [13:0] bytes);
+    logic [23:0] difference;
+    difference = fast_subtract(24'(quantum), 24'(bytes));
+    quantum_room = {difference[23], difference[13:0]};
+  endfunction
+
+  function automatic logic [13:0] saturated_sum(input logic [13:0] a, input logic [13:0] b);
+    logic [23:0] total;
+    total = fast_add(24'(a), 24'(b));
+    saturated_sum = total[14] ? 14'h3FFF : total[13:0];
   endfunction
 
   function automatic logic [13:0] min_size(input logic [23:0] bytes, input logic [13:0] quantum);

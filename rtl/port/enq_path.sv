@@ -1,9 +1,10 @@
 // Enqueue path: hash, ownership lookup, activation and backlog update.
-// Events and register record accesses share two stages. The first hashes
-// the key and reads both tables for the bucket whatever its state, and the
-// second decides from the bitmaps: an idle bucket is activated from the
-// flow-state read, an owned one is updated wherever its record is, and a
-// table-resident one gets a read, add and write of its backlog.
+// Events are hashed as they leave the pin register. Events and register
+// record accesses then share two stages. The first reads both tables for
+// the bucket whatever its state, and the second decides from the bitmaps:
+// an idle bucket is activated from the flow-state read, an owned one is
+// updated wherever its record is, and a table-resident one gets a read,
+// add and write of its backlog.
 
 module enq_path
   import coho_port_pkg::*;
@@ -19,6 +20,7 @@ module enq_path
 
   input  logic [31:0] seed0,
   input  logic [31:0] seed1,
+  input  logic [7:0][13:0] quantum,
   input  logic [4:0]  flow_free,
   input  logic [4:0]  backlog_free,
 
@@ -51,8 +53,8 @@ module enq_path
 
   output logic        update_valid,
   output logic [23:0] update_backlog,
-  output logic        weight_valid,
-  output logic [41:0] weight_word,
+  output logic        flow_update_valid,
+  output logic [41:0] flow_update_word,
 
   output logic        return_valid,
   output logic [13:0] return_length,
@@ -87,13 +89,19 @@ module enq_path
     unpack_event.ret = data[53];
   endfunction
 
-  function automatic logic [5:0] bucket_hash(input logic [31:0] key, input logic [31:0] seed);
-    logic [31:0] x;
+  // The hash is linear over XOR, so hash(key ^ seed) is hash(key) ^
+  // hash(seed), and the seeds' halves come straight from their registers.
+  function automatic logic [5:0] fold_hash(input logic [31:0] x);
     logic [31:0] y;
-    x = key ^ seed;
     y = x ^ {x[24:0], x[31:25]} ^ {x[12:0], x[31:13]};
-    bucket_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
+    fold_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
   endfunction
+
+  logic [5:0] seed0_hash;
+  logic [5:0] seed1_hash;
+
+  assign seed0_hash = fold_hash(seed0);
+  assign seed1_hash = fold_hash(seed1);
 
   // Skid buffer behind the pin register. Events are hashed as they leave
   // the pin register, so the lookup stage only selects a bucket number.
@@ -115,7 +123,7 @@ module enq_path
     if (pin_event.ret)
       pin_bucket = pin_event.key[8:0];
     else
-      pin_bucket = {pin_event.class_id, bucket_hash(pin_event.key, pin_event.epoch ? seed1 : seed0)};
+      pin_bucket = {pin_event.class_id, fold_hash(pin_event.key) ^ (pin_event.epoch ? seed1_hash : seed0_hash)};
   end
   assign stall = clear_busy || flow_free < 5'd6 || backlog_free < 5'd6;
   assign take_access = !stall && access_valid;
@@ -172,10 +180,25 @@ module enq_path
 
   logic        e2_access;
   logic        e2_return;
+  logic        e2_grow;
   logic [13:0] e2_length;
+  logic [13:0] e2_quantum;
+  logic [14:0] e2_room;
   logic [1:0]  e2_kind;
   logic [7:0]  e2_weight;
   logic [17:0] e2_quantum_weight;
+
+  // The quantum of the event's class and its room above the length are
+  // registered with the event, for the grant growth of a return. An event
+  // comes from the skid whenever the skid holds one, so the source is
+  // known without the stall decision.
+  logic [8:0]  event_bucket;
+  logic [13:0] event_length;
+  logic [13:0] e1_quantum;
+
+  assign event_bucket = (skid_count != 4'd0) ? skid_bucket[0] : pin_bucket;
+  assign event_length = (skid_count != 4'd0) ? skid[0].length : pin_event.length;
+  assign e1_quantum = quantum[event_bucket[8:6]];
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -185,11 +208,20 @@ module enq_path
   end
 
   always_ff @(posedge clk) begin
+    if (reset)
+      e2_grow <= 1'b0;
+    else
+      e2_grow <= e1_read_valid && !take_access && chosen.ret;
+  end
+
+  always_ff @(posedge clk) begin
     if (e1_read_valid) begin
       e2_bucket <= chosen_bucket;
       e2_access <= take_access;
-      e2_return <= chosen.ret;
+      e2_return <= !take_access && chosen.ret;
       e2_length <= chosen.length;
+      e2_quantum <= e1_quantum;
+      e2_room <= quantum_room(e1_quantum, event_length);
       e2_kind <= access_kind;
       e2_weight <= access_weight;
       e2_quantum_weight <= access_quantum_weight;
@@ -229,7 +261,10 @@ module enq_path
     owner_op.valid = e2_valid;
     owner_op.bucket = e2_bucket;
     owner_op.add = e2_event;
+    owner_op.grow = e2_grow;
     owner_op.length = e2_length;
+    owner_op.quantum = e2_quantum;
+    owner_op.room = e2_room;
     owner_op.set_weight = e2_access && e2_kind == ACCESS_WEIGHT_WRITE;
     owner_op.weight = e2_weight;
     owner_op.quantum_weight = e2_quantum_weight;
@@ -244,10 +279,23 @@ module enq_path
   assign writeback_sum = fast_add(writeback_backlog, 24'(e2_length));
   assign update_backlog = writeback_hit ? writeback_sum : table_sum;
 
-  assign weight_valid = e2_valid && e2_access && e2_kind == ACCESS_WEIGHT_WRITE && !owned_now;
-  assign weight_word = {e2_weight, word_now[33:0]};
+  // A weight write or a return to a record in the tables rewrites its
+  // flow-state word. The return grows the stored grant size.
+  logic        weight_write;
+  logic        return_write;
+  logic [13:0] returned_size;
+  logic [13:0] table_returned_size;
+  logic [13:0] writeback_returned_size;
 
-  assign return_valid = e2_event && e2_return;
+  assign weight_write = e2_valid && e2_access && e2_kind == ACCESS_WEIGHT_WRITE && !owned_now;
+  assign return_write = update_valid && e2_grow;
+  assign table_returned_size = grown_in_room(e2_word[33:20], e2_length, e2_quantum, e2_room);
+  assign writeback_returned_size = grown_in_room(writeback_word[33:20], e2_length, e2_quantum, e2_room);
+  assign returned_size = writeback_hit ? writeback_returned_size : table_returned_size;
+  assign flow_update_valid = weight_write || return_write;
+  assign flow_update_word = {e2_return ? word_now[41:34] : e2_weight, e2_return ? returned_size : word_now[33:20], word_now[19:0]};
+
+  assign return_valid = e2_valid && e2_return;
   assign return_length = e2_length;
 
   // Register access result
@@ -277,8 +325,17 @@ module enq_path
     end
   end
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(push && skid_count == 4'(SKID_DEPTH) && !take_skid)) else $error("enq_path: skid buffer overflow");
       if (e2_valid) begin
         assert (int'(cache_view.hit) + int'(lane_view.hit) + int'(prefetch_view.hit) == (owned_now ? 1 : 0))

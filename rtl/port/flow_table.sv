@@ -29,6 +29,15 @@ module flow_table
   output logic [4:0]  free_count
 );
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // Macro clear after reset
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,24 +140,25 @@ module flow_table
     );
 
     always_ff @(posedge clk) begin
-      if (!reset)
+      if (checking && !reset)
         assert (!(enqueue_read && prefetch_read)) else $error("flow_table: two reads on bank %0d", bank);
     end
   end
 
   // Read data with forwarding from pending writes
+  // The read buckets load every cycle, unlike the enqueue path's and the
+  // prefetch's copies, so synthesis keeps this table's own copy to drive
+  // the read muxes. Only the cycle after a read uses them.
   always_ff @(posedge clk) begin
-    if (e1_read_valid)
-      e2_bucket <= e1_bucket;
-    if (p0_read_valid)
-      p1_bucket <= p0_bucket;
+    e2_bucket <= e1_bucket;
+    p1_bucket <= p0_bucket;
   end
 
   assign e2_word = lookup_hit[0] ? lookup_data[0] : read_data[e2_bucket[1:0]][41:0];
   assign p1_word = lookup_hit[1] ? lookup_data[1] : read_data[p1_bucket[1:0]][41:0];
 
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (checking && !reset)
       assert (!(clear_busy && (e1_read_valid || p0_read_valid))) else $error("flow_table: read during the macro clear");
   end
 

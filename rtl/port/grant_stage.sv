@@ -28,12 +28,24 @@ module grant_stage
   assign pop = head_valid && head_settled && grant_open && !clear_busy
                && fast_at_least(allowance, 24'(head_size));
 
-  // Returns are added after the check of the same cycle
+  // Credit and returned bytes are summed into a register and added a cycle
+  // later, after the check of that cycle. Both outcomes of the pop are
+  // summed ahead of it, so the pop only selects.
+  logic [16:0] income;
+  logic [24:0] gained;
+  logic [24:0] spent;
   logic [24:0] allowance_sum;
 
-  assign allowance_sum = 25'(allowance) - 25'(pop ? head_size : 14'd0)
-                         + 25'(credit_valid ? credit_bytes : 16'd0)
-                         + 25'(return_valid ? return_length : 14'd0);
+  always_ff @(posedge clk) begin
+    if (reset)
+      income <= '0;
+    else
+      income <= 17'(credit_valid ? credit_bytes : 16'd0) + 17'(return_valid ? return_length : 14'd0);
+  end
+
+  assign gained = fast_sum(allowance, 24'(income), 1'b0);
+  assign spent = fast_sum(gained[23:0], ~24'(head_size), 1'b1);
+  assign allowance_sum = pop ? {gained[24] && spent[24], spent[23:0]} : gained;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -55,8 +67,17 @@ module grant_stage
     end
   end
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && pop)
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset && pop)
       assert (allowance >= 24'(head_size) && head_size != 14'd0)
         else $error("grant_stage: bucket %0d granted %0d bytes against %0d", head_bucket, head_size, allowance);
   end

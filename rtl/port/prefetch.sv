@@ -273,6 +273,8 @@ module prefetch
     apply_op = in;
     if (hit && op.add)
       apply_op.rec.backlog = fast_add(in.rec.backlog, 24'(op.length));
+    if (hit && op.grow)
+      apply_op.rec.size = grown_in_room(in.rec.size, op.length, op.quantum, op.room);
     if (hit && op.set_weight)
       apply_op.rec.weight = op.weight;
   endfunction
@@ -334,8 +336,17 @@ module prefetch
     end
   end
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       if (activate_valid && !(writeback_valid && writeback_emptied && writeback_bucket == activate_bucket))
         assert (!active[activate_bucket] && !owned[activate_bucket]) else $error("prefetch: activation of active bucket %0d", activate_bucket);
       if (issue)

@@ -2,8 +2,9 @@
 // Lane A takes activations, restarts and fetched records and hands each
 // to the cache with its current grant and the next one settled. Lane B
 // computes the next grant of a cached bucket and returns it by bucket
-// number. Stage one sizes the grants, stage two multiplies by the weight
-// and stage three adds to the tag with the clamp.
+// number straight from its last stage. Stage one sizes the grants, stage
+// two multiplies by the weight and stage three saturates the products and
+// adds them to the tag with the clamp.
 
 module tag_update
   import coho_port_pkg::*;
@@ -26,8 +27,11 @@ module tag_update
 
   input  owner_op_t        owner_op,
   output owner_view_t      owner_view,
+  input  logic             lookup_valid,
+  input  logic [8:0]       lookup_bucket,
 
   output entry_t           insert,
+  output logic             insert_match,
   output logic [2:0]       lane_count,
 
   input  next_request_t    next_request,
@@ -123,6 +127,7 @@ module tag_update
   logic [7:0]  a2_weight;
   logic [23:0] a2_backlog;
   logic [13:0] a2_quantum;
+  logic [13:0] a2_extra;
   logic        a2_fresh;
   logic        a2_stale;
 
@@ -148,19 +153,21 @@ module tag_update
     a2_weight <= (a1_hit && owner_op.set_weight) ? owner_op.weight : a1.rec.weight;
     a2_backlog <= (a1_hit && owner_op.add) ? fast_add(a1.rec.backlog, 24'(owner_op.length)) : a1.rec.backlog;
     a2_quantum <= a1_quantum;
+    a2_extra <= (a1_hit && owner_op.grow) ? owner_op.length : 14'd0;
     a2_fresh <= a1.fresh;
     a2_stale <= a1_stale || quantum_write;
   end
 
+  // Grant products here, their saturation in the next stage
   logic        a2_hit;
-  logic [17:0] a2_size_weight;
-  logic [17:0] a2_next_weight;
-  logic [17:0] a2_quantum_weight;
+  logic [13:0] a2_grow;
+  logic [21:0] a2_size_product;
+  logic [21:0] a2_next_product;
 
   assign a2_hit = owner_op.valid && a2_valid && a2_bucket == owner_op.bucket;
-  assign a2_size_weight = a2_fresh ? saturate_product(fast_product(a2_size, a2_weight)) : 18'd0;
-  assign a2_next_weight = saturate_product(fast_product(a2_next_size, a2_weight));
-  assign a2_quantum_weight = saturate_product(fast_product(a2_quantum, a2_weight));
+  assign a2_grow = (a2_hit && owner_op.grow) ? saturated_sum(a2_extra, owner_op.length) : a2_extra;
+  assign a2_size_product = fast_product(a2_size, a2_weight);
+  assign a2_next_product = fast_product(a2_next_size, a2_weight);
 
   // Lane A, stage three
   logic        a3_valid;
@@ -171,9 +178,12 @@ module tag_update
   logic [13:0] a3_next_size;
   logic [7:0]  a3_weight;
   logic [23:0] a3_backlog;
-  logic [17:0] a3_size_weight;
-  logic [17:0] a3_next_weight;
-  logic [17:0] a3_quantum_weight;
+  logic [21:0] a3_size_product;
+  logic [21:0] a3_next_product;
+  logic        a3_fresh;
+  logic [13:0] a3_quantum;
+  logic [13:0] a3_extra;
+  logic [23:0] a3_size_extra;
   logic        a3_stale;
 
   clk_gate u_gate_a3 (
@@ -192,24 +202,56 @@ module tag_update
 
   // A weight written during the multiply keeps the products of the old
   // weight, but the quantum product for later grants takes the new one.
+  // That product is formed in stage three, beside the tag sums.
   always_ff @(posedge a3_clk) begin
     a3_bucket <= a2_bucket;
     a3_base_tag <= crossing ? floor_tag(a2_base_tag) : a2_base_tag;
     a3_size <= a2_size;
+    a3_extra <= a2_grow;
+    a3_size_extra <= fast_add(24'(a2_size), 24'(a2_grow));
     a3_next_size <= a2_next_size;
     a3_weight <= (a2_hit && owner_op.set_weight) ? owner_op.weight : a2_weight;
     a3_backlog <= (a2_hit && owner_op.add) ? fast_add(a2_backlog, 24'(owner_op.length)) : a2_backlog;
-    a3_size_weight <= a2_size_weight;
-    a3_next_weight <= a2_next_weight;
-    a3_quantum_weight <= (a2_hit && owner_op.set_weight) ? owner_op.quantum_weight : a2_quantum_weight;
+    a3_size_product <= a2_size_product;
+    a3_next_product <= a2_next_product;
+    a3_fresh <= a2_fresh;
+    a3_quantum <= a2_quantum;
     a3_stale <= a2_stale || quantum_write;
   end
 
   logic        a3_hit;
+  logic [17:0] a3_size_weight;
+  logic [17:0] a3_next_weight;
+  logic [17:0] a3_quantum_weight;
   logic [19:0] a3_tag;
   logic [19:0] a3_next_tag;
 
   assign a3_hit = owner_op.valid && a3_valid && a3_bucket == owner_op.bucket;
+  assign a3_size_weight = a3_fresh ? saturate_product(a3_size_product) : 18'd0;
+  assign a3_next_weight = saturate_product(a3_next_product);
+  assign a3_quantum_weight = saturate_product(fast_product(a3_quantum, a3_weight));
+
+  // Returned bytes join the grant after its product, because they were
+  // charged to the tag when they were first granted. The size and the
+  // bytes returned earlier are summed a stage ahead, so a return in this
+  // stage adds one term.
+  logic [23:0] a3_hit_total;
+  logic        a3_hit_capped;
+  logic        a3_capped;
+  logic [13:0] a3_grown;
+
+  assign a3_hit_total = fast_add(a3_size_extra, 24'(owner_op.length));
+  assign a3_hit_capped = owner_op.room[14] || !fast_at_least(24'(owner_op.room[13:0]), a3_size_extra);
+  assign a3_capped = fast_at_least(a3_size_extra, 24'(a3_quantum));
+
+  always_comb begin
+    if (a3_hit && owner_op.grow)
+      a3_grown = a3_hit_capped ? owner_op.quantum : a3_hit_total[13:0];
+    else if (a3_extra != 14'd0)
+      a3_grown = a3_capped ? a3_quantum : a3_size_extra[13:0];
+    else
+      a3_grown = a3_size;
+  end
   assign a3_tag = clamp_sum2(a3_base_tag, a3_size_weight);
   assign a3_next_tag = clamp_sum3(a3_base_tag, a3_size_weight, a3_next_weight);
 
@@ -233,13 +275,20 @@ module tag_update
       insert_valid <= a3_valid;
   end
 
+  // The record going to the cache is compared with the enqueue's bucket a
+  // cycle ahead, for the cache's owner lookup
+  always_ff @(posedge clk) begin
+    if (lookup_valid)
+      insert_match <= a3_valid && a3_bucket == lookup_bucket;
+  end
+
   always_ff @(posedge insert_clk) begin
     insert_body.settled <= 1'b1;
     insert_body.busy <= 1'b0;
     insert_body.stale <= a3_stale || quantum_write;
     insert_body.rec.bucket <= a3_bucket;
     insert_body.rec.tag <= crossing ? floor_tag(a3_tag) : a3_tag;
-    insert_body.rec.size <= a3_size;
+    insert_body.rec.size <= a3_grown;
     insert_body.rec.weight <= (a3_hit && owner_op.set_weight) ? owner_op.weight : a3_weight;
     insert_body.rec.backlog <= (a3_hit && owner_op.add) ? fast_add(a3_backlog, 24'(owner_op.length)) : a3_backlog;
     insert_body.next_size <= a3_next_size;
@@ -344,13 +393,16 @@ module tag_update
     b2_stale <= b1_stale || quantum_write;
   end
 
-  // Lane B, stage three
+  // Lane B, stage three. The tag sum goes straight to the cache, which
+  // takes the floor of a crossing on its entries, so the result arrives a
+  // cycle earlier than through a register. The quantum product is formed
+  // a stage ahead to keep it off that path.
   logic        b3_valid;
   logic        b3_clk;
   logic [8:0]  b3_bucket;
   logic [19:0] b3_tag;
   logic [13:0] b3_next_size;
-  logic [17:0] b3_next_weight;
+  logic [21:0] b3_next_product;
   logic [17:0] b3_quantum_weight;
   logic        b3_stale;
 
@@ -372,48 +424,31 @@ module tag_update
     b3_bucket <= b2_bucket;
     b3_tag <= crossing ? floor_tag(b2_tag) : b2_tag;
     b3_next_size <= b2_next_size;
-    b3_next_weight <= saturate_product(fast_product(b2_next_size, b2_weight));
+    b3_next_product <= fast_product(b2_next_size, b2_weight);
     b3_quantum_weight <= saturate_product(fast_product(b2_quantum, b2_weight));
     b3_stale <= b2_stale || quantum_write;
   end
 
-  logic [19:0] b3_next_tag;
-  logic        result_clk;
+  always_comb begin
+    next_result.valid = b3_valid;
+    next_result.bucket = b3_bucket;
+    next_result.next_size = b3_next_size;
+    next_result.next_tag = clamp_sum2(b3_tag, saturate_product(b3_next_product));
+    next_result.quantum_weight = b3_quantum_weight;
+    next_result.stale = b3_stale || quantum_write;
+  end
 
-  assign b3_next_tag = clamp_sum2(b3_tag, b3_next_weight);
-
-  clk_gate u_gate_result (
-    .clk        (clk),
-    .enable     (b3_valid || reset),
-    .test_enable(scan_en),
-    .gated_clk  (result_clk)
-  );
-
-  logic         result_valid;
-  next_result_t result_body;
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset)
-      result_valid <= 1'b0;
-    else
-      result_valid <= b3_valid;
-  end
-
-  always_ff @(posedge result_clk) begin
-    result_body.bucket <= b3_bucket;
-    result_body.next_size <= b3_next_size;
-    result_body.next_tag <= crossing ? floor_tag(b3_next_tag) : b3_next_tag;
-    result_body.quantum_weight <= b3_quantum_weight;
-    result_body.stale <= b3_stale || quantum_write;
-  end
-
-  always_comb begin
-    next_result = result_body;
-    next_result.valid = result_valid;
+      checking <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (checking && !reset)
       assert (!(activate_valid && restart_valid)) else $error("tag_update: activation and restart in one cycle");
   end
 

@@ -37,6 +37,7 @@ module write_buffer #(
 
   logic [CHANNELS-1:0]                 current_valid;
   logic [CHANNELS-1:0][INDEX_BITS-1:0] current_index;
+  logic [CHANNELS-1:0][8:0]            current_bucket;
 
   // Coalesce onto a live entry of the same bucket
   logic [DEPTH-1:0]      match [2];
@@ -169,6 +170,7 @@ module write_buffer #(
             found = 1'b1;
             current_valid[c] <= drain_enable;
             current_index[c] <= INDEX_BITS'(i);
+            current_bucket[c] <= bucket[i];
           end
         end
       end
@@ -178,7 +180,7 @@ module write_buffer #(
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       drain_valid[c] = current_valid[c] && valid[current_index[c]] && drain_enable;
-      drain_bucket[c] = bucket[current_index[c]];
+      drain_bucket[c] = current_bucket[c];
       drain_data[c] = data[current_index[c]];
     end
   end
@@ -241,13 +243,25 @@ module write_buffer #(
       free_count <= free_now;
   end
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       for (int port = 0; port < 2; port++) begin
         if (insert_valid[port] && !merge[port])
           assert (|allocate[port]) else $error("write_buffer: insert %0d finds no free entry", port);
       end
       assert ((allocate[0] & allocate[1]) == '0) else $error("write_buffer: both inserts take one entry");
+      for (int c = 0; c < CHANNELS; c++)
+        if (drain_valid[c])
+          assert (current_bucket[c] == bucket[current_index[c]]) else $error("write_buffer: drain bucket copy is stale");
       for (int port = 0; port < 2; port++)
         for (int i = 0; i < DEPTH; i++)
           assert (!lookup_active[port] || lookup_match[port][i] == (valid[i] && bucket[i] == lookup_bucket[port]))

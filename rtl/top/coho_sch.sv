@@ -19,8 +19,8 @@ module coho_sch (
   output logic [15:0]  ring_out_data,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [75:0]  scan_in,
+  output logic [75:0]  scan_out
 );
 
   // Resets, each synchronized into both domains
@@ -96,16 +96,18 @@ module coho_sch (
   logic [8:0]  vtime_rate;
   logic [19:0] vtime;
   logic [19:0] port_vtime;
+  logic [19:0] upper_vtime;
   logic [23:0] write_value;
 
   vtime_gen u_vtime_gen (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .rate_write(rate_write),
-    .rate_value(write_value[8:0]),
-    .rate      (vtime_rate),
-    .vtime     (vtime),
-    .port_vtime(port_vtime)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .rate_write (rate_write),
+    .rate_value (write_value[8:0]),
+    .rate       (vtime_rate),
+    .vtime      (vtime),
+    .port_vtime (port_vtime),
+    .upper_vtime(upper_vtime)
   );
 
   // Credit accounting
@@ -113,7 +115,7 @@ module coho_sch (
   logic [7:0]       port_crd_valid;
   logic [7:0][15:0] port_crd_bytes;
   logic [7:0][23:0] pool_total;
-  logic [7:0][31:0] credit_returned;
+  logic [7:0][32:0] credit_returned;
 
   credit_acct u_credit_acct (
     .clk            (clk),
@@ -135,7 +137,7 @@ module coho_sch (
   logic [7:0][23:0] port_gnt_data;
   logic [7:0]       port_gnt_ready;
   logic [7:0][23:0] grant_data;
-  logic [7:0][31:0] grant_count;
+  logic [7:0][32:0] grant_count;
 
   for (genvar port = 0; port < 8; port++) begin : gen_gnt_word
     assign port_gnt_data[port] = port_gnt_word[port][23:0];
@@ -180,7 +182,7 @@ module coho_sch (
   );
 
   logic [7:0]       port_req_valid;
-  logic [15:0]      port_req_data;
+  logic [1:0][15:0] port_req_data;
   logic [7:0]       port_rsp_valid;
   logic [7:0][15:0] port_rsp_data;
 
@@ -211,7 +213,7 @@ module coho_sch (
   );
 
   // Top scan chains are stitched after synthesis.
-  assign scan_out[7:0] = 8'b0;
+  assign scan_out[11:0] = 12'b0;
 
   // Port partitions
   coho_port u_port0 (
@@ -227,13 +229,13 @@ module coho_sch (
     .crd_bytes    (port_crd_bytes[0]),
     .vtime        (port_vtime),
     .reg_req_valid(port_req_valid[0]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[0]),
     .reg_rsp_valid(port_rsp_valid[0]),
     .reg_rsp_data (port_rsp_data[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[15:8]),
-    .scan_out     (scan_out[15:8])
+    .scan_in      (scan_in[19:12]),
+    .scan_out     (scan_out[19:12])
   );
 
   coho_port u_port1 (
@@ -247,15 +249,15 @@ module coho_sch (
     .gnt_ready    (port_gnt_ready[1]),
     .crd_valid    (port_crd_valid[1]),
     .crd_bytes    (port_crd_bytes[1]),
-    .vtime        (port_vtime),
+    .vtime        (upper_vtime),
     .reg_req_valid(port_req_valid[1]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[1]),
     .reg_rsp_valid(port_rsp_valid[1]),
     .reg_rsp_data (port_rsp_data[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[23:16]),
-    .scan_out     (scan_out[23:16])
+    .scan_in      (scan_in[27:20]),
+    .scan_out     (scan_out[27:20])
   );
 
   coho_port u_port2 (
@@ -271,13 +273,13 @@ module coho_sch (
     .crd_bytes    (port_crd_bytes[2]),
     .vtime        (port_vtime),
     .reg_req_valid(port_req_valid[2]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[0]),
     .reg_rsp_valid(port_rsp_valid[2]),
     .reg_rsp_data (port_rsp_data[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[31:24]),
-    .scan_out     (scan_out[31:24])
+    .scan_in      (scan_in[35:28]),
+    .scan_out     (scan_out[35:28])
   );
 
   coho_port u_port3 (
@@ -291,15 +293,15 @@ module coho_sch (
     .gnt_ready    (port_gnt_ready[3]),
     .crd_valid    (port_crd_valid[3]),
     .crd_bytes    (port_crd_bytes[3]),
-    .vtime        (port_vtime),
+    .vtime        (upper_vtime),
     .reg_req_valid(port_req_valid[3]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[1]),
     .reg_rsp_valid(port_rsp_valid[3]),
     .reg_rsp_data (port_rsp_data[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[39:32]),
-    .scan_out     (scan_out[39:32])
+    .scan_in      (scan_in[43:36]),
+    .scan_out     (scan_out[43:36])
   );
 
   coho_port u_port4 (
@@ -315,13 +317,13 @@ module coho_sch (
     .crd_bytes    (port_crd_bytes[4]),
     .vtime        (port_vtime),
     .reg_req_valid(port_req_valid[4]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[0]),
     .reg_rsp_valid(port_rsp_valid[4]),
     .reg_rsp_data (port_rsp_data[4]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[47:40]),
-    .scan_out     (scan_out[47:40])
+    .scan_in      (scan_in[51:44]),
+    .scan_out     (scan_out[51:44])
   );
 
   coho_port u_port5 (
@@ -335,15 +337,15 @@ module coho_sch (
     .gnt_ready    (port_gnt_ready[5]),
     .crd_valid    (port_crd_valid[5]),
     .crd_bytes    (port_crd_bytes[5]),
-    .vtime        (port_vtime),
+    .vtime        (upper_vtime),
     .reg_req_valid(port_req_valid[5]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[1]),
     .reg_rsp_valid(port_rsp_valid[5]),
     .reg_rsp_data (port_rsp_data[5]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[55:48]),
-    .scan_out     (scan_out[55:48])
+    .scan_in      (scan_in[59:52]),
+    .scan_out     (scan_out[59:52])
   );
 
   coho_port u_port6 (
@@ -359,13 +361,13 @@ module coho_sch (
     .crd_bytes    (port_crd_bytes[6]),
     .vtime        (port_vtime),
     .reg_req_valid(port_req_valid[6]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[0]),
     .reg_rsp_valid(port_rsp_valid[6]),
     .reg_rsp_data (port_rsp_data[6]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[63:56]),
-    .scan_out     (scan_out[63:56])
+    .scan_in      (scan_in[67:60]),
+    .scan_out     (scan_out[67:60])
   );
 
   coho_port u_port7 (
@@ -379,15 +381,15 @@ module coho_sch (
     .gnt_ready    (port_gnt_ready[7]),
     .crd_valid    (port_crd_valid[7]),
     .crd_bytes    (port_crd_bytes[7]),
-    .vtime        (port_vtime),
+    .vtime        (upper_vtime),
     .reg_req_valid(port_req_valid[7]),
-    .reg_req_data (port_req_data),
+    .reg_req_data (port_req_data[1]),
     .reg_rsp_valid(port_rsp_valid[7]),
     .reg_rsp_data (port_rsp_data[7]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[71:64]),
-    .scan_out     (scan_out[71:64])
+    .scan_in      (scan_in[75:68]),
+    .scan_out     (scan_out[75:68])
   );
 
 endmodule

@@ -11,7 +11,7 @@ module credit_acct (
   output logic [7:0][15:0] port_crd_bytes,
   output logic [7:0]       pool_written,
   output logic [7:0][23:0] pool_total,
-  output logic [7:0][31:0] credit_returned
+  output logic [7:0][32:0] credit_returned
 );
 
   for (genvar port = 0; port < 8; port++) begin : gen_port

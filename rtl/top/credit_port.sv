@@ -11,7 +11,7 @@ module credit_port (
   output logic [15:0] port_crd_bytes,
   output logic        pool_written,
   output logic [23:0] pool_total,
-  output logic [31:0] credit_returned
+  output logic [32:0] credit_returned
 );
 
   // Input register
@@ -28,6 +28,25 @@ module credit_port (
 
   always_ff @(posedge clk) begin
     return_bytes <= crd_data;
+  end
+
+  // Pool writes are registered here, next to the port, because the write
+  // value comes from the register bus at the west end of the strip
+  logic        pool_load;
+  logic [23:0] pool_load_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_load <= 1'b0;
+    end else begin
+      pool_load <= pool_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pool_write) begin
+      pool_load_value <= pool_value;
+    end
   end
 
   // Returns count only once the pool has been written
@@ -49,14 +68,32 @@ module credit_port (
       pool_pending <= '0;
       pool_written <= 1'b0;
       pool_total <= '0;
-      credit_returned <= '0;
     end else begin
-      pool_pending <= pool_pending - (part_send ? {8'b0, part_bytes} : 24'd0) + (pool_write ? pool_value : 24'd0);
-      pool_written <= pool_written || pool_write;
-      pool_total <= pool_total + (pool_write ? pool_value : 24'd0);
-      credit_returned <= credit_returned + (return_accept ? {16'b0, return_bytes} : 32'd0);
+      pool_pending <= pool_pending - (part_send ? {8'b0, part_bytes} : 24'd0) + (pool_load ? pool_load_value : 24'd0);
+      pool_written <= pool_written || pool_load;
+      pool_total <= pool_total + (pool_load ? pool_load_value : 24'd0);
     end
   end
+
+  // Returned bytes in two 16-bit halves. The carry out of the low half
+  // reaches the high half a cycle later. It goes out with the halves, and
+  // the register read adds it, so a read never sees the halves apart.
+  logic [15:0] returned_low;
+  logic [15:0] returned_high;
+  logic        returned_carry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_low <= '0;
+      returned_high <= '0;
+      returned_carry <= 1'b0;
+    end else begin
+      {returned_carry, returned_low} <= {1'b0, returned_low} + (return_accept ? {1'b0, return_bytes} : 17'd0);
+      returned_high <= returned_high + {15'b0, returned_carry};
+    end
+  end
+
+  assign credit_returned = {returned_carry, returned_high, returned_low};
 
   // Register at the partition pins
   always_ff @(posedge clk) begin

@@ -62,4 +62,18 @@ module enq_slot (
   assign valid = entry_valid[read_index];
   assign head_select = {read_index, !read_index};
 
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n)
+      assert (!(write && entry_valid[write_index])) else $error("enq_slot: event written over a waiting one");
+  end
+
 endmodule

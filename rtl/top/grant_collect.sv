@@ -10,7 +10,7 @@ module grant_collect (
   output logic [7:0]       gnt_valid,
   output logic [7:0][23:0] gnt_data,
   input  logic [7:0]       gnt_ready,
-  output logic [7:0][31:0] grant_count
+  output logic [7:0][32:0] grant_count
 );
 
   for (genvar port = 0; port < 8; port++) begin : gen_port

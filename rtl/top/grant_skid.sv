@@ -10,7 +10,7 @@ module grant_skid (
   output logic        gnt_valid,
   output logic [23:0] gnt_data,
   input  logic        gnt_ready,
-  output logic [31:0] grant_count
+  output logic [32:0] grant_count
 );
 
   // Ready is decided a cycle ahead, so one more grant can land before it
@@ -109,17 +109,40 @@ module grant_skid (
     end
   end
 
-  // Grants taken by the buffer manager
-  logic taken;
+  // Grants taken by the buffer manager, counted in two 16-bit halves with
+  // the carry a cycle behind, which the register read adds
+  logic        taken;
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+  logic        count_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
-      grant_count <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      count_carry <= 1'b0;
     end else begin
       taken <= gnt_valid && gnt_ready;
-      grant_count <= grant_count + {31'b0, taken};
+      {count_carry, count_low} <= {1'b0, count_low} + {16'b0, taken};
+      count_high <= count_high + {15'b0, count_carry};
     end
+  end
+
+  assign grant_count = {count_carry, count_high, count_low};
+
+  // The checks start at the first reset, because every flop is random
+  // before it. Simulation only: nothing else reads this flag.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n)
+      assert (!(push && !pop && level == 4'(DEPTH))) else $error("grant_skid: grant pushed into a full skid");
   end
 
 endmodule

@@ -19,13 +19,13 @@ module reg_bus (
   input  logic [7:0]       pool_written,
   input  logic [7:0]       clear_done,
   input  logic [7:0][23:0] pool_total,
-  input  logic [7:0][31:0] credit_returned,
-  input  logic [7:0][31:0] grant_count,
+  input  logic [7:0][32:0] credit_returned,
+  input  logic [7:0][32:0] grant_count,
   output logic             rate_write,
   output logic [7:0]       pool_write,
   output logic [23:0]      write_value,
   output logic [7:0]       port_req_valid,
-  output logic [15:0]      port_req_data,
+  output logic [1:0][15:0] port_req_data,
   input  logic [7:0]       port_rsp_valid,
   input  logic [7:0][15:0] port_rsp_data
 );
@@ -84,27 +84,49 @@ module reg_bus (
   assign response_beat = response_valid[access_port];
   assign response_word = response_data[access_port];
 
-  logic [31:0] top_read;
+  // The read selects are decoded in DECODE, a cycle ahead of their use,
+  // so the read in TOP_ACCESS is a plain AND-OR of the sources.
+  typedef enum int {
+    READ_ID,
+    READ_RATE,
+    READ_VTIME,
+    READ_STATUS,
+    READ_POOL,
+    READ_RETURNED,
+    READ_COUNT,
+    READ_SOURCES
+  } read_source_t;
 
-  always_comb begin
-    top_read = 32'd0;
-    if (access_address[15:4] == 12'h000) begin
-      case (access_address[3:0])
-        4'h0: top_read = BLOCK_ID;
-        4'h1: top_read = {23'b0, vtime_rate};
-        4'h2: top_read = {12'b0, vtime};
-        4'h3: top_read = {16'b0, clear_done, pool_written};
-        default: top_read = 32'd0;
-      endcase
-    end else if (access_address[3] == 1'b0) begin
-      case (access_address[15:4])
-        12'h001: top_read = {8'b0, pool_total[register_index]};
-        12'h002: top_read = credit_returned[register_index];
-        12'h003: top_read = grant_count[register_index];
-        default: top_read = 32'd0;
-      endcase
+  logic [READ_SOURCES-1:0] read_select;
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      read_select[READ_ID] <= access_address == 16'h0000;
+      read_select[READ_RATE] <= access_address == 16'h0001;
+      read_select[READ_VTIME] <= access_address == 16'h0002;
+      read_select[READ_STATUS] <= access_address == 16'h0003;
+      read_select[READ_POOL] <= access_address[15:3] == 13'h0002;
+      read_select[READ_RETURNED] <= access_address[15:3] == 13'h0004;
+      read_select[READ_COUNT] <= access_address[15:3] == 13'h0006;
     end
   end
+
+  // A statistic comes as its two halves and the carry between them
+  logic [32:0] statistic;
+  logic [31:0] statistic_value;
+
+  assign statistic = ({33{read_select[READ_RETURNED]}} & credit_returned[register_index])
+                     | ({33{read_select[READ_COUNT]}} & grant_count[register_index]);
+  assign statistic_value = {statistic[31:16] + {15'b0, statistic[32]}, statistic[15:0]};
+
+  logic [31:0] top_read;
+
+  assign top_read = ({32{read_select[READ_ID]}} & BLOCK_ID)
+                    | ({32{read_select[READ_RATE]}} & {23'b0, vtime_rate})
+                    | ({32{read_select[READ_VTIME]}} & {12'b0, vtime})
+                    | ({32{read_select[READ_STATUS]}} & {16'b0, clear_done, pool_written})
+                    | ({32{read_select[READ_POOL]}} & {8'b0, pool_total[register_index]})
+                    | statistic_value;
 
   // Access sequence
   always_ff @(posedge clk) begin
@@ -215,18 +237,39 @@ module reg_bus (
     endcase
   end
 
+  // The upper row (odd ports) takes the beats through a second register,
+  // which stands between the rows, so the far partitions are reached in two
+  // short hops.
+  logic [7:0]  request_valid;
+  logic [15:0] request_word;
+  logic [3:0]  upper_valid;
+  logic [15:0] upper_word;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_req_valid <= '0;
+      request_valid <= '0;
+      upper_valid <= '0;
     end else begin
       for (int port = 0; port < 8; port++) begin
-        port_req_valid[port] <= state == PORT_REQUEST && access_port == port[2:0];
+        request_valid[port] <= state == PORT_REQUEST && access_port == port[2:0];
+      end
+      for (int column = 0; column < 4; column++) begin
+        upper_valid[column] <= request_valid[2 * column + 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    port_req_data <= request_beat;
+    request_word <= request_beat;
+    upper_word <= request_word;
   end
+
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    assign port_req_valid[2 * column] = request_valid[2 * column];
+    assign port_req_valid[2 * column + 1] = upper_valid[column];
+  end
+
+  assign port_req_data[0] = request_word;
+  assign port_req_data[1] = upper_word;
 
 endmodule

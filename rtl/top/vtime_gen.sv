@@ -7,7 +7,8 @@ module vtime_gen (
   input  logic [8:0]       rate_value,
   output logic [8:0]       rate,
   output logic [19:0]      vtime,
-  output logic [19:0]      port_vtime
+  output logic [19:0]      port_vtime,
+  output logic [19:0]      upper_vtime
 );
 
   always_ff @(posedge clk) begin
@@ -22,12 +23,15 @@ module vtime_gen (
     end
   end
 
-  // Register to the partitions
+  // Register to the partitions, and a second one between the rows for the
+  // upper row, which therefore sees V a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_vtime <= '0;
+      upper_vtime <= '0;
     end else begin
       port_vtime <= vtime;
+      upper_vtime <= port_vtime;
     end
   end
 
