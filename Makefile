@@ -10,6 +10,8 @@ endif
 
 include $(ROOT)/flow/coho_port.mk
 include $(ROOT)/flow/coho_sch.mk
+include $(ROOT)/flow/bench.mk
+include $(ROOT)/flow/checks.mk
 
 .DEFAULT_GOAL := help
 

@@ -58,7 +58,7 @@
    "+test=line_rate",
    "+test=reset_core",
    "+test=reset_ring",
-   "+test=reset_both +seed=7",
+   "+test=reset_both +seed=7 +verilator+rand+reset+2",
    "+test=credit_stall",
    "+test=weights",
    "+test=reg_saturation",

@@ -167,6 +167,14 @@ return arrived is activated by it, and its pieces join as soon as one return
 finds another piece waiting. The rule applies wherever the record is: in the
 cache, in ``tag_update``, in the prefetch queue and in the tables.
 
+Open: the rule does not bound the case where each return arrives just
+after the other piece has been granted. The two pieces then circulate
+(784 and 4,216 bytes for a 5,000-byte packet) and the packet is never sent.
+The testbench shows it in run ``test=collisions`` (64 grants in a row with no
+packet on one bucket), so the rule still needs a bound. One candidate is to
+hold a bucket whose last grant came back whole until the return of its other
+outstanding grant has arrived, so that the two pieces meet.
+
 Tags are compared in a window that moves with local time. Let the quarter of
 ``L`` be ``L[19:18]`` and let the base be the start of that quarter less
 2^18. Every live tag lies in ``[base, base + 3 x 2^18)``, so tags are

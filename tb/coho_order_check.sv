@@ -28,7 +28,6 @@ package coho_order;
     longint restart_from[BUCKETS];
     longint pops;
     longint constraints;
-    longint tightened;
     longint clears;
     string message;
 
@@ -36,7 +35,6 @@ package coho_order;
       port = port_number;
       pops = 0;
       constraints = 0;
-      tightened = 0;
       clears = 0;
       clear();
     endfunction
@@ -89,7 +87,6 @@ package coho_order;
         return 0;
       if (bound[b][a] != UNBOUNDED && bound[b][a] + limit < 0)
         return 1;
-      tightened++;
       for (int i = 0; i < SLOTS; i++) begin
         if (!used[i] || bound[i][a] == UNBOUNDED)
           continue;

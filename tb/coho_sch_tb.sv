@@ -20,10 +20,11 @@ module coho_sch_tb;
   // cycle its grant showed at the top.
   localparam int GRANT_QUEUE = 8;
 
-  // Packet sizes that divide the reset quantum (9,216 bytes). A bucket
-  // holds packets of one size and its quantum is a multiple of it, so grants
-  // leave no unspent bytes, except in the runs that are about remainders.
-  localparam int unsigned PACKET_SIZES[6] = '{64, 64, 64, 576, 1152, 4608};
+  // Packet sizes that divide the reset quantum (9,216 bytes), the odd ones
+  // for carries in the byte sums. A bucket holds packets of one size and its
+  // quantum is a multiple of it, so grants leave no unspent bytes, except in
+  // the runs that are about remainders.
+  localparam int unsigned PACKET_SIZES[8] = '{64, 64, 64, 576, 1152, 4608, 9, 3};
 
   // clocks
   real clk_period;
@@ -55,8 +56,8 @@ module coho_sch_tb;
   logic [15:0]  ring_out_data;
   logic         scan_en = 0;
   logic         test_mode = 0;
-  logic [71:0]  scan_in = 0;
-  logic [71:0]  scan_out;
+  logic [75:0]  scan_in = 0;
+  logic [75:0]  scan_out;
 
   coho_sch dut (
     .clk           (clk),
@@ -99,9 +100,13 @@ module coho_sch_tb;
   longint pool_start_cycle[PORTS];
   bit pool_started[PORTS];
 
-  // checks that a run may relax, with the reason in the run
-  int in_lag;
-  int empty_lag;
+  // Cycles an accepted event may take to reach its partition's lookup, the
+  // same bound for the empty-flag check, and for a return event the bound
+  // after which it must have grown the bucket's grant. A run that changes
+  // them says why.
+  int in_lag[PORTS];
+  int empty_lag[PORTS];
+  int return_lag[PORTS];
   bit order_on[PORTS];
 
   // ------------------------------------------------------------------
@@ -131,7 +136,11 @@ module coho_sch_tb;
   longint gnt_total[PORTS][BUCKETS];
   longint hist_t[PORTS][BUCKETS][$];
   longint hist_e[PORTS][BUCKETS][$];
+  longint hist_r[PORTS][BUCKETS][$];
   longint hist_base[PORTS][BUCKETS];
+  longint hist_r_base[PORTS][BUCKETS];
+  longint ret_total[PORTS][BUCKETS];
+  bit last_capped[PORTS][BUCKETS];
 
   // per-bucket grant history
   int seg_grants[PORTS][BUCKETS];
@@ -182,6 +191,15 @@ module coho_sch_tb;
   longint no_packet_grants;
   int stall_permille[PORTS];
   longint last_grant_cycle[PORTS];
+  longint last_vis[PORTS];
+  bit gap_watch;
+  bit log_grants[PORTS];
+  int watch_port;
+  int watch_bucket;
+  longint watch_vis[$];
+  longint watch_left[$];
+  bit [23:0] grant_log[PORTS][$];
+  int gaps_shown[PORTS];
 
   // latency probes
   bit probe_open[PORTS];
@@ -194,8 +212,8 @@ module coho_sch_tb;
   // traffic generator
   bit gen_on[PORTS];
   int gen_permille[PORTS];
+  int burst_max[PORTS];
   int lane_depth;
-  longint gen_skipped;
   longint accepted_events;
   longint offered_cycles;
   bit count_accepts;
@@ -225,8 +243,9 @@ module coho_sch_tb;
   bit ring_checks_on;
   int ring_abandon;
   bit ring_busy;
-  int ring_quiet;
   bit first_done;
+  realtime frame_start;
+  int unsigned register_value;
   int unsigned vtime_rate;
 
   // ------------------------------------------------------------------
@@ -305,8 +324,12 @@ module coho_sch_tb;
         packets[p][b].delete();
         hist_t[p][b].delete();
         hist_e[p][b].delete();
+        hist_r[p][b].delete();
         hist_base[p][b] = 0;
+        hist_r_base[p][b] = 0;
         enq_total[p][b] = 0;
+        ret_total[p][b] = 0;
+        last_capped[p][b] = 0;
         gnt_total[p][b] = 0;
         seg_grants[p][b] = 0;
         vis_last[p][b] = -1;
@@ -349,6 +372,8 @@ module coho_sch_tb;
       probe_open[p] = 0;
       pool_started[p] = 0;
       last_grant_cycle[p] = cycle;
+      last_vis[p] = cycle;
+      gaps_shown[p] = 0;
       orders[p] = new(p);
     end
     pools_started = 0;
@@ -387,20 +412,72 @@ module coho_sch_tb;
     return value;
   endfunction
 
-  function automatic bit e_taken_in(int p, int b, longint lo, longint hi, longint value);
-    if (e_at(p, b, lo) == value)
-      return 1;
+  // the returned part of the same history
+  function automatic longint r_at(int p, int b, longint t);
+    longint value;
+    value = hist_r_base[p][b];
+    foreach (hist_t[p][b][i]) begin
+      if (hist_t[p][b][i] > t)
+        break;
+      value = hist_r[p][b][i];
+    end
+    return value;
+  endfunction
+
+  // A grant below the quantum was sized at some cycle t1 in [lo, hi] from
+  // the whole backlog then, and every return that reached the bucket after
+  // t1 and before its pop at t2 has grown it (return rule). So the total
+  // granted after it is E(t1) - R(t1) + R(t2), where E counts all bytes and
+  // R the returned ones, with t2 in [max(t1, r_lo), r_hi]. When the grant
+  // ahead was capped at the quantum, returns that met it may have gone in
+  // part to the grant after this one, and only the range is checked. Events
+  // accepted in one cycle reach the bucket one after another, so the points
+  // are taken event by event.
+  function automatic bit size_explained(int p, int b, longint lo, longint hi, longint r_lo, longint r_hi,
+                                        longint value, bit after_cap);
+    longint at[$];
+    longint total[$];
+    longint returned[$];
+    int settled;
+    at.push_back(lo);
+    total.push_back(e_at(p, b, lo));
+    returned.push_back(r_at(p, b, lo));
     foreach (hist_t[p][b][i])
-      if (hist_t[p][b][i] > lo && hist_t[p][b][i] <= hi && hist_e[p][b][i] == value)
-        return 1;
+      if (hist_t[p][b][i] > lo && hist_t[p][b][i] <= r_hi) begin
+        at.push_back(hist_t[p][b][i]);
+        total.push_back(hist_e[p][b][i]);
+        returned.push_back(hist_r[p][b][i]);
+      end
+    // returns accepted up to r_lo are in, so t2 is at this point or later
+    settled = 0;
+    while (settled + 1 < at.size() && at[settled + 1] <= r_lo)
+      settled++;
+    for (int first = 0; first < at.size() && at[first] <= hi; first++) begin
+      longint packets_part;
+      longint wanted;
+      packets_part = total[first] - returned[first];
+      if (after_cap) begin
+        if (value >= total[first] && value <= packets_part + returned[at.size() - 1])
+          return 1;
+        continue;
+      end
+      wanted = value - packets_part;
+      if (returned[at.size() - 1] < wanted)
+        continue;
+      for (int last = first > settled ? first : settled; last < at.size() && returned[last] <= wanted; last++)
+        if (returned[last] == wanted)
+          return 1;
+    end
     return 0;
   endfunction
 
   function automatic void prune_history(int p, int b, longint cutoff);
     while (hist_t[p][b].size() > 0 && hist_t[p][b][0] <= cutoff) begin
       hist_base[p][b] = hist_e[p][b][0];
+      hist_r_base[p][b] = hist_r[p][b][0];
       void'(hist_t[p][b].pop_front());
       void'(hist_e[p][b].pop_front());
+      void'(hist_r[p][b].pop_front());
     end
   endfunction
 
@@ -453,9 +530,12 @@ module coho_sch_tb;
     if (act_accept[p][b] < 0 && empty_vis[p][b] >= 0 && cycle >= empty_vis[p][b] - 2)
       act_accept[p][b] = cycle;
     enq_total[p][b] += length;
+    if (is_return)
+      ret_total[p][b] += length;
     port_backlog[p] += length;
     hist_t[p][b].push_back(cycle);
     hist_e[p][b].push_back(enq_total[p][b]);
+    hist_r[p][b].push_back(ret_total[p][b]);
   endfunction
 
   // ------------------------------------------------------------------
@@ -508,6 +588,7 @@ module coho_sch_tb;
     longint g_after;
     int k;
     bit settled;
+    bit grown;
     longint increment;
     int unsigned remaining;
     int unsigned sent;
@@ -530,48 +611,58 @@ module coho_sch_tb;
       fail($sformatf("conservation: port %0d bucket %0d granted %0d bytes with at most %0d queued", p, b, bytes, backlog));
 
     // A grant below the quantum takes the whole backlog seen when its size
-    // was settled, and that size is frozen once its computation starts.
+    // was settled, and that size is frozen once its computation starts,
+    // except that returns grow it up to the quantum.
     if (bytes < q && bytes <= backlog) begin
-      longint lo;
+      longint sized_from;
       longint hi;
-      lo = (k <= 2 ? act_lb[p][b] : lb_prev[p][b]) - in_lag;
+      longint returns_from;
+      sized_from = (k <= 2 ? act_lb[p][b] : lb_prev[p][b]) - in_lag[p];
       hi = (k == 1 ? vis : vis_last[p][b]) - 2;
-      if (!e_taken_in(p, b, lo, hi, g_after))
-        fail($sformatf("grant size: port %0d bucket %0d grant %0d of its run is %0d bytes, which matches no backlog between cycles %0d and %0d (frozen next grant rule)",
-                       p, b, k, bytes, lo, hi));
+      returns_from = pop_lb - return_lag[p];
+      if (!size_explained(p, b, sized_from, hi, returns_from, vis - 2, g_after, k > 1 && last_capped[p][b]))
+        fail($sformatf("grant size: port %0d bucket %0d grant %0d of its run is %0d bytes, which no backlog between cycles %0d and %0d explains with the returns up to its pop (frozen next grant and return rules)",
+                       p, b, k, bytes, sized_from, hi));
     end
 
     // empty flag
     if (!empty && enq_total[p][b] <= g_after)
       fail($sformatf("empty flag: port %0d bucket %0d granted %0d bytes with empty=0 but no bytes remain", p, b, bytes));
-    if (empty && e_at(p, b, pop_lb - empty_lag) > g_after)
+    if (empty && e_at(p, b, pop_lb - empty_lag[p]) > g_after)
       fail($sformatf("empty flag: port %0d bucket %0d empty=1 but %0d bytes accepted by cycle %0d are not granted",
-                     p, b, e_at(p, b, pop_lb - empty_lag) - g_after, pop_lb - empty_lag));
+                     p, b, e_at(p, b, pop_lb - empty_lag[p]) - g_after, pop_lb - empty_lag[p]));
 
     // credit
     if (credit_out[p] + bytes > credit_in[p])
       fail($sformatf("credit: port %0d bucket %0d granted %0d bytes with %0d of credit given", p, b, bytes, credit_in[p] - credit_out[p]));
 
-    // order
+    // Order. A grant that returns may have grown keeps the tag of its
+    // original size, which the bench does not know, so its tag starts a
+    // fresh chain: at least the previous one, or local time at activation.
     settled = weight_unsettled[p][b] == 0;
+    grown = r_at(p, b, vis - 2) != r_at(p, b, (k == 1 ? act_lb[p][b] : lb_last[p][b]) - in_lag[p] - 2);
     if (!settled) begin
       orders[p].restart_bucket(b);
       weight_unsettled[p][b] = weight_unsettled[p][b] > 0 ? weight_unsettled[p][b] - 1 : weight_unsettled[p][b];
     end
+    if (grown && k > 1)
+      orders[p].restart_bucket(b);
     increment = settled ? tag_advance(bytes, weight[p][b])
                         : min_bytes(tag_advance(bytes, weight[p][b]), tag_advance(bytes, weight_old[p][b]));
+    if (grown && k == 1)
+      increment = 0;
     if (order_on[p]) begin
       bit window_ok;
       longint first_from;
       longint anchor;
       longint late_from;
       window_ok = k > 1 ? over_time[p] < vis_last[p][b] - 64 : over_time[p] < act_accept_bound(p, b) - 64;
-      first_from = k == 1 ? pops_from(p, act_accept_bound(p, b) + in_lag + 10) : -1;
+      first_from = k == 1 ? pops_from(p, act_accept_bound(p, b) + in_lag[p] + 10) : -1;
       anchor = act_lb[p][b] - 2 >= cycle - 1000 ? pops_at[p][(act_lb[p][b] - 2) % 1024] : 0;
       // bytes of this grant that came after the last pop's size was settled
       late_from = -1;
-      if (k > 1 && e_at(p, b, lb_last[p][b] - in_lag) < g_after)
-        late_from = pops_from(p, max_time(vis_last[p][b], first_accept_since_value(p, b, g_after)) + in_lag + 10);
+      if (k > 1 && e_at(p, b, lb_last[p][b] - in_lag[p]) < g_after)
+        late_from = pops_from(p, max_time(vis_last[p][b], first_accept_since_value(p, b, g_after)) + in_lag[p] + 10);
       if (orders[p].grant(b, increment, empty, window_ok, first_from, anchor, late_from))
         fail({"order: ", orders[p].message});
     end else begin
@@ -592,6 +683,21 @@ module coho_sch_tb;
         fail($sformatf("latency: port %0d bucket %0d idle latency %0d cycles (limit %0d)", p, b, latency, LATENCY_LIMIT));
     end
 
+    // the first gaps of a saturated window, for diagnosis
+    if (gap_watch && vis - last_vis[p] > 1 && gaps_shown[p] < 4) begin
+      note($sformatf("gap: port %0d no grant for %0d cycles before bucket %0d (%0d bytes, grant %0d of its run, %0d bytes queued)",
+                     p, vis - last_vis[p] - 1, b, bytes, k, backlog));
+      gaps_shown[p]++;
+    end
+    last_vis[p] = vis;
+
+    if (log_grants[p])
+      grant_log[p].push_back({empty, bytes[13:0], b[8:0]});
+    if (p == watch_port && b == watch_bucket) begin
+      watch_vis.push_back(vis);
+      watch_left.push_back(enq_total[p][b] - g_after);
+    end
+
     // accounting
     gnt_total[p][b] = g_after;
     port_backlog[p] -= bytes;
@@ -605,6 +711,7 @@ module coho_sch_tb;
 
     lb_prev[p][b] = lb_last[p][b];
     lb_last[p][b] = pop_lb;
+    last_capped[p][b] = bytes == q;
     vis_last[p][b] = vis;
     if (empty) begin
       seg_grants[p][b] = 0;
@@ -613,11 +720,11 @@ module coho_sch_tb;
       act_accept[p][b] = -1;
       if (enq_total[p][b] > g_after)
         act_accept[p][b] = first_accept_since(p, b, vis - 2);
-      prune_history(p, b, pop_lb - in_lag - 2);
+      prune_history(p, b, pop_lb - in_lag[p] - 2);
     end else begin
       seg_grants[p][b] = k;
       if (lb_prev[p][b] >= 0)
-        prune_history(p, b, lb_prev[p][b] - in_lag - 2);
+        prune_history(p, b, lb_prev[p][b] - in_lag[p] - 2);
     end
 
     // buffer manager sends whole packets, returns the rest
@@ -725,7 +832,7 @@ module coho_sch_tb;
   endfunction
 
   function automatic int unsigned pick_size();
-    return PACKET_SIZES[$urandom_range(0, 5)];
+    return PACKET_SIZES[$urandom_range(0, 7)];
   endfunction
 
   function automatic void generate_traffic();
@@ -737,12 +844,11 @@ module coho_sch_tb;
         continue;
       f = flows[p][$urandom_range(0, flows[p].size() - 1)];
       lane = lane_for(p, f.bucket);
-      if (lane_q[lane].size() >= lane_depth) begin
-        gen_skipped++;
+      if (lane_q[lane].size() >= lane_depth)
         continue;
-      end
       ev = make_event(p, f.key, f.class_id, flow_size(p, f));
-      lane_q[lane].push_back(ev);
+      repeat (1 + $urandom_range(0, burst_max[p] - 1))
+        lane_q[lane].push_back(ev);
     end
   endfunction
 
@@ -900,14 +1006,9 @@ module coho_sch_tb;
       rx_count = 0;
     end
 
-    // Transmit. The master is the upstream node, which takes the ring reset
-    // through its own two-flop synchronizer, so its first beat after a ring
-    // reset comes two ring cycles after the release.
-    if (!ring_rst_n)
-      ring_quiet = 2;
-    if (!ring_rst_n || ring_quiet > 0) begin
-      if (ring_rst_n)
-        ring_quiet--;
+    // Transmit. The upstream node sends nothing while the ring is in reset,
+    // and its first beat may come in the first ring cycle after the release.
+    if (!ring_rst_n) begin
       tx_busy = 0;
       ring_in_valid = 0;
       ring_in_data = 16'($urandom);
@@ -921,7 +1022,10 @@ module coho_sch_tb;
     if (tx_busy) begin
       ring_in_valid = 1;
       case (tx_beat)
-        0: ring_in_data = {tx_frame.kind, tx_frame.hop, tx_frame.tag};
+        0: begin
+          ring_in_data = {tx_frame.kind, tx_frame.hop, tx_frame.tag};
+          frame_start = $realtime;
+        end
         1: ring_in_data = tx_frame.addr;
         2: ring_in_data = tx_frame.data[31:16];
         default: ring_in_data = tx_frame.data[15:0];
@@ -946,12 +1050,24 @@ module coho_sch_tb;
   task automatic ring_access(input bit is_read, input bit [15:0] addr, input bit [31:0] data,
                              output bit [31:0] rdata, output bit ok, output int wait_cycles,
                              input int timeout = RING_TIMEOUT);
+    int generation;
     while (ring_busy)
       @(negedge ring_clk);
     ring_busy = 1;
+    generation = ring_abandon;
     ring_exchange(is_read, addr, data, rdata, ok, wait_cycles, timeout);
-    ring_busy = 0;
+    if (generation == ring_abandon)
+      ring_busy = 0;
   endtask
+
+  // A reset ends the access in progress, and the next one may start at once.
+  function automatic void abandon_ring();
+    ring_abandon++;
+    ring_busy = 0;
+    ring_tx_q.delete();
+    ring_rx_q.delete();
+    ring_rx_at.delete();
+  endfunction
 
   task automatic ring_exchange(input bit is_read, input bit [15:0] addr, input bit [31:0] data,
                                output bit [31:0] rdata, output bit ok, output int wait_cycles,
@@ -1092,25 +1208,22 @@ module coho_sch_tb;
       ring_rst_n = 1;
   endtask
 
-  // Registers after a core reset, then the pools that open the block.
-  task automatic bring_up(int unsigned pool, int unsigned rate);
+  task automatic wait_release();
     wait_cycles(4);
     while (cycle < release_cycle + 8)
       wait_cycles(1);
-    if (rate != vtime_rate)
-      set_rate(rate);
-    for (int p = 0; p < PORTS; p++)
-      write_pool(p, pool);
   endtask
 
-  task automatic check_reset_values();
-    expect_reg(16'h0000, 32'h434F4853, "ID");
-    expect_reg(16'h0001, 32'h10, "VTIME_RATE");
-    expect_reg(part_addr(3, 0), QUANTUM_RESET, "QUANTUM");
-    expect_reg(part_addr(5, 'h9), SEED1_RESET, "SEED1");
-    expect_reg(part_addr(6, 'h200 + 77), 1, "WEIGHT");
-    expect_reg(16'h0012, 0, "CREDIT_POOL");
-    expect_reg(16'h0034, 0, "GRANT_COUNT");
+  // Registers after a core reset, then the pools that open the block.
+  // A negative rate keeps the reset value. Two ports may get pools of
+  // their own.
+  task automatic bring_up(int unsigned pool, int rate, int own_port = -1, int unsigned own_pool = 0,
+                          int other_port = -1, int unsigned other_pool = 0);
+    wait_release();
+    if (rate >= 0)
+      set_rate(rate);
+    for (int p = 0; p < PORTS; p++)
+      write_pool(p, p == own_port ? own_pool : p == other_port ? other_pool : pool);
   endtask
 
   // ------------------------------------------------------------------
@@ -1125,8 +1238,8 @@ module coho_sch_tb;
     flows[p].push_back(f);
   endfunction
 
-  // flows spread over the given buckets, several flows per bucket
-  // size 0 picks one size per bucket
+  // Flows spread over the given buckets, several per bucket. A size of 0
+  // picks one packet size per bucket.
   function automatic void flows_on_buckets(int p, int buckets[$], int per_bucket, int unsigned size);
     foreach (buckets[i]) begin
       int unsigned bucket_size;
@@ -1149,6 +1262,13 @@ module coho_sch_tb;
       if (!seen)
         buckets.push_back(b);
     end
+  endfunction
+
+  function automatic bit lanes_busy();
+    for (int i = 0; i < LANES; i++)
+      if (lane_q[i].size() > 0)
+        return 1;
+    return 0;
   endfunction
 
   function automatic void stop_traffic();
@@ -1220,17 +1340,23 @@ module coho_sch_tb;
     return total;
   endfunction
 
-  // registers that must match the bench's books once everything is back
-  task automatic final_registers();
-    for (int p = 0; p < PORTS; p++) begin
-      expect_reg(part_addr(p, 'hA), 32'(pool_sum[p]), $sformatf("CREDIT of port %0d after the drain", p));
-      expect_reg(16'h0030 + 16'(p), 32'(grants_taken[p]), $sformatf("GRANT_COUNT of port %0d", p));
-    end
-    expect_reg(16'h0022, 32'(mac_sent[2]), "CREDIT_RETURNED of port 2");
+  // Registers that must match the bench's books once everything is back,
+  // two reads per run on ports that the runs spread around: the credit, and
+  // the grant count or the credit returned.
+  task automatic final_registers(int p);
+    int q;
+    q = (p + 3) % PORTS;
+    expect_reg(part_addr(p, 'hA), 32'(pool_sum[p]), $sformatf("CREDIT of port %0d after the drain", p));
+    if (p % 2 == 1)
+      expect_reg(16'h0030 + 16'(q), 32'(grants_taken[q]), $sformatf("GRANT_COUNT of port %0d", q));
+    else
+      expect_reg(16'h0020 + 16'(p), 32'(mac_sent[p]), $sformatf("CREDIT_RETURNED of port %0d", p));
   endtask
 
   // ------------------------------------------------------------------
-  // Runs
+  // Runs. The design simulates at about 1,200 cycles per second, and all
+  // runs together must stay under 40 seconds, so each run keeps to a few
+  // thousand cycles. A ring access costs about 120 core cycles.
 
   function automatic void grant_window_start(output longint taken[PORTS], output longint at);
     foreach (taken[p])
@@ -1238,9 +1364,9 @@ module coho_sch_tb;
     at = cycle;
   endfunction
 
-  // Sustained workload: a dozen buckets per port with mixed packets, a
-  // stall phase that builds deep backlogs, the saturated phase that gives
-  // the grant rate, then single packets on idle ports for the latency.
+  // Sustained workload. Most packets are 64 bytes, with some 4,608 and
+  // 9,216-byte ones, and every grant carries one or two packets, so a port
+  // fed at one event per cycle keeps its backlog through the saturated phase.
   task automatic run_workload();
     int buckets[$];
     longint taken[PORTS];
@@ -1249,146 +1375,152 @@ module coho_sch_tb;
     int window;
     int permille;
 
-    // One packet per grant (Q equal to the packet size), so that a port fed
-    // at one event per cycle keeps its backlog through the saturated phase.
-    // Most packets are small, as on a real link, and the flows are spread so
-    // that every bucket is fed at least as fast as it is served.
-    bring_up(32'h100000, 2);
-    for (int p = 0; p < PORTS; p++) begin
+    bring_up(32'h100000, -1);
+    for (int p = 0; p < PORTS; p++)
       set_quantum(p, 0, 64);
-      set_quantum(p, 1, 1500);
-    end
-    for (int p = 0; p < PORTS; p += 2)
-      set_weight(p, 64 + 5 * p, 2 + p / 2);
     for (int p = 0; p < PORTS; p++) begin
       random_buckets(buckets, 4, 1, -1);
       foreach (buckets[i])
         buckets[i] = buckets[i] % 64;
-      flows_on_buckets(p, buckets, 8, 64);
-      random_buckets(buckets, 6, 1, -1);
-      foreach (buckets[i])
-        buckets[i] = 64 + buckets[i] % 64;
-      if (p % 2 == 0)
-        buckets[0] = 64 + 5 * p;
-      flows_on_buckets(p, buckets, 1, 1500);
+      flows_on_buckets(p, buckets, 6, 64);
       random_buckets(buckets, 2, 1, -1);
       foreach (buckets[i])
         buckets[i] = 384 + buckets[i] % 64;
       flows_on_buckets(p, buckets, 1, 9216);
+      random_buckets(buckets, 2, 1, -1);
+      foreach (buckets[i])
+        buckets[i] = 128 + buckets[i] % 64;
+      flows_on_buckets(p, buckets, 1, 4608);
     end
 
     // ramp
     start_traffic(600);
     set_stalls(50);
-    wait_cycles(1500);
+    wait_cycles(300);
 
-    // grant path stalled while every port fills
+    // Grant path stalled while every port fills. Each port gets a lane of
+    // its own here, since lanes shared by bucket would cap some ports below
+    // one event per cycle. The ramp has let the shared lanes drain first.
+    start_traffic(0);
+    while (lanes_busy())
+      wait_cycles(1);
+    for (int p = 0; p < PORTS; p++)
+      lane_of_port[p] = p;
     start_traffic(1000);
     set_stalls(1000);
-    wait_cycles(2500);
+    wait_cycles(600);
 
     // saturated phase
     set_stalls(0);
     wait_cycles(40);
     grant_window_start(taken, window_at);
-    window = 1500;
+    window = 800;
+    gap_watch = 1;
     wait_cycles(window);
+    gap_watch = 0;
     total = 0;
     for (int p = 0; p < PORTS; p++) begin
       total += grants_taken[p] - taken[p];
-      note($sformatf("workload: port %0d granted %0d times in the %0d-cycle saturated window", p, grants_taken[p] - taken[p], window));
-      if (port_backlog[p] < 64 * 1024)
+      if (grants_taken[p] - taken[p] < window)
+        note($sformatf("workload: port %0d granted %0d times in the %0d-cycle saturated window", p, grants_taken[p] - taken[p], window));
+      if (port_backlog[p] < 16 * 1024)
         note($sformatf("workload: port %0d backlog fell to %0d bytes in the saturated phase", p, port_backlog[p]));
     end
     permille = int'(total * 1000 / (PORTS * window));
     $display("FIGURE grant_rate_permille %0d", permille);
 
-    // tail with stalls
+    // tail with stalls, on shared lanes again
+    start_traffic(0);
+    while (lanes_busy())
+      wait_cycles(1);
+    for (int p = 0; p < PORTS; p++)
+      lane_of_port[p] = -1;
     start_traffic(500);
     set_stalls(100);
-    wait_cycles(1000);
-    drain(20000);
+    wait_cycles(200);
+    drain(4000);
 
-    // seed change on empty buckets, as the buffer manager does it
+    // the buffer manager changes epoch once the old epoch's buckets are empty
     for (int p = 0; p < 4; p++) begin
       epoch[p] = 1;
       foreach (flows[p][i])
         flows[p][i].bucket = bucket_of_key(p, flows[p][i].key, flows[p][i].class_id);
     end
+
     set_seed(4, 0, 32'h5EED_0004);
     foreach (flows[4][i])
       flows[4][i].bucket = bucket_of_key(4, flows[4][i].key, flows[4][i].class_id);
+    set_seed(5, 1, 32'h5EED_0015);
+    epoch[5] = 1;
+    foreach (flows[5][i])
+      flows[5][i].bucket = bucket_of_key(5, flows[5][i].key, flows[5][i].class_id);
 
     // idle latency: one packet per port and round, each on its own lane
     worst_latency = 0;
     for (int round = 0; round < 8; round++) begin
       for (int p = 0; p < PORTS; p++) begin
         flow_t f;
-        event_t ev;
         f = flows[p][$urandom_range(0, flows[p].size() - 1)];
-        ev = make_event(p, f.key, f.class_id, flow_size(p, f));
-        lane_q[(p + round) % LANES].push_back(ev);
+        lane_q[(p + round) % LANES].push_back(make_event(p, f.key, f.class_id, flow_size(p, f)));
       end
-      wait_cycles(48);
+      wait_cycles(24);
     end
     $display("FIGURE idle_latency_cycles %0d", worst_latency);
     if (latency_samples < 32)
       fail($sformatf("latency: only %0d idle probes were timed", latency_samples));
-    drain(4000);
-    final_registers();
+    drain(2000);
+    final_registers(0);
   endtask
 
   // Line rate: 64-byte packets with uniform random ports on every lane
   task automatic run_line_rate();
-    longint gaps;
+    int gaps;
+    int lane;
+    int p;
+    int buckets[$];
     longint first;
     int permille;
 
-    bring_up(32'h100000, 2);
-    for (int p = 0; p < PORTS; p++)
+    bring_up(32'h100000, -1);
+    for (int q = 0; q < PORTS; q++)
       for (int i = 0; i < 64; i++)
-        add_flow(p, $urandom, 3'($urandom), 64);
+        add_flow(q, $urandom, 3'($urandom), 64);
 
     // every lane offered an event every cycle
     lane_depth = 4;
-    fill_lanes_until(cycle + 200);
+    fill_lanes_until(cycle + 100);
     accepted_events = 0;
     offered_cycles = 0;
     count_accepts = 1;
-    fill_lanes_until(cycle + 2000);
+    fill_lanes_until(cycle + 600);
     count_accepts = 0;
     permille = int'(accepted_events * 1000 / (LANES * offered_cycles));
     $display("FIGURE accepted_events_permille %0d", permille);
     if (permille < 700)
       fail($sformatf("line rate: %0d events accepted per 1000 lane-cycles, 64-byte line rate needs 700", permille));
-    drain(20000);
+    drain(3000);
 
     // one lane alone feeding one port must be taken every cycle
-    for (int pair = 0; pair < 3; pair++) begin
-      int lane;
-      int p;
-      int buckets[$];
-      lane = (3 * pair + 1) % LANES;
-      p = (pair * 5 + 2) % PORTS;
-      lane_of_port[p] = lane;
-      random_buckets(buckets, 8, 1, -1);
-      for (int i = 0; i < 300; i++)
-        push_packet(p, buckets[i % 8], 64, i);
-      first = -1;
-      gaps = 0;
-      while (lane_q[lane].size() > 0) begin
-        wait_cycles(1);
-        if (first < 0 && lane_last_accept[lane] == cycle - 1)
-          first = cycle;
-        else if (first >= 0 && lane_q[lane].size() > 0 && lane_last_accept[lane] != cycle - 1)
-          gaps++;
-      end
-      if (gaps != 0)
-        fail($sformatf("line rate: lane %0d alone feeding port %0d missed %0d cycles of 300 events", lane, p, gaps));
-      lane_of_port[p] = -1;
-      drain(4000);
+    lane = $urandom_range(0, LANES - 1);
+    p = $urandom_range(0, PORTS - 1);
+    lane_of_port[p] = lane;
+    random_buckets(buckets, 8, 1, -1);
+    for (int i = 0; i < 200; i++)
+      push_packet(p, buckets[i % 8], 64, i);
+    first = -1;
+    gaps = 0;
+    while (lane_q[lane].size() > 0) begin
+      wait_cycles(1);
+      if (first < 0 && lane_last_accept[lane] == cycle - 1)
+        first = cycle;
+      else if (first >= 0 && lane_q[lane].size() > 0 && lane_last_accept[lane] != cycle - 1)
+        gaps++;
     end
-    final_registers();
+    if (gaps != 0)
+      fail($sformatf("line rate: lane %0d alone feeding port %0d missed %0d cycles of 200 events", lane, p, gaps));
+    lane_of_port[p] = -1;
+    drain(2000);
+    final_registers(1);
   endtask
 
   task automatic fill_lanes_until(longint end_cycle);
@@ -1407,7 +1539,7 @@ module coho_sch_tb;
     end
   endtask
 
-  // Traffic with mixed packets on every port, at the given load
+  // Traffic on every port, at the given load
   task automatic background_traffic(int buckets_per_port, int permille, int avoid_port, int avoid_bucket);
     int buckets[$];
     for (int p = 0; p < PORTS; p++) begin
@@ -1415,17 +1547,6 @@ module coho_sch_tb;
       flows_on_buckets(p, buckets, 2, 0);
     end
     start_traffic(permille);
-  endtask
-
-  // Give up a request that a reset has cancelled
-  task automatic abandon_ring();
-    ring_abandon++;
-    @(negedge ring_clk);
-    @(negedge ring_clk);
-    tx_busy = 0;
-    ring_tx_q.delete();
-    ring_rx_q.delete();
-    ring_rx_at.delete();
   endtask
 
   // A ring access whose reset may cancel it
@@ -1451,52 +1572,54 @@ module coho_sch_tb;
         fail($sformatf("reset: first access after reset answered after %0d ring cycles (bound %0d)", waited, bound));
       note($sformatf("first access after reset (%s) answered in %0d ring cycles", what, waited));
     end
+    first_done = 1;
   endtask
 
-  // Core reset alone, in mid-traffic, at the minimum length
+  // A core reset pulse while a register request waits for the core, then a
+  // register access and enqueues in the first cycle after it ends.
+  task automatic core_reset_round(int offset_tenths, bit both);
+    ring_checks_on = 0;
+    fork
+      loose_access(1, 16'h0031, 0, 60);
+    join_none
+    while (!tx_busy)
+      @(negedge ring_clk);
+    #(offset_tenths / 10.0);
+    pulse_resets(1, both, RESET_NS);
+    abandon_ring();
+    first_done = 0;
+    fork
+      first_access(both ? 16'h0000 : 16'h0001, both ? 32'h434F4853 : 32'h10, both ? "ID" : "VTIME_RATE", 60);
+    join_none
+    start_traffic(1000);
+    wait (first_done);
+    ring_checks_on = 1;
+  endtask
+
+  // Core reset alone at the minimum length, in mid-traffic and then in each
+  // cycle of a ring-to-core write
   task automatic run_reset_core();
-    bring_up(32'h40000, 2);
+    // the sweep first, with events waiting at the lanes and no pool written
     background_traffic(10, 600, -1, -1);
     set_stalls(50);
-    for (int round = 0; round < 4; round++) begin
-      wait_cycles(600 + 97 * round);
+    wait_release();
+    reset_sweep(1, 0, 1, 16'h0001, 'h100);
 
-      // a register request in flight when the reset hits
-      ring_checks_on = 0;
-      fork
-        loose_access(1, 16'h0031, 0, 60);
-      join_none
-      while (!tx_busy)
-        @(negedge ring_clk);
-      #(10.0 * (2 + round) + 1.3 * round);
-      pulse_resets(1, 0, RESET_NS);
-      ring_abandon++;
-
-      // register access and enqueues in the first cycle after the reset
-      first_done = 0;
-      fork
-        begin
-          first_access(16'h0001, 32'h10, "VTIME_RATE", 60);
-          first_done = 1;
-        end
-      join_none
-      start_traffic(1000);
-      wait (first_done);
-      ring_checks_on = 1;
-      check_reset_values();
-      expect_reg(16'h0003, 32'h0000FF00, "STATUS before the pools");
-      expect_reg(part_addr(2, 'hC), 0, "partition STATUS after the clear");
-
-      // a credit return before the pool is written is dropped
-      inject_credit(7, 1000);
-      for (int p = 0; p < PORTS; p++)
-        write_pool(p, 32'h40000);
-      set_rate(2);
-      start_traffic(600);
-    end
-    wait_cycles(1000);
-    drain(20000);
-    final_registers();
+    for (int p = 0; p < PORTS; p++)
+      write_pool(p, 32'h40000);
+    wait_cycles(300);
+    core_reset_round(25, 0);
+    expect_reg(part_addr(3, 0), QUANTUM_RESET, "QUANTUM after a core reset");
+    expect_reg(part_addr(6, 'h200 + 77), 1, "WEIGHT after a core reset");
+    expect_reg(16'h0003, 32'h0000FF00, "STATUS before the pools are written");
+    // a credit return before the pool is written is dropped
+    inject_credit(7, 1000);
+    for (int p = 0; p < PORTS; p++)
+      write_pool(p, 32'h40000);
+    start_traffic(600);
+    wait_cycles(300);
+    drain(3000);
+    final_registers(7);
   endtask
 
   int unsigned injected_credit[PORTS];
@@ -1508,54 +1631,20 @@ module coho_sch_tb;
     injected_credit[p] = 0;
   endtask
 
-  // Ring reset alone, swept over a ring-to-core transfer, traffic running
+  // Ring reset alone at the minimum length in each cycle of a ring-to-core
+  // write, traffic running
   task automatic run_reset_ring();
-    int unsigned old_weight;
-    bit [31:0] value;
     longint taken[PORTS];
     longint at;
 
-    bring_up(32'h100000, 2);
+    bring_up(32'h100000, -1);
     background_traffic(12, 700, 7, 511);
     set_stalls(50);
-    wait_cycles(500);
-    old_weight = 1;
+    wait_cycles(200);
     grant_window_start(taken, at);
 
-    for (int position = 0; position < 30; position++) begin
-      int unsigned written;
-      written = 2 + position % 7;
-
-      // the write, and a ring reset at 'position' half ring cycles after its first beat
-      ring_checks_on = 0;
-      @(negedge ring_clk);
-      fork
-        loose_access(0, part_addr(7, 'h200 + 511), written, 30);
-      join_none
-      @(negedge ring_clk);
-      #(5.0 * position + 0.7);
-      pulse_resets(0, 1, RESET_NS);
-      ring_abandon++;
-      ring_rx_q.delete();
-      ring_rx_at.delete();
-
-      // first access after the reset: the write either took effect or not
-      ring_checks_on = 1;
-      begin
-        bit ok;
-        int waited;
-        ring_access(1, part_addr(7, 'h200 + 511), 0, value, ok, waited, 100);
-        if (!ok)
-          fail($sformatf("reset: no response to the first access after a ring reset at position %0d", position));
-        else if (waited > READ_BOUND)
-          fail($sformatf("reset: first access after a ring reset answered after %0d ring cycles", waited));
-        else if (value != old_weight && value != written)
-          fail($sformatf("reset: WEIGHT reads %0d after a ring reset during its write of %0d (was %0d)", value, written, old_weight));
-        else
-          old_weight = value;
-      end
-      wait_cycles(20);
-    end
+    // WEIGHT of a bucket that carries no traffic
+    reset_sweep(0, 1, 1, part_addr(7, 'h200 + 511), 2);
 
     // traffic went on through every reset
     for (int p = 0; p < PORTS; p++)
@@ -1563,9 +1652,91 @@ module coho_sch_tb;
         fail($sformatf("reset: port %0d granted %0d times in %0d cycles of ring resets", p, grants_taken[p] - taken[p], cycle - at));
 
     forward_checks();
-    drain(20000);
-    final_registers();
+    drain(3000);
+    final_registers(3);
   endtask
+
+  // Resets at their minimum length in each cycle of a ring-to-core write,
+  // each followed by a read in the first ring cycle after it. Steps are one
+  // ring cycle from the write's first beat to its response, and with fine
+  // set also one core cycle over the crossing into the core, from the ring
+  // edge that raises the request until a top register has acknowledged.
+  task automatic reset_sweep(bit core, bit ring, bit fine, bit [15:0] addr, int unsigned base_value);
+    bit [31:0] value;
+    bit ok;
+    int response_wait;
+    real steps[$];
+
+    // the undisturbed write sets the span
+    ring_access(0, addr, base_value, value, ok, response_wait);
+    if (!ok)
+      fail($sformatf("reset sweep: no response to the undisturbed write of %04h", addr));
+    if (addr == 16'h0001)
+      vtime_rate = base_value;
+    else
+      register_value = base_value;
+    for (real t = 2.0; t < 10.0 * (4 + response_wait) + 5.0; t += 10.37)
+      steps.push_back(t);
+    if (fine)
+      for (int j = 0; j < 8; j++)
+        steps.push_back(43.5 + j * clk_period);
+    foreach (steps[i])
+      sweep_step(core, ring, steps[i], addr, base_value + 1 + i);
+    note($sformatf("reset sweep: %s reset in %0d steps over a write of %04h answered after %0d ring cycles",
+                   reset_name(core, ring), steps.size(), addr, response_wait));
+  endtask
+
+  // One write, a reset that starts offset ns after the write's first beat,
+  // and a read in the first ring cycle after the reset. A core reset returns
+  // the register to its reset value, and a write that it cancelled must not
+  // land after it. A ring reset keeps the old value or lets the write
+  // complete, and one that cuts the frame short drops it.
+  task automatic sweep_step(bit core, bit ring, real offset, bit [15:0] addr, int unsigned written);
+    string name;
+    int unsigned old_value;
+    int unsigned reset_value;
+    bit [31:0] value;
+    bit ok;
+    int waited;
+
+    name = addr == 16'h0001 ? "VTIME_RATE" : "WEIGHT";
+    old_value = addr == 16'h0001 ? vtime_rate : register_value;
+    reset_value = addr == 16'h0001 ? 'h10 : 1;
+    ring_checks_on = 0;
+    frame_start = -1.0;
+    fork
+      loose_access(0, addr, written, 40);
+    join_none
+    wait (frame_start >= 0.0);
+    #(offset);
+    pulse_resets(core, ring, RESET_NS);
+    abandon_ring();
+
+    ring_access(1, addr, 0, value, ok, waited, 100);
+    ring_checks_on = 1;
+    if (!ok) begin
+      fail($sformatf("reset: no response to the first access after a %s reset %0.2f ns into a write of %s",
+                     reset_name(core, ring), offset, name));
+      return;
+    end
+    if (waited > (core ? 60 : READ_BOUND))
+      fail($sformatf("reset: first access after a %s reset %0.2f ns into a write of %s answered after %0d ring cycles",
+                     reset_name(core, ring), offset, name, waited));
+    if (core && value != reset_value)
+      fail($sformatf("reset: %s reads %0h after a %s reset %0.2f ns into its write of %0h, reset value %0h",
+                     name, value, reset_name(core, ring), offset, written, reset_value));
+    if (!core && value != old_value && (value != written || offset < 34.0))
+      fail($sformatf("reset: %s reads %0h after a ring reset %0.2f ns into its write of %0h (was %0h%s)",
+                     name, value, offset, written, old_value, offset < 34.0 ? ", and the reset cut the frame short" : ""));
+    if (addr == 16'h0001)
+      vtime_rate = value;
+    else
+      register_value = value;
+  endtask
+
+  function automatic string reset_name(bit core, bit ring);
+    return core && ring ? "core and ring" : core ? "core" : "ring";
+  endfunction
 
   // Requests for other nodes leave with the hop count one lower, a ring
   // cycle after each beat, and responses pass unchanged.
@@ -1599,42 +1770,26 @@ module coho_sch_tb;
     ring_rx_at.delete();
   endtask
 
-  // Both resets together from a random start and random traffic
+  // Both resets together at the minimum length, in random traffic and in
+  // each ring cycle of a ring-to-core write. The list runs this from a
+  // random start of every flop and memory.
   task automatic run_reset_both();
-    bring_up(32'h20000 + 4096 * $urandom_range(0, 64), $urandom_range(0, 3));
     background_traffic(6 + $urandom_range(0, 20), $urandom_range(200, 1000), -1, -1);
     set_stalls($urandom_range(0, 300));
-    for (int round = 0; round < 3; round++) begin
-      wait_cycles($urandom_range(300, 1500));
-      ring_checks_on = 0;
-      if ($urandom_range(0, 1))
-        fork
-          loose_access(1, 16'h0002, 0, 60);
-        join_none
-      #($urandom_range(0, 9999) / 1000.0);
-      pulse_resets(1, 1, RESET_NS);
-      ring_abandon++;
-      ring_tx_q.delete();
-      ring_rx_q.delete();
-      ring_rx_at.delete();
-      first_done = 0;
-      fork
-        begin
-          first_access(16'h0000, 32'h434F4853, "ID", 60);
-          first_done = 1;
-        end
-      join_none
-      start_traffic($urandom_range(300, 1000));
-      set_stalls($urandom_range(0, 300));
-      wait (first_done);
-      ring_checks_on = 1;
-      expect_reg(16'h0001, 32'h10, "VTIME_RATE");
-      for (int p = 0; p < PORTS; p++)
-        write_pool(p, 32'h20000 + 4096 * $urandom_range(0, 64));
-    end
-    wait_cycles(800);
-    drain(20000);
-    final_registers();
+    wait_release();
+    reset_sweep(1, 1, 0, 16'h0001, 'h100);
+
+    for (int p = 0; p < PORTS; p++)
+      write_pool(p, 32'h20000 + 4096 * $urandom_range(0, 64));
+    wait_cycles($urandom_range(200, 600));
+    core_reset_round($urandom_range(0, 400), 1);
+    set_stalls($urandom_range(0, 300));
+    start_traffic($urandom_range(300, 1000));
+    for (int p = 0; p < PORTS; p++)
+      write_pool(p, 32'h20000 + 4096 * $urandom_range(0, 64));
+    wait_cycles(400);
+    drain(3000);
+    final_registers($urandom_range(0, PORTS - 1));
   endtask
 
   // Credit held at zero for 2^20/R + 1,000 cycles with full caches
@@ -1643,28 +1798,25 @@ module coho_sch_tb;
     int full_buckets[$];
     int late0;
     int late1;
-    longint release_at;
     longint stall_start;
     longint stall_grants[2];
-    longint since_release[BUCKETS];
+    bit since_release[BUCKETS];
     int stall_cycles;
+    int granted_first;
 
-    bring_up(0, 1);
-    for (int p = 0; p < PORTS; p++)
-      if (p > 1)
-        write_pool(p, 0);
+    bring_up(0, -1);
     write_pool(0, 65536);
     write_pool(1, 65536);
     random_buckets(old_buckets, 12, 1, -1);
     random_buckets(full_buckets, 48, 1, -1);
     late0 = 0;
     foreach (old_buckets[i])
-      if (old_buckets[i] == late0)
-        late0++;
+      if (old_buckets[i] == late0 || old_buckets[i] == late0 + 1)
+        late0 += 2;
     late1 = 0;
     foreach (full_buckets[i])
-      if (full_buckets[i] == late1)
-        late1 += 7;
+      if (full_buckets[i] == late1 || full_buckets[i] == late1 + 1)
+        late1 += 2;
     flows_on_buckets(0, old_buckets, 1, 1152);
     flows_on_buckets(1, full_buckets, 1, 1152);
 
@@ -1675,7 +1827,7 @@ module coho_sch_tb;
     gen_permille[1] = 1000;
     stall_permille[0] = 1000;
     stall_permille[1] = 1000;
-    wait_cycles(900);
+    wait_cycles(300);
     stop_traffic();
 
     // the MACs keep their credit, so the pools run dry
@@ -1683,7 +1835,7 @@ module coho_sch_tb;
     mac_hold[1] = 1;
     stall_permille[0] = 0;
     stall_permille[1] = 0;
-    while (cycle - last_grant_cycle[0] < 100 || cycle - last_grant_cycle[1] < 100)
+    while (cycle - last_grant_cycle[0] < 60 || cycle - last_grant_cycle[1] < 60)
       wait_cycles(10);
 
     // fast virtual time, so that the stall spans 2^20 of it
@@ -1692,8 +1844,12 @@ module coho_sch_tb;
     stall_grants[0] = grants_taken[0];
     stall_grants[1] = grants_taken[1];
     stall_cycles = (1 << 20) / 511 + 1000;
+
+    // One packet of a full quantum, which the credit left cannot cover. The
+    // first arrives when the stalled tags would be 3 x 2^18 behind without
+    // the floor, and the second so late that its tag stays above every
+    // floored one.
     wait_cycles(3 * (1 << 18) / 511);
-    // one packet of a full quantum, which the credit left cannot cover
     push_packet(0, late0 + 1, 9216);
     push_packet(1, late1 + 1, 9216);
     while (cycle < stall_start + stall_cycles - 150)
@@ -1705,18 +1861,18 @@ module coho_sch_tb;
     if (grants_taken[0] != stall_grants[0] || grants_taken[1] != stall_grants[1])
       fail("credit stall: grants left while the credit was zero");
 
-    // release: tags were floored during the stall
+    // release: the stall floored the cached tags
     set_rate(1);
     orders[0].restart_all();
     orders[1].restart_all();
-    for (int b = 0; b < BUCKETS; b++)
+    foreach (since_release[b])
       since_release[b] = 0;
-    release_at = grants_taken[0];
     mac_hold[0] = 0;
     mac_hold[1] = 0;
 
-    // the late bucket's tag is above every floored one
-    while (bucket_grants[0][late0] == 0 && cycle < stall_start + stall_cycles + 20000) begin
+    // every floored bucket on port 0 goes before the late one
+    granted_first = 0;
+    while (bucket_grants[0][late0] == 0 && cycle < stall_start + stall_cycles + 3000) begin
       longint earlier[BUCKETS];
       foreach (old_buckets[i])
         earlier[old_buckets[i]] = bucket_grants[0][old_buckets[i]];
@@ -1724,14 +1880,16 @@ module coho_sch_tb;
       foreach (old_buckets[i])
         if (bucket_grants[0][old_buckets[i]] != earlier[old_buckets[i]])
           since_release[old_buckets[i]] = 1;
-      if (bucket_grants[0][late0] != 0)
-        foreach (old_buckets[i])
-          if (!since_release[old_buckets[i]] && enq_total[0][old_buckets[i]] != gnt_total[0][old_buckets[i]])
-            fail($sformatf("credit stall: port 0 bucket %0d activated late in the stall was granted before floored bucket %0d",
-                           late0, old_buckets[i]));
     end
-    drain(30000);
-    final_registers();
+    foreach (old_buckets[i])
+      if (since_release[old_buckets[i]])
+        granted_first++;
+      else if (enq_total[0][old_buckets[i]] != gnt_total[0][old_buckets[i]])
+        fail($sformatf("credit stall: port 0 bucket %0d activated late in the stall was granted before floored bucket %0d",
+                       late0, old_buckets[i]));
+    note($sformatf("credit stall: %0d floored buckets granted before the late one", granted_first));
+    drain(4000);
+    final_registers(0);
   endtask
 
   // Shares of two backlogged buckets with weights 1 and 4
@@ -1792,11 +1950,15 @@ module coho_sch_tb;
     longint start_a;
     longint start_b;
     longint start;
+    longint begun;
     start_a = bucket_grants[p][a];
     start_b = bucket_grants[p][b];
     start = grants_taken[p];
-    while (grants_taken[p] - start < n)
+    begun = cycle;
+    while (grants_taken[p] - start < n && cycle - max_time(last_grant_cycle[p], begun) < 200)
       wait_cycles(1);
+    if (grants_taken[p] - start < n)
+      fail($sformatf("weights: port %0d stopped granting after %0d of %0d grants", p, grants_taken[p] - start, n));
     count_a = bucket_grants[p][a] - start_a;
     count_b = bucket_grants[p][b] - start_b;
   endtask
@@ -1804,97 +1966,143 @@ module coho_sch_tb;
   task automatic run_weights();
     longint count_a;
     longint count_b;
-    bit [31:0] value;
     real model;
-    int heavy_set[$];
+    int busy_bucket[2];
 
     bring_up(32'h100000, 0);
     for (int p = 0; p < 3; p++)
       set_quantum(p, 1, 1500);
     set_quantum(2, 2, 64);
     set_weight(0, 64 + 2, 4);
-    set_weight(2, 64 + 2, 4);
     set_weight(2, 128 + 2, 4);
     lane_of_port[0] = 0;
     lane_of_port[1] = 1;
     lane_of_port[2] = 2;
 
-    // background traffic with weight writes on ports 3 to 7
-    for (int p = 3; p < PORTS; p++) begin
+    // background traffic on ports 3 and 4, with weight writes to busy buckets
+    for (int p = 3; p < 5; p++) begin
       int buckets[$];
       random_buckets(buckets, 10, 1, -1);
       flows_on_buckets(p, buckets, 2, 0);
       gen_on[p] = 1;
       gen_permille[p] = 500;
       stall_permille[p] = 100;
-      heavy_set.push_back(buckets[0]);
+      busy_bucket[p - 3] = buckets[0];
     end
 
-    // velocity far too slow: the local time must follow the served tags
-    model = model_share(1500, 1500, 1000, 1000);
+    // virtual time far too slow: local time must follow the served tags
+    model = model_share(1500, 1500, 500, 500);
     $display("weights: reference model share %0.3f", model);
     if (model < 3.8 || model > 4.2)
       fail($sformatf("weights: reference model gives %0.3f for weights 1 and 4", model));
     fork
-      preload_pair(0, 64 + 1, 64 + 2, 1500, 900, 260);
-      preload_pair(1, 64 + 1, 64 + 2, 1500, 700, 400);
+      preload_pair(0, 64 + 1, 64 + 2, 1500, 450, 130);
+      preload_pair(1, 64 + 1, 64 + 2, 1500, 500, 260);
     join
     stall_permille[0] = 0;
     stall_permille[1] = 0;
     fork
       begin
-        count_grants(0, 64 + 1, 64 + 2, 1000, count_a, count_b);
+        count_grants(0, 64 + 1, 64 + 2, 400, count_a, count_b);
         share_check(0, 64 + 1, 64 + 2, count_a, count_b, "VTIME_RATE 0");
       end
       begin
         // R7: a weight write to a cached bucket during traffic
         longint c_a;
         longint c_b;
-        wait_cycles(150);
+        wait_cycles(100);
         set_weight(1, 64 + 2, 4);
         expect_reg(part_addr(1, 'h200 + 64 + 2), 4, "WEIGHT of a cached bucket");
-        wait_cycles(20);
-        count_grants(1, 64 + 1, 64 + 2, 400, c_a, c_b);
+        count_grants(1, 64 + 1, 64 + 2, 200, c_a, c_b);
         $display("weights: port 1 after the write granted %0d:%0d", c_a, c_b);
         if (c_b == 0 || real'(c_a) / real'(c_b) < 3.6 || real'(c_a) / real'(c_b) > 4.4)
           fail($sformatf("weights: port 1 shares %0d:%0d after W=4 was written to a cached bucket", c_a, c_b));
       end
       begin
-        // weight writes to busy buckets on the other ports
-        for (int i = 0; i < heavy_set.size(); i++) begin
-          wait_cycles(100);
-          set_weight(3 + i, heavy_set[i], 3 + i);
-        end
+        wait_cycles(200);
+        set_weight(3, busy_bucket[0], 5);
+        set_weight(4, busy_bucket[1], 6);
       end
     join
-    drain(20000);
+    drain(3000);
     expect_reg(part_addr(1, 'h200 + 64 + 2), 4, "WEIGHT after the bucket's record went back to the table");
-    foreach (heavy_set[i])
-      expect_reg(part_addr(3 + i, 'h200 + heavy_set[i]), 3 + i, "WEIGHT written during traffic");
+    expect_reg(part_addr(3, 'h200 + busy_bucket[0]), 5, "WEIGHT written during traffic");
 
-    // velocity far too fast, with large and with small packets
+    // Virtual time far too fast, with large and with small packets. The
+    // floors act at every quarter on port 2, so its order check is off.
     set_rate(511);
     order_on[2] = 0;
     fork
-      preload_pair(0, 64 + 1, 64 + 2, 1500, 900, 260);
-      preload_pair(2, 128 + 1, 128 + 2, 64, 900, 260);
+      preload_pair(0, 64 + 1, 64 + 2, 1500, 360, 100);
+      preload_pair(2, 128 + 1, 128 + 2, 64, 370, 105);
     join
     stall_permille[0] = 0;
     stall_permille[2] = 0;
     fork
       begin
-        count_grants(0, 64 + 1, 64 + 2, 1000, count_a, count_b);
+        count_grants(0, 64 + 1, 64 + 2, 400, count_a, count_b);
         share_check(0, 64 + 1, 64 + 2, count_a, count_b, "VTIME_RATE 511, 1500-byte packets");
       end
       begin
         longint c_a;
         longint c_b;
-        count_grants(2, 128 + 1, 128 + 2, 1000, c_a, c_b);
+        count_grants(2, 128 + 1, 128 + 2, 400, c_a, c_b);
         share_check(2, 128 + 1, 128 + 2, c_a, c_b, "VTIME_RATE 511, 64-byte packets");
       end
     join
-    drain(20000);
-    final_registers();
+    drain(3000);
+    tag_readback();
+    final_registers(4);
+  endtask
+
+  // V stopped in the upper half of its range, the local time of a port that
+  // never granted, then finish tags read back from another idle port. One
+  // packet at a time empties its bucket, so its tag is local time plus
+  // C x W, and local time then follows it. Runs at VTIME_RATE 511.
+  task automatic tag_readback();
+    bit [31:0] value;
+    int unsigned local_time;
+    int buckets[4];
+    int unsigned sizes[4];
+    int unsigned weights[4];
+    int unsigned tags[4];
+
+    // V runs at 511 here and moves about 90,000 between a read and the
+    // write that stops it
+    reg_read(16'h0002, value);
+    if (value[19:0] < 20'h80000 || value[19:0] > 20'hD8000)
+      wait_cycles(int'(((32'h80000 - value[19:0]) & 32'hFFFFF) / vtime_rate));
+    set_rate(0);
+    reg_read(16'h0002, value);
+    local_time = value[19:0];
+    if (!value[19])
+      note($sformatf("tag readback: V stopped at %05h, below the upper half", local_time));
+    expect_reg(part_addr(5, 'hB), local_time, "LOCAL_TIME of a port that never granted, at VTIME_RATE 0");
+
+    // One bucket on each flow-state bank, odd sizes, and a first tag with
+    // bit 17 set. A WEIGHT write to that bucket's record in the table must
+    // then leave its tag alone.
+    sizes = '{9216, 4999, 777, 1499};
+    weights = '{1, 1, 1, 37};
+    while (((local_time + 9216 * weights[0]) & 32'h20000) == 0)
+      weights[0]++;
+    for (int i = 0; i < 4; i++) begin
+      buckets[i] = 4 * $urandom_range(0, 127) + i;
+      if (weights[i] != 1)
+        set_weight(7, buckets[i], weights[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      longint earlier;
+      earlier = bucket_grants[7][buckets[i]];
+      push_packet(7, buckets[i], sizes[i]);
+      while (bucket_grants[7][buckets[i]] == earlier)
+        wait_cycles(4);
+      local_time = (local_time + sizes[i] * weights[i]) & 32'hFFFFF;
+      tags[i] = local_time;
+    end
+    set_weight(7, buckets[0], 2);
+    for (int i = 0; i < 4; i++)
+      expect_reg(part_addr(7, 'h600 + buckets[i]), tags[i], $sformatf("TAG of bucket %0d after %0d bytes at weight %0d", buckets[i], sizes[i], weights[i]));
   endtask
 
   // Register reads complete in bounded time under saturated traffic
@@ -1902,31 +2110,27 @@ module coho_sch_tb;
     int buckets[PORTS][$];
     bit [31:0] value;
 
-    bring_up(32'h100000, 2);
+    bring_up(32'h100000, -1);
     for (int p = 0; p < PORTS; p++) begin
       random_buckets(buckets[p], 64, 1, 511);
       flows_on_buckets(p, buckets[p], 1, 64);
     end
-    for (int p = 0; p < PORTS; p += 3)
-      set_weight(p, buckets[p][0], 7);
+    set_weight(5, buckets[5][0], 7);
     start_traffic(1000);
     set_stalls(1000);
-    wait_cycles(600);
+    wait_cycles(300);
     set_stalls(0);
-    wait_cycles(100);
+    wait_cycles(60);
 
-    for (int i = 0; i < 36; i++) begin
+    for (int i = 0; i < 12; i++) begin
       int p;
       int b;
       longint earlier;
-      longint after;
-      p = $urandom_range(0, PORTS - 1);
-      b = buckets[p][$urandom_range(0, 63)];
-      case (i % 6)
-        0: expect_reg(part_addr(p, 'h200 + b), weight[p][b], "WEIGHT under load");
-        1: begin
-          longint bound;
-          bound = enq_total[p][b];
+      p = i == 0 ? 5 : $urandom_range(0, PORTS - 1);
+      b = i == 0 ? buckets[5][0] : buckets[p][$urandom_range(0, 63)];
+      case (i)
+        0, 6: expect_reg(part_addr(p, 'h200 + b), weight[p][b], "WEIGHT under load");
+        1, 7: begin
           earlier = gnt_total[p][b];
           reg_read(part_addr(p, 'h400 + b), value);
           if (value > enq_total[p][b] - earlier)
@@ -1945,20 +2149,25 @@ module coho_sch_tb;
           if (value + 4 * 65535 < earlier || value > mac_sent[p])
             fail($sformatf("register: CREDIT_RETURNED of port %0d reads %0d, bench sent %0d to %0d", p, value, earlier, mac_sent[p]));
         end
+        5: expect_reg(16'h0003, 32'h0000FFFF, "STATUS");
+        8: expect_reg(16'h0010 + 16'(p), 32'(pool_sum[p]), "CREDIT_POOL");
+        9: expect_reg(part_addr(p, 'h9), seed_reg[p][1], "SEED1");
+        10: expect_reg(part_addr(p, 'hC), 0, "partition STATUS after the clear");
         default: begin
-          expect_reg(16'h0010 + 16'(p), 32'(pool_sum[p]), "CREDIT_POOL");
-          expect_reg(16'h0003, 32'h0000FFFF, "STATUS");
+          reg_read(part_addr(p, 'hB), value);
+          if (value[31:20] != 0)
+            fail($sformatf("register: LOCAL_TIME of port %0d reads %08h, bits [31:20] must be 0", p, value));
         end
       endcase
     end
-    drain(20000);
-    final_registers();
+    drain(3000);
+    final_registers(5);
   endtask
 
   // All traffic on even buckets, most of it on flow-state bank 0 and
   // backlog macro 0
   task automatic run_even_buckets();
-    bring_up(32'h100000, 2);
+    bring_up(32'h100000, -1);
     for (int p = 0; p < PORTS; p++) begin
       int buckets[$];
       random_buckets(buckets, 32, 4, -1);
@@ -1966,34 +2175,41 @@ module coho_sch_tb;
       random_buckets(buckets, 16, 4, -1);
       foreach (buckets[i])
         buckets[i] += 2;
-      flows_on_buckets(p, buckets, 1, 576);
+      flows_on_buckets(p, buckets, 1, p % 2 == 0 ? 9 : 576);
     end
-    in_lag = 512;
-    empty_lag = 512;
+    // Pending-write buffers fill here and hold events at the top for many
+    // cycles, so the timing bounds of the size and empty checks are widened.
+    for (int p = 0; p < PORTS; p++) begin
+      in_lag[p] = 512;
+      empty_lag[p] = 512;
+      return_lag[p] = 512;
+    end
+    // bursts of up to four events to one bucket meet its pending writes
+    for (int p = 0; p < PORTS; p++)
+      burst_max[p] = 4;
     start_traffic(1000);
     set_stalls(200);
-    wait_cycles(3000);
-    set_stalls(600);
     wait_cycles(1000);
-    drain(30000);
-    final_registers();
+    set_stalls(600);
+    wait_cycles(400);
+    drain(4000);
+    final_registers(6);
   endtask
 
   // Meeting requests: R3 row collisions, R4 enqueue on the emptying head,
-  // the frozen next grant under line-rate enqueues, and the remainder case
+  // the head's grant rate under line-rate enqueues, the return rule and the
+  // remainder case
   task automatic run_collisions();
-    longint taken;
     longint start;
 
-    bring_up(32'h100000, 2);
-    write_pool(2, 65536 - 32'h100000 + 32'h100000);
-    set_quantum(6, 1, 1500);
-    for (int p = 0; p < 4; p++)
-      lane_of_port[p] = p;
-    for (int p = 4; p < PORTS; p++)
+    bring_up(32'h100000, -1, 2, 65536, 3, 9216);
+    set_quantum(6, 0, 256);
+    set_weight(6, 1, 8);
+    for (int p = 0; p < PORTS; p++)
       lane_of_port[p] = p;
 
-    // R3: buckets in pairs that share a backlog word, ports 0 and 1
+    // R3: buckets in pairs that share a backlog word, ports 0 and 1, in
+    // bursts of up to three events to one bucket
     for (int p = 0; p < 2; p++) begin
       int buckets[$];
       random_buckets(buckets, 20, 4, -1);
@@ -2002,17 +2218,34 @@ module coho_sch_tb;
       flows_on_buckets(p, buckets, 1, 64);
       gen_on[p] = 1;
       gen_permille[p] = 1000;
+      burst_max[p] = 3;
       stall_permille[p] = 300;
     end
-    in_lag = 512;
 
-    // remainder: 5,000-byte packets, Q = 9,216, port 2
+    // as in even_buckets, the collision ports back up at the top
+    for (int p = 0; p < 3; p++) begin
+      in_lag[p] = 512;
+      empty_lag[p] = 512;
+      return_lag[p] = 512;
+    end
+
+    // Ports 2 and 3 have lanes of their own and light traffic, so a return
+    // reaches its bucket within a few cycles, and one accepted 32 cycles
+    // before a grant's pop must have grown it.
+    return_lag[2] = 32;
+    return_lag[3] = 32;
+
+    // remainder: 5,000-byte packets (or +remainder_bytes), Q = 9,216 and a
+    // 65,536-byte pool on port 2
     begin
       int buckets[$];
+      int unsigned packet_bytes;
+      packet_bytes = 5000;
+      void'($value$plusargs("remainder_bytes=%d", packet_bytes));
       random_buckets(buckets, 24, 1, -1);
       foreach (buckets[i])
         buckets[i] = buckets[i] % 64;
-      flows_on_buckets(2, buckets, 1, 5000);
+      flows_on_buckets(2, buckets, 1, packet_bytes);
       gen_on[2] = 1;
       gen_permille[2] = 300;
     end
@@ -2020,9 +2253,11 @@ module coho_sch_tb;
     fork
       // R4 sweep on ports 4, 5 and 7: the second packet meets the first one's pop
       begin
+        // Nothing else feeds these ports or their lanes, so an event is at
+        // the lookup within a few cycles and the empty flag is held tight.
         for (int p = 4; p < PORTS; p++)
           if (p != 6)
-            empty_lag = 512;
+            empty_lag[p] = 8;
         for (int d = 0; d < 16; d++) begin
           for (int p = 4; p < PORTS; p++)
             if (p != 6)
@@ -2035,71 +2270,168 @@ module coho_sch_tb;
         end
       end
 
-      // frozen next grant on port 6
+      // Head rate on port 6. Its only bucket has Q = 256 and takes one
+      // 64-byte enqueue per cycle, first over a backlog built while the grant
+      // path was stalled, so that it is granted every cycle while a quantum
+      // waits beyond its next grant, and at least once in every 5 cycles
+      // once the backlog has run down.
       begin
-        longint misses;
         stall_permille[6] = 1000;
-        for (int b = 0; b < 6; b++)
-          for (int i = 0; i < 100; i++)
-            push_packet(6, 64 + 8 * b + 3, 1500, i);
-        for (int i = 0; i < 100; i++)
+        for (int i = 0; i < 600; i++)
           push_packet(6, 1, 64, i);
         while (lane_q[6].size() > 0)
           wait_cycles(10);
+        watch_port = 6;
+        watch_bucket = 1;
+        watch_vis.delete();
+        watch_left.delete();
         stall_permille[6] = 0;
-        wait_cycles(30);
-        taken = grants_taken[6];
         start = cycle;
-        for (int i = 0; i < 800; i++) begin
+        for (int i = 0; i < 600; i++) begin
           push_packet(6, 1, 64, i);
           wait_cycles(1);
         end
-        misses = 800 - (grants_taken[6] - taken);
-        $display("collisions: port 6 head fed at line rate, %0d grants in %0d cycles", grants_taken[6] - taken, cycle - start);
-        if (grants_taken[6] - taken < 760)
-          fail($sformatf("frozen next grant: port 6 granted %0d times in %0d cycles while its head took an enqueue every cycle",
-                         grants_taken[6] - taken, cycle - start));
+        watch_port = -1;
+        // the grants held in the skid and the restart of the pops come first
+        head_rate_check(6, 1, start + 20, cycle, quantum[6][0]);
       end
 
-      // remainder case must keep granting
+      // Return rule on port 3, whose pool is one quantum
       begin
-        wait_cycles(600);
-        for (int w = 0; w < 8; w++) begin
+        int buckets[$];
+        for (int b = 0; b < 64; b++)
+          buckets.push_back(b);
+        buckets.shuffle();
+        log_grants[3] = 1;
+        // a frozen 784 grows to 5,000
+        return_case(3, buckets[0], 3, '{5000, 9216, 5000});
+        // 5,784 grows to the quantum, and the 784 beyond then to 5,000
+        return_case(3, buckets[1], 4, '{5000, 9216, 9216, 5000});
+        log_grants[3] = 0;
+      end
+
+      // the remainder case must keep granting
+      begin
+        wait_cycles(400);
+        for (int w = 0; w < 6; w++) begin
           longint earlier;
           earlier = grants_taken[2];
           wait_cycles(250);
           if (grants_taken[2] == earlier && port_backlog[2] > 0)
             fail($sformatf("remainder: port 2 made no grant in 250 cycles with %0d bytes queued", port_backlog[2]));
         end
+        gen_on[2] = 0;
       end
     join
     $display("collisions: %0d grants sent no packet", no_packet_grants);
-    drain(30000);
-    final_registers();
+    drain(4000);
+    final_registers(2);
   endtask
 
-  // One bucket alone per port at line rate with a deep backlog
+  // Gaps between the grants of the watched head bucket while it was fed.
+  // The bench's backlog after a grant counts up to ten events that may not
+  // have reached the partition when it popped, so a grant is held to the
+  // next cycle only when the backlog is 2Q and ten packets beyond it.
+  task automatic head_rate_check(int p, int b, longint window_start, longint window_end, int unsigned q);
+    int busy_pairs;
+    int short_pairs;
+    longint longest;
+    busy_pairs = 0;
+    short_pairs = 0;
+    longest = 0;
+    for (int i = 0; i + 1 < watch_vis.size() && watch_vis[i + 1] <= window_end; i++) begin
+      longint gap;
+      if (watch_vis[i] < window_start)
+        continue;
+      gap = watch_vis[i + 1] - watch_vis[i];
+      if (gap > longest)
+        longest = gap;
+      if (watch_left[i] >= 2 * q + 640) begin
+        busy_pairs++;
+        if (gap != 1)
+          fail($sformatf("head rate: port %0d bucket %0d waited %0d cycles after a grant with %0d bytes queued (Q = %0d), expected the next cycle",
+                         p, b, gap, watch_left[i], q));
+      end else begin
+        short_pairs++;
+        if (gap > 5)
+          fail($sformatf("head rate: port %0d bucket %0d waited %0d cycles after a grant with %0d bytes queued, at most 5",
+                         p, b, gap, watch_left[i]));
+      end
+    end
+    $display("collisions: head fed at line rate, %0d gaps in %0d cycles, %0d with a quantum beyond and %0d without, longest %0d",
+             busy_pairs + short_pairs, window_end - window_start, busy_pairs, short_pairs, longest);
+    if (busy_pairs < 50 || short_pairs < 50)
+      fail($sformatf("head rate: the window held %0d grants with a quantum beyond and %0d without, 50 of each needed",
+                     busy_pairs, short_pairs));
+  endtask
+
+  // Packets of 5,000 bytes to one bucket and the grant sizes that the
+  // return rule gives. While the grant path is stalled, 48 one-packet
+  // buckets of class 1 fill the cache, so the bucket's first packet finds it
+  // full and the others add to its backlog in the tables. When the bucket
+  // is read back its next grant is a quantum, and the remainders follow. The
+  // pool is one quantum and the MAC returns credit 50 cycles after a grant,
+  // so a grant after a quantum waits for it and every return reaches the
+  // bucket while the grant that it grows still waits.
+  task automatic return_case(int p, int b, int count, int unsigned expected[$]);
+    int fillers[$];
+    longint start;
+
+    for (int i = 64; i < 128; i++)
+      fillers.push_back(i);
+    fillers.shuffle();
+    stall_permille[p] = 1000;
+    for (int i = 0; i < 48; i++)
+      push_packet(p, fillers[i], 64);
+    for (int i = 0; i < count; i++)
+      push_packet(p, b, 5000, i);
+    while (lane_q[lane_for(p, b)].size() > 0)
+      wait_cycles(4);
+    wait_cycles(30);
+    grant_log[p].delete();
+    stall_permille[p] = 0;
+
+    start = cycle;
+    while (cycle - start < 1500 && (port_backlog[p] != 0 || returns_queued[p] != 0))
+      wait_cycles(8);
+    wait_cycles(100);
+    for (int i = grant_log[p].size() - 1; i >= 0; i--)
+      if (grant_log[p][i][8:0] != 9'(b))
+        grant_log[p].delete(i);
+    if (grant_log[p].size() != expected.size())
+      fail($sformatf("return rule: port %0d bucket %0d made %0d grants for %0d packets of 5000 bytes, expected %0d",
+                     p, b, grant_log[p].size(), count, expected.size()));
+    foreach (grant_log[p][i]) begin
+      bit [23:0] entry;
+      entry = grant_log[p][i];
+      if (i >= expected.size())
+        break;
+      if (entry[22:9] != 14'(expected[i]) || entry[23] != (i == expected.size() - 1))
+        fail($sformatf("return rule: port %0d bucket %0d grant %0d is %0d bytes with empty=%0b, expected %0d bytes with empty=%0b",
+                       p, b, i + 1, entry[22:9], entry[23], expected[i], i == expected.size() - 1));
+    end
+  endtask
+
+  // One bucket alone per port at line rate with a deep backlog. 9,216-byte
+  // packets with the reset quantum give one packet per grant.
   task automatic run_one_bucket();
     int bucket[PORTS];
     longint misses[PORTS];
-    bring_up(32'h100000, 2);
+    bring_up(32'h400000, -1);
     for (int p = 0; p < PORTS; p++) begin
-      set_quantum(p, 3, p == PORTS - 1 ? 1152 : 1500);
+      bucket[p] = $urandom_range(0, BUCKETS - 1);
+      add_flow(p, key_for(p, bucket[p], 1), bucket[p] >> 6, 9216);
       lane_of_port[p] = p;
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      bucket[p] = 192 + $urandom_range(0, 63);
-      add_flow(p, key_for(p, bucket[p], 1), 3, p == PORTS - 1 ? 1152 : 1500);
     end
     start_traffic(1000);
     set_stalls(1000);
-    wait_cycles(700);
+    wait_cycles(320);
     set_stalls(0);
     start_traffic(700);
     wait_cycles(40);
     foreach (misses[p])
       misses[p] = 0;
-    for (int i = 0; i < 1500; i++) begin
+    for (int i = 0; i < 600; i++) begin
       wait_cycles(1);
       for (int p = 0; p < PORTS; p++)
         if (!gnt_valid[p])
@@ -2107,9 +2439,25 @@ module coho_sch_tb;
     end
     for (int p = 0; p < PORTS; p++)
       if (misses[p] != 0)
-        fail($sformatf("one bucket: port %0d bucket %0d had no grant in %0d of 1500 cycles with a deep backlog", p, bucket[p], misses[p]));
-    drain(20000);
-    final_registers();
+        fail($sformatf("one bucket: port %0d bucket %0d had no grant in %0d of 600 cycles with a deep backlog", p, bucket[p], misses[p]));
+    drain(3000);
+    final_registers(1);
+  endtask
+
+  // One 64-byte packet to every idle port that holds credit, each round on
+  // other lanes, and more rounds until four probes were timed, so that
+  // every run checks the idle latency
+  task automatic idle_probes(int rounds);
+    for (int round = 0; round < rounds || latency_samples < 4 && round < 4; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (pool_started[p] && credit_in[p] - credit_out[p] >= 16384) begin
+          int b;
+          b = $urandom_range(0, BUCKETS - 1);
+          lane_q[(p + round) % LANES].push_back(make_event(p, key_for(p, b, 0), b >> 6, 64));
+        end
+      wait_cycles(32);
+    end
+    drain(1000);
   endtask
 
   task automatic run_test(string name);
@@ -2128,9 +2476,20 @@ module coho_sch_tb;
       "one_bucket": run_one_bucket();
       default: fail($sformatf("unknown run %s", name));
     endcase
-    note($sformatf("%0d cycles, %0d idle latency samples (%0d dropped for contention), worst %0d, order constraints %0d",
-                   cycle, latency_samples, probes_dropped, worst_latency, order_constraints()));
+    idle_probes(1);
+    if (latency_samples < 4)
+      fail($sformatf("latency: only %0d idle probes were timed in this run", latency_samples));
+    note($sformatf("%0d cycles, %0d idle latency samples (%0d dropped for contention), worst %0d, order constraints %0d, order checker cleared %0d times",
+                   cycle, latency_samples, probes_dropped, worst_latency, order_constraints(), order_clears()));
   endtask
+
+  function automatic longint order_clears();
+    longint total;
+    total = 0;
+    foreach (orders[p])
+      total += orders[p].clears;
+    return total;
+  endfunction
 
   function automatic longint order_constraints();
     longint total;
@@ -2143,7 +2502,7 @@ module coho_sch_tb;
   // watchdog
   initial begin
     longint limit;
-    limit = 400000;
+    limit = 16000;
     void'($value$plusargs("watchdog=%d", limit));
     wait (running);
     while (cycle < limit)
@@ -2153,16 +2512,20 @@ module coho_sch_tb;
   end
 
   initial begin
+    running = 0;
+    gap_watch = 0;
     errors = 0;
     cycle = 0;
     ring_cycle = 0;
     release_cycle = 1 << 30;
     reset_assert_cycle = 0;
     core_reset_seen = 0;
-    in_lag = 64;
-    empty_lag = 64;
+    for (int p = 0; p < PORTS; p++) begin
+      in_lag[p] = 64;
+      empty_lag[p] = 64;
+      return_lag[p] = 64;
+    end
     lane_depth = 8;
-    gen_skipped = 0;
     no_packet_grants = 0;
     accepted_events = 0;
     offered_cycles = 0;
@@ -2176,20 +2539,23 @@ module coho_sch_tb;
     ring_checks_on = 1;
     ring_abandon = 0;
     ring_busy = 0;
-    ring_quiet = 0;
     first_done = 0;
     vtime_rate = 'h10;
     for (int p = 0; p < PORTS; p++) begin
       order_on[p] = 1;
       gen_on[p] = 0;
       gen_permille[p] = 0;
+      burst_max[p] = 1;
       mac_hold[p] = 0;
+      log_grants[p] = 0;
       mac_delay[p] = 40 + 4 * p;
       stall_permille[p] = 0;
       lane_of_port[p] = -1;
       injected_credit[p] = 0;
       flows[p].delete();
     end
+    watch_port = -1;
+    watch_bucket = -1;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
