@@ -1,0 +1,143 @@
+# The project's own sign-off checks, their bad inputs, and make signoff
+
+CHECKS_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_OUT    := $(CHECKS_ROOT)/build/checks
+CHECKS_SCRIPT := $(CHECKS_ROOT)/scripts/checks
+CHECKS_KIT    := $(CHECKS_ROOT)/build/kit/asap7
+SIGNOFF_CORES ?= 4
+
+# The databases that each level's sign-off configuration judges
+checks_odb = $(CHECKS_ROOT)/$(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' $(CHECKS_ROOT)/signoff/$(1).toml)
+CHECK_PORT_DB ?= $(call checks_odb,coho_port)
+CHECK_TOP_DB  ?= $(call checks_odb,coho_sch)
+
+# Flat timing reads the release run's final netlists and parasitics once both
+# levels have them, else the flows' own final views, else the placed databases.
+RELEASE_PORT := $(CHECKS_ROOT)/build/signoff/release_coho_port
+RELEASE_TOP  := $(CHECKS_ROOT)/build/signoff/release_coho_sch
+FLOW_PORT_FINAL := $(CHECKS_ROOT)/build/coho_port/final/coho_port.v
+FLOW_TOP_FINAL  := $(CHECKS_ROOT)/build/coho_sch/8_final.v
+ifneq ($(wildcard $(RELEASE_PORT)/layout/final.v),)
+ifneq ($(wildcard $(RELEASE_TOP)/layout/final.v),)
+FLAT_LEVELS ?= $(RELEASE_PORT) $(RELEASE_TOP)
+endif
+endif
+ifneq ($(wildcard $(FLOW_PORT_FINAL)),)
+ifneq ($(wildcard $(FLOW_TOP_FINAL)),)
+FLAT_LEVELS ?= $(FLOW_PORT_FINAL) $(FLOW_TOP_FINAL)
+endif
+endif
+FLAT_LEVELS ?= $(CHECK_PORT_DB) $(CHECK_TOP_DB)
+
+# Scan shift through every chain
+# The top's run takes the partition's chains from a trace of its database and
+# shifts through each copy as a pass-through of that length and parity.
+.PHONY: check-scan check-scan-port check-scan-sch
+check-scan: check-scan-port check-scan-sch
+
+check-scan-port:
+	mkdir -p $(CHECKS_OUT)/logs
+	$(CHECKS_SCRIPT)/scan_shift.sh $(CHECK_PORT_DB) $(CHECKS_OUT)/scan/coho_port 2>&1 | tee $(CHECKS_OUT)/logs/scan_coho_port.log
+	grep -q '^SCAN PASS' $(CHECKS_OUT)/logs/scan_coho_port.log
+
+check-scan-sch:
+	mkdir -p $(CHECKS_OUT)/logs $(CHECKS_OUT)/scan/coho_port_block
+	CHECK_DB=$(CHECK_PORT_DB) CHECK_OUT=$(CHECKS_OUT)/scan/coho_port_block \
+	  openroad -no_init -no_splash -exit $(CHECKS_SCRIPT)/scan_chains.tcl > $(CHECKS_OUT)/logs/scan_coho_port_block.log 2>&1
+	$(CHECKS_SCRIPT)/scan_shift.sh $(CHECK_TOP_DB) $(CHECKS_OUT)/scan/coho_sch \
+	  $(CHECKS_OUT)/scan/coho_port_block/chains.txt 2>&1 | tee $(CHECKS_OUT)/logs/scan_coho_sch.log
+	grep -q '^SCAN PASS' $(CHECKS_OUT)/logs/scan_coho_sch.log
+
+# Four-state reset check of the RTL
+.PHONY: check-xprop
+check-xprop:
+	mkdir -p $(CHECKS_OUT)/logs
+	$(CHECKS_SCRIPT)/xprop.sh $(CHECKS_OUT)/xprop 2>&1 | tee $(CHECKS_OUT)/logs/xprop.log
+	grep -q '^XPROP PASS' $(CHECKS_OUT)/logs/xprop.log
+
+# Flat timing across the hierarchy, both modes at SS and FF
+.PHONY: check-flat
+check-flat:
+	mkdir -p $(CHECKS_OUT)/logs
+	$(CHECKS_SCRIPT)/flat_timing.sh $(FLAT_LEVELS) $(CHECKS_OUT)/flat 2>&1 | tee $(CHECKS_OUT)/logs/flat.log
+	grep -q '^FLAT PASS' $(CHECKS_OUT)/logs/flat.log
+
+# Targets that signoff does not measure
+.PHONY: check-targets
+check-targets:
+	mkdir -p $(CHECKS_OUT)/logs
+	$(CHECKS_SCRIPT)/targets.sh $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECKS_OUT)/targets \
+	  $(RELEASE_PORT) $(RELEASE_TOP) 2>&1 | tee $(CHECKS_OUT)/logs/targets.log
+	grep -q '^TARGETS PASS' $(CHECKS_OUT)/logs/targets.log
+
+# Every check, each run to its end
+CHECKS := check-scan-port check-scan-sch check-xprop check-flat check-targets
+
+.PHONY: checks
+checks:
+	@passed=0; failed=""; \
+	for check in $(CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/flow/checks.mk $$check; then passed=$$((passed+1)); \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	echo "checks: $$passed passed, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# Each check fails on its bad input from tests/cases
+CASES_OUT := $(CHECKS_OUT)/cases
+
+.PHONY: checks-cases
+checks-cases:
+	mkdir -p $(CASES_OUT)
+	KIT_DIR=$(CHECKS_KIT) COHO_ROOT=$(CHECKS_ROOT) CASE_DB=$(CASES_OUT)/scan_faults.odb \
+	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/tests/cases/scan_faults.tcl > $(CASES_OUT)/scan_faults_build.log 2>&1
+	@echo "--- scan shift: a flop whose scan enable is tied low"
+	! $(CHECKS_SCRIPT)/scan_shift.sh $(CASES_OUT)/scan_faults.odb $(CASES_OUT)/scan_faults > $(CASES_OUT)/scan_faults.log 2>&1
+	grep -E '^chain 0: .* but no delay fits' $(CASES_OUT)/scan_faults.log
+	grep -E '^SCAN FAIL' $(CASES_OUT)/scan_faults.log
+	@echo "--- targets: a chain over 1,500 flops, a chain on two clocks, SLVT over 25%"
+	! CHECK_DB=$(CASES_OUT)/scan_faults.odb CHECK_CHAINS=$(CASES_OUT)/scan_faults/chains.txt \
+	  openroad -no_init -no_splash -exit $(CHECKS_SCRIPT)/targets.tcl > $(CASES_OUT)/targets.log 2>&1
+	grep -E '^(FAIL|TARGETS)' $(CASES_OUT)/targets.log
+	test $$(grep -c -E '^FAIL (slvt_share|chain_length|chain_clocks) ' $(CASES_OUT)/targets.log) -eq 3
+	@echo "--- targets: partition and top IR drop over 2.5% together"
+	! tclsh $(CHECKS_SCRIPT)/ir_total.tcl $(CHECKS_ROOT)/tests/cases/ir_over_budget/coho_port.json \
+	  $(CHECKS_ROOT)/tests/cases/ir_over_budget/coho_sch.json > $(CASES_OUT)/ir_total.log 2>&1
+	cat $(CASES_OUT)/ir_total.log
+	grep -q '^FAIL VDD' $(CASES_OUT)/ir_total.log
+	@echo "--- four-state reset: the grant skid's fill level without reset"
+	rm -rf $(CASES_OUT)/xprop_rtl
+	mkdir -p $(CASES_OUT)/xprop_rtl
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_ROOT)/model $(CASES_OUT)/xprop_rtl/
+	patch -s -d $(CASES_OUT)/xprop_rtl -p1 < $(CHECKS_ROOT)/tests/cases/xprop_lost_reset.patch
+	! $(CHECKS_SCRIPT)/xprop.sh $(CASES_OUT)/xprop $(CASES_OUT)/xprop_rtl > $(CASES_OUT)/xprop.log 2>&1
+	grep -E '^(unknown|XPROP FAIL)' $(CASES_OUT)/xprop.log
+	@echo "--- flat timing: the core clock at 600 ps"
+	! FLAT_RUNS=func:ss FLAT_FUNC_SDC=$(CHECKS_ROOT)/tests/cases/flat_fast_clock.sdc \
+	  $(CHECKS_SCRIPT)/flat_timing.sh $(FLAT_LEVELS) $(CASES_OUT)/flat > $(CASES_OUT)/flat.log 2>&1
+	grep -E '^FAIL func ss setup WNS -' $(CASES_OUT)/flat.log
+	grep -E '^FLAT FAIL' $(CASES_OUT)/flat.log
+	@echo "every check failed on its bad input"
+
+# Sign-off from a clean checkout
+# Both levels are rebuilt to GDS by their own flows (ECOs included), signed
+# off, and held to the checks above. Every step runs, and any miss fails.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in port-final top-final; do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) $$step || failed="$$failed $$step"; \
+	done; \
+	for level in coho_port coho_sch; do \
+	  echo "=== signoff $$level"; \
+	  (cd $(CHECKS_ROOT) && signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/release_$$level \
+	    > build/signoff/release_$$level.log 2>&1); \
+	  tail -1 $(CHECKS_ROOT)/build/signoff/release_$$level.log; \
+	  tail -1 $(CHECKS_ROOT)/build/signoff/release_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \
+	done; \
+	echo "=== checks"; \
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/flow/checks.mk checks || failed="$$failed checks"; \
+	echo "make signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
