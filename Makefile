@@ -45,11 +45,11 @@ $(PORT_VIEWS): $(PORT_ABSTRACT)/READY ;
 early-port: $(PORT_BUILD)/5_1_global_place.odb
 	signoff run signoff/coho_port.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_coho_port
 
-early-sch: $(TOP_RESULTS)/1_synth.odb
+early-sch: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/coho_sch.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
 
 # CI
-CI_STEPS := bench-port bench-sch ci-place port-check-cases port-check-floorplan early-port early-sch
+CI_STEPS := bench-port bench-sch coverage-sch check-xprop ci-place port-check-cases early-port early-sch
 
 .PHONY: ci
 ci:

@@ -6,7 +6,7 @@ KIT_STAMP    := $(KIT_DIR)/.kit_stamp
 PORT_BUILD   ?= $(COHO_ROOT)/build/coho_port
 PORT_RESULTS := $(PORT_BUILD)/orfs/results/asap7/coho_port/base
 PORT_FLOW    := $(COHO_ROOT)/flow/coho_port
-PORT_CORES   := 4
+PORT_CORES   ?= 4
 PORT_RTL     ?= $(sort $(wildcard $(COHO_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(COHO_ROOT)/rtl/port/*.sv))
 
 # Kit
@@ -25,7 +25,7 @@ PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(PORT_BUILD)/orfs NUM_CORES=$(PORT_CORES) \
 	PORT_RTL="$(PORT_RTL)" DONT_USE_CELLS="$(PORT_DONT_USE)"
 
-$(PORT_RESULTS)/1_synth.odb: $(KIT_STAMP) $(PORT_RTL) $(PORT_FLOW)/config.mk $(COHO_ROOT)/flow/sdc/coho_port.sdc
+$(PORT_RESULTS)/1_synth.odb: $(KIT_STAMP) $(PORT_RTL) $(PORT_FLOW)/config.mk $(PORT_FLOW)/synth.sdc
 	TMPDIR=/tmp $(PORT_ORFS) synth
 
 .PHONY: port-synth
@@ -38,7 +38,8 @@ define port_stage
 	cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
 	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc $(2) \
 	  GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)" \
-	  PORT_BUILD=$(PORT_BUILD) STAGE_IN=$< STAGE_OUT=$@ \
+	  PORT_BUILD=$(PORT_BUILD) PORT_DONT_USE="$(PORT_DONT_USE)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	  STAGE_IN=$< STAGE_OUT=$@ \
 	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/$(1).tcl \
 	  > $(PORT_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(PORT_BUILD)/logs/$(1).log; exit 1; }
 	grep -E '^(cells|macro|wrote|WNS|TNS|utilization|scan|taps)' $(PORT_BUILD)/logs/$(1).log || true
@@ -46,8 +47,10 @@ endef
 
 GPL_TIMING_DRIVEN ?= 1
 REPAIR_TIMING_ARGS ?=
+PORT_HOLD_MARGIN ?= 10
 
 PORT_SDC := $(COHO_ROOT)/flow/sdc/coho_port.sdc $(COHO_ROOT)/flow/common/setup.tcl
+PORT_REPORT := $(COHO_ROOT)/flow/common/report.tcl
 
 $(PORT_BUILD)/2_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_FLOW)/floorplan.tcl $(PORT_SDC)
 	$(call port_stage,floorplan,PORT_CORE_SIZE="$(PORT_CORE_SIZE)")
@@ -64,17 +67,109 @@ $(PORT_BUILD)/5_1_global_place.odb: $(PORT_BUILD)/4_scan.odb $(PORT_FLOW)/global
 $(PORT_BUILD)/5_place.odb: $(PORT_BUILD)/5_1_global_place.odb $(PORT_FLOW)/place.tcl
 	$(call port_stage,place)
 
-.PHONY: port-floorplan port-pdn port-scan port-global-place port-place
+# Clock tree and repair at SS and FF, both corners in one session
+$(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_place.odb $(PORT_FLOW)/cts.tcl $(PORT_REPORT)
+	$(call port_stage,cts,FLOW_CORNERS="ss ff")
+
+# Global route with repair on routed parasitics; the log gives the overflow
+$(PORT_BUILD)/7_1_grt.odb: $(PORT_BUILD)/6_cts.odb $(PORT_FLOW)/global_route.tcl
+	$(call port_stage,global_route,FLOW_CORNERS="ss ff")
+	grep -E 'Total|overflow' $(PORT_BUILD)/logs/global_route.log | tail -4
+
+$(PORT_BUILD)/7_2_route.odb: $(PORT_BUILD)/7_1_grt.odb $(PORT_FLOW)/detailed_route.tcl
+	$(call port_stage,detailed_route)
+	grep -E 'Number of violations|DRT-0198|Total wire' $(PORT_BUILD)/logs/detailed_route.log | tail -3
+
+$(PORT_BUILD)/7_3_fill.odb: $(PORT_BUILD)/7_2_route.odb $(PORT_FLOW)/fill.tcl
+	$(call port_stage,fill)
+
+# Final views: database, DEF, netlist and SPEF by corner (final.tcl), then the GDS
+# with the kit's cells, the SDC of each mode and the abstract for the top. They
+# are written from the filled database first and again if the ECO changed it.
+# Each abstract corner is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output. The SDC leaves out the
+# port drivers (WRITE_TIMING_VIEW=1), whose delay write_timing_model would add to
+# every arc. The register files have no layout in the kit.
+PORT_FINAL    := $(PORT_BUILD)/final
+PORT_ABSTRACT := $(PORT_BUILD)/abstract
+PORT_GDS_FILES := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PORT_LEF_FILES := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeregfile_128x64.lef
+PORT_VIEW_SCRIPTS := $(PORT_FLOW)/final.tcl $(PORT_FLOW)/mode_sdc.tcl $(PORT_FLOW)/abstract.tcl
+
+define port_views
+	rm -f $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(PORT_FINAL)/klayout.lyt --lef-files $(PORT_LEF_FILES) --reference-dir $(PORT_FINAL)
+	cd $(PORT_FINAL) && GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=coho_port \
+	  -rd in_def=$(PORT_FINAL)/coho_port.def -rd in_files="$(PORT_GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$(PORT_FINAL)/coho_port.gds -rd tech_file=$(PORT_FINAL)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PORT_BUILD)/logs/gds.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/gds.log; exit 1; }
+	for mode in func scan_shift; do \
+	  sdc=$(COHO_ROOT)/flow/sdc/coho_port.sdc; [ $$mode = func ] || sdc=$(COHO_ROOT)/flow/sdc/coho_port_scan.sdc; \
+	  COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) FLOW_CORNERS=ss \
+	  FLOW_SDC=$$sdc VIEW_DIR=$(PORT_FINAL) SDC_OUT=$(PORT_FINAL)/coho_port_$$mode.sdc \
+	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/mode_sdc.tcl \
+	    > $(PORT_BUILD)/logs/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	mkdir -p $(PORT_ABSTRACT)
+	for corner in ss ff tt; do \
+	  COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
+	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc WRITE_TIMING_VIEW=1 \
+	  FLOW_CORNERS=$$corner VIEW_DIR=$(PORT_FINAL) ABSTRACT_DIR=$(PORT_ABSTRACT) \
+	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/abstract.tcl \
+	    > $(PORT_BUILD)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_ABSTRACT)/coho_port.lef $(PORT_ABSTRACT)/coho_port_*.lib
+	echo "coho_port final views from $(1)" > $(PORT_FINAL)/READY
+	echo "coho_port abstract from the final database ($(1)), extracted, SS FF TT in sessions of their own" > $(PORT_ABSTRACT)/READY
+endef
+
+$(PORT_BUILD)/8_final.odb: $(PORT_BUILD)/7_3_fill.odb $(PORT_VIEW_SCRIPTS)
+	$(call port_stage,final,FLOW_CORNERS="ss ff" VIEW_DIR=$(PORT_FINAL) REPORT_NAME=final)
+	$(call port_views,8_final.odb)
+
+# ECO on the routed database for what the final report still shows; the views
+# are written again only when it changed the database
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_final.odb $(PORT_FLOW)/eco.tcl
+	$(call port_stage,eco,FLOW_CORNERS="ss ff" SPEF_DIR=$(PORT_FINAL)/spef)
+	if grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco.log; then \
+	  touch $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY; \
+	else \
+	  cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
+	    FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc FLOW_CORNERS="ss ff" PORT_BUILD=$(PORT_BUILD) \
+	    STAGE_IN=$@ STAGE_OUT=$@ VIEW_DIR=$(PORT_FINAL) REPORT_NAME=eco_final \
+	    openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/final.tcl \
+	    > $(PORT_BUILD)/logs/eco_final.log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_final.log; exit 1; }; \
+	  grep -E '^(WNS|TNS|hold|cells|SLVT|utilization|port registers)' $(PORT_BUILD)/logs/eco_final.log; \
+	fi
+	if ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco.log; then $(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-views-after-eco; fi
+
+# The views again after a repairing ECO
+.PHONY: port-views-after-eco
+port-views-after-eco:
+	$(call port_views,9_eco.odb)
+
+$(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY: $(PORT_BUILD)/9_eco.odb ;
+
+.PHONY: port-floorplan port-pdn port-scan port-global-place port-place port-cts port-grt port-route port-eco
 port-floorplan: $(PORT_BUILD)/2_floorplan.odb
 port-pdn: $(PORT_BUILD)/3_pdn.odb
 port-scan: $(PORT_BUILD)/4_scan.odb
 port-global-place: $(PORT_BUILD)/5_1_global_place.odb
 port-place: $(PORT_BUILD)/5_place.odb
+port-cts: $(PORT_BUILD)/6_cts.odb
+port-grt: $(PORT_BUILD)/7_1_grt.odb
+port-route: $(PORT_BUILD)/7_2_route.odb
+port-eco: $(PORT_BUILD)/9_eco.odb
+
+# Final views and abstract
+.PHONY: port-final
+port-final: $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY
 
 # CI: synthesis through global placement, then the gate on constraints, macros
 # and supplies, in both modes
-PORT_CI_SDC := coho_port coho_port_scan
-
 define port_ci_check
 	cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
 	  CI_DB=$(1) CI_SDC=$(2) CI_REPORT=$(PORT_BUILD)/reports/ci_$(3).check_setup $(4) \
@@ -83,34 +178,28 @@ define port_ci_check
 	  grep -q '^CI PASS' $(PORT_BUILD)/logs/ci_$(3).log && [ $$status -eq 0 ]
 endef
 
+# Global placement without timing weights keeps the run near 15 minutes at 4 cores
+# (35 minutes with them at 70,000 cells); CI judges constraints and structure, not slack.
 .PHONY: ci-place
+ci-place: GPL_TIMING_DRIVEN = 0
 ci-place: $(PORT_BUILD)/5_1_global_place.odb $(PORT_FLOW)/ci_checks.tcl
 	mkdir -p $(PORT_BUILD)/reports
 	$(call port_ci_check,$<,$(COHO_ROOT)/flow/sdc/coho_port.sdc,func)
 	$(call port_ci_check,$<,$(COHO_ROOT)/flow/sdc/coho_port_scan.sdc,scan_shift,CI_GATED_CLOCKS_UNTIMED=1)
-	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_RESULTS)/1_2_yosys.v $<
+	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_RESULTS)/1_2_yosys.v $(wildcard $(KIT_DIR)/lef/*.lef) $<
+	CHECK_DB=$< CHECK_GLOBAL_PLACEMENT=1 openroad -no_init -no_splash -exit $(COHO_ROOT)/scripts/check_floorplan.tcl \
+	  > $(PORT_BUILD)/logs/check_floorplan_ci.log 2>&1; status=$$?; \
+	  grep -E '^(note|CHECK)' $(PORT_BUILD)/logs/check_floorplan_ci.log; \
+	  grep -q '^CHECK PASS' $(PORT_BUILD)/logs/check_floorplan_ci.log && [ $$status -eq 0 ]
 
 # Abstract for the top
-# Each corner is written in a session of its own, because with several corners
-# loaded every view gets the slow clock-to-output. The SDC leaves out the port
-# drivers (WRITE_TIMING_VIEW=1), whose delay write_timing_model would add to every arc.
-PORT_ABSTRACT := $(PORT_BUILD)/abstract
-
-$(PORT_ABSTRACT)/READY: $(PORT_BUILD)/5_place.odb $(PORT_FLOW)/abstract.tcl
-	rm -f $@
-	mkdir -p $(PORT_ABSTRACT) $(PORT_BUILD)/logs
-	for corner in ss ff tt; do \
-	  COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
-	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc WRITE_TIMING_VIEW=1 \
-	  FLOW_CORNERS=$$corner STAGE_IN=$< ABSTRACT_DIR=$(PORT_ABSTRACT) \
-	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/abstract.tcl \
-	    > $(PORT_BUILD)/logs/abstract_$$corner.log 2>&1 || exit 1; \
-	done
-	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_ABSTRACT)/coho_port.lef $(PORT_ABSTRACT)/coho_port_*.lib
-	echo "coho_port abstract from $(notdir $<)" > $@
-
 .PHONY: port-abstract
 port-abstract: $(PORT_ABSTRACT)/READY
+
+# Full sign-off on the final views
+.PHONY: port-signoff
+port-signoff: $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY
+	cd $(COHO_ROOT) && signoff run signoff/coho_port.toml -j $(PORT_CORES) --out build/signoff/port_signoff
 
 # Floorplan and scan targets on the placed partition
 .PHONY: port-check-floorplan

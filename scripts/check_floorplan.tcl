@@ -1,5 +1,6 @@
 # Holds a placed database to the floorplan and scan targets of its level.
 # Run as: CHECK_DB=build/coho_port/5_place.odb openroad -exit scripts/check_floorplan.tcl
+# (CHECK_GLOBAL_PLACEMENT=1 for a database straight from global placement)
 
 # Targets per level
 # Utilization: the floorplan's starting figure and the most after repair.
@@ -119,9 +120,15 @@ proc inside_keepout {keepouts x0 y0 x1 y1} {
   }
   return ""
 }
+# Cells of a database that is only globally placed (CHECK_GLOBAL_PLACEMENT=1) are not
+# legal yet, so only the rows are judged there.
+set global_only [expr {[info exists ::env(CHECK_GLOBAL_PLACEMENT)] && $::env(CHECK_GLOBAL_PLACEMENT)}]
+if {$global_only} {
+  lappend notes "globally placed: cells in keep-outs not judged, rows are"
+}
 set intruders 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+  if {$global_only || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]

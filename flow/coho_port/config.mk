@@ -9,7 +9,7 @@ export PLATFORM_DIR     = $(COHO_ROOT)/build/kit/asap7
 PORT_RTL ?= $(sort $(wildcard $(COHO_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(COHO_ROOT)/rtl/port/*.sv))
 export VERILOG_FILES      = $(PORT_RTL)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(COHO_ROOT)/flow/sdc/coho_port.sdc
+export SDC_FILE           = $(COHO_ROOT)/flow/coho_port/synth.sdc
 
 # Register-file macro
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

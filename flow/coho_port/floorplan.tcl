@@ -8,7 +8,9 @@ set dbu [$tech getDbUnitsPerMicron]
 
 # Core size
 # The synthesized cells and the six macros fill 53% of the core, which keeps the
-# aspect of the plan (120 x 95 um). PORT_CORE_SIZE fixes the size once the top has
+# aspect of the plan (120 x 95 um). For example 8,626 um2 of cells and 1,685 um2 of
+# macros need 19,455 um2, so 157.0 x 124.2 um. The plan's 120 x 95 um holds 6,042 um2
+# at 53%, which is 4,357 um2 of cells. PORT_CORE_SIZE fixes the size once the top has
 # taken the outline.
 set cell_area 0.0
 set macro_area 0.0

@@ -44,6 +44,8 @@ proc report_stage {block prefix} {
   set lines {}
   lappend lines [format "WNS %.1f ps" [sta::time_sta_ui $worst]]
   lappend lines [format "TNS %.1f ps" [sta::time_sta_ui $total]]
+  lappend lines [format "hold WNS %.1f ps, TNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   lappend lines [format "cells %d (logic %d, buffers %d, ties %d), flops %d, taps %d, macros %d" \
     $cells [dict get $counts logic] [dict get $counts buffer] [dict get $counts tie] \
     [dict get $counts flop] [dict get $counts tap] [dict get $counts macro]]
@@ -64,6 +66,16 @@ proc report_stage {block prefix} {
   report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -format end > $prefix.endpoints
   report_tns > $prefix.tns
+  set handle [open $prefix.corners w]
+  foreach name [sta::scenes] {
+    foreach side {max min} {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene $name $side]]
+      puts $handle [format "%s %s WNS %.1f ps" $name [dict get {max setup min hold} $side] $slack]
+    }
+  }
+  close $handle
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $prefix.hold_paths
   report_path_table $prefix.worst 40
 }
 
@@ -95,4 +107,53 @@ proc rtl_unit {name} {
     return $unit
   }
   return coho_port
+}
+
+# Clock arrival at the port registers: {corner {register ps ...}}
+# Port registers are the flops that a data input reaches or an output comes from.
+proc port_register_arrivals {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set owner [get_full_name [$pin instance]]
+      if {![dict exists $registers $owner]} {
+        continue
+      }
+      dict for {corner time} $corners {
+        dict set arrivals $corner $owner [sta::time_sta_ui $time]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Count, mean and spread of the port registers' clock arrival, by corner
+proc report_port_clocks {prefix} {
+  set handle [open $prefix.port_clocks w]
+  dict for {corner registers} [port_register_arrivals] {
+    set times [dict values $registers]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+    set late [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+    set line [format "port registers %s: %d, insertion mean %.1f ps, spread %+.1f to %+.1f ps" \
+      $corner [llength $times] $mean $early $late]
+    puts $line
+    puts $handle $line
+  }
+  close $handle
 }

@@ -12,9 +12,9 @@ foreach corner $flow_corners {
   set tag [dict get {ss SS ff FF tt TT} $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach file [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
-        read_liberty -corner $corner $file
-      }
+      # The platform's release only, where the kit ships a later one beside it
+      set files [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+      read_liberty -corner $corner [lindex $files 0]
     }
   }
   # The macro has a typical view only, which stands in at every corner
@@ -26,6 +26,26 @@ proc read_stage {odb} {
   read_db $odb
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Design after the clock tree
+# Parasitics come first, because the SDC picks the register nearest the mean
+# clock arrival as the reference pin of every port delay. PARASITICS is
+# placement (estimated, clock wires as M5) or spef (one file per loaded corner,
+# named CORNER.spef in SPEF_DIR).
+proc read_built_stage {odb parasitics} {
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$parasitics eq "spef"} {
+    foreach corner $::flow_corners {
+      read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+    }
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
 }
 
 # Stage output, renamed into place so that make never sees half a database

@@ -33,7 +33,8 @@ set_input_delay {*}$outside -max $top_share [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $top_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_input_delay {*}$outside 0 [get_ports test_mode]
+set_input_delay {*}$outside -max $top_share [get_ports test_mode]
+set_input_delay {*}$outside -min 0 [get_ports test_mode]
 
 # Functional ports, which the scan muxes keep off the flops while shifting
 set_input_delay {*}$outside -max $top_share [get_ports {enq_valid enq_data* gnt_ready crd_* vtime* rst_n reg_req_*}]

@@ -1,0 +1,106 @@
+# coho_port ECO on the routed database: slew, setup and hold left after extraction
+
+source $::env(COHO_ROOT)/flow/common/setup.tcl
+source $::env(COHO_ROOT)/flow/common/report.tcl
+read_built_stage $::env(STAGE_IN) spef
+set block [ord::get_db_block]
+set_dont_use $::env(PORT_DONT_USE)
+set_routing_layers -signal M2-M6 -clock M4-M6
+set reports $::env(PORT_BUILD)/reports
+set margin $::env(PORT_HOLD_MARGIN)
+
+# What extraction still shows
+proc violations {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d" \
+    $setup $hold $slew $capacitance]
+  # Hold under 4 ps would not survive flat timing at the top
+  return [expr {$setup < 0 || $hold < 4.0 || $slew > 0 || $capacitance > 0}]
+}
+report_stage $block $reports/eco_before
+if {![violations]} {
+  puts "eco: nothing to repair"
+  write_stage $::env(STAGE_OUT)
+  exit
+}
+
+# Connectivity and place of every pin, to find the nets that the repair touches
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Repair
+# Only new and resized cells may move, so the rest of the routing stays.
+remove_fillers
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $margin
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of the touched nets go, and the router redoes them
+set after [net_signatures $block]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+detailed_route \
+  -output_drc $reports/eco_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Fill again
+set fill {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+global_connect
+check_placement
+
+write_stage $::env(STAGE_OUT)
