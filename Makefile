@@ -45,8 +45,26 @@ $(PORT_VIEWS): $(PORT_ABSTRACT)/READY ;
 early-port: $(PORT_BUILD)/5_1_global_place.odb
 	signoff run signoff/coho_port.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_coho_port
 
-early-sch: $(TOP_RESULTS)/1_2_yosys.v
-	signoff run signoff/coho_sch.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
+# The top's early netlist is synthesized against partition views written from
+# the partition's global placement, in a build folder of its own, so that CI
+# needs no routed partition.
+PORT_EARLY_VIEWS := $(PORT_BUILD)/abstract_early
+TOP_EARLY_BUILD  := $(ROOT)/build/coho_sch_early
+
+$(PORT_EARLY_VIEWS)/READY: $(PORT_BUILD)/5_1_global_place.odb $(PORT_FLOW)/abstract.tcl
+	mkdir -p $(PORT_EARLY_VIEWS) $(PORT_BUILD)/logs
+	for corner in ss ff tt; do \
+	  COHO_ROOT=$(ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) FLOW_SDC=$(ROOT)/flow/sdc/coho_port.sdc WRITE_TIMING_VIEW=1 \
+	  FLOW_CORNERS=$$corner STAGE_IN=$< ABSTRACT_DIR=$(PORT_EARLY_VIEWS) \
+	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/abstract.tcl \
+	    > $(PORT_BUILD)/logs/abstract_early_$$corner.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/abstract_early_$$corner.log; exit 1; }; \
+	done
+	echo "coho_port views from global placement, for early sign-off of the top" > $@
+
+early-sch: $(PORT_EARLY_VIEWS)/READY
+	$(MAKE) --no-print-directory top-netlist TOP_BUILD=$(TOP_EARLY_BUILD) PORT_VIEW_DIR=$(PORT_EARLY_VIEWS)
+	signoff run signoff/coho_sch.toml -D views=abstract_early --early $(TOP_EARLY_BUILD)/orfs/results/asap7/coho_sch/base/1_2_yosys.v \
+	  -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
 
 # CI
 CI_STEPS := bench-port bench-sch coverage-sch check-xprop ci-place port-check-cases early-port early-sch

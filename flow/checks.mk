@@ -50,7 +50,7 @@ check-scan-sch:
 
 # Four-state reset check of the RTL
 .PHONY: check-xprop
-check-xprop:
+check-xprop: $(KIT_STAMP)
 	mkdir -p $(CHECKS_OUT)/logs
 	$(CHECKS_SCRIPT)/xprop.sh $(CHECKS_OUT)/xprop 2>&1 | tee $(CHECKS_OUT)/logs/xprop.log
 	grep -q '^XPROP PASS' $(CHECKS_OUT)/logs/xprop.log

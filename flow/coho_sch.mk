@@ -6,7 +6,8 @@ KIT_STAMP   := $(KIT_DIR)/.kit_stamp
 TOP_BUILD   ?= $(COHO_ROOT)/build/coho_sch
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/coho_sch/base
 TOP_FLOW    := $(COHO_ROOT)/flow/coho_sch
-TOP_CORES   := 3
+TOP_CORES   := 4
+PYTHON_EXE  ?= python3
 TOP_RTL     ?= $(sort $(wildcard $(COHO_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(COHO_ROOT)/rtl/top/*.sv))
 PORT_VIEW_DIR ?= $(COHO_ROOT)/build/coho_port/abstract
 PORT_VIEWS  := $(PORT_VIEW_DIR)/coho_port.lef $(PORT_VIEW_DIR)/coho_port_SS.lib $(PORT_VIEW_DIR)/coho_port_FF.lib
@@ -33,15 +34,18 @@ top-netlist: $(TOP_RESULTS)/1_2_yosys.v
 
 # Own stages
 # The stages read the sign-off constraints of the functional mode. Placement
-# lifts the test pins' case analysis only while it buffers their nets.
+# lifts the test pins' case analysis only while it buffers their nets. From the
+# clock tree on, the test pins stay free (argument 2), so that the scan shift
+# paths get their hold repair too, and both corners are loaded (argument 3).
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(TOP_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
-	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_sch.sdc FLOW_TEST_PINS_FREE=$(2) PORT_VIEW_DIR=$(PORT_VIEW_DIR) \
+	  FLOW_SDC=$(or $(4),$(COHO_ROOT)/flow/sdc/coho_sch.sdc) FLOW_TEST_PINS_FREE=$(2) \
+	  FLOW_CORNERS="$(or $(3),ss)" PORT_VIEW_DIR=$(PORT_VIEW_DIR) \
 	  TOP_BUILD=$(TOP_BUILD) STAGE_IN=$< STAGE_OUT=$@ \
 	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/$(1).tcl \
 	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	grep -E '^(floorplan|pdn|place|scan|wrote|WNS|TNS|cells)' $(TOP_BUILD)/logs/$(1).log || true
+	grep -E '^(floorplan|pdn|place|scan|wrote|WNS|TNS|cells|cts|grt|route|eco|final|port registers)' $(TOP_BUILD)/logs/$(1).log || true
 endef
 
 TOP_SETUP := $(COHO_ROOT)/flow/sdc/coho_sch.sdc $(COHO_ROOT)/flow/common/setup.tcl $(TOP_FLOW)/port_views.tcl
@@ -58,8 +62,80 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan.tcl $(COHO_ROOT)/flow/common/scan_swap.tcl
 	$(call top_stage,scan,0)
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl
 	$(call top_stage,place,0)
+
+TOP_REPORT := $(TOP_FLOW)/stage_report.tcl
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_REPORT)
+	$(call top_stage,cts,1,ss ff)
+
+$(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_REPORT)
+	$(call top_stage,grt,1,ss ff)
+
+$(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl
+	$(call top_stage,route,1)
+
+# The ECO reads the partition views afresh, so a routed view that arrives after
+# the placed one is taken up from here on.
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_REPORT) $(PORT_VIEWS)
+	$(call top_stage,eco,1,ss ff)
+
+$(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl
+	$(call top_stage,fill,1)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT)
+	$(call top_stage,final,0,ss ff)
+
+$(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb ;
+
+# Constraints of each mode, with the reference pins resolved on the final design
+$(TOP_BUILD)/8_final.func.sdc: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/mode_sdc.tcl
+	$(call top_stage,mode_sdc,0,ss ff)
+
+$(TOP_BUILD)/8_final.scan_shift.sdc: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/mode_sdc.tcl $(COHO_ROOT)/flow/sdc/coho_sch_scan.sdc
+	$(call top_stage,mode_sdc,0,ss ff,$(COHO_ROOT)/flow/sdc/coho_sch_scan.sdc)
+
+# GDS
+# The kit's cells of both thresholds and the partition's GDS are merged into the
+# routed DEF. The register files inside the partition have no layout in the kit,
+# so they may stay empty. Run from the project's Makefile, the partition's final
+# views are a prerequisite. Run alone, a partition without GDS stays empty, and
+# the merge says so.
+ifdef PORT_FINAL
+TOP_PORT_GDS := $(PORT_FINAL)/coho_port.gds
+TOP_PORT_READY := $(PORT_FINAL)/READY
+else
+TOP_PORT_GDS := $(wildcard $(COHO_ROOT)/build/coho_port/final/coho_port.gds)
+TOP_PORT_READY := $(TOP_PORT_GDS)
+endif
+TOP_LEFS     := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PORT_VIEW_DIR)/coho_port.lef
+TOP_GDS_IN   := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PORT_GDS)
+TOP_EMPTY    := fakeregfile_.*$(if $(TOP_PORT_GDS),,|coho_port)
+
+$(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb $(TOP_PORT_READY)
+	$(if $(TOP_PORT_GDS),,@echo "gds: no partition GDS, coho_port stays empty")
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='$(TOP_EMPTY)' klayout -zz -rd design_name=coho_sch \
+	  -rd in_def=$(TOP_BUILD)/8_final.def -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" \
+	  -rd out_file=$@.tmp -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+	grep -E 'ERROR|WARNING' $(TOP_BUILD)/logs/gds.log || true
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-signoff
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-grt: $(TOP_BUILD)/7_1_grt.odb
+top-route: $(TOP_BUILD)/7_2_route.odb
+top-eco: $(TOP_BUILD)/7_3_eco.odb
+top-final: $(TOP_BUILD)/8_final.gds $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.func.sdc $(TOP_BUILD)/8_final.scan_shift.sdc
+
+# Sign-off of the top on its final database
+TOP_SIGNOFF_OUT ?= $(COHO_ROOT)/build/signoff/top_final
+top-signoff: top-final
+	cd $(COHO_ROOT) && signoff run signoff/coho_sch.toml -j $(TOP_CORES) --out $(TOP_SIGNOFF_OUT)
 
 $(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/report.tcl
 	$(call top_stage,report,0)

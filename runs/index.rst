@@ -67,3 +67,66 @@ Runs
      - 
      - 
      - 
+   * - ``port_cts_v7``
+     - partition (RTL v7, uncommitted revision)
+     - clock tree
+     - +0.2
+     - 0
+     - +9.9 (FF)
+     - not routed
+     - not run
+     - 9,927 cells and taps, 59.3%
+   * - ``port_route_v7``
+     - partition (RTL v7)
+     - global route; detailed route killed (out of memory)
+     - -52.5
+     - -0.082
+     - +9.4 (FF)
+     - 0
+     - not reached
+     - 9,953 cells and taps, 59.4%
+   * - ``port_route_v8``
+     - partition (RTL a146ea8)
+     - global route; detailed route running
+     - +0.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 34,230 after the first pass
+     - 10,366 cells and taps, 59.5% of 20,241 core
+   * - ``port_signoff_v8``
+     - partition (RTL a146ea8)
+     - early sign-off on the global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PARTIAL, no failure
+   * - ``top_cts_placedview``
+     - top (placed partition views)
+     - clock tree
+     - -93.8
+     - -1.10
+     - -199.0 (SS)
+     - not routed
+     - not run
+     - 60,078 cells, 9,267
+   * - ``top_route_placedview``
+     - top (placed partition views)
+     - global route stopped (no convergence)
+     - -255.9 (probe, before repair)
+     - -34.3
+     - -333.4 (SS)
+     - 60,714 (probe)
+     - not reached
+     - 60,078 cells
+   * - ``top_signoff_placedview``
+     - top (placed partition views)
+     - signoff checks on the clock tree database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see the record

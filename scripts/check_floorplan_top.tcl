@@ -159,47 +159,231 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $misplaced]}] pin_sides [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "[dict size $pin_x] pins on their edges, M7 and below"}]
 
 set handle [open $root/doc/pin_order.csv]
-set order {}
-set group_of {}
+set plan {}
 foreach line [split [read $handle] \n] {
-  if {[regexp {^\d+,(\w+),(\S+)$} $line -> group pin]} {
-    lappend order $pin
-    dict set group_of $pin $group
+  if {[regexp {^\d+,(south|north|west),(\w+),(\S+)$} $line -> edge group pin]} {
+    dict lappend plan $edge [list $group $pin]
   }
 }
 close $handle
-set out_of_order {}
-set previous -1.0
-foreach pin $order {
-  if {![dict exists $pin_x $pin]} {
-    lappend out_of_order "$pin missing"
-    continue
-  }
-  set x [dict get $pin_x $pin]
-  if {$x <= $previous} {
-    lappend out_of_order $pin
-  }
-  set previous $x
-}
-result [expr {[llength $order] == 938 && ![llength $out_of_order]}] pin_order \
-  [expr {[llength $out_of_order] ? [join [lrange $out_of_order 0 9] ", "] : "[llength $order] south pins in the buffer manager's order"}]
 
-# Each lane group stands under the column of its port, and clk and rst_n in the middle channel.
+# Each edge in the order of the pin plan, west to east or south to north
+proc order_check {name rows coordinate count} {
+  set out_of_order {}
+  set previous -1.0
+  foreach row $rows {
+    set pin [lindex $row 1]
+    if {![dict exists $coordinate $pin]} {
+      lappend out_of_order "$pin missing"
+      continue
+    }
+    set position [dict get $coordinate $pin]
+    if {$position <= $previous} {
+      lappend out_of_order $pin
+    }
+    set previous $position
+  }
+  result [expr {[llength $rows] == $count && ![llength $out_of_order]}] $name \
+    [expr {[llength $out_of_order] ? [join [lrange $out_of_order 0 9] ", "] : "[llength $rows] pins in plan order"}]
+}
+set pin_y {}
+foreach bterm [$block getBTerms] {
+  set place [pin_place $bterm]
+  if {[llength $place]} {
+    dict set pin_y [$bterm getName] [lindex $place 1]
+  }
+}
+order_check pin_order [dict get $plan south] $pin_x 938
+order_check north_order [dict get $plan north] $pin_x [expr {2 * 76 + 2}]
+order_check west_order [dict get $plan west] $pin_y 36
+
+# Each lane group stands under the column of its port, each port's scan chains
+# above its column, clk and rst_n in the middle channel, and the top's own test
+# pins over the middle channel, between the centres of the two middle columns.
 set strays {}
-foreach pin $order {
-  set group [dict get $group_of $pin]
+foreach row [concat [dict get $plan south] [dict get $plan north]] {
+  lassign $row group pin
+  if {![dict exists $pin_x $pin]} continue
   set x [dict get $pin_x $pin]
   if {$group eq "centre"} {
     lassign [box [dict get $partitions 2]] x0 y0 left
     lassign [box [dict get $partitions 4]] right
+  } elseif {$group eq "top"} {
+    lassign [box [dict get $partitions 2]] x0 y0 x1
+    set left [expr {($x0 + $x1) / 2}]
+    lassign [box [dict get $partitions 4]] x0 y0 x1
+    set right [expr {($x0 + $x1) / 2}]
   } else {
-    lassign [box [dict get $partitions $group]] left y0 right
+    lassign [box [dict get $partitions [string trimleft $group p]]] left y0 right
   }
   if {$x < $left || $x > $right} {
     lappend strays $pin
   }
 }
-result [expr {![llength $strays]}] pin_groups [expr {[llength $strays] ? "[llength $strays] pins outside their span, first [lindex $strays 0]" : "every group under its column"}]
+result [expr {![llength $strays]}] pin_groups [expr {[llength $strays] ? "[llength $strays] pins outside their span, first [lindex $strays 0]" : "every group under or over its column"}]
+
+# Scan chains
+# Each top chain is traced from scan_in through buffers to scan_out. It must
+# hold at most 1,500 flops of one clock, and end on no synchronizer's first
+# stage. A partition's chain runs from its scan_in port to its partition and back.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc next_in_chain {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [net_loads $current] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set pin [$cell findITerm $input]
+    if {$pin eq "NULL"} break
+    set net [$pin getNet]
+  }
+  return none
+}
+
+set chain_faults {}
+set chain_lengths {}
+for {set chain 0} {$chain < 12} {incr chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    lappend chain_faults "chain $chain has no input"
+    continue
+  }
+  set net [$input getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  while {$length <= 1500} {
+    set next [next_in_chain $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain forks or breaks after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends on $object"
+      }
+      set ended 1
+      break
+    }
+    incr length
+    dict set clocks [clock_port $object] 1
+    set last [$object getName]
+    set net [[$object findITerm QN] getNet]
+  }
+  if {!$ended && ![string match "*chain $chain *" $chain_faults]} {
+    lappend chain_faults "chain $chain is over 1,500 flops"
+  }
+  if {[dict size $clocks] > 1} {
+    lappend chain_faults "chain $chain mixes [dict keys $clocks]"
+  }
+  if {[string match *sync*stage1* $last]} {
+    lappend chain_faults "chain $chain ends on $last"
+  }
+  lappend chain_lengths $length
+}
+proc forward_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [net_loads $current] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+proc backward_pin {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+for {set port 0} {$port < 8} {incr port} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set index [expr {12 + 8 * $port + $chain}]
+    set input [$block findBTerm "scan_in\[$index\]"]
+    set output [$block findBTerm "scan_out\[$index\]"]
+    set reached {}
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set reached [forward_pins [$input getNet]]
+    }
+    if {$reached ne [list "u_port$port/scan_in\[$chain\]"]} {
+      lappend chain_faults "scan_in\[$index\] reaches [lindex $reached 0]"
+    }
+    set source none
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set source [backward_pin [$output getNet]]
+    }
+    if {$source ne "u_port$port/scan_out\[$chain\]"} {
+      lappend chain_faults "scan_out\[$index\] comes from $source"
+    }
+  }
+}
+result [expr {![llength $chain_faults]}] scan_chains [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] ", "] : "top chains of [join $chain_lengths /] flops, 64 partition chains on their ports"}]
 
 # Routing layers
 # Signal routing stops at M7, and M8 and M9 carry supply only.

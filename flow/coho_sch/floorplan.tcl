@@ -92,50 +92,41 @@ proc place_edge_pins {names side first pitch} {
   }
 }
 
-# South edge, in the buffer manager's order
-# Groups 2j and 2j+1 stand under column j, and clk and rst_n in the middle channel.
+# Pin plan
+# doc/pin_order.csv gives each pin its edge, its group and its place in the order.
 set handle [open $::env(COHO_ROOT)/doc/pin_order.csv]
-set south {}
+set pin_plan {}
 foreach line [split [read $handle] \n] {
-  if {[regexp {^\d+,(\w+),(\S+)$} $line -> group pin]} {
-    dict lappend south $group $pin
+  if {[regexp {^\d+,(south|north|west),(\w+),(\S+)$} $line -> edge group pin]} {
+    dict lappend pin_plan $edge,$group $pin
   }
 }
 close $handle
 
+# South edge, in the buffer manager's order
+# Groups 2j and 2j+1 stand under column j, and clk and rst_n in the middle channel.
+set middle [expr {$array_left + $column_pitch + $part_width + ($column_pitch - $part_width) / 2}]
 for {set column 0} {$column < 4} {incr column} {
-  set names [concat [dict get $south [expr {2 * $column}]] [dict get $south [expr {2 * $column + 1}]]]
+  set names [concat [dict get $pin_plan south,[expr {2 * $column}]] [dict get $pin_plan south,[expr {2 * $column + 1}]]]
   set pin_pitch [expr {min(0.96, floor(($part_width - 4.0) / ([llength $names] - 1) / 0.048) * 0.048)}]
   set centre [expr {$array_left + $column * $column_pitch + $part_width / 2}]
   place_edge_pins $names south [expr {$centre - $pin_pitch * ([llength $names] - 1) / 2}] $pin_pitch
 }
-set middle [expr {$array_left + $column_pitch + $part_width + ($column_pitch - $part_width) / 2}]
-place_edge_pins [dict get $south centre] south [expr {$middle - 0.96}] 1.92
+place_edge_pins [dict get $pin_plan south,centre] south [expr {$middle - 0.96}] 1.92
 
 # West edge, the register ring in the strip
-set ring_pins [list ring_clk ring_rst_n ring_in_valid]
-for {set bit 0} {$bit < 16} {incr bit} { lappend ring_pins "ring_in_data\[$bit\]" }
-lappend ring_pins ring_out_valid
-for {set bit 0} {$bit < 16} {incr bit} { lappend ring_pins "ring_out_data\[$bit\]" }
-place_edge_pins $ring_pins west 4.0 0.576
+place_edge_pins [dict get $pin_plan west,ring] west 4.0 0.576
 
-# North edge, each partition's chains above its column and the top's own in the middle
+# North edge
+# Each partition's chains stand above its column, the lower row's port to the
+# west, and the top's own chains with scan_en and test_mode above the middle channel.
 for {set column 0} {$column < 4} {incr column} {
-  set names {}
-  foreach port [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
-    for {set chain 0} {$chain < 8} {incr chain} {
-      set index [expr {8 + 8 * $port + $chain}]
-      lappend names "scan_in\[$index\]" "scan_out\[$index\]"
-    }
-  }
+  set names [concat [dict get $pin_plan north,p[expr {2 * $column}]] [dict get $pin_plan north,p[expr {2 * $column + 1}]]]
   set centre [expr {$array_left + $column * $column_pitch + $part_width / 2}]
-  place_edge_pins $names north [expr {$centre - 0.96 * 15.5}] 0.96
+  place_edge_pins $names north [expr {$centre - 0.96 * ([llength $names] - 1) / 2}] 0.96
 }
-set names [list scan_en test_mode]
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-place_edge_pins $names north [expr {$middle - 0.96 * 8.5}] 0.96
+set names [dict get $pin_plan north,top]
+place_edge_pins $names north [expr {$middle - 0.96 * ([llength $names] - 1) / 2}] 0.96
 
 # Taps
 tapcell -distance 25 \

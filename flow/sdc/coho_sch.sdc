@@ -10,8 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test pins
-# The flow leaves scan_en and test_mode free (FLOW_TEST_PINS_FREE=1) so that shift
-# and bypass paths get repaired too. Sign-off holds them at their functional values.
+# A flow stage can leave scan_en and test_mode free (FLOW_TEST_PINS_FREE=1) so that
+# shift and bypass paths get repaired too. Sign-off holds them at their functional values.
 set test_pins_free [expr {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)}]
 if {!$test_pins_free} {
   # Scan shift is off in functional operation
@@ -55,20 +55,34 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # Scan ports
 # They carry nothing in the functional mode, where scan_en is low and scan_out
 # is held at 0. They keep a timed path, with a tenth of the period outside.
-set scan_inputs [get_ports scan_in*]
-if {$test_pins_free} {
-  set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+# Chain 11 holds the ring-clock flops, so its ports are timed on ring_clk.
+set ring_scan_in [get_ports {scan_in[11]}]
+set ring_scan_out [get_ports {scan_out[11]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain != 11} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
 }
-set_input_delay {*}$core -max 118 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 118 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+if {$test_pins_free} {
+  set core_scan_in [concat $core_scan_in [get_ports {scan_en test_mode}]]
+}
+set_input_delay {*}$core -max 118 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 118 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 1000 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 1000 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # Asynchronous resets
 # rst_n and ring_rst_n assert the reset synchronizers of both domains
-# asynchronously, and the release is resolved by the synchronizers. We bound
-# the wire to one core period so that assertion reaches every synchronizer
-# within a cycle, and a removal check against either clock does not apply.
+# asynchronously, and the synchronizers resolve the release.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # Assertion reaches every reset synchronizer within one core period

@@ -30,18 +30,29 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-set core_inputs [get_ports {enq_valid* enq_data* gnt_ready* crd_* scan_in* rst_n}]
-set core_outputs [get_ports {enq_ready* gnt_valid* gnt_data* scan_out*}]
+# Chain 11 holds the ring-clock flops, so its ports are timed on ring_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain != 11} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+
+set core_inputs [concat [get_ports {enq_valid* enq_data* gnt_ready* crd_* rst_n}] [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports {enq_ready* gnt_valid* gnt_data*}] [get_ports $core_scan_out]]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[11]}]
+set ring_outputs [get_ports {ring_out_* scan_out[11]}]
 set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Ring and core handshake
 # The clocks stay asynchronous during shift. The same one-core-period bound as

@@ -1,0 +1,99 @@
+# Clock balance between the top's registers and the partitions
+#
+# A partition's flops see its pin's arrival plus the insertion delay of its
+# timing view (max_clock_tree_path at SS). Whichever side comes early at SS,
+# the top's registers or the partitions' flops on average, gets a chain of
+# buffers at its root, so that the two means meet. The chain is held to ten
+# stages (about 220 ps at SS). A larger difference comes from a partition view
+# without a real tree and is left for the report, as is every difference
+# against a placed view.
+
+proc view_insertion {} {
+  set handle [open $::port_views/coho_port_SS.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
+    error "clock balance: no max_clock_tree_path in the partition view"
+  }
+  return $insertion
+}
+
+proc mean_arrival {pins corner} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [clock_arrivals $pin]
+    if {[dict exists $arrivals $corner]} {
+      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals $corner]]}]
+      incr count
+    }
+  }
+  return [expr {$total / max($count, 1)}]
+}
+
+proc delay_chain {net loads count prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  foreach load $loads {
+    $load disconnect
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+}
+
+proc clock_register_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]] && [get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc partition_clock_difference {register_pins label} {
+  sta::worst_slack_cmd max
+  set register_mean [mean_arrival $register_pins ss]
+  set pin_mean [mean_arrival [get_pins u_port*/clk] ss]
+  set insertion [view_insertion]
+  set difference [expr {$pin_mean + $insertion - $register_mean}]
+  puts [format "%s: top registers %.1f ps, partition pins %.1f ps plus %.1f ps inside, difference %.1f ps" \
+    $label $register_mean $pin_mean $insertion $difference]
+  return $difference
+}
+
+proc balance_partition_root {register_pins label} {
+  set block [ord::get_db_block]
+  set difference [partition_clock_difference $register_pins $label]
+  set stages [expr {[placed_partition_view] ? 0 : min(10, int(round(abs($difference) / 22.0)))}]
+  if {$stages == 0} {
+    return 0
+  }
+  set clock_net [[$block findBTerm clk] getNet]
+  set prefix clkdelay_${label}
+  if {$difference > 0} {
+    set loads {}
+    foreach iterm [$clock_net getITerms] {
+      if {[[$iterm getInst] getName] ne "clkbuf_partitions"} {
+        lappend loads $iterm
+      }
+    }
+    delay_chain $clock_net $loads $stages ${prefix}_registers
+  } else {
+    delay_chain $clock_net [list [[$block findInst clkbuf_partitions] findITerm A]] $stages ${prefix}_partitions
+  }
+  global_connect
+  puts "$label: $stages delay stages at the [expr {$difference > 0 ? "registers'" : "partitions'"} root"
+  return $stages
+}

@@ -1,0 +1,221 @@
+# coho_sch clock tree and the repair against it at both corners
+
+source $::env(COHO_ROOT)/flow/common/setup.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
+read_stage $::env(STAGE_IN)
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
+
+# Clock wires
+# The platform estimates every clock wire at 51 ohm/um. The tree's trunks run on
+# M5 (19 ohm/um), so the estimate follows that layer.
+set_wire_rc -clock -layer M5
+
+# Partitions off the register tree
+# The builder would put the partitions and the 208 clock gates on one macro
+# tree and pad every other branch to the partitions' insertion delay (4,491
+# delay buffers on the first try). The partitions get a tree of their own.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "coho_port"} {
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Port registers off the register tree
+# Port budgets count from the mean arrival over every register of the clock,
+# and each port register must arrive within 30 ps of it. The ungated port
+# registers (875 of 892) get a tree of their own below.
+set port_pins {}
+set port_sta_pins {}
+foreach name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {![llength $pin]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getName] eq "clk" && [llength [$net getBTerms]]} {
+    lappend port_pins $iterm
+    lappend port_sta_pins $pin
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $port_pins] port registers off the register tree"
+
+# Register tree
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets
+
+# Partition tree
+# The partitions' clock pins sit at the middle of each partition's south edge,
+# the lower row's on the strip and the upper row's on the channel between the
+# rows. The tree is drawn by hand as an H over the strip: a root at the clk pin,
+# one buffer between the columns on each half of the strip, one under each
+# column, and from there one leaf buffer under the lower partition and one in
+# the row channel under the upper one. Every partition sees the same four
+# stages, and the two halves the same wire.
+proc clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set strip_y 27.0
+set channel_y 163.0
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clock_box [lindex [$clock_pin getBoxes] 0]
+set root_x [ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set root_net [clock_buffer clkbuf_partitions $root_x 2.0 [[$block findBTerm clk] getNet]]
+
+for {set column 0} {$column < 4} {incr column} {
+  set lower [$block findInst u_port[expr {2 * $column}]]
+  dict set column_x $column [pin_x [$lower findITerm clk]]
+}
+set half_nets [dict create \
+  0 [clock_buffer clkbuf_partitions_west [expr {([dict get $column_x 0] + [dict get $column_x 1]) / 2}] $strip_y $root_net] \
+  1 [clock_buffer clkbuf_partitions_east [expr {([dict get $column_x 2] + [dict get $column_x 3]) / 2}] $strip_y $root_net]]
+for {set column 0} {$column < 4} {incr column} {
+  set x [dict get $column_x $column]
+  set column_net [clock_buffer clkbuf_partitions_column$column $x $strip_y [dict get $half_nets [expr {$column / 2}]]]
+  set lower_net [clock_buffer clkbuf_partitions_port[expr {2 * $column}] [expr {$x + 2.0}] $strip_y $column_net]
+  set upper_net [clock_buffer clkbuf_partitions_port[expr {2 * $column + 1}] $x $channel_y $column_net]
+  [[$block findInst u_port[expr {2 * $column}]] findITerm clk] connect $lower_net
+  [[$block findInst u_port[expr {2 * $column + 1}]] findITerm clk] connect $upper_net
+}
+# Port register tree
+# The port registers stand along the strip under their pin groups. They hang on
+# a binary tree drawn along the strip: 32 leaf positions at equal spacing, each
+# register on the leaf nearest in x (a leaf with more than 24 registers gets a
+# second buffer beside it), and above them five levels of buffers, each at the
+# midpoint of its two children, up to a root at the middle of the strip. Every
+# leaf is reached through the same five stages and equal wire lengths.
+set port_x {}
+set port_y {}
+foreach iterm $port_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend port_x [ord::dbu_to_microns $x]
+  lappend port_y [ord::dbu_to_microns $y]
+}
+set left [tcl::mathfunc::min {*}$port_x]
+set right [tcl::mathfunc::max {*}$port_x]
+set leaf_count 32
+set spacing [expr {($right - $left) / $leaf_count}]
+set tree_y [expr {[tcl::mathop::+ {*}$port_y] / [llength $port_y]}]
+set groups {}
+foreach iterm $port_pins x $port_x {
+  set leaf [expr {min($leaf_count - 1, int(($x - $left) / $spacing))}]
+  dict lappend groups $leaf $iterm
+}
+
+# Levels from the root down, each node a position along the strip
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_ports]
+$port_root setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu 2.0]
+$port_root setPlacementStatus PLACED
+[$port_root findITerm A] connect [[$block findBTerm clk] getNet]
+set parents [list [odb::dbNet_create $block clkbuf_ports_clk]]
+[lindex $parents 0] setSigType CLOCK
+[$port_root findITerm Y] connect [lindex $parents 0]
+for {set level 1} {$level <= 5} {incr level} {
+  set count [expr {1 << $level}]
+  set nets {}
+  for {set node 0} {$node < $count} {incr node} {
+    set x [expr {$left + ($node + 0.5) * ($right - $left) / $count}]
+    lappend nets [clock_buffer clkbuf_ports_${level}_$node $x $tree_y [lindex $parents [expr {$node / 2}]]]
+  }
+  set parents $nets
+}
+set leaves 0
+dict for {leaf members} $groups {
+  set x [expr {$left + ($leaf + 0.5) * $spacing}]
+  set parent [lindex $parents $leaf]
+  for {set first 0} {$first < [llength $members]} {incr first 24} {
+    set net [clock_buffer clkbuf_ports_leaf_${leaf}_$first $x $tree_y $parent]
+    foreach iterm [lrange $members $first [expr {$first + 23}]] {
+      $iterm connect $net
+    }
+    incr leaves
+  }
+}
+puts "cts: port register tree of [llength $port_pins] registers on $leaves leaf buffers"
+global_connect
+write_db $::env(TOP_BUILD)/6_cts_tree.odb
+
+# Scan chains by clock leaf
+source $::env(COHO_ROOT)/flow/coho_sch/scan_chains.tcl
+set lengths [restitch_by_clock_leaf $block {0 1 2 3 4 5 6 7 8 9 10} 11 1500]
+set handle [open $reports/scan_chains.txt w]
+dict for {chain length} $lengths {
+  puts "cts: scan chain $chain, $length flops"
+  puts $handle "scan_in\[$chain\] $length"
+}
+close $handle
+
+# Timing with the built tree
+# The SDC is read again so that the port delays count from the mean arrival at
+# the registers, as sign-off counts them.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+leave_out_placed_view_paths
+
+# Root balance
+set register_pins [clock_register_pins]
+if {[balance_partition_root $register_pins cts]} {
+  estimate_parasitics -placement
+  partition_clock_difference $register_pins cts
+}
+
+# The port register tree meets the mean of all registers the same way
+set port_mean [mean_arrival $port_sta_pins ss]
+set register_mean [mean_arrival $register_pins ss]
+set stages [expr {int(round(($register_mean - $port_mean) / 22.0))}]
+puts [format "cts: port registers %.1f ps against %.1f ps for all registers" $port_mean $register_mean]
+if {$stages > 0} {
+  set port_root_pin [[$block findInst clkbuf_ports] findITerm A]
+  delay_chain [$port_root_pin getNet] [list $port_root_pin] $stages clkdelay_ports
+}
+
+report_slack_by_corner "cts before repair"
+report_port_latency $reports/cts_port_latency_before.txt
+report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+
+# Repair
+# Hold is repaired at both corners with a margin for the difference between the
+# placement estimate and the extracted wires.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_slack_by_corner "cts"
+report_port_latency $reports/cts_port_latency.txt
+puts [count_cells $block]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $reports/cts_hold.rpt
+
+write_stage $::env(STAGE_OUT)

@@ -1,0 +1,47 @@
+# coho_sch global route, with repair on the routed wires
+
+source $::env(COHO_ROOT)/flow/common/setup.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
+read_built_stage $::env(STAGE_IN) placement
+leave_out_placed_view_paths
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route
+# Congestion is allowed here so that a failing run still leaves its map behind.
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_slack_by_corner "grt before repair"
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/grt_before_repair.rpt
+
+# Repair on the routed wires
+# Long nets across the strip (the virtual time and the register requests to
+# the far partitions) show their real load only here.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -repair_tns 50
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_slack_by_corner "grt"
+report_port_latency $reports/grt_port_latency.txt
+puts [count_cells $block]
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+
+write_stage $::env(STAGE_OUT)

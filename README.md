@@ -15,31 +15,39 @@ flow-state banks in the middle, the backlog macros at the ends), standard cells 
 blue. It was drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`
 from the placement database of the run `runs/port_place_62e2938.rst`.
 
-**Status: not signed off.** The design has been taken through placement at both
-levels. Clock trees, routing, GDS and the full `signoff` run are not done yet.
+**Status: not signed off.** The partition has been taken through clock tree and
+global route on the frozen partition RTL, and its detailed route is running. The
+top has a clock tree on placed partition views but does not route yet. No level
+has a GDS or a full `signoff` run.
 
 ## Targets and results
 
+Figures from the RTL of commit a146ea8 (partition and top) unless the row says
+otherwise.
+
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition at placement, SS, 5% OCV, 35 ps, scan flops in | 1.176 ns (WNS no worse than -59 ps at placement) | WNS +1.2 ps, TNS 0 | `runs/port_place_62e2938.rst` (62e2938) |
-| core clock, top at placement | 1.176 ns | WNS -0.9 ps, TNS -0.9 ps on the partition abstract (estimate: abstract from a placed partition with ideal clocks) | `runs/top_place_abstract.rst` (top RTL 02c050f, flow 6081cef) |
-| grant rate, sustained workload | 1000 permille | 991 | bench `test=workload` (f159cc0) |
-| idle latency, enqueue to grant | at most 14 cycles | 13 | bench `test=workload` (f159cc0) |
-| enqueue acceptance, 64-byte line rate, random ports | at least 700 permille per lane | 850 | bench `test=line_rate` (f159cc0) |
-| partition cells | about 24,000 (limit 48,000, synthesis at most 1.5 times) | 72,159 after synthesis at CACHE_DEPTH 16, 64,269 placed logic cells | `runs/port_place_62e2938.rst` (62e2938) |
-| top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` |
-| SLVT share | at most 25% | partition 10.6%, top 0% | as above |
-| partition starting utilization | 53% | 53.0% (56.4% after placement) | as above |
-| channels between partitions | at most 12 um | 10.31 to 10.53 um, die 688.2 x 304.8 um (2.26:1) | `runs/top_place_abstract.rst` |
+| core clock, partition at placement, SS, 5% OCV, 35 ps, scan flops in | 1.176 ns (WNS no worse than -59 ps at placement) | WNS -0.3 ps, TNS -0.3 ps | `runs/port_route_v8.rst` (a146ea8) |
+| core clock, partition after clock tree and global route (SS setup, FF hold) | 1.176 ns, setup and hold met | WNS +0.2 ps, TNS 0, hold +10.0 ps, overflow 0 (40.5% usage) | `runs/port_route_v8.rst` (a146ea8, flow 6c7a7e8) |
+| partition port registers, spread about their mean insertion | within 30 ps | -20.1 to +14.5 ps at SS (mean 334 ps), -15.3 to +14.4 ps at FF, at global route | `runs/port_route_v8.rst` |
+| core clock, top after clock tree (estimate: partition views from placement) | 1.176 ns | setup -93.8 ps, hold -199.0 ps at SS; global route does not converge | `runs/top_cts_placedview.rst`, `runs/top_route_placedview.rst` |
+| grant rate, sustained workload | 1000 permille | 1000 | bench `test=workload` (9006535) |
+| idle latency, enqueue to grant | at most 14 cycles | 13 | bench `test=workload` (9006535) |
+| bench runs | 11 runs, under 40 s together | 10 pass, `test=collisions` fails; 34 s | `signoff --only bench` (9006535) |
+| coverage of lines and branches | 90% | 98.5% and 96.6% without `test=collisions` (the check needs every run to pass) | `signoff --only coverage` (9006535) |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 18 of 30 and 17 of 20; top not measured (over 20 GB) | `signoff --only mutants` on coho_port (9006535) |
+| partition cells | about 24,000 (synthesis at most 72,000 logic cells) | 75,034 after synthesis at CACHE_DEPTH 16, 67,047 of them logic | `signoff --only size` (a146ea8) |
+| top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` (02c050f) |
+| SLVT share | at most 25% | partition 10.5% at global route, top 0% | as above |
+| partition starting utilization | 53% | 53.0% (59.5% at global route), core 159.84 x 126.63 um | `runs/port_route_v8.rst` |
+| scan chains | at most 1,500 flops, one clock each | partition 8 chains of 947 to 954; top 11 core chains of up to 1,124 and one ring chain of 115 | `runs/port_route_v8.rst`, `runs/top_cts_placedview.rst` |
+| channels between partitions | at most 12 um | 10.31 to 10.53 um on the earlier outline; 7.78 um if the top keeps its columns for the larger partition | `runs/top_place_abstract.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in the kit copy, netlists, LEF sets or floorplans checked | `scripts/check_withdrawn.sh` in CI |
-| static IR drop, timing with extracted parasitics, DRC, LVS | see the specification | not run | |
+| static IR drop, extracted timing, DRC, LVS | see the specification | not run | |
 
-The bench figures come from `signoff run signoff/coho_sch.toml --only bench` on
-commit f159cc0: 14 of its 15 items pass, and the run `test=collisions` fails (see
-Open items). The cell counts are far above the estimates. The estimate did not
-count the 512-bucket bitmaps and age counts (2,048 flops), the 131-bit cache entries
-and the two 16-entry forwarding buffers, and the 128 distributor slots at the top.
+The cell counts are far above the estimates. The estimate did not count the
+512-bucket bitmaps and age counts (2,048 flops), the 131-bit cache entries and
+the two 16-entry forwarding buffers, and the 128 distributor slots at the top.
 CACHE_DEPTH is at 16, the end of its range nearest the estimate.
 
 ## What is closed and what is open
@@ -50,21 +58,27 @@ Closed:
 - Murphi models of record ownership and of the partition pipeline (`make model`, run
   outside CI, about 5 minutes).
 - Full-size RTL of both levels, and a self-checking testbench with a reference model.
-- Kit set-up without the withdrawn macro, constraints by mode, own floorplan, power
-  grid, scan swap and placement stages for both levels, and the partition abstract.
+  The partition RTL is frozen for layout at commit a146ea8.
+- Kit set-up without the withdrawn macro, constraints by mode, and the partition's
+  own stages from floorplan through clock tree, global and detailed route, fill,
+  final views, abstract per corner and a scripted ECO stage.
+- Scan: 76 chains at the top ports (12 of the top, 8 per partition), stitched by
+  location, no chain on two clocks.
 
 Open (each that signoff judges stands in `signoff/pending`):
-- Bench run `test=collisions`: a head fed at line rate gets 342 grants in 800 cycles,
-  and a next grant sized before its return event arrives can be smaller than the
-  head packet, which stops that bucket (review cases S4 and S1).
-- Sustained grant rate 991 permille against 1000.
-- The bench runs take 75 s together against the 40 s that gate simulation and
-  mutants need; mutants and coverage are not in CI yet.
-- Scan capacity at the top: 12,360 core scan flops against 10,500 that seven core
-  chains of 1,500 allow; the top needs at least ten chains or fewer flops.
-- Clock trees, routing, GDS, IR drop and the full `signoff` run.
-- The outline is not fixed: the partition came out at 157 x 124 um of core (19,600 um2)
-  instead of about 120 x 95 um, so the die grows to 688 x 305 um against the planned 530 x 240 um.
+- Bench run `test=collisions`: the two pieces of a returned packet can circulate
+  (64 grants in a row with no packet on one bucket). The specification lists the
+  case as open. Coverage can't be judged while the run fails.
+- Partition mutants 18 of 30 against 26. The top's mutant run needs more memory
+  than the machine has.
+- Partition detailed route, GDS, final views and signoff on them.
+- Top: hold repair after the clock tree stops at its buffer cap (scan chains stitched
+  before the tree cross branches up to 280 ps apart), and global route overflows
+  over the partitions (`runs/top_route_placedview.rst`). The top floorplan still
+  has to take the larger partition outline.
+- IR drop with bump sources, flat timing on routed netlists, `make signoff` end to
+  end, RTL freeze of the top and the outline.
+- CI takes about 45 minutes on 4 cores, over the 20 minutes it aims at.
 
 ## Use
 
@@ -76,16 +90,21 @@ Icarus Verilog and `rumur` (Debian package) for the models.
 |---|---|
 | `make ci` | the test command: the CI checks below, ending with a line `ci: N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make coverage-sch`, `make mutants-port` | coverage of the top bench, mutants of the partition |
 | `make port-place`, `make top-place` | each level through placement (`build/coho_port/`, `build/coho_sch/`) |
-| `make port-abstract` | partition LEF and Liberty per corner, each corner in its own session |
+| `make port-final` | the partition through clock tree, routing, fill, final views, abstract per corner and ECO (`PORT_CORES=8` for a full run) |
+| `make port-signoff` | `signoff run` on the partition's final views |
+| `make check-scan`, `check-xprop`, `check-flat`, `check-targets`, `checks-cases` | the project's own checks (scan shift through every chain, four-state reset, flat timing, targets that `signoff` does not measure) and each one failing on its bad input |
+| `make signoff` | both levels to GDS, `signoff run` on both and the own checks (not yet run end to end) |
 | `make model` | both Murphi models and their counterexample switches |
 
-`make ci` runs the benches at both levels, the partition from synthesis through global
-placement with its gate on unconstrained endpoints, unmatched constraints, illegal
-macros and unconnected supplies, the project's checks on their bad inputs from
-`tests/cases/`, and `signoff --early` on the placed partition and on the top's
-netlist. It takes about an hour on 4 cores, over the 20 minutes it aims at, because
-partition synthesis and placement alone take about 35 minutes.
+`make ci` runs the benches at both levels, top coverage, the four-state reset check,
+the partition from synthesis through global placement with its gate on unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies, the
+project's checks on their bad inputs from `tests/cases/`, and `signoff --early` on the
+placed partition and on the top's netlist (synthesized against partition views
+written from global placement). It takes about 45 minutes on 4 cores, over the
+20 minutes it aims at.
 
 `build/` is where every run writes. Stages rerun when their inputs' content changes
 (`scripts/content_dates.sh`), not their dates.
