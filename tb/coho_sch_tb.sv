@@ -2052,6 +2052,7 @@ module coho_sch_tb;
     join
     drain(3000);
     tag_readback();
+    age_floors();
     final_registers(4);
   endtask
 
@@ -2103,6 +2104,176 @@ module coho_sch_tb;
     set_weight(7, buckets[0], 2);
     for (int i = 0; i < 4; i++)
       expect_reg(part_addr(7, 'h600 + buckets[i]), tags[i], $sformatf("TAG of bucket %0d after %0d bytes at weight %0d", buckets[i], sizes[i], weights[i]));
+  endtask
+
+  // Records held in port 0's tables over quarter crossings. The port's
+  // credit is spent first and the MAC held, so records wait in the cache
+  // and the tables until the bench gives credit. V then runs at 511, and
+  // the bench dates local time by its own cycle count. That count starts
+  // when the rate write's response arrives, about 35,000 late, so every
+  // position below keeps a margin of 40,000 or more.
+  //
+  // Two late buckets empty one quarter after their tags and then wait
+  // through three more crossings. Their age counts say 3, so the next
+  // activation starts from local time. Read without the age, the tag would
+  // look ahead of local time, because the 20-bit distance wraps after
+  // three quarters. Two probe buckets (class 1, C x W = 261,000) are not
+  // admitted to a full cache and are fetched after two crossings, with
+  // tags more than a quarter ahead of the base at their write, so the tags
+  // must stand.
+  int unsigned age_start_time;
+  longint age_start_cycle;
+
+  function automatic int unsigned age_local_time();
+    return int'((age_start_time + 511 * (cycle - age_start_cycle)) & 32'hFFFFF);
+  endfunction
+
+  // wait until local time reaches a position in quarter q, counted from
+  // the start
+  task automatic age_wait_for(int unsigned q, int unsigned position);
+    longint target;
+    target = age_start_cycle + (longint'(q) * (1 << 18) + position - (age_start_time & 32'h3FFFF)) / 511;
+    while (cycle < target)
+      wait_cycles(1);
+  endtask
+
+  task automatic age_credit(int p, int unsigned bytes);
+    credit_in[p] += bytes;
+    inject_credit(p, bytes);
+  endtask
+
+  task automatic age_floors();
+    localparam int P = 0;
+    localparam int BURNER = 1;
+    int late[2];
+    int probe[2];
+    int unsigned returned_sizes[3][2];
+    int unsigned pair_sizes[5][2];
+    bit [31:0] value;
+    longint credit;
+    longint start;
+    int unsigned late_position;
+    int unsigned probe_tag[2];
+    int unsigned stop_time;
+    int unsigned first_quarter;
+    int unsigned first;
+
+    // Stored grants that returns grow across long carries, and the sum of
+    // the returns stays below one filler's grant
+    returned_sizes = '{'{8191, 1}, '{5461, 2731}, '{6143, 2049}};
+    pair_sizes = '{'{8191, 8191}, '{4095, 1}, '{5461, 2731}, '{3, 1}, '{1023, 1025}};
+    late = '{448 + 51, 448 + 49};
+    probe = '{64, 64 + 12};
+    order_on[P] = 0;
+
+    // spend the credit with V stopped
+    mac_hold[P] = 1;
+    credit = credit_in[P] - credit_out[P];
+    while (credit > 0) begin
+      push_packet(P, BURNER, credit > 9216 ? 9216 : int'(credit));
+      credit -= 9216;
+    end
+    start = cycle;
+    while ((port_backlog[P] != 0 || lane_q[lane_for(P, BURNER)].size() > 0) && cycle - start < 1000)
+      wait_cycles(4);
+    if (credit_in[P] != credit_out[P] || port_backlog[P] != 0)
+      fail($sformatf("age floors: port %0d still holds %0d bytes of credit and %0d of backlog", P, credit_in[P] - credit_out[P], port_backlog[P]));
+    reg_read(part_addr(P, 'hB), value);
+    age_start_time = value[19:0];
+    set_rate(511);
+    age_start_cycle = cycle;
+
+    // late buckets with their tags late in a quarter
+    late_position = age_start_time & 32'h3FFFF;
+    first = 0;
+    if (late_position < 150000 || late_position > 230000) begin
+      first = late_position > 230000 ? 1 : 0;
+      age_wait_for(first, 190000);
+      late_position = age_local_time() & 32'h3FFFF;
+    end
+    first_quarter = age_local_time() >> 18;
+    foreach (late[i])
+      push_packet(P, late[i], 64);
+
+    // one crossing later they empty
+    age_wait_for(first + 1, 60000);
+    note($sformatf("age floors: late bucket at %05h, its grant at %05h", late_position, age_local_time()));
+    age_credit(P, 2 * 64);
+    foreach (probe[i])
+      set_weight(P, probe[i], 174);
+
+    // one more: a full cache, the probes and three buckets that get returns
+    age_wait_for(first + 2, 60000);
+    for (int b = 3; b < 19; b++)
+      push_packet(P, b, 9216);
+    foreach (probe[i])
+      push_packet(P, probe[i], 1500);
+    wait_cycles(10);
+    for (int i = 0; i < 3; i++)
+      push_packet(P, 19 + i, returned_sizes[i][0]);
+    while (lane_q[lane_for(P, BURNER)].size() > 0)
+      wait_cycles(1);
+    wait_cycles(12);
+    foreach (probe[i]) begin
+      reg_read(part_addr(P, 'h600 + probe[i]), value);
+      probe_tag[i] = value[19:0];
+    end
+    note($sformatf("age floors: cache filled at %05h, probe tags %05h %05h", age_local_time(), probe_tag[0], probe_tag[1]));
+    for (int i = 0; i < 3; i++) begin
+      push_return(P, 19 + i, returned_sizes[i][1]);
+      packets[P][19 + i].push_back(returned_sizes[i][1]);
+      // back-to-back adds to a backlog in the table, each read behind the
+      // pending write of the one before
+      if (i == 0)
+        for (int k = 0; k < 4; k++)
+          push_packet(P, 19, 64 + 9 * k, k);
+    end
+
+    // pairs to idle buckets in consecutive cycles: the second adds to the
+    // record in the first stage of tag_update
+    foreach (pair_sizes[i]) begin
+      push_packet(P, 22 + i, pair_sizes[i][0], 0);
+      push_packet(P, 22 + i, pair_sizes[i][1], 1);
+    end
+
+    // two more crossings, then V stops
+    age_wait_for(first + 4, 0);
+    set_rate(0);
+    reg_read(part_addr(P, 'hB), value);
+    stop_time = value[19:0];
+    if ((stop_time >> 18) != first_quarter || (stop_time & 32'h3FFFF) + 40000 > late_position) begin
+      fail($sformatf("age floors: local time %05h stopped outside the planned quarter (start %05h, late bucket at %05h)",
+                     stop_time, age_start_time, late_position));
+      drain(3000);
+      return;
+    end
+
+    // credit back: everything leaves, and local time stays put because no
+    // tag is ahead of it
+    mac_hold[P] = 0;
+    start = cycle;
+    while ((port_backlog[P] != 0 || returns_queued[P] != 0 || lane_q[lane_for(P, BURNER)].size() > 0) && cycle - start < 1000)
+      wait_cycles(4);
+    note($sformatf("age floors: V stopped with local time %05h, late buckets at %05h", stop_time, late_position));
+    foreach (probe[i]) begin
+      reg_read(part_addr(P, 'h600 + probe[i]), value);
+      if (value[19:0] != probe_tag[i])
+        fail($sformatf("age floors: TAG of bucket %0d fetched two crossings after its write reads %05h, written %05h",
+                       probe[i], value[19:0], probe_tag[i]));
+    end
+    credit = bucket_grants[P][late[0]] + bucket_grants[P][late[1]];
+    start = cycle;
+    foreach (late[i])
+      push_packet(P, late[i], 64);
+    while (bucket_grants[P][late[0]] + bucket_grants[P][late[1]] < credit + 2 && cycle - start < 200)
+      wait_cycles(2);
+    foreach (late[i]) begin
+      reg_read(part_addr(P, 'h600 + late[i]), value);
+      if (value[19:0] != ((stop_time + 64) & 32'hFFFFF))
+        fail($sformatf("age floors: TAG of bucket %0d activated three crossings after it emptied reads %05h, expected %05h",
+                       late[i], value[19:0], (stop_time + 64) & 32'hFFFFF));
+    end
+    drain(3000);
   endtask
 
   // Register reads complete in bounded time under saturated traffic

@@ -63,29 +63,52 @@ proc scan_stitch {block max_length} {
       set net [[$inst findITerm QN] getNet]
     }
 
-    # Chain output: the port moves to the last flop's net, and a tie left driving nothing goes
+    # Chain output: the port moves to the last flop's net, and whatever drove
+    # the port before (a tie, often through a buffer) is removed with it
     set output [dict get $outputs $chain]
     set old [$output getNet]
     $output disconnect
     $output connect $net
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-      set loads 0
-      set ties {}
-      foreach iterm [$old getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          lappend ties [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old
-      }
+    if {$old ne "NULL"} {
+      scan_remove_dead $old
     }
     lappend lengths [llength $members]
   }
   return $lengths
+}
+
+# A net with no port and no load goes, and so do its drivers, and then their
+# inputs in turn, so that no dead tie or buffer is left on an old port net.
+proc scan_remove_dead {net} {
+  if {[llength [$net getBTerms]] > 0 || [$net isSpecial]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        return
+      }
+    }
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    scan_remove_dead $input
+  }
 }
