@@ -35,7 +35,7 @@ otherwise.
 | idle latency, enqueue to grant | at most 14 cycles | 13 | bench `test=workload` (9006535) |
 | bench runs | 11 runs, under 40 s together | 10 pass, `test=collisions` fails; 34 s | `signoff --only bench` (9006535) |
 | coverage of lines and branches | 90% | 98.5% and 96.6% without `test=collisions` (the check needs every run to pass) | `signoff --only coverage` (9006535) |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 18 of 30 and 17 of 20; top not measured (over 20 GB) | `signoff --only mutants` on coho_port (9006535) |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 22 of 30 and 19 of 20; top not measured (over 20 GB) | `signoff --only mutants` on coho_port, without `test=collisions` (bd59a7e) |
 | partition cells | about 24,000 (synthesis at most 72,000 logic cells) | 75,034 after synthesis at CACHE_DEPTH 16, 67,047 of them logic | `signoff --only size` (a146ea8) |
 | top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` (02c050f) |
 | SLVT share | at most 25% | partition 10.5% at global route, top 0% | as above |
@@ -69,9 +69,12 @@ Open (each that signoff judges stands in `signoff/pending`):
 - Bench run `test=collisions`: the two pieces of a returned packet can circulate
   (64 grants in a row with no packet on one bucket). The specification lists the
   case as open. Coverage can't be judged while the run fails.
-- Partition mutants 18 of 30 against 26. The top's mutant run needs more memory
+- Partition mutants 22 of 30 against 26. The top's mutant run needs more memory
   than the machine has.
-- Partition detailed route, GDS, final views and signoff on them.
+- Partition detailed route, GDS, final views and signoff on them. The detailed route of the
+  database in `runs/port_route_v8.rst` had 5,814 violations left in its third pass when
+  it was stopped. That database was stitched before the fix of bd59a7e, so its netlist
+  still drives each `scan_out` twice; the next run from placement does not.
 - Top: hold repair after the clock tree stops at its buffer cap (scan chains stitched
   before the tree cross branches up to 280 ps apart), and global route overflows
   over the partitions (`runs/top_route_placedview.rst`). The top floorplan still
@@ -103,8 +106,8 @@ the partition from synthesis through global placement with its gate on unconstra
 endpoints, unmatched constraints, illegal macros and unconnected supplies, the
 project's checks on their bad inputs from `tests/cases/`, and `signoff --early` on the
 placed partition and on the top's netlist (synthesized against partition views
-written from global placement). It takes about 45 minutes on 4 cores, over the
-20 minutes it aims at.
+written from global placement). From a clean clone of 31194ac with an empty HOME it
+passed all 8 steps in 40 minutes on 4 cores, over the 20 minutes it aims at.
 
 `build/` is where every run writes. Stages rerun when their inputs' content changes
 (`scripts/content_dates.sh`), not their dates.
