@@ -98,8 +98,11 @@ Open
 Hold repair stopped at its cap of 20% new instances with 101 ns of hold TNS
 left, and the 20 worst endpoints are all scan inputs. The chains were stitched by place before the
 tree existed, so neighbours in a chain often sit on different branches (gated,
-ungated, port tree) up to 280 ps apart. Restitching by clock leaf after the
-tree would remove most of these buffers and is not done yet. The worst setup
+ungated, port tree) up to 280 ps apart. The stage script now restitches the
+chains by clock leaf right after the tree (``restitch_by_clock_leaf``). A run of
+the stage up to its repair gave hold TNS -77.6 ns at SS before repair, against
+-187.7 ns without the restitch, with the same chain lengths (11 of 1,117 to
+1,124 and one of 115). The full stage with the restitch has not been run. The worst setup
 paths end on the enables of the event distributor's clock gates, whose clock
 arrives about 300 ps before their flops' clock. The 50 port registers that
 stay late are on gated branches or in the grant skid's control, which the port
