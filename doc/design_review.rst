@@ -180,3 +180,13 @@ medium means a missed rate, latency or timing target; low means a margin.
        arrives is activated by it, and its pieces join when one return
        finds another waiting
      - ``test=collisions`` (remainder phase and liveness check)
+   * - M4
+     - Each return of a split packet reaches the partition just after the
+       other piece was granted, so it finds the bucket idle and the two
+       pieces (784 and 4,216 bytes) circulate without meeting (found by the
+       bench, not the models).
+     - high
+     - a return that activates an idle bucket marks its record held. A held
+       cache head waits up to 32 cycles for a return to join it, and the
+       port's other grants wait with it (specification, Tag rules)
+     - ``test=collisions`` (remainder phase and liveness check)

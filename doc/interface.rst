@@ -406,6 +406,8 @@ only in the cases below. Each row gives the outcome that the testbench checks.
      - the next grant keeps its size and the new bytes count towards the grant after it
    * - return event to an active bucket whose grant sizes are already computed
      - the pending grant grows by the returned bytes up to the quantum and keeps its tag. The next grant keeps its size unless the pending grant reached the quantum (see the specification, Tag rules)
+   * - return event to an idle bucket, and the return of the bucket's other grant
+     - the first return activates the bucket, and its grant waits at the cache head until the second joins it, for at most 32 cycles. No other grant of the port leaves meanwhile (see the specification, Tag rules)
    * - two enqueues to one bucket in consecutive cycles, in any unit
      - both are counted, in arrival order
    * - enqueue and prefetch read of one bucket, or of one backlog row, in the same cycle

@@ -167,13 +167,34 @@ return arrived is activated by it, and its pieces join as soon as one return
 finds another piece waiting. The rule applies wherever the record is: in the
 cache, in ``tag_update``, in the prefetch queue and in the tables.
 
-Open: the rule does not bound the case where each return arrives just
-after the other piece has been granted. The two pieces then circulate
-(784 and 4,216 bytes for a 5,000-byte packet) and the packet is never sent.
-The testbench shows it in run ``test=collisions`` (64 grants in a row with no
-packet on one bucket), so the rule still needs a bound. One candidate is to
-hold a bucket whose last grant came back whole until the return of its other
-outstanding grant has arrived, so that the two pieces meet.
+A return can still miss the other piece. If each return reaches the
+partition just after the other piece has been granted, the bucket is idle at
+every return, and the two pieces (784 and 4,216 bytes for a 5,000-byte
+packet) would circulate without ever meeting. To close this, a return event
+that activates an idle bucket marks its record held. The mark travels with
+the record through ``tag_update`` and the cache. A held record that reaches
+the cache head is not granted until a return joins it or it has waited 32
+cycles at the head. No other bucket of the port is granted meanwhile, so the
+grant order stays. A return that joins the record clears the mark, and so
+does its grant. A record written back to the tables (displaced or not
+admitted) loses the mark.
+
+The wait is long enough because a return that finds its bucket idle means
+that the buffer manager's head packet did not fit in it, so the rest of that
+packet is in another grant that has already left the partition, or in an
+event on its way. That grant left before the held piece's return reached the
+lookup. A grant takes 2 cycles from the pop to the top's pins and an event 4
+cycles from its acceptance at the top to the lookup, and the held piece needs
+6 cycles from the lookup to the cache head before it waits 32 there. So the
+other return joins the held piece whenever the buffer manager sends it within
+32 cycles of taking the grant. A record that is alone at the head with
+nothing else to return for it (its last grant sent packets and left nothing)
+costs the port one wait of 32 cycles.
+
+Bound: when every return event is accepted at the top within 32 cycles of
+its grant leaving the top, and the bucket's record stays in the cache, a
+bucket whose packets are all of one size never makes more than two grants in
+a row that send no packet.
 
 Tags are compared in a window that moves with local time. Let the quarter of
 ``L`` be ``L[19:18]`` and let the base be the start of that quarter less
@@ -206,8 +227,9 @@ Each port holds a credit allowance in bytes. The top adds ``CREDIT_POOL``
 writes and MAC returns to it, and return events add to it inside the
 partition. A grant leaves only when the cache head's ``C`` is covered by the
 allowance, and the allowance then drops by ``C``. The head leaves only when
-its next grant is settled (computed, or known to be empty). Every cycle in
-which the head can leave and the grant path is free, one grant leaves.
+its next grant is settled (computed, or known to be empty) and it is not
+held by the return rule above. Every cycle in which the head can leave and
+the grant path is free, one grant leaves.
 
 A popped head with bytes left goes straight back into the cache in the same
 cycle, with ``F'`` and ``C'``. If the bytes beyond ``C'`` are at least a
@@ -367,8 +389,8 @@ Cache
 
 The cache is sorted by relative tag, head first. Each entry holds the bucket,
 ``F``, ``C``, ``W``, ``Q x W``, ``B``, the next grant ``C'`` and ``F'``, and
-flags for valid, next settled and next in computation. In one cycle it pops
-the head, takes the returning head back and takes one new record from
+flags for valid, next settled, next in computation and held. In one cycle it
+pops the head, takes the returning head back and takes one new record from
 ``tag_update``. A new record that sorts after the tail of a full cache is not
 admitted, and one that sorts before it displaces the tail. Both go back to
 the tables as active, unowned buckets. The prefetch reads a new record only

@@ -3,8 +3,9 @@
 // call that delivers it, next grants are settled at once, and the cache holds
 // every active bucket, so there is no tag-update pipeline, prefetch,
 // displacement or pending-write buffer. Window, floor, clamp, age counts,
-// local time, grant sizes, frozen next grants and credit follow the
-// specification.
+// local time, grant sizes, frozen next grants, the hold of returned pieces
+// and credit follow the specification. The hold has no clock here: a held
+// head is not popped until a return joins it or end_hold() is called.
 
 package coho_ref;
 
@@ -70,6 +71,7 @@ package coho_ref;
     int unsigned next_tag[BUCKETS];
     int unsigned age[BUCKETS];
     bit active[BUCKETS];
+    bit held[BUCKETS];
     int active_list[$];
 
     function new();
@@ -92,6 +94,7 @@ package coho_ref;
         next_tag[b] = 0;
         age[b] = 0;
         active[b] = 0;
+        held[b] = 0;
       end
       active_list.delete();
     endfunction
@@ -175,12 +178,15 @@ package coho_ref;
         return;
       if (!active[b]) begin
         activate(b, bytes);
+        held[b] = is_return;
         return;
       end
       // Returned bytes join the pending grant up to the quantum, and its tag
       // stays, because they were charged when first granted.
-      if (is_return)
+      if (is_return) begin
         size[b] = min_bytes(size[b] + bytes, class_quantum(b));
+        held[b] = 0;
+      end
       backlog[b] += bytes;
       if (next_size[b] == 0)
         settle_next(b);
@@ -219,12 +225,20 @@ package coho_ref;
       return best;
     endfunction
 
-    // Pop the head if its grant is covered by the allowance.
+    // The hold of the head ran out (32 cycles at the head in the partition)
+    function void end_hold();
+      int b;
+      b = head();
+      if (b >= 0)
+        held[b] = 0;
+    endfunction
+
+    // Pop the head if its grant is covered by the allowance and not held.
     function bit pop(output grant_t grant);
       int b;
       b = head();
       grant = '{bucket: -1, bytes: 0, empty: 0, tag: 0};
-      if (b < 0 || credit < size[b])
+      if (b < 0 || held[b] || credit < size[b])
         return 0;
       credit -= size[b];
       grant.bucket = b;

@@ -35,6 +35,7 @@ module cand_cache
   output logic [13:0]      head_size,
   output logic [19:0]      head_tag,
   output logic             head_empty,
+  output logic             head_held,
   input  logic             pop,
 
   output logic [5:0]       count,
@@ -218,6 +219,7 @@ module cand_cache
   assign head_bucket = first.rec.bucket;
   assign head_size = first.rec.size;
   assign head_tag = first.rec.tag;
+  assign head_held = first.rec.held;
   assign head_remaining = fast_subtract(first.rec.backlog, 24'(first.rec.size));
   assign head_added = hit[0] && owner_op.add;
   assign added_remaining = fast_add(head_remaining, 24'(owner_op.length));
@@ -239,6 +241,7 @@ module cand_cache
     returning.rec.tag = head.next_tag;
     returning.rec.size = head.next_size;
     returning.rec.backlog = head_remaining;
+    returning.rec.held = 1'b0;
     returning.busy = 1'b0;
     if (head.stale) begin
       returning.settled = 1'b0;
@@ -259,6 +262,7 @@ module cand_cache
   always_comb begin
     restart_record.rec = head.rec;
     restart_record.rec.backlog = head_added ? added_remaining : head_remaining;
+    restart_record.rec.held = head_added && owner_op.grow;
     restart_record.fresh = 1'b1;
     restart_record.use_local = 1'b0;
   end
@@ -394,8 +398,10 @@ module cand_cache
       slot[k] = shifted_slot[k];
       if (slot_added[k]) begin
         slot[k].rec.backlog = returning_here[k] ? added_remaining : added_backlog;
-        if (owner_op.grow)
+        if (owner_op.grow) begin
           slot[k].rec.size = grown_matched;
+          slot[k].rec.held = 1'b0;
+        end
         if (shifted_slot[k].settled && shifted_slot[k].next_size == 14'd0 && !(owner_op.grow && !grow_capped))
           slot[k].settled = 1'b0;
       end

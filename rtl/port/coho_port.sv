@@ -138,6 +138,7 @@ module coho_port
   logic [13:0] head_size;
   logic [19:0] head_tag;
   logic        head_empty;
+  logic        head_held;
   logic        pop;
   logic [5:0]  cache_count;
   logic        flow_writeback_valid;
@@ -358,6 +359,7 @@ module coho_port
     .head_size              (head_size),
     .head_tag               (head_tag),
     .head_empty             (head_empty),
+    .head_held              (head_held),
     .pop                    (pop),
     .count                  (cache_count),
     .flow_writeback_valid   (flow_writeback_valid),
@@ -385,6 +387,7 @@ module coho_port
     .head_bucket  (head_bucket),
     .head_size    (head_size),
     .head_empty   (head_empty),
+    .head_held    (head_held),
     .pop          (pop),
     .allowance    (allowance),
     .gnt_valid    (gnt_valid),

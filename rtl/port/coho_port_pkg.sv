@@ -14,6 +14,7 @@ package coho_port_pkg;
     logic [13:0] size;
     logic [7:0]  weight;
     logic [23:0] backlog;
+    logic        held;
   } record_t;
 
   // Record entering tag_update: fresh records get a new grant size

@@ -253,6 +253,7 @@ module enq_path
     activate_record.rec.size = word_now[33:20];
     activate_record.rec.weight = word_now[41:34];
     activate_record.rec.backlog = 24'(e2_length);
+    activate_record.rec.held = e2_return;
     activate_record.fresh = 1'b1;
     activate_record.use_local = 1'b1;
   end

@@ -18,6 +18,7 @@ module grant_stage
   input  logic [8:0]  head_bucket,
   input  logic [13:0] head_size,
   input  logic        head_empty,
+  input  logic        head_held,
   output logic        pop,
 
   output logic [23:0] allowance,
@@ -25,7 +26,23 @@ module grant_stage
   output logic [31:0] gnt_data
 );
 
-  assign pop = head_valid && head_settled && grant_open && !clear_busy
+  // A head activated by returned bytes waits up to 32 cycles for the
+  // return of the bucket's other outstanding grant, so that the two pieces
+  // of a packet that did not fit meet in one grant. A return that joins it
+  // ends the wait.
+  logic [5:0] hold_count;
+  logic       hold_done;
+
+  assign hold_done = hold_count[5];
+
+  always_ff @(posedge clk) begin
+    if (reset || !(head_valid && head_held) || pop)
+      hold_count <= '0;
+    else if (!hold_done)
+      hold_count <= hold_count + 6'd1;
+  end
+
+  assign pop = head_valid && head_settled && (!head_held || hold_done) && grant_open && !clear_busy
                && fast_at_least(allowance, 24'(head_size));
 
   // Credit and returned bytes are summed into a register and added a cycle

@@ -258,6 +258,7 @@ module prefetch
     fetched.rec.size = p1_word[33:20];
     fetched.rec.weight = p1_word[41:34];
     fetched.rec.backlog = p1_backlog;
+    fetched.rec.held = 1'b0;
     fetched.fresh = 1'b0;
     fetched.use_local = 1'b0;
   end

@@ -130,6 +130,7 @@ module tag_update
   logic [13:0] a2_extra;
   logic        a2_fresh;
   logic        a2_stale;
+  logic        a2_held;
 
   clk_gate u_gate_a2 (
     .clk        (clk),
@@ -155,6 +156,7 @@ module tag_update
     a2_quantum <= a1_quantum;
     a2_extra <= (a1_hit && owner_op.grow) ? owner_op.length : 14'd0;
     a2_fresh <= a1.fresh;
+    a2_held <= a1.rec.held && !(a1_hit && owner_op.grow);
     a2_stale <= a1_stale || quantum_write;
   end
 
@@ -185,6 +187,7 @@ module tag_update
   logic [13:0] a3_extra;
   logic [23:0] a3_size_extra;
   logic        a3_stale;
+  logic        a3_held;
 
   clk_gate u_gate_a3 (
     .clk        (clk),
@@ -215,6 +218,7 @@ module tag_update
     a3_size_product <= a2_size_product;
     a3_next_product <= a2_next_product;
     a3_fresh <= a2_fresh;
+    a3_held <= a2_held && !(a2_hit && owner_op.grow);
     a3_quantum <= a2_quantum;
     a3_stale <= a2_stale || quantum_write;
   end
@@ -291,6 +295,7 @@ module tag_update
     insert_body.rec.size <= a3_grown;
     insert_body.rec.weight <= (a3_hit && owner_op.set_weight) ? owner_op.weight : a3_weight;
     insert_body.rec.backlog <= (a3_hit && owner_op.add) ? fast_add(a3_backlog, 24'(owner_op.length)) : a3_backlog;
+    insert_body.rec.held <= a3_held && !(a3_hit && owner_op.grow);
     insert_body.next_size <= a3_next_size;
     insert_body.next_tag <= crossing ? floor_tag(a3_next_tag) : a3_next_tag;
     insert_body.quantum_weight <= (a3_hit && owner_op.set_weight) ? owner_op.quantum_weight : a3_quantum_weight;
