@@ -2364,7 +2364,60 @@ module coho_sch_tb;
     set_stalls(600);
     wait_cycles(400);
     drain(4000);
+    write_pressure(0);
+    drain(2000);
     final_registers(6);
+  endtask
+
+  // Write pressure on backlog macro 0 of one port. With the port's grants
+  // held, 40 buckets of class 4 fill its cache and twelve even buckets of
+  // class 0 go to the tables as active buckets. The events below then
+  // arrive one a cycle, all on even buckets of class 0: activations that the
+  // full cache does not admit, whose write-backs land while updates of
+  // table-resident buckets wait, and zero-length events (the negative
+  // entries), which write nothing but hold back the drains of their row.
+  // We chose the order on a cycle model of the buffer so that it fills past
+  // 8 entries and its upper half takes writes that later events read back.
+  localparam int PRESSURE_EVENTS[120] = '{
+    40, 42, 50, 20, 28, -44, 50, 8, 24, 40, 14, 44, 42, 36, 24, 18, 16, 44, 24,
+    34, 30, 8, 40, 48, 22, 38, 40, 50, 44, 6, 18, 50, 4, 34, 10, 6, 20, 24, 20,
+    44, 26, 20, 20, 14, 42, 42, 42, 14, 4, 40, 12, 28, 42, 28, 40, -20, 4, 6,
+    32, 24, -30, 44, 46, 40, 28, 48, 44, -24, 50, 6, 10, 34, 44, 40, 40, 30,
+    14, 42, 34, -8, 24, 32, 24, 20, 12, 8, 22, 18, 16, 12, 34, 42, 18, 24, 48,
+    42, 6, 36, 44, 20, 38, 48, 18, 40, 12, 22, 20, 24, 4, 22, -36, 4, 30, 44,
+    18, 42, -28, 20, 24, 4
+  };
+
+  task automatic write_pressure(int p);
+    int checked[$];
+
+    stall_permille[p] = 1000;
+    lane_of_port[p] = p;
+    for (int i = 0; i < 40; i++)
+      push_packet(p, 257 + 2 * i, 64);
+    for (int b = 4; b < 28; b += 2)
+      push_packet(p, b, 64);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(40);
+
+    foreach (PRESSURE_EVENTS[i]) begin
+      int b;
+      b = PRESSURE_EVENTS[i] < 0 ? -PRESSURE_EVENTS[i] : PRESSURE_EVENTS[i];
+      lane_q[p].push_back(make_event(p, key_for(p, b, i % 8), 0, PRESSURE_EVENTS[i] < 0 ? 0 : 64));
+    end
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    // No bucket of class 0 can have been granted while the cache held the
+    // class 4 ones, so every backlog write must show in a register read
+    checked = '{40, 24, 20};
+    foreach (checked[i])
+      expect_reg(part_addr(p, 'h400 + checked[i]), 32'(enq_total[p][checked[i]] - gnt_total[p][checked[i]]),
+                 $sformatf("BACKLOG of port %0d bucket %0d after write pressure", p, checked[i]));
+    stall_permille[p] = 0;
+    lane_of_port[p] = -1;
   endtask
 
   // Meeting requests: R3 row collisions, R4 enqueue on the emptying head,
