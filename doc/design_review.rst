@@ -190,3 +190,13 @@ medium means a missed rate, latency or timing target; low means a margin.
        cache head waits up to 32 cycles for a return to join it, and the
        port's other grants wait with it (specification, Tag rules)
      - ``test=collisions`` (remainder phase and liveness check)
+   * - M5
+     - A record written back since the last quarter crossing (age 0) can
+       hold a tag more than 2^19 above the base. Read back, the signed test
+       took it as below the base and floored it, so the bucket was granted
+       ahead of smaller tags (found by a collisions sweep, 4,608-byte packets,
+       seed 2).
+     - high
+     - the signed test applies at ages 1 and 2 only (specification, Tag
+       rules)
+     - ``test=collisions`` sweep of packet sizes and seeds (order check)

@@ -209,12 +209,15 @@ quarter crossing) the base moves up 2^18 and:
 * the age count of every bucket advances, saturating at 3.
 
 A record's age count returns to 0 when its record is written to the table. A
-record read from the table is floored by its age: with age 3 its tag becomes
-the base, otherwise it becomes the base if ``F - base`` is negative as a
-20-bit signed number. The age bound holds because a record written at base
-``B0`` has a tag in ``[B0, B0 + 3 x 2^18)``, so after two crossings its
-distance from the base still fits the signed range, and after three it is
-below the base.
+record read from the table is floored by its age. With age 0 its tag is
+taken as it stands, because it was written in the current window. With age 1
+or 2 it becomes the base if ``F - base`` is negative as a 20-bit signed
+number, and with age 3 it becomes the base. The age bound holds because a
+record written at base ``B0`` has a tag in ``[B0, B0 + 3 x 2^18)``. One
+crossing later its distance from the base lies in ``[-2^18, 2^19)`` and two
+crossings later in ``[-2^19, 2^18)``, both inside the signed range, and after
+three it is below the base. At age 0 the distance can reach
+``3 x 2^18 - 1``, which a signed test would read as negative.
 
 A computed tag is clamped to ``base + 3 x 2^18 - 1``. The clamp keeps the
 window, and it does not act while ``Q x W`` is below 2^18 and the local time

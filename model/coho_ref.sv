@@ -127,7 +127,7 @@ package coho_ref;
     endfunction
 
     function int unsigned floored_record(int b);
-      if (age[b] == 3 || below_base(tag[b]))
+      if (age[b] == 3 || (age[b] != 0 && below_base(tag[b])))
         return window_base();
       return tag[b];
     endfunction

@@ -215,12 +215,15 @@ package coho_port_pkg;
   // An age of 3 means three crossings since the write, so the tag is
   // below the base whatever its bits say. The base has zeros below bit
   // 18, so only the top two bits take part in the subtraction.
+  // A record written since the last crossing (age 0) lies anywhere in the
+  // window, up to 3 x 2^18 above the base, so its distance is never read
+  // as negative. The sign test applies only at ages 1 and 2.
   function automatic logic [19:0] window_tag(input logic [19:0] absolute,
                                              input logic [19:0] base,
                                              input logic [1:0]  age);
     logic [1:0] distance_high;
     distance_high = absolute[19:18] - base[19:18];
-    if (age == 2'd3 || distance_high[1])
+    if (age == 2'd3 || (age != 2'd0 && distance_high[1]))
       window_tag = 20'd0;
     else
       window_tag = {distance_high, absolute[17:0]};
