@@ -39,7 +39,7 @@ define port_stage
 	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc $(2) \
 	  GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)" \
 	  PORT_BUILD=$(PORT_BUILD) PORT_DONT_USE="$(PORT_DONT_USE)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
-	  STAGE_IN=$< STAGE_OUT=$@ \
+	  PAD_SITES=$(PORT_PAD_SITES) STAGE_IN=$< STAGE_OUT=$@ \
 	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/$(1).tcl \
 	  > $(PORT_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(PORT_BUILD)/logs/$(1).log; exit 1; }
 	grep -E '^(cells|macro|wrote|WNS|TNS|utilization|scan|taps)' $(PORT_BUILD)/logs/$(1).log || true
@@ -48,9 +48,13 @@ endef
 GPL_TIMING_DRIVEN ?= 1
 REPAIR_TIMING_ARGS ?=
 PORT_HOLD_MARGIN ?= 10
+PORT_PAD_SITES ?= 1
 
 PORT_SDC := $(COHO_ROOT)/flow/sdc/coho_port.sdc $(COHO_ROOT)/flow/common/setup.tcl
 PORT_REPORT := $(COHO_ROOT)/flow/common/report.tcl
+
+# The partition outline, fixed at RTL freeze from the first placed area at 53%
+PORT_CORE_SIZE ?= 159.840 126.630
 
 $(PORT_BUILD)/2_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_FLOW)/floorplan.tcl $(PORT_SDC)
 	$(call port_stage,floorplan,PORT_CORE_SIZE="$(PORT_CORE_SIZE)")

@@ -37,9 +37,14 @@ if {$index} {
 }
 
 # Routing resources
-# M7 and above belong to the top, so signals stop at M6.
+# M7 and above belong to the top, so signals stop at M6. With 0.25 on every
+# layer, M2 was 63% used and M5 15%, and detailed routing spent hours on M2
+# end-of-line rules. Less M2 and M3 capacity moves the long wires up.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M6 0.1
 
 # Route
 pin_access

@@ -21,9 +21,20 @@ foreach corner $flow_corners {
   read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_128x64.lib
 }
 
+# Placement padding
+# PAD_SITES free sites on each side of every cell leave the router room for
+# pin access on M2, where the partition's first route ended with most of its
+# end-of-line violations.
+proc placement_padding {} {
+  if {[info exists ::env(PAD_SITES)] && $::env(PAD_SITES) > 0} {
+    set_placement_padding -global -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+  }
+}
+
 # Design
 proc read_stage {odb} {
   read_db $odb
+  placement_padding
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
@@ -35,6 +46,7 @@ proc read_stage {odb} {
 # named CORNER.spef in SPEF_DIR).
 proc read_built_stage {odb parasitics} {
   read_db $odb
+  placement_padding
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {$parasitics eq "spef"} {
     foreach corner $::flow_corners {
