@@ -32,6 +32,31 @@ $(TOP_RESULTS)/1_2_yosys.v: $(KIT_STAMP) $(TOP_RTL) $(TOP_FLOW)/config.mk $(COHO
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-netlist: $(TOP_RESULTS)/1_2_yosys.v
 
+# Partition views from the partition's global route
+# They carry the partition's own clock tree, so the top can balance its tree
+# and close its routing before the routed views exist. Build the top with
+# PORT_VIEW_DIR=$(PORT_GRT_VIEWS) to use them. Each corner is written in a
+# session of its own, because with several loaded every view gets the slow
+# clock-to-output.
+PORT_GRT_DB    ?= $(COHO_ROOT)/build/coho_port/7_1_grt.odb
+PORT_GRT_VIEWS := $(TOP_BUILD)/port_views_grt
+
+$(PORT_GRT_VIEWS)/READY: $(PORT_GRT_DB) $(TOP_FLOW)/partition_views.tcl
+	mkdir -p $(PORT_GRT_VIEWS) $(TOP_BUILD)/logs
+	rm -f $@
+	for corner in ss ff tt; do \
+	  COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
+	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc WRITE_TIMING_VIEW=1 \
+	  FLOW_CORNERS=$$corner STAGE_IN=$< ABSTRACT_DIR=$(PORT_GRT_VIEWS) \
+	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/partition_views.tcl \
+	    > $(TOP_BUILD)/logs/port_views_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/port_views_$$corner.log; exit 1; }; \
+	done
+	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_GRT_VIEWS)/coho_port.lef $(PORT_GRT_VIEWS)/coho_port_*.lib
+	echo "coho_port views from $<: clock tree, global-route parasitics, SS FF TT in sessions of their own" > $@
+
+.PHONY: top-port-views
+top-port-views: $(PORT_GRT_VIEWS)/READY
+
 # Own stages
 # The stages read the sign-off constraints of the functional mode. Placement
 # lifts the test pins' case analysis only while it buffers their nets. From the

@@ -1,9 +1,11 @@
 # Clock balance between the top's registers and the partitions
 #
 # A partition's flops see its pin's arrival plus the insertion delay of its
-# timing view (max_clock_tree_path at SS). Whichever side comes early at SS,
-# the top's registers or the partitions' flops on average, gets a chain of
-# buffers at its root, so that the two means meet. The chain is held to ten
+# timing view. The view gives the earliest flop with the early derate
+# (min_clock_tree_path) and the latest with the late one (max_clock_tree_path),
+# and we take the midpoint as the partition's mean. Whichever side comes early
+# at SS, the top's registers or the partitions' flops on average, gets a chain
+# of buffers at its root, so that the two means meet. The chain is held to ten
 # stages (about 220 ps at SS). A larger difference comes from a partition view
 # without a real tree and is left for the report, as is every difference
 # against a placed view.
@@ -12,10 +14,14 @@ proc view_insertion {} {
   set handle [open $::port_views/coho_port_SS.lib]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
-    error "clock balance: no max_clock_tree_path in the partition view"
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "clock balance: no ${side}_clock_tree_path in the partition view"
+    }
+    set insertion($side) $value
   }
-  return $insertion
+  return [expr {($insertion(min) + $insertion(max)) / 2.0}]
 }
 
 proc mean_arrival {pins corner} {
@@ -94,6 +100,7 @@ proc balance_partition_root {register_pins label} {
     delay_chain $clock_net [list [[$block findInst clkbuf_partitions] findITerm A]] $stages ${prefix}_partitions
   }
   global_connect
-  puts "$label: $stages delay stages at the [expr {$difference > 0 ? "registers'" : "partitions'"} root"
+  set side [expr {$difference > 0 ? "registers'" : "partitions'"}]
+  puts "$label: $stages delay stages at the $side root"
   return $stages
 }

@@ -46,7 +46,12 @@ foreach name [port_registers] {
 puts "cts: [llength $port_pins] port registers off the register tree"
 
 # Register tree
+# The clock nets get no double-spacing rule. Over 200 gated clock nets of the
+# event distributor's slots run in the strip, where the lane buses already
+# take most of the horizontal tracks, and the rule left global routing there
+# without convergence.
 clock_tree_synthesis \
+  -apply_ndr none \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -79,7 +84,9 @@ proc pin_x {iterm} {
 }
 
 set strip_y 27.0
-set channel_y 163.0
+set lower_box [[$block findInst u_port0] getBBox]
+set upper_box [[$block findInst u_port1] getBBox]
+set channel_y [ord::dbu_to_microns [expr {([$lower_box yMax] + [$upper_box yMin]) / 2}]]
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set clock_box [lindex [$clock_pin getBoxes] 0]
 set root_x [ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]

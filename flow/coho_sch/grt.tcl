@@ -3,14 +3,14 @@
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
 read_built_stage $::env(STAGE_IN) placement
 leave_out_placed_view_paths
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+top_global_route_layers
 
 # Route
 # Congestion is allowed here so that a failing run still leaves its map behind.

@@ -16,6 +16,10 @@ proc report_stage {block prefix} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    # Filler and decap cells fill the rows after routing and count in neither
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* $name]} {
       dict incr counts tap
