@@ -199,4 +199,6 @@ medium means a missed rate, latency or timing target; low means a margin.
      - high
      - the signed test applies at ages 1 and 2 only (specification, Tag
        rules)
-     - ``test=collisions`` sweep of packet sizes and seeds (order check)
+     - ``test=credit_stall`` (a record displaced at age 0 more than 2^19
+       above the base, read back, TAG and grant order), and the
+       ``test=collisions`` sweep of packet sizes and seeds

@@ -1889,7 +1889,95 @@ module coho_sch_tb;
                        late0, old_buckets[i]));
     note($sformatf("credit stall: %0d floored buckets granted before the late one", granted_first));
     drain(4000);
+    current_window_readback();
     final_registers(0);
+  endtask
+
+  // A record written back since the last quarter crossing (age 0) can lie
+  // up to 3 x 2^18 above the base, and its tag must stand when it is read
+  // back. V is stopped, so no crossing comes between the write-back and the
+  // read. The probe is displaced from the cache by 32 smaller tags, which
+  // covers any cache depth, and comes back through the prefetch once the
+  // fillers leave.
+  task automatic current_window_readback();
+    localparam int P = 2;
+    localparam int unsigned PROBE_BYTES = 9216;
+    localparam int unsigned PROBE_WEIGHT = 28;
+    int fillers[$];
+    int probe;
+    bit [31:0] value;
+    int unsigned local_time;
+    int unsigned position;
+    int unsigned probe_tag;
+    int unsigned base;
+    longint start;
+    longint taken;
+
+    // stop V inside a quarter, so that the probe's tag lands more than
+    // 2^19 above the base and below the clamp
+    set_rate(0);
+    reg_read(part_addr(P, 'hB), value);
+    for (int i = 0; i < 3; i++) begin
+      position = value[17:0];
+      if (position >= 16384 && position < (1 << 18) - 16384)
+        break;
+      set_rate(511);
+      set_rate(0);
+      reg_read(part_addr(P, 'hB), value);
+    end
+    local_time = value[19:0];
+    position = value[17:0];
+    if (position < 16384 || position >= (1 << 18) - 16384) begin
+      fail($sformatf("window readback: local time %05h stopped too near a quarter crossing", local_time));
+      return;
+    end
+    base = ((local_time & 32'hC0000) - (1 << 18)) & 32'hFFFFF;
+
+    // Every bucket of the port is three crossings old, so activation starts
+    // from local time. Q x W stays below 2^18 at the reset quantum.
+    random_buckets(fillers, 33, 1, -1);
+    probe = fillers.pop_back();
+    probe_tag = (local_time + PROBE_BYTES * PROBE_WEIGHT) & 32'hFFFFF;
+    mac_hold[P] = 1;
+    set_weight(P, probe, PROBE_WEIGHT);
+    push_packet(P, probe, PROBE_BYTES);
+    while (lanes_busy())
+      wait_cycles(1);
+    wait_cycles(16);
+    foreach (fillers[i])
+      push_packet(P, fillers[i], 64);
+    while (lanes_busy())
+      wait_cycles(1);
+    wait_cycles(16);
+    reg_read(part_addr(P, 'h600 + probe), value);
+    note($sformatf("window readback: local time %05h, base %05h, probe bucket %0d written back with tag %05h, distance %05h",
+                   local_time, base, probe, value[19:0], (value[19:0] - base) & 32'hFFFFF));
+    if (value[19:0] != probe_tag)
+      fail($sformatf("window readback: TAG of displaced bucket %0d reads %05h, expected local time %05h + %0d x %0d = %05h",
+                     probe, value[19:0], local_time, PROBE_BYTES, PROBE_WEIGHT, probe_tag));
+
+    // Credit for the fillers alone. Their tags are smaller, so all of them
+    // leave and the probe, read back meanwhile, waits at the head.
+    age_credit(P, 64 * fillers.size());
+    taken = grants_taken[P];
+    start = cycle;
+    while (grants_taken[P] - taken < fillers.size() && cycle - start < 400)
+      wait_cycles(1);
+    if (bucket_grants[P][probe] != 0 || grants_taken[P] - taken != fillers.size())
+      fail($sformatf("window readback: %0d of %0d filler buckets granted and the probe %0d times, expected every filler and not the probe",
+                     grants_taken[P] - taken - bucket_grants[P][probe], fillers.size(), bucket_grants[P][probe]));
+    reg_read(part_addr(P, 'h600 + probe), value);
+    if (value[19:0] != probe_tag)
+      fail($sformatf("window readback: TAG of bucket %0d read back at age 0 reads %05h, expected %05h as written (base %05h)",
+                     probe, value[19:0], probe_tag, base));
+
+    age_credit(P, PROBE_BYTES);
+    start = cycle;
+    while (bucket_grants[P][probe] == 0 && cycle - start < 200)
+      wait_cycles(1);
+    if (bucket_grants[P][probe] == 0)
+      fail($sformatf("window readback: probe bucket %0d not granted after its credit", probe));
+    drain(1000);
   endtask
 
   // Shares of two backlogged buckets with weights 1 and 4
