@@ -67,7 +67,7 @@ early-sch: $(PORT_EARLY_VIEWS)/READY
 	  -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
 
 # CI
-CI_STEPS := bench-port bench-sch coverage-sch check-xprop ci-place port-check-cases early-port early-sch
+CI_STEPS := bench-port bench-sch coverage-sch mutants-port check-xprop ci-place port-check-cases early-port early-sch
 
 .PHONY: ci
 ci:

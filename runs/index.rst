@@ -130,3 +130,39 @@ Runs
      - 
      - 
      - see the record
+   * - ``port_route_s3``
+     - partition (RTL a146ea8)
+     - detailed route, fill, GDS, final views; ECO running
+     - -16.6 (extracted)
+     - -0.39
+     - +5.3 (FF)
+     - 0
+     - 0 router violations
+     - 78,550 cells, 10,322 cells and taps, 1,685 macros, 20,241 core
+   * - ``port_grt_s4``
+     - partition (RTL 8ffc220)
+     - global route
+     - see the README
+     - 
+     - 
+     - 0
+     - not routed
+     - see the README
+   * - ``top_cts_grtview``
+     - top (partition global-route views)
+     - clock tree
+     - -16.2
+     - -0.016
+     - -96.0 (SS), -82.0 (FF)
+     - not routed
+     - not run
+     - 55,427 cells, 8,998
+   * - ``top_route_grtview``
+     - top (partition global-route views)
+     - global route stopped at iteration 27 of 50
+     - 
+     - 
+     - 
+     - 142 (10-iteration probe on placement), 12,260 (probe on the clock tree)
+     - not reached
+     - 

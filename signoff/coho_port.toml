@@ -18,6 +18,30 @@ sdc = ["flow/sdc/coho_port.sdc"]
 name = "scan_shift"
 sdc = ["flow/sdc/coho_port_scan.sdc"]
 
+# Fields that the partition does not use (the Coho-SCH interface, Enqueue event
+# and Grant word)
+[[allow]]
+what = "unread_input"
+names = ["enq_data[49]", "enq_data[50]", "enq_data[51]", "enq_data[54]", "enq_data[55]", "enq_data[56]", "enq_data[57]", "enq_data[58]", "enq_data[59]", "enq_data[60]", "enq_data[61]", "enq_data[62]", "enq_data[63]"]
+reason = "the top delivers each event to its port's partition by the port field [51:49], and bits [63:54] are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronized from the top, so it has no reset synchronizer for test_mode to bypass; the port keeps the partitions' scan interface uniform"
+
+[[allow]]
+what = "constant_output"
+names = ["gnt_data[24]", "gnt_data[25]", "gnt_data[26]", "gnt_data[27]", "gnt_data[28]", "gnt_data[29]", "gnt_data[30]", "gnt_data[31]"]
+reason = "bits [31:24] of the grant word are 0"
+
+# Scan chains stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+stage = "layout"
+reason = "the partition's eight scan chains are stitched by location after global placement"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
