@@ -141,13 +141,13 @@ Runs
      - 78,550 cells, 10,322 cells and taps, 1,685 macros, 20,241 core
    * - ``port_grt_s4``
      - partition (RTL 8ffc220)
-     - global route
-     - see the README
-     - 
-     - 
+     - global route (detailed route started)
+     - +0.1
      - 0
+     - +10.0 (FF)
+     - 0 (42.8%)
      - not routed
-     - see the README
+     - 77,742 cells, 10,278 cells and taps, 1,685 macros, 20,241 core
    * - ``top_cts_grtview``
      - top (partition global-route views)
      - clock tree

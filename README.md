@@ -29,7 +29,8 @@ Each row names its run and the commit of the RTL and flow it was made from.
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | core clock, partition at placement, SS, 5% OCV, 35 ps, scan flops in | 1.176 ns (WNS no worse than -59 ps at placement) | WNS +1.3 ps | `port_grt_s4` (RTL 8ffc220, flow 35387ff) |
-| core clock, partition after clock tree and global route (SS setup, FF hold) | 1.176 ns, setup and hold met | see `runs/index.rst` row `port_grt_s4`; on RTL 21e9d89: WNS +0.3 ps, hold +10.0 ps, overflow 0 (42.8% usage) | `build/coho_port_s3` run (RTL 21e9d89, flow 35387ff) |
+| core clock, partition after clock tree and global route (SS setup, FF hold) | 1.176 ns, setup and hold met | clock tree WNS 0.0 ps, hold +9.6 ps; global route WNS +0.1 ps, TNS 0, hold +10.0 ps, overflow 0 (42.8% usage), 77,742 cells, 59.1% | `port_grt_s4` (RTL 8ffc220, flow 35387ff) |
+| partition port registers on the current RTL | within 30 ps | -16.0 to +25.1 ps at SS (mean 330.8 ps), -12.0 to +24.4 ps at FF, at global route | `port_grt_s4` |
 | partition after detailed route, extracted, SS setup / FF hold | 1.176 ns, setup and hold met | WNS -16.6 ps, TNS -394.6 ps, hold +5.3 ps; 0 router violations; 46 slew and 1 capacitance misses; ECO stage not finished | `runs/port_route_s3.rst` (RTL a146ea8, flow 35387ff) |
 | partition port registers, spread about their mean insertion | within 30 ps | -10.0 to +25.5 ps at SS (mean 273.3 ps), -8.4 to +16.0 ps at FF, extracted | `runs/port_route_s3.rst` |
 | core clock, top after clock tree (partition views from global route) | 1.176 ns | setup -16.2 ps, hold -96.0 ps at SS and -82.0 ps at FF after repair; global route stopped at iteration 27 of 50 | `runs/top_route_grtview.rst` (f6db796) |
@@ -41,7 +42,7 @@ Each row names its run and the commit of the RTL and flow it was made from.
 | mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 and 19 of 20; top not measurable (over 35 GB) | `make mutants-port` (eb10c38) |
 | partition cells | about 24,000 (synthesis at most 72,000 logic cells) | 73,727 after synthesis at CACHE_DEPTH 16, 65,938 of them logic (RTL 21e9d89) | `signoff --only size` |
 | top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` (02c050f) |
-| SLVT share | at most 25% | partition 10.5% after routing, top 0% | as above |
+| SLVT share | at most 25% | partition 12.4% at global route (`port_grt_s4`), 10.5% after routing (`port_route_s3`), top 0% | as above |
 | partition starting utilization | 53% | 53.0%, core 159.84 x 126.63 um (die 162.00 x 128.79 um); 59.3% at global route | `runs/port_route_s3.rst` |
 | outline | about 2.2 to 1 | top die 698.112 x 309.150 um (2.26 to 1, 0.216 mm2) on the partition outline above | `runs/top_route_grtview.rst` |
 | scan chains | at most 1,500 flops, one clock each | partition 8 chains of 952 to 957 (RTL 8ffc220); top 11 core chains of up to 1,124 and one ring chain of 115 | `build/coho_port_s4` global placement, `runs/top_cts_placedview.rst` |
