@@ -45,9 +45,14 @@ checks were run again on their own (``--only structure,equiv``, out folder
      - fail
      - the layout is of older RTL; 330 registers of the current RTL have no
        partner
-   * - routing, power, ir, drc, gatesim, timing checks not listed above
-     - not finished when this record was written
+   * - exceptions, constrained, clocks, sdc, coverage
+     - pass
      -
+   * - routing, power, ir, drc, gatesim, mutants
+     - not judged
+     - the run was stopped after 56 minutes with these still running, since
+       its 14 GB and the detailed route of the current RTL beside it left
+       6 GB free
 
 The input buffers are placed at the pins, and the pin registers sit far
 inside the core next to the logic they feed. The ECO stage's repair_design
