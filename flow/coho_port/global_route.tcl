@@ -53,13 +53,17 @@ estimate_parasitics -global_routing
 report_stage $block $reports/grt_before_repair
 
 # Electrical repair, then setup and hold at both corners
-repair_design
+# On the first routed layout (RTL a146ea8) extraction raised the slew on 46
+# wires from the input buffers to the pin registers past the 320 ps limit
+# (vtime_pin[1] 473 ps) and cost 18 ps of setup against this estimate, so the
+# repairs here keep margins against the detailed routes.
+repair_design -slew_margin 25 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -69,7 +73,7 @@ estimate_parasitics -global_routing
 # Setup again on the new routes
 # Legalizing the hold buffers moved a clone on a 55-load enable net, and the
 # reroute cost that path 53 ps after repair had closed it.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
