@@ -37,8 +37,9 @@ bench-port:
 bench-sch:
 	signoff run signoff/coho_sch.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_coho_sch
 
-# The top reads the partition views that the abstract stage writes
-$(PORT_VIEWS): $(PORT_ABSTRACT)/READY ;
+# The top reads the partition views that the abstract stage writes, unless it
+# is pointed at other views (PORT_VIEW_DIR)
+$(addprefix $(PORT_ABSTRACT)/,coho_port.lef coho_port_SS.lib coho_port_FF.lib coho_port_TT.lib): $(PORT_ABSTRACT)/READY ;
 
 # Early sign-off: the partition on its placed database, the top on its netlist
 .PHONY: early-port early-sch

@@ -534,6 +534,28 @@ The cache depth ``CACHE_DEPTH`` is the sizing parameter, 16 to 32, planned at
 24. It is set at the first synthesis to bring a partition nearest 24,000
 cells (see the Coho-SCH implementation notes, Size).
 
+Floorplan
+---------
+
+The top die is 698.112 x 319.410 um (0.223 mm2, 2.19 to 1). The eight
+partitions stand in two rows of four above a strip of 40 um along the south
+edge, with channels of 10.368 um between the columns and 10.530 um between the
+rows. Each partition is 162.000 x 128.790 um, with a core of 159.840 x
+126.630 um sized for 53% utilization at the first placement.
+
+The plan's strip was about 30 um. A 30 um strip left the global router with
+12,260 of horizontal overflow after the clock tree, nearly all of it in the
+strip, where the lane buses, the slots' gated clocks and the port register
+tree share the horizontal tracks. The strip was made 10 um taller, which adds
+a third to those tracks and keeps the outline near 2.2 to 1.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 8ffc220 on, and both levels are laid out from
+it. A later change needs a reason from a report, a review finding or a
+failing test, and is recorded in the review table.
+
 Details settled in the implementation
 -------------------------------------
 

@@ -87,7 +87,7 @@ result [expr {$narrowest > 0 && $widest <= 12.0}] channels [format "%.2f to %.2f
 
 lassign [box [dict get $partitions 0]] x0 strip_top
 set strip [expr {$strip_top - [um [$core yMin]]}]
-result [expr {$strip >= 25.0 && $strip <= 35.0}] strip [format "%.1f um of top strip under the lower row" $strip]
+result [expr {$strip >= 38.0 && $strip <= 42.0}] strip [format "%.1f um of top strip under the lower row, 40 planned" $strip]
 
 # Utilization of the area outside the partitions
 set partition_area 0.0

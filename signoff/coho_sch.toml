@@ -227,7 +227,7 @@ sources.VDD = [
   ["M9", 656.280, 231.600], ["M9", 656.280, 237.600], ["M9", 656.280, 243.600],
   ["M9", 656.280, 274.800], ["M9", 656.280, 280.800], ["M9", 656.280, 286.800],
 ]
-# VSS: 96 bumps on 32 straps
+# VSS: 112 bumps on 33 straps
 sources.VSS = [
   ["M9", 26.680, 37.200], ["M9", 26.680, 43.200], ["M9", 26.680, 49.200],
   ["M9", 26.680, 80.400], ["M9", 26.680, 86.400], ["M9", 26.680, 92.400],
@@ -235,94 +235,110 @@ sources.VSS = [
   ["M9", 26.680, 166.800], ["M9", 26.680, 172.800], ["M9", 26.680, 178.800],
   ["M9", 26.680, 210.000], ["M9", 26.680, 216.000], ["M9", 26.680, 222.000],
   ["M9", 26.680, 253.200], ["M9", 26.680, 259.200], ["M9", 26.680, 265.200],
+  ["M9", 26.680, 296.400], ["M9", 26.680, 302.400], ["M9", 26.680, 308.400],
   ["M9", 69.880, 37.200], ["M9", 69.880, 43.200], ["M9", 69.880, 49.200],
   ["M9", 69.880, 80.400], ["M9", 69.880, 86.400], ["M9", 69.880, 92.400],
   ["M9", 69.880, 123.600], ["M9", 69.880, 129.600], ["M9", 69.880, 135.600],
   ["M9", 69.880, 166.800], ["M9", 69.880, 172.800], ["M9", 69.880, 178.800],
   ["M9", 69.880, 210.000], ["M9", 69.880, 216.000], ["M9", 69.880, 222.000],
   ["M9", 69.880, 253.200], ["M9", 69.880, 259.200], ["M9", 69.880, 265.200],
+  ["M9", 69.880, 296.400], ["M9", 69.880, 302.400], ["M9", 69.880, 308.400],
   ["M9", 113.080, 37.200], ["M9", 113.080, 43.200], ["M9", 113.080, 49.200],
   ["M9", 113.080, 80.400], ["M9", 113.080, 86.400], ["M9", 113.080, 92.400],
   ["M9", 113.080, 123.600], ["M9", 113.080, 129.600], ["M9", 113.080, 135.600],
   ["M9", 113.080, 166.800], ["M9", 113.080, 172.800], ["M9", 113.080, 178.800],
   ["M9", 113.080, 210.000], ["M9", 113.080, 216.000], ["M9", 113.080, 222.000],
   ["M9", 113.080, 253.200], ["M9", 113.080, 259.200], ["M9", 113.080, 265.200],
+  ["M9", 113.080, 296.400], ["M9", 113.080, 302.400], ["M9", 113.080, 308.400],
   ["M9", 156.280, 37.200], ["M9", 156.280, 43.200], ["M9", 156.280, 49.200],
   ["M9", 156.280, 80.400], ["M9", 156.280, 86.400], ["M9", 156.280, 92.400],
   ["M9", 156.280, 123.600], ["M9", 156.280, 129.600], ["M9", 156.280, 135.600],
   ["M9", 156.280, 166.800], ["M9", 156.280, 172.800], ["M9", 156.280, 178.800],
   ["M9", 156.280, 210.000], ["M9", 156.280, 216.000], ["M9", 156.280, 222.000],
   ["M9", 156.280, 253.200], ["M9", 156.280, 259.200], ["M9", 156.280, 265.200],
+  ["M9", 156.280, 296.400], ["M9", 156.280, 302.400], ["M9", 156.280, 308.400],
   ["M9", 199.480, 37.200], ["M9", 199.480, 43.200], ["M9", 199.480, 49.200],
   ["M9", 199.480, 80.400], ["M9", 199.480, 86.400], ["M9", 199.480, 92.400],
   ["M9", 199.480, 123.600], ["M9", 199.480, 129.600], ["M9", 199.480, 135.600],
   ["M9", 199.480, 166.800], ["M9", 199.480, 172.800], ["M9", 199.480, 178.800],
   ["M9", 199.480, 210.000], ["M9", 199.480, 216.000], ["M9", 199.480, 222.000],
   ["M9", 199.480, 253.200], ["M9", 199.480, 259.200], ["M9", 199.480, 265.200],
+  ["M9", 199.480, 296.400], ["M9", 199.480, 302.400], ["M9", 199.480, 308.400],
   ["M9", 242.680, 37.200], ["M9", 242.680, 43.200], ["M9", 242.680, 49.200],
   ["M9", 242.680, 80.400], ["M9", 242.680, 86.400], ["M9", 242.680, 92.400],
   ["M9", 242.680, 123.600], ["M9", 242.680, 129.600], ["M9", 242.680, 135.600],
   ["M9", 242.680, 166.800], ["M9", 242.680, 172.800], ["M9", 242.680, 178.800],
   ["M9", 242.680, 210.000], ["M9", 242.680, 216.000], ["M9", 242.680, 222.000],
   ["M9", 242.680, 253.200], ["M9", 242.680, 259.200], ["M9", 242.680, 265.200],
+  ["M9", 242.680, 296.400], ["M9", 242.680, 302.400], ["M9", 242.680, 308.400],
   ["M9", 285.880, 37.200], ["M9", 285.880, 43.200], ["M9", 285.880, 49.200],
   ["M9", 285.880, 80.400], ["M9", 285.880, 86.400], ["M9", 285.880, 92.400],
   ["M9", 285.880, 123.600], ["M9", 285.880, 129.600], ["M9", 285.880, 135.600],
   ["M9", 285.880, 166.800], ["M9", 285.880, 172.800], ["M9", 285.880, 178.800],
   ["M9", 285.880, 210.000], ["M9", 285.880, 216.000], ["M9", 285.880, 222.000],
   ["M9", 285.880, 253.200], ["M9", 285.880, 259.200], ["M9", 285.880, 265.200],
+  ["M9", 285.880, 296.400], ["M9", 285.880, 302.400], ["M9", 285.880, 308.400],
   ["M9", 329.080, 37.200], ["M9", 329.080, 43.200], ["M9", 329.080, 49.200],
   ["M9", 329.080, 80.400], ["M9", 329.080, 86.400], ["M9", 329.080, 92.400],
   ["M9", 329.080, 123.600], ["M9", 329.080, 129.600], ["M9", 329.080, 135.600],
   ["M9", 329.080, 166.800], ["M9", 329.080, 172.800], ["M9", 329.080, 178.800],
   ["M9", 329.080, 210.000], ["M9", 329.080, 216.000], ["M9", 329.080, 222.000],
   ["M9", 329.080, 253.200], ["M9", 329.080, 259.200], ["M9", 329.080, 265.200],
+  ["M9", 329.080, 296.400], ["M9", 329.080, 302.400], ["M9", 329.080, 308.400],
   ["M9", 372.280, 37.200], ["M9", 372.280, 43.200], ["M9", 372.280, 49.200],
   ["M9", 372.280, 80.400], ["M9", 372.280, 86.400], ["M9", 372.280, 92.400],
   ["M9", 372.280, 123.600], ["M9", 372.280, 129.600], ["M9", 372.280, 135.600],
   ["M9", 372.280, 166.800], ["M9", 372.280, 172.800], ["M9", 372.280, 178.800],
   ["M9", 372.280, 210.000], ["M9", 372.280, 216.000], ["M9", 372.280, 222.000],
   ["M9", 372.280, 253.200], ["M9", 372.280, 259.200], ["M9", 372.280, 265.200],
+  ["M9", 372.280, 296.400], ["M9", 372.280, 302.400], ["M9", 372.280, 308.400],
   ["M9", 415.480, 37.200], ["M9", 415.480, 43.200], ["M9", 415.480, 49.200],
   ["M9", 415.480, 80.400], ["M9", 415.480, 86.400], ["M9", 415.480, 92.400],
   ["M9", 415.480, 123.600], ["M9", 415.480, 129.600], ["M9", 415.480, 135.600],
   ["M9", 415.480, 166.800], ["M9", 415.480, 172.800], ["M9", 415.480, 178.800],
   ["M9", 415.480, 210.000], ["M9", 415.480, 216.000], ["M9", 415.480, 222.000],
   ["M9", 415.480, 253.200], ["M9", 415.480, 259.200], ["M9", 415.480, 265.200],
+  ["M9", 415.480, 296.400], ["M9", 415.480, 302.400], ["M9", 415.480, 308.400],
   ["M9", 458.680, 37.200], ["M9", 458.680, 43.200], ["M9", 458.680, 49.200],
   ["M9", 458.680, 80.400], ["M9", 458.680, 86.400], ["M9", 458.680, 92.400],
   ["M9", 458.680, 123.600], ["M9", 458.680, 129.600], ["M9", 458.680, 135.600],
   ["M9", 458.680, 166.800], ["M9", 458.680, 172.800], ["M9", 458.680, 178.800],
   ["M9", 458.680, 210.000], ["M9", 458.680, 216.000], ["M9", 458.680, 222.000],
   ["M9", 458.680, 253.200], ["M9", 458.680, 259.200], ["M9", 458.680, 265.200],
+  ["M9", 458.680, 296.400], ["M9", 458.680, 302.400], ["M9", 458.680, 308.400],
   ["M9", 501.880, 37.200], ["M9", 501.880, 43.200], ["M9", 501.880, 49.200],
   ["M9", 501.880, 80.400], ["M9", 501.880, 86.400], ["M9", 501.880, 92.400],
   ["M9", 501.880, 123.600], ["M9", 501.880, 129.600], ["M9", 501.880, 135.600],
   ["M9", 501.880, 166.800], ["M9", 501.880, 172.800], ["M9", 501.880, 178.800],
   ["M9", 501.880, 210.000], ["M9", 501.880, 216.000], ["M9", 501.880, 222.000],
   ["M9", 501.880, 253.200], ["M9", 501.880, 259.200], ["M9", 501.880, 265.200],
+  ["M9", 501.880, 296.400], ["M9", 501.880, 302.400], ["M9", 501.880, 308.400],
   ["M9", 545.080, 37.200], ["M9", 545.080, 43.200], ["M9", 545.080, 49.200],
   ["M9", 545.080, 80.400], ["M9", 545.080, 86.400], ["M9", 545.080, 92.400],
   ["M9", 545.080, 123.600], ["M9", 545.080, 129.600], ["M9", 545.080, 135.600],
   ["M9", 545.080, 166.800], ["M9", 545.080, 172.800], ["M9", 545.080, 178.800],
   ["M9", 545.080, 210.000], ["M9", 545.080, 216.000], ["M9", 545.080, 222.000],
   ["M9", 545.080, 253.200], ["M9", 545.080, 259.200], ["M9", 545.080, 265.200],
+  ["M9", 545.080, 296.400], ["M9", 545.080, 302.400], ["M9", 545.080, 308.400],
   ["M9", 588.280, 37.200], ["M9", 588.280, 43.200], ["M9", 588.280, 49.200],
   ["M9", 588.280, 80.400], ["M9", 588.280, 86.400], ["M9", 588.280, 92.400],
   ["M9", 588.280, 123.600], ["M9", 588.280, 129.600], ["M9", 588.280, 135.600],
   ["M9", 588.280, 166.800], ["M9", 588.280, 172.800], ["M9", 588.280, 178.800],
   ["M9", 588.280, 210.000], ["M9", 588.280, 216.000], ["M9", 588.280, 222.000],
   ["M9", 588.280, 253.200], ["M9", 588.280, 259.200], ["M9", 588.280, 265.200],
+  ["M9", 588.280, 296.400], ["M9", 588.280, 302.400], ["M9", 588.280, 308.400],
   ["M9", 631.480, 37.200], ["M9", 631.480, 43.200], ["M9", 631.480, 49.200],
   ["M9", 631.480, 80.400], ["M9", 631.480, 86.400], ["M9", 631.480, 92.400],
   ["M9", 631.480, 123.600], ["M9", 631.480, 129.600], ["M9", 631.480, 135.600],
   ["M9", 631.480, 166.800], ["M9", 631.480, 172.800], ["M9", 631.480, 178.800],
   ["M9", 631.480, 210.000], ["M9", 631.480, 216.000], ["M9", 631.480, 222.000],
   ["M9", 631.480, 253.200], ["M9", 631.480, 259.200], ["M9", 631.480, 265.200],
+  ["M9", 631.480, 296.400], ["M9", 631.480, 302.400], ["M9", 631.480, 308.400],
   ["M9", 674.680, 37.200], ["M9", 674.680, 43.200], ["M9", 674.680, 49.200],
   ["M9", 674.680, 80.400], ["M9", 674.680, 86.400], ["M9", 674.680, 92.400],
   ["M9", 674.680, 123.600], ["M9", 674.680, 129.600], ["M9", 674.680, 135.600],
   ["M9", 674.680, 166.800], ["M9", 674.680, 172.800], ["M9", 674.680, 178.800],
   ["M9", 674.680, 210.000], ["M9", 674.680, 216.000], ["M9", 674.680, 222.000],
   ["M9", 674.680, 253.200], ["M9", 674.680, 259.200], ["M9", 674.680, 265.200],
+  ["M9", 674.680, 296.400], ["M9", 674.680, 302.400], ["M9", 674.680, 308.400],
 ]

@@ -83,8 +83,8 @@ proc pin_x {iterm} {
   return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
-set strip_y 27.0
 set lower_box [[$block findInst u_port0] getBBox]
+set strip_y [expr {[ord::dbu_to_microns [$lower_box yMin]] - 3.0}]
 set upper_box [[$block findInst u_port1] getBBox]
 set channel_y [ord::dbu_to_microns [expr {([$lower_box yMax] + [$upper_box yMin]) / 2}]]
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
@@ -110,26 +110,41 @@ for {set column 0} {$column < 4} {incr column} {
 # Port register tree
 # The port registers stand along the strip under their pin groups. They hang on
 # a binary tree drawn along the strip: 32 leaf positions at equal spacing, each
-# register on the leaf nearest in x (a leaf with more than 24 registers gets a
-# second buffer beside it), and above them five levels of buffers, each at the
+# register on the leaf nearest in x (a leaf with more than 24 registers is split
+# into equal shares), and above them five levels of buffers, each at the
 # midpoint of its two children, up to a root at the middle of the strip. Every
 # leaf is reached through the same five stages and equal wire lengths.
+# Registers that the placer put above the strip (the upper ports' grant skids in
+# the channels) get a leaf at their own centroid, driven from the fourth level
+# through a buffer of its own, so that their long wire takes the place of a stage.
+set strip_top [ord::dbu_to_microns [$lower_box yMin]]
 set port_x {}
 set port_y {}
+set strip_y_sum 0.0
+set strip_count 0
 foreach iterm $port_pins {
   lassign [[$iterm getInst] getLocation] x y
   lappend port_x [ord::dbu_to_microns $x]
   lappend port_y [ord::dbu_to_microns $y]
+  if {[ord::dbu_to_microns $y] < $strip_top} {
+    set strip_y_sum [expr {$strip_y_sum + [ord::dbu_to_microns $y]}]
+    incr strip_count
+  }
 }
 set left [tcl::mathfunc::min {*}$port_x]
 set right [tcl::mathfunc::max {*}$port_x]
 set leaf_count 32
 set spacing [expr {($right - $left) / $leaf_count}]
-set tree_y [expr {[tcl::mathop::+ {*}$port_y] / [llength $port_y]}]
+set tree_y [expr {$strip_y_sum / max($strip_count, 1)}]
 set groups {}
-foreach iterm $port_pins x $port_x {
+set remote {}
+foreach iterm $port_pins x $port_x y $port_y {
   set leaf [expr {min($leaf_count - 1, int(($x - $left) / $spacing))}]
-  dict lappend groups $leaf $iterm
+  if {$y < $strip_top} {
+    dict lappend groups $leaf [list $x $iterm]
+  } else {
+    dict lappend remote $leaf [list $x $y $iterm]
+  }
 }
 
 # Levels from the root down, each node a position along the strip
@@ -147,19 +162,40 @@ for {set level 1} {$level <= 5} {incr level} {
     set x [expr {$left + ($node + 0.5) * ($right - $left) / $count}]
     lappend nets [clock_buffer clkbuf_ports_${level}_$node $x $tree_y [lindex $parents [expr {$node / 2}]]]
   }
+  if {$level == 4} {
+    set fourth $nets
+  }
   set parents $nets
 }
+
+# Leaves split into equal shares of at most 24 registers, in x order
 set leaves 0
 dict for {leaf members} $groups {
   set x [expr {$left + ($leaf + 0.5) * $spacing}]
   set parent [lindex $parents $leaf]
-  for {set first 0} {$first < [llength $members]} {incr first 24} {
-    set net [clock_buffer clkbuf_ports_leaf_${leaf}_$first $x $tree_y $parent]
-    foreach iterm [lrange $members $first [expr {$first + 23}]] {
-      $iterm connect $net
+  set members [lsort -real -index 0 $members]
+  set shares [expr {int(ceil([llength $members] / 24.0))}]
+  for {set share 0} {$share < $shares} {incr share} {
+    set first [expr {$share * [llength $members] / $shares}]
+    set last [expr {($share + 1) * [llength $members] / $shares - 1}]
+    set net [clock_buffer clkbuf_ports_leaf_${leaf}_$share $x $tree_y $parent]
+    foreach member [lrange $members $first $last] {
+      [lindex $member 1] connect $net
     }
     incr leaves
   }
+}
+dict for {leaf members} $remote {
+  set x [expr {$left + ($leaf + 0.5) * $spacing}]
+  set driver [clock_buffer clkbuf_ports_remote_$leaf $x $tree_y [lindex $fourth [expr {$leaf / 2}]]]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  set net [clock_buffer clkbuf_ports_remote_leaf_$leaf $centre_x $centre_y $driver]
+  foreach member $members {
+    [lindex $member 2] connect $net
+  }
+  incr leaves
+  puts [format "cts: %d port registers above the strip at x %.1f on a leaf of their own" [llength $members] $centre_x]
 }
 puts "cts: port register tree of [llength $port_pins] registers on $leaves leaf buffers"
 global_connect

@@ -11,10 +11,12 @@ set block [ord::get_db_block]
 remove_buffers
 
 # Partitions
-# Two rows of four above the top strip. Column j holds port 2j in the lower row
+# Two rows of four above the top strip. The strip is 40 um tall. At 30 um the
+# lane buses and the slots' gated clocks overflowed its horizontal tracks once
+# the clock tree was in. Column j holds port 2j in the lower row
 # and port 2j+1 in the upper row. Offsets are snapped to 0.432 um in x, the
 # common grid of the sites and the M5 tracks, and to two rows in y.
-set strip_height 30.0
+set strip_height 40.0
 set channel 10.0
 set side_margin 9.5
 set core_margin 1.08

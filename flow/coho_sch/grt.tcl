@@ -4,6 +4,8 @@ source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/port_skew.tcl
 read_built_stage $::env(STAGE_IN) placement
 leave_out_placed_view_paths
 set block [ord::get_db_block]
@@ -11,6 +13,50 @@ set reports $::env(TOP_BUILD)/reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
 top_global_route_layers
+
+# Port registers to the mean
+# The port tree's delay chain is sized from the means before repair, and after
+# the tree stage the port registers sat 16 ps late on average at SS, with a
+# few skid entries 70 ps early. Each 22 ps that the port mean stands late takes
+# a stage off the chain, and groups more than 20 ps early get delay buffers.
+proc shorten_port_chain {} {
+  set block [ord::get_db_block]
+  set stages [llength [get_cells -quiet clkdelay_ports_*]]
+  if {!$stages} {
+    return 0
+  }
+  set last [$block findInst clkdelay_ports_[expr {$stages - 1}]]
+  set input [[$last findITerm A] getNet]
+  set output [[$last findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+  return 1
+}
+
+estimate_parasitics -placement
+set register_pins [clock_register_pins]
+set port_pins [lmap name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  expr {[llength $pin] && [get_name [lindex [get_property $pin clocks] 0]] eq "clk" ? $pin : [continue]}
+}]
+set offset [expr {[mean_arrival $port_pins ss] - [mean_arrival $register_pins ss]}]
+set removed 0
+while {$offset > 11.0 && [shorten_port_chain]} {
+  incr removed
+  estimate_parasitics -placement
+  set offset [expr {[mean_arrival $port_pins ss] - [mean_arrival $register_pins ss]}]
+}
+puts [format "grt: %d stages off the port chain, port registers %+.1f ps from the mean at SS" $removed $offset]
+delay_early_registers $register_pins [port_registers] ss 20.0 15.0
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_port_latency $reports/grt_port_latency_balanced.txt
 
 # Route
 # Congestion is allowed here so that a failing run still leaves its map behind.
