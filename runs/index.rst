@@ -166,3 +166,12 @@ Runs
      - 142 (10-iteration probe on placement), 12,260 (probe on the clock tree)
      - not reached
      - 
+   * - ``port_route_s5``
+     - partition (RTL 8ffc220, flow ce0eeff)
+     - detailed route, ECO, fill, GDS, final views, abstract
+     - 0.0 (extracted, after the ECO)
+     - 0
+     - +6.9 (FF)
+     - 0 (42.8%)
+     - 0 router violations
+     - 77,979 cells, 10,297 cells and taps, 1,685 macros, 20,241 core
