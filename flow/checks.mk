@@ -7,7 +7,7 @@ CHECKS_KIT    := $(CHECKS_ROOT)/build/kit/asap7
 SIGNOFF_CORES ?= 4
 
 # The databases that each level's sign-off configuration judges
-checks_odb = $(CHECKS_ROOT)/$(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' $(CHECKS_ROOT)/signoff/$(1).toml)
+checks_odb = $(CHECKS_ROOT)/$(shell $(CHECKS_SCRIPT)/config_path.sh $(CHECKS_ROOT)/signoff/$(1).toml odb)
 CHECK_PORT_DB ?= $(call checks_odb,coho_port)
 CHECK_TOP_DB  ?= $(call checks_odb,coho_sch)
 

@@ -15,10 +15,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
 top_global_route_layers
 
 # Port registers to the mean
-# The port tree's delay chain is sized from the means before repair, and after
-# the tree stage the port registers sat 16 ps late on average at SS, with a
-# few skid entries 70 ps early. Each 22 ps that the port mean stands late takes
-# a stage off the chain, and groups more than 20 ps early get delay buffers.
+# The port tree's delay chain is sized from the means before repair. After the
+# tree stage the port registers sat 16 ps late on average at SS, with a few
+# skid entries 70 ps early, and on the routed wires the other registers came
+# out 30 ps later still. Each 22 ps that the port mean stands off moves the
+# chain by a stage, and groups more than 20 ps early get delay buffers. This
+# runs on the placement and again on the global routes.
 proc shorten_port_chain {} {
   set block [ord::get_db_block]
   set stages [llength [get_cells -quiet clkdelay_ports_*]]
@@ -38,21 +40,34 @@ proc shorten_port_chain {} {
   return 1
 }
 
-estimate_parasitics -placement
-set register_pins [clock_register_pins]
-set port_pins [lmap name [port_registers] {
-  set pin [get_pins -quiet $name/CLK]
-  expr {[llength $pin] && [get_name [lindex [get_property $pin clocks] 0]] eq "clk" ? $pin : [continue]}
-}]
-set offset [expr {[mean_arrival $port_pins ss] - [mean_arrival $register_pins ss]}]
-set removed 0
-while {$offset > 11.0 && [shorten_port_chain]} {
-  incr removed
-  estimate_parasitics -placement
-  set offset [expr {[mean_arrival $port_pins ss] - [mean_arrival $register_pins ss]}]
+proc port_offset {} {
+  set port_pins [lmap name [port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    expr {[llength $pin] && [get_name [lindex [get_property $pin clocks] 0]] eq "clk" ? $pin : [continue]}
+  }]
+  return [expr {[mean_arrival $port_pins ss] - [mean_arrival [clock_register_pins] ss]}]
 }
-puts [format "grt: %d stages off the port chain, port registers %+.1f ps from the mean at SS" $removed $offset]
-delay_early_registers $register_pins [port_registers] ss 20.0 15.0
+
+proc move_port_chain {offset label} {
+  set block [ord::get_db_block]
+  set stages [expr {int(round(-$offset / 22.0))}]
+  set moved 0
+  while {$stages < $moved && [shorten_port_chain]} {
+    incr moved -1
+  }
+  if {$stages > 0} {
+    set root_pin [[$block findInst clkbuf_ports] findITerm A]
+    delay_chain [$root_pin getNet] [list $root_pin] $stages clkdelay_${label}_ports
+    set moved $stages
+  }
+  puts [format "grt: port registers %+.1f ps from the mean at SS on the %s, port chain %+d stages" $offset $label $moved]
+  global_connect
+}
+
+estimate_parasitics -placement
+move_port_chain [port_offset] placement
+estimate_parasitics -placement
+delay_early_registers [clock_register_pins] [port_registers] ss 20.0 15.0
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -80,6 +95,27 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# Port registers and setup again on the new routes
+# After 886 hold buffers and their reroute, the lane-to-slot clock enables
+# missed setup by 236 ps at SS, where setup repair had left 16 ps.
+estimate_parasitics -global_routing
+move_port_chain [port_offset] routes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+delay_early_registers [clock_register_pins] [port_registers] ss 20.0 15.0
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_port_latency $reports/grt_port_latency_routes.txt
+repair_timing -setup -skip_pin_swap -repair_tns 50
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
