@@ -4,8 +4,9 @@ Partition sign-off on the frozen RTL
 ``signoff run signoff/coho_port.toml -j 6 --out build/signoff/port_s5`` was run
 on the final views of ``runs/port_route_s5.rst`` (after the ECO), signoff 1.6d.
 It took 27 minutes. The verdict was FAIL on ir and record. A second full run
-with ``--record`` (``port_s5_record``) writes ``runs/signoff.csv``, with the IR
-drop listed in ``signoff/pending``.
+with ``--record`` (``port_s5_record``), with the IR drop listed in
+``signoff/pending``, wrote ``runs/signoff.csv`` and ended in SIGNOFF OPEN
+(25 passed, open: mutants, ir).
 
 .. list-table::
    :header-rows: 1
