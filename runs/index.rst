@@ -175,3 +175,12 @@ Runs
      - 0 (42.8%)
      - 0 router violations
      - 77,979 cells, 10,297 cells and taps, 1,685 macros, 20,241 core
+   * - ``top_grt_s5``
+     - top (partition global-route views, strip 40 um)
+     - global route
+     - -167.3
+     - -2.72
+     - -12.8 (SS), -5.4 (FF)
+     - 0
+     - not routed
+     - 56,942 cells, 9,095 um2, die 222,984

@@ -99,17 +99,21 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_ti
 # Port registers and setup again on the new routes
 # After 886 hold buffers and their reroute, the lane-to-slot clock enables
 # missed setup by 236 ps at SS, where setup repair had left 16 ps.
+# The buffers here come from insert_buffer, since the incremental router
+# crashed on nets made by hand (GlobalRouter::addDirtyNet).
 estimate_parasitics -global_routing
-move_port_chain [port_offset] routes
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+set stages [expr {int(round(-[port_offset] / 22.0))}]
+set root_pin [get_pins clkbuf_ports/A]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $root_pin] -load_pins $root_pin \
+    -buffer_name clkdelay_routes_ports_$stage -net_name clkdelay_routes_ports_net_$stage
+}
+puts "grt: port chain [expr {max($stages, 0)}] stages longer on the routes"
 delay_early_registers [clock_register_pins] [port_registers] ss 20.0 15.0
-global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+global_connect
 estimate_parasitics -global_routing
 report_port_latency $reports/grt_port_latency_routes.txt
 repair_timing -setup -skip_pin_swap -repair_tns 50

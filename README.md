@@ -21,9 +21,9 @@ RTL freeze). The partition has been built on it from a clean `build/` to GDS,
 ECO included, and `signoff` passes every check on it but two: static IR drop
 (0.91% against 0.8%) and mutants (25 of 30 against 26), both in
 `signoff/pending`. The top has been placed, clocked and globally routed on
-partition views from the partition's global route, and its detailed route, ECO
-on the routed partition views, GDS and `signoff` run were not finished in this
-revision (see Open below).
+partition views from the partition's global route, with no overflow but 167 ps
+short of setup. Its detailed route, ECO on the routed partition views, GDS and
+`signoff` run were not finished in this revision (see Open below).
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ The partition rows come from RTL 8ffc220 with the flow of ce0eeff.
 | partition port registers, spread about their mean insertion | within 30 ps | -10.6 to +24.8 ps at SS (mean 302.2 ps), -9.4 to +23.3 ps at FF, extracted | `runs/port_route_s5.rst` |
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after 58 min at 12 threads; `signoff` drc, routing, lvs pass | `runs/port_signoff_s5.rst` |
 | partition static IR drop | at most 0.8% | 0.907% VDD, 0.915% VSS (6.35 mV at a macro clock buffer) | `runs/port_signoff_s5.rst` |
-| core clock, top after clock tree and global route (partition global-route views) | 1.176 ns | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow; setup and port registers being closed | `runs/top_grt_s5.rst` (c37fb81) |
-| top port registers, spread about the mean of all registers | within 30 ps | 4 of 892 beyond 30 ps at SS and 1 at FF (-22.9 to +44.3 ps) before global route | `runs/top_grt_s5.rst` (c37fb81) |
+| core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
+| top port registers, spread about the mean of all registers | within 30 ps | after global route 99 of 892 beyond 30 ps at SS (-26.4 to +39.7 ps) and 10 at FF; 4 and 1 at the start of global route | `runs/top_grt_s5.rst` |
 | grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s5) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s5) |
 | bench runs | 11 runs, under 40 s together | 11 pass, 19.0 s of simulation on a lightly loaded machine (39.5 s once on a loaded one) | `signoff --only bench` (8ffc220) |
