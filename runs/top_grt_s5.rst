@@ -103,5 +103,24 @@ Setup repair had reached -16.4 ps before the 886 hold buffers went in, and
 the reroute after them lost it again. The second setup repair after that
 reroute recovered 69 ps. The second port trim clocks the port registers one
 stage later, after hold repair, so hold at their scan inputs fell to -12.8 ps
-at SS. The detailed route was started on this
-database; the ECO after it repairs on extracted wires.
+at SS.
+
+Detailed route
+--------------
+
+The route stage first stopped at once: ``DRT-0509 -bottom_routing_layer is
+deprecated``, so the layers now come from ``set_routing_layers`` alone. At 8
+threads the router then closed in 31 minutes (passes 24,759, 3,515, 2,679, 47, 12, 5,
+0) at a peak of 10.5 GB, with 701,248 um of wire and no M8 or M9 signal wire.
+Extracted (SPEF from the route, partition views from global route), setup is
+better than the global route's estimate::
+
+   route ss: setup WNS -69.7 ps, TNS -737.7 ps, hold WNS -10.1 ps, TNS -47.4 ps
+   route ff: setup WNS 319.5 ps, TNS 0.0 ps, hold WNS -22.2 ps, TNS -311.7 ps
+
+Against the routed partition views the partitions' flops come 80.4 ps early
+against the top's registers, so the ECO adds four delay stages at the
+partition tree's root before it repairs. Its first run stopped in setup repair
+with ``EST-0104 inconsistent parasitics state``, because the chain was made by
+hand in the database inside the incremental route. The chain now comes from
+``insert_buffer`` ahead of it.

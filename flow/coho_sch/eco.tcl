@@ -51,12 +51,29 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
-
 # Partition clock
+# The chain is made by insert_buffer ahead of the incremental route, since
+# buffers made by hand in the database left the parasitics inconsistent
+# (EST-0104) for the repairs below.
 if {!$balanced} {
-  balance_partition_root $register_pins eco
+  set stages [expr {min(10, int(round(abs($difference) / 22.0)))}]
+  set root_pin [get_pins clkbuf_partitions/A]
+  if {$difference > 0} {
+    set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == input"] {
+      expr {[get_full_name $pin] eq "clkbuf_partitions/A" ? [continue] : $pin}
+    }]
+    set side registers
+  } else {
+    set loads [list $root_pin]
+    set side partitions
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+      -buffer_name clkdelay_eco_${side}_$stage -net_name clkdelay_eco_${side}_net_$stage
+  }
+  puts "eco: $stages delay stages at the $side' root"
 }
+global_route -start_incremental
 
 # Repairs
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
@@ -104,9 +121,8 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1
 

@@ -11,8 +11,6 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -85,9 +85,8 @@ Open (each that signoff judges stands in `signoff/pending`):
 - Partition mutants 25 of 30 against 26. The five survivors were traced at every
   partition pin in all 11 runs and change none; one (a grant above one quantum)
   shows only with packets larger than the quantum, which the specification rules
-  out. The top's mutant run needs more memory than the machine has (retried with
-  signoff 1.6d in an earlier revision; not retried here, since the layout runs held
-  the memory throughout).
+  out. The top's mutant run needs more memory than the machine has: retried under a
+  30 GB limit, both of its proof steps failed while mapping the partitions' memories.
 - Top: detailed route, ECO against the routed partition views, fill, GDS and
   `signoff`; flat timing, IR drop with bumps and the top's scan shift on the routed
   top; `make signoff` end to end.
