@@ -120,7 +120,19 @@ better than the global route's estimate::
 
 Against the routed partition views the partitions' flops come 80.4 ps early
 against the top's registers, so the ECO adds four delay stages at the
-partition tree's root before it repairs. Its first run stopped in setup repair
-with ``EST-0104 inconsistent parasitics state``, because the chain was made by
-hand in the database inside the incremental route. The chain now comes from
-``insert_buffer`` ahead of it.
+partition tree's root before it repairs. The ECO did not finish in this revision:
+
+* With the chain made by hand in the database inside the incremental route,
+  setup repair stopped with ``EST-0104 inconsistent parasitics state``.
+* With the chain from ``insert_buffer`` ahead of ``global_route
+  -start_incremental``, that command stopped with ``GRT-0703 No segment was
+  found in the routing that connects to the pin position``.
+* With the chain from ``insert_buffer`` inside the incremental route, and
+  again with the root net's wires destroyed first, setup repair stopped with
+  the same GRT-0703 after finding 39 endpoints with setup violations.
+
+So the top has a routed database with no router violations, but no ECO, fill,
+final views, GDS or ``signoff`` run. The log does not name the net that
+GRT-0703 stops on. The next try destroys every signal wire before the
+incremental route and keeps the guides, so that the router starts from guides
+alone, and routes the whole top again after the repairs.

@@ -52,9 +52,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 # Partition clock
-# The chain is made by insert_buffer ahead of the incremental route, since
-# buffers made by hand in the database left the parasitics inconsistent
-# (EST-0104) for the repairs below.
+# The chain is made by insert_buffer, since buffers made by hand in the
+# database left the parasitics inconsistent (EST-0104) for the repairs below.
+global_route -start_incremental
 if {!$balanced} {
   set stages [expr {min(10, int(round(abs($difference) / 22.0)))}]
   set root_pin [get_pins clkbuf_partitions/A]
@@ -73,7 +73,6 @@ if {!$balanced} {
   }
   puts "eco: $stages delay stages at the $side' root"
 }
-global_route -start_incremental
 
 # Repairs
 repair_timing -setup -skip_pin_swap -skip_gate_cloning

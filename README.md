@@ -20,10 +20,11 @@ the GDS of the run `runs/port_route_s5.rst`.
 RTL freeze). The partition has been built on it from a clean `build/` to GDS,
 ECO included, and `signoff` passes every check on it but two: static IR drop
 (0.91% against 0.8%) and mutants (25 of 30 against 26), both in
-`signoff/pending`. The top has been placed, clocked and globally routed on
-partition views from the partition's global route, with no overflow but 167 ps
-short of setup. Its detailed route, ECO on the routed partition views, GDS and
-`signoff` run were not finished in this revision (see Open below).
+`signoff/pending`. The top has been placed, clocked and routed to no
+violations on partition views from the partition's global route (extracted:
+setup -69.7 ps, hold -10.1 ps at SS and -22.2 ps at FF). Its ECO against the
+routed partition views stops in the incremental router (GRT-0703), so the top
+has no final views, GDS or `signoff` run in this revision (see Open below).
 
 ## Targets and results
 
@@ -38,6 +39,7 @@ The partition rows come from RTL 8ffc220 with the flow of ce0eeff.
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after 58 min at 12 threads; `signoff` drc, routing, lvs pass | `runs/port_signoff_s5.rst` |
 | partition static IR drop | at most 0.8% | 0.907% VDD, 0.915% VSS (6.35 mV at a macro clock buffer) | `runs/port_signoff_s5.rst` |
 | core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
+| core clock, top after detailed route, extracted (partition global-route views) | 1.176 ns, setup and hold met | 0 router violations in 31 min at 8 threads; setup -69.7 ps (TNS -0.74 ns), hold -10.1 ps SS and -22.2 ps FF; ECO stops with GRT-0703 | `runs/top_grt_s5.rst` |
 | top port registers, spread about the mean of all registers | within 30 ps | after global route 99 of 892 beyond 30 ps at SS (-26.4 to +39.7 ps) and 10 at FF; 4 and 1 at the start of global route | `runs/top_grt_s5.rst` |
 | grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s5) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s5) |
@@ -87,9 +89,13 @@ Open (each that signoff judges stands in `signoff/pending`):
   shows only with packets larger than the quantum, which the specification rules
   out. The top's mutant run needs more memory than the machine has: retried under a
   30 GB limit, both of its proof steps failed while mapping the partitions' memories.
-- Top: detailed route, ECO against the routed partition views, fill, GDS and
-  `signoff`; flat timing, IR drop with bumps and the top's scan shift on the routed
-  top; `make signoff` end to end.
+- Top: the ECO against the routed partition views stops with GRT-0703 in the
+  incremental router (three orders tried, `runs/top_grt_s5.rst`), so fill, final
+  views, GDS and `signoff` were not reached; setup is 69.7 ps short after routing
+  (lane counts to the slot clock-gate enables, whose gates are clocked about
+  200 ps before the registers) and 99 port registers are beyond 30 ps at SS.
+  Flat timing, IR drop with bumps, the top's scan shift and `make signoff` end to
+  end were not run.
 - CI takes about an hour on 4 cores with the partition mutants, over the 20 minutes
   it aims at.
 
