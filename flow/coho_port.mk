@@ -134,11 +134,40 @@ $(PORT_BUILD)/8_final.odb: $(PORT_BUILD)/7_3_fill.odb $(PORT_VIEW_SCRIPTS)
 	$(call port_stage,final,FLOW_CORNERS="ss ff" VIEW_DIR=$(PORT_FINAL) REPORT_NAME=final)
 	$(call port_views,8_final.odb)
 
-# ECO on the routed database for what the final report still shows; the views
-# are written again only when it changed the database
-$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_final.odb $(PORT_FLOW)/eco.tcl
-	$(call port_stage,eco,FLOW_CORNERS="ss ff" SPEF_DIR=$(PORT_FINAL)/spef)
-	if grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco.log; then \
+# SPEF of a routed database for its ECO, extracted in a session of its own
+define extract_spef
+	mkdir -p $(1)/logs
+	cd $(1) && PLATFORM_DIR=$(KIT_DIR) STAGE_IN=$< SPEF_DIR=$(1)/eco_spef \
+	  openroad -no_init -no_splash -threads $(2) -exit $(COHO_ROOT)/flow/common/extract.tcl \
+	  > $(1)/logs/eco_extract.log 2>&1 || { tail -20 $(1)/logs/eco_extract.log; exit 1; }
+endef
+
+# ECO rounds on the routed database for what extraction still shows
+# A round's reroute moves some clock wires, so a second round takes what the
+# first left. A clean database passes through a round unchanged. The views are
+# written again only when a round changed the database.
+define port_eco_round
+	mkdir -p $(PORT_BUILD)/logs
+	cd $(PORT_BUILD) && PLATFORM_DIR=$(KIT_DIR) STAGE_IN=$(1) SPEF_DIR=$(PORT_BUILD)/eco_spef \
+	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(COHO_ROOT)/flow/common/extract.tcl \
+	  > $(PORT_BUILD)/logs/eco_extract_$(3).log 2>&1 || { tail -20 $(PORT_BUILD)/logs/eco_extract_$(3).log; exit 1; }
+	cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
+	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc FLOW_CORNERS="ss ff" SPEF_DIR=$(PORT_BUILD)/eco_spef \
+	  PORT_BUILD=$(PORT_BUILD) PORT_DONT_USE="$(PORT_DONT_USE)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	  PAD_SITES=$(PORT_PAD_SITES) STAGE_IN=$(1) STAGE_OUT=$(2) \
+	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/eco.tcl \
+	  > $(PORT_BUILD)/logs/eco_$(3).log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_$(3).log; exit 1; }
+	grep -E '^(eco|strap_buffers):' $(PORT_BUILD)/logs/eco_$(3).log || true
+endef
+
+PORT_ECO_SCRIPTS := $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/strap_buffers.tcl $(COHO_ROOT)/flow/common/extract.tcl
+
+$(PORT_BUILD)/9_1_eco.odb: $(PORT_BUILD)/8_final.odb $(PORT_ECO_SCRIPTS)
+	$(call port_eco_round,$<,$@,1)
+
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/9_1_eco.odb $(PORT_ECO_SCRIPTS)
+	$(call port_eco_round,$<,$@,2)
+	if grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_1.log && grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_2.log; then \
 	  touch $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY; \
 	else \
 	  cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
@@ -147,8 +176,8 @@ $(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_final.odb $(PORT_FLOW)/eco.tcl
 	    openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/final.tcl \
 	    > $(PORT_BUILD)/logs/eco_final.log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_final.log; exit 1; }; \
 	  grep -E '^(WNS|TNS|hold|cells|SLVT|utilization|port registers)' $(PORT_BUILD)/logs/eco_final.log; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-views-after-eco; \
 	fi
-	if ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco.log; then $(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-views-after-eco; fi
 
 # The views again after a repairing ECO
 .PHONY: port-views-after-eco

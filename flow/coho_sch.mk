@@ -67,7 +67,7 @@ define top_stage
 	cd $(TOP_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
 	  FLOW_SDC=$(or $(4),$(COHO_ROOT)/flow/sdc/coho_sch.sdc) FLOW_TEST_PINS_FREE=$(2) \
 	  FLOW_CORNERS="$(or $(3),ss)" PORT_VIEW_DIR=$(PORT_VIEW_DIR) \
-	  TOP_BUILD=$(TOP_BUILD) STAGE_IN=$< STAGE_OUT=$@ \
+	  TOP_BUILD=$(TOP_BUILD) SPEF_DIR=$(TOP_BUILD)/eco_spef STAGE_IN=$< STAGE_OUT=$@ \
 	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/$(1).tcl \
 	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	grep -E '^(floorplan|pdn|place|scan|wrote|WNS|TNS|cells|cts|grt|route|eco|final|port registers)' $(TOP_BUILD)/logs/$(1).log || true
@@ -103,7 +103,8 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl
 
 # The ECO reads the partition views afresh, so a routed view that arrives after
 # the placed one is taken up from here on.
-$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_REPORT) $(PORT_VIEWS)
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl
+	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
 	$(call top_stage,eco,1,ss ff)
 
 $(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl

@@ -2,6 +2,7 @@
 
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/common/report.tcl
+source $::env(COHO_ROOT)/flow/coho_port/strap_buffers.tcl
 read_built_stage $::env(STAGE_IN) spef
 set block [ord::get_db_block]
 set_dont_use $::env(PORT_DONT_USE)
@@ -21,7 +22,8 @@ proc violations {} {
   return [expr {$setup < 0 || $hold < 4.0 || $slew > 0 || $capacitance > 0}]
 }
 report_stage $block $reports/eco_before
-if {![violations]} {
+set buffers_off_straps [expr {[report_strap_distances $block] > $strap_reach}]
+if {![violations] && !$buffers_off_straps} {
   puts "eco: nothing to repair"
   write_stage $::env(STAGE_OUT)
   exit
@@ -45,7 +47,8 @@ proc net_signatures {block} {
 }
 
 # Repair
-# Only new and resized cells may move, so the rest of the routing stays.
+# Only new and resized cells may move, and the macro clock buffers that go onto
+# the straps with their neighbours, so the rest of the routing stays.
 remove_fillers
 set before [net_signatures $block]
 set masters [dict create]
@@ -53,6 +56,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+set free [move_buffers_onto_straps $block]
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $margin
@@ -61,7 +65,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $free $name] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -85,11 +89,17 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $touched nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route \
   -output_drc $reports/eco_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+set drc [open $reports/eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+if {$violations > 0} {
+  error "eco: $violations routing violations left"
+}
 check_antennas -report_file $reports/eco_antennas.rpt
 
 # Fill again

@@ -12,7 +12,7 @@ source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
-read_built_stage $::env(STAGE_IN) placement
+read_built_stage $::env(STAGE_IN) spef
 leave_out_placed_view_paths
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
@@ -21,16 +21,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
 top_global_route_layers
 
 # Extracted timing
-# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
-define_process_corner -ext_model_index 0 X
-proc extract_both_corners {file} {
-  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-  write_spef $file
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $file
-  }
-}
-extract_both_corners $::env(TOP_BUILD)/eco_before.spef
+# The SPEF comes from a session of its own, since extraction in this one
+# leaves the routed nets unusable to the detailed router.
 report_slack_by_corner "route"
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_hold_before.rpt
@@ -75,7 +67,10 @@ if {!$balanced} {
 }
 
 # Repairs
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+# Buffer removal merges two nets' routes, and the incremental router finds no
+# segment at the merged pin in routes read back from the routed database
+# (GRT-0703), so the setup repair only adds and resizes.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # Only new and resized cells move
@@ -124,11 +119,23 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1
+set drc [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+if {$violations > 0} {
+  error "eco: $violations routing violations left"
+}
+check_antennas -report_file $reports/eco_antennas.rpt
 
 global_connect
 write_stage $::env(STAGE_OUT)
 
-extract_both_corners $::env(TOP_BUILD)/eco_after.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+write_spef $::env(TOP_BUILD)/eco_after.spef
+foreach corner $::flow_corners {
+  read_spef -corner $corner $::env(TOP_BUILD)/eco_after.spef
+}
 report_slack_by_corner "eco"
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_hold.rpt
