@@ -75,7 +75,8 @@
    "+test=reg_saturation",
    "+test=even_buckets",
    "+test=collisions",
-   "+test=one_bucket"
+   "+test=one_bucket",
+   "+test=backlog_burst"
   ],
   "timescale": "1ns/1ps"
  },

@@ -2508,6 +2508,100 @@ module coho_sch_tb;
     lane_of_port[p] = -1;
   endtask
 
+  // Backlog write bursts on one macro of a port whose grants are held. 40
+  // buckets of classes 4 and 5 fill its cache and twelve buckets of class 0
+  // go to the tables as active buckets, all of the macro's parity. One lane
+  // alone then feeds the port, and every event must be taken in the cycle
+  // after the one before it. In simulation of the partition the bursts take
+  // the pending-write buffer to 8 writes and no further, so 8 entries stay
+  // free and enq_ready stays high. A pending write that drains late, or not
+  // at all while its macro is idle, shows as a missed cycle.
+  task automatic backlog_burst(int p, int parity, int events[$]);
+    int lane;
+    int gaps;
+    longint first;
+    int checked[$];
+
+    lane = p;
+    stall_permille[p] = 1000;
+    lane_of_port[p] = lane;
+    for (int i = 0; i < 40; i++)
+      push_packet(p, 256 + parity + 2 * i, 64);
+    for (int i = 0; i < 12; i++)
+      push_packet(p, 2 - parity + 2 * i, 64);
+    while (lane_q[lane].size() > 0)
+      wait_cycles(1);
+    wait_cycles(40);
+
+    foreach (events[i]) begin
+      int b;
+      b = events[i] < 0 ? -events[i] : events[i];
+      push_packet(p, b, events[i] < 0 ? 0 : 64, i % 16);
+    end
+    first = -1;
+    gaps = 0;
+    while (lane_q[lane].size() > 0) begin
+      wait_cycles(1);
+      if (first < 0 && lane_last_accept[lane] == cycle - 1)
+        first = cycle;
+      else if (first >= 0 && lane_q[lane].size() > 0 && lane_last_accept[lane] != cycle - 1)
+        gaps++;
+    end
+    if (gaps != 0)
+      fail($sformatf("backlog burst: lane %0d alone feeding port %0d missed %0d cycles of %0d events",
+                     lane, p, gaps, events.size()));
+    wait_cycles(20);
+
+    // Nothing of these classes was granted, so a bucket's backlog is all
+    // that it was sent
+    checked = '{2 - parity, events[0], events[events.size() - 1]};
+    foreach (checked[i])
+      expect_reg(part_addr(p, 'h400 + checked[i]), 32'(enq_total[p][checked[i]] - gnt_total[p][checked[i]]),
+                 $sformatf("BACKLOG of port %0d bucket %0d after the burst", p, checked[i]));
+    stall_permille[p] = 0;
+    lane_of_port[p] = -1;
+  endtask
+
+  // Mixed events on even buckets of macro 0: chained activations whose
+  // lookups hold back the drains of their partners' rows, then updates,
+  // activations and zero-length events (the negative entries). We took the
+  // order from random ones simulated on the partition, as one that reaches
+  // 8 pending writes, with the lower half of the buffer freed and refilled,
+  // without a missed cycle.
+  localparam int MIXED_EVENTS[51] = '{
+    64, 68, 72, 76, 80, 84, 88, 92, 66, 70, 74, 78, 82, 86, 90, 94, 96, -6,
+    86, -4, 24, 84, 94, 6, 158, 82, 8, 16, 170, 72, 94, -74, -86, 92, 74, 222,
+    78, 236, 234, -68, 146, -24, 64, 228, 86, -12, 182, 246, 92, -86, 82
+  };
+
+  // Rounds on odd buckets of macro 1: twelve activations of fresh buckets,
+  // which the full cache does not admit, then twelve updates of
+  // table-resident buckets (the class 0 ones, then the previous round's). A
+  // refused activation writes its backlog word five cycles later than an
+  // update would, so each round has five cycles of two writes against one
+  // drain. The buffer's upper half fills, and one update lands in the lower
+  // half on a bucket that is not written again.
+  task automatic run_backlog_burst();
+    int rounds[$];
+    int mixed[$];
+
+    bring_up(32'h100000, -1);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 12; i++)
+        rounds.push_back(65 + 2 * (12 * round + i));
+      for (int i = 0; i < 12; i++)
+        rounds.push_back(round == 0 ? 1 + 2 * i : 65 + 2 * (12 * (round - 1) + i));
+    end
+    foreach (MIXED_EVENTS[i])
+      mixed.push_back(MIXED_EVENTS[i]);
+    fork
+      backlog_burst(0, 1, rounds);
+      backlog_burst(2, 0, mixed);
+    join
+    drain(3000);
+    final_registers(0);
+  endtask
+
   // Meeting requests: R3 row collisions, R4 enqueue on the emptying head,
   // the head's grant rate under line-rate enqueues, the return rule and the
   // remainder case
@@ -2786,6 +2880,7 @@ module coho_sch_tb;
       "even_buckets": run_even_buckets();
       "collisions": run_collisions();
       "one_bucket": run_one_bucket();
+      "backlog_burst": run_backlog_burst();
       default: fail($sformatf("unknown run %s", name));
     endcase
     idle_probes(1);
