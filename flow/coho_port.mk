@@ -143,9 +143,10 @@ define extract_spef
 endef
 
 # ECO rounds on the routed database for what extraction still shows
-# A round's reroute moves some clock wires, so a second round takes what the
-# first left. A clean database passes through a round unchanged. The views are
-# written again only when a round changed the database.
+# A round's reroute moves some clock and signal wires, so the next round takes
+# what the one before left, and the last one repairs setup with a 3 ps margin.
+# A clean database passes through a round unchanged. The views are written
+# again only when a round changed the database.
 define port_eco_round
 	mkdir -p $(PORT_BUILD)/logs
 	cd $(PORT_BUILD) && PLATFORM_DIR=$(KIT_DIR) STAGE_IN=$(1) SPEF_DIR=$(PORT_BUILD)/eco_spef \
@@ -154,20 +155,25 @@ define port_eco_round
 	cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
 	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc FLOW_CORNERS="ss ff" SPEF_DIR=$(PORT_BUILD)/eco_spef \
 	  PORT_BUILD=$(PORT_BUILD) PORT_DONT_USE="$(PORT_DONT_USE)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
-	  PAD_SITES=$(PORT_PAD_SITES) STAGE_IN=$(1) STAGE_OUT=$(2) \
+	  PAD_SITES=$(PORT_PAD_SITES) STAGE_IN=$(1) STAGE_OUT=$(2) ECO_ROUND=$(3) ECO_SETUP_MARGIN=$(4) \
 	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/eco.tcl \
 	  > $(PORT_BUILD)/logs/eco_$(3).log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_$(3).log; exit 1; }
 	grep -E '^(eco|strap_buffers):' $(PORT_BUILD)/logs/eco_$(3).log || true
 endef
 
-PORT_ECO_SCRIPTS := $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/strap_buffers.tcl $(COHO_ROOT)/flow/common/extract.tcl
+PORT_ECO_SCRIPTS := $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/strap_buffers.tcl $(COHO_ROOT)/flow/common/extract.tcl \
+	$(COHO_ROOT)/flow/common/eco_route.tcl
 
 $(PORT_BUILD)/9_1_eco.odb: $(PORT_BUILD)/8_final.odb $(PORT_ECO_SCRIPTS)
-	$(call port_eco_round,$<,$@,1)
+	$(call port_eco_round,$<,$@,1,0)
 
-$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/9_1_eco.odb $(PORT_ECO_SCRIPTS)
-	$(call port_eco_round,$<,$@,2)
-	if grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_1.log && grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_2.log; then \
+$(PORT_BUILD)/9_2_eco.odb: $(PORT_BUILD)/9_1_eco.odb $(PORT_ECO_SCRIPTS)
+	$(call port_eco_round,$<,$@,2,0)
+
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/9_2_eco.odb $(PORT_ECO_SCRIPTS)
+	$(call port_eco_round,$<,$@,3,3)
+	if grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_1.log && grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_2.log \
+	    && grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_3.log; then \
 	  touch $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY; \
 	else \
 	  cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
@@ -176,7 +182,10 @@ $(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/9_1_eco.odb $(PORT_ECO_SCRIPTS)
 	    openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/final.tcl \
 	    > $(PORT_BUILD)/logs/eco_final.log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_final.log; exit 1; }; \
 	  grep -E '^(WNS|TNS|hold|cells|SLVT|utilization|port registers)' $(PORT_BUILD)/logs/eco_final.log; \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-views-after-eco; \
+	fi
+	if ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_3.log || ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_2.log \
+	    || ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_1.log; then \
+	  $(MAKE) -C $(COHO_ROOT) -f $(firstword $(MAKEFILE_LIST)) port-views-after-eco; \
 	fi
 
 # The views again after a repairing ECO

@@ -3,6 +3,7 @@
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/common/report.tcl
 source $::env(COHO_ROOT)/flow/coho_port/strap_buffers.tcl
+source $::env(COHO_ROOT)/flow/common/eco_route.tcl
 read_built_stage $::env(STAGE_IN) spef
 set block [ord::get_db_block]
 set_dont_use $::env(PORT_DONT_USE)
@@ -58,7 +59,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set free [move_buffers_onto_straps $block]
 repair_design
-repair_timing -setup -setup_margin 0
+# The last round repairs setup with a margin, since its reroute moved the
+# worst endpoint by a few tenths of a picosecond
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $margin
 
 set locked {}
@@ -90,7 +93,7 @@ dict for {name pins} $after {
 }
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route \
+eco_detailed_route $block $::env(PORT_BUILD)/logs/eco_$::env(ECO_ROUND).log \
   -output_drc $reports/eco_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

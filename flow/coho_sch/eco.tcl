@@ -12,6 +12,7 @@ source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
+source $::env(COHO_ROOT)/flow/common/eco_route.tcl
 read_built_stage $::env(STAGE_IN) spef
 leave_out_placed_view_paths
 set block [ord::get_db_block]
@@ -93,12 +94,16 @@ foreach inst [$block getInsts] {
 }
 
 # Nets of every moved, resized or new cell are routed again
+# So are the nets of their neighbours, whose pins the first try left without
+# an access point (DRT-1231).
 set touched {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  lappend moved $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -106,17 +111,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
+destroy_net_wires [dict values $touched]
+set neighbours [destroy_net_wires [neighbour_nets $block $moved 0.5]]
+puts "eco: [dict size $touched] nets of changed cells and $neighbours more of their neighbours routed again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
+eco_detailed_route $block $::env(TOP_BUILD)/logs/eco.log \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1
 set drc [open $reports/eco_drc.rpt]
