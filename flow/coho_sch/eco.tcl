@@ -4,8 +4,8 @@
 # partition views of the moment. Where the partitions' clock has moved against
 # the top's registers (a routed view after a placed one), the partition tree's
 # root gets its delay chain again. Where setup or hold still fails, the repairs
-# are placed around the locked cells, only the touched nets lose their wires,
-# and those are routed again. A clean database passes through unchanged.
+# are placed around the locked cells, and the detailed route is done again from
+# the global route's guides. A clean database passes through unchanged.
 
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
@@ -93,28 +93,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets of every moved, resized or new cell are routed again
-# So are the nets of their neighbours, whose pins the first try left without
-# an access point (DRT-1231).
-set touched {}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  lappend moved $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-destroy_net_wires [dict values $touched]
-set neighbours [destroy_net_wires [neighbour_nets $block $moved 0.5]]
-puts "eco: [dict size $touched] nets of changed cells and $neighbours more of their neighbours routed again"
+# Routing again from the guides
+# Routed incrementally, with only the changed cells' nets and their
+# neighbours' (5,424 nets) taken up, the router stopped at 10,273 violations
+# against the wires that it kept. So every signal wire goes, the incremental
+# global route gives the new and changed cells' nets their guides, and the
+# other nets keep theirs.
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set destroyed [destroy_net_wires [$block getNets]]
+puts "eco: [llength $changed] new or resized cells, all $destroyed routed nets routed again from their guides"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 eco_detailed_route $block $::env(TOP_BUILD)/logs/eco.log \
