@@ -2,15 +2,15 @@ name,figure,value
 coho_port,bench_accepted_events_permille,843
 coho_port,bench_grant_rate_permille,1000
 coho_port,bench_idle_latency_cycles,13
-coho_port,cell_area_um2,10218.3
+coho_port,cell_area_um2,10221.3
 coho_port,core_area_um2,20240.5
 coho_port,die_area_um2,20864
 coho_port,excepted_endpoints,0
 coho_port,exceptions,2
-coho_port,hold_slack_ns,0.00691
+coho_port,hold_slack_ns,0.006809
 coho_port,period_ns,1.176
-coho_port,power_mw,55.2578
-coho_port,setup_slack_ns,2.8e-05
+coho_port,power_mw,55.257
+coho_port,setup_slack_ns,0.004408
 coho_port,synth_cells,74203
 coho_port,timed_endpoints,31794
-coho_port,wire_length_um,584971
+coho_port,wire_length_um,585042
