@@ -147,9 +147,9 @@ $(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb $(TOP_PORT_READY)
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='$(TOP_EMPTY)' klayout -zz -rd design_name=coho_sch \
 	  -rd in_def=$(TOP_BUILD)/8_final.def -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" \
-	  -rd out_file=$@.tmp -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(TOP_BUILD)/8_final.tmp.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(TOP_BUILD)/8_final.tmp.gds $@
 	grep -E 'ERROR|WARNING' $(TOP_BUILD)/logs/gds.log || true
 
 .PHONY: top-cts top-grt top-route top-eco top-final top-signoff

@@ -184,3 +184,12 @@ Runs
      - 0
      - not routed
      - 56,942 cells, 9,095 um2, die 222,984
+   * - ``port_eco_s6``
+     - partition (RTL 8ffc220, flow d1ed3d4)
+     - three ECO rounds on the routed database, final views, abstract, sign-off OPEN (ir)
+     - +4.4 (extracted)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router violations, 0 DRC
+     - 78,020 cells, 10,300 cells and taps, 1,685 macros, 20,241 core

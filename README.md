@@ -18,37 +18,38 @@ the GDS of the run `runs/port_route_s5.rst`.
 
 **Status: not signed off.** The RTL is frozen at 8ffc220 (the specification,
 RTL freeze). The partition has been built on it from a clean `build/` to GDS,
-ECO included, and `signoff` passes every check on it but two: static IR drop
-(0.91% against 0.8%) and mutants (25 of 30 against 26), both in
-`signoff/pending`. The top has been placed, clocked and routed to no
-violations on partition views from the partition's global route (extracted:
-setup -69.7 ps, hold -10.1 ps at SS and -22.2 ps at FF). Its ECO against the
-routed partition views stops in the incremental router (GRT-0703), so the top
-has no final views, GDS or `signoff` run in this revision (see Open below).
+three ECO rounds included, and its `signoff` run ends in SIGNOFF OPEN: every
+check passes but static IR drop, 0.804% against 0.8% at one register file's
+supply point, which is in `signoff/pending` (`runs/port_signoff_s6.rst`). The
+top has been placed, clocked, routed, repaired by ECO against the routed
+partition views and routed again, filled and streamed to GDS. Extracted, it
+misses setup by 8.4 ps on eight endpoints (slot clock-gate enables) and meets
+hold by 0.7 ps (`runs/top_eco_s6.rst`). TOP_SIGNOFF_STATUS
 
 ## Targets and results
 
 Each row names its run and the commit of the RTL and flow it was made from.
-The partition rows come from RTL 8ffc220 with the flow of ce0eeff.
+The partition rows come from RTL 8ffc220, with the flow of ce0eeff to the
+route and of d1ed3d4 for the ECO rounds.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | core clock, partition after global route (SS setup, FF hold) | 1.176 ns, setup and hold met | WNS +10.0 ps, TNS 0, hold +9.8 ps, overflow 0, 77,807 cells, 59.1% | `runs/port_route_s5.rst` |
-| core clock, partition after detailed route and ECO, extracted | 1.176 ns, setup and hold met | flow: WNS 0.0 ps, TNS 0, hold +6.9 ps, no slew or capacitance miss; `signoff`: slack, electrical, corners and clocks pass (setup slack +0.03 ps, hold +6.9 ps) | `runs/port_route_s5.rst`, `runs/port_signoff_s5.rst` |
-| partition port registers, spread about their mean insertion | within 30 ps | -10.6 to +24.8 ps at SS (mean 302.2 ps), -9.4 to +23.3 ps at FF, extracted | `runs/port_route_s5.rst` |
-| partition routing and DRC | no router violation, DRC clean | 0 router violations after 58 min at 12 threads; `signoff` drc, routing, lvs pass | `runs/port_signoff_s5.rst` |
-| partition static IR drop | at most 0.8% | 0.907% VDD, 0.915% VSS (6.35 mV at a macro clock buffer) | `runs/port_signoff_s5.rst` |
+| core clock, partition after detailed route and three ECO rounds, extracted | 1.176 ns, setup and hold met | flow: WNS +4.4 ps, TNS 0, hold +6.8 ps, no slew or capacitance miss; `signoff`: slack, electrical, corners and clocks pass (setup +4.4 ps, hold +6.8 ps) | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` (d1ed3d4) |
+| partition port registers, spread about their mean insertion | within 30 ps | -10.5 to +23.7 ps at SS (mean 302.1 ps), -9.3 to +16.5 ps at FF, extracted; `signoff` port skew 21.1 ps at SS | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` |
+| partition routing and DRC | no router violation, DRC clean | 0 router violations after each ECO round; `signoff` drc, routing, lvs pass | `runs/port_signoff_s6.rst` |
+| partition static IR drop | at most 0.8% | 0.804% VDD, 0.763% VSS (5.63 mV at flow bank 0's register file); 0.907% before the macro clock buffers moved onto the straps | `runs/port_signoff_s6.rst` |
 | core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
 | core clock, top after detailed route, extracted (partition global-route views) | 1.176 ns, setup and hold met | 0 router violations in 31 min at 8 threads; setup -69.7 ps (TNS -0.74 ns), hold -10.1 ps SS and -22.2 ps FF; ECO stops with GRT-0703 | `runs/top_grt_s5.rst` |
 | top port registers, spread about the mean of all registers | within 30 ps | after global route 99 of 892 beyond 30 ps at SS (-26.4 to +39.7 ps) and 10 at FF; 4 and 1 at the start of global route | `runs/top_grt_s5.rst` |
-| grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s5) |
-| idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s5) |
-| bench runs | 11 runs, under 40 s together | 11 pass, 19.0 s of simulation on a lightly loaded machine (39.5 s once on a loaded one) | `signoff --only bench` (8ffc220) |
+| grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s6_record) |
+| idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s6_record) |
+| bench runs | every run passes, under 40 s together | 12 pass, 17.1 s of simulation (`--only bench`), 20.8 s in the full run port_s6 beside other runs | `signoff` bench (7153ecd) |
 | coverage of lines and branches | 90% | top 98.76% and 97.29% (bea786c); partition passes in `signoff` coverage | `make coverage-sch`, `runs/port_signoff_s5.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 and 19 of 20; top not measurable (over 35 GB) | `runs/port_signoff_s5.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top not measurable (over 35 GB) | `runs/port_signoff_s6.rst` |
 | partition cells | about 24,000 (synthesis at most 72,000 logic cells) | 74,203 after synthesis at CACHE_DEPTH 16 (`signoff` size passes) | `runs/port_signoff_s5.rst` |
 | top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` (02c050f) |
-| SLVT share | at most 25% | partition 12.4% after the ECO, top 0% | `runs/port_route_s5.rst` |
+| SLVT share | at most 25% | partition 12.4% after the ECO rounds, top 0% | `runs/port_eco_s6.rst` |
 | partition starting utilization | 53% | core 159.84 x 126.63 um (die 162.00 x 128.79 um), 55.5% after placement, 59.2% after the ECO | `runs/port_route_s5.rst` |
 | outline | about 2.2 to 1 | top die 698.112 x 319.410 um (2.19 to 1, 0.223 mm2), strip 40 um (specification, Floorplan) | `build/coho_sch` floorplan (c37fb81) |
 | scan chains | at most 1,500 flops, one clock each | partition 8 chains of up to 957 flops, shifted through by `make check-scan-port`; top 11 core chains of up to 1,148 and one ring chain of 115 | `make check-scan-port` (07ad1eb), top clock tree (c37fb81) |
@@ -72,30 +73,32 @@ Closed:
   Every bench run passes, `test=collisions` included, and coverage is above 90% at
   both levels and in CI.
 - The partition from a clean `build/` through synthesis, scan, placement, clock tree,
-  global and detailed route, ECO, fill, GDS, final views and abstract per corner
-  (`make port-final`, about 2.5 hours). Its `signoff` run passes lock, placement,
-  size, structure, grid, crossings, design, equiv, lvs, macros, electrical,
-  parasitics, slack, corners, bench, exceptions, constrained, clocks, sdc, routing,
-  power, coverage, drc, gatesim and rtl.
+  global and detailed route, three ECO rounds, fill, GDS, final views and abstract
+  per corner (`make port-final PORT_CORES=12`, about 4 hours). Its `signoff` run
+  passes 26 checks, mutants among them (27 of 30 with the `backlog_burst` run), and
+  leaves IR drop open.
 - Scan: 76 chains at the top ports (12 of the top, 8 per partition), stitched by
   location, no chain on two clocks; the partition's chains shift as traced.
 
 Open (each that signoff judges stands in `signoff/pending`):
-- Partition static IR drop 0.91% against 0.8%, at the macro clock buffers in the
-  channels between the north macros. Denser M5 straps there need a new partition
-  route.
-- Partition mutants 25 of 30 against 26. The five survivors were traced at every
-  partition pin in all 11 runs and change none; one (a grant above one quantum)
-  shows only with packets larger than the quantum, which the specification rules
-  out. The top's mutant run needs more memory than the machine has: retried under a
-  30 GB limit, both of its proof steps failed while mapping the partitions' memories.
-- Top: the ECO against the routed partition views stops with GRT-0703 in the
-  incremental router (three orders tried, `runs/top_grt_s5.rst`), so fill, final
-  views, GDS and `signoff` were not reached; setup is 69.7 ps short after routing
-  (lane counts to the slot clock-gate enables, whose gates are clocked about
-  200 ps before the registers) and 99 port registers are beyond 30 ps at SS.
-  Flat timing, IR drop with bumps, the top's scan shift and `make signoff` end to
-  end were not run.
+- Partition static IR drop 0.804% against 0.8%, at flow bank 0's register file,
+  which draws through macro-grid M5 straps 2.7 um apart. Wider or denser straps
+  there need a new partition route, which was not run in this revision.
+- Top setup: 8.4 ps short on eight endpoints after the ECO's full reroute, seven
+  of them lane counts to slot clock-gate enables, whose gates are clocked about
+  200 ps before the registers. A second ECO round was not run.
+TOP_SIGNOFF_OPEN
+- The top's mutant run needs more memory than the machine has: under a 30 GB
+  limit both of its proof steps failed while mapping the partitions' memories.
+- The `backlog_burst` bench run passes on the frozen RTL with no slack: its bursts
+  take the partition's pending-write buffer to exactly 8 entries. A change of the
+  buffer's timing can fail it without a fault.
+- The ECO stages take each round's detailed route over the whole die: 25 to 36
+  minutes per partition round at 12 threads however few nets changed, and the
+  top's ECO routes every net again (about 30 minutes at 8 threads).
+- `make signoff` has not run end to end from a clean checkout (about 8 hours on
+  this machine); flat timing, the top's scan shift and the targets check were not
+  run on the final databases of this revision.
 - CI takes about an hour on 4 cores with the partition mutants, over the 20 minutes
   it aims at.
 
@@ -111,7 +114,7 @@ Icarus Verilog and `rumur` (Debian package) for the models.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make coverage-sch`, `make mutants-port` | coverage of the top bench, mutants of the partition |
 | `make port-place`, `make top-place` | each level through placement (`build/coho_port/`, `build/coho_sch/`) |
-| `make port-final` | the partition through clock tree, routing, fill, final views, abstract per corner and ECO (`PORT_CORES=12` for the recorded run) |
+| `make port-final` | the partition through clock tree, routing, fill, final views, three ECO rounds and the views and abstract per corner again (`PORT_CORES=12` for the recorded run) |
 | `make port-signoff` | `signoff run` on the partition's final views |
 | `make check-scan`, `check-xprop`, `check-flat`, `check-targets`, `checks-cases` | the project's own checks (scan shift through every chain, four-state reset, flat timing, targets that `signoff` does not measure) and each one failing on its bad input |
 | `make signoff` | both levels to GDS, `signoff run` on both and the own checks (not yet run end to end) |
