@@ -16,6 +16,13 @@ macros at the ends, drawn as outlines because the kit has no layout for them),
 and the cache and pipelines below. It was drawn by `scripts/gds_picture.py` from
 the GDS of the run `runs/port_route_s5.rst`.
 
+![Routed top coho_sch](runs/coho_sch_route.png)
+
+The top's GDS on M2 to M9 (`runs/top_eco_s6.rst`, drawn by
+`scripts/gds_picture.py`): the eight partitions in two rows of four with the
+channels between them, the 40 um strip of top logic along the south edge, and the
+top's M7 wiring over the partitions. The M6 and M7 grid runs across the whole die.
+
 **Status: not signed off.** The RTL is frozen at 8ffc220 (the specification,
 RTL freeze). The partition has been built on it from a clean `build/` to GDS,
 three ECO rounds included, and its `signoff` run ends in SIGNOFF OPEN: every
@@ -23,8 +30,10 @@ check passes but static IR drop, 0.804% against 0.8% at one register file's
 supply point, which is in `signoff/pending` (`runs/port_signoff_s6.rst`). The
 top has been placed, clocked, routed, repaired by ECO against the routed
 partition views and routed again, filled and streamed to GDS. Extracted, it
-misses setup by 8.4 ps on eight endpoints (slot clock-gate enables) and meets
-hold by 0.7 ps (`runs/top_eco_s6.rst`). TOP_SIGNOFF_STATUS
+misses setup by 8.4 ps on eight endpoints (slot clock-gate enables), meets
+hold by 0.2 ps at FF, with 54 pins over the slew limit (`runs/top_eco_s6.rst`).
+The top's first full `signoff` run was started on this database; its verdict is
+not in this revision.
 
 ## Targets and results
 
@@ -40,8 +49,9 @@ route and of d1ed3d4 for the ECO rounds.
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after each ECO round; `signoff` drc, routing, lvs pass | `runs/port_signoff_s6.rst` |
 | partition static IR drop | at most 0.8% | 0.804% VDD, 0.763% VSS (5.63 mV at flow bank 0's register file); 0.907% before the macro clock buffers moved onto the straps | `runs/port_signoff_s6.rst` |
 | core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
-| core clock, top after detailed route, extracted (partition global-route views) | 1.176 ns, setup and hold met | 0 router violations in 31 min at 8 threads; setup -69.7 ps (TNS -0.74 ns), hold -10.1 ps SS and -22.2 ps FF; ECO stops with GRT-0703 | `runs/top_grt_s5.rst` |
-| top port registers, spread about the mean of all registers | within 30 ps | after global route 99 of 892 beyond 30 ps at SS (-26.4 to +39.7 ps) and 10 at FF; 4 and 1 at the start of global route | `runs/top_grt_s5.rst` |
+| core clock, top after detailed route, extracted (partition global-route views) | 1.176 ns, setup and hold met | 0 router violations in 31 min at 8 threads; setup -69.7 ps (TNS -0.74 ns), hold -10.1 ps SS and -22.2 ps FF | `runs/top_grt_s5.rst` |
+| core clock, top after ECO and second route, extracted (routed partition views) | 1.176 ns, setup and hold met | 0 router violations; setup -8.4 ps (TNS -18.7 ps, 8 endpoints), hold +2.7 ps SS and +0.2 ps FF; 54 pins over the 320 ps slew limit | `runs/top_eco_s6.rst` (baf8d34) |
+| top port registers, spread about the mean of all registers | within 30 ps | final, extracted: clk 83 of 892 beyond 30 ps at SS (-23.2 to +51.2 ps), none at FF; ring_clk none (-5.5 to +29.5 ps) | `runs/top_eco_s6.rst` |
 | grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s6_record) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s6_record) |
 | bench runs | every run passes, under 40 s together | 12 pass, 17.1 s of simulation (`--only bench`), 20.8 s in the full run port_s6 beside other runs | `signoff` bench (7153ecd) |
@@ -87,7 +97,10 @@ Open (each that signoff judges stands in `signoff/pending`):
 - Top setup: 8.4 ps short on eight endpoints after the ECO's full reroute, seven
   of them lane counts to slot clock-gate enables, whose gates are clocked about
   200 ps before the registers. A second ECO round was not run.
-TOP_SIGNOFF_OPEN
+- Top slew: 54 pins over 320 ps after the second route (worst 455.7 ps); the ECO
+  stage does not run `repair_design`.
+- Top port registers: 83 of 892 beyond 30 ps of the mean at SS (-23.2 to +51.2 ps),
+  none at FF.
 - The top's mutant run needs more memory than the machine has: under a 30 GB
   limit both of its proof steps failed while mapping the partitions' memories.
 - The `backlog_burst` bench run passes on the frozen RTL with no slack: its bursts
