@@ -21,7 +21,8 @@ the GDS of the run `runs/port_route_s5.rst`.
 The top's GDS on M2 to M9 (`runs/top_eco_s6.rst`, drawn by
 `scripts/gds_picture.py`): the eight partitions in two rows of four with the
 channels between them, the 40 um strip of top logic along the south edge, and the
-top's M7 wiring over the partitions. The M6 and M7 grid runs across the whole die.
+top's M7 wiring over the partitions. The supply straps on M7 to M9 run across the
+whole die.
 
 **Status: not signed off.** The RTL is frozen at 8ffc220 (the specification,
 RTL freeze). The partition has been built on it from a clean `build/` to GDS,
