@@ -68,7 +68,7 @@ check-targets:
 	mkdir -p $(CHECKS_OUT)/logs
 	$(CHECKS_SCRIPT)/targets.sh $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECKS_OUT)/targets \
 	  $(RELEASE_PORT) $(RELEASE_TOP) 2>&1 | tee $(CHECKS_OUT)/logs/targets.log
-	grep -q '^TARGETS PASS' $(CHECKS_OUT)/logs/targets.log
+	test "$$(grep '^TARGETS' $(CHECKS_OUT)/logs/targets.log | tail -1)" = "TARGETS PASS"
 
 # Every check, each run to its end
 CHECKS := check-scan-port check-scan-sch check-xprop check-flat check-targets

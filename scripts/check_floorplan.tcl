@@ -214,14 +214,17 @@ foreach net_name {VDD VSS} {
 }
 
 # Signal wires, once routed
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer} {
+      fail "net [$net getName] is routed on [$layer getName]"
       break
     }
   }
