@@ -48,6 +48,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization
+# Filler and decap cells, which the fill stage adds after routing, don't count.
 set cell_area 0
 set macros {}
 foreach inst [$block getInsts] {
@@ -55,6 +56,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     lappend macros $inst
+  }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
   }
   set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
 }

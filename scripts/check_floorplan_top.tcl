@@ -90,6 +90,7 @@ set strip [expr {$strip_top - [um [$core yMin]]}]
 result [expr {$strip >= 38.0 && $strip <= 42.0}] strip [format "%.1f um of top strip under the lower row, 40 planned" $strip]
 
 # Utilization of the area outside the partitions
+# Filler cells from the fill stage don't count.
 set partition_area 0.0
 foreach inst [dict values $partitions] {
   lassign [box $inst] x0 y0 x1 y1
@@ -100,7 +101,9 @@ set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
   if {![$inst isPlaced]} {
     incr unplaced
   }
