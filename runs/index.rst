@@ -193,3 +193,12 @@ Runs
      - 0
      - 0 router violations, 0 DRC
      - 78,020 cells, 10,300 cells and taps, 1,685 macros, 20,241 core
+   * - ``top_eco_s6``
+     - top (routed partition views of ``port_eco_s6``)
+     - ECO, second detailed route, fill, final views, GDS, first full sign-off run
+     - -8.4 (extracted)
+     - -0.019
+     - +2.7 (SS), +0.2 (FF)
+     - 0
+     - 0 router violations
+     - 57,501 cells, 9,137 um2, die 222,984

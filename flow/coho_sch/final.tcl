@@ -12,7 +12,8 @@ set final [file rootname $::env(STAGE_OUT)]
 # Database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_def $final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $final.v
 write_stage $::env(STAGE_OUT)
 
 # Parasitics

@@ -14,6 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode drives every flop reset straight from rst_n and ring_rst_n
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released for the whole shift. Left free,
+# ring_rst_n was timed on ring_clk into the core domain's flops through the
+# test-mode reset path (hold -256 ps, removal -377 ps at SS).
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # On-chip variation
 # The partition views are written per corner, so no instance here needs the typical-only margin.

@@ -33,8 +33,12 @@ top has been placed, clocked, routed, repaired by ECO against the routed
 partition views and routed again, filled and streamed to GDS. Extracted, it
 misses setup by 8.4 ps on eight endpoints (slot clock-gate enables), meets
 hold by 0.2 ps at FF, with 54 pins over the slew limit (`runs/top_eco_s6.rst`).
-The top's first full `signoff` run was started on this database; its verdict is
-not in this revision.
+The top's first full `signoff` run (`runs/top_signoff_s6.rst`) passes IR drop
+against the bumps (1.41% against 1.7%), lvs, equiv, rtl, bench, gatesim, coverage,
+power, crossings and the layout checks it had finished, and fails slack (the
+setup miss, and a reset path in scan shift whose constraint is now fixed) and
+electrical (slew, and 43 unbuffered ports). Its mutant proofs outgrow the machine
+(a `tool:` row).
 
 ## Targets and results
 
@@ -49,9 +53,12 @@ route and of d1ed3d4 for the ECO rounds.
 | partition port registers, spread about their mean insertion | within 30 ps | -10.5 to +23.7 ps at SS (mean 302.1 ps), -9.3 to +16.5 ps at FF, extracted; `signoff` port skew 21.1 ps at SS | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` |
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after each ECO round; `signoff` drc, routing, lvs pass | `runs/port_signoff_s6.rst` |
 | partition static IR drop | at most 0.8% | 0.804% VDD, 0.763% VSS (5.63 mV at flow bank 0's register file); 0.907% before the macro clock buffers moved onto the straps | `runs/port_signoff_s6.rst` |
+| top static IR drop, fed at the bumps | at most 1.7% | VDD 1.184%, VSS 1.408%, at the root clock buffers beside the clock pin | `runs/top_signoff_s6.rst` |
+| IR drop of both levels together | at most 2.5% | 2.17% on VSS (0.763% + 1.408%) and 1.99% on VDD (0.804% + 1.184%), added by hand; the own check needs the `make signoff` reports | `runs/top_signoff_s6.rst` |
 | core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
 | core clock, top after detailed route, extracted (partition global-route views) | 1.176 ns, setup and hold met | 0 router violations in 31 min at 8 threads; setup -69.7 ps (TNS -0.74 ns), hold -10.1 ps SS and -22.2 ps FF | `runs/top_grt_s5.rst` |
 | core clock, top after ECO and second route, extracted (routed partition views) | 1.176 ns, setup and hold met | 0 router violations; setup -8.4 ps (TNS -18.7 ps, 8 endpoints), hold +2.7 ps SS and +0.2 ps FF; 54 pins over the 320 ps slew limit | `runs/top_eco_s6.rst` (baf8d34) |
+| flat timing across the hierarchy, final netlists and SPEF | setup and hold met in both modes at SS and FF | func SS setup -15.5 ps, func FF hold -7.6 ps, scan_shift SS hold -377 ps (reset path) | `make check-flat`, `runs/top_signoff_s6.rst` |
 | top port registers, spread about the mean of all registers | within 30 ps | final, extracted: clk 83 of 892 beyond 30 ps at SS (-23.2 to +51.2 ps), none at FF; ring_clk none (-5.5 to +29.5 ps) | `runs/top_eco_s6.rst` |
 | grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s6_record) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s6_record) |
@@ -89,7 +96,11 @@ Closed:
   passes 26 checks, mutants among them (27 of 30 with the `backlog_burst` run), and
   leaves IR drop open.
 - Scan: 76 chains at the top ports (12 of the top, 8 per partition), stitched by
-  location, no chain on two clocks; the partition's chains shift as traced.
+  location, no chain on two clocks. On the final databases of this revision
+  `make check-scan-port` and `make check-scan-sch` shift through every chain as
+  traced (longest 957 and 1,148 flops).
+- The top through ECO, fill, final views and GDS (`make top-final`), and static IR
+  drop of the top against its bumps within 1.7%.
 
 Open (each that signoff judges stands in `signoff/pending`):
 - Partition static IR drop 0.804% against 0.8%, at flow bank 0's register file,
@@ -110,9 +121,17 @@ Open (each that signoff judges stands in `signoff/pending`):
 - The ECO stages take each round's detailed route over the whole die: 25 to 36
   minutes per partition round at 12 threads however few nets changed, and the
   top's ECO routes every net again (about 30 minutes at 8 threads).
-- `make signoff` has not run end to end from a clean checkout (about 8 hours on
-  this machine); flat timing, the top's scan shift and the targets check were not
-  run on the final databases of this revision.
+- Top scan shift: hold -256 ps and removal -377 ps from `ring_rst_n` into the core
+  domain through the test-mode reset path. The scan-shift constraints now hold both
+  resets released; not timed again.
+- Flat timing (`make check-flat` on both final netlists and SPEF): func SS setup
+  -15.5 ps, func FF hold -7.6 ps at the partitions' input registers, where the top
+  alone read +0.2 ps; the top ECO's 5 ps hold margin is too small at the partition
+  pins.
+- The top's `signoff` run had not finished routing, drc and the constraint checks
+  when this revision was written, and `make signoff` has not run end to end from a
+  clean checkout (about 8 hours on this machine). The total IR drop of both levels
+  (1.99% on VDD and 2.17% on VSS against 2.5%, added by hand) waits for that run's reports.
 - CI takes about an hour on 4 cores with the partition mutants, over the 20 minutes
   it aims at.
 
