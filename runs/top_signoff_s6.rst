@@ -13,8 +13,8 @@ beside them.
 Verdicts
 --------
 
-The run's checks as they ended (the run was still in routing, drc and the
-constraint checks when this record was written; see the end of this record):
+It took 61 minutes and ended in SIGNOFF FAIL: 23 passed; failed: slack,
+clocks, electrical, exceptions; open: mutants. It wrote ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +40,18 @@ constraint checks when this record was written; see the end of this record):
    * - slack
      - fail
      - functional setup -8.4 ps at SS on 8 endpoints (slot clock-gate enables); in scan_shift, hold -256 ps and removal -377 ps from ``ring_rst_n`` into the core domain
+   * - drc, routing, goals
+     - pass
+     - 0 DRC violations on the sampled windows, every net routed
+   * - clocks
+     - fail
+     - clock slew 185.8 ps at TT against 60 on 29 of 12,745 clock pins (grant skid ``collect_data`` registers of port 7); cause not traced
+   * - exceptions
+     - fail
+     - 8 of 30 exceptions match no path in any mode, all in the scan-shift constraints' handshake section. The check read those constraints after the released-reset case analysis had been added to them during the run (its line numbers are the edited file's); whether that or scan_en removes the paths was not traced
+   * - levels
+     - n/a
+     - "no macro is a hardened block with a gds and no netlist"
    * - electrical
      - fail
      - 54 pins over the 320 ps slew limit at SS (worst 455.7 ps); 43 ports meet logic with no buffer between (gnt_ready, scan_in and others)
@@ -66,7 +78,7 @@ Own checks on the same databases
    * - ``make check-flat`` (partition and top final netlists and SPEF, all eight copies)
      - func SS setup -15.5 ps (TNS -61.8 ps), func FF hold -7.6 ps (TNS -222.8 ps) at the partitions' pin registers ``enq_data_pin``, scan_shift SS hold -377.0 ps (the reset path above)
    * - ``make check-targets``
-     - first run: the partition's floorplan check stopped on the routed database, and the floorplan checks counted fill cells toward utilization (96.9% and 81.5%); both fixed (59.2% and 17.7%). The total IR drop needs the ``make signoff`` reports and was not judged
+     - first run: both floorplan checks stopped on the routed databases (a wire method missing in Tcl), they counted fill cells toward utilization (96.9% and 81.5%), and the make rule passed on per-level PASS lines; all three fixed. Second run, with this run's and ``port_s6_record``'s reports: TARGETS FAIL on ir_total only, which refuses a partition run whose ir ended open; every floorplan, scan-chain, pin and SLVT target passes (utilization 59.2% and 17.7%)
 
 Flat timing reads hold 7.6 ps short at the partitions' input registers where
 the top alone, on the partitions' Liberty, read +0.2 ps. The top's ECO repairs
@@ -75,6 +87,6 @@ hold with a 5 ps margin, which is not enough at the partition pins.
 Not run
 -------
 
-``make signoff`` from a clean checkout, and the check of both levels' IR drop
-together (by hand from the two runs' reports, 0.804% + 1.184% = 1.99% on VDD
+``make signoff`` from a clean checkout. The own check of both levels' IR drop
+together refuses while the partition's ir is open; added (by hand from the two runs' reports, 0.804% + 1.184% = 1.99% on VDD
 and 0.763% + 1.408% = 2.17% on VSS, against 2.5%).

@@ -395,13 +395,17 @@ set text [read $settings]
 close $settings
 set layers_ok [regexp -line {^set_routing_layers -signal M2-M7 -clock M4-M7$} $text]
 set upper_signal 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in {M8 M9}} {
       incr upper_signal
+      break
     }
   }
 }

@@ -33,12 +33,13 @@ top has been placed, clocked, routed, repaired by ECO against the routed
 partition views and routed again, filled and streamed to GDS. Extracted, it
 misses setup by 8.4 ps on eight endpoints (slot clock-gate enables), meets
 hold by 0.2 ps at FF, with 54 pins over the slew limit (`runs/top_eco_s6.rst`).
-The top's first full `signoff` run (`runs/top_signoff_s6.rst`) passes IR drop
-against the bumps (1.41% against 1.7%), lvs, equiv, rtl, bench, gatesim, coverage,
-power, crossings and the layout checks it had finished, and fails slack (the
-setup miss, and a reset path in scan shift whose constraint is now fixed) and
-electrical (slew, and 43 unbuffered ports). Its mutant proofs outgrow the machine
-(a `tool:` row).
+The top's first full `signoff` run (`runs/top_signoff_s6.rst`, 61 minutes)
+ends in SIGNOFF FAIL: 23 checks pass, IR drop against the bumps (1.41% against
+1.7%), drc, lvs, routing, equiv, rtl, bench, gatesim and coverage among them;
+slack (the setup miss, and a reset path in scan shift whose constraint is now
+changed), clocks (clock slew on 29 pins), electrical (slew, and 43 unbuffered
+ports) and exceptions (8 scan-shift exceptions matching no path) fail. Its
+mutant proofs outgrow the machine (a `tool:` row).
 
 ## Targets and results
 
@@ -128,10 +129,15 @@ Open (each that signoff judges stands in `signoff/pending`):
   -15.5 ps, func FF hold -7.6 ps at the partitions' input registers, where the top
   alone read +0.2 ps; the top ECO's 5 ps hold margin is too small at the partition
   pins.
-- The top's `signoff` run had not finished routing, drc and the constraint checks
-  when this revision was written, and `make signoff` has not run end to end from a
-  clean checkout (about 8 hours on this machine). The total IR drop of both levels
-  (1.99% on VDD and 2.17% on VSS against 2.5%, added by hand) waits for that run's reports.
+- Top clock slew: 185.8 ps at TT against 60 ps on 29 clock pins of port 7's grant
+  skid after the second route; cause not traced.
+- Top exceptions: 8 of the scan-shift constraints' handshake exceptions match no
+  path; not traced (the check read the constraints after the reset change).
+- `make signoff` has not run end to end from a clean checkout (about 8 hours on
+  this machine). `make check-targets` on this revision's reports passes every
+  floorplan, scan, pin and SLVT target and fails only the total IR drop, which it
+  refuses to judge while the partition's ir is open (by hand 1.99% on VDD and
+  2.17% on VSS against 2.5%).
 - CI takes about an hour on 4 cores with the partition mutants, over the 20 minutes
   it aims at.
 
