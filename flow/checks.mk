@@ -122,18 +122,30 @@ checks-cases:
 
 # Sign-off from a clean checkout
 # Both levels are rebuilt to GDS by their own flows (ECOs included), signed
-# off, and held to the checks above. Every step runs, and any miss fails.
+# off, and held to the checks above. Every step runs, and any miss fails. The
+# partition's sign-off runs beside the top's flow. Each sign-off process gets
+# an address-space limit, since the top's mutant proofs outgrow the machine and
+# would take the other runs down with them.
+SIGNOFF_MEMORY_KB ?= 33554432
+
+define release_signoff
+	(cd $(CHECKS_ROOT) && ulimit -v $(SIGNOFF_MEMORY_KB) && signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) \
+	  --out build/signoff/release_$(1) > build/signoff/release_$(1).log 2>&1)
+endef
+
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	for step in port-final top-final; do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) $$step || failed="$$failed $$step"; \
-	done; \
+	@failed=""; mkdir -p $(CHECKS_ROOT)/build/signoff; \
+	echo "=== port-final"; \
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-final || failed="$$failed port-final"; \
+	echo "=== signoff coho_port, beside top-final"; \
+	$(call release_signoff,coho_port) & port_run=$$!; \
+	echo "=== top-final"; \
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) top-final || failed="$$failed top-final"; \
+	wait $$port_run; \
+	echo "=== signoff coho_sch"; \
+	$(call release_signoff,coho_sch); \
 	for level in coho_port coho_sch; do \
-	  echo "=== signoff $$level"; \
-	  (cd $(CHECKS_ROOT) && signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/release_$$level \
-	    > build/signoff/release_$$level.log 2>&1); \
 	  tail -1 $(CHECKS_ROOT)/build/signoff/release_$$level.log; \
 	  tail -1 $(CHECKS_ROOT)/build/signoff/release_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \
 	done; \

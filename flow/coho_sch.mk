@@ -103,7 +103,7 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl
 
 # The ECO reads the partition views afresh, so a routed view that arrives after
 # the placed one is taken up from here on.
-$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl \
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl \
 	$(COHO_ROOT)/flow/common/eco_route.tcl
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
 	$(call top_stage,eco,1,ss ff)

@@ -51,6 +51,22 @@ proc core_strap_columns {block} {
   return $columns
 }
 
+# Nearest core strap column spanning the point, as {x distance} in DBU, or {}
+proc nearest_strap {columns cx cy} {
+  set best {}
+  foreach column $columns {
+    lassign $column x y0 y1
+    if {$cy < $y0 || $cy > $y1} {
+      continue
+    }
+    set distance [expr {abs($x - $cx)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $x $distance]
+    }
+  }
+  return $best
+}
+
 # Moves the buffers and returns the names of the cells that the legalizer may
 # shift: the moved buffers and their neighbours in the same row.
 proc move_buffers_onto_straps {block} {
@@ -67,20 +83,11 @@ proc move_buffers_onto_straps {block} {
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach column $columns {
-      lassign $column x y0 y1
-      if {$cy < $y0 || $cy > $y1} {
-        continue
-      }
-      if {$best eq "" || abs($x - $cx) < abs($best - $cx)} {
-        set best $x
-      }
-    }
-    if {$best eq ""} {
+    set nearest [nearest_strap $columns $cx $cy]
+    if {$nearest eq ""} {
       error "strap_buffers: no core strap spans [$inst getName]"
     }
-    set distance [expr {abs($best - $cx)}]
+    lassign $nearest best distance
     if {$distance <= $reach} {
       puts [format "strap_buffers: %s %.2f um from a strap, stays" [$inst getName] [expr {$distance / double($dbu)}]]
       continue
@@ -118,14 +125,11 @@ proc report_strap_distances {block} {
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach column $columns {
-      lassign $column x y0 y1
-      if {$cy >= $y0 && $cy <= $y1 && ($best eq "" || abs($x - $cx) < $best)} {
-        set best [expr {abs($x - $cx)}]
-      }
+    set nearest [nearest_strap $columns $cx $cy]
+    if {$nearest eq ""} {
+      error "strap_buffers: no core strap spans [$inst getName]"
     }
-    set worst [expr {max($worst, $best / double($dbu))}]
+    set worst [expr {max($worst, [lindex $nearest 1] / double($dbu))}]
   }
   puts [format "strap_buffers: farthest macro clock buffer %.2f um from a core strap" $worst]
   return $worst

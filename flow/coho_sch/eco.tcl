@@ -13,6 +13,7 @@ source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
 source $::env(COHO_ROOT)/flow/common/eco_route.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/eco_repairs.tcl
 read_built_stage $::env(STAGE_IN) spef
 leave_out_placed_view_paths
 set block [ord::get_db_block]
@@ -28,16 +29,9 @@ report_slack_by_corner "route"
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_hold_before.rpt
 
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set register_pins [clock_register_pins]
 set difference [partition_clock_difference $register_pins eco]
 set balanced [expr {[placed_partition_view] || abs($difference) < 11.0}]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $balanced} {
-  puts "eco: setup and hold met, nothing to repair"
-  write_stage $::env(STAGE_OUT)
-  exit
-}
 
 # Placement before the repair
 set before {}
@@ -67,24 +61,43 @@ if {!$balanced} {
   puts "eco: $stages delay stages at the $side' root"
 }
 
-# Repairs
+# Ports, clock slew and slew
+buffer_bare_ports
+repair_clock_slew 60.0
+repair_design
+
+# Timing repairs
 # Buffer removal merges two nets' routes, and the incremental router finds no
 # segment at the merged pin in routes read back from the routed database
-# (GRT-0703), so the setup repair only adds and resizes.
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# (GRT-0703), so the setup repair only adds and resizes. The reroute after the
+# repairs cost 8 ps of setup, hence the setup margin. Flat timing read hold at
+# the partitions' input registers 8 ps worse than the partitions' Liberty does,
+# so their hold checks are derated here by 10% (about 10 ps at FF).
+set_timing_derate -cell_check -early 1.1 [get_cells u_port*]
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # Only new and resized cells move
 set changed {}
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+    dict set changed_names $name 1
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+if {![llength $changed]} {
+  puts "eco: nothing to repair"
+  write_stage $::env(STAGE_OUT)
+  exit
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 detailed_placement
 foreach inst [$block getInsts] {
