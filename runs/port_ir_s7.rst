@@ -43,11 +43,6 @@ as it was.
      - none
      - 1.75%
      - 0.59%
-   * - k
-     - 0.12, 2.7, 1.0
-     - 0.288, pitch 1.35
-     - 0.78% (5.43 mV)
-     - 0.75% (5.26 mV)
    * - n
      - 0.12, 1.35, 0.325
      - none
@@ -58,20 +53,42 @@ as it was.
      - none
      - 1.71% (flow bank 1)
      - 0.59%
+   * - u
+     - two sets at 2.7, offsets 1.0 and 1.9
+     - none
+     - 1.68% (flow bank 3)
+     - 0.59%
+   * - v
+     - two sets at 2.7, offsets 1.0 and 1.6
+     - none
+     - 0.53%
+     - 0.59%
+   * - w
+     - two sets at 2.7, offsets 1.0 and 2.05
+     - none
+     - 0.51%
+     - 0.59%
 
 Straps of 0.216 um at 2.7 and 1.62 um (trials c and d) read 1.78% and
-1.58% on VDD; pitches of 1.8 and 2.16 um read 3.39% and 2.81%. Eighteen trials
-were run; the table keeps the ones that decided.
+1.58% on VDD; pitches of 1.8 and 2.16 um read 3.39% and 2.81%. Twenty-one
+trials were run; the table keeps the ones that decided. Trials with M6
+straps over the macros are left out: their copies kept the old grid's M6
+supply pins, which joined the macro grid to the core grid, and in a real
+build pdngen cut the core's M6 straps at the macros and left the register
+files unconnected on VDD (PSM-0039).
 
 Closer M5 straps lower the drop of most register files from about 5 mV to
-about 3 mV, but in every trial at 1.35 um one macro, mostly flow bank 1,
-read 11 to 19 mV on one net. Trial b holds every shape of trial a and more
-(checked by counting the shapes and vias of both nets over bank 1 and its
-neighbours), yet bank 1 read 11.40 mV on VSS against 5.2 mV in trial a. A
-grid that only gains metal cannot drop more, so the solver's reading of a
+about 3 mV, but at an even 1.35 um one macro, mostly flow bank 1, read 11
+to 19 mV on one net in every trial. Trial b holds every shape of trial a and
+more (checked by counting the shapes and vias of both nets over bank 1 and
+its neighbours), yet bank 1 read 11.40 mV on VSS against 5.2 mV in trial a.
+A grid that only gains metal cannot drop more, so the solver's reading of a
 register file depends on where the straps fall over it, not only on how many
 there are. We did not find out how it attaches the macro's current.
 
-The flow therefore keeps the routed M5 straps and adds M6 straps 1.35 um
-apart over the macros (trial k), which gains metal without moving any strap.
-It leaves 0.02% of margin on the trial database; the new route decides.
+The flow keeps the routed M5 straps and adds a second set 1.05 um to their
+right (trial w). Every register file then reads 2.6 to 3.6 mV on both nets,
+and the worst point 0.59% on VSS. The macros stand where they stood in the
+trials, since the floorplan fixes them, but trial u shows how sharply the
+reading depends on the strap positions, so the new route's sign-off run
+decides.

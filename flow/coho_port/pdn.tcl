@@ -22,16 +22,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grid
-# The register files bring VDD and VSS out as M4 bars across their width, and
-# M5 straps 2.7 um apart over each macro tie every bar into the grid. M6 straps
-# 1.35 um apart over the macros take the current on from the M5 straps. Closer
-# M5 straps lowered most macros' drop in trials, but the solver then read one
-# flow bank higher than before, although the grid only gained metal there
-# (runs/port_ir_s7.rst).
+# The register files bring VDD and VSS out as M4 bars across their width. Two
+# sets of M5 straps over each macro tie every bar into the grid, 1.05 um apart
+# in each 2.7 um period. Evenly spaced straps at 1.35 um made the solver read
+# one macro two to four times higher on one net, although the grid only gained
+# metal there (runs/port_ir_s7.rst).
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid macro -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.05
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 

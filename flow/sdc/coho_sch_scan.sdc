@@ -14,9 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode drives every flop reset straight from rst_n and ring_rst_n
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds both resets released for the whole shift. Left free,
-# ring_rst_n was timed on ring_clk into the core domain's flops through the
-# test-mode reset path (hold -256 ps, removal -377 ps at SS).
+# The tester holds both resets released for the whole shift. In test mode they
+# reach every flop's reset directly, so left free, ring_rst_n would be timed on
+# ring_clk into the core domain's flops.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # On-chip variation
@@ -59,9 +59,10 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Ring and core handshake
-# The clocks stay asynchronous during shift. The same one-core-period bound as
-# in the functional mode covers the synchronizers and the held request and
-# read data, whose control crosses through the synchronizers.
+# The clocks stay asynchronous during shift, and these crossings are still
+# timed. The first stage of each synchronizer is a plain flop that keeps
+# capturing, and the library also checks a scan flop's D pin with no condition
+# on SE. Each crossing keeps the functional mode's bound of one core period.
 set request_sync [get_cells u_reg_bus.u_request_sync.stage1*]
 set ack_sync [get_cells u_ring_endpoint.u_ack_sync.stage1*]
 set request_fields [get_cells {u_ring_endpoint.request_write* u_ring_endpoint.request_address* u_ring_endpoint.request_data*}]
