@@ -67,10 +67,10 @@ define top_stage
 	cd $(TOP_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
 	  FLOW_SDC=$(or $(4),$(COHO_ROOT)/flow/sdc/coho_sch.sdc) FLOW_TEST_PINS_FREE=$(2) \
 	  FLOW_CORNERS="$(or $(3),ss)" PORT_VIEW_DIR=$(PORT_VIEW_DIR) \
-	  TOP_BUILD=$(TOP_BUILD) SPEF_DIR=$(TOP_BUILD)/eco_spef STAGE_IN=$< STAGE_OUT=$@ \
+	  TOP_BUILD=$(TOP_BUILD) SPEF_DIR=$(TOP_BUILD)/eco_spef STAGE_IN=$< STAGE_OUT=$@ $(5) \
 	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/$(1).tcl \
-	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	grep -E '^(floorplan|pdn|place|scan|wrote|WNS|TNS|cells|cts|grt|route|eco|final|port registers)' $(TOP_BUILD)/logs/$(1).log || true
+	  > $(TOP_BUILD)/logs/$(or $(6),$(1)).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(or $(6),$(1)).log; exit 1; }
+	grep -E '^(floorplan|pdn|place|scan|wrote|WNS|TNS|cells|cts|grt|route|eco|final|port registers)' $(TOP_BUILD)/logs/$(or $(6),$(1)).log || true
 endef
 
 TOP_SETUP := $(COHO_ROOT)/flow/sdc/coho_sch.sdc $(COHO_ROOT)/flow/common/setup.tcl $(TOP_FLOW)/port_views.tcl
@@ -102,11 +102,25 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl
 	$(call top_stage,route,1)
 
 # The ECO reads the partition views afresh, so a routed view that arrives after
-# the placed one is taken up from here on.
-$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl \
-	$(COHO_ROOT)/flow/common/eco_route.tcl
+# the placed one is taken up from here on. The first round adds the port
+# buffers and the clock-slew buffers, whose nets have no parasitics until they
+# are routed, so a second round repairs timing again on their extracted wires.
+# New buffers are timed without wires in a round, so the last round only
+# resizes cells (and adds hold buffers), which keeps every net's parasitics.
+TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/clock_balance.tcl \
+	$(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl $(COHO_ROOT)/flow/common/eco_route.tcl
+
+$(TOP_BUILD)/7_3_1_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_ECO_SCRIPTS)
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
-	$(call top_stage,eco,1,ss ff)
+	$(call top_stage,eco,1,ss ff,,ECO_ROUND=1,eco_1)
+
+$(TOP_BUILD)/7_3_2_eco.odb: $(TOP_BUILD)/7_3_1_eco.odb $(TOP_ECO_SCRIPTS)
+	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
+	$(call top_stage,eco,1,ss ff,,ECO_ROUND=2,eco_2)
+
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_3_2_eco.odb $(TOP_ECO_SCRIPTS)
+	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
+	$(call top_stage,eco,1,ss ff,,ECO_ROUND=3,eco_3)
 
 $(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl
 	$(call top_stage,fill,1)

@@ -18,6 +18,7 @@ read_built_stage $::env(STAGE_IN) spef
 leave_out_placed_view_paths
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
+set round $::env(ECO_ROUND)
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
 top_global_route_layers
@@ -25,9 +26,9 @@ top_global_route_layers
 # Extracted timing
 # The SPEF comes from a session of its own, since extraction in this one
 # leaves the routed nets unusable to the detailed router.
-report_slack_by_corner "route"
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_setup_before.rpt
-report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_hold_before.rpt
+report_slack_by_corner "eco $round before"
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco${round}_setup_before.rpt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco${round}_hold_before.rpt
 
 set register_pins [clock_register_pins]
 set difference [partition_clock_difference $register_pins eco]
@@ -62,9 +63,20 @@ if {!$balanced} {
 }
 
 # Ports, clock slew and slew
+# Every leaf of the small ring_clk tree gets its buffers, so that its port
+# registers keep their place about the mean.
 buffer_bare_ports
-repair_clock_slew 60.0
-repair_design
+set ring_leaves [lmap net [$block getNets] {
+  expr {[$net getSigType] eq "CLOCK" && [string match *leaf_ring_clk [$net getName]] ? [$net getName] : [continue]}
+}]
+if {$round == 1} {
+  repair_clock_slew 60.0 $ring_leaves
+} elseif {$round == 2} {
+  repair_clock_slew 60.0
+}
+if {$round < 3} {
+  repair_design
+}
 
 # Timing repairs
 # Buffer removal merges two nets' routes, and the incremental router finds no
@@ -74,7 +86,11 @@ repair_design
 # the partitions' input registers 8 ps worse than the partitions' Liberty does,
 # so their hold checks are derated here by 10% (about 10 ps at FF).
 set_timing_derate -cell_check -early 1.1 [get_cells u_port*]
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+if {$round < 3} {
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # Only new and resized cells move
@@ -112,31 +128,31 @@ foreach inst [$block getInsts] {
 # against the wires that it kept. So every signal wire goes, the incremental
 # global route gives the new and changed cells' nets their guides, and the
 # other nets keep theirs.
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco${round}_congestion.rpt
 set destroyed [destroy_net_wires [$block getNets]]
 puts "eco: [llength $changed] new or resized cells, all $destroyed routed nets routed again from their guides"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-eco_detailed_route $block $::env(TOP_BUILD)/logs/eco.log \
-  -output_drc $reports/eco_drc.rpt \
+eco_detailed_route $block $::env(TOP_BUILD)/logs/eco_$round.log \
+  -output_drc $reports/eco${round}_drc.rpt \
   -verbose 1
-set drc [open $reports/eco_drc.rpt]
+set drc [open $reports/eco${round}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc
 if {$violations > 0} {
   error "eco: $violations routing violations left"
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/eco${round}_antennas.rpt
 
 global_connect
 write_stage $::env(STAGE_OUT)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/eco_after.spef
+write_spef $::env(TOP_BUILD)/eco${round}_after.spef
 foreach corner $::flow_corners {
-  read_spef -corner $corner $::env(TOP_BUILD)/eco_after.spef
+  read_spef -corner $corner $::env(TOP_BUILD)/eco${round}_after.spef
 }
-report_slack_by_corner "eco"
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_hold.rpt
+report_slack_by_corner "eco $round"
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco${round}_setup.rpt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco${round}_hold.rpt

@@ -52,8 +52,9 @@ proc buffer_bare_ports {} {
 # The tree builder's long-wire repair left buffers up to 160 um from the gated
 # clocks that they drive, one ring_clk leaf spans 185 um of the south edge, and
 # the port trees' delay chains end in a BUFx2 with up to 22 registers. A clock
-# net whose sinks see more than the given slew at SS gets a driver one size up
-# where its sinks are near, and otherwise a buffer at each group of sinks.
+# net whose sinks see more than the given slew at SS gets a driver two sizes up
+# where its sinks are near, and otherwise a buffer at each group of sinks. The
+# nets named in every_net get their group buffers whatever their slew.
 # Sinks are registers, clock gates and partitions; the tree's own buffers are left
 # to the tree.
 proc clock_sink_slew {net} {
@@ -91,7 +92,7 @@ proc sink_groups {iterms reach} {
   return $groups
 }
 
-proc repair_clock_slew {limit} {
+proc repair_clock_slew {limit {every_net {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set reach [expr {round(25.0 * $dbu)}]
@@ -104,7 +105,8 @@ proc repair_clock_slew {limit} {
     set sta_net [get_nets -quiet [$net getName]]
     if {![llength $sta_net]} continue
     set slew [clock_sink_slew $sta_net]
-    if {$slew <= $limit} continue
+    set forced [expr {[lsearch -exact $every_net [$net getName]] >= 0}]
+    if {$slew <= $limit && !$forced} continue
     set driver ""
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -129,7 +131,7 @@ proc repair_clock_slew {limit} {
       }
     }
     set size [lsearch -exact $sizes $master]
-    if {!$far && $size >= 0 && $size < [llength $sizes] - 1} {
+    if {!$forced && !$far && $size >= 0 && $size < [llength $sizes] - 1} {
       replace_cell [get_cells [$driver_inst getName]] [lindex $sizes [expr {min($size + 2, [llength $sizes] - 1)}]]
       puts [format "eco: clock net %s %.1f ps, driver %s resized" [$net getName] $slew [$driver_inst getName]]
       incr resized
@@ -148,15 +150,6 @@ proc repair_clock_slew {limit} {
       insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins -location [list $x $y] \
         -buffer_name clkslew_$index -net_name clkslew_net_$index
       incr inserted
-
-      # A repeater halfway along a run of over 80 um
-      set run [expr {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu))}]
-      if {$run > 80.0} {
-        set middle [list [expr {($x + $driver_x / double($dbu)) / 2}] [expr {($y + $driver_y / double($dbu)) / 2}]]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $sta_net -load_pins [get_pins clkslew_$index/A] \
-          -location $middle -buffer_name clkslew_${index}_repeater -net_name clkslew_net_${index}_repeater
-        incr inserted
-      }
       incr index
     }
     puts [format "eco: clock net %s %.1f ps, %d sinks, buffers at their groups" [$net getName] $slew [llength $sinks]]
