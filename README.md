@@ -41,6 +41,18 @@ changed), clocks (clock slew on 29 pins), electrical (slew, and 43 unbuffered
 ports) and exceptions (8 scan-shift exceptions matching no path) fail. Its
 mutant proofs outgrow the machine (a `tool:` row).
 
+Since then (commits 388277d to this one): the partition's macro grid has a
+second set of M5 straps over the register files, chosen from IR trials on the
+routed database (`runs/port_ir_s7.rst`); the top's ECO runs in three rounds
+that buffer the bare ports, repair clock slew and slew, and keep setup and
+partition-hold margins (`runs/top_eco_s7.rst`); the scan-shift constraints
+time clean (hold +2.7 ps at SS, +0.7 ps at FF, every exception matching
+paths, in a `--only` timing run on the `top_s6` database). A first
+`make signoff` from a clean clone stopped in the partition's first ECO round,
+killed for memory beside a top ECO run (`runs/signoff_clean_s7.rst`). None of
+this has a full `signoff` verdict yet; the figures in the status above and in
+the table are still those of `port_s6_record` and `top_s6`.
+
 ## Targets and results
 
 Each row names its run and the commit of the RTL and flow it was made from.
@@ -104,16 +116,26 @@ Closed:
   drop of the top against its bumps within 1.7%.
 
 Open (each that signoff judges stands in `signoff/pending`):
-- Partition static IR drop 0.804% against 0.8%, at flow bank 0's register file,
-  which draws through macro-grid M5 straps 2.7 um apart. Wider or denser straps
-  there need a new partition route, which was not run in this revision.
-- Top setup: 8.4 ps short on eight endpoints after the ECO's full reroute, seven
-  of them lane counts to slot clock-gate enables, whose gates are clocked about
-  200 ps before the registers. A second ECO round was not run.
-- Top slew: 54 pins over 320 ps after the second route (worst 455.7 ps); the ECO
-  stage does not run `repair_design`.
-- Top port registers: 83 of 892 beyond 30 ps of the mean at SS (-23.2 to +51.2 ps),
-  none at FF.
+- Partition static IR drop 0.804% against 0.8% in `port_s6_record`, at flow
+  bank 0's register file. The flow now draws a second set of macro-grid M5
+  straps (trial 0.51% and 0.59% on the routed database, `runs/port_ir_s7.rst`).
+  Read before its ECO rounds in the clean clone, the new partition dropped
+  0.735% on VDD and 0.814% on VSS at the macro clock buffer that the first
+  ECO round moves onto a strap; the full build has not reached sign-off.
+  The solver's reading of a register file depends on where the straps fall
+  over it, not only on how much metal there is (a strict superset of a grid
+  read 11.40 mV against 5.2 mV), which is listed as a weakness of the check.
+- Top setup: -8.4 ps in `top_s6`. The new ECO rounds (`runs/top_eco_s7.rst`)
+  leave one path at -64.1 ps after round 2, through two BUFx2 that
+  `repair_design` put on a long wire and timed without wires; the third,
+  sizing-only round was started at the end of this revision and is not
+  recorded. Hold after round 2: +7.4 ps at SS, +1.1 ps at FF.
+- Top slew and clock slew: after round 2 the own STA pass reads no register
+  clock pin over 60 ps at TT (185.8 ps before, from badly placed long-wire
+  buffers of the tree builder); `signoff` has not judged it.
+- Top port registers: 83 of 892 beyond 30 ps of the mean at SS in `top_s6`
+  (-23.2 to +51.2 ps), 63 after ECO round 2, none at FF; `ring_clk`'s output
+  registers reach +51.1 ps after round 2.
 - The top's mutant run needs more memory than the machine has: under a 30 GB
   limit both of its proof steps failed while mapping the partitions' memories.
 - The `backlog_burst` bench run passes on the frozen RTL with no slack: its bursts
@@ -122,22 +144,16 @@ Open (each that signoff judges stands in `signoff/pending`):
 - The ECO stages take each round's detailed route over the whole die: 25 to 36
   minutes per partition round at 12 threads however few nets changed, and the
   top's ECO routes every net again (about 30 minutes at 8 threads).
-- Top scan shift: hold -256 ps and removal -377 ps from `ring_rst_n` into the core
-  domain through the test-mode reset path. The scan-shift constraints now hold both
-  resets released; not timed again.
 - Flat timing (`make check-flat` on both final netlists and SPEF): func SS setup
   -15.5 ps, func FF hold -7.6 ps at the partitions' input registers, where the top
-  alone read +0.2 ps; the top ECO's 5 ps hold margin is too small at the partition
-  pins.
-- Top clock slew: 185.8 ps at TT against 60 ps on 29 clock pins of port 7's grant
-  skid after the second route; cause not traced.
-- Top exceptions: 8 of the scan-shift constraints' handshake exceptions match no
-  path; not traced (the check read the constraints after the reset change).
-- `make signoff` has not run end to end from a clean checkout (about 8 hours on
-  this machine). `make check-targets` on this revision's reports passes every
-  floorplan, scan, pin and SLVT target and fails only the total IR drop, which it
-  refuses to judge while the partition's ir is open (by hand 1.99% on VDD and
-  2.17% on VSS against 2.5%).
+  alone read +0.2 ps. The ECO now derates the partitions' hold checks by 10%;
+  flat timing has not been run on its result.
+- `make signoff` has not run end to end from a clean checkout. The first
+  attempt (`runs/signoff_clean_s7.rst`) stopped in the partition's ECO; the
+  whole run takes about 4 hours for the partition and 5 for the top, so it
+  must run alone and be resumed across working sessions. `make check-targets`
+  on `port_s6_record` and `top_s6` fails only the total IR drop (by hand 1.99%
+  on VDD and 2.17% on VSS against 2.5%).
 - CI takes about an hour on 4 cores with the partition mutants, over the 20 minutes
   it aims at.
 
