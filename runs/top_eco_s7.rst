@@ -76,6 +76,11 @@ it.
      - +7.4 / +1.1 ps
      - 63, 3 (ring out to +51.1 ps)
      - 58,023
+   * - round 3 (final views)
+     - +6.2 ps (TNS 0)
+     - +9.3 / +3.7 ps
+     - 68, 3 (ring out to +51.0 ps)
+     - 58,037
 
 Each round's detailed route ran from the global route's guides to 0
 violations (round 1: 32 min at 8 threads, 12.5 GB). Round 1 added 66 port
@@ -92,14 +97,28 @@ After round 2 no register clock pin sees over 60 ps at TT (an own STA pass
 over every register CLK pin with the round's extracted SPEF; ``signoff`` has
 not judged it yet).
 
+Round 3 resized 19 cells and added one delay stage at the registers' clock
+root, since the partitions' clock pins now stood 15.5 ps off the registers'
+mean (the stage's limit is 11 ps). Its route ended at 0 violations, and the
+final views read setup +6.2 ps and hold +3.7 ps at FF, with
+``make top-final`` done at 15:04 from commit 990be86.
+
 Open
 ----
 
-- The third round (sizing only) was started on round 2's database at the end
-  of this revision; its result is not recorded here, and no ``signoff`` run
-  has judged any of these databases.
-- Port registers of ``clk`` still spread -23.1 to +50.7 ps at SS (63 beyond
+- No full ``signoff`` run has judged the round-3 database. A timing-only run
+  (``signoff run signoff/coho_sch.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 12``,
+  out folder ``top_s7_timing``) passed every slack item in both modes at
+  every corner (its only fail is that the ``coho_sch:slack`` pending row is no
+  longer needed), passed corners and parasitics, and left electrical open:
+  the port buffers now pass, but 27 pins still exceed 320 ps at SS (worst
+  454.5 ps at ``_52120_/D``), which ``repair_design`` in the ECO did not
+  reach. Its clocks, sdc, constrained and exceptions results had not come in
+  when this was written.
+- Port registers of ``clk`` still spread -22.1 to +50.8 ps at SS (68 beyond
   30 ps), none beyond at FF; ``ring_clk``'s ``ring_out_data`` registers reach
-  +51.1 ps.
+  +51.0 ps.
 - Each round reroutes every signal net, which moves timing by up to tens of
   picoseconds against what the repair saw.
+- The partition views are still those of ``runs/port_eco_s6.rst``; the new
+  macro grid's partition has not been routed to its views.

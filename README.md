@@ -125,11 +125,14 @@ Open (each that signoff judges stands in `signoff/pending`):
   The solver's reading of a register file depends on where the straps fall
   over it, not only on how much metal there is (a strict superset of a grid
   read 11.40 mV against 5.2 mV), which is listed as a weakness of the check.
-- Top setup: -8.4 ps in `top_s6`. The new ECO rounds (`runs/top_eco_s7.rst`)
-  leave one path at -64.1 ps after round 2, through two BUFx2 that
-  `repair_design` put on a long wire and timed without wires; the third,
-  sizing-only round was started at the end of this revision and is not
-  recorded. Hold after round 2: +7.4 ps at SS, +1.1 ps at FF.
+- Top setup and hold: -8.4 ps in `top_s6`. The new ECO's third round
+  (`runs/top_eco_s7.rst`, commit 990be86) ends at setup +6.2 ps, hold +9.3 ps
+  at SS and +3.7 ps at FF, and a timing-only `signoff` run on it
+  (`top_s7_timing`) passes every slack item in both modes at every corner.
+  No full `signoff` run has judged it, and it still uses the old partition
+  views.
+- Top slew: 27 pins over 320 ps at SS in `top_s7_timing` (worst 454.5 ps);
+  every port now has its buffer.
 - Top slew and clock slew: after round 2 the own STA pass reads no register
   clock pin over 60 ps at TT (185.8 ps before, from badly placed long-wire
   buffers of the tree builder); `signoff` has not judged it.
