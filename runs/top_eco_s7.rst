@@ -113,8 +113,11 @@ Open
   longer needed), passed corners and parasitics, and left electrical open:
   the port buffers now pass, but 27 pins still exceed 320 ps at SS (worst
   454.5 ps at ``_52120_/D``), which ``repair_design`` in the ECO did not
-  reach. Its clocks, sdc, constrained and exceptions results had not come in
-  when this was written.
+  reach. Clocks (clock slew and the check's port skew among them), sdc,
+  constrained and exceptions passed; the clocks check failed only because
+  the ``coho_sch:clocks`` pending row is no longer needed. The run ended in
+  SIGNOFF FAIL on those two stale rows (36 minutes at 12 threads); both rows
+  are removed.
 - Port registers of ``clk`` still spread -22.1 to +50.8 ps at SS (68 beyond
   30 ps), none beyond at FF; ``ring_clk``'s ``ring_out_data`` registers reach
   +51.0 ps.

@@ -132,7 +132,8 @@ Open (each that signoff judges stands in `signoff/pending`):
   No full `signoff` run has judged it, and it still uses the old partition
   views.
 - Top slew: 27 pins over 320 ps at SS in `top_s7_timing` (worst 454.5 ps);
-  every port now has its buffer.
+  every port now has its buffer. The same run passes clocks, sdc,
+  constrained and exceptions.
 - Top slew and clock slew: after round 2 the own STA pass reads no register
   clock pin over 60 ps at TT (185.8 ps before, from badly placed long-wire
   buffers of the tree builder); `signoff` has not judged it.
