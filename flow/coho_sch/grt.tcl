@@ -11,6 +11,12 @@ leave_out_placed_view_paths
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 
+# Wall time of each step, since the stage is the longest of the top's flow
+set ::grt_start [clock seconds]
+proc elapsed {step} {
+  puts [format "grt time: %-28s %6d s" $step [expr {[clock seconds] - $::grt_start}]]
+}
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
 top_global_route_layers
 
@@ -71,15 +77,18 @@ delay_early_registers [clock_register_pins] [port_registers] ss 20.0 15.0
 global_connect
 detailed_placement
 estimate_parasitics -placement
+elapsed "placement balanced"
 report_port_latency $reports/grt_port_latency_balanced.txt
 
 # Route
 # Congestion is allowed here so that a failing run still leaves its map behind.
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+elapsed "global route"
 estimate_parasitics -global_routing
 report_slack_by_corner "grt before repair"
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/grt_before_repair.rpt
+elapsed "timing before repair"
 
 # Repair on the routed wires
 # Long nets across the strip (the virtual time and the register requests to
@@ -88,13 +97,17 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+elapsed "repair_design and reroute"
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 50
+elapsed "setup repair"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+elapsed "hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+elapsed "reroute"
 
 # Port registers and setup again on the new routes
 # After 886 hold buffers and their reroute, the lane-to-slot clock enables
@@ -113,13 +126,16 @@ delay_early_registers [clock_register_pins] [port_registers] ss 20.0 15.0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+elapsed "port chain and reroute"
 global_connect
 estimate_parasitics -global_routing
 report_port_latency $reports/grt_port_latency_routes.txt
 repair_timing -setup -skip_pin_swap -repair_tns 50
+elapsed "setup repair again"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
+elapsed "reroute"
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -128,6 +144,7 @@ report_port_latency $reports/grt_port_latency.txt
 puts [count_cells $block]
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/grt_setup.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/grt_hold.rpt
+elapsed "reports"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
 
 write_stage $::env(STAGE_OUT)
