@@ -125,3 +125,44 @@ Open
   picoseconds against what the repair saw.
 - The partition views are still those of ``runs/port_eco_s6.rst``; the new
   macro grid's partition has not been routed to its views.
+
+Signal slew after the third round
+---------------------------------
+
+The 27 pins of ``top_s7_timing`` were traced on the round-3 final database
+with its SS SPEF (an own STA session; the flow's ``final_electrical.rpt``
+lists the same pins and values as ``signoff``):
+
+- 19 are the outputs of INVx2, INVx3 and BUFx2 drivers of nets into the
+  partitions' pins (``port_enq_event[*]`` and repair buffers ``place10xxx``),
+  up to 180 um long: 320.6 to 399.9 ps at the driver's own pin.
+- ``net8395``: a BUFx5 along the south edge drives three loads 118 um away;
+  92.5 ps at the driver, 454.5 ps at ``_52120_/D`` (150.7 ps of wire delay).
+  The path still met setup by 43.4 ps.
+- ``clkbuf_partitions_clk``: the partitions' clock root, a BUFx12 at the
+  south edge driving the east and west buffers 345 um apart (367.5 and
+  326.2 ps at their inputs). The clocks check does not judge these pins,
+  since they are not register clock pins.
+- ``_42071_/Y``, an AO21x2 with seven loads (321.3 ps at a load).
+
+Cause: in the ECO session the nets have the SPEF's parasitics, and
+``repair_design`` times its own edits without wires (EST-0027, "no estimated
+parasitics"). Rounds 1 and 2 reported 41 and 23 slew violations and
+"repaired" them with 13 and 1 buffers; round 3 does not run it, and each
+round routes every net again.
+
+Fix (commit 803f0db): ``repair_wire_slew`` in ``flow/coho_sch/eco_repairs.tcl``
+takes every pin within 30 ps of its limit from ``report_check_types
+-max_slew -max_count 5000`` on the extracted wires. An INV or BUF driver gets
+the smallest size that brings it to three quarters of the limit; another
+driver gets a BUFx6f beside it; where only far loads are near the limit,
+each group of them gets a buffer half way to the driver (a BUFx12 on a clock
+net). Clock nets are repaired only in rounds 1 and 2, so that the partitions'
+clock can be balanced again in the next round.
+
+Trial (rounds 3 and 2 on ``7_3_2_eco.odb`` and its extracted SPEF, stopped
+before the detailed route, 4 threads): 66 nets in round 3 and 68 in round 2;
+38 and 39 drivers resized, 33 and 35 buffers inserted. Round 3's setup repair
+then found the same 4 endpoints as before the change. The slews after the
+route have not been measured: the clean ``make signoff`` run is the first
+to route them.
