@@ -123,7 +123,8 @@ checks-cases:
 # Sign-off from a clean checkout
 # Both levels are rebuilt to GDS by their own flows (ECOs included), signed
 # off, and held to the checks above. Every step runs, and any miss fails. The
-# partition's sign-off runs beside the top's flow. Each sign-off process gets
+# partition's sign-off runs beside the top's flow, which starts only once the
+# partition's flow has passed. Each sign-off process gets
 # an address-space limit, since the top's mutant proofs outgrow the machine and
 # would take the other runs down with them.
 SIGNOFF_MEMORY_KB ?= 33554432
@@ -138,11 +139,18 @@ signoff:
 	@failed=""; mkdir -p $(CHECKS_ROOT)/build/signoff; \
 	echo "=== port-final"; \
 	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-final || failed="$$failed port-final"; \
-	echo "=== signoff coho_port, beside top-final"; \
-	$(call release_signoff,coho_port) & port_run=$$!; \
-	echo "=== top-final"; \
-	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) top-final || failed="$$failed top-final"; \
-	wait $$port_run; \
+	if [ -z "$$failed" ]; then \
+	  echo "=== signoff coho_port, beside top-final"; \
+	  $(call release_signoff,coho_port) & port_run=$$!; \
+	  echo "=== top-final"; \
+	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) top-final || failed="$$failed top-final"; \
+	  wait $$port_run; \
+	else \
+	  echo "=== top-final not started, since it would build the partition again beside its sign-off"; \
+	  failed="$$failed top-final"; \
+	  echo "=== signoff coho_port"; \
+	  $(call release_signoff,coho_port); \
+	fi; \
 	echo "=== signoff coho_sch"; \
 	$(call release_signoff,coho_sch); \
 	for level in coho_port coho_sch; do \

@@ -93,13 +93,9 @@ dict for {name pins} $after {
 }
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-eco_detailed_route $block $::env(PORT_BUILD)/logs/eco_$::env(ECO_ROUND).log \
-  -output_drc $reports/eco_route_drc.rpt \
+set violations [eco_detailed_route $block $::env(PORT_BUILD)/logs/eco_$::env(ECO_ROUND).log $reports/eco_route_drc.rpt \
   -droute_end_iter 64 \
-  -verbose 1
-set drc [open $reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
+  -verbose 1]
 if {$violations > 0} {
   error "eco: $violations routing violations left"
 }

@@ -136,12 +136,8 @@ set destroyed [destroy_net_wires [$block getNets]]
 puts "eco: [llength $changed] new or resized cells, all $destroyed routed nets routed again from their guides"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-eco_detailed_route $block $::env(TOP_BUILD)/logs/eco_$round.log \
-  -output_drc $reports/eco${round}_drc.rpt \
-  -verbose 1
-set drc [open $reports/eco${round}_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
+set violations [eco_detailed_route $block $::env(TOP_BUILD)/logs/eco_$round.log $reports/eco${round}_drc.rpt \
+  -verbose 1]
 if {$violations > 0} {
   error "eco: $violations routing violations left"
 }
