@@ -77,9 +77,9 @@ if {$round == 1} {
 if {$round < 3} {
   repair_design
 }
-# Slew on the extracted wires, with 30 ps of margin for the route again; the
+# Slew on the extracted wires, with a tenth of the limit for the route again; the
 # partitions' clock root only where the next rounds can balance it again
-repair_wire_slew 30.0 1 [expr {$round < 3}] $reports/eco${round}_slew.rpt
+repair_wire_slew 0.9 1 [expr {$round < 3}] $reports/eco${round}_slew.rpt
 
 # Timing repairs
 # Buffer removal merges two nets' routes, and the incremental router finds no

@@ -164,24 +164,25 @@ proc repair_clock_slew {limit {every_net {}}} {
 # the 320 ps slew limit at SS: INVx2 and BUFx2 drivers of nets up to 180 um long
 # into the partitions' pins, a BUFx5 net of 118 um along the south edge (454 ps at
 # its far end), and the partitions' clock root, 345 um across (367 ps at the east
-# and west buffers). Every pin within the given margin (ps) of its limit on the
+# and west buffers). Every pin over the given share of its limit on the
 # extracted wires is repaired here: an INV or BUF driver gets the smallest size with the
 # drive that brings it to three quarters of the limit; another driver, a port or a
 # partition pin gets a buffer beside it; where only the far loads are over it,
 # each group of them gets a buffer half way to the driver. Clock nets are left out
 # unless clock is set, since their buffers move the partitions' clock.
-proc slew_violators {margin report} {
+proc slew_violators {share report} {
   set count 5000
   report_check_types -max_slew -max_count $count > $report
   set handle [open $report]
   set rows 0
+  set widest 0.0
   set pins {}
-  set last ""
   foreach line [split [read $handle] \n] {
     if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
       incr rows
-      set last $slack
-      if {$slack < $margin} {
+      set last_slack $slack
+      set widest [expr {max($widest, (1.0 - $share) * $limit)}]
+      if {$slew > $share * $limit} {
         dict set pins $pin [expr {$slew / $limit}]
       }
     } elseif {[regexp {VIOLATED|MET} $line]} {
@@ -192,8 +193,9 @@ proc slew_violators {margin report} {
   if {$rows == 0} {
     error "eco: no slew checks in $report"
   }
-  if {$rows >= $count && $last < $margin} {
-    error "eco: more than $count pins within $margin ps of their slew limit"
+  # The report is sorted by slack, so it must reach past the widest margin
+  if {$rows >= $count && $last_slack < $widest} {
+    error "eco: more than $count pins within [format %.1f $widest] ps of their slew limit"
   }
   return $pins
 }
@@ -205,14 +207,14 @@ proc drive_size {master} {
   return [list $kind $size $vt]
 }
 
-proc repair_wire_slew {margin allow_buffers clock report} {
+proc repair_wire_slew {share allow_buffers clock report} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ladders {
     INV {1 2 3 4 5 6 8 11 13}
     BUF {2 3 4 5 6f 8 10 12 16f 24}
   }
-  set violators [slew_violators $margin $report]
+  set violators [slew_violators $share $report]
   set nets {}
   dict for {pin slew} $violators {
     set sta_pin [get_pins -quiet $pin]
@@ -309,6 +311,6 @@ proc repair_wire_slew {margin allow_buffers clock report} {
     }
     puts [format "eco: slew %.2f of the limit at %d loads of %s, buffers half way" $worst [llength $pins] $name]
   }
-  puts "eco: signal slew within $margin ps of the limit at SS: [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted"
+  puts "eco: slew over [expr {$share * 100}]% of the limit at SS: [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted"
   return [expr {$resized + $inserted}]
 }
