@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Give every tracked file whose content is unchanged since the last build an
-# old date, so that make reruns a stage only when its inputs' content changed.
-# A fresh checkout dates every file now; this puts the unchanged ones back.
+# Date every tracked file by the time its content was first seen in this build
+# tree, so that make reruns a stage only when its inputs' content changed. A
+# fresh checkout dates every file now; this puts the unchanged ones back. The
+# date of the change is kept, so that a make that runs this again (a recursive
+# one, or the next one after a failed stage) still sees the change.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,9 +16,17 @@ git ls-files -z | while IFS= read -r -d '' file; do
   [ -f "$file" ] || continue
   sum=$(sha1sum "$file" | cut -d' ' -f1)
   key=$record/$(printf '%s' "$file" | tr '/' '%')
-  if [ -f "$key" ] && [ "$(cat "$key")" = "$sum" ]; then
-    touch -h -t "$old_date" "$file"
+  recorded="" seen=""
+  [ -f "$key" ] && read -r recorded seen < "$key"
+  if [ "$recorded" = "$sum" ]; then
+    if [ -n "$seen" ]; then
+      touch -h -d "@$seen" "$file"
+    else
+      touch -h -t "$old_date" "$file"
+    fi
   else
-    echo "$sum" > "$key"
+    now=$(date +%s)
+    echo "$sum $now" > "$key"
+    touch -h -d "@$now" "$file"
   fi
 done
