@@ -47,11 +47,18 @@ routed database (`runs/port_ir_s7.rst`); the top's ECO runs in three rounds
 that buffer the bare ports, repair clock slew and slew, and keep setup and
 partition-hold margins (`runs/top_eco_s7.rst`); the scan-shift constraints
 time clean (hold +2.7 ps at SS, +0.7 ps at FF, every exception matching
-paths, in a `--only` timing run on the `top_s6` database). A first
-`make signoff` from a clean clone stopped in the partition's first ECO round,
-killed for memory beside a top ECO run (`runs/signoff_clean_s7.rst`). None of
-this has a full `signoff` verdict yet; the figures in the status above and in
-the table are still those of `port_s6_record` and `top_s6`.
+paths, in a `--only` timing run on the `top_s6` database). The top's ECO now
+also repairs slew on the extracted wires, which its `repair_design` timed
+without wires. Flat timing showed that the partition views hid the slew at
+their pins (696 ps at one pin, -23.4 ps of setup flat where the top alone read
++106.1 ps), so the views now limit every data pin to 80 ps and take their
+setup constraints at that slew (`runs/signoff_clean_s8.rst`). Two attempts at
+`make signoff` from a clean clone stopped in the partition's first ECO round:
+once killed for memory beside a top ECO run (`runs/signoff_clean_s7.rst`),
+once at 717 router violations left after a `DRT-1231` retry, which the ECO
+route now answers by routing the block again from its guides. None of this
+has a full `signoff` verdict yet; the figures in the status above and in the
+table are still those of `port_s6_record` and `top_s6`.
 
 ## Targets and results
 
@@ -133,7 +140,9 @@ Open (each that signoff judges stands in `signoff/pending`):
   views.
 - Top slew: 27 pins over 320 ps at SS in `top_s7_timing` (worst 454.5 ps);
   every port now has its buffer. The same run passes clocks, sdc,
-  constrained and exceptions.
+  constrained and exceptions. The ECO's new slew repair and the views' pin
+  limits (`runs/top_eco_s7.rst`, `runs/signoff_clean_s8.rst`) have not been
+  through a top build yet.
 - Top clock slew: 185.8 ps at TT in `top_s6`, from badly placed long-wire
   buffers of the tree builder; the ECO's clock-slew buffers clear it, and
   `top_s7_timing` passes the clocks check.
@@ -148,16 +157,22 @@ Open (each that signoff judges stands in `signoff/pending`):
 - The ECO stages take each round's detailed route over the whole die: 25 to 36
   minutes per partition round at 12 threads however few nets changed, and the
   top's ECO routes every net again (about 30 minutes at 8 threads).
-- Flat timing (`make check-flat` on both final netlists and SPEF): func SS setup
-  -15.5 ps, func FF hold -7.6 ps at the partitions' input registers, where the top
-  alone read +0.2 ps. The ECO now derates the partitions' hold checks by 10%;
-  flat timing has not been run on its result.
-- `make signoff` has not run end to end from a clean checkout. The first
-  attempt (`runs/signoff_clean_s7.rst`) stopped in the partition's ECO; the
-  whole run takes about 4 hours for the partition and 5 for the top, so it
-  must run alone and be resumed across working sessions. `make check-targets`
-  on `port_s6_record` and `top_s6` fails only the total IR drop (by hand 1.99%
-  on VDD and 2.17% on VSS against 2.5%).
+- Flat timing (`make check-flat`): on `top_s6`, func SS setup -15.5 ps and
+  func FF hold -7.6 ps at the partitions' input registers. On the third ECO
+  round's top (old views), func SS setup -23.4 ps and hold +9.3 ps, at a
+  partition pin with 696 ps of slew; the other three sessions were stopped
+  for memory. The views now limit that slew and take setup at the limit
+  (`runs/signoff_clean_s8.rst`); flat timing has not been run on a top built
+  with them.
+- `make signoff` has not run end to end from a clean checkout. The first two
+  attempts (`runs/signoff_clean_s7.rst`, `runs/signoff_clean_s8.rst`) stopped
+  in the partition's first ECO round, for memory and then at 717 router
+  violations; the ECO route now routes the block again from its guides in
+  that case, which has not yet been seen to work. The whole run takes about
+  4 hours for the partition and 5 for the top, so it runs alone and is
+  resumed across working sessions. `make check-targets` on `port_s6_record`
+  and `top_s6` fails only the total IR drop, which it refuses while the
+  partition's ir is open (by hand 1.99% on VDD and 2.17% on VSS against 2.5%).
 - CI takes about an hour on 4 cores with the partition mutants, over the 20 minutes
   it aims at.
 
