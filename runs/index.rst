@@ -202,3 +202,30 @@ Runs
      - 0
      - 0 router violations
      - 57,501 cells, 9,137 um2, die 222,984
+   * - ``top_eco_s7``
+     - top (routed partition views of ``port_eco_s6``, flow 990be86)
+     - three ECO rounds, fill, final views, GDS, timing-only sign-off run
+     - +6.2 (extracted)
+     - 0
+     - +9.3 (SS), +3.7 (FF)
+     - 0
+     - 0 router violations
+     - 58,037 cells
+   * - ``signoff_clean_s7``
+     - partition (clean clone, 7f2ae08)
+     - detailed route, fill, first final views; ECO round 1 killed for memory
+     - -7.5 (extracted, before the ECO)
+     - -0.021
+     - +5.0 (FF)
+     - 0
+     - 0 router violations at detailed route
+     - 77,757 cells, 59.1% after global route
+   * - ``signoff_clean_s8``
+     - partition (clean clone, 39ff4a0)
+     - ECO round 1 route after a ``DRT-1231`` retry
+     - -7.5 (before the round)
+     - -0.021
+     - +5.0 (FF)
+     - 0
+     - 717 router violations left
+     - not measured
