@@ -94,22 +94,8 @@ dict for {name pins} $after {
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set violations [eco_detailed_route $block $::env(PORT_BUILD)/logs/eco_$::env(ECO_ROUND).log $reports/eco_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1]
-if {$violations > 0} {
-  error "eco: $violations routing violations left"
+  $::env(STAGE_OUT).reroute.odb -droute_end_iter 64 -verbose 1]
+if {$violations < 0} {
+  exit
 }
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# Fill again
-set fill {}
-foreach vt {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill
-global_connect
-check_placement
-
-write_stage $::env(STAGE_OUT)
+source $::env(COHO_ROOT)/flow/coho_port/eco_finish.tcl

@@ -136,7 +136,7 @@ set destroyed [destroy_net_wires [$block getNets]]
 puts "eco: [llength $changed] new or resized cells, all $destroyed routed nets routed again from their guides"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set violations [eco_detailed_route $block $::env(TOP_BUILD)/logs/eco_$round.log $reports/eco${round}_drc.rpt \
+set violations [eco_detailed_route $block $::env(TOP_BUILD)/logs/eco_$round.log $reports/eco${round}_drc.rpt "" \
   -verbose 1]
 if {$violations > 0} {
   error "eco: $violations routing violations left"

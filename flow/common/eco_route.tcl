@@ -2,11 +2,11 @@
 #
 # The router can stop with DRT-1231 on a pin that has no access point left, on
 # a net that the ECO did not touch but whose neighbour it changed. Routes that
-# keep most of the old wires can also end with violations that no pass clears:
-# after such a stop and a retry that freed the pin's neighbours, the partition
-# ended with 717 violations on M1 to M4 across the block after 46 minutes. In
-# either case every signal wire goes, and the block is routed again from its
-# guides, once.
+# keep most of the old wires can also end with violations that no pass clears.
+# In either case every signal wire goes and the block is routed again from its
+# guides, in a session of its own: in the same session the router keeps the
+# markers of the stopped run, and the partition's full route then stalled at
+# the 717 violations that the stopped run had counted.
 
 proc destroy_net_wires {nets} {
   set count 0
@@ -30,7 +30,7 @@ proc drc_count {report} {
   return $count
 }
 
-proc eco_detailed_route {block log report args} {
+proc eco_detailed_route {block log report reroute args} {
   set start [file size $log]
   if {[catch {detailed_route -output_drc $report {*}$args} message]} {
     set stream [open $log]
@@ -48,8 +48,11 @@ proc eco_detailed_route {block log report args} {
     }
     puts "eco: $violations routing violations left by the route over the kept wires"
   }
+  if {$reroute eq ""} {
+    error "eco: detailed route failed with every wire already gone"
+  }
   set count [destroy_net_wires [$block getNets]]
-  puts "eco: all $count routed nets routed again from their guides"
-  detailed_route -output_drc $report {*}$args
-  return [drc_count $report]
+  write_db $reroute
+  puts "eco: all $count routed nets to be routed again from their guides, in a session of its own ($reroute)"
+  return -1
 }
