@@ -32,12 +32,28 @@ Fixes (commit 6f08543):
 
 - On ``DRT-1231``, or on violations left by a route over the kept wires,
   every signal wire is destroyed and the block is routed again from its
-  guides, once (``flow/common/eco_route.tcl``). This is what the top's ECO
-  already does in every round. The retry with only the pin's neighbours
-  freed is gone.
+  guides (``flow/common/eco_route.tcl``), as the top's ECO does in every
+  round. The retry with only the pin's neighbours freed is gone.
 - ``make signoff`` starts ``top-final`` only when ``port-final`` has passed,
   so that a failed partition stage is not built again beside the partition's
   sign-off.
+
+The restarted round (run from 19:00) showed that this was not enough. The
+incremental route stopped on ``DRT-1231`` at the same pin, 12 minutes into
+its first pass with 717 violations counted. The full route in the same
+session then began its first pass at those 717, went down as the partition's
+own route had (25,518, 5,098, 3,837 after the first three passes, against
+25,140, 4,181 and 3,048), and stalled at exactly 718 from its fifth pass on::
+
+   [INFO DRT-0199]   Number of violations = 718.
+
+So the router keeps the markers of a stopped run within a session, and the
+717 of the first attempt were those markers too. Since commit 6d2bc6c the
+partition's ECO writes the database without signal wires and ends, and
+``make`` routes it from the guides in a session of its own
+(``flow/coho_port/eco_reroute.tcl``), then fills it
+(``flow/coho_port/eco_finish.tcl``). The top's ECO, which destroys every wire
+before its only route, fails instead of routing twice in one session.
 
 A third fix (commit d47aa40) came from the restart: ``scripts/content_dates.sh``
 gave a file whose content had changed the old date as soon as a second make
@@ -77,6 +93,8 @@ placement and global-route repairs now see from the start.
 Open
 ----
 
-- The restarted run (e7c1e96 in the clone, from 19:00) is in the
-  partition's ECO rounds; the top has not been built with the new views.
-- Neither fix to the ECO route has been seen to work yet.
+- The run was started again at 20:47 from 6d2bc6c. The route in a session of
+  its own has not been seen to work yet, and the top has not been built with
+  the new views.
+- Each round that meets ``DRT-1231`` costs the full route, about 75 minutes
+  at 8 threads, on top of the 12 minutes of the stopped one.

@@ -55,8 +55,9 @@ their pins (696 ps at one pin, -23.4 ps of setup flat where the top alone read
 setup constraints at that slew (`runs/signoff_clean_s8.rst`). Two attempts at
 `make signoff` from a clean clone stopped in the partition's first ECO round:
 once killed for memory beside a top ECO run (`runs/signoff_clean_s7.rst`),
-once at 717 router violations left after a `DRT-1231` retry, which the ECO
-route now answers by routing the block again from its guides. None of this
+once at 717 router violations left after a `DRT-1231` retry. Those were the
+stopped route's markers, which the router keeps within a session, so the ECO
+now routes the block again from its guides in a session of its own. None of this
 has a full `signoff` verdict yet; the figures in the status above and in the
 table are still those of `port_s6_record` and `top_s6`.
 
@@ -167,8 +168,8 @@ Open (each that signoff judges stands in `signoff/pending`):
 - `make signoff` has not run end to end from a clean checkout. The first two
   attempts (`runs/signoff_clean_s7.rst`, `runs/signoff_clean_s8.rst`) stopped
   in the partition's first ECO round, for memory and then at 717 router
-  violations; the ECO route now routes the block again from its guides in
-  that case, which has not yet been seen to work. The whole run takes about
+  violations; the ECO now routes the block again from its guides in a
+  session of its own in that case, which has not yet been seen to work. The whole run takes about
   4 hours for the partition and 5 for the top, so it runs alone and is
   resumed across working sessions. `make check-targets` on `port_s6_record`
   and `top_s6` fails only the total IR drop, which it refuses while the
