@@ -93,8 +93,11 @@ placement and global-route repairs now see from the start.
 Open
 ----
 
-- The run was started again at 20:47 from 6d2bc6c. The route in a session of
-  its own has not been seen to work yet, and the top has not been built with
-  the new views.
+- The run was started again at 20:47 from 6d2bc6c. Round 1 stopped on
+  ``DRT-1231`` again and wrote the database without wires; the route in a
+  session of its own began at 0 violations and ended clean (24,801, 4,381,
+  ..., 87, 5, 3, 3, 0), with no antenna violation, in 79.5 minutes at 8
+  threads (26.3 GB peak). Rounds 2 and 3 and the top had not run when this
+  was written, and the top has not been built with the new views.
 - Each round that meets ``DRT-1231`` costs the full route, about 75 minutes
   at 8 threads, on top of the 12 minutes of the stopped one.

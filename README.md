@@ -169,7 +169,8 @@ Open (each that signoff judges stands in `signoff/pending`):
   attempts (`runs/signoff_clean_s7.rst`, `runs/signoff_clean_s8.rst`) stopped
   in the partition's first ECO round, for memory and then at 717 router
   violations; the ECO now routes the block again from its guides in a
-  session of its own in that case, which has not yet been seen to work. The whole run takes about
+  session of its own in that case, which routed round 1 clean in the third
+  attempt (`runs/signoff_clean_s8.rst`). The whole run takes about
   4 hours for the partition and 5 for the top, so it runs alone and is
   resumed across working sessions. `make check-targets` on `port_s6_record`
   and `top_s6` fails only the total IR drop, which it refuses while the
