@@ -68,15 +68,35 @@ early-sch: $(PORT_EARLY_VIEWS)/READY
 	  -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
 
 # CI
-CI_STEPS := bench-port bench-sch coverage-sch mutants-port check-xprop ci-place port-check-cases early-port early-sch
+# The steps run in three lanes side by side, each lane in order, since the
+# partition's placement feeds every step of the first. Logs are printed
+# afterwards, in the order of CI_STEPS.
+CI_LANES := "ci-place port-check-cases early-port early-sch" \
+            "mutants-port BENCH_CORES=6" \
+            "bench-port bench-sch coverage-sch check-xprop"
+CI_STEPS := ci-place port-check-cases early-port early-sch mutants-port bench-port bench-sch coverage-sch check-xprop
+CI_OUT   := $(ROOT)/build/ci
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); \
+	$(MAKE) --no-print-directory $(KIT_STAMP) > $(CI_OUT)/kit.log 2>&1 || { cat $(CI_OUT)/kit.log; exit 1; }; \
+	for lane in $(CI_LANES); do \
+	  ( settings=$$(printf '%s\n' $$lane | grep = || true); \
+	    for step in $$(printf '%s\n' $$lane | grep -v =); do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step $$settings > $(CI_OUT)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	      echo "$$result $$(( $$(date +%s) - start ))" > $(CI_OUT)/$$step.result; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
-	  else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
+	  cat $(CI_OUT)/$$step.log; \
+	  read result seconds < $(CI_OUT)/$$step.result || { result=FAILED; seconds=0; }; \
+	  echo "--- $$step $$result in $$seconds s"; \
+	  if [ "$$result" = passed ]; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

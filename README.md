@@ -175,8 +175,6 @@ Open (each that signoff judges stands in `signoff/pending`):
   resumed across working sessions. `make check-targets` on `port_s6_record`
   and `top_s6` fails only the total IR drop, which it refuses while the
   partition's ir is open (by hand 1.99% on VDD and 2.17% on VSS against 2.5%).
-- CI takes about an hour on 4 cores with the partition mutants, over the 20 minutes
-  it aims at.
 
 ## Use
 
@@ -201,8 +199,13 @@ the partition from synthesis through global placement with its gate on unconstra
 endpoints, unmatched constraints, illegal macros and unconnected supplies, the
 project's checks on their bad inputs from `tests/cases/`, and `signoff --early` on the
 placed partition and on the top's netlist (synthesized against partition views
-written from global placement). From a clean clone of 31194ac with an empty HOME it
-passed all 8 steps in 40 minutes on 4 cores, over the 20 minutes it aims at.
+written from global placement). The steps run in three lanes side by side (the
+partition's placement and what reads it, the partition mutants, the benches
+and the other checks), and each step's log is printed afterwards with its
+time. From a clean clone with an empty `build/`, on a machine that was also
+routing the partition at 12 threads, the run at the lowest priority passed all
+9 steps in 17 minutes, the longest lane being the first (ci-place 612 s,
+port-check-cases 69 s, early-port 92 s, early-sch 242 s).
 
 `build/` is where every run writes. Stages rerun when their inputs' content changes
 (`scripts/content_dates.sh`), not their dates.
