@@ -1661,6 +1661,9 @@ module coho_sch_tb;
   // ring cycle from the write's first beat to its response, and with fine
   // set also one core cycle over the crossing into the core, from the ring
   // edge that raises the request until a top register has acknowledged.
+  // A core reset alone also starts two and three ring cycles ahead of the
+  // write, so that its frame completes in the two ring cycles in which the
+  // ring side still holds its copy of the reset, and the write is dropped.
   task automatic reset_sweep(bit core, bit ring, bit fine, bit [15:0] addr, int unsigned base_value);
     bit [31:0] value;
     bit ok;
@@ -1680,17 +1683,22 @@ module coho_sch_tb;
     if (fine)
       for (int j = 0; j < 8; j++)
         steps.push_back(43.5 + j * clk_period);
+    if (core && !ring) begin
+      steps.push_back(-19.0);
+      steps.push_back(-29.0);
+    end
     foreach (steps[i])
       sweep_step(core, ring, steps[i], addr, base_value + 1 + i);
     note($sformatf("reset sweep: %s reset in %0d steps over a write of %04h answered after %0d ring cycles",
                    reset_name(core, ring), steps.size(), addr, response_wait));
   endtask
 
-  // One write, a reset that starts offset ns after the write's first beat,
-  // and a read in the first ring cycle after the reset. A core reset returns
-  // the register to its reset value, and a write that it cancelled must not
-  // land after it. A ring reset keeps the old value or lets the write
-  // complete, and one that cuts the frame short drops it.
+  // One write, a reset that starts offset ns after the write's first beat
+  // (before it when negative), and a read in the first ring cycle after the
+  // reset. A core reset returns the register to its reset value, and a
+  // write that it cancelled must not land after it. A ring reset keeps the
+  // old value or lets the write complete, and one that cuts the frame short
+  // drops it.
   task automatic sweep_step(bit core, bit ring, real offset, bit [15:0] addr, int unsigned written);
     string name;
     int unsigned old_value;
@@ -1704,13 +1712,35 @@ module coho_sch_tb;
     reset_value = addr == 16'h0001 ? 'h10 : 1;
     ring_checks_on = 0;
     frame_start = -1.0;
-    fork
-      loose_access(0, addr, written, 40);
-    join_none
-    wait (frame_start >= 0.0);
-    #(offset);
-    pulse_resets(core, ring, RESET_NS);
-    abandon_ring();
+    if (offset >= 0.0) begin
+      fork
+        loose_access(0, addr, written, 40);
+      join_none
+      wait (frame_start >= 0.0);
+      #(offset);
+      pulse_resets(core, ring, RESET_NS);
+      abandon_ring();
+    end else begin
+      // The reset leads the write's first beat, which goes out on a falling
+      // ring edge, by -offset ns. The frame ends after the reset, so the
+      // read below waits until the write is answered or times out.
+      int edges;
+      real after_edge;
+      real reset_start;
+      edges = int'($floor(-offset / 10.0)) + 1;
+      after_edge = 10.0 * edges + offset;
+      @(negedge ring_clk);
+      #(after_edge);
+      reset_start = $realtime;
+      fork
+        pulse_resets(core, ring, RESET_NS);
+      join_none
+      #(10.0 * (edges - 1) + 5.0 - after_edge);
+      fork
+        loose_access(0, addr, written, 40);
+      join_none
+      #(reset_start + RESET_NS - $realtime);
+    end
 
     ring_access(1, addr, 0, value, ok, waited, 100);
     ring_checks_on = 1;
@@ -1889,8 +1919,77 @@ module coho_sch_tb;
                        late0, old_buckets[i]));
     note($sformatf("credit stall: %0d floored buckets granted before the late one", granted_first));
     drain(4000);
-    current_window_readback();
+    current_window_readback(2);
+
+    // V runs again, so that a later activation gets a larger tag
+    set_rate(16);
+    fork
+      held_wait(1);
+      held_wait(2);
+      held_wait(3);
+      held_wait(4);
+      held_wait(5);
+      held_wait(6);
+      held_wait(7);
+    join
+    drain(2000);
     final_registers(0);
+  endtask
+
+  // A return to an idle bucket marks its record held, and a held record at
+  // the cache head waits 32 cycles for another return. With the port's
+  // credit spent, fifteen 64-byte buckets wait in the cache and a return of
+  // 60 bytes activates one more behind them. Credit for the fifteen then
+  // lets them leave, so the held record passes every slot up to the head.
+  // It must wait there for 32 cycles, and its grant then takes exactly the
+  // credit left.
+  task automatic held_wait(int p);
+    localparam int FILLERS = 15;
+    localparam int unsigned HELD_BYTES = 60;
+    int buckets[$];
+    int held;
+    longint credit;
+    longint start;
+    longint earlier;
+    longint fillers_done;
+    longint held_done;
+
+    lane_of_port[p] = p;
+    spend_credit(p, 1, "held wait");
+
+    random_buckets(buckets, FILLERS + 1, 1, 1);
+    held = buckets.pop_back();
+    foreach (buckets[i])
+      push_packet(p, buckets[i], 64);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(16);
+    earlier = grants_taken[p];
+    packets[p][held].push_back(HELD_BYTES);
+    push_return(p, held, HELD_BYTES);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(16);
+
+    age_credit(p, 64 * FILLERS);
+    fillers_done = -1;
+    held_done = -1;
+    start = cycle;
+    while (held_done < 0 && cycle - start < 300) begin
+      wait_cycles(1);
+      if (fillers_done < 0 && grants_taken[p] - earlier >= FILLERS)
+        fillers_done = cycle;
+      if (bucket_grants[p][held] != 0)
+        held_done = cycle;
+    end
+    if (held_done < 0)
+      fail($sformatf("held wait: port %0d bucket %0d, activated by a return of %0d bytes, not granted with its bytes of credit left",
+                     p, held, HELD_BYTES));
+    else if (fillers_done < 0 || held_done - fillers_done < 32)
+      fail($sformatf("held wait: port %0d bucket %0d, activated by a return, granted %0d cycles after the grant ahead of it, a held head waits 32",
+                     p, held, fillers_done < 0 ? 0 : held_done - fillers_done));
+    mac_hold[p] = 0;
+    lane_of_port[p] = -1;
   endtask
 
   // A record written back since the last quarter crossing (age 0) can lie
@@ -1899,8 +1998,7 @@ module coho_sch_tb;
   // read. The probe is displaced from the cache by 32 smaller tags, which
   // covers any cache depth, and comes back through the prefetch once the
   // fillers leave.
-  task automatic current_window_readback();
-    localparam int P = 2;
+  task automatic current_window_readback(int p);
     localparam int unsigned PROBE_BYTES = 9216;
     localparam int unsigned PROBE_WEIGHT = 28;
     int fillers[$];
@@ -1916,14 +2014,14 @@ module coho_sch_tb;
     // stop V inside a quarter, so that the probe's tag lands more than
     // 2^19 above the base and below the clamp
     set_rate(0);
-    reg_read(part_addr(P, 'hB), value);
+    reg_read(part_addr(p, 'hB), value);
     for (int i = 0; i < 3; i++) begin
       position = value[17:0];
       if (position >= 16384 && position < (1 << 18) - 16384)
         break;
       set_rate(511);
       set_rate(0);
-      reg_read(part_addr(P, 'hB), value);
+      reg_read(part_addr(p, 'hB), value);
     end
     local_time = value[19:0];
     position = value[17:0];
@@ -1938,18 +2036,18 @@ module coho_sch_tb;
     random_buckets(fillers, 33, 1, -1);
     probe = fillers.pop_back();
     probe_tag = (local_time + PROBE_BYTES * PROBE_WEIGHT) & 32'hFFFFF;
-    mac_hold[P] = 1;
-    set_weight(P, probe, PROBE_WEIGHT);
-    push_packet(P, probe, PROBE_BYTES);
+    mac_hold[p] = 1;
+    set_weight(p, probe, PROBE_WEIGHT);
+    push_packet(p, probe, PROBE_BYTES);
     while (lanes_busy())
       wait_cycles(1);
     wait_cycles(16);
     foreach (fillers[i])
-      push_packet(P, fillers[i], 64);
+      push_packet(p, fillers[i], 64);
     while (lanes_busy())
       wait_cycles(1);
     wait_cycles(16);
-    reg_read(part_addr(P, 'h600 + probe), value);
+    reg_read(part_addr(p, 'h600 + probe), value);
     note($sformatf("window readback: local time %05h, base %05h, probe bucket %0d written back with tag %05h, distance %05h",
                    local_time, base, probe, value[19:0], (value[19:0] - base) & 32'hFFFFF));
     if (value[19:0] != probe_tag)
@@ -1958,24 +2056,24 @@ module coho_sch_tb;
 
     // Credit for the fillers alone. Their tags are smaller, so all of them
     // leave and the probe, read back meanwhile, waits at the head.
-    age_credit(P, 64 * fillers.size());
-    taken = grants_taken[P];
+    age_credit(p, 64 * fillers.size());
+    taken = grants_taken[p];
     start = cycle;
-    while (grants_taken[P] - taken < fillers.size() && cycle - start < 400)
+    while (grants_taken[p] - taken < fillers.size() && cycle - start < 400)
       wait_cycles(1);
-    if (bucket_grants[P][probe] != 0 || grants_taken[P] - taken != fillers.size())
+    if (bucket_grants[p][probe] != 0 || grants_taken[p] - taken != fillers.size())
       fail($sformatf("window readback: %0d of %0d filler buckets granted and the probe %0d times, expected every filler and not the probe",
-                     grants_taken[P] - taken - bucket_grants[P][probe], fillers.size(), bucket_grants[P][probe]));
-    reg_read(part_addr(P, 'h600 + probe), value);
+                     grants_taken[p] - taken - bucket_grants[p][probe], fillers.size(), bucket_grants[p][probe]));
+    reg_read(part_addr(p, 'h600 + probe), value);
     if (value[19:0] != probe_tag)
       fail($sformatf("window readback: TAG of bucket %0d read back at age 0 reads %05h, expected %05h as written (base %05h)",
                      probe, value[19:0], probe_tag, base));
 
-    age_credit(P, PROBE_BYTES);
+    age_credit(p, PROBE_BYTES);
     start = cycle;
-    while (bucket_grants[P][probe] == 0 && cycle - start < 200)
+    while (bucket_grants[p][probe] == 0 && cycle - start < 200)
       wait_cycles(1);
-    if (bucket_grants[P][probe] == 0)
+    if (bucket_grants[p][probe] == 0)
       fail($sformatf("window readback: probe bucket %0d not granted after its credit", probe));
     drain(1000);
   endtask
@@ -2140,7 +2238,8 @@ module coho_sch_tb;
     join
     drain(3000);
     tag_readback();
-    age_floors();
+    age_floors(0);
+    age_floors(5);
     final_registers(4);
   endtask
 
@@ -2194,7 +2293,7 @@ module coho_sch_tb;
       expect_reg(part_addr(7, 'h600 + buckets[i]), tags[i], $sformatf("TAG of bucket %0d after %0d bytes at weight %0d", buckets[i], sizes[i], weights[i]));
   endtask
 
-  // Records held in port 0's tables over quarter crossings. The port's
+  // Records held in one port's tables over quarter crossings. The port's
   // credit is spent first and the MAC held, so records wait in the cache
   // and the tables until the bench gives credit. V then runs at 511, and
   // the bench dates local time by its own cycle count. That count starts
@@ -2230,8 +2329,25 @@ module coho_sch_tb;
     inject_credit(p, bytes);
   endtask
 
-  task automatic age_floors();
-    localparam int P = 0;
+  // Spend a port's credit with the MAC stopped
+  task automatic spend_credit(int p, int bucket, string test);
+    longint credit;
+    longint start;
+
+    mac_hold[p] = 1;
+    credit = credit_in[p] - credit_out[p];
+    while (credit > 0) begin
+      push_packet(p, bucket, credit > 9216 ? 9216 : int'(credit));
+      credit -= 9216;
+    end
+    start = cycle;
+    while ((port_backlog[p] != 0 || lane_q[lane_for(p, bucket)].size() > 0) && cycle - start < 1000)
+      wait_cycles(4);
+    if (credit_in[p] != credit_out[p] || port_backlog[p] != 0)
+      fail($sformatf("%s: port %0d still holds %0d bytes of credit and %0d of backlog", test, p, credit_in[p] - credit_out[p], port_backlog[p]));
+  endtask
+
+  task automatic age_floors(int p);
     localparam int BURNER = 1;
     int late[2];
     int probe[2];
@@ -2252,21 +2368,10 @@ module coho_sch_tb;
     pair_sizes = '{'{8191, 8191}, '{4095, 1}, '{5461, 2731}, '{3, 1}, '{1023, 1025}};
     late = '{448 + 51, 448 + 49};
     probe = '{64, 64 + 12};
-    order_on[P] = 0;
+    order_on[p] = 0;
 
-    // spend the credit with V stopped
-    mac_hold[P] = 1;
-    credit = credit_in[P] - credit_out[P];
-    while (credit > 0) begin
-      push_packet(P, BURNER, credit > 9216 ? 9216 : int'(credit));
-      credit -= 9216;
-    end
-    start = cycle;
-    while ((port_backlog[P] != 0 || lane_q[lane_for(P, BURNER)].size() > 0) && cycle - start < 1000)
-      wait_cycles(4);
-    if (credit_in[P] != credit_out[P] || port_backlog[P] != 0)
-      fail($sformatf("age floors: port %0d still holds %0d bytes of credit and %0d of backlog", P, credit_in[P] - credit_out[P], port_backlog[P]));
-    reg_read(part_addr(P, 'hB), value);
+    spend_credit(p, BURNER, "age floors");
+    reg_read(part_addr(p, 'hB), value);
     age_start_time = value[19:0];
     set_rate(511);
     age_start_cycle = cycle;
@@ -2281,53 +2386,53 @@ module coho_sch_tb;
     end
     first_quarter = age_local_time() >> 18;
     foreach (late[i])
-      push_packet(P, late[i], 64);
+      push_packet(p, late[i], 64);
 
     // one crossing later they empty
     age_wait_for(first + 1, 60000);
     note($sformatf("age floors: late bucket at %05h, its grant at %05h", late_position, age_local_time()));
-    age_credit(P, 2 * 64);
+    age_credit(p, 2 * 64);
     foreach (probe[i])
-      set_weight(P, probe[i], 174);
+      set_weight(p, probe[i], 174);
 
     // one more: a full cache, the probes and three buckets that get returns
     age_wait_for(first + 2, 60000);
     for (int b = 3; b < 19; b++)
-      push_packet(P, b, 9216);
+      push_packet(p, b, 9216);
     foreach (probe[i])
-      push_packet(P, probe[i], 1500);
+      push_packet(p, probe[i], 1500);
     wait_cycles(10);
     for (int i = 0; i < 3; i++)
-      push_packet(P, 19 + i, returned_sizes[i][0]);
-    while (lane_q[lane_for(P, BURNER)].size() > 0)
+      push_packet(p, 19 + i, returned_sizes[i][0]);
+    while (lane_q[lane_for(p, BURNER)].size() > 0)
       wait_cycles(1);
     wait_cycles(12);
     foreach (probe[i]) begin
-      reg_read(part_addr(P, 'h600 + probe[i]), value);
+      reg_read(part_addr(p, 'h600 + probe[i]), value);
       probe_tag[i] = value[19:0];
     end
     note($sformatf("age floors: cache filled at %05h, probe tags %05h %05h", age_local_time(), probe_tag[0], probe_tag[1]));
     for (int i = 0; i < 3; i++) begin
-      push_return(P, 19 + i, returned_sizes[i][1]);
-      packets[P][19 + i].push_back(returned_sizes[i][1]);
+      push_return(p, 19 + i, returned_sizes[i][1]);
+      packets[p][19 + i].push_back(returned_sizes[i][1]);
       // back-to-back adds to a backlog in the table, each read behind the
       // pending write of the one before
       if (i == 0)
         for (int k = 0; k < 4; k++)
-          push_packet(P, 19, 64 + 9 * k, k);
+          push_packet(p, 19, 64 + 9 * k, k);
     end
 
     // pairs to idle buckets in consecutive cycles: the second adds to the
     // record in the first stage of tag_update
     foreach (pair_sizes[i]) begin
-      push_packet(P, 22 + i, pair_sizes[i][0], 0);
-      push_packet(P, 22 + i, pair_sizes[i][1], 1);
+      push_packet(p, 22 + i, pair_sizes[i][0], 0);
+      push_packet(p, 22 + i, pair_sizes[i][1], 1);
     end
 
     // two more crossings, then V stops
     age_wait_for(first + 4, 0);
     set_rate(0);
-    reg_read(part_addr(P, 'hB), value);
+    reg_read(part_addr(p, 'hB), value);
     stop_time = value[19:0];
     if ((stop_time >> 18) != first_quarter || (stop_time & 32'h3FFFF) + 40000 > late_position) begin
       fail($sformatf("age floors: local time %05h stopped outside the planned quarter (start %05h, late bucket at %05h)",
@@ -2338,25 +2443,25 @@ module coho_sch_tb;
 
     // credit back: everything leaves, and local time stays put because no
     // tag is ahead of it
-    mac_hold[P] = 0;
+    mac_hold[p] = 0;
     start = cycle;
-    while ((port_backlog[P] != 0 || returns_queued[P] != 0 || lane_q[lane_for(P, BURNER)].size() > 0) && cycle - start < 1000)
+    while ((port_backlog[p] != 0 || returns_queued[p] != 0 || lane_q[lane_for(p, BURNER)].size() > 0) && cycle - start < 1000)
       wait_cycles(4);
     note($sformatf("age floors: V stopped with local time %05h, late buckets at %05h", stop_time, late_position));
     foreach (probe[i]) begin
-      reg_read(part_addr(P, 'h600 + probe[i]), value);
+      reg_read(part_addr(p, 'h600 + probe[i]), value);
       if (value[19:0] != probe_tag[i])
         fail($sformatf("age floors: TAG of bucket %0d fetched two crossings after its write reads %05h, written %05h",
                        probe[i], value[19:0], probe_tag[i]));
     end
-    credit = bucket_grants[P][late[0]] + bucket_grants[P][late[1]];
+    credit = bucket_grants[p][late[0]] + bucket_grants[p][late[1]];
     start = cycle;
     foreach (late[i])
-      push_packet(P, late[i], 64);
-    while (bucket_grants[P][late[0]] + bucket_grants[P][late[1]] < credit + 2 && cycle - start < 200)
+      push_packet(p, late[i], 64);
+    while (bucket_grants[p][late[0]] + bucket_grants[p][late[1]] < credit + 2 && cycle - start < 200)
       wait_cycles(2);
     foreach (late[i]) begin
-      reg_read(part_addr(P, 'h600 + late[i]), value);
+      reg_read(part_addr(p, 'h600 + late[i]), value);
       if (value[19:0] != ((stop_time + 64) & 32'hFFFFF))
         fail($sformatf("age floors: TAG of bucket %0d activated three crossings after it emptied reads %05h, expected %05h",
                        late[i], value[19:0], (stop_time + 64) & 32'hFFFFF));
@@ -2516,7 +2621,7 @@ module coho_sch_tb;
   // the pending-write buffer to 8 writes and no further, so 8 entries stay
   // free and enq_ready stays high. A pending write that drains late, or not
   // at all while its macro is idle, shows as a missed cycle.
-  task automatic backlog_burst(int p, int parity, int events[$]);
+  task automatic backlog_burst(int p, int parity, int events[$], bit full_check = 1);
     int lane;
     int gaps;
     longint first;
@@ -2554,7 +2659,10 @@ module coho_sch_tb;
 
     // Nothing of these classes was granted, so a bucket's backlog is all
     // that it was sent
-    checked = '{2 - parity, events[0], events[events.size() - 1]};
+    if (full_check)
+      checked = '{2 - parity, events[0], events[events.size() - 1]};
+    else
+      checked = '{events[events.size() - 1]};
     foreach (checked[i])
       expect_reg(part_addr(p, 'h400 + checked[i]), 32'(enq_total[p][checked[i]] - gnt_total[p][checked[i]]),
                  $sformatf("BACKLOG of port %0d bucket %0d after the burst", p, checked[i]));
@@ -2580,7 +2688,9 @@ module coho_sch_tb;
   // refused activation writes its backlog word five cycles later than an
   // update would, so each round has five cycles of two writes against one
   // drain. The buffer's upper half fills, and one update lands in the lower
-  // half on a bucket that is not written again.
+  // half on a bucket that is not written again. Every port runs one of the
+  // two sequences on a lane of its own, and two ports read back all three
+  // buckets.
   task automatic run_backlog_burst();
     int rounds[$];
     int mixed[$];
@@ -2597,9 +2707,68 @@ module coho_sch_tb;
     fork
       backlog_burst(0, 1, rounds);
       backlog_burst(2, 0, mixed);
+      backlog_burst(1, 0, mixed, 0);
+      backlog_burst(3, 1, rounds, 0);
+      backlog_burst(4, 1, rounds, 0);
+      backlog_burst(5, 0, mixed, 0);
+      backlog_burst(6, 1, rounds, 0);
+      backlog_burst(7, 0, mixed, 0);
+    join
+    drain(3000);
+    fork
+      carry_sweep(1);
+      carry_sweep(2);
+      carry_sweep(3);
+      carry_sweep(4);
+      carry_sweep(5);
+      carry_sweep(6);
+      carry_sweep(7);
     join
     drain(3000);
     final_registers(0);
+  endtask
+
+  // Long carries in the backlog sums of tag_update. With the port's credit
+  // spent, 16 buckets of 64 bytes fill the cache. Each phase then builds a
+  // backlog of 0x1E800 bytes (bits 13 to 16 set) in the tables on a new
+  // bucket, which the full cache does not admit, gives credit for one grant
+  // so that the prefetch reads the bucket back, and sends it 9,216 bytes d
+  // cycles later. The phases step the add through the prefetch queue and
+  // each stage of tag_update, and every such sum carries out of bit 16. The
+  // drain then checks every byte.
+  task automatic carry_sweep(int p);
+    localparam int FILLERS = 16;
+    int buckets[$];
+    int fillers[$];
+    longint credit;
+    longint start;
+
+    lane_of_port[p] = p;
+    spend_credit(p, 1, "carry sweep");
+
+    random_buckets(buckets, 2 * FILLERS, 1, 1);
+    for (int i = 0; i < FILLERS; i++)
+      fillers.push_back(buckets.pop_front());
+    foreach (fillers[i])
+      push_packet(p, fillers[i], 64);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(16);
+
+    for (int d = 0; d < FILLERS; d++) begin
+      for (int i = 0; i < 13; i++)
+        push_packet(p, buckets[d], 9216, i);
+      push_packet(p, buckets[d], 5120, 13);
+      while (lane_q[p].size() > 0)
+        wait_cycles(1);
+      wait_cycles(12);
+      age_credit(p, 64);
+      wait_cycles(d);
+      push_packet(p, buckets[d], 9216, 14);
+      wait_cycles(40 - d);
+    end
+    mac_hold[p] = 0;
+    lane_of_port[p] = -1;
   endtask
 
   // Meeting requests: R3 row collisions, R4 enqueue on the emptying head,

@@ -150,8 +150,13 @@ Open (each that signoff judges stands in `signoff/pending`):
 - Top port registers: 83 of 892 beyond 30 ps of the mean at SS in `top_s6`
   (-23.2 to +51.2 ps), 63 after ECO round 2, none at FF; `ring_clk`'s output
   registers reach +51.1 ps after round 2.
-- The top's mutant run needs more memory than the machine has: under a 30 GB
-  limit both of its proof steps failed while mapping the partitions' memories.
+- The top's mutant run needs more memory than the machine has: under 30 GB and
+  20 GB limits both of its proof steps failed while mapping the partitions'
+  memories (18 of 30 and 15 of 20 caught, not a verdict). Of its 17
+  survivors, six are now caught by a better bench, six cannot reach an
+  output by our reading of the RTL, and five survive (two need new
+  stimulus, three change only timing or the order of equal tags;
+  `runs/mutants_sch_s9.rst`).
 - The `backlog_burst` bench run passes on the frozen RTL with no slack: its bursts
   take the partition's pending-write buffer to exactly 8 entries. A change of the
   buffer's timing can fail it without a fault.
