@@ -12,6 +12,11 @@ old_date=200001010000
 
 mkdir -p "$record"
 cd "$root"
+
+# One date for every file seen in this pass. Dates taken file by file would
+# make a generated file (doc/pin_order.csv) older than its generator, seen a
+# second later, and every make would build it and the top again.
+now=$(date +%s)
 git ls-files -z | while IFS= read -r -d '' file; do
   [ -f "$file" ] || continue
   sum=$(sha1sum "$file" | cut -d' ' -f1)
@@ -25,7 +30,6 @@ git ls-files -z | while IFS= read -r -d '' file; do
       touch -h -t "$old_date" "$file"
     fi
   else
-    now=$(date +%s)
     echo "$sum $now" > "$key"
     touch -h -d "@$now" "$file"
   fi
