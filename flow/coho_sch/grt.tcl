@@ -127,7 +127,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 elapsed "port chain and reroute"
-global_connect
 estimate_parasitics -global_routing
 report_port_latency $reports/grt_port_latency_routes.txt
 repair_timing -setup -skip_pin_swap -repair_tns 50
@@ -147,4 +146,8 @@ report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -forma
 elapsed "reports"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
 
+# Supplies of the new cells
+# global_connect edits the database outside the resizer's view, and a repair
+# after it stops on EST-0104 (inconsistent parasitics state), so it comes last.
+global_connect
 write_stage $::env(STAGE_OUT)
