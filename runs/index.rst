@@ -229,3 +229,21 @@ Runs
      - 0
      - 717 router violations left
      - not measured
+   * - ``signoff_clean_s9``
+     - partition (clean clone on a new machine, 634d398)
+     - synthesis to final views and abstract, three ECO rounds
+     - -8.5 (extracted, after round 3)
+     - -0.014
+     - +8.3 (FF)
+     - 0
+     - 0 router violations after each round
+     - 77,953 cells, 59.2%
+   * - ``top_trial_s9``
+     - top (pre-ECO views of ``signoff_clean_s9``, flow ec8330f)
+     - placement, clock tree, global and detailed route
+     - +0.1 (global route)
+     - 0
+     - +11.0 (SS), +10.0 (FF)
+     - 0
+     - 0 router violations
+     - 57,409 cells, 9,144 um2

@@ -61,6 +61,23 @@ now routes the block again from its guides in a session of its own. None of this
 has a full `signoff` verdict yet; the figures in the status above and in the
 table are still those of `port_s6_record` and `top_s6`.
 
+On a new machine with an empty `build/` (commits a2d3e2d to this one), a
+third `make signoff` from a clean clone took the partition from synthesis to
+its final views in 4 hours 53 minutes at 12 threads. Its three ECO rounds
+routed clean, but did not converge: the two rounds that met `DRT-1231` laid
+out every net again, and the final database misses setup by 8.5 ps and has
+41 pins over the slew limit, all on one 96-load net of the prefetch's age
+compare, which the partition's ECO repairs without its extracted wires
+(`runs/signoff_clean_s9.rst`). The partition's sign-off and the top's flow
+on these views were running when the session ended. A trial of the top on
+the partition's pre-ECO views found two faults before the clean run reached
+them (`runs/top_trial_s9.rst`): the global-route stage stopped on `EST-0104`
+after `global_connect`, and every make rebuilt the top because the pin
+order was dated older than its generator. Both are fixed, and the trial
+reached global route at setup +0.1 ps and hold +11.0 ps with no overflow,
+and routed with 0 violations. CI now runs in three lanes (17 minutes), and
+the bench catches six more of the top's mutants (`runs/mutants_sch_s9.rst`).
+
 ## Targets and results
 
 Each row names its run and the commit of the RTL and flow it was made from.
@@ -171,12 +188,14 @@ Open (each that signoff judges stands in `signoff/pending`):
   (`runs/signoff_clean_s8.rst`); flat timing has not been run on a top built
   with them.
 - `make signoff` has not run end to end from a clean checkout. The first two
-  attempts (`runs/signoff_clean_s7.rst`, `runs/signoff_clean_s8.rst`) stopped
-  in the partition's first ECO round, for memory and then at 717 router
-  violations; the ECO now routes the block again from its guides in a
-  session of its own in that case, which routed round 1 clean in the third
-  attempt (`runs/signoff_clean_s8.rst`). The whole run takes about
-  4 hours for the partition and 5 for the top, so it runs alone and is
+  attempts stopped in the partition's first ECO round
+  (`runs/signoff_clean_s7.rst`, `runs/signoff_clean_s8.rst`). The third
+  (`runs/signoff_clean_s9.rst`) finished the partition's flow, with setup
+  -8.5 ps and 41 slew misses left after its ECO rounds, and was in the
+  partition's sign-off and the top's flow when the session ended. The
+  partition's ECO needs a slew repair on the extracted wires and a route
+  after `DRT-1231` that keeps the untouched wires. The whole run takes about
+  5 hours for the partition and 5 for the top, so it runs alone and is
   resumed across working sessions. `make check-targets` on `port_s6_record`
   and `top_s6` fails only the total IR drop, which it refuses while the
   partition's ir is open (by hand 1.99% on VDD and 2.17% on VSS against 2.5%).
