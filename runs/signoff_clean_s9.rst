@@ -74,12 +74,41 @@ The next changes to the partition's ECO, not yet made:
   wire except those of the changed nets and of the nets around the pin
   without access, so that a round changes only what it repaired.
 
+Partition sign-off
+------------------
+
+``signoff run signoff/coho_port.toml -j 6`` on the final views ran 28
+minutes beside the top's synthesis and placement::
+
+   FAIL  electrical   7 of 13 items passed, 688 s
+           fail slew/func/FF: 41 pins over; worst _135662_/A2 0.379 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 697 s
+           fail setup/func/SS: -0.008512 ns (at least 0), u_backlog.u_buffer.free_count[3]$_SDFF_PN0_/QN to u_prefetch.e2_age[1]$_SDFFCE_PP0P_/D; 2 of 15846 endpoints miss
+   FAIL  ir           2 of 3 items passed, 1593 s
+           fail pending/*: nothing fails under the pending row coho_port:ir: remove the row
+   SIGNOFF FAIL coho_port (not signed off): 25 passed; failed: ir, slack, electrical
+
+=====================  ==================================  ==========================
+figure                 this run                            ``port_s6_record``
+=====================  ==================================  ==========================
+static IR drop         0.508% (3.56 mV)                    0.804% (5.63 mV)
+setup, hold            -8.5 ps (SS), +8.3 ps (FF)          +4.4 ps, +6.8 ps
+slew misses            34 to 41 pins                       none
+mutants caught         27 of 30, 19 of 20 in control       27 of 30, 19 of 20
+port skew              31.6 ps (clocks passes)             21.1 ps
+=====================  ==================================  ==========================
+
+The second set of macro-grid straps closed the static IR drop on the real
+build, so the ``coho_port:ir`` row is removed and rows for slack and
+electrical take its place in ``signoff/pending``.
+
 Open when this was written
 --------------------------
 
-- The partition's sign-off run (``build/signoff/release_coho_port``)
-  started at 04:11 beside the top's flow. From the figures above it will
-  fail slack (setup -8.5 ps) and electrical (41 pins over their slew limit).
 - The top's flow started at 04:11 on the final partition views. It takes
   about 5 hours, so it and the top's sign-off and the checks were still to
-  run when the working session ended.
+  run when the working session ended. It stops with the session and goes on
+  from its last finished stage when ``make signoff`` is started again on the
+  same build folder.
+- The partition's slack and slew need the ECO changes above, and every
+  partition change also rebuilds the top.

@@ -58,9 +58,9 @@ Figures
      - +0.1 ps
      - +11.0 / +10.0 ps
      - no overflow (12.3% of resources used), 57,409 cells, 9,144 um2
-   * - detailed route
-     - not extracted yet
-     - 
+   * - detailed route, extracted
+     - -92.9 ps (TNS -0.93 ns, 31 endpoints)
+     - +8.9 / -25.7 ps
      - 0 violations after 56.5 minutes at 4 threads, 9.8 GB peak
 
 At global route 22 pins are still over their slew limit: 11 of
@@ -70,6 +70,16 @@ against 320 ps) and one logic pin. The worst, ``u_port1/reg_req_data[15]``,
 is driven by a BUFx24 at the end of a chain of long-wire buffers, whose
 last wire carries 45 fF and adds 143 ps. These are the nets that the ECO's
 slew repair on the extracted wires is for (``runs/top_eco_s7.rst``).
+
+Extracted, the routed top misses setup at the slot clock-gate enables
+(``u_event_dist.gen_port[2].gen_slot[2].u_slot.gen_entry[1].u_gate.u_icg/ENA``,
+-92.9 ps) and the arbiters' event registers, the same endpoints as in
+``runs/top_grt_s5.rst``, where the route had gained instead. The first ECO
+round then ran its repairs through on this machine without ``EST-0104``:
+4 delay stages at the partitions' root (difference -91.1 ps), 35 ports
+buffered, the clock-slew buffers, and the slew repair on the extracted
+wires (35 nets, 1 driver resized, 42 buffers), 430 new or resized cells in
+all. Its route from the guides had not ended when this was written.
 
 Port registers
 --------------

@@ -68,8 +68,15 @@ routed clean, but did not converge: the two rounds that met `DRT-1231` laid
 out every net again, and the final database misses setup by 8.5 ps and has
 41 pins over the slew limit, all on one 96-load net of the prefetch's age
 compare, which the partition's ECO repairs without its extracted wires
-(`runs/signoff_clean_s9.rst`). The partition's sign-off and the top's flow
-on these views were running when the session ended. A trial of the top on
+(`runs/signoff_clean_s9.rst`). Its sign-off run (`release_coho_port` of that
+run, 28 minutes beside the top's flow) ended in SIGNOFF FAIL with 25 checks
+passed: static IR drop now passes at 0.508% (3.56 mV, so the second set of
+macro-grid straps closed it), mutants catch 27 of 30 and 19 of 20, and drc,
+lvs, equiv, gatesim, clocks and routing pass. It failed slack (setup
+-8.5 ps at SS on 2 endpoints), electrical (34 to 41 pins over the slew
+limit on that net) and ir only for its pending row, which no longer
+applies and is removed. The top's flow on these views was running when the
+session ended. A trial of the top on
 the partition's pre-ECO views found two faults before the clean run reached
 them (`runs/top_trial_s9.rst`): the global-route stage stopped on `EST-0104`
 after `global_connect`, and every make rebuilt the top because the pin
@@ -90,7 +97,7 @@ route and of d1ed3d4 for the ECO rounds.
 | core clock, partition after detailed route and three ECO rounds, extracted | 1.176 ns, setup and hold met | flow: WNS +4.4 ps, TNS 0, hold +6.8 ps, no slew or capacitance miss; `signoff`: slack, electrical, corners and clocks pass (setup +4.4 ps, hold +6.8 ps) | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` (d1ed3d4) |
 | partition port registers, spread about their mean insertion | within 30 ps | -10.5 to +23.7 ps at SS (mean 302.1 ps), -9.3 to +16.5 ps at FF, extracted; `signoff` port skew 21.1 ps at SS | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` |
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after each ECO round; `signoff` drc, routing, lvs pass | `runs/port_signoff_s6.rst` |
-| partition static IR drop | at most 0.8% | 0.804% VDD, 0.763% VSS (5.63 mV at flow bank 0's register file); 0.907% before the macro clock buffers moved onto the straps | `runs/port_signoff_s6.rst` |
+| partition static IR drop | at most 0.8% | 0.508% (3.56 mV), `signoff` ir passes; 0.804% in `port_s6_record` before the second set of macro-grid straps | `runs/signoff_clean_s9.rst` (634d398) |
 | top static IR drop, fed at the bumps | at most 1.7% | VDD 1.184%, VSS 1.408%, at the root clock buffers beside the clock pin | `runs/top_signoff_s6.rst` |
 | IR drop of both levels together | at most 2.5% | 2.17% on VSS (0.763% + 1.408%) and 1.99% on VDD (0.804% + 1.184%), added by hand; the own check needs the `make signoff` reports | `runs/top_signoff_s6.rst` |
 | core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
@@ -141,15 +148,12 @@ Closed:
   drop of the top against its bumps within 1.7%.
 
 Open (each that signoff judges stands in `signoff/pending`):
-- Partition static IR drop 0.804% against 0.8% in `port_s6_record`, at flow
-  bank 0's register file. The flow now draws a second set of macro-grid M5
-  straps (trial 0.51% and 0.59% on the routed database, `runs/port_ir_s7.rst`).
-  Read before its ECO rounds in the clean clone, the new partition dropped
-  0.735% on VDD and 0.814% on VSS at the macro clock buffer that the first
-  ECO round moves onto a strap; the full build has not reached sign-off.
-  The solver's reading of a register file depends on where the straps fall
-  over it, not only on how much metal there is (a strict superset of a grid
-  read 11.40 mV against 5.2 mV), which is listed as a weakness of the check.
+- Partition setup and slew after its ECO rounds: -8.5 ps and 34 to 41 pins
+  over 320 ps on one 96-load net in the clean build (`runs/signoff_clean_s9.rst`).
+  The partition's static IR drop is closed at 0.508% there. The solver's
+  reading of a register file depends on where the straps fall over it, not
+  only on how much metal there is (a strict superset of a grid read 11.40 mV
+  against 5.2 mV), which is listed as a weakness of the check.
 - Top setup and hold: -8.4 ps in `top_s6`. The new ECO's third round
   (`runs/top_eco_s7.rst`, commit 990be86) ends at setup +6.2 ps, hold +9.3 ps
   at SS and +3.7 ps at FF, and a timing-only `signoff` run on it
