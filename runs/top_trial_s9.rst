@@ -79,7 +79,10 @@ round then ran its repairs through on this machine without ``EST-0104``:
 4 delay stages at the partitions' root (difference -91.1 ps), 35 ports
 buffered, the clock-slew buffers, and the slew repair on the extracted
 wires (35 nets, 1 driver resized, 42 buffers), 430 new or resized cells in
-all. Its route from the guides had not ended when this was written.
+all. Its route from the guides ended with 0 violations, and the extracted
+round-1 database meets setup at SS by 0.4 ps with hold +1.3 ps at SS and
+-13.1 ps at FF (TNS -50.3 ps), which the second and third rounds are for.
+They were not run in the trial.
 
 Port registers
 --------------
