@@ -31,20 +31,8 @@ foreach file [list $top_netlist $port_netlist $sdc] {
 # Libraries of the corner
 # The register-file macro has a typical view only, which stands in at both corners.
 set tag [dict get {ss SS ff FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    # Every release of a group is read, in the flow's order
-    set files [lsort [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]]
-    if {![llength $files]} {
-      puts "FLAT FAIL: no Liberty for $group $vt $tag"
-      exit 1
-    }
-    foreach file $files {
-      read_liberty $file
-    }
-  }
-}
-read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
+source [file dirname [info script]]/corner_libs.tcl
+read_corner_libs $kit $tag "FLAT FAIL"
 progress liberty
 
 # Both levels as netlists, so that every partition copy is timed inside

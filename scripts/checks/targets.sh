@@ -72,6 +72,23 @@ step slvt_whole whole_slvt
 step floorplan_coho_port env CHECK_DB="$port_db" timeout 1200 openroad -no_init -no_splash -exit "$root/scripts/check_floorplan.tcl"
 step floorplan_coho_sch env CHECK_DB="$top_db" COHO_ROOT="$root" timeout 1200 openroad -no_init -no_splash -exit "$root/scripts/check_floorplan_top.tcl"
 
+# Clock arrival at the port registers of each level, one corner a session, from
+# the release runs' final netlists and parasitics
+port_clocks() {
+  local level=$1 corner=$2 source tag view=""
+  tag=$(echo "$corner" | tr a-z A-Z)
+  source=$([ "$level" = coho_port ] && echo "$port_signoff" || echo "$top_signoff")
+  [ "$level" = coho_sch ] && view=$root/build/coho_port/abstract/coho_port_$tag.lib
+  KIT_DIR=$kit PC_LEVEL=$level PC_CORNER=$corner PC_NETLIST=$source/layout/final.v \
+    PC_SPEF=$source/parasitics/$tag.spef PC_SDC=$root/flow/sdc/$level.sdc PC_VIEW=$view \
+    timeout 1200 sta -no_init -no_splash -exit "$root/scripts/checks/port_clocks.tcl"
+}
+for level in coho_port coho_sch; do
+  for corner in ss ff tt; do
+    step port_clocks_${level}_$corner port_clocks $level $corner
+  done
+done
+
 # Static IR drop of both levels together
 step ir_total tclsh "$root/scripts/checks/ir_total.tcl" "$port_signoff/report.json" "$top_signoff/report.json"
 
