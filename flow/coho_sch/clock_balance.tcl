@@ -5,10 +5,14 @@
 # (min_clock_tree_path) and the latest with the late one (max_clock_tree_path),
 # and we take the midpoint as the partition's mean. Whichever side comes early
 # at SS, the top's registers or the partitions' flops on average, gets a chain
-# of buffers at its root, so that the two means meet. The chain is held to ten
-# stages (about 220 ps at SS). A larger difference comes from a partition view
-# without a real tree and is left for the report, as is every difference
-# against a placed view.
+# of buffers at its root, so that the two means meet. The chain grows a stage
+# at a time and keeps a stage only where it brings the means nearer, since
+# the first stage also takes the registers' load off the partitions' branch:
+# a chain of 7 stages sized at 22 ps each for a difference of 146 ps left it at
+# -65 ps, and hold repair then stopped (RSZ-0064) at -131 ps at FF. The chain
+# is held to ten stages (about 220 ps at SS). A larger difference comes from a
+# partition view without a real tree and is left for the report, as is every
+# difference against a placed view.
 
 proc view_insertion {} {
   set handle [open $::port_views/coho_port_SS.lib]
@@ -37,14 +41,14 @@ proc mean_arrival {pins corner} {
   return [expr {$total / max($count, 1)}]
 }
 
-proc delay_chain {net loads count prefix} {
+proc delay_chain {net loads count prefix {first 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
   foreach load $loads {
     $load disconnect
   }
-  for {set index 0} {$index < $count} {incr index} {
+  for {set index $first} {$index < $first + $count} {incr index} {
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -82,25 +86,47 @@ proc partition_clock_difference {register_pins label} {
 proc balance_partition_root {register_pins label} {
   set block [ord::get_db_block]
   set difference [partition_clock_difference $register_pins $label]
-  set stages [expr {[placed_partition_view] ? 0 : min(10, int(round(abs($difference) / 22.0)))}]
-  if {$stages == 0} {
+  if {[placed_partition_view] || abs($difference) < 11.0} {
     return 0
   }
-  set clock_net [[$block findBTerm clk] getNet]
-  set prefix clkdelay_${label}
+  set net [[$block findBTerm clk] getNet]
   if {$difference > 0} {
+    set side registers
     set loads {}
-    foreach iterm [$clock_net getITerms] {
+    foreach iterm [$net getITerms] {
       if {[[$iterm getInst] getName] ne "clkbuf_partitions"} {
         lappend loads $iterm
       }
     }
-    delay_chain $clock_net $loads $stages ${prefix}_registers
   } else {
-    delay_chain $clock_net [list [[$block findInst clkbuf_partitions] findITerm A]] $stages ${prefix}_partitions
+    set side partitions
+    set loads [list [[$block findInst clkbuf_partitions] findITerm A]]
   }
-  global_connect
-  set side [expr {$difference > 0 ? "registers'" : "partitions'"}]
-  puts "$label: $stages delay stages at the $side root"
+  set prefix clkdelay_${label}_$side
+  set stages 0
+  while {$stages < 10} {
+    delay_chain $net $loads 1 $prefix $stages
+    global_connect
+    estimate_parasitics -placement
+    set next [partition_clock_difference $register_pins $label]
+    if {abs($next) >= abs($difference)} {
+      # The stage goes again
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy [$block findInst ${prefix}_$stages]
+      odb::dbNet_destroy [$block findNet ${prefix}_net_$stages]
+      estimate_parasitics -placement
+      break
+    }
+    set net [$block findNet ${prefix}_net_$stages]
+    set difference $next
+    incr stages
+    if {abs($difference) < 11.0} {
+      break
+    }
+  }
+  puts [format "%s: %d delay stages at the %s' root, difference %.1f ps" $label $stages $side $difference]
   return $stages
 }
