@@ -149,7 +149,7 @@ endef
 # again only when a round changed the database.
 define port_eco_round
 	mkdir -p $(PORT_BUILD)/logs
-	rm -f $(2).reroute.odb
+	rm -f $(2).reroute.odb $(2).reroute_in.odb
 	cd $(PORT_BUILD) && PLATFORM_DIR=$(KIT_DIR) STAGE_IN=$(1) SPEF_DIR=$(PORT_BUILD)/eco_spef \
 	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(COHO_ROOT)/flow/common/extract.tcl \
 	  > $(PORT_BUILD)/logs/eco_extract_$(3).log 2>&1 || { tail -20 $(PORT_BUILD)/logs/eco_extract_$(3).log; exit 1; }
@@ -160,18 +160,24 @@ define port_eco_round
 	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/eco.tcl \
 	  > $(PORT_BUILD)/logs/eco_$(3).log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_$(3).log; exit 1; }
 	grep -E '^(eco|strap_buffers):' $(PORT_BUILD)/logs/eco_$(3).log || true
-	if [ -f $(2).reroute.odb ]; then \
-	  cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
-	    PORT_BUILD=$(PORT_BUILD) STAGE_IN=$(2).reroute.odb STAGE_OUT=$(2) \
+	attempt=0; \
+	while [ -f $(2).reroute.odb ]; do \
+	  attempt=$$((attempt + 1)); \
+	  [ $$attempt -le 4 ] || { echo "eco: round $(3) not routed in 4 sessions"; exit 1; }; \
+	  mv $(2).reroute.odb $(2).reroute_in.odb; \
+	  log=$(PORT_BUILD)/logs/eco_$(3)_reroute_$$attempt.log; \
+	  ( cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
+	    PORT_BUILD=$(PORT_BUILD) STAGE_IN=$(2).reroute_in.odb STAGE_OUT=$(2) REROUTE_ATTEMPT=$$attempt REROUTE_LOG=$$log \
 	    openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/eco_reroute.tcl \
-	    > $(PORT_BUILD)/logs/eco_$(3)_reroute.log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_$(3)_reroute.log; exit 1; }; \
-	  grep -E '^eco:' $(PORT_BUILD)/logs/eco_$(3)_reroute.log; \
-	  rm -f $(2).reroute.odb; \
-	fi
+	    > $$log 2>&1 ) || { tail -30 $$log; exit 1; }; \
+	  grep -E '^eco:' $$log; \
+	done; \
+	rm -f $(2).reroute_in.odb
 endef
 
 PORT_ECO_SCRIPTS := $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/strap_buffers.tcl $(COHO_ROOT)/flow/common/extract.tcl \
-	$(COHO_ROOT)/flow/common/eco_route.tcl $(PORT_FLOW)/eco_finish.tcl $(PORT_FLOW)/eco_reroute.tcl
+	$(COHO_ROOT)/flow/common/eco_route.tcl $(PORT_FLOW)/eco_finish.tcl $(PORT_FLOW)/eco_reroute.tcl \
+	$(COHO_ROOT)/flow/common/wire_slew.tcl $(PORT_FLOW)/port_skew.tcl $(COHO_ROOT)/flow/common/clock_nets.tcl
 
 $(PORT_BUILD)/9_1_eco.odb: $(PORT_BUILD)/8_final.odb $(PORT_ECO_SCRIPTS)
 	$(call port_eco_round,$<,$@,1,0)

@@ -92,10 +92,12 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FL
 
 TOP_REPORT := $(TOP_FLOW)/stage_report.tcl
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_REPORT)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/scan_chains.tcl \
+	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT)
 	$(call top_stage,cts,1,ss ff)
 
-$(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_REPORT)
+$(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/port_skew.tcl \
+	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT)
 	$(call top_stage,grt,1,ss ff)
 
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl
@@ -108,7 +110,8 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl
 # New buffers are timed without wires in a round, so the last round only
 # resizes cells (and adds hold buffers), which keeps every net's parasitics.
 TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/clock_balance.tcl \
-	$(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl $(COHO_ROOT)/flow/common/eco_route.tcl
+	$(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl $(COHO_ROOT)/flow/common/eco_route.tcl \
+	$(COHO_ROOT)/flow/common/wire_slew.tcl
 
 $(TOP_BUILD)/7_3_1_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_ECO_SCRIPTS)
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))

@@ -4,6 +4,8 @@ source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/common/report.tcl
 source $::env(COHO_ROOT)/flow/coho_port/strap_buffers.tcl
 source $::env(COHO_ROOT)/flow/common/eco_route.tcl
+source $::env(COHO_ROOT)/flow/common/wire_slew.tcl
+source $::env(COHO_ROOT)/flow/coho_port/port_skew.tcl
 read_built_stage $::env(STAGE_IN) spef
 set block [ord::get_db_block]
 set_dont_use $::env(PORT_DONT_USE)
@@ -24,7 +26,11 @@ proc violations {} {
 }
 report_stage $block $reports/eco_before
 set buffers_off_straps [expr {[report_strap_distances $block] > $strap_reach}]
-if {![violations] && !$buffers_off_straps} {
+# Port registers 25 ps after their mean leave 5 ps for the reroute
+set port_skew_window 25.0
+set late_ports [late_port_registers ss $port_skew_window]
+puts "eco: $late_ports port registers more than $port_skew_window ps after their mean at SS"
+if {![violations] && !$buffers_off_straps && !$late_ports} {
   puts "eco: nothing to repair"
   write_stage $::env(STAGE_OUT)
   exit
@@ -58,7 +64,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set free [move_buffers_onto_straps $block]
+if {$late_ports} {
+  move_late_port_registers ss $port_skew_window 40.0
+}
 repair_design
+# repair_design left a 96-load net in the prefetch over the slew limit on its
+# extracted wires through three rounds (flow/common/wire_slew.tcl). A new
+# buffer's nets have no parasitics until the next round extracts them, so the
+# setup repair here times them without wires: the first two rounds repair
+# every pin over 90% of its limit, the last only the pins over it.
+set slew_share [expr {$::env(ECO_ROUND) < 3 ? 0.9 : 1.0}]
+repair_wire_slew $slew_share 1 0 $reports/eco_$::env(ECO_ROUND)_slew.rpt
 # The last round repairs setup with a margin, since its reroute moved the
 # worst endpoint by a few tenths of a picosecond
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

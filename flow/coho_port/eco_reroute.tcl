@@ -1,4 +1,5 @@
-# coho_port ECO route again from the guides, in a session of its own
+# coho_port ECO route again in a session of its own, over the kept wires or
+# from the guides (flow/common/eco_route.tcl)
 
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/common/eco_route.tcl
@@ -7,7 +8,11 @@ set block [ord::get_db_block]
 set reports $::env(PORT_BUILD)/reports
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drc_count $reports/eco_route_drc.rpt]
-puts "eco: $violations routing violations after the route from the guides"
+puts "eco: session $::env(REROUTE_ATTEMPT) of the route, [routed_net_count $block] routed nets kept"
+set violations [eco_detailed_route $block $::env(REROUTE_LOG) $reports/eco_route_drc.rpt $::env(STAGE_OUT).reroute.odb \
+  -droute_end_iter 64 -verbose 1]
+if {$violations < 0} {
+  exit
+}
+puts "eco: $violations routing violations after the route"
 source $::env(COHO_ROOT)/flow/coho_port/eco_finish.tcl

@@ -4,6 +4,7 @@ source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
+source $::env(COHO_ROOT)/flow/common/clock_nets.tcl
 read_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
@@ -219,8 +220,32 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 leave_out_placed_view_paths
 
-# Root balance
+# Late leaves
+# The builder reaches the east end of the strip only through long wires: on
+# the clean build's placement 25 leaves of the register tree there came 110
+# to 213 ps after the mean of all registers at SS, and hold repair stopped at
+# -131 ps at FF on paths from early leaves to them (runs/top_cts_trial_s10.rst).
+# Their registers move to an earlier leaf within 60 um, six at most to a leaf.
 set register_pins [clock_register_pins]
+set sinks {}
+set total 0.0
+sta::worst_slack_cmd max
+foreach pin $register_pins {
+  set arrivals [clock_arrivals $pin]
+  if {![dict exists $arrivals ss]} continue
+  set arrival [sta::time_sta_ui [dict get $arrivals ss]]
+  set total [expr {$total + $arrival}]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[string match *clk_regs [[$iterm getNet] getName]]} {
+    dict set sinks $iterm $arrival
+  }
+}
+set mean [expr {$total / max([llength $register_pins], 1)}]
+if {[move_late_sinks $sinks ss $mean 40.0 60.0 6 "cts late leaves"]} {
+  estimate_parasitics -placement
+}
+
+# Root balance
 if {[balance_partition_root $register_pins cts]} {
   estimate_parasitics -placement
   partition_clock_difference $register_pins cts

@@ -8,6 +8,8 @@
 # that tree that reaches its loads earlier, and each leaf net's early port
 # registers then get a chain of delay buffers of their own.
 
+source $::env(COHO_ROOT)/flow/common/clock_nets.tcl
+
 proc leaf_driver {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
@@ -25,26 +27,6 @@ proc arrival_at {pin corner} {
     return ""
   }
   return [sta::time_sta_ui [dict get $arrivals $corner]]
-}
-
-proc ungated {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
 }
 
 proc port_register_mean {register_pins corner} {
@@ -70,7 +52,7 @@ proc move_late_registers {register_pins registers corner window radius} {
     set inst [$driver getInst]
     set name [$inst getName]
     if {[dict exists $leaves $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    if {![ungated [$inst findITerm A]]} continue
+    if {![ungated_clock_net [[$inst findITerm A] getNet]]} continue
     set arrival [arrival_at [get_pins $name/Y] $corner]
     lassign [$inst getLocation] x y
     dict set leaves $name [list $arrival $x $y [$driver getNet] 0]
@@ -84,7 +66,7 @@ proc move_late_registers {register_pins registers corner window radius} {
     set arrival [arrival_at $pin $corner]
     if {$arrival <= $mean + $window} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {![ungated $iterm]} continue
+    if {![ungated_clock_net [$iterm getNet]]} continue
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     set best_gap 1e9
