@@ -56,8 +56,31 @@ register tree all lie at the east end of the strip::
 
 Every one is ungated. The tree builder's levels reach that corner of the strip
 only through long wires, and the hold repair cannot pad 130 to 250 ps on
-paths whose other end sits on an early leaf. The cure belongs in the tree
-(a trunk of its own along the strip, or sinks moved onto nearer leaves) and
-is not written yet; the top's flow keeps this fault until it is.
+paths whose other end sits on an early leaf.
+
+Late leaves moved
+-----------------
+
+Since commit 3f7dbdd the stage moves each register of the register tree that
+comes more than 40 ps after the mean of all registers at SS onto the ungated
+leaf within 60 um whose registers' mean lies nearest the mean (and at least
+40 ps before the register), six at most to a leaf, before the root balance.
+The second trial, on the same placement and views::
+
+   cts late leaves: mean 509.6 ps at ss, 416 late sinks moved, 384 left without an earlier leaf within 60 um
+   cts: 4 delay stages at the registers' root, difference 10.8 ps
+   cts before repair ss: setup WNS -400.6 ps, TNS -12213.6 ps, hold WNS -134.8 ps, TNS -54850.5 ps
+   cts before repair ff: setup WNS -96.4 ps, TNS -96.4 ps, hold WNS -124.4 ps, TNS -46743.3 ps
+   [INFO RSZ-0032] Inserted 6739 hold buffers.
+   cts ss: setup WNS 1.1 ps, TNS 0.0 ps, hold WNS 10.1 ps, TNS 0.0 ps
+   cts ff: setup WNS 305.5 ps, TNS 0.0 ps, hold WNS 9.3 ps, TNS 0.0 ps
+   port registers ss clk: 892, mean of all 12625 registers 571.3 ps, ports from -52.5 to +58.4, 5 beyond 30 ps
+   port registers ff clk: 892, mean of all 12625 registers 343.8 ps, ports from -38.5 to +39.7, 3 beyond 30 ps
+   cells 55404, 8978 um2, SLVT 0.0%
+
+The hold repair now runs to its end, and 5 port registers at SS (317 before)
+stand more than 30 ps from the mean of all registers. 384 late registers found
+no earlier leaf within reach; a trunk of its own along the strip would serve
+them.
 
 What was not run: global route and the later stages on this trial's tree.
