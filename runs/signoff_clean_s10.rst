@@ -1,0 +1,105 @@
+make signoff from a clean checkout, third attempt resumed
+=========================================================
+
+The clean clone of ``runs/signoff_clean_s9.rst`` (flow of 634d398 to
+ec8330f for the stages that ran, brought to 09e1d10, whose later changes
+are records only) kept its build folder, which lives under ``/var/cache``,
+into the next working session. ``make signoff PORT_CORES=12 TOP_CORES=8
+SIGNOFF_CORES=6`` was started again at 05:16 and, since stages rerun only
+when their inputs' content changes, went on from the top's global route,
+where the previous session had ended. The partition's stages all stood
+(``Nothing to be done for 'port-final'``); its sign-off ran again beside
+the top's flow.
+
+Top stages
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (end)
+     - setup SS (WNS, TNS)
+     - hold SS / FF
+     - notes
+   * - clock tree (previous session)
+     - +1.3 ps, 0
+     - -83.9 / -130.6 ps
+     - hold repair stopped after 440 buffers (``RSZ-0064``); the cause is
+       in ``runs/top_cts_trial_s10.rst``
+   * - global route (05:59, 41 minutes)
+     - -155.0 ps, -3,615.8 ps
+     - -56.6 / -100.3 ps
+     - no overflow, 58,579 cells
+   * - detailed route (06:31, 32 minutes)
+     - 
+     - 
+     - 0 violations, 12.97 GB peak
+   * - ECO round 1 (07:08), extracted
+     - -38.5 ps, -184.6 ps
+     - +6.4 / -19.7 ps
+     - before it: -122.3 ps, hold -85.3 / -119.7 ps; 3 stages at the
+       partitions' root, 34 ports buffered, 66 slew buffers, 1,472 new or
+       resized cells, every net routed again from the guides
+   * - ECO round 2 (07:44), extracted
+     - -34.8 ps, -38.4 ps
+     - +4.9 / +4.6 ps
+     - 2 more stages at the partitions' root, 135 cells
+   * - ECO round 3 (08:17), extracted
+     - -10.7 ps, -18.1 ps
+     - +15.4 / +0.6 ps
+     - resizing and hold buffers only, 23 cells
+   * - final (08:21)
+     - -10.7 ps, -18.1 ps
+     - -0.6 / -2.6 ps
+     - the flow's own final report with fill; 59,963 cells, 9,370 um2,
+       no SLVT
+
+From global route to the final views took 3 hours 3 minutes at 8 threads.
+The ECO's partition-root chain moved less than its 22 ps a stage: three
+stages in round 1 took the difference between the partitions' flops and the
+top's registers only from -58.8 to -50.3 ps, and two more in round 2 to
+-2.6 ps.
+
+Port registers of the final database, by the flow's report about the mean
+of all 12,625 registers of ``clk``: -21.2 to +44.3 ps at SS, -21.4 to
++26.5 ps at FF; ``ring_clk``'s up to +74.6 ps at SS (2 beyond 30 ps).
+
+Sign-off runs
+-------------
+
+``release_coho_port`` (31 minutes, beside the top's global route): SIGNOFF
+OPEN, 26 checks passed; open: slack (setup -8.512 ps at SS in func, 2 of
+15,846 endpoints) and electrical (34 pins over the slew limit at SS, 37 at
+TT, 41 at FF, worst 379 ps, all loads of ``net7603``), both in
+``signoff/pending``. IR drop 0.508% (3.56 mV), port skew 31.6 ps, clock
+latency 301.7 ps, hold +8.3 ps at FF, mutants 90% and 95% in control.
+
+``release_coho_sch`` (from 08:21, beside nothing else of the build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - slack
+     - FAIL, 32 of 33: setup in func at SS -10.734 ps, from
+       ``u_event_dist.gen_lane[7].u_lane.skid_read_index`` to a slot
+       clock-gate enable of ``u_event_dist.gen_port[6]``, 2 of 26,615
+       endpoints; every hold item passes
+   * - electrical
+     - OPEN, 10 of 13: ``place12185/A`` at 359 ps against 320 ps (func and
+       scan_shift at SS), and port ``crd_valid[7]`` meets logic without a
+       buffer
+   * - mutants
+     - OPEN (``tool:`` row): 23 of 30 caught, 16 of 20 in control; both
+       proof steps stopped for memory (``std::bad_alloc``, then killed), so
+       no survivor was tried for equivalence; the 11 survivors are those of
+       ``runs/mutants_sch_s9.rst``
+   * - routing
+     - FAIL, 5 of 6: one M3 corner-spacing marker between
+       ``clknet_leaf_211_clk_regs`` and ``net15360`` at (311.463, 1.683) um,
+       which the flow's route had not reported
+   * - lock, size, design, equiv, structure, rtl, crossings, bench,
+       placement, coverage, grid, gatesim, macros, lvs, power, parasitics,
+       corners, ir, clocks, constrained, exceptions, sdc
+     - PASS

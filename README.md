@@ -25,21 +25,22 @@ top's M7 wiring over the partitions. The supply straps on M7 to M9 run across th
 whole die.
 
 **Status: not signed off.** The RTL is frozen at 8ffc220 (the specification,
-RTL freeze). The partition has been built on it from a clean `build/` to GDS,
-three ECO rounds included, and its `signoff` run ends in SIGNOFF OPEN: every
-check passes but static IR drop, 0.804% against 0.8% at one register file's
-supply point, which is in `signoff/pending` (`runs/port_signoff_s6.rst`). The
-top has been placed, clocked, routed, repaired by ECO against the routed
-partition views and routed again, filled and streamed to GDS. Extracted, it
-misses setup by 8.4 ps on eight endpoints (slot clock-gate enables), meets
-hold by 0.2 ps at FF, with 54 pins over the slew limit (`runs/top_eco_s6.rst`).
-The top's first full `signoff` run (`runs/top_signoff_s6.rst`, 61 minutes)
-ends in SIGNOFF FAIL: 23 checks pass, IR drop against the bumps (1.41% against
-1.7%), drc, lvs, routing, equiv, rtl, bench, gatesim and coverage among them;
-slack (the setup miss, and a reset path in scan shift whose constraint is now
-changed), clocks (clock slew on 29 pins), electrical (slew, and 43 unbuffered
-ports) and exceptions (8 scan-shift exceptions matching no path) fail. Its
-mutant proofs outgrow the machine (a `tool:` row).
+RTL freeze). The figures of this paragraph come from one `make signoff` of a
+clean clone of 09e1d10 (`runs/signoff_clean_s9.rst`,
+`runs/signoff_clean_s10.rst`). The partition's `signoff` run ends in SIGNOFF
+OPEN: 26 checks pass, static IR drop (0.508%) among them; slack (setup
+-8.5 ps at SS on 2 endpoints) and electrical (34 to 41 pins over the slew
+limit on one net) are open in `signoff/pending`. The top's `signoff` run
+ends in SIGNOFF FAIL: slack fails on setup at SS (-10.7 ps, 2 endpoints) and
+routing on one M3 corner spacing; electrical (one pin over the slew limit,
+one port without a buffer) and mutants (the proof outgrows the machine, a
+`tool:` row) are open; the other checks, ir, clocks, lvs, equiv and bench
+among them, pass. The flow has changed since that build
+(`runs/port_eco_trial_s10.rst`, `runs/top_cts_trial_s10.rst`), and no clean
+build has been made with the changes.
+
+Earlier history: the first full top `signoff` run (`runs/top_signoff_s6.rst`)
+ended in SIGNOFF FAIL with 23 checks passed on an older partition build.
 
 Since then (commits 388277d to this one): the partition's macro grid has a
 second set of M5 straps over the register files, chosen from IR trials on the
@@ -61,29 +62,36 @@ now routes the block again from its guides in a session of its own. None of this
 has a full `signoff` verdict yet; the figures in the status above and in the
 table are still those of `port_s6_record` and `top_s6`.
 
-On a new machine with an empty `build/` (commits a2d3e2d to this one), a
+On a new machine with an empty `build/` (commits a2d3e2d to 09e1d10), a
 third `make signoff` from a clean clone took the partition from synthesis to
-its final views in 4 hours 53 minutes at 12 threads. Its three ECO rounds
-routed clean, but did not converge: the two rounds that met `DRT-1231` laid
-out every net again, and the final database misses setup by 8.5 ps and has
-41 pins over the slew limit, all on one 96-load net of the prefetch's age
-compare, which the partition's ECO repairs without its extracted wires
-(`runs/signoff_clean_s9.rst`). Its sign-off run (`release_coho_port` of that
-run, 28 minutes beside the top's flow) ended in SIGNOFF FAIL with 25 checks
-passed: static IR drop now passes at 0.508% (3.56 mV, so the second set of
-macro-grid straps closed it), mutants catch 27 of 30 and 19 of 20, and drc,
-lvs, equiv, gatesim, clocks and routing pass. It failed slack (setup
--8.5 ps at SS on 2 endpoints), electrical (34 to 41 pins over the slew
-limit on that net) and ir only for its pending row, which no longer
-applies and is removed. The top's flow on these views was running when the
-session ended. A trial of the top on
-the partition's pre-ECO views found two faults before the clean run reached
-them (`runs/top_trial_s9.rst`): the global-route stage stopped on `EST-0104`
-after `global_connect`, and every make rebuilt the top because the pin
-order was dated older than its generator. Both are fixed, and the trial
-reached global route at setup +0.1 ps and hold +11.0 ps with no overflow,
-and routed with 0 violations. CI now runs in three lanes (17 minutes), and
-the bench catches six more of the top's mutants (`runs/mutants_sch_s9.rst`).
+its final views in 4 hours 53 minutes at 12 threads; its ECO rounds did not
+converge (two of them laid out every net again after `DRT-1231`), and it
+ended at setup -8.5 ps with 41 pins over the slew limit on one 96-load net
+(`runs/signoff_clean_s9.rst`). The same run, resumed in the next working
+session from its last finished stage (`runs/signoff_clean_s10.rst`), took
+the top from global route through three ECO rounds, fill and GDS in 3 hours
+at 8 threads, and ran the top's `signoff`: slack fails only setup at SS in
+func (-10.7 ps at 2 of 26,615 endpoints, slot clock-gate enables), hold
+passes at every corner, electrical is open on one pin over the slew limit
+and one port without a buffer, routing fails one M3 corner spacing between a
+clock leaf and a signal net, mutants stay open for memory, and ir, clocks,
+lvs, equiv, bench, gatesim and coverage pass. The partition's sign-off on
+the same views is SIGNOFF OPEN with 26 checks passed (slack and electrical
+open as listed). Trials beside that run found the causes of the three
+remaining partition misses and of the top tree's hold problem, and the flow
+now carries their fixes, not yet through a clean build
+(`runs/port_eco_trial_s10.rst`, `runs/top_cts_trial_s10.rst`): the
+partition's ECO repairs slew on its extracted wires, moves a port register that lies more than 25 ps after the port
+registers' mean onto an earlier leaf, and after `DRT-1231` routes again only
+around the pin; two such rounds on the clean build's final database ended at
+setup +4.2 ps, hold +24.4 / +9.6 ps, no slew miss and port registers within
+-10.9 to +19.7 ps, by the flow's timer (not judged by `signoff`); the top's tree moves the registers of leaves more than
+40 ps late (25 leaves at the east end of the strip, 110 to 213 ps late) onto
+earlier leaves, and its root chain grows one stage at a time, which took
+hold after the tree's repair from -130.6 ps to +9.3 ps at FF. A new check
+(`make check-targets`, `port_clocks`) measures the port registers' spread
+about their own mean at every corner and fails on the clean build's
+partition (+33.9 ps at SS).
 
 ## Targets and results
 
@@ -95,7 +103,9 @@ route and of d1ed3d4 for the ECO rounds.
 |---|---|---|---|
 | core clock, partition after global route (SS setup, FF hold) | 1.176 ns, setup and hold met | WNS +10.0 ps, TNS 0, hold +9.8 ps, overflow 0, 77,807 cells, 59.1% | `runs/port_route_s5.rst` |
 | core clock, partition after detailed route and three ECO rounds, extracted | 1.176 ns, setup and hold met | flow: WNS +4.4 ps, TNS 0, hold +6.8 ps, no slew or capacitance miss; `signoff`: slack, electrical, corners and clocks pass (setup +4.4 ps, hold +6.8 ps) | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` (d1ed3d4) |
+| core clock, partition after three ECO rounds, clean build, extracted | 1.176 ns, setup and hold met | flow: setup -8.5 ps (TNS -13.8 ps), hold +8.3 ps, 41 pins over the slew limit; `signoff`: slack open (setup -8.512 ps, 2 of 15,846 endpoints), electrical open, 26 checks pass | `runs/signoff_clean_s9.rst`, `runs/signoff_clean_s10.rst` (09e1d10) |
 | partition port registers, spread about their mean insertion | within 30 ps | -10.5 to +23.7 ps at SS (mean 302.1 ps), -9.3 to +16.5 ps at FF, extracted; `signoff` port skew 21.1 ps at SS | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` |
+| partition port registers, spread about their mean, clean build | within 30 ps at every corner | `make check-targets` step `port_clocks` fails: 166 registers, -11.3 to +33.9 ps at SS (insertion 299.4 ps), -9.7 to +30.1 at FF, -9.6 to +30.6 at TT, one register (`u_prefetch.owned[109]`) beyond 30 ps; `signoff` clocks passes with its own, wider allowance | `runs/signoff_clean_s10.rst` (09e1d10) |
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after each ECO round; `signoff` drc, routing, lvs pass | `runs/port_signoff_s6.rst` |
 | partition static IR drop | at most 0.8% | 0.508% (3.56 mV), `signoff` ir passes; 0.804% in `port_s6_record` before the second set of macro-grid straps | `runs/signoff_clean_s9.rst` (634d398) |
 | top static IR drop, fed at the bumps | at most 1.7% | VDD 1.184%, VSS 1.408%, at the root clock buffers beside the clock pin | `runs/top_signoff_s6.rst` |
@@ -103,13 +113,15 @@ route and of d1ed3d4 for the ECO rounds.
 | core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
 | core clock, top after detailed route, extracted (partition global-route views) | 1.176 ns, setup and hold met | 0 router violations in 31 min at 8 threads; setup -69.7 ps (TNS -0.74 ns), hold -10.1 ps SS and -22.2 ps FF | `runs/top_grt_s5.rst` |
 | core clock, top after ECO and second route, extracted (routed partition views) | 1.176 ns, setup and hold met | 0 router violations; setup -8.4 ps (TNS -18.7 ps, 8 endpoints), hold +2.7 ps SS and +0.2 ps FF; 54 pins over the 320 ps slew limit | `runs/top_eco_s6.rst` (baf8d34) |
+| core clock, top after three ECO rounds, clean build, extracted | 1.176 ns, setup and hold met | flow after round 3: setup -10.7 ps (TNS -18.1 ps), hold +15.4 ps SS and +0.6 ps FF; final database -10.7 ps, hold -0.6 / -2.6 ps by the flow's own count; `signoff` slack: only setup func SS fails (-10.734 ps, 2 of 26,615 endpoints), hold passes at every corner; 59,963 cells | `runs/signoff_clean_s10.rst` (09e1d10) |
 | flat timing across the hierarchy, final netlists and SPEF | setup and hold met in both modes at SS and FF | func SS setup -15.5 ps, func FF hold -7.6 ps, scan_shift SS hold -377 ps (reset path) | `make check-flat`, `runs/top_signoff_s6.rst` |
-| top port registers, spread about the mean of all registers | within 30 ps | final, extracted: clk 83 of 892 beyond 30 ps at SS (-23.2 to +51.2 ps), none at FF; ring_clk none (-5.5 to +29.5 ps) | `runs/top_eco_s6.rst` |
+| top port registers, spread about the mean of all registers (the specification holds them within 30 ps of their own mean; `port_clocks` measures both) | within 30 ps | final, extracted: clk 83 of 892 beyond 30 ps at SS (-23.2 to +51.2 ps), none at FF; ring_clk none (-5.5 to +29.5 ps) | `runs/top_eco_s6.rst` |
+| top port registers, clean build, final | within 30 ps | flow report about the mean of all 12,625 registers: clk -21.2 to +44.3 ps at SS, -21.4 to +26.5 ps at FF; ring_clk up to +74.6 ps at SS | `runs/signoff_clean_s10.rst` (09e1d10) |
 | grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s6_record) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s6_record) |
 | bench runs | every run passes, under 40 s together | 12 pass, 17.1 s of simulation (`--only bench`), 20.8 s in the full run port_s6 beside other runs | `signoff` bench (7153ecd) |
 | coverage of lines and branches | 90% | top 98.76% and 97.29% (bea786c); partition passes in `signoff` coverage | `make coverage-sch`, `runs/port_signoff_s5.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top not measurable (over 35 GB) | `runs/port_signoff_s6.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 19 of 20; top 23 of 30 and 16 of 20 with no survivor tried for equivalence, since the proofs outgrow the machine (open) | `runs/port_signoff_s6.rst`, `runs/signoff_clean_s10.rst` |
 | partition cells | about 24,000 (synthesis at most 72,000 logic cells) | 74,203 after synthesis at CACHE_DEPTH 16 (`signoff` size passes) | `runs/port_signoff_s5.rst` |
 | top cells | about 14,000 to 19,000 (limit 28,000) | 41,828 after synthesis, 39,300 of them logic | `runs/top_place_standin.rst` (02c050f) |
 | SLVT share | at most 25% | partition 12.4% after the ECO rounds, top 0% | `runs/port_eco_s6.rst` |
@@ -219,7 +231,7 @@ Icarus Verilog and `rumur` (Debian package) for the models.
 | `make port-final` | the partition through clock tree, routing, fill, final views, three ECO rounds and the views and abstract per corner again (`PORT_CORES=12` for the recorded run) |
 | `make port-signoff` | `signoff run` on the partition's final views |
 | `make check-scan`, `check-xprop`, `check-flat`, `check-targets`, `checks-cases` | the project's own checks (scan shift through every chain, four-state reset, flat timing, targets that `signoff` does not measure) and each one failing on its bad input |
-| `make signoff` | both levels to GDS, `signoff run` on both and the own checks (not yet run end to end) |
+| `make signoff` | both levels to GDS, `signoff run` on both and the own checks (run end to end once, resumed across two working sessions: `runs/signoff_clean_s10.rst`) |
 | `make model` | both Murphi models and their counterexample switches |
 
 `make ci` runs the benches at both levels, top coverage, the partition mutants, the four-state reset check,
