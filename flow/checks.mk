@@ -118,6 +118,11 @@ checks-cases:
 	  $(CHECKS_SCRIPT)/flat_timing.sh $(FLAT_LEVELS) $(CASES_OUT)/flat > $(CASES_OUT)/flat.log 2>&1
 	grep -E '^FAIL func ss setup WNS -' $(CASES_OUT)/flat.log
 	grep -E '^FLAT FAIL' $(CASES_OUT)/flat.log
+	@echo "--- port clocks: one port register's leaf buffer derated eightfold"
+	! KIT_DIR=$(CHECKS_KIT) PC_LEVEL=coho_port PC_CORNER=ff PC_NETLIST=$(RELEASE_PORT)/layout/final.v \
+	  PC_SPEF=$(RELEASE_PORT)/parasitics/FF.spef PC_SDC=$(CHECKS_ROOT)/tests/cases/port_clock_late.sdc \
+	  sta -no_init -no_splash -exit $(CHECKS_SCRIPT)/port_clocks.tcl > $(CASES_OUT)/port_clocks.log 2>&1
+	grep -E '^FAIL port_clocks coho_port ff clk: .* [1-9][0-9]* beyond 30 ps' $(CASES_OUT)/port_clocks.log
 	@echo "every check failed on its bad input"
 
 # Sign-off from a clean checkout

@@ -149,72 +149,65 @@ Closed:
   both levels and in CI.
 - The partition from a clean `build/` through synthesis, scan, placement, clock tree,
   global and detailed route, three ECO rounds, fill, GDS, final views and abstract
-  per corner (`make port-final PORT_CORES=12`, about 4 hours). Its `signoff` run
-  passes 26 checks, mutants among them (27 of 30 with the `backlog_burst` run), and
-  leaves IR drop open.
+  per corner (`make port-final PORT_CORES=12`, about 5 hours). Its `signoff` run on
+  the clean build passes 26 checks, static IR drop (0.508%) and mutants (27 of 30)
+  among them (`runs/signoff_clean_s10.rst`).
 - Scan: 76 chains at the top ports (12 of the top, 8 per partition), stitched by
   location, no chain on two clocks. On the final databases of this revision
   `make check-scan-port` and `make check-scan-sch` shift through every chain as
   traced (longest 957 and 1,148 flops).
-- The top through ECO, fill, final views and GDS (`make top-final`), and static IR
-  drop of the top against its bumps within 1.7%.
+- The top through clock tree, routing, three ECO rounds, fill, final views and GDS
+  (`make top-final`, about 3 hours from global route at 8 threads); its `signoff`
+  run on the clean build passes 23 checks, hold at every corner, IR drop against
+  the bumps (1.285%), clocks, lvs and equiv among them (`runs/signoff_clean_s10.rst`).
 
 Open (each that signoff judges stands in `signoff/pending`):
-- Partition setup and slew after its ECO rounds: -8.5 ps and 34 to 41 pins
-  over 320 ps on one 96-load net in the clean build (`runs/signoff_clean_s9.rst`).
-  The partition's static IR drop is closed at 0.508% there. The solver's
-  reading of a register file depends on where the straps fall over it, not
-  only on how much metal there is (a strict superset of a grid read 11.40 mV
-  against 5.2 mV), which is listed as a weakness of the check.
-- Top setup and hold: -8.4 ps in `top_s6`. The new ECO's third round
-  (`runs/top_eco_s7.rst`, commit 990be86) ends at setup +6.2 ps, hold +9.3 ps
-  at SS and +3.7 ps at FF, and a timing-only `signoff` run on it
-  (`top_s7_timing`) passes every slack item in both modes at every corner.
-  No full `signoff` run has judged it, and it still uses the old partition
-  views.
-- Top slew: 27 pins over 320 ps at SS in `top_s7_timing` (worst 454.5 ps);
-  every port now has its buffer. The same run passes clocks, sdc,
-  constrained and exceptions. The ECO's new slew repair and the views' pin
-  limits (`runs/top_eco_s7.rst`, `runs/signoff_clean_s8.rst`) have not been
-  through a top build yet.
-- Top clock slew: 185.8 ps at TT in `top_s6`, from badly placed long-wire
-  buffers of the tree builder; the ECO's clock-slew buffers clear it, and
-  `top_s7_timing` passes the clocks check.
-- Top port registers: 83 of 892 beyond 30 ps of the mean at SS in `top_s6`
-  (-23.2 to +51.2 ps), 63 after ECO round 2, none at FF; `ring_clk`'s output
-  registers reach +51.1 ps after round 2.
-- The top's mutant run needs more memory than the machine has: under 30 GB and
-  20 GB limits both of its proof steps failed while mapping the partitions'
-  memories (18 of 30 and 15 of 20 caught, not a verdict). Of its 17
-  survivors, six are now caught by a better bench, six cannot reach an
-  output by our reading of the RTL, and five survive (two need new
-  stimulus, three change only timing or the order of equal tags;
-  `runs/mutants_sch_s9.rst`).
+- Partition setup, slew and port-register spread on the clean build: setup
+  -8.5 ps, 34 to 41 pins over the slew limit on one 96-load net, one port
+  register at +33.9 ps (the own check `port_clocks` fails;
+  `runs/signoff_clean_s10.rst`). The ECO now repairs all three; two rounds of
+  it on that build's final database reached setup +4.2 ps, no slew miss and
+  -10.9 to +19.7 ps (`runs/port_eco_trial_s10.rst`), not yet in a clean build
+  nor judged by `signoff`. The solver's reading of a register file depends on
+  where the straps fall over it (a strict superset of a grid read 11.40 mV
+  against 5.2 mV), which is listed as a weakness of the ir check.
+- Top setup: -10.7 ps at SS on 2 slot clock-gate enables in the clean build;
+  one M3 corner-spacing marker (routing and drc) that the flow's router did
+  not report; one pin over the slew limit and one port (`crd_valid[7]`)
+  without a buffer; the record check, whose file still holds `top_s6`'s
+  figures. The top's clock tree had 25 late leaves at the east end of the
+  strip (110 to 213 ps), which left hold to many buffers in the ECO; the tree
+  now moves their registers (hold +10.1 / +9.3 ps after the tree's repair in
+  a trial, `runs/top_cts_trial_s10.rst`), but 384 late registers found no
+  earlier leaf within 60 um, and a trunk of the strip's own is not written.
+- Top port registers: in the clean build -21.2 to +44.3 ps about the mean of
+  all registers at SS (`ring_clk` up to +74.6 ps). `signoff` clocks passes
+  them with its own allowance (5% of the period); the specification's 30 ps
+  about their own mean is held by `port_clocks`, which has not yet run on a
+  top.
+- Any partition change rebuilds the top from synthesis (its views change), so
+  the next clean `make signoff` takes about 5 hours for the partition and 5
+  for the top and runs across working sessions.
+- The top's mutant run needs more memory than the machine has: both proof
+  steps fail while mapping the partitions' memories (23 of 30 and 16 of 20
+  caught in the clean build, not a verdict). Of its 11 survivors, six cannot
+  reach an output by our reading of the RTL (no proof ran) and five survive
+  the bench (`runs/mutants_sch_s9.rst`).
 - The `backlog_burst` bench run passes on the frozen RTL with no slack: its bursts
   take the partition's pending-write buffer to exactly 8 entries. A change of the
   buffer's timing can fail it without a fault.
-- The ECO stages take each round's detailed route over the whole die: 25 to 36
-  minutes per partition round at 12 threads however few nets changed, and the
-  top's ECO routes every net again (about 30 minutes at 8 threads).
-- Flat timing (`make check-flat`): on `top_s6`, func SS setup -15.5 ps and
-  func FF hold -7.6 ps at the partitions' input registers. On the third ECO
-  round's top (old views), func SS setup -23.4 ps and hold +9.3 ps, at a
-  partition pin with 696 ps of slew; the other three sessions were stopped
-  for memory. The views now limit that slew and take setup at the limit
-  (`runs/signoff_clean_s8.rst`); flat timing has not been run on a top built
-  with them.
-- `make signoff` has not run end to end from a clean checkout. The first two
-  attempts stopped in the partition's first ECO round
-  (`runs/signoff_clean_s7.rst`, `runs/signoff_clean_s8.rst`). The third
-  (`runs/signoff_clean_s9.rst`) finished the partition's flow, with setup
-  -8.5 ps and 41 slew misses left after its ECO rounds, and was in the
-  partition's sign-off and the top's flow when the session ended. The
-  partition's ECO needs a slew repair on the extracted wires and a route
-  after `DRT-1231` that keeps the untouched wires. The whole run takes about
-  5 hours for the partition and 5 for the top, so it runs alone and is
-  resumed across working sessions. `make check-targets` on `port_s6_record`
-  and `top_s6` fails only the total IR drop, which it refuses while the
-  partition's ir is open (by hand 1.99% on VDD and 2.17% on VSS against 2.5%).
+- The ECO stages take each round's detailed route over the whole die: 25 to 56
+  minutes per partition round however few nets changed, and the top's ECO
+  routes every net again (about 30 minutes at 8 threads). The partition ECO's
+  route after `DRT-1231` around the pin has not yet met a `DRT-1231`.
+- The own check `port_clocks` fails on its made case (`make checks-cases`: one
+  port register's leaf buffer derated eightfold, 12 registers beyond 30 ps at
+  FF, up to +92.3 ps) and on a missing file; it fails on the clean build's
+  partition as well, so on that build the case does not yet show a failure
+  that the unchanged input would not give.
+- `make signoff` ran end to end once, resumed across two working sessions
+  from a clean clone of 09e1d10 (`runs/signoff_clean_s9.rst`,
+  `runs/signoff_clean_s10.rst`); its verdicts are in that record.
 
 ## Use
 
