@@ -103,3 +103,25 @@ latency 301.7 ps, hold +8.3 ps at FF, mutants 90% and 95% in control.
        placement, coverage, grid, gatesim, macros, lvs, power, parasitics,
        corners, ir, clocks, constrained, exceptions, sdc
      - PASS
+
+Port registers by the own check
+-------------------------------
+
+``scripts/checks/port_clocks.tcl`` (commit of this record; not part of the
+clean clone's ``make check-targets``, so run by hand on the release runs'
+netlists and parasitics, one level and corner a session)::
+
+   FAIL port_clocks coho_port ss clk: 165 port registers, insertion 299.4 ps, spread -11.3 to +33.9 ps (worst u_prefetch.owned[109]$_SDFF_PN0_), 1 beyond 30 ps; mean of all 7651 registers 301.7 ps
+   FAIL port_clocks coho_port ff clk: 165 port registers, insertion 175.1 ps, spread -9.7 to +30.1 ps, 1 beyond 30 ps
+   FAIL port_clocks coho_port tt clk: 165 port registers, insertion 219.8 ps, spread -9.6 to +30.6 ps, 1 beyond 30 ps
+   FAIL port_clocks coho_sch ss clk: 892 port registers, insertion 683.1 ps, spread -44.5 to +21.0 ps, 4 beyond 30 ps; mean of all 12625 registers 659.8 ps
+   PASS port_clocks coho_sch ff clk: 892 port registers, insertion 405.6 ps, spread -28.9 to +18.9 ps, 0 beyond 30 ps
+   FAIL port_clocks coho_sch tt clk: 892 port registers, insertion 507.4 ps, spread -33.7 to +19.8 ps, 4 beyond 30 ps
+   FAIL port_clocks coho_sch ss ring_clk: 81 port registers, insertion 212.4 ps, spread -12.7 to +72.8 ps (worst u_ring_endpoint.ring_out_data[3]$_DFF_P_), 2 beyond 30 ps
+   FAIL port_clocks coho_sch ff ring_clk: 81 port registers, spread -9.3 to +60.4 ps, 2 beyond 30 ps
+   FAIL port_clocks coho_sch tt ring_clk: 81 port registers, spread -10.6 to +65.6 ps, 2 beyond 30 ps
+
+The first version of the check counted the register-file macros and the
+partitions as registers and the reset synchronizers as port registers
+(partitions' pins 307 ps before the top's port registers); both are left
+out since.

@@ -4,7 +4,8 @@
 #
 # The specification (Floorplan) keeps the port registers within 30 ps of their
 # mean at every corner. Port registers are the flops that a data input reaches
-# or an output comes from (scan_en aside), grouped by clock; each register's
+# or an output comes from (scan_en and the asynchronous resets, which have no
+# port budget, aside), grouped by clock; each register's
 # arrival is the latency of its active edge, midway between early and late, as
 # the port budgets count it. Each line gives the count, the insertion (the mean
 # arrival), the spread about that mean and the offset of that mean from the
@@ -51,7 +52,7 @@ read_sdc $sdc
 # Port registers
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
+  if {[get_full_name $port] ni {scan_en rst_n ring_rst_n}} {
     lappend inputs $port
   }
 }
@@ -73,7 +74,9 @@ if {![dict size $registers]} {
 
 set failed 0
 set measured 0
-dict for {clock pins} [::clock_arrival::latencies] {
+# Partitions and register files are macros, not registers of the level: a
+# partition's flops see its pin's arrival plus the insertion of its view.
+dict for {clock pins} [::clock_arrival::latencies {coho_port fakeregfile_128x64}] {
   set all {}
   set ports {}
   dict for {pin corners} $pins {

@@ -105,7 +105,7 @@ route and of d1ed3d4 for the ECO rounds.
 | core clock, partition after detailed route and three ECO rounds, extracted | 1.176 ns, setup and hold met | flow: WNS +4.4 ps, TNS 0, hold +6.8 ps, no slew or capacitance miss; `signoff`: slack, electrical, corners and clocks pass (setup +4.4 ps, hold +6.8 ps) | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` (d1ed3d4) |
 | core clock, partition after three ECO rounds, clean build, extracted | 1.176 ns, setup and hold met | flow: setup -8.5 ps (TNS -13.8 ps), hold +8.3 ps, 41 pins over the slew limit; `signoff`: slack open (setup -8.512 ps, 2 of 15,846 endpoints), electrical open, 26 checks pass | `runs/signoff_clean_s9.rst`, `runs/signoff_clean_s10.rst` (09e1d10) |
 | partition port registers, spread about their mean insertion | within 30 ps | -10.5 to +23.7 ps at SS (mean 302.1 ps), -9.3 to +16.5 ps at FF, extracted; `signoff` port skew 21.1 ps at SS | `runs/port_eco_s6.rst`, `runs/port_signoff_s6.rst` |
-| partition port registers, spread about their mean, clean build | within 30 ps at every corner | `make check-targets` step `port_clocks` fails: 166 registers, -11.3 to +33.9 ps at SS (insertion 299.4 ps), -9.7 to +30.1 at FF, -9.6 to +30.6 at TT, one register (`u_prefetch.owned[109]`) beyond 30 ps; `signoff` clocks passes with its own, wider allowance | `runs/signoff_clean_s10.rst` (09e1d10) |
+| partition port registers, spread about their mean, clean build | within 30 ps at every corner | `make check-targets` step `port_clocks` fails: 165 registers, -11.3 to +33.9 ps at SS (insertion 299.4 ps), -9.7 to +30.1 at FF, -9.6 to +30.6 at TT, one register (`u_prefetch.owned[109]`) beyond 30 ps; `signoff` clocks passes with its own, wider allowance | `runs/signoff_clean_s10.rst` (09e1d10) |
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after each ECO round; `signoff` drc, routing, lvs pass | `runs/port_signoff_s6.rst` |
 | partition static IR drop | at most 0.8% | 0.508% (3.56 mV), `signoff` ir passes; 0.804% in `port_s6_record` before the second set of macro-grid straps | `runs/signoff_clean_s9.rst` (634d398) |
 | top static IR drop, fed at the bumps | at most 1.7% | VDD 1.184%, VSS 1.408%, at the root clock buffers beside the clock pin | `runs/top_signoff_s6.rst` |
@@ -116,7 +116,7 @@ route and of d1ed3d4 for the ECO rounds.
 | core clock, top after three ECO rounds, clean build, extracted | 1.176 ns, setup and hold met | flow after round 3: setup -10.7 ps (TNS -18.1 ps), hold +15.4 ps SS and +0.6 ps FF; final database -10.7 ps, hold -0.6 / -2.6 ps by the flow's own count; `signoff` slack: only setup func SS fails (-10.734 ps, 2 of 26,615 endpoints), hold passes at every corner; 59,963 cells | `runs/signoff_clean_s10.rst` (09e1d10) |
 | flat timing across the hierarchy, final netlists and SPEF | setup and hold met in both modes at SS and FF | func SS setup -15.5 ps, func FF hold -7.6 ps, scan_shift SS hold -377 ps (reset path) | `make check-flat`, `runs/top_signoff_s6.rst` |
 | top port registers, spread about the mean of all registers (the specification holds them within 30 ps of their own mean; `port_clocks` measures both) | within 30 ps | final, extracted: clk 83 of 892 beyond 30 ps at SS (-23.2 to +51.2 ps), none at FF; ring_clk none (-5.5 to +29.5 ps) | `runs/top_eco_s6.rst` |
-| top port registers, clean build, final | within 30 ps | flow report about the mean of all 12,625 registers: clk -21.2 to +44.3 ps at SS, -21.4 to +26.5 ps at FF; ring_clk up to +74.6 ps at SS | `runs/signoff_clean_s10.rst` (09e1d10) |
+| top port registers, clean build, final | within 30 ps of their mean at every corner | `port_clocks` (892 clk and 81 ring_clk registers) fails: clk -44.5 to +21.0 ps at SS (4 beyond), -28.9 to +18.9 ps at FF, -33.7 to +19.8 ps at TT (4 beyond); ring_clk up to +72.8 ps at SS, +60.4 ps at FF (2 beyond at each corner). The flow's report about the mean of all 12,625 registers: clk -21.2 to +44.3 ps at SS | `runs/signoff_clean_s10.rst` (09e1d10) |
 | grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s6_record) |
 | idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench (port_s6_record) |
 | bench runs | every run passes, under 40 s together | 12 pass, 17.1 s of simulation (`--only bench`), 20.8 s in the full run port_s6 beside other runs | `signoff` bench (7153ecd) |
@@ -183,8 +183,10 @@ Open (each that signoff judges stands in `signoff/pending`):
 - Top port registers: in the clean build -21.2 to +44.3 ps about the mean of
   all registers at SS (`ring_clk` up to +74.6 ps). `signoff` clocks passes
   them with its own allowance (5% of the period); the specification's 30 ps
-  about their own mean is held by `port_clocks`, which has not yet run on a
-  top.
+  about their own mean is held by `port_clocks`, which fails on that build:
+  clk -44.5 to +21.0 ps at SS (4 registers beyond 30 ps, their mean 683.1 ps
+  against 659.8 ps for all registers), none beyond at FF, 4 at TT; ring_clk
+  up to +72.8 ps (2 registers at every corner).
 - Any partition change rebuilds the top from synthesis (its views change), so
   the next clean `make signoff` takes about 5 hours for the partition and 5
   for the top and runs across working sessions.
