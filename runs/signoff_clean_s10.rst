@@ -99,10 +99,23 @@ latency 301.7 ps, hold +8.3 ps at FF, mutants 90% and 95% in control.
      - FAIL, 5 of 6: one M3 corner-spacing marker between
        ``clknet_leaf_211_clk_regs`` and ``net15360`` at (311.463, 1.683) um,
        which the flow's route had not reported
+   * - drc
+     - FAIL, 3 of 4: the same spot, M3.S.6 (corner to corner 20 nm) at
+       (311.46, 1.68) um; the deck ran on 448 of the die's 2,240 windows
+   * - record
+     - FAIL, 15 of 18: ``runs/signoff.csv`` holds ``top_s6``'s figures
+       (cell area 9,369.6 against 9,136.9 um2, hold +0.6 ps against
+       -377 ps, 23 exceptions against 22)
    * - lock, size, design, equiv, structure, rtl, crossings, bench,
        placement, coverage, grid, gatesim, macros, lvs, power, parasitics,
-       corners, ir, clocks, constrained, exceptions, sdc
-     - PASS
+       corners, ir, clocks, constrained, exceptions, sdc, goals
+     - PASS (IR drop 1.285%, 9.0 mV; clock latency 659.8 ps; port skew
+       74.6 ps, on ``ring_clk``, within the check's 5% of its period;
+       17.9 mW)
+
+``SIGNOFF FAIL coho_sch (not signed off): 23 passed; failed: routing, drc,
+slack, record; open: mutants, electrical``, in 90 minutes (08:21 to 09:51,
+drc the last).
 
 Port registers by the own check
 -------------------------------
@@ -125,3 +138,35 @@ The first version of the check counted the register-file macros and the
 partitions as registers and the reset synchronizers as port registers
 (partitions' pins 307 ps before the top's port registers); both are left
 out since.
+
+Own checks
+----------
+
+``make signoff`` ran the checks after the top's sign-off (09:51 to 10:47) and
+ended at 10:47 with ``make signoff: failed: signoff-coho_port
+signoff-coho_sch checks``:
+
+- ``check-scan-port``, ``check-scan-sch``: pass (76 chains at the top,
+  longest 1,148 flops, shifted as traced).
+- ``check-xprop``: pass (76 control signals known in each of 400 cycles after
+  reset).
+- ``check-flat`` (both release netlists and SPEF, every partition copy):
+  fail::
+
+     FLAT func ss setup WNS -10.7 TNS -128.8 hold WNS 4.6 TNS 0.0 ps
+     FLAT func ff setup WNS 318.9 TNS 0.0 hold WNS -7.2 TNS -37.1 ps
+     FLAT scan_shift ss setup WNS 886.5 TNS 0.0 hold WNS 2.8 TNS 0.0 ps
+     FLAT scan_shift ff setup WNS 1013.8 TNS 0.0 hold WNS -7.2 TNS -37.1 ps
+
+  The FF hold misses end at ``u_grant_collect.gen_port[4].u_skid.collect_data``
+  (partition 4's grant data), which the top's own sign-off meets by +0.6 ps
+  on the partition's Liberty view.
+- ``check-targets``: every step passes (SLVT 12.4% and 0%, 11.3% over the
+  whole design; chains; floorplans, channels 10.37 to 10.53 um, pin order;
+  no withdrawn macro) but ``ir_total``, which stopped on the new report
+  format (``ir_drop_pct is 'value 0.508... recorded false scale null'``).
+  Read since (``scripts/checks/ir_total.tcl`` accepts both forms, and still
+  fails its bad case)::
+
+     PASS VDD  partition 0.51% + top 1.08% = 1.59%, at most 2.5%
+     PASS VSS  partition 0.49% + top 1.29% = 1.78%, at most 2.5%

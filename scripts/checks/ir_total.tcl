@@ -32,7 +32,11 @@ proc level_drop {file} {
       }
     }
   }
+  # A figure is a number, or (signoff 1.6d) a dict whose value is the number
   set worst [dict get $check figures ir_drop_pct]
+  if {[llength $worst] > 1 && [dict exists $worst value]} {
+    set worst [dict get $worst value]
+  }
   if {![string is double -strict $worst]} {
     error "$file: ir_drop_pct is '$worst'"
   }

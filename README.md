@@ -109,12 +109,14 @@ route and of d1ed3d4 for the ECO rounds.
 | partition routing and DRC | no router violation, DRC clean | 0 router violations after each ECO round; `signoff` drc, routing, lvs pass | `runs/port_signoff_s6.rst` |
 | partition static IR drop | at most 0.8% | 0.508% (3.56 mV), `signoff` ir passes; 0.804% in `port_s6_record` before the second set of macro-grid straps | `runs/signoff_clean_s9.rst` (634d398) |
 | top static IR drop, fed at the bumps | at most 1.7% | VDD 1.184%, VSS 1.408%, at the root clock buffers beside the clock pin | `runs/top_signoff_s6.rst` |
-| IR drop of both levels together | at most 2.5% | 2.17% on VSS (0.763% + 1.408%) and 1.99% on VDD (0.804% + 1.184%), added by hand; the own check needs the `make signoff` reports | `runs/top_signoff_s6.rst` |
+| top static IR drop, clean build | at most 1.7% | VSS 1.285% (9.0 mV), VDD 1.078%, at the root clock buffers; `signoff` ir passes | `runs/signoff_clean_s10.rst` |
+| IR drop of both levels together | at most 2.5% | VDD 0.51% + 1.08% = 1.59%, VSS 0.49% + 1.29% = 1.78% (`scripts/checks/ir_total.tcl` on both release reports, read by hand after the run's own step could not parse the new report format) | `runs/signoff_clean_s10.rst` (09e1d10) |
 | core clock, top after clock tree and global route (partition global-route views) | 1.176 ns, setup and hold met | clock tree: setup +0.8 ps, hold +12.0 ps SS and +9.4 ps FF; global route: no overflow, setup -167.3 ps (TNS -2.72 ns, lane count to slot clock-gate enables), hold -12.8 ps SS and -5.4 ps FF | `runs/top_grt_s5.rst` |
 | core clock, top after detailed route, extracted (partition global-route views) | 1.176 ns, setup and hold met | 0 router violations in 31 min at 8 threads; setup -69.7 ps (TNS -0.74 ns), hold -10.1 ps SS and -22.2 ps FF | `runs/top_grt_s5.rst` |
 | core clock, top after ECO and second route, extracted (routed partition views) | 1.176 ns, setup and hold met | 0 router violations; setup -8.4 ps (TNS -18.7 ps, 8 endpoints), hold +2.7 ps SS and +0.2 ps FF; 54 pins over the 320 ps slew limit | `runs/top_eco_s6.rst` (baf8d34) |
 | core clock, top after three ECO rounds, clean build, extracted | 1.176 ns, setup and hold met | flow after round 3: setup -10.7 ps (TNS -18.1 ps), hold +15.4 ps SS and +0.6 ps FF; final database -10.7 ps, hold -0.6 / -2.6 ps by the flow's own count; `signoff` slack: only setup func SS fails (-10.734 ps, 2 of 26,615 endpoints), hold passes at every corner; 59,963 cells | `runs/signoff_clean_s10.rst` (09e1d10) |
 | flat timing across the hierarchy, final netlists and SPEF | setup and hold met in both modes at SS and FF | func SS setup -15.5 ps, func FF hold -7.6 ps, scan_shift SS hold -377 ps (reset path) | `make check-flat`, `runs/top_signoff_s6.rst` |
+| flat timing, clean build | setup and hold met in both modes at SS and FF | func SS setup -10.7 ps (TNS -128.8 ps), hold +4.6 ps; func FF hold -7.2 ps (TNS -37.1 ps) at partition 4's grant data into the top's skid; scan_shift hold +2.8 ps SS, -7.2 ps FF | `make check-flat` in `runs/signoff_clean_s10.rst` |
 | top port registers, spread about the mean of all registers (the specification holds them within 30 ps of their own mean; `port_clocks` measures both) | within 30 ps | final, extracted: clk 83 of 892 beyond 30 ps at SS (-23.2 to +51.2 ps), none at FF; ring_clk none (-5.5 to +29.5 ps) | `runs/top_eco_s6.rst` |
 | top port registers, clean build, final | within 30 ps of their mean at every corner | `port_clocks` (892 clk and 81 ring_clk registers) fails: clk -44.5 to +21.0 ps at SS (4 beyond), -28.9 to +18.9 ps at FF, -33.7 to +19.8 ps at TT (4 beyond); ring_clk up to +72.8 ps at SS, +60.4 ps at FF (2 beyond at each corner). The flow's report about the mean of all 12,625 registers: clk -21.2 to +44.3 ps at SS | `runs/signoff_clean_s10.rst` (09e1d10) |
 | grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench (port_s6_record) |
@@ -209,7 +211,11 @@ Open (each that signoff judges stands in `signoff/pending`):
   that the unchanged input would not give.
 - `make signoff` ran end to end once, resumed across two working sessions
   from a clean clone of 09e1d10 (`runs/signoff_clean_s9.rst`,
-  `runs/signoff_clean_s10.rst`); its verdicts are in that record.
+  `runs/signoff_clean_s10.rst`), and failed: both sign-off runs (partition
+  OPEN, top FAIL) and the checks `check-flat` (func FF hold -7.2 ps) and
+  `check-targets` (its IR-total step could not read the new report format,
+  fixed since: 1.59% and 1.78% against 2.5%). Scan shift and the four-state
+  reset check passed.
 
 ## Use
 
