@@ -24,3 +24,9 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 162.000 x 128.790 um, core sized for 53%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20870

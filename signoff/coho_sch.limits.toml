@@ -72,3 +72,14 @@ min = 1000
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 698.112 x 319.410 um, about 2.2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 223000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.1
+max = 2.3
