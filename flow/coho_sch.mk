@@ -10,7 +10,26 @@ TOP_CORES   ?= 4
 PYTHON_EXE  ?= python3
 TOP_RTL     ?= $(sort $(wildcard $(COHO_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(COHO_ROOT)/rtl/top/*.sv))
 PORT_VIEW_DIR ?= $(COHO_ROOT)/build/coho_port/abstract
-PORT_VIEWS  := $(PORT_VIEW_DIR)/coho_port.lef $(PORT_VIEW_DIR)/coho_port_SS.lib $(PORT_VIEW_DIR)/coho_port_FF.lib
+PORT_VIEWS  := $(PORT_VIEW_DIR)/coho_port.lef $(PORT_VIEW_DIR)/coho_port_SS.lib $(PORT_VIEW_DIR)/coho_port_FF.lib \
+	$(PORT_VIEW_DIR)/coho_port_TT.lib
+
+# What the top reads of the partition
+# Each of these files is written only when its content changes, so a new set
+# of views reruns the top from the first stage that reads what changed: the
+# netlist for the ports, synthesis's database for the LEF, and the clock tree
+# for the Liberty. A rewrite with the same content reruns nothing. The recipe
+# runs under make -n too (+), and make reads the files' dates again after it,
+# so a dry run shows what a real make would rerun.
+# The floorplan to placement also load the SS Liberty for their repairs, but a
+# new Liberty alone restarts the top at the clock tree, which repairs again on
+# it. The placement keeps the repairs it made against the older views.
+TOP_PORT_CONTENT := $(TOP_BUILD)/port_interface
+TOP_PORT_PORTS   := $(TOP_PORT_CONTENT)/ports.txt
+TOP_PORT_LEF     := $(TOP_PORT_CONTENT)/lef.sha1
+TOP_PORT_LIBERTY := $(TOP_PORT_CONTENT)/liberty.sha1
+
+$(TOP_PORT_PORTS) $(TOP_PORT_LEF) $(TOP_PORT_LIBERTY) &: $(PORT_VIEWS) $(PORT_VIEW_DIR)/READY $(COHO_ROOT)/scripts/port_interface.sh
+	+@DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) $(COHO_ROOT)/scripts/port_interface.sh $(PORT_VIEW_DIR) $(TOP_PORT_CONTENT)
 
 # Synthesis
 # DONT_USE_CELLS goes on the command line because the platform sets it after the
@@ -21,12 +40,24 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) \
 	TOP_RTL="$(TOP_RTL)" PORT_VIEW_DIR=$(PORT_VIEW_DIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-$(TOP_RESULTS)/1_synth.odb: $(KIT_STAMP) $(TOP_RTL) $(PORT_VIEWS) $(TOP_FLOW)/config.mk $(COHO_ROOT)/flow/sdc/coho_sch.sdc
-	TMPDIR=/tmp $(TOP_ORFS) synth
+# The netlist reads only the partition's ports. Without partition views it
+# reads the partition's RTL as a black box (config.mk), so early sign-off needs
+# no abstract. Each ORFS step is called by its do- target, which runs it
+# whatever the dates, since ORFS would otherwise synthesize again for any
+# Liberty newer than its netlist.
+TOP_NETLIST_PORTS := $(if $(wildcard $(PORT_VIEW_DIR)/coho_port_SS.lib),$(TOP_PORT_PORTS))
 
-# The netlist alone needs no partition abstract, for early sign-off before it exists
-$(TOP_RESULTS)/1_2_yosys.v: $(KIT_STAMP) $(TOP_RTL) $(TOP_FLOW)/config.mk $(COHO_ROOT)/flow/sdc/coho_sch.sdc
-	TMPDIR=/tmp $(TOP_ORFS) $@
+$(TOP_RESULTS)/1_2_yosys.v: $(KIT_STAMP) $(TOP_RTL) $(TOP_FLOW)/config.mk $(COHO_ROOT)/flow/sdc/coho_sch.sdc $(TOP_NETLIST_PORTS)
+	TMPDIR=/tmp $(TOP_ORFS) do-yosys-canonicalize
+	TMPDIR=/tmp $(TOP_ORFS) do-yosys
+
+# The partition's LEF enters the top's database here, and every later stage
+# takes the partition from the database, so a new LEF rewrites it from the
+# netlist as it stands (seconds) and reruns the floorplan on. The LEF comes
+# first, so that a make that builds the partition too has its views before
+# the netlist is synthesized.
+$(TOP_RESULTS)/1_synth.odb: $(TOP_PORT_LEF) $(TOP_RESULTS)/1_2_yosys.v
+	TMPDIR=/tmp $(TOP_ORFS) do-1_synth
 
 .PHONY: top-synth top-netlist
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -93,24 +124,24 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FL
 TOP_REPORT := $(TOP_FLOW)/stage_report.tcl
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/scan_chains.tcl \
-	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT)
+	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY)
 	$(call top_stage,cts,1,ss ff)
 
 $(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/port_skew.tcl \
-	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT)
+	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY)
 	$(call top_stage,grt,1,ss ff)
 
-$(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl
+$(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_PORT_LIBERTY)
 	$(call top_stage,route,1)
 
-# The ECO reads the partition views afresh, so a routed view that arrives after
-# the placed one is taken up from here on. The first round adds the port
-# buffers and the clock-slew buffers, whose nets have no parasitics until they
-# are routed, so a second round repairs timing again on their extracted wires.
+# Like every stage from the clock tree on, the ECO reads the partition's
+# Liberty views afresh. The first round adds the port buffers and the
+# clock-slew buffers, whose nets have no parasitics until they are routed, so
+# a second round repairs timing again on their extracted wires.
 # New buffers are timed without wires in a round, so the last round only
 # resizes cells (and adds hold buffers), which keeps every net's parasitics.
 TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/clock_balance.tcl \
-	$(TOP_REPORT) $(PORT_VIEWS) $(COHO_ROOT)/flow/common/extract.tcl $(COHO_ROOT)/flow/common/eco_route.tcl \
+	$(TOP_REPORT) $(TOP_PORT_LIBERTY) $(COHO_ROOT)/flow/common/extract.tcl $(COHO_ROOT)/flow/common/eco_route.tcl \
 	$(COHO_ROOT)/flow/common/wire_slew.tcl
 
 $(TOP_BUILD)/7_3_1_eco.odb: $(TOP_BUILD)/7_2_route.odb $(TOP_ECO_SCRIPTS)
@@ -125,19 +156,20 @@ $(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_3_2_eco.odb $(TOP_ECO_SCRIPTS)
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
 	$(call top_stage,eco,1,ss ff,,ECO_ROUND=3,eco_3)
 
-$(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl
+$(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_PORT_LIBERTY)
 	$(call top_stage,fill,1)
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT)
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY)
 	$(call top_stage,final,0,ss ff)
 
 $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb ;
 
 # Constraints of each mode, with the reference pins resolved on the final design
-$(TOP_BUILD)/8_final.func.sdc: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/mode_sdc.tcl
+$(TOP_BUILD)/8_final.func.sdc: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/mode_sdc.tcl $(TOP_PORT_LIBERTY)
 	$(call top_stage,mode_sdc,0,ss ff)
 
-$(TOP_BUILD)/8_final.scan_shift.sdc: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/mode_sdc.tcl $(COHO_ROOT)/flow/sdc/coho_sch_scan.sdc
+$(TOP_BUILD)/8_final.scan_shift.sdc: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/mode_sdc.tcl $(COHO_ROOT)/flow/sdc/coho_sch_scan.sdc \
+	$(TOP_PORT_LIBERTY)
 	$(call top_stage,mode_sdc,0,ss ff,$(COHO_ROOT)/flow/sdc/coho_sch_scan.sdc)
 
 # GDS
@@ -181,7 +213,7 @@ TOP_SIGNOFF_OUT ?= $(COHO_ROOT)/build/signoff/top_final
 top-signoff: top-final
 	cd $(COHO_ROOT) && signoff run signoff/coho_sch.toml -j $(TOP_CORES) --out $(TOP_SIGNOFF_OUT)
 
-$(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/report.tcl
+$(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/report.tcl $(TOP_PORT_LIBERTY)
 	$(call top_stage,report,0)
 	grep -h -E '^(WNS|TNS|cells|slvt)' $(TOP_BUILD)/logs/report.log > $@
 
