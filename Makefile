@@ -12,6 +12,7 @@ include $(ROOT)/flow/coho_port.mk
 include $(ROOT)/flow/coho_sch.mk
 include $(ROOT)/flow/bench.mk
 include $(ROOT)/flow/checks.mk
+include $(ROOT)/flow/handoff.mk
 
 .DEFAULT_GOAL := help
 

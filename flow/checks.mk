@@ -70,8 +70,58 @@ check-targets:
 	  $(RELEASE_PORT) $(RELEASE_TOP) 2>&1 | tee $(CHECKS_OUT)/logs/targets.log
 	test "$$(grep '^TARGETS' $(CHECKS_OUT)/logs/targets.log | tail -1)" = "TARGETS PASS"
 
+# The withdrawn macro at every level
+# The files are found through the flows' own variables, in BUILD (another build
+# folder, such as a saved clean build, by BUILD=...), and the hand-off set in
+# HANDOFF_DIR where one has been written. Run alone (make -f), this file needs
+# the levels' variables too.
+BUILD       ?= $(CHECKS_ROOT)/build
+HANDOFF_DIR ?= $(BUILD)/handoff
+ifndef PORT_LEF_FILES
+include $(CHECKS_ROOT)/flow/coho_port.mk
+include $(CHECKS_ROOT)/flow/coho_sch.mk
+endif
+in_build = $(patsubst $(CHECKS_ROOT)/build/%,$(BUILD)/%,$(1))
+
+# LEF set of each level's ORFS stages, as the ORFS makefile resolves it
+orfs_lefs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) COHO_ROOT=$(CHECKS_ROOT) \
+	WORK_HOME=$(BUILD)/orfs_lefs PLATFORM_DIR=$(BUILD)/kit/asap7 PORT_VIEW_DIR=$(BUILD)/coho_port/abstract \
+	print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>&1 | sed -n 's/^[A-Z_]*: //p')
+# A LEF set that ORFS did not resolve stands in the list as a missing file
+orfs_lef_set = $(or $(call orfs_lefs,$(1)/config.mk),$(BUILD)/unresolved-orfs-lef-set-of-$(notdir $(1)))
+
+# Netlists from synthesis and final, with any that sign-off or the checks wrote
+WITHDRAWN_NETLISTS = $(call in_build,$(PORT_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v \
+	$(PORT_FINAL)/coho_port.v $(TOP_BUILD)/8_final.v) \
+	$(wildcard $(BUILD)/signoff/*/layout/*.v $(BUILD)/coho_sch_early/orfs/results/*/*/*/1_2_yosys.v \
+	$(BUILD)/checks/targets/*/*.v $(BUILD)/checks/scan/*/*.v $(BUILD)/checks/flat/*.v)
+
+# LEF sets: the kit copy, each level's ORFS and GDS stages, and the partition views
+WITHDRAWN_LEFS = $(BUILD)/kit/asap7 $(sort $(call orfs_lef_set,$(PORT_FLOW)) $(call orfs_lef_set,$(TOP_FLOW)) \
+	$(call in_build,$(PORT_LEF_FILES) $(TOP_LEFS) $(PORT_ABSTRACT)/coho_port.lef $(PORT_ABSTRACT)/coho_port_SS.lib \
+	$(PORT_ABSTRACT)/coho_port_FF.lib $(PORT_ABSTRACT)/coho_port_TT.lib)) \
+	$(wildcard $(foreach views,$(WITHDRAWN_VIEWS),$(views)/*.lef $(views)/*.lib))
+WITHDRAWN_VIEWS = $(call in_build,$(PORT_GRT_VIEWS)) $(wildcard $(call in_build,$(PORT_BUILD))/abstract_*)
+
+# Floorplans and databases: every stage of each level, synthesis and final first
+WITHDRAWN_DATABASES = $(sort $(call in_build,$(PORT_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.odb \
+	$(PORT_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.odb $(PORT_FINAL)/coho_port.odb $(PORT_FINAL)/coho_port.def \
+	$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def) \
+	$(wildcard $(foreach folder,$(call in_build,$(PORT_BUILD) $(TOP_BUILD) $(PORT_FINAL)) $(BUILD)/coho_sch_early,$(folder)/*.odb $(folder)/*.def)))
+
+WITHDRAWN_LOG ?= $(CHECKS_OUT)/logs/withdrawn.log
+
+.PHONY: check-withdrawn
+check-withdrawn:
+	mkdir -p $(dir $(WITHDRAWN_LOG))
+	@echo "check-withdrawn: $(BUILD)$(if $(wildcard $(HANDOFF_DIR)/MANIFEST.txt),, (no hand-off set in $(HANDOFF_DIR)))"
+	@$(CHECKS_ROOT)/scripts/check_withdrawn.sh $(WITHDRAWN_NETLISTS) $(WITHDRAWN_LEFS) $(WITHDRAWN_DATABASES) \
+	  $(if $(wildcard $(HANDOFF_DIR)/MANIFEST.txt),$(HANDOFF_DIR)) > $(WITHDRAWN_LOG) 2>&1; \
+	  grep -v '^ok ' $(WITHDRAWN_LOG); echo "($$(grep -c '^ok ' $(WITHDRAWN_LOG)) lines ok, log $(WITHDRAWN_LOG))"
+	test "$$(tail -1 $(WITHDRAWN_LOG) | cut -d: -f1)" = "WITHDRAWN PASS"
+
 # Every check, each run to its end
-CHECKS := check-scan-port check-scan-sch check-xprop check-flat check-targets
+CHECKS := check-scan-port check-scan-sch check-xprop check-flat check-targets check-withdrawn
 
 .PHONY: checks
 checks:
@@ -123,6 +173,32 @@ checks-cases:
 	  PC_SPEF=$(RELEASE_PORT)/parasitics/FF.spef PC_SDC=$(CHECKS_ROOT)/tests/cases/port_clock_late.sdc \
 	  sta -no_init -no_splash -exit $(CHECKS_SCRIPT)/port_clocks.tcl > $(CASES_OUT)/port_clocks.log 2>&1
 	grep -E '^FAIL port_clocks coho_port ff clk: .* [1-9][0-9]* beyond 30 ps' $(CASES_OUT)/port_clocks.log
+	@echo "--- withdrawn macro: a netlist, a compressed copy and a database that loaded the stock LEF"
+	KIT_DIR=$(CHECKS_KIT) CASE_DB=$(CASES_OUT)/withdrawn_macro_lib.odb \
+	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/tests/cases/withdrawn_macro_lib.tcl > $(CASES_OUT)/withdrawn_macro_lib.log 2>&1
+	gzip -c $(CHECKS_ROOT)/tests/cases/withdrawn_macro_ref.v > $(CASES_OUT)/withdrawn_macro_ref.v.gz
+	! $(CHECKS_ROOT)/scripts/check_withdrawn.sh $(CHECKS_ROOT)/tests/cases/withdrawn_macro_ref.v \
+	  $(CASES_OUT)/withdrawn_macro_ref.v.gz $(CASES_OUT)/withdrawn_macro_lib.odb > $(CASES_OUT)/withdrawn.log 2>&1
+	cat $(CASES_OUT)/withdrawn.log
+	grep -q '^  master fakeram_256x128 ' $(CASES_OUT)/withdrawn.log
+	grep -q '^WITHDRAWN FAIL: 3 of 3 files' $(CASES_OUT)/withdrawn.log
+	@echo "--- withdrawn macro: check-withdrawn on a build folder that the flows never wrote"
+	! $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/flow/checks.mk check-withdrawn BUILD=$(CASES_OUT)/no_build \
+	  HANDOFF_DIR=$(CASES_OUT)/no_build/handoff WITHDRAWN_LOG=$(CASES_OUT)/withdrawn_no_build.log > /dev/null 2>&1
+	grep '^FAIL .*/coho_port/final/coho_port.odb: missing' $(CASES_OUT)/withdrawn_no_build.log
+	tail -1 $(CASES_OUT)/withdrawn_no_build.log
+	@echo "--- hand-off pin check: grant lane 3's valid and ready swapped in the order"
+	sed -f $(CHECKS_ROOT)/tests/cases/pin_order_swap.sed $(CHECKS_ROOT)/doc/pin_order.csv > $(CASES_OUT)/pin_order_swapped.csv
+	! HANDOFF_DB=$(TOP_BUILD)/2_floorplan.odb HANDOFF_PIN_ORDER=$(CASES_OUT)/pin_order_swapped.csv \
+	  HANDOFF_PIN_TABLE=$(CASES_OUT)/pins_swapped.csv \
+	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/handoff/pin_check.tcl > $(CASES_OUT)/pin_check.log 2>&1
+	grep -E '^FAIL pin order: gnt_(valid|ready)\[3\] ' $(CASES_OUT)/pin_check.log
+	grep '^PIN ORDER FAIL' $(CASES_OUT)/pin_check.log
+	@echo "--- hand-off: a build folder that the flows never wrote"
+	! $(MAKE) --no-print-directory -C $(CHECKS_ROOT) handoff BUILD=$(CASES_OUT)/no_build BUILD_COMMIT=HEAD \
+	  HANDOFF_DIR=$(CASES_OUT)/no_build/handoff > $(CASES_OUT)/handoff_no_build.log 2>&1
+	grep '^HANDOFF FAIL: .* inputs missing or empty' $(CASES_OUT)/handoff_no_build.log
+	test ! -e $(CASES_OUT)/no_build/handoff
 	@echo "every check failed on its bad input"
 
 # Sign-off from a clean checkout
