@@ -531,8 +531,168 @@ Sizes
 -----
 
 The cache depth ``CACHE_DEPTH`` is the sizing parameter, 16 to 32, planned at
-24. It is set at the first synthesis to bring a partition nearest 24,000
-cells (see the Coho-SCH implementation notes, Size).
+24. The early estimate was about 24,000 cells per partition and 14,000 at the
+top, so 38,000 unique and 206,000 placed. The first synthesis came out three
+times larger, and ``CACHE_DEPTH`` is set to 16, the end of the range nearest
+the estimate. The grant rate holds at that depth (1,000 grants per 1,000 port
+cycles in the sustained workload, ``signoff`` bench in ``signoff_clean_s10``).
+
+The estimate left out four things that the units must hold:
+
+* the active and owned bitmaps and the two-bit age counts of 512 buckets,
+  2,048 flops in ``prefetch``, and the picker that searches them,
+* the width of a cache entry, 132 bits (the bucket, ``F``, ``C``, ``W``,
+  ``Q x W``, ``B``, the next grant's ``C`` and ``F``, and five flags), which
+  every compare, shift and floor of the cache works on,
+* the two pending-write buffers, 16 entries each, with a compare of every
+  entry against two reads a cycle,
+* the 128 distributor slots at the top, each holding a 51-bit event (the
+  event without its reserved bits and port field).
+
+The table gives the corrected size unit by unit. Its second column shows how
+the main terms of each unit's state follow from the RTL parameters, and the
+flop counts are those of the synthesized netlist. The cell counts are those of
+the last clean build, one ``make signoff`` of commit 09e1d10 in the runs
+``signoff_clean_s9`` (partition) and ``signoff_clean_s10`` (top), after
+synthesis and in the final database. Synthesis flattens each level, so only
+the flops keep their unit in their names. A logic cell is counted with the
+unit of the nearest named cell through its signal nets. The final counts
+include the timing repair and hold buffers, counted the same way, and the
+clock tree on its own row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - state, from the RTL parameters
+     - flops
+     - cells after synthesis
+     - cells placed, final
+   * - ``cand_cache``
+     - ``CACHE_DEPTH`` = 16 entries of 132 bits (2,112, of which synthesis
+       keeps 2,067), head and write-back registers 145
+     - 2,212
+     - 25,390
+     - 26,521
+   * - ``prefetch``
+     - active and owned bitmaps 2 x 512, age counts 512 x 2, record queue
+       3 x 75, picker 44
+     - 2,317
+     - 19,493
+     - 19,519
+   * - ``flow_table``
+     - pending-write buffer 16 x (42-bit word + 9-bit bucket), entry flags 80,
+       read and clear registers 26
+     - 922
+     - 7,691
+     - 8,165
+   * - ``backlog_table``
+     - pending-write buffer 16 x (24-bit half-word + 9-bit bucket), entry
+       flags 80, drain and read registers 34
+     - 642
+     - 6,818
+     - 7,645
+   * - ``tag_update``
+     - two three-stage pipelines (new records and next grants), insert
+       register 129
+     - 741
+     - 7,514
+     - 6,940
+   * - ``port_regs``
+     - 8 quanta x 14, two 32-bit seeds, local time, request and response
+     - 356
+     - 3,486
+     - 3,423
+   * - ``enq_path``
+     - 8-entry skid x (15 + 9 bits), lookup stage 88
+     - 280
+     - 2,594
+     - 2,637
+   * - ``grant_stage``
+     - allowance, credit income, grant register
+     - 72
+     - 506
+     - 600
+   * - pin registers
+     - every input bit in use (108) and ``enq_ready``
+     - 109
+     - 693
+     - 997
+   * - clock tree, tie cells
+     - 
+     - 
+     - 18
+     - 1,506
+   * - partition
+     - 7,651 flops, 56 clock gates, 6 macros
+     - 7,651
+     - 74,203
+     - 77,953
+   * - ``event_dist``
+     - 128 slots x 51 bits, lane input registers and skids 8 x 3 x 51,
+       registers at the partition pins 8 x 51, counts, indices and flags 658
+     - 8,818
+     - 22,570
+     - 30,404
+   * - ``grant_collect``
+     - 8 skids x 8 entries x 24 bits, collect and output registers
+       2 x 8 x 24, ``GRANT_COUNT`` 8 x 32, levels, indices and flags 120
+     - 2,296
+     - 8,253
+     - 10,509
+   * - ``credit_acct``
+     - per port three 24-bit pool registers, 16-bit credit and return
+       registers, ``CREDIT_RETURNED`` 32, flags 5 (8 x 141)
+     - 1,128
+     - 9,901
+     - 12,714
+   * - ``reg_bus``, ``ring_endpoint``, ``vtime_gen``, reset synchronizers
+     - register bus and ring node, ``V`` and its two staged copies
+     - 503
+     - 2,185
+     - 3,827
+   * - clock tree, tie cells
+     - 
+     - 
+     - 77
+     - 2,509
+   * - top
+     - 12,745 flops, 208 clock gates, 8 partitions
+     - 12,745
+     - 42,986
+     - 59,963
+
+The top grows most between synthesis and the final database, because 10,710
+of its final cells are hold buffers, 9,300 of them in the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - estimate
+     - after synthesis
+     - placed, final
+   * - partition
+     - 24,000
+     - 74,203
+     - 77,953
+   * - top
+     - 14,000
+     - 42,986
+     - 59,963
+   * - unique (partition and top)
+     - 38,000
+     - 117,189
+     - 137,916
+   * - placed in all (8 partitions and the top)
+     - 206,000
+     - 636,610
+     - 683,587
+
+The sign-off size check counts the synthesized cells without buffers and tie
+cells against 1.5 times the planned figure of the limits, 48,000 cells for
+the partition and 28,000 for the top. The clean build passes it at both levels
+with 66,270 and 40,424 cells.
 
 Floorplan
 ---------
