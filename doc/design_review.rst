@@ -4,23 +4,35 @@ Coho-SCH design review
 The plan was reviewed twice before design work by readers who had only the
 requirements and the plan. The first review gave R1 to R12 and the second
 gave S1 to S6. Each row keeps the failing case in short, its severity, the
-fix now in the specification and the bench run or flow run that covers it.
-Bench runs are named by their plusargs (``test=NAME``) in the top-level
-testbench. Rows M1 and up come from the Murphi models (see the Coho-SCH
-models document).
+fix now in the specification, the bench run, model or flow run that covers
+it, and where that stands now. Bench runs are named by their plusargs
+(``test=NAME``) in the top-level testbench. Rows M1 and up come from the
+Murphi models (see the Coho-SCH models document).
+
+The state is that of the last clean build, one ``make signoff`` of commit
+09e1d10 (runs ``signoff_clean_s9`` and ``signoff_clean_s10``). In its
+release sign-off runs all 12 bench runs passed at both levels, on the RTL and
+on the synthesized and final netlists, and ``make check-xprop`` passed. The
+models, unchanged since commit 8ffc220, were run again by ``make model``
+outside CI. Both pass with every switch on (message model 794,592 states in
+151 s, pipeline model 287,136 states in 90 s), and each
+switch turned off gives the counterexample that the models document lists, at
+the same length. Only R12 is open, and its misses stand in the pending list
+of the sign-off configuration.
 
 Severity: high means lost or duplicated bytes, a broken invariant or a hang;
 medium means a missed rate, latency or timing target; low means a margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 30 28
+   :widths: 5 26 7 26 20 16
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - R1
      - A bucket popped with bytes left is in ``tag_update`` and not cached.
        The prefetch reads its stale table copy and caches it a second time,
@@ -31,6 +43,7 @@ medium means a missed rate, latency or timing target; low means a margin.
        only unowned buckets
      - Murphi message and pipeline models; ``test=workload`` and
        ``test=even_buckets`` with byte conservation
+     - models pass, both runs pass
    * - R2
      - A head popped with bytes left returns four cycles later, after larger
        tags have left, and one bucket alone gets one grant in five cycles.
@@ -38,6 +51,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - each entry carries its next tag and goes back in the pop cycle. The
        cache takes two inserts a cycle
      - order check on every run; ``test=one_bucket``
+     - passes on every run
    * - R3
      - A write to a row on the edge where a read of that row is sampled
        escapes the pending-write compare and the read returns old bytes.
@@ -48,6 +62,7 @@ medium means a missed rate, latency or timing target; low means a margin.
        buffer. The macro model returns unknown data for a same-row read and
        write on one edge
      - pipeline model; ``test=collisions``
+     - model and run pass
    * - R4
      - An enqueue meets the head in the cycle its grant empties it, and the
        bucket goes idle with bytes queued.
@@ -55,6 +70,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - the lookup includes the record leaving the grant stage and the add
        comes before the emptied test
      - message model; ``test=collisions``
+     - model and run pass
    * - R5
      - Lane FIFOs with head-of-line blocking accept 0.62 events per lane per
        cycle, below the 0.70 that 64-byte packets need.
@@ -62,6 +78,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - slots per lane and port with a round-robin arbiter per port (now two
        slots, see S3)
      - ``test=line_rate`` prints ``accepted_events_permille``
+     - passes, 843 events per 1,000 lane-cycles against 700
    * - R6
      - During a long credit stall a new bucket's tag compares ahead of the
        waiting ones and a stale tag is picked by the max.
@@ -69,6 +86,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - tag window with quarter floor and age counts. Cache tags are compared
        relative to the window base (see S2)
      - ``test=credit_stall``; pipeline model
+     - run and model pass
    * - R7
      - A weight written to the table while the bucket is cached is lost at
        the cache's write-back.
@@ -76,6 +94,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - register accesses go through the ownership lookup and act on the
        owner's copy
      - message model with the register bus as an agent; ``test=weights``
+     - model and run pass
    * - R8
      - A core reset alone strands queued bytes and credit.
      - high
@@ -83,11 +102,13 @@ medium means a missed rate, latency or timing target; low means a margin.
        buffer manager and MACs to reset with it, and the block waits for the
        credit pools
      - ``test=reset_core``, ``test=reset_both``
+     - both pass
    * - R9
      - Gated flops miss the synchronous reset and keep valid cache entries.
      - high
      - every clock gate ORs the synchronized reset into its enable
      - ``test=reset_both`` from a random start; four-state Icarus check
+     - both pass
    * - R10
      - A congested port starves the register bus, and a ring reset during an
        access lets a new request take the old acknowledge.
@@ -95,6 +116,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - one register slot per table in every 16 cycles. Each reset is
        synchronized into the other domain and cancels the handshake
      - ``test=reg_saturation``, ``test=reset_ring``
+     - both pass
    * - R11
      - The ``enq_ready`` round trip overfills a small pending-write buffer.
      - high
@@ -103,6 +125,8 @@ medium means a missed rate, latency or timing target; low means a margin.
        and the free count is registered, and the mark of 8 covers both
        cycles
      - ``test=even_buckets``; pipeline model
+     - run and model pass. ``test=backlog_burst`` passes with no slack,
+       since its bursts take the buffer to exactly 8 entries
    * - R12
      - With the top tree balanced to the partitions, hold on the
        buffer-manager inputs fails and port registers spread.
@@ -110,7 +134,14 @@ medium means a missed rate, latency or timing target; low means a margin.
      - port budgets count from the mean clock arrival at the port
        registers, which stay within 30 ps of their mean. Hold padding room
        in the strip
-     - ``signoff`` timing and clocks at both levels; flat timing in sta
+     - ``signoff`` slack and clocks at both levels, ``make check-flat``,
+       ``port_clocks`` in ``make check-targets``
+     - open. The top meets hold at every corner and misses setup by
+       10.7 ps at SS, the partition misses setup by 8.5 ps at SS, and flat
+       timing misses hold at FF by 7.2 ps. ``port_clocks`` in
+       ``make check-targets`` finds 4 ``clk`` and 2 ``ring_clk`` port
+       registers of the top and 1 of the partition beyond 30 ps at SS.
+       ``signoff`` clocks passes at both levels
    * - S1
      - Per-bucket remainders kept by the buffer manager hold credit that no
        MAC returns. With 24 buckets of 5,000-byte packets and Q = 9,216 a
@@ -119,6 +150,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - return events give unspent bytes back to the bucket and the credit.
        Q is at least the largest packet
      - ``test=collisions`` (remainder phase)
+     - passes
    * - S2
      - Tags kept within 2^19 of V can still be 3 x 2^18 apart, so a modulo
        compare sorts a newer tag ahead of an older one after a long stall.
@@ -126,12 +158,14 @@ medium means a missed rate, latency or timing target; low means a margin.
      - cache compares ``F - base`` unsigned, with the base moving at each
        quarter crossing of the local time
      - ``test=credit_stall`` (late activation phase)
+     - passes
    * - S3
      - One slot per lane and port with a registered slot-free return lets a
        lane send to a port only every other cycle.
      - medium
      - two slots per lane and port
      - ``test=line_rate`` (one lane to one port)
+     - passes
    * - S4
      - Steady small enqueues to the head keep restarting its next-tag
        computation, so the head and every bucket behind it wait.
@@ -141,6 +175,7 @@ medium means a missed rate, latency or timing target; low means a margin.
        ``tag_update`` goes to the cache from its last stage, so a head fed
        this way is granted at least once in every 5 cycles
      - ``test=collisions`` (head-enqueue phase)
+     - passes
    * - S5
      - With a global V the clamp cuts every backlogged tag to V + 2^18 and
        the weights stop acting.
@@ -148,6 +183,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - each port's local time follows its granted tags, and the clamp and
        floor use local time
      - ``test=weights`` (4:1 share)
+     - passes
    * - S6
      - A minimum core reset shorter than a ring period lets a cancelled
        register write run after the reset.
@@ -155,13 +191,15 @@ medium means a missed rate, latency or timing target; low means a margin.
      - minimum reset of 60 ns with both clocks running, covering the ring
        side's clear and the core's synchronizer
      - ``test=reset_core``, ``test=reset_ring``
+     - both pass
    * - M1
      - The prefetch reads a row before a backlog update of that bucket lands,
        and a byte is lost (message model, 14 steps, with the rule switched
        off).
      - high
      - the prefetch skips a bucket with a backlog update in flight
-     - message model (``PREFETCH_AFTER_UPDATE``)
+     - message model (``PREFETCH_AFTER_UPDATE``); ``test=even_buckets``
+     - model and run pass
    * - M2
      - R3 holds for the flow-state table too: a bucket emptied in one cycle
        and activated by the next packet one cycle later reads its row on the
@@ -169,6 +207,7 @@ medium means a missed rate, latency or timing target; low means a margin.
      - high
      - the same-edge forward on both tables
      - pipeline model (``FORWARD_SAME_EDGE``); ``test=collisions``
+     - model and run pass
    * - M3
      - The frozen next grant is sized before the return event of the grant
        ahead of it arrives, so it can be smaller than the head packet and
@@ -180,6 +219,7 @@ medium means a missed rate, latency or timing target; low means a margin.
        arrives is activated by it, and its pieces join when one return
        finds another waiting
      - ``test=collisions`` (remainder phase and liveness check)
+     - passes
    * - M4
      - Each return of a split packet reaches the partition just after the
        other piece was granted, so it finds the bucket idle and the two
@@ -190,6 +230,7 @@ medium means a missed rate, latency or timing target; low means a margin.
        cache head waits up to 32 cycles for a return to join it, and the
        port's other grants wait with it (specification, Tag rules)
      - ``test=collisions`` (remainder phase and liveness check)
+     - passes
    * - M5
      - A record written back since the last quarter crossing (age 0) can
        hold a tag more than 2^19 above the base. Read back, the signed test
@@ -202,3 +243,4 @@ medium means a missed rate, latency or timing target; low means a margin.
      - ``test=credit_stall`` (a record displaced at age 0 more than 2^19
        above the base, read back, TAG and grant order), and the
        ``test=collisions`` sweep of packet sizes and seeds
+     - both pass

@@ -3,7 +3,15 @@ Coho-SCH integration notes
 
 These notes are for the chip team that places four Coho-SCH blocks, one per
 egress pipe, between the buffer manager, the egress MACs and the register
-ring. Signals and registers are in the Coho-SCH interface document.
+ring. Signals and registers are in the Coho-SCH interface document, and the
+floorplan, clocks and sizes in the Coho-SCH specification.
+
+The block is not signed off. The figures below come from the last clean
+build, one ``make signoff`` of commit 09e1d10 recorded in the runs
+``signoff_clean_s9`` (the partition) and ``signoff_clean_s10`` (the top, both
+sign-off runs and the project's own checks). Its sign-off ended in SIGNOFF
+OPEN for the partition and SIGNOFF FAIL for the top, and the README lists
+what is open. The views of the hand-off are those of that build.
 
 Bring-up
 --------
@@ -17,16 +25,32 @@ Each class's quantum must be at least the largest packet the buffer manager
 can queue, and ``Q x W`` must stay below 2^18 for every bucket. With the
 reset quantum of 9,216 bytes that allows weights up to 28.
 
-Resets with the buffer manager and the MACs
--------------------------------------------
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - after release
+   * - ``rst_n``
+     - 60 ns, with ``clk`` and ``ring_clk`` both running
+     - 128 cycles of macro clear, then ``enq_ready`` low until every
+       ``CREDIT_POOL`` is written
+   * - ``ring_rst_n``
+     - 60 ns, with ``clk`` and ``ring_clk`` both running
+     - the ring node takes frames again, traffic is untouched
+
+The specification derives the 60 ns from the slowest chain that each reset
+must clear (five ``ring_clk`` periods and eight ``clk`` periods). Both resets
+assert asynchronously and are released through synchronizers inside the
+block, so they have no port budget.
 
 A core reset flushes every queue record and all credit. The buffer manager's
 queues for the block's 8 ports and the MACs' outstanding credit for them must
 therefore be reset together with ``rst_n``, and software must write the
 credit pools again. A ring reset alone leaves traffic untouched.
-
-Each reset must be held low for at least 60 ns with ``clk`` and ``ring_clk``
-both running (the specification derives the figure).
 
 Buffer manager duties
 ---------------------
@@ -48,21 +72,243 @@ The block is one node of the daisy chain. A request reaches it with hop count
 before it. The master must wait for each response before it sends the next
 request.
 
-Clock latency at the ports
---------------------------
-
-Port budgets count from the mean clock arrival at the port registers, so the
-block's clock insertion delay cancels in its own sign-off. The chip's clock
-plan must deliver ``clk`` to the buffer manager's and MACs' registers at the
-same mean arrival as the block's port registers. The measured insertion
-delay is given here once the clock tree has been built; the port registers
-stay within 30 ps of their mean at every corner.
-
 Pin order
 ---------
 
 All three wide interfaces sit on the south edge in eight groups, port 0 at
 the west. Group ``i`` holds enqueue lane ``i``, credit lane ``i`` and grant
-lane ``i``. ``clk`` and ``rst_n`` are at the south centre, the ring on the
-west edge and the test pins on the north edge. The exact order is generated
-by the floorplan script and committed with the pin order list.
+lane ``i``. The floorplan places the pins from the pin order list, a table of
+position, edge, group and pin generated from the interface document, and the
+hand-off checks the placed pins against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - order
+   * - south
+     - 938: eight groups of 117 (enqueue 66, credit 17, grant 34), and
+       ``clk`` and ``rst_n``
+     - west to east, ``clk`` and ``rst_n`` between groups 3 and 4
+   * - west
+     - 36: the ring, ``ring_clk`` and ``ring_rst_n``
+     - south to north
+   * - north
+     - 154: ``scan_in[75:0]``, ``scan_out[75:0]``, ``scan_en``, ``test_mode``
+     - west to east
+
+Clocks at the port registers
+----------------------------
+
+The block's port budgets (470 ps on the buffer-manager interfaces, 590 ps on
+the credit inputs, 4.5 ns on the ring) count from the mean clock arrival at
+its port registers, so its clock insertion delay cancels in its own
+sign-off. The chip's clock plan must therefore deliver ``clk`` to the buffer
+manager's and the MACs' interface registers, and ``ring_clk`` to the
+neighbouring ring nodes, with the same latency from the clock source as the
+block's port registers. That is the arrival at the block's clock pin plus the
+insertion below, at each corner. An offset between the two sides moves setup
+margin across the interface, and hold on the 528 buffer-manager inputs is
+timed with a minimum input delay of 0.
+
+The insertion was measured by the project's port register check
+(``port_clocks`` in ``make check-targets``) on the release runs' final
+netlists and extracted parasitics of ``signoff_clean_s10``, each level and
+corner in a timer run of its own, with the partitions timed by their Liberty
+views. The
+record of that run gives every figure but the ``ring_clk`` insertion at FF and
+TT, which comes from the same check run again on the same netlists and
+parasitics at commit 920f7fe. That second run repeated the recorded figures of
+the top to the digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - port registers
+     - insertion SS
+     - insertion FF
+     - insertion TT
+     - spread about the mean, SS
+     - mean of all registers, SS / FF / TT
+   * - ``coho_sch``, ``clk``
+     - 892
+     - 683.1 ps
+     - 405.6 ps
+     - 507.4 ps
+     - -44.5 to +21.0 ps
+     - 659.8 / 398.0 / 494.0 ps (12,625 registers)
+   * - ``coho_sch``, ``ring_clk``
+     - 81
+     - 212.4 ps
+     - 127.8 ps
+     - 158.3 ps
+     - -12.7 to +72.8 ps
+     - 210.6 / 126.5 / 156.8 ps (120 registers)
+   * - ``coho_port``, ``clk``
+     - 165
+     - 299.4 ps
+     - 175.1 ps
+     - 219.8 ps
+     - -11.3 to +33.9 ps
+     - 301.7 ps at SS (7,651 registers)
+
+The specification keeps the port registers within 30 ps of their mean at
+every corner, and this build misses that. At the top, 4 ``clk`` port
+registers lie 40 to 45 ps early at SS (two of lane 5's skid buffer and two of
+port 7's grant skid), 4 are beyond 30 ps at TT and none at FF, where the
+spread is -28.9 to +18.9 ps. Two ``ring_clk`` registers lie beyond it at
+every corner, the worst (``ring_out_data[3]``) at +72.8 ps at SS, +60.4 ps at
+FF and +65.6 ps at TT. In the partition one register (``u_prefetch.owned[109]``)
+is at +33.9 ps at SS, +30.1 ps at FF and +30.6 ps at TT. Until a build meets
+the 30 ps, the chip's timing of these interfaces should take the measured
+spread rather than the specification's.
+
+The partition row matters only to a user of the partition abstract. Inside
+the block, the top's clock tree is balanced so that the partitions' port
+registers and the top's registers meet, which flat timing across the
+hierarchy checks.
+
+Supply and IR drop
+------------------
+
+The static IR limit of 2.5% per rail is shared between the levels, because
+their drops add: 0.8% inside a partition, from its M6 supply pins, and 1.7% in
+the top, from the bumps to the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - partition, from its M6 supply pins
+     - 0.8%
+     - 0.508% (3.56 mV)
+     - 0.493% (3.45 mV)
+     - ``signoff`` ir in ``signoff_clean_s10``
+   * - top, from the bumps to the partition pins
+     - 1.7%
+     - 1.078% (7.54 mV)
+     - 1.285% (9.00 mV)
+     - ``signoff`` ir in ``signoff_clean_s10``
+   * - both levels
+     - 2.5%
+     - 1.59%
+     - 1.78%
+     - ``ir_total`` of ``make check-targets``, on the same reports
+
+The partition's analysis takes each register-file macro at 3 mW. The worst top drop is
+at the root clock buffers beside the clock pin in the middle of the south
+edge, and the worst partition drop at the flow-state register files.
+
+The top's grid is fed at bumps on its M9 straps, and the chip's bump map must
+put its supply bumps at these positions, or at more of them, for the top's
+share to hold. Each rail has 112 bumps, one on every second M9 strap of its
+net and every 43.2 um up the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres (um, from the die's lower left corner)
+     - count
+   * - VDD
+     - x = 8.28 + 43.2 i, y = 21.6 + 43.2 j (i = 0 to 15, j = 0 to 6)
+     - 112
+   * - VSS
+     - x = 26.68 + 43.2 i, y = 43.2 + 43.2 j (i = 0 to 15, j = 0 to 6)
+     - 112
+
+The sign-off analysis takes each bump's 16 um pad as three ideal sources
+6 um apart along its strap, which is what the top's power configuration
+lists, and the bump positions are written from the power grid by the flow's
+bump script. Inside the top, M7 straps of 0.544 um at 10.8 um per net cross
+the partitions' M6 straps, and the partition's analysis takes those 345
+crossings per rail as its ideal sources.
+
+Partition abstract
+------------------
+
+The partition ``coho_port`` is delivered with an abstract LEF and Liberty
+views at SS, FF and TT, written from its final database and extracted
+parasitics in the run ``signoff_clean_s9`` (``make port-final``). Each corner
+is characterized in an OpenROAD run of its own, and the LEF is written once,
+with the SS view, with the occupied layers bloated (M1 to M6), so the top
+routes over a partition on M7 only.
+
+The views are written without a driving cell on the inputs, because
+``write_timing_model`` would fold its delay into every arc. A scalar setup or
+hold constraint in a view does not follow the slew that the top brings to a
+pin, and flat timing once found a pin at 696 ps whose view met setup by
+106 ps while the real path missed by 23 ps. Each corner is therefore written
+twice, once with a sharp edge at every input and once with 80 ps at every
+data input. The merged view takes its setup and recovery tables from the
+second and every other table from the first, and all 131 data inputs carry
+``max_transition`` of 80 ps, so the top must drive every partition data pin
+within 80 ps. The clock pin has no slew limit. Its clock tree path arcs give
+the partition's own insertion (218 to 325 ps at SS), against which the top's
+clock tree is balanced.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/handoff/`` from the databases
+that the release sign-off runs judged, after it has checked that every input
+is the file that sign-off read and that the build's commit made it. It fails
+on a missing input. It has not yet been run on the clean build of 09e1d10. ``MANIFEST.txt`` lists every file with its size,
+SHA-256, source, commit and the run that made it, and states the sign-off
+verdict of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - made by
+   * - GDS
+     - ``coho_port/coho_port.gds``, ``coho_sch/coho_sch.gds``
+     - ``make port-final``, ``make top-final``
+   * - netlist, logic cells only
+     - ``coho_port/coho_port.v``, ``coho_sch/coho_sch.v``
+     - written from the final databases
+   * - netlist with fill, decap and tap cells and supplies
+     - ``coho_port/coho_port.pg.v``, ``coho_sch/coho_sch.pg.v``
+     - written from the final databases
+   * - SPEF per corner
+     - ``LEVEL/LEVEL_SS.spef``, ``_FF``, ``_TT``
+     - the release sign-off runs' extraction
+   * - SDC per mode
+     - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_scan_shift.sdc``
+     - the flows' mode constraints
+   * - partition abstract
+     - ``coho_port/coho_port.lef``, ``coho_port/coho_port_SS.lib``, ``_FF``,
+       ``_TT``
+     - ``make port-final`` (abstract)
+   * - top abstract
+     - ``coho_sch/coho_sch.lef``, ``coho_sch/coho_sch_SS.lib``, ``_FF``,
+       ``_TT``
+     - written from the final database and the release run's parasitics,
+       with the same 80 ps limit at every data input
+   * - pin order
+     - ``coho_sch/pin_order.csv``, ``coho_sch/coho_sch_pins.csv``,
+       ``coho_sch/pin_check.rpt``
+     - the pin order list of the build's commit, and the placed pins checked
+       against it
+   * - timing reports
+     - ``LEVEL/timing/MODE_SS_setup.rpt``, ``MODE_SS_hold.rpt``,
+       ``MODE_FF_hold.rpt``, and ``flat/MODE_SS.rpt``, ``flat/MODE_FF.rpt``
+     - the release sign-off runs, and ``make check-flat``
+   * - IR reports
+     - ``LEVEL/ir/LEVEL_VDD.rpt``, ``LEVEL/ir/LEVEL_VSS.rpt``
+     - the release sign-off runs
+   * - manifest
+     - ``MANIFEST.txt``
+     - ``make handoff``
+
+``LEVEL`` is ``coho_port`` or ``coho_sch`` and ``MODE`` is ``func`` or
+``scan_shift``. No file of the set may name the withdrawn 256x128 macro, and
+``make handoff`` checks that last.
