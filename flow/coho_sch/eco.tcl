@@ -77,9 +77,10 @@ if {$round == 1} {
 if {$round < 3} {
   repair_design
 }
-# Slew on the extracted wires, with a tenth of the limit for the route again; the
-# partitions' clock root only where the next rounds can balance it again
-repair_wire_slew 0.9 1 [expr {$round < 3}] $reports/eco${round}_slew.rpt
+# Slew on the extracted wires, with a tenth of the limit and full coupling on long
+# wires for the route again; the partitions' clock root only where the next
+# rounds can balance it again
+repair_wire_slew 0.9 1 [expr {$round < 3}] $reports/eco${round}_slew.rpt 1
 
 # Timing repairs
 # Buffer removal merges two nets' routes, and the incremental router finds no
@@ -109,6 +110,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 if {![llength $changed]} {
   puts "eco: nothing to repair"
+  check_port_buffers eco
   write_stage $::env(STAGE_OUT)
   exit
 }
@@ -142,6 +144,7 @@ if {$violations > 0} {
   error "eco: $violations routing violations left"
 }
 check_antennas -report_file $reports/eco${round}_antennas.rpt
+check_port_buffers eco
 
 global_connect
 write_stage $::env(STAGE_OUT)

@@ -3,51 +3,107 @@
 source $::env(COHO_ROOT)/flow/common/wire_slew.tcl
 
 # Port buffers
-# Setup repair at global route took the buffers off two gnt_ready inputs, and
-# the scan ports that run straight to a partition pin never had one. Every
-# input that reaches a partition, or logic among several loads, and every
-# output that a partition drives gets a buffer beside its pin.
-proc buffer_bare_ports {} {
+# Every input that drives a cell or a partition pin has a buffer beside its pin,
+# and so has every output that a partition drives. The inputs are those of the
+# constraints, all but the clock sources, and not what earlier repairs left:
+# hold buffers had happened to cover most inputs, and crd_valid[7], whose hold
+# was met, reached sign-off with an AND2 as its only load. An input counts as
+# buffered where its only load is a buffer within port_buffer_reach of the pin.
+set port_buffer_reach 10.0
+
+proc bterm_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc bare_input_ports {} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($::port_buffer_reach * [$block getDbUnitsPerMicron])}]
+  set bare {}
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL"} {
+      error "ports: no pin for the input [get_full_name $port]"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [input_loads $net]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1} {
+      set inst [[lindex $loads 0] getInst]
+      lassign [bterm_centre $bterm] x y
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {[string match BUF* [[$inst getMaster] getName]] && $distance <= $reach} continue
+    }
+    lappend bare $bterm
+  }
+  return $bare
+}
+
+proc insert_port_buffer {bterm args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [bterm_centre $bterm] x y
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer_$name -net_name port_buffer_net_$name {*}$args
+}
+
+proc buffer_input_ports {} {
+  set buffered [lmap bterm [bare_input_ports] {
+    insert_port_buffer $bterm
+    $bterm getName
+  }]
+  puts "ports: [llength $buffered] inputs buffered: [join $buffered { }]"
+  return [llength $buffered]
+}
+
+proc buffer_bare_ports {} {
+  set count [buffer_input_ports]
+  set block [ord::get_db_block]
   set buffered {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set loads 0
-    set logic_loads 0
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set block_pin 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         set block_pin 1
       }
-      if {[$iterm isInputSignal]} {
-        incr loads
-        if {![string match BUF* [$master getName]]} {
-          incr logic_loads
-        }
-      }
     }
-    set io [$bterm getIoType]
-    set bare_input [expr {$io eq "INPUT" && ($block_pin || ($loads > 1 && $logic_loads > 0))}]
-    if {!$bare_input && !($io eq "OUTPUT" && $block_pin)} continue
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-    set sta_net [get_nets [$net getName]]
-    if {$io eq "INPUT"} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $sta_net -location [list $x $y] \
-        -buffer_name port_buffer_$name -net_name port_buffer_net_$name
-    } else {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $sta_net -load_pins [get_ports [$bterm getName]] \
-        -location [list $x $y] -buffer_name port_buffer_$name -net_name port_buffer_net_$name
-    }
+    if {!$block_pin} continue
+    insert_port_buffer $bterm -load_pins [get_ports [$bterm getName]]
     lappend buffered [$bterm getName]
   }
-  puts "eco: [llength $buffered] ports buffered: [join $buffered { }]"
-  return [llength $buffered]
+  puts "eco: [llength $buffered] outputs buffered: [join $buffered { }]"
+  return [expr {$count + [llength $buffered]}]
+}
+
+# The stage fails where an input lost its buffer
+proc check_port_buffers {stage} {
+  set bare [bare_input_ports]
+  if {[llength $bare]} {
+    error "$stage: [llength $bare] inputs without a buffer within $::port_buffer_reach um of the pin:\
+      [join [lmap bterm $bare {$bterm getName}] { }]"
+  }
+  puts "$stage: every input with a load has its buffer within $::port_buffer_reach um of the pin"
+}
+
+# Repairs may take a buffer out, so the port buffers are held while they run
+proc hold_port_buffers {hold} {
+  set cells [get_cells -quiet port_buffer_*]
+  if {![llength $cells]} return
+  if {$hold} {
+    set_dont_touch $cells
+  } else {
+    unset_dont_touch $cells
+  }
 }
 
 # Clock slew

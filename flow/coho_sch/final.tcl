@@ -3,8 +3,10 @@
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/eco_repairs.tcl
 read_built_stage $::env(STAGE_IN) placement
 global_connect
+check_port_buffers final
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 set final [file rootname $::env(STAGE_OUT)]

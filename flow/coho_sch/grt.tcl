@@ -6,6 +6,7 @@ source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_skew.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/eco_repairs.tcl
 read_built_stage $::env(STAGE_IN) placement
 leave_out_placed_view_paths
 set block [ord::get_db_block]
@@ -92,7 +93,8 @@ elapsed "timing before repair"
 
 # Repair on the routed wires
 # Long nets across the strip (the virtual time and the register requests to
-# the far partitions) show their real load only here.
+# the far partitions) show their real load only here. Setup repair here once
+# took the buffers off two gnt_ready inputs, so it runs with the port buffers held.
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -100,7 +102,9 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_de
 elapsed "repair_design and reroute"
 
 estimate_parasitics -global_routing
+hold_port_buffers 1
 repair_timing -setup -skip_pin_swap -repair_tns 50
+hold_port_buffers 0
 elapsed "setup repair"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 elapsed "hold repair"
@@ -129,13 +133,16 @@ global_route -end_incremental
 elapsed "port chain and reroute"
 estimate_parasitics -global_routing
 report_port_latency $reports/grt_port_latency_routes.txt
+hold_port_buffers 1
 repair_timing -setup -skip_pin_swap -repair_tns 50
+hold_port_buffers 0
 elapsed "setup repair again"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
 elapsed "reroute"
 check_placement -verbose
+check_port_buffers grt
 
 estimate_parasitics -global_routing
 report_slack_by_corner "grt"

@@ -29,6 +29,10 @@ close $handle
 repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
+# Port buffers
+source $::env(COHO_ROOT)/flow/coho_sch/eco_repairs.tcl
+buffer_input_ports
+
 # Repair
 # The scan enable and the test mode reach every flop and clock gate, but their
 # timing belongs to the scan shift mode. Their nets are buffered with the case
@@ -38,11 +42,14 @@ set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
+hold_port_buffers 1
 repair_timing -setup -skip_pin_swap
+hold_port_buffers 0
 repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_port_buffers place
 
 report_design_area
 puts "WNS: [format %.1f [sta::worst_slack -max]] ps"

@@ -113,3 +113,76 @@ proc eco_detailed_route {block log report reroute args} {
   puts "eco: all $count routed nets to be routed again from their guides, in a session of its own ($reroute)"
   return -1
 }
+
+# Router markers over the die
+# The router's count at the end of a route covers only the tiles of its last
+# passes. The clean build's last ECO round ended at 0 violations, and
+# drt::check_drc over the same database found 373 markers, 41 of them corner
+# spacing between two nets; sign-off's deck found one of those (M3.S.6 between
+# clknet_leaf_211_clk_regs and net15360 at 311.46, 1.68 um). Routed again over
+# kept wires, the router leaves a marker between two kept nets alone, since both
+# are fixed to it. So the nets of every marker between two nets lose their
+# wires and are routed again over the other wires, with their neighbours fixed,
+# until the check finds none. Markers within one net are counted only.
+proc die_markers {block report} {
+  set die [$block getDieArea]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
+    -marker_name die_check
+  set category [$block findMarkerCategory die_check]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  set type ""
+  foreach line [split $text \n] {
+    if {[regexp {^violation type:\s*(.+)$} $line -> type]} {
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # Names keep their backslashes, so the line is not read as a Tcl list
+      set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+      lappend markers [list [string trim $type] $nets]
+    }
+  }
+  if {[llength $markers] != [regexp -all -line {^violation type:} $text]} {
+    error "eco: unparsed markers in $report"
+  }
+  return $markers
+}
+
+proc repair_die_markers {block report attempts args} {
+  for {set attempt 1} {1} {incr attempt} {
+    set markers [die_markers $block $report]
+    set nets {}
+    set own 0
+    foreach marker $markers {
+      lassign $marker type names
+      if {[llength $names] > 1} {
+        lappend nets {*}$names
+      } else {
+        incr own
+      }
+    }
+    set nets [lsort -unique $nets]
+    puts "drc: [llength $markers] markers over the die, $own within one net, [llength $nets] nets in markers between two"
+    if {![llength $nets]} {
+      return 0
+    }
+    if {$attempt > $attempts} {
+      error "drc: markers between [llength $nets] nets left after $attempts routes: [join $nets { }]"
+    }
+    set dbnets [lmap name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "drc: no net $name in the database"
+      }
+      set net
+    }]
+    destroy_net_wires $dbnets
+    puts "drc: [join $nets { }] routed again over the other wires"
+    detailed_route -output_drc [file rootname $report]_route_$attempt.rpt {*}$args
+  }
+}

@@ -51,6 +51,51 @@ proc sink_groups {iterms reach {max_size 0}} {
   return $parts
 }
 
+# Slew at full coupling
+# Each round routes every net again from its guides, so a wire that was judged
+# beside empty tracks can run between two others afterwards. In the top's clean
+# build, round 3 judged net12186 (a BUFx2 into 130 um of M3 in the channel
+# between the third and fourth columns) at 211 ps on the wires of round 2, with
+# 17.0 fF. Routed again between two neighbours it had 26.8 fF and 359 ps at
+# sign-off, over the 320 ps limit, and no round was left to see it. With
+# full_coupling set, a pin of a net with 50 um of wire or more is also judged at
+# its slew times the net's capacitance with every wire at the value below, over
+# its extracted capacitance, and that must stay within the limit itself. The
+# values (fF/um) are the highest on nets of 30 um or more, routed mostly on one
+# layer, in the top's final extraction, with M1 taken as M2. Pins under half
+# their limit are not judged. On round 2's wires of the clean build this judged
+# 58 nets over, where the extracted slew alone gave 2, and net12186 at 1.06 of
+# its limit.
+set full_coupling_cap {M1 0.25 M2 0.25 M3 0.21 M4 0.26 M5 0.25 M6 0.28 M7 0.19}
+set full_coupling_length 50.0
+
+proc coupling_factor {sta_net} {
+  set net [sta::sta_to_db_net $sta_net]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 1.0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set full 0.0
+  set length 0.0
+  foreach layer [[ord::get_db_tech] getLayers] value [drt::route_layer_lengths $wire] {
+    if {[$layer getType] ne "ROUTING" || $value == 0} continue
+    set um [expr {$value / double($dbu)}]
+    set length [expr {$length + $um}]
+    set full [expr {$full + $um * [dict get $::full_coupling_cap [$layer getName]] * 1e-15}]
+  }
+  if {$length < $::full_coupling_length} {
+    return 1.0
+  }
+  set scene [sta::find_scene [lindex $::flow_corners 0]]
+  set total [$sta_net capacitance $scene max]
+  set pins [$sta_net pin_capacitance $scene max]
+  if {$total <= 0.0} {
+    return 1.0
+  }
+  return [expr {max(1.0, ($pins + $full) / $total)}]
+}
+
 # Signal slew on the extracted wires
 # repair_design times its own edits without wires here (EST-0027: a net that it
 # changes has no parasitics in the SPEF), so the three rounds left 27 pins over
@@ -59,29 +104,49 @@ proc sink_groups {iterms reach {max_size 0}} {
 # its far end), and the partitions' clock root, 345 um across (367 ps at the east
 # and west buffers). Every pin over the given share of its limit on the
 # extracted wires is repaired here: an INV or BUF driver gets the smallest size with the
-# drive that brings it to three quarters of the limit; another driver, a port or a
-# partition pin gets a buffer beside it; where only the far loads are over it,
-# each group of them gets a buffer half way to the driver. Clock nets are left out
+# drive that brings it to three quarters of the limit, or to 60% where only its
+# far loads are over; another driver, a port or a partition pin gets a buffer
+# beside it; where only the far loads of such a driver are over it, each group of
+# them gets a buffer half way to the driver. Clock nets are left out
 # unless clock is set, since their buffers move the partitions' clock.
 # In the partition, 34 to 41 loads of one BUFx24 net with 96 loads in a block of
 # 21 by 10 um (the prefetch's age compare) stayed up to 379 ps at SS through
 # three rounds of repair_design. Where the loads over the limit lie within 25 um
 # of their driver, they are cut into groups of at most 16, each with a buffer at
-# its centre.
-proc slew_violators {share report} {
-  set count 5000
+# its centre. Each pin comes with its slew as a share of its limit.
+proc slew_violators {share report {full_coupling 0}} {
+  set count 50000
+  # With full coupling a pin at half its limit can be over it
+  set floor [expr {$full_coupling ? 0.5 : $share}]
   report_check_types -max_slew -max_count $count > $report
   set handle [open $report]
   set rows 0
   set widest 0.0
   set pins {}
+  set factors {}
   foreach line [split [read $handle] \n] {
     if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
       incr rows
       set last_slack $slack
-      set widest [expr {max($widest, (1.0 - $share) * $limit)}]
-      if {$slew > $share * $limit} {
-        dict set pins $pin [expr {$slew / $limit}]
+      set widest [expr {max($widest, (1.0 - $floor) * $limit)}]
+      if {$slew <= $floor * $limit} continue
+      set ratio [expr {$slew / $limit}]
+      if {$full_coupling} {
+        set sta_pin [get_pins -quiet $pin]
+        set sta_net [expr {[llength $sta_pin] ? [get_nets -of_objects $sta_pin] : [get_nets -quiet $pin]}]
+        if {[llength $sta_net]} {
+          set name [get_full_name $sta_net]
+          if {![dict exists $factors $name]} {
+            dict set factors $name [coupling_factor $sta_net]
+          }
+          set coupled [expr {$ratio * [dict get $factors $name]}]
+          if {$coupled > 1.0} {
+            set ratio [expr {max($ratio, $coupled)}]
+          }
+        }
+      }
+      if {$ratio > $share} {
+        dict set pins $pin $ratio
       }
     } elseif {[regexp {VIOLATED|MET} $line]} {
       error "eco: unparsed slew line: $line"
@@ -105,14 +170,14 @@ proc drive_size {master} {
   return [list $kind $size $vt]
 }
 
-proc repair_wire_slew {share allow_buffers clock report} {
+proc repair_wire_slew {share allow_buffers clock report {full_coupling 0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ladders {
     INV {1 2 3 4 5 6 8 11 13}
     BUF {2 3 4 5 6f 8 10 12 16f 24}
   }
-  set violators [slew_violators $share $report]
+  set violators [slew_violators $share $report $full_coupling]
   set nets {}
   dict for {pin slew} $violators {
     set sta_pin [get_pins -quiet $pin]
@@ -150,26 +215,32 @@ proc repair_wire_slew {share allow_buffers clock report} {
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
     # The worst pin's slew as a share of its limit
     set worst [tcl::mathfunc::max {*}[lmap pin $pins {dict get $violators $pin}]]
-    if {[lsearch -exact $pins $driver_name] >= 0} {
-      # The driver's own output
-      set size [drive_size $master]
-      if {[llength $size]} {
-        lassign $size kind drive vt
-        set need [expr {double($drive) * $worst / 0.75}]
-        set new ""
-        foreach step [dict get $ladders $kind] {
-          if {[string trimright $step f] >= $need} {
-            set new ${kind}x${step}_ASAP7_75t_$vt
-            break
-          }
-        }
-        if {$new ne ""} {
-          replace_cell [get_cells [$inst getName]] $new
-          puts [format "eco: slew %.2f of the limit at %s, %s to %s" $worst $driver_name $master $new]
-          incr resized
-          continue
+    # An INV or BUF driver is sized up for far loads too, which keeps the net as
+    # it was judged; the far loads' share of the slew comes from the wire, which
+    # a larger driver doesn't shorten, so it is sized for 60% there.
+    set own_pin [expr {[lsearch -exact $pins $driver_name] >= 0}]
+    set size [drive_size $master]
+    if {[llength $size]} {
+      lassign $size kind drive vt
+      set target [expr {$own_pin ? 0.75 : 0.6}]
+      set need [expr {double($drive) * $worst / $target}]
+      set new ""
+      foreach step [dict get $ladders $kind] {
+        if {[string trimright $step f] >= $need} {
+          set new ${kind}x${step}_ASAP7_75t_$vt
+          break
         }
       }
+      if {$new ne ""} {
+        replace_cell [get_cells [$inst getName]] $new
+        puts [format "eco: slew %.2f of the limit at %s, %s to %s" $worst \
+          [expr {$own_pin ? $driver_name : "the loads of $name"}] $master $new]
+        incr resized
+        continue
+      }
+    }
+    if {$own_pin} {
+      # The driver's own output
       if {!$allow_buffers} {
         puts [format "eco: slew %.2f of the limit at %s (%s) left, no buffers in this round" $worst $driver_name $master]
         continue
