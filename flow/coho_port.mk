@@ -48,6 +48,7 @@ endef
 GPL_TIMING_DRIVEN ?= 1
 REPAIR_TIMING_ARGS ?=
 PORT_HOLD_MARGIN ?= 10
+PORT_MAX_FANOUT ?= 48
 PORT_PAD_SITES ?= 1
 
 PORT_SDC := $(COHO_ROOT)/flow/sdc/coho_port.sdc $(COHO_ROOT)/flow/common/setup.tcl
@@ -68,15 +69,17 @@ $(PORT_BUILD)/4_scan.odb: $(PORT_BUILD)/3_pdn.odb $(PORT_FLOW)/scan.tcl $(COHO_R
 $(PORT_BUILD)/5_1_global_place.odb: $(PORT_BUILD)/4_scan.odb $(PORT_FLOW)/global_place.tcl
 	$(call port_stage,global_place)
 
+# The fanout limit splits the prefetch's wide selects where they are placed
 $(PORT_BUILD)/5_place.odb: $(PORT_BUILD)/5_1_global_place.odb $(PORT_FLOW)/place.tcl
-	$(call port_stage,place)
+	$(call port_stage,place,MAX_FANOUT=$(PORT_MAX_FANOUT))
 
 # Clock tree and repair at SS and FF, both corners in one session
 $(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_place.odb $(PORT_FLOW)/cts.tcl $(PORT_REPORT)
 	$(call port_stage,cts,FLOW_CORNERS="ss ff")
 
 # Global route with repair on routed parasitics; the log gives the overflow
-$(PORT_BUILD)/7_1_grt.odb: $(PORT_BUILD)/6_cts.odb $(PORT_FLOW)/global_route.tcl
+$(PORT_BUILD)/7_1_grt.odb: $(PORT_BUILD)/6_cts.odb $(PORT_FLOW)/global_route.tcl $(PORT_FLOW)/port_skew.tcl \
+	$(COHO_ROOT)/flow/common/clock_nets.tcl
 	$(call port_stage,global_route,FLOW_CORNERS="ss ff")
 	grep -E 'Total|overflow' $(PORT_BUILD)/logs/global_route.log | tail -4
 

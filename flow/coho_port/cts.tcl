@@ -148,8 +148,11 @@ report_worst_slack -min -digits 1
 # Repair at SS and FF
 # The hold margin stays in the block, because flat timing across the hierarchy
 # reads hold a few picoseconds worse than the block alone.
+# The critical-path VT swap that ends the setup repair ignores the don't-use
+# list: in a trial it put 44 HB2xp67 cells on the reset's fanout buffers and
+# took WNS from -50 to -410 ps, so it is left out here.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_crit_vt_swap
 repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN)
 detailed_placement
 check_placement

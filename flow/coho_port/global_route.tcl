@@ -2,6 +2,7 @@
 
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/common/report.tcl
+source $::env(COHO_ROOT)/flow/coho_port/port_skew.tcl
 read_built_stage $::env(STAGE_IN) placement
 set block [ord::get_db_block]
 set_dont_use $::env(PORT_DONT_USE)
@@ -52,6 +53,17 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 report_stage $block $reports/grt_before_repair
 
+# Late port registers onto an earlier leaf
+# The routed clock wires add to the placement estimate. In the clean build the
+# register u_prefetch.owned[109] read +13.8 ps after the port registers' mean
+# at the tree, +27.0 ps here and +33.9 ps extracted after the ECO, so a port
+# register more than 15 ps late on these wires moves now. Only pins move, and
+# the repair below routes their nets again. A detailed_placement between the
+# moves and the repair left the parasitics in a state that repair_design
+# refused (EST-0104).
+report_port_clocks $reports/grt_routed
+move_late_port_registers ss 15.0 40.0
+
 # Electrical repair, then setup and hold at both corners
 # On the first routed layout (RTL a146ea8) extraction raised the slew on 46
 # wires from the input buffers to the pin registers past the 320 ps limit
@@ -63,7 +75,10 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 10
+# Extraction of the clean build's routes cost its 200 worst endpoints 14.0 ps
+# of setup at the median and 34.1 ps at worst against this estimate
+# (runs/port_rc_correlation_s11.rst), so repair aims 25 ps above zero.
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -73,7 +88,7 @@ estimate_parasitics -global_routing
 # Setup again on the new routes
 # Legalizing the hold buffers moved a clone on a 55-load enable net, and the
 # reroute cost that path 53 ps after repair had closed it.
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

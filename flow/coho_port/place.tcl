@@ -4,6 +4,7 @@ source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/common/report.tcl
 read_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
+set_dont_use $::env(PORT_DONT_USE)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 estimate_parasitics -placement

@@ -31,11 +31,23 @@ proc placement_padding {} {
   }
 }
 
+# Fanout limit of the flow's repairs
+# It is the flow's own and stays out of the sign-off constraints. In the
+# partition's clean build one BUFx24 drove a 96-load select of the prefetch's
+# age compare over the block, and its extracted wires broke the slew limit on
+# up to 41 pins.
+proc flow_fanout_limit {} {
+  if {[info exists ::env(MAX_FANOUT)] && $::env(MAX_FANOUT) > 0} {
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
+  }
+}
+
 # Design
 proc read_stage {odb} {
   read_db $odb
   placement_padding
   read_sdc $::env(FLOW_SDC)
+  flow_fanout_limit
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
@@ -58,6 +70,7 @@ proc read_built_stage {odb parasitics} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
+  flow_fanout_limit
 }
 
 # Stage output, renamed into place so that make never sees half a database
