@@ -247,3 +247,30 @@ Runs
      - 0
      - 0 router violations
      - 57,409 cells, 9,144 um2
+   * - ``port_rc_correlation_s11``
+     - partition (analysis of ``signoff_clean_s9``'s databases)
+     - global route against extraction, no stage built
+     - +6.6 (global route) against -7.5 (extracted)
+     - not run
+     - not run
+     - 0
+     - not run
+     - not measured
+   * - ``top_turnaround_s11``
+     - top (dry runs on a copy of the clean build)
+     - make dependency graph only, no stage ran
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``handoff_trial``
+     - both levels (``make handoff`` on the clean build of 09e1d10)
+     - hand-off views, 47 files and a manifest
+     - as the release runs
+     - as the release runs
+     - as the release runs
+     - 0
+     - as the release runs
+     - not measured
