@@ -4,7 +4,7 @@ source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
-source $::env(COHO_ROOT)/flow/common/clock_nets.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/clock_trunk.tcl
 read_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
@@ -46,19 +46,6 @@ foreach name [port_registers] {
 }
 puts "cts: [llength $port_pins] port registers off the register tree"
 
-# Register tree
-# The clock nets get no double-spacing rule. Over 200 gated clock nets of the
-# event distributor's slots run in the strip, where the lane buses already
-# take most of the horizontal tracks, and the rule left global routing there
-# without convergence.
-clock_tree_synthesis \
-  -apply_ndr none \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -balance_levels \
-  -repair_clock_nets
-
 # Partition tree
 # The partitions' clock pins sit at the middle of each partition's south edge,
 # the lower row's on the strip and the upper row's on the channel between the
@@ -67,18 +54,6 @@ clock_tree_synthesis \
 # column, and from there one leaf buffer under the lower partition and one in
 # the row channel under the upper one. Every partition sees the same four
 # stages, and the two halves the same wire.
-proc clock_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  return $output
-}
-
 proc pin_x {iterm} {
   set box [$iterm getBBox]
   return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -199,6 +174,27 @@ dict for {leaf members} $remote {
   puts [format "cts: %d port registers above the strip at x %.1f on a leaf of their own" [llength $members] $centre_x]
 }
 puts "cts: port register tree of [llength $port_pins] registers on $leaves leaf buffers"
+
+# Ring clock
+build_ring_tree $block
+
+# Register trunk and the leaves below its taps
+# The clock nets get no double-spacing rule. Over 200 gated clock nets of the
+# event distributor's slots run in the strip, where the lane buses already
+# take most of the horizontal tracks, and the rule left global routing there
+# without convergence. The builder is given the tap nets and every gated net,
+# so that it leaves the trunk as drawn and builds a tree behind each gate.
+# The clock gates hang on the taps like the registers. Left to the builder,
+# they went on a tree of their own, and a slot gate's clock came 316 ps ahead
+# of the lane register that drives its enable, which failed setup at SS.
+place_gates_at_flops $block
+set tree_nets [build_trunk $block]
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable
 global_connect
 write_db $::env(TOP_BUILD)/6_cts_tree.odb
 
@@ -220,30 +216,24 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 leave_out_placed_view_paths
 
-# Late leaves
-# The builder reaches the east end of the strip only through long wires: on
-# the clean build's placement 25 leaves of the register tree there came 110
-# to 213 ps after the mean of all registers at SS, and hold repair stopped at
-# -131 ps at FF on paths from early leaves to them (runs/top_cts_trial_s10.rst).
-# Their registers move to an earlier leaf within 60 um, six at most to a leaf.
+# Taps to one insertion
+# The taps' groups differ in size, so the trees below them differ in depth,
+# and a gate's flops see the gate's own delay on top. Each row's trunk and
+# then each tap's buffer get delay stages up to the latest group, at SS.
 set register_pins [clock_register_pins]
-set sinks {}
-set total 0.0
-sta::worst_slack_cmd max
-foreach pin $register_pins {
-  set arrivals [clock_arrivals $pin]
-  if {![dict exists $arrivals ss]} continue
-  set arrival [sta::time_sta_ui [dict get $arrivals ss]]
-  set total [expr {$total + $arrival}]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[string match *clk_regs [[$iterm getNet] getName]]} {
-    dict set sinks $iterm $arrival
-  }
-}
-set mean [expr {$total / max([llength $register_pins], 1)}]
-if {[move_late_sinks $sinks ss $mean 40.0 60.0 6 "cts late leaves"]} {
+report_trunk_taps $reports/cts_trunk_taps.txt "cts trunk taps"
+report_taps $::trunk_classes $reports/cts_taps_before.txt "cts taps before balance"
+if {[balance_rows "cts trunk"]} {
   estimate_parasitics -placement
 }
+if {[balance_groups $::trunk_classes "cts taps"]} {
+  estimate_parasitics -placement
+}
+if {[balance_groups $::ring_leaves "cts ring leaves"]} {
+  estimate_parasitics -placement
+}
+report_taps $::trunk_classes $reports/cts_taps.txt "cts taps"
+report_taps $::ring_leaves $reports/cts_ring_leaves.txt "cts ring leaves"
 
 # Root balance
 if {[balance_partition_root $register_pins cts]} {
@@ -251,7 +241,43 @@ if {[balance_partition_root $register_pins cts]} {
   partition_clock_difference $register_pins cts
 }
 
+# Port registers above the strip
+# Their leaf's long wire up to the row channel can make them later than the
+# other port registers (53 ps for a single register at x = 122 um). A remote
+# leaf more than 15 ps late moves up the port tree a level at a time, as long
+# as that brings it nearer the port registers' mean.
+sta::worst_slack_cmd max
+set port_mean [mean_arrival $port_sta_pins ss]
+dict for {leaf members} $remote {
+  set buffer [$block findInst clkbuf_ports_remote_$leaf]
+  set pins [lmap member $members {get_pins [[[lindex $member 2] getInst] getName]/CLK}]
+  set offset [expr {[mean_arrival $pins ss] - $port_mean}]
+  set levels 0
+  while {$offset > 15.0} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {![string match clkbuf_ports_* [$driver getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set next [expr {[mean_arrival $pins ss] - $port_mean}]
+    if {abs($next) >= abs($offset)} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $next
+    incr levels
+  }
+  puts [format "cts: port registers above the strip on leaf %d %+.1f ps from the port registers' mean, %d levels up" $leaf $offset $levels]
+}
+
 # The port register tree meets the mean of all registers the same way
+sta::worst_slack_cmd max
 set port_mean [mean_arrival $port_sta_pins ss]
 set register_mean [mean_arrival $register_pins ss]
 set stages [expr {int(round(($register_mean - $port_mean) / 22.0))}]
@@ -282,6 +308,7 @@ global_connect
 estimate_parasitics -placement
 report_slack_by_corner "cts"
 report_port_latency $reports/cts_port_latency.txt
+report_taps $::trunk_classes $reports/cts_taps_repaired.txt "cts taps after repair"
 puts [count_cells $block]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $reports/cts_hold.rpt
