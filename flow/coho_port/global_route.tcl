@@ -53,17 +53,6 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 report_stage $block $reports/grt_before_repair
 
-# Late port registers onto an earlier leaf
-# The routed clock wires add to the placement estimate. In the clean build the
-# register u_prefetch.owned[109] read +13.8 ps after the port registers' mean
-# at the tree, +27.0 ps here and +33.9 ps extracted after the ECO, so a port
-# register more than 15 ps late on these wires moves now. Only pins move, and
-# the repair below routes their nets again. A detailed_placement between the
-# moves and the repair left the parasitics in a state that repair_design
-# refused (EST-0104).
-report_port_clocks $reports/grt_routed
-move_late_port_registers ss 15.0 40.0
-
 # Electrical repair, then setup and hold at both corners
 # On the first routed layout (RTL a146ea8) extraction raised the slew on 46
 # wires from the input buffers to the pin registers past the 320 ps limit
@@ -71,6 +60,18 @@ move_late_port_registers ss 15.0 40.0
 # repairs here keep margins against the detailed routes.
 repair_design -slew_margin 25 -cap_margin 15
 global_route -start_incremental
+
+# Late port registers onto an earlier leaf
+# The routed clock wires add to the placement estimate. In the clean build the
+# register u_prefetch.owned[109] read +13.8 ps after the port registers' mean
+# at the tree, +27.0 ps here and +33.9 ps extracted after the ECO, so a port
+# register more than 15 ps late on these wires moves now. The moves come after
+# a repair and inside the incremental route: straight after
+# estimate_parasitics they left the parasitics in a state that the next repair
+# refused (EST-0104).
+report_port_clocks $reports/grt_routed
+move_late_port_registers ss 15.0 40.0
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
