@@ -108,8 +108,12 @@ an input whose only load is not a buffer within 10 um of its pin.
        buffers; furthest 8.7 um, mean 1.6 um
 
 The placement trial took 7 min 44 s at 2.2 GB and ended at WNS +19.5 ps with
-175,270 um2 (the clean build: +19.5 ps, 175,383 um2). The stages after it were
-not run. The bad case ``tests/cases/bare_input_port.tcl`` fails the check on
+175,270 um2 (the clean build: +19.5 ps, 175,383 um2). The clock-tree stage
+(flow of 09e1d10) then took the buffers of ``scan_in[0]`` to ``scan_in[11]``
+away: it stitches the top's chains again by clock leaf straight from the
+``scan_in`` pins and removes the buffers left without a load. So the global
+route stage buffers the inputs again by the same query before it starts; on
+the trial's tree it buffered those 12. The bad case ``tests/cases/bare_input_port.tcl`` fails the check on
 an input into an AND2 and on one whose buffer is 16 um away.
 
 Slew at place12185/A

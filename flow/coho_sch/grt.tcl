@@ -21,6 +21,12 @@ proc elapsed {step} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
 top_global_route_layers
 
+# Port buffers
+# The clock-tree stage stitches the scan chains again by clock leaf, straight
+# from the scan_in pins, and the port buffers that it leaves without a load go.
+# They come back here, legalised with the balance below.
+buffer_input_ports
+
 # Port registers to the mean
 # The port tree's delay chain is sized from the means before repair. After the
 # tree stage the port registers sat 16 ps late on average at SS, with a few
