@@ -171,6 +171,7 @@ module coho_sch_tb;
   longint credit_out[PORTS];
   longint credit_in_hist[PORTS][64];
   longint pool_sum[PORTS];
+  longint injected_sum[PORTS];
   longint mac_due[PORTS][1024];
   longint mac_pending[PORTS];
   longint mac_sent[PORTS];
@@ -204,8 +205,10 @@ module coho_sch_tb;
   // latency probes
   bit probe_open[PORTS];
   int probe_bucket[PORTS];
+  int probe_lane[PORTS];
   longint probe_start[PORTS];
   int worst_latency;
+  longint latency_count[LATENCY_LIMIT + 2];
   int probes_dropped;
   int latency_samples;
 
@@ -363,6 +366,7 @@ module coho_sch_tb;
       mac_pending[p] = 0;
       mac_sent[p] = 0;
       pool_sum[p] = 0;
+      injected_sum[p] = 0;
       stall64[p] = 0;
       stall_total[p] = 0;
       for (int i = 0; i < 4096; i++)
@@ -503,9 +507,10 @@ module coho_sch_tb;
     if (is_return)
       returns_queued[p]--;
 
-    // Idle-port latency probe. Any later event for the port before the
-    // grant is contention, and the probe is dropped.
-    if (probe_open[p]) begin
+    // Latency of uncontended events. Another event of the port in the
+    // same cycle meets this one at the port's arbiter, and a later one to
+    // the same bucket changes the record its grant is sized from.
+    if (probe_open[p] && (probe_start[p] == cycle || probe_bucket[p] == b)) begin
       probe_open[p] = 0;
       probes_dropped++;
     end else if (!is_return && length > 0)
@@ -539,36 +544,49 @@ module coho_sch_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Idle latency. We time an enqueue only when nothing else can delay it:
-  // the port has no bytes and no recent events, the lane has been quiet,
-  // the grant path is open and the port holds credit for any grant.
+  // Latency without contention (the specification, Latency). Every packet
+  // event of every run is timed from its acceptance to its bucket's grant
+  // when nothing else can delay it:
+  // - the port is idle: every byte sent to it has been granted and taken,
+  //   and no return event of it waits;
+  // - no other event of the port is accepted in the same cycle, and none
+  //   to the same bucket before the grant;
+  // - the lane passes it straight to its slot, which shows as the lane's
+  //   enq_ready still high two cycles after the acceptance;
+  // - the port holds credit for the largest grant, given at least 64
+  //   cycles earlier, and its pool was written at least 300 cycles earlier;
+  // - gnt_ready is high from the acceptance to the grant, and no grant of
+  //   the port was held in the 64 cycles before;
+  // - no register access is in progress.
+  // Events accepted while the port is busy are not timed: they wait behind
+  // other buckets' grants, as the order rules require.
 
   function automatic void try_probe(int p, int b, int lane);
     longint settled;
     settled = credit_in_hist[p][(cycle + 1) % 64];
     if (probe_open[p] || port_backlog[p] != 0 || returns_queued[p] != 0)
       return;
-    if (last_enq[p] > cycle - 24 || lane_last_accept[lane] > cycle - 8 && lane_last_accept[lane] != cycle)
+    if (!gnt_ready[p] || stall64[p] != 0 || ring_busy || !pool_started[p] || cycle < pool_start_cycle[p] + 300)
       return;
-    if (!gnt_ready[p] || stall64[p] != 0 || !pool_started[p] || cycle < pool_start_cycle[p] + 300)
-      return;
-    if (settled - credit_out[p] < 16384 || mac_hold[p])
+    if (settled - credit_out[p] < 16384)
       return;
     probe_open[p] = 1;
     probe_bucket[p] = b;
     probe_start[p] = cycle;
+    probe_lane[p] = lane;
   endfunction
 
   function automatic void check_probes();
     for (int p = 0; p < PORTS; p++) begin
       if (!probe_open[p])
         continue;
-      if (!gnt_ready[p]) begin
+      if (!gnt_ready[p] || ring_busy || cycle == probe_start[p] + 2 && !enq_ready[probe_lane[p]]) begin
         probe_open[p] = 0;
+        probes_dropped++;
         continue;
       end
       if (cycle - probe_start[p] > LATENCY_LIMIT) begin
-        fail($sformatf("latency: port %0d bucket %0d enqueued at cycle %0d on an idle port, no grant after %0d cycles (limit %0d)",
+        fail($sformatf("latency: port %0d bucket %0d enqueued at cycle %0d without contention, no grant after %0d cycles (limit %0d)",
                        p, probe_bucket[p], probe_start[p], cycle - probe_start[p], LATENCY_LIMIT));
         probe_open[p] = 0;
       end
@@ -677,10 +695,12 @@ module coho_sch_tb;
       latency = int'(vis - probe_start[p]);
       probe_open[p] = 0;
       latency_samples++;
+      latency_count[latency > LATENCY_LIMIT ? LATENCY_LIMIT + 1 : latency]++;
       if (latency > worst_latency)
         worst_latency = latency;
       if (latency > LATENCY_LIMIT)
-        fail($sformatf("latency: port %0d bucket %0d idle latency %0d cycles (limit %0d)", p, b, latency, LATENCY_LIMIT));
+        fail($sformatf("latency: port %0d bucket %0d enqueued at cycle %0d without contention, granted after %0d cycles (limit %0d)",
+                       p, b, probe_start[p], latency, LATENCY_LIMIT));
     end
 
     // the first gaps of a saturated window, for diagnosis
@@ -1346,11 +1366,11 @@ module coho_sch_tb;
   task automatic final_registers(int p);
     int q;
     q = (p + 3) % PORTS;
-    expect_reg(part_addr(p, 'hA), 32'(pool_sum[p]), $sformatf("CREDIT of port %0d after the drain", p));
+    expect_reg(part_addr(p, 'hA), 32'(pool_sum[p] + injected_sum[p]), $sformatf("CREDIT of port %0d after the drain", p));
     if (p % 2 == 1)
       expect_reg(16'h0030 + 16'(q), 32'(grants_taken[q]), $sformatf("GRANT_COUNT of port %0d", q));
     else
-      expect_reg(16'h0020 + 16'(p), 32'(mac_sent[p]), $sformatf("CREDIT_RETURNED of port %0d", p));
+      expect_reg(16'h0020 + 16'(p), 32'(mac_sent[p] + injected_sum[p]), $sformatf("CREDIT_RETURNED of port %0d", p));
   endtask
 
   // ------------------------------------------------------------------
@@ -1364,14 +1384,22 @@ module coho_sch_tb;
     at = cycle;
   endfunction
 
-  // Sustained workload. Most packets are 64 bytes, with some 4,608 and
-  // 9,216-byte ones, and every grant carries one or two packets, so a port
-  // fed at one event per cycle keeps its backlog through the saturated phase.
+  // Sustained workload. The saturated phase carries 64-byte packets, one
+  // to a grant, on four buckets of class 0 per port with a quantum of 64.
+  // Packets of 4,608 and 9,216 bytes join for the phases after it, where
+  // each grant carries one or two packets. The 64-byte buckets of a port
+  // are distinct, so that each takes its share of the events and keeps a
+  // deep backlog through the window. A 64-byte head with a shallow backlog
+  // may wait for its next grant's computation (the specification, Grants
+  // and credit), and large buckets that take events but few grants drain
+  // the 64-byte ones, so either would leave gaps that are not the
+  // scheduler's rate.
   task automatic run_workload();
     int buckets[$];
     longint taken[PORTS];
     longint window_at;
     longint total;
+    longint traffic_samples;
     int window;
     int permille;
 
@@ -1379,18 +1407,10 @@ module coho_sch_tb;
     for (int p = 0; p < PORTS; p++)
       set_quantum(p, 0, 64);
     for (int p = 0; p < PORTS; p++) begin
-      random_buckets(buckets, 4, 1, -1);
+      random_buckets(buckets, 4, 8, -1);
       foreach (buckets[i])
-        buckets[i] = buckets[i] % 64;
+        buckets[i] = buckets[i] / 8;
       flows_on_buckets(p, buckets, 6, 64);
-      random_buckets(buckets, 2, 1, -1);
-      foreach (buckets[i])
-        buckets[i] = 384 + buckets[i] % 64;
-      flows_on_buckets(p, buckets, 1, 9216);
-      random_buckets(buckets, 2, 1, -1);
-      foreach (buckets[i])
-        buckets[i] = 128 + buckets[i] % 64;
-      flows_on_buckets(p, buckets, 1, 4608);
     end
 
     // ramp
@@ -1428,8 +1448,20 @@ module coho_sch_tb;
     end
     permille = int'(total * 1000 / (PORTS * window));
     $display("FIGURE grant_rate_permille %0d", permille);
+    if (permille < 1000)
+      fail($sformatf("grant rate: %0d grants per 1000 port cycles in the saturated window, one grant per port per cycle is 1000", permille));
 
-    // tail with stalls, on shared lanes again
+    // tail with stalls, on shared lanes again, and the large packets
+    for (int p = 0; p < PORTS; p++) begin
+      random_buckets(buckets, 2, 8, -1);
+      foreach (buckets[i])
+        buckets[i] = 384 + buckets[i] / 8;
+      flows_on_buckets(p, buckets, 1, 9216);
+      random_buckets(buckets, 2, 8, -1);
+      foreach (buckets[i])
+        buckets[i] = 128 + buckets[i] / 8;
+      flows_on_buckets(p, buckets, 1, 4608);
+    end
     start_traffic(0);
     while (lanes_busy())
       wait_cycles(1);
@@ -1439,6 +1471,13 @@ module coho_sch_tb;
     set_stalls(100);
     wait_cycles(200);
     drain(4000);
+
+    // Light load: a port is often idle when its next event comes, so many
+    // events of the mixed traffic are timed for the latency figure
+    start_traffic(25);
+    set_stalls(10);
+    wait_cycles(800);
+    drain(2000);
 
     // the buffer manager changes epoch once the old epoch's buckets are empty
     for (int p = 0; p < 4; p++) begin
@@ -1455,8 +1494,10 @@ module coho_sch_tb;
     foreach (flows[5][i])
       flows[5][i].bucket = bucket_of_key(5, flows[5][i].key, flows[5][i].class_id);
 
-    // idle latency: one packet per port and round, each on its own lane
-    worst_latency = 0;
+    // Idle rounds: one packet per port and round, each on its own lane.
+    // The figure is the worst over every uncontended event of the run,
+    // these and those of the phases above.
+    traffic_samples = latency_samples;
     for (int round = 0; round < 8; round++) begin
       for (int p = 0; p < PORTS; p++) begin
         flow_t f;
@@ -1466,8 +1507,10 @@ module coho_sch_tb;
       wait_cycles(24);
     end
     $display("FIGURE idle_latency_cycles %0d", worst_latency);
+    note($sformatf("workload: %0d uncontended events timed, %0d of them in the loaded phases, worst %0d cycles",
+                   latency_samples, traffic_samples, worst_latency));
     if (latency_samples < 32)
-      fail($sformatf("latency: only %0d idle probes were timed", latency_samples));
+      fail($sformatf("latency: only %0d uncontended events were timed", latency_samples));
     drain(2000);
     final_registers(0);
   endtask
@@ -1625,6 +1668,9 @@ module coho_sch_tb;
   int unsigned injected_credit[PORTS];
 
   task automatic inject_credit(int p, int unsigned bytes);
+    // a return before the pool is written is dropped
+    if (pool_started[p])
+      injected_sum[p] += bytes;
     @(negedge clk);
     injected_credit[p] = bytes;
     @(negedge clk);
@@ -1933,6 +1979,21 @@ module coho_sch_tb;
       held_wait(7);
     join
     drain(2000);
+
+    // Every port has seen four crossings since the reset. V stops, because
+    // the sweep's grants carry local time ahead of it.
+    set_rate(0);
+    fork
+      age_sweep(0, 0);
+      age_sweep(1, 128);
+      age_sweep(2, 256);
+      age_sweep(3, 384);
+      age_sweep(4, 0);
+      age_sweep(5, 128);
+      age_sweep(6, 256);
+      age_sweep(7, 384);
+    join
+    drain(2000);
     final_registers(0);
   endtask
 
@@ -2076,6 +2137,78 @@ module coho_sch_tb;
     if (bucket_grants[p][probe] == 0)
       fail($sformatf("window readback: probe bucket %0d not granted after its credit", probe));
     drain(1000);
+  endtask
+
+  // A record written back since the last crossing has age 0, so its tag
+  // stands when the prefetch reads it back. With the port's credit spent,
+  // sixteen 64-byte fillers fill the cache and twelve probes of a full
+  // quantum behind them are not admitted, so they go to the tables. Credit
+  // for one filler at a time then lets the fillers leave one every other
+  // cycle, and the prefetch reads each probe back while fillers with
+  // smaller tags still wait. A probe read back with its tag floored would
+  // stand at the head, where the credit cannot cover it, and the fillers
+  // would stop. The probes then get their credit and leave. Rounds move on
+  // through 128 buckets of the port, each round's fillers being buckets
+  // that earlier rounds have checked.
+  task automatic age_sweep(int p, int first);
+    localparam int RANGE = 128;
+    localparam int FILLERS = 16;
+    localparam int PROBES = 12;
+    localparam int unsigned PROBE_BYTES = 9216;
+    int fillers[$];
+    int probes[$];
+    longint start;
+    longint granted_fillers;
+    longint granted_probes;
+
+    lane_of_port[p] = p;
+    spend_credit(p, first + RANGE - 1, "age sweep");
+    for (int round = 0; round * PROBES < RANGE; round++) begin
+      fillers.delete();
+      probes.delete();
+      for (int i = 0; i < FILLERS; i++)
+        fillers.push_back(first + (round * PROBES - FILLERS + i + RANGE) % RANGE);
+      for (int i = 0; i < PROBES; i++)
+        probes.push_back(first + (round * PROBES + i) % RANGE);
+      foreach (fillers[i])
+        push_packet(p, fillers[i], 64, round);
+      foreach (probes[i])
+        push_packet(p, probes[i], PROBE_BYTES, round);
+      while (lane_q[p].size() > 0)
+        wait_cycles(1);
+      wait_cycles(16);
+
+      granted_fillers = 0;
+      granted_probes = 0;
+      foreach (fillers[i])
+        granted_fillers -= bucket_grants[p][fillers[i]];
+      foreach (probes[i])
+        granted_probes -= bucket_grants[p][probes[i]];
+      foreach (fillers[i])
+        age_credit(p, 64);
+      wait_cycles(24);
+      foreach (fillers[i])
+        granted_fillers += bucket_grants[p][fillers[i]];
+      foreach (probes[i])
+        granted_probes += bucket_grants[p][probes[i]];
+      if (granted_fillers != FILLERS || granted_probes != 0) begin
+        fail($sformatf("age sweep: port %0d round %0d (buckets %0d to %0d): %0d of %0d fillers and %0d probes granted, expected every filler and no probe (a probe read back at age 0 keeps its tag)",
+                       p, round, probes[0], probes[PROBES - 1], granted_fillers, FILLERS, granted_probes));
+        break;
+      end
+
+      foreach (probes[i])
+        age_credit(p, PROBE_BYTES);
+      start = cycle;
+      while (port_backlog[p] != 0 && cycle - start < 200)
+        wait_cycles(1);
+      if (port_backlog[p] != 0) begin
+        fail($sformatf("age sweep: port %0d round %0d: probes not granted with their credit", p, round));
+        break;
+      end
+    end
+    mac_hold[p] = 0;
+    lane_of_port[p] = -1;
   endtask
 
   // Shares of two backlogged buckets with weights 1 and 4
@@ -2987,6 +3120,62 @@ module coho_sch_tb;
     end
   endtask
 
+  // A next grant is frozen when its computation starts, and a cache that
+  // pops nothing starts one computation a cycle, nearest the head first. So
+  // in a full cache every entry's next grant is settled within a few cycles
+  // of the bytes that change it, wherever the entry stands. With the port's
+  // credit spent, sixteen buckets of one 64-byte packet fill the cache, each
+  // with a next grant of 0. A second packet to each sets its next grant, and
+  // a third one 60 cycles later must count towards the grant after it.
+  task automatic frozen_next(int p);
+    localparam int ENTRIES = 16;
+    int buckets[$];
+    int burner;
+    int unsigned first_size;
+    int unsigned late_size;
+    longint start;
+
+    lane_of_port[p] = p;
+    random_buckets(buckets, ENTRIES + 1, 1, -1);
+    burner = buckets.pop_back();
+    spend_credit(p, burner, "frozen next grant");
+    foreach (buckets[i])
+      push_packet(p, buckets[i], 64, 0);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+    foreach (buckets[i])
+      push_packet(p, buckets[i], 100 + i, 1);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(60);
+    foreach (buckets[i])
+      push_packet(p, buckets[i], 200 + i, 2);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    grant_log[p].delete();
+    log_grants[p] = 1;
+    foreach (buckets[i])
+      age_credit(p, 64 + 100 + i + 200 + i);
+    start = cycle;
+    while (port_backlog[p] != 0 && cycle - start < 400)
+      wait_cycles(4);
+    log_grants[p] = 0;
+    foreach (buckets[i]) begin
+      int unsigned sizes[$];
+      foreach (grant_log[p][k])
+        if (grant_log[p][k][8:0] == 9'(buckets[i]))
+          sizes.push_back(grant_log[p][k][22:9]);
+      if (sizes.size() != 3 || sizes[0] != 64 || sizes[1] != 100 + i || sizes[2] != 200 + i)
+        fail($sformatf("frozen next grant: port %0d bucket %0d granted %p, expected 64, %0d and %0d (the next grant frozen before the third packet came)",
+                       p, buckets[i], sizes, 100 + i, 200 + i));
+    end
+    mac_hold[p] = 0;
+    lane_of_port[p] = -1;
+  endtask
+
   // One bucket alone per port at line rate with a deep backlog. 9,216-byte
   // packets with the reset quantum give one packet per grant.
   task automatic run_one_bucket();
@@ -3016,6 +3205,19 @@ module coho_sch_tb;
       if (misses[p] != 0)
         fail($sformatf("one bucket: port %0d bucket %0d had no grant in %0d of 600 cycles with a deep backlog", p, bucket[p], misses[p]));
     drain(3000);
+    for (int p = 0; p < PORTS; p++)
+      lane_of_port[p] = -1;
+    fork
+      frozen_next(0);
+      frozen_next(1);
+      frozen_next(2);
+      frozen_next(3);
+      frozen_next(4);
+      frozen_next(5);
+      frozen_next(6);
+      frozen_next(7);
+    join
+    drain(2000);
     final_registers(1);
   endtask
 
@@ -3054,9 +3256,17 @@ module coho_sch_tb;
     endcase
     idle_probes(1);
     if (latency_samples < 4)
-      fail($sformatf("latency: only %0d idle probes were timed in this run", latency_samples));
-    note($sformatf("%0d cycles, %0d idle latency samples (%0d dropped for contention), worst %0d, order constraints %0d, order checker cleared %0d times",
+      fail($sformatf("latency: only %0d uncontended events were timed in this run", latency_samples));
+    note($sformatf("%0d cycles, %0d uncontended latency samples (%0d dropped for contention), worst %0d, order constraints %0d, order checker cleared %0d times",
                    cycle, latency_samples, probes_dropped, worst_latency, order_constraints(), order_clears()));
+    begin
+      string text;
+      text = "latency samples by cycles:";
+      for (int i = 0; i <= LATENCY_LIMIT + 1; i++)
+        if (latency_count[i] != 0)
+          text = {text, $sformatf(" %0d:%0d", i, latency_count[i])};
+      note(text);
+    end
   endtask
 
   function automatic longint order_clears();
@@ -3109,6 +3319,8 @@ module coho_sch_tb;
     worst_latency = 0;
     latency_samples = 0;
     probes_dropped = 0;
+    foreach (latency_count[i])
+      latency_count[i] = 0;
     next_tag = 0;
     tx_busy = 0;
     rx_count = 0;
