@@ -438,6 +438,96 @@ Thirteen cycles leave one against the limit of 14. The plan had twelve: we
 spent one on a register at the top's side of the partition pins, so every
 partition port runs register to register.
 
+Throughput and latency
+----------------------
+
+The rebank keeps the two figures that were specified for the 256x128
+architecture: one grant per port per cycle, and an enqueue reaches its grant
+at the top in 14 cycles or fewer when nothing contends with it. The top's
+bench measures both over the traffic of its sustained workload run and fails
+when either is missed. Gate simulation repeats every bench run on the
+synthesized and the final netlists, so the same two checks apply there.
+
+The grant rate is counted over an 800-cycle window in which every port has a
+deep backlog of 64-byte packets on four buckets, an open grant path and
+credit for every grant. Latency is counted as in the latency table, from the
+cycle in which the event is accepted at the top to the cycle in which its
+bucket's grant is valid at the top. An enqueue event is without contention
+when all of the following hold:
+
+* its port is idle when the event is accepted: every byte sent to the port
+  has been granted, the buffer manager has taken every grant, and no return
+  event of the port is on its way;
+* no other event of the port is accepted in the same cycle, and no later
+  event goes to the same bucket before the grant. A later event to another
+  bucket follows it through the pipeline and cannot pass it;
+* its lane passes it straight to the port's slot. This shows at the pins as
+  the lane's ``enq_ready`` still high two cycles after the acceptance. An
+  event behind its lane's earlier event to a full slot of another port
+  waits for that port;
+* the port's allowance covers the largest grant with credit that reached
+  the block at least 64 cycles earlier;
+* ``gnt_ready`` of the port is high from the acceptance to the grant, and no
+  grant of the port waited at the pins in the 64 cycles before;
+* no register access is in progress.
+
+Work of the port ahead of the event, a stalled grant path and a register
+access are the contention that the requirement excludes. So are a full
+pending-write buffer and the prefetch's pause, which only a busy port
+reaches.
+
+Where the rebank adds work
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow-state record of an enqueue now comes from one of four banks. In the
+read cycle (cycle 6 of the latency table) the macro's data passes a four-way
+bank mux, steered by the registered bucket bits [1:0], and then the select
+between the macro and a pending write. The compare of the read against the
+pending writes runs in the cycle before, beside the macro address, against
+the buffer as it will stand after the edge. So the read cycle holds only the
+two muxes after the macro's access, in place of the half-word select of a
+256x128 word.
+
+The prefetch reads at most one bucket a cycle, always of the other parity
+than the enqueue in the lookup stage, so the two reads never meet on one bank
+or one backlog macro, and neither waits for the other. A pick whose bucket
+is the one in the ownership stage is not issued. Every read in flight is
+compared with the pending writes, and a drain that meets a read of its own
+row waits a cycle while the read takes the data from the buffer. The compare
+can cost the buffer a drain cycle, and it never costs the read one.
+
+The latency bound holds because neither addition adds a stage to the path
+of an uncontended event. Its read goes out in cycle 5, the bank mux and the
+forward close in cycle 6, and the other stages are those of the latency
+table, 13 cycles against the limit of 14. The rate holds because the grant
+loop (the pop, the head's return with its next grant and the credit check)
+runs in the cache and the grant stage and reads neither table. The tables
+only refill the cache behind the head, and a head with a deep backlog
+returns to the cache in the cycle it leaves.
+
+Measured
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specified
+     - measured
+   * - grants per 1,000 port cycles in the saturated window
+     - 1,000
+     - 1,000
+   * - enqueue to grant without contention, worst over the workload run
+     - at most 14 cycles
+     - 13 cycles, over 158 events, 94 of them timed under mixed traffic
+
+Both figures come from ``signoff run signoff/coho_sch.toml --only
+lock,design,bench -j 3`` on commit b53f694, with its output in a build folder
+of its own (``--out sch_bench``), recorded in the run ``bench_workload_s11``.
+Every event that any of the twelve runs timed took exactly 13 cycles, and the
+rate and the worst latency were the same over 31 seeds of the workload run
+in RTL simulation. Gate simulation was not run for these figures.
+
 Top
 ---
 
