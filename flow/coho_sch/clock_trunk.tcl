@@ -67,19 +67,20 @@ proc place_gates_at_flops {block} {
   puts "cts trunk: $moved clock gates moved to the centroid of their flops"
 }
 
-# Trunk and taps
+# Trunks and taps
 # The tree builder alone reached the east end of the 698 um strip only through
-# long wires (25 leaves 110 to 213 ps late), so the trunk is drawn here. From
+# long wires (25 leaves 110 to 213 ps late), so the trunks are drawn here. From
 # a root at the clk pin, one binary trunk runs along the middle of the strip
 # and one, fed up the middle channel, along the row channel. Both end in taps
-# at one pitch, and every branch of a level has the same wire. Each sink on the
-# clk net (registers and clock gates, the port registers and partitions being
-# off it already) goes to the tap of its row nearest in x, and sinks below the
-# middle between the two trunks belong to the strip. At each tap one buffer
-# feeds the ungated registers and one the clock gates. Returns the nets that
-# the tree builder is to build.
-proc build_trunk {block} {
-  set clock_net [[$block findBTerm clk] getNet]
+# at one pitch, and every branch of a level has the same wire. Each sink goes
+# to the tap of its row nearest in x, and sinks below the middle between the
+# two rows belong to the strip. At each tap one buffer feeds the registers and
+# one the clock gates. The port registers get trunks of the same shape from a
+# root of their own, so that their delay chain can move them as a whole.
+# Returns the tap nets for the tree builder.
+set trunk_rows {}
+set trunk_classes {}
+proc build_trunk {block root_name register_kind iterms} {
   set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
   set pitch [expr {$width / $::trunk_taps}]
   set lower_box [[$block findInst u_port0] getBBox]
@@ -94,31 +95,30 @@ proc build_trunk {block} {
 
   # Sinks by row, tap and kind
   set sinks {}
-  foreach iterm [$clock_net getITerms] {
+  foreach iterm $iterms {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {![regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     set row [expr {[ord::dbu_to_microns $y] > $split_y ? "channel" : "strip"}]
     set tap [expr {min($::trunk_taps - 1, int([ord::dbu_to_microns $x] / $pitch))}]
-    set kind [expr {[string match ICG* [$master getName]] ? "gates" : "registers"}]
+    set kind [expr {[string match ICG* [$master getName]] ? "gates" : $register_kind}]
     dict lappend sinks "$row $tap $kind" $iterm
   }
 
   # Trunk nodes, from the root down, only where a tap below has sinks
-  set root_net [clock_buffer clkbuf_trunk $root_x 1.5 $clock_net $::trunk_master]
-  set ::trunk_rows {}
-  set ::trunk_classes {}
+  set root_net [clock_buffer $root_name $root_x 1.5 [[$block findBTerm clk] getNet] $::trunk_master]
+  set nets {}
   foreach {row row_y} [list strip $strip_y channel $channel_y] {
     set used {}
-    dict for {key iterms} $sinks {
+    dict for {key members} $sinks {
       if {[lindex $key 0] eq $row} {
         dict set used [lindex $key 1] 1
       }
     }
     if {![dict size $used]} continue
-    set row_root [trunk_segment clkbuf_trunk_${row} [list $root_x 1.5] [list [expr {$width / 2.0}] $row_y] $root_net]
-    dict set ::trunk_rows $row [list clkbuf_trunk_${row} [trunk_first_buffer clkbuf_trunk_${row}]]
+    set row_root [trunk_segment ${root_name}_${row} [list $root_x 1.5] [list [expr {$width / 2.0}] $row_y] $root_net]
+    dict set ::trunk_rows "$root_name $row" [trunk_first_buffer ${root_name}_${row}]
     set parents [dict create 0 $row_root]
     for {set level 1} {$level <= $levels} {incr level} {
       set span [expr {1 << ($levels - $level)}]
@@ -135,7 +135,7 @@ proc build_trunk {block} {
           if {!$has_taps} continue
           set parent_x [expr {($parent + 0.5) * $width / (1 << ($level - 1))}]
           set x [expr {($node + 0.5) * $width / (1 << $level)}]
-          dict set nodes $node [trunk_segment clkbuf_trunk_${row}_${level}_$node \
+          dict set nodes $node [trunk_segment ${root_name}_${row}_${level}_$node \
             [list $parent_x $row_y] [list $x $row_y] $parent_net]
         }
       }
@@ -145,7 +145,7 @@ proc build_trunk {block} {
     # Tap buffers, one for each kind of sink
     dict for {tap tap_net} $parents {
       set x [expr {($tap + 0.5) * $pitch}]
-      foreach kind {registers gates} {
+      foreach kind [list $register_kind gates] {
         if {![dict exists $sinks "$row $tap $kind"]} continue
         set name clkbuf_tap_${row}_${tap}_$kind
         set net [clock_buffer $name $x $row_y $tap_net $::tap_master clktap_${row}_${tap}_$kind]
@@ -154,7 +154,7 @@ proc build_trunk {block} {
           $iterm disconnect
           $iterm connect $net
           set inst [$iterm getInst]
-          if {$kind eq "registers"} {
+          if {$kind ne "gates"} {
             lappend registers [$inst getName]
           } else {
             foreach flop [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -164,17 +164,20 @@ proc build_trunk {block} {
             }
           }
         }
-        dict set ::trunk_classes [$net getName] [dict create buffer $name row $row tap $tap kind $kind x $x \
-          sinks [llength [dict get $sinks "$row $tap $kind"]] registers $registers]
+        dict set ::trunk_classes [$net getName] [dict create buffer $name trunk $root_name row $row tap $tap \
+          kind $kind x $x sinks [llength [dict get $sinks "$row $tap $kind"]] registers $registers]
+        lappend nets [$net getName]
       }
     }
   }
-  puts [format "cts trunk: %d taps of %d at a pitch of %.2f um, strip at y %.2f um, row channel at y %.2f um" \
-    [llength [lsort -unique [lmap {net class} $::trunk_classes {list [dict get $class row] [dict get $class tap]}]]] \
-    $::trunk_taps $pitch $strip_y $channel_y]
+  puts [format "cts trunk %s: %d tap nets, taps at a pitch of %.2f um, strip at y %.2f um, row channel at y %.2f um" \
+    $root_name [llength $nets] $pitch $strip_y $channel_y]
+  return $nets
+}
 
-  # Nets for the tree builder: the taps, and every net behind a clock gate
-  set nets [dict keys $::trunk_classes]
+# Nets behind the clock gates, for the tree builder
+proc gated_nets {block} {
+  set nets {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
@@ -295,32 +298,30 @@ proc balance_groups {groups label} {
   return $added
 }
 
-# Rows to one insertion: the earlier row's trunk gets the stages at its root
+# Rows to one insertion: an earlier row of a trunk gets the stages at its root
 proc balance_rows {label} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
-  if {[dict size $::trunk_rows] < 2} {
-    return 0
-  }
   set means {}
-  dict for {row names} $::trunk_rows {
+  dict for {key first} $::trunk_rows {
+    lassign $key trunk row
     set pins {}
     dict for {net group} $::trunk_classes {
-      if {[dict get $group row] ne $row} continue
+      if {[dict get $group trunk] ne $trunk || [dict get $group row] ne $row} continue
       foreach name [dict get $group registers] {
         lappend pins [get_pins $name/CLK]
       }
     }
-    dict set means $row [mean_arrival $pins ss]
+    dict set means $key [mean_arrival $pins ss]
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
-  dict for {row names} $::trunk_rows {
-    set stages [expr {max(0, int(round(($target - [dict get $means $row]) / $::trunk_stage_ps)))}]
-    puts [format "%s: %s row %.1f ps at SS, %d delay stages at its root" $label $row [dict get $means $row] $stages]
+  dict for {key first} $::trunk_rows {
+    set stages [expr {max(0, int(round(($target - [dict get $means $key]) / $::trunk_stage_ps)))}]
+    puts [format "%s: %s %s row %.1f ps at SS, %d delay stages at its root" $label {*}$key [dict get $means $key] $stages]
     if {$stages < 1} continue
-    set input [[$block findInst [lindex $names 1]] findITerm A]
-    delay_chain [$input getNet] [list $input] $stages clkdelay_trunk_$row
+    set input [[$block findInst $first] findITerm A]
+    delay_chain [$input getNet] [list $input] $stages clkdelay_[lindex $key 0]_[lindex $key 1]
     incr added $stages
   }
   return $added
@@ -358,20 +359,20 @@ proc report_trunk_taps {file label} {
   set handle [open $file w]
   set arrivals {}
   foreach inst [$block getInsts] {
-    if {![regexp "^clkbuf_trunk_(strip|channel)_${::trunk_levels}_(\\d+)\$" [$inst getName] -> row tap]} continue
+    if {![regexp "^(clkbuf_trunk|clkbuf_ports)_(strip|channel)_${::trunk_levels}_(\\d+)\$" [$inst getName] -> trunk row tap]} continue
     set times [clock_arrivals [get_pins [$inst getName]/Y]]
     lassign [$inst getLocation] x y
-    set line [format "%-8s %3d %7.1f" $row $tap [ord::dbu_to_microns $x]]
+    set line [format "%-14s %-8s %3d %7.1f" $trunk $row $tap [ord::dbu_to_microns $x]]
     foreach corner $::flow_corners {
       set time [sta::time_sta_ui [dict get $times $corner]]
-      dict lappend arrivals "$row $corner" $time
+      dict lappend arrivals "$trunk $row $corner" $time
       append line [format " %s %.1f" $corner $time]
     }
     puts $handle $line
   }
   close $handle
   dict for {key values} $arrivals {
-    puts [format "%s %s %s: %d taps, %.1f to %.1f ps, skew %.1f ps" $label {*}$key [llength $values] \
+    puts [format "%s %s %s %s: %d taps, %.1f to %.1f ps, skew %.1f ps" $label {*}$key [llength $values] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
       [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }

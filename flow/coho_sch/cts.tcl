@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 
 # Port registers off the register tree
 # Port budgets count from the mean arrival over every register of the clock,
-# and each port register must arrive within 30 ps of it. The ungated port
-# registers (875 of 892) get a tree of their own below.
+# and each port register must arrive within 30 ps of it. The ungated ones get
+# trunks of their own below.
 set port_pins {}
 set port_sta_pins {}
 foreach name [port_registers] {
@@ -83,102 +83,11 @@ for {set column 0} {$column < 4} {incr column} {
   [[$block findInst u_port[expr {2 * $column}]] findITerm clk] connect $lower_net
   [[$block findInst u_port[expr {2 * $column + 1}]] findITerm clk] connect $upper_net
 }
-# Port register tree
-# The port registers stand along the strip under their pin groups. They hang on
-# a binary tree drawn along the strip: 32 leaf positions at equal spacing, each
-# register on the leaf nearest in x (a leaf with more than 24 registers is split
-# into equal shares), and above them five levels of buffers, each at the
-# midpoint of its two children, up to a root at the middle of the strip. Every
-# leaf is reached through the same five stages and equal wire lengths.
-# Registers that the placer put above the strip (the upper ports' grant skids in
-# the channels) get a leaf at their own centroid, driven from the fourth level
-# through a buffer of its own, so that their long wire takes the place of a stage.
-set strip_top [ord::dbu_to_microns [$lower_box yMin]]
-set port_x {}
-set port_y {}
-set strip_y_sum 0.0
-set strip_count 0
-foreach iterm $port_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  lappend port_x [ord::dbu_to_microns $x]
-  lappend port_y [ord::dbu_to_microns $y]
-  if {[ord::dbu_to_microns $y] < $strip_top} {
-    set strip_y_sum [expr {$strip_y_sum + [ord::dbu_to_microns $y]}]
-    incr strip_count
-  }
-}
-set left [tcl::mathfunc::min {*}$port_x]
-set right [tcl::mathfunc::max {*}$port_x]
-set leaf_count 32
-set spacing [expr {($right - $left) / $leaf_count}]
-set tree_y [expr {$strip_y_sum / max($strip_count, 1)}]
-set groups {}
-set remote {}
-foreach iterm $port_pins x $port_x y $port_y {
-  set leaf [expr {min($leaf_count - 1, int(($x - $left) / $spacing))}]
-  if {$y < $strip_top} {
-    dict lappend groups $leaf [list $x $iterm]
-  } else {
-    dict lappend remote $leaf [list $x $y $iterm]
-  }
-}
-
-# Levels from the root down, each node a position along the strip
-set port_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_ports]
-$port_root setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu 2.0]
-$port_root setPlacementStatus PLACED
-[$port_root findITerm A] connect [[$block findBTerm clk] getNet]
-set parents [list [odb::dbNet_create $block clkbuf_ports_clk]]
-[lindex $parents 0] setSigType CLOCK
-[$port_root findITerm Y] connect [lindex $parents 0]
-for {set level 1} {$level <= 5} {incr level} {
-  set count [expr {1 << $level}]
-  set nets {}
-  for {set node 0} {$node < $count} {incr node} {
-    set x [expr {$left + ($node + 0.5) * ($right - $left) / $count}]
-    lappend nets [clock_buffer clkbuf_ports_${level}_$node $x $tree_y [lindex $parents [expr {$node / 2}]]]
-  }
-  if {$level == 4} {
-    set fourth $nets
-  }
-  set parents $nets
-}
-
-# Leaves split into equal shares of at most 24 registers, in x order
-set leaves 0
-dict for {leaf members} $groups {
-  set x [expr {$left + ($leaf + 0.5) * $spacing}]
-  set parent [lindex $parents $leaf]
-  set members [lsort -real -index 0 $members]
-  set shares [expr {int(ceil([llength $members] / 24.0))}]
-  for {set share 0} {$share < $shares} {incr share} {
-    set first [expr {$share * [llength $members] / $shares}]
-    set last [expr {($share + 1) * [llength $members] / $shares - 1}]
-    set net [clock_buffer clkbuf_ports_leaf_${leaf}_$share $x $tree_y $parent]
-    foreach member [lrange $members $first $last] {
-      [lindex $member 1] connect $net
-    }
-    incr leaves
-  }
-}
-dict for {leaf members} $remote {
-  set x [expr {$left + ($leaf + 0.5) * $spacing}]
-  set driver [clock_buffer clkbuf_ports_remote_$leaf $x $tree_y [lindex $fourth [expr {$leaf / 2}]]]
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-  set net [clock_buffer clkbuf_ports_remote_leaf_$leaf $centre_x $centre_y $driver]
-  foreach member $members {
-    [lindex $member 2] connect $net
-  }
-  incr leaves
-  puts [format "cts: %d port registers above the strip at x %.1f on a leaf of their own" [llength $members] $centre_x]
-}
-puts "cts: port register tree of [llength $port_pins] registers on $leaves leaf buffers"
 
 # Ring clock
 build_ring_tree $block
 
-# Register trunk and the leaves below its taps
+# Trunks and the leaves below their taps
 # The clock nets get no double-spacing rule. Over 200 gated clock nets of the
 # event distributor's slots run in the strip, where the lane buses already
 # take most of the horizontal tracks, and the rule left global routing there
@@ -188,7 +97,9 @@ build_ring_tree $block
 # they went on a tree of their own, and a slot gate's clock came 316 ps ahead
 # of the lane register that drives its enable, which failed setup at SS.
 place_gates_at_flops $block
-set tree_nets [build_trunk $block]
+set tree_nets [build_trunk $block clkbuf_trunk registers [[$block findNet clk] getITerms]]
+lappend tree_nets {*}[build_trunk $block clkbuf_ports ports $port_pins]
+lappend tree_nets {*}[gated_nets $block]
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
   -apply_ndr none \
@@ -241,42 +152,7 @@ if {[balance_partition_root $register_pins cts]} {
   partition_clock_difference $register_pins cts
 }
 
-# Port registers above the strip
-# Their leaf's long wire up to the row channel can make them later than the
-# other port registers (53 ps for a single register at x = 122 um). A remote
-# leaf more than 15 ps late moves up the port tree a level at a time, as long
-# as that brings it nearer the port registers' mean.
-sta::worst_slack_cmd max
-set port_mean [mean_arrival $port_sta_pins ss]
-dict for {leaf members} $remote {
-  set buffer [$block findInst clkbuf_ports_remote_$leaf]
-  set pins [lmap member $members {get_pins [[[lindex $member 2] getInst] getName]/CLK}]
-  set offset [expr {[mean_arrival $pins ss] - $port_mean}]
-  set levels 0
-  while {$offset > 15.0} {
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {![string match clkbuf_ports_* [$driver getName]]} break
-    set upper [[$driver findITerm A] getNet]
-    $input disconnect
-    $input connect $upper
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set next [expr {[mean_arrival $pins ss] - $port_mean}]
-    if {abs($next) >= abs($offset)} {
-      $input disconnect
-      $input connect $net
-      estimate_parasitics -placement
-      break
-    }
-    set offset $next
-    incr levels
-  }
-  puts [format "cts: port registers above the strip on leaf %d %+.1f ps from the port registers' mean, %d levels up" $leaf $offset $levels]
-}
-
-# The port register tree meets the mean of all registers the same way
+# The port registers' trunks meet the mean of all registers the same way
 sta::worst_slack_cmd max
 set port_mean [mean_arrival $port_sta_pins ss]
 set register_mean [mean_arrival $register_pins ss]
