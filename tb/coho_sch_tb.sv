@@ -162,7 +162,6 @@ module coho_sch_tb;
   longint port_backlog[PORTS];
   int active_count[PORTS];
   longint over_time[PORTS];
-  longint last_enq[PORTS];
   longint lane_last_accept[LANES];
   int returns_queued[PORTS];
 
@@ -349,7 +348,6 @@ module coho_sch_tb;
       port_backlog[p] = 0;
       active_count[p] = 0;
       over_time[p] = -1000;
-      last_enq[p] = -1000;
       returns_queued[p] = 0;
       credit_in[p] = 0;
       credit_out[p] = 0;
@@ -516,7 +514,6 @@ module coho_sch_tb;
     end else if (!is_return && length > 0)
       try_probe(p, b, lane);
 
-    last_enq[p] = cycle;
     if (length == 0)
       return;
     if (!is_return)
@@ -544,9 +541,9 @@ module coho_sch_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Latency without contention (the specification, Latency). Every packet
-  // event of every run is timed from its acceptance to its bucket's grant
-  // when nothing else can delay it:
+  // Latency without contention (the specification, Throughput and
+  // latency). Every packet event of every run is timed from its acceptance
+  // to its bucket's grant when nothing else can delay it:
   // - the port is idle: every byte sent to it has been granted and taken,
   //   and no return event of it waits;
   // - no other event of the port is accepted in the same cycle, and none
