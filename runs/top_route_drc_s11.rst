@@ -86,35 +86,51 @@ kept an AND2 (``_68132_``) as its load.
 
 The placement stage now takes the inputs from the constraints
 (``all_inputs -no_clocks``), and every one with a load gets a BUFx4 at its
-pin, unless its only load is already a buffer within 10 um. Setup repair runs
+pin, unless its only load is already a buffer within 20 um. Setup repair runs
 with the port buffers held (``set_dont_touch``), at placement and at global
 route, where it had once removed two. The ECO buffers inputs by the same
 query, and placement, global route, each ECO round and the final stage fail on
-an input whose only load is not a buffer within 10 um of its pin.
+an input whose only load is not a buffer within 20 um of its pin.
 
 .. list-table::
    :header-rows: 1
 
    * - database
      - inputs with a load
-     - without a buffer within 10 um
+     - without a buffer within 20 um
    * - clean build, final
      - 681
-     - 114 (the check fails): ``crd_valid[7]`` has none, ``scan_en`` and
-       ``test_mode`` several, 111 a hold or wire buffer further away
+     - 33 (the check fails): ``crd_valid[7]`` has none, ``scan_en`` and
+       ``test_mode`` several, 30 a hold or wire buffer further away
    * - placement again from the clean build's ``4_scan.odb``
      - 681
      - 0; 525 buffered by the stage, the rest by global placement's wire
        buffers; furthest 8.7 um, mean 1.6 um
+   * - clock tree on that placement
+     - 681
+     - 12 (``scan_in[0]`` to ``scan_in[11]``, see below)
+   * - global route on that tree
+     - 681
+     - 0; 551 with a hold buffer between pin and port buffer, furthest
+       9.6 um, mean 2.5 um
 
 The placement trial took 7 min 44 s at 2.2 GB and ended at WNS +19.5 ps with
 175,270 um2 (the clean build: +19.5 ps, 175,383 um2). The clock-tree stage
-(flow of 09e1d10) then took the buffers of ``scan_in[0]`` to ``scan_in[11]``
+then took the buffers of ``scan_in[0]`` to ``scan_in[11]``
 away: it stitches the top's chains again by clock leaf straight from the
 ``scan_in`` pins and removes the buffers left without a load. So the global
 route stage buffers the inputs again by the same query before it starts; on
-the trial's tree it buffered those 12. The bad case ``tests/cases/bare_input_port.tcl`` fails the check on
-an input into an AND2 and on one whose buffer is 16 um away.
+the trial's tree it buffered those 12. The clock tree and global route ran
+with the committed flow of this record (their own files as at 119816e), 5 min
+37 s and 57 min 37 s at 4 threads, 4.3 GB at most. Global route ended at
+setup +0.1 ps at SS and hold -34.4 / -53.0 ps at SS / FF, with 59,481 cells
+(the clean build, from another tree: -155.0 ps, -56.6 / -100.3 ps, 58,579).
+
+The bad case ``tests/cases/bare_input_port.tcl`` fails the check on an input
+into an AND2 and on one whose buffer is 28 um away, and passes with both
+buffered at their pins. The reach is 20 um because hold repair puts its
+buffers between the pin and the port buffer, up to 9.6 um from the pin in the
+trial.
 
 Slew at place12185/A
 --------------------
@@ -170,8 +186,10 @@ then took 58 nets (44 drivers resized, 17 buffers) where it took 2, and sized
 Not run
 -------
 
-No ECO round, fill or final stage ran with these changes, so the 58 nets'
-route, their timing after repair and the fill stage's reroute on the full die
-are unproven, and no ``signoff`` run judged them. The partition's ECO shares
+No ECO round, fill or final stage ran with these changes, so the port
+buffers' timing after the ECO, the 58 nets' route and timing after repair and
+the fill stage's reroute on the full die are unproven, and no ``signoff`` run
+judged them. The trial's placement, tree and global route stop at global
+route. The partition's ECO shares
 the slew repair: full coupling stays off there, but its INV and BUF drivers of
 far loads are now sized up instead of buffered.

@@ -9,7 +9,7 @@ source $::env(COHO_ROOT)/flow/common/wire_slew.tcl
 # hold buffers had happened to cover most inputs, and crd_valid[7], whose hold
 # was met, reached sign-off with an AND2 as its only load. An input counts as
 # buffered where its only load is a buffer within port_buffer_reach of the pin.
-set port_buffer_reach 10.0
+set port_buffer_reach 20.0
 
 proc bterm_centre {bterm} {
   set box [$bterm getBBox]

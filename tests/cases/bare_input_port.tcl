@@ -24,8 +24,8 @@ foreach port {clk data_in valid_in far_in data_out far_out} {
   set x [expr {$x + 4.0}]
 }
 set block [ord::get_db_block]
-foreach {name x y} {port_buffer_data_in 7.992 1.08 port_buffer_far_in 16.2 14.04 u_gate 10.044 1.35
-  u_flop 12.042 1.62 u_far_flop 18.036 1.62} {
+foreach {name x y} {port_buffer_data_in 7.992 1.08 port_buffer_far_in 30.024 14.04 u_gate 10.044 1.35
+  u_flop 12.042 1.62 u_far_flop 32.04 1.62} {
   set inst [$block findInst $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED

@@ -1,5 +1,5 @@
 // Bad input for the port buffer check: valid_in reaches an AND2 with no buffer,
-// and far_in has its buffer 16 um from the pin.
+// and far_in has its buffer 28 um from the pin.
 module bare_input_port (clk, data_in, valid_in, far_in, data_out, far_out);
   input clk;
   input data_in;
