@@ -146,6 +146,10 @@ checks-cases:
 	! $(CHECKS_SCRIPT)/scan_shift.sh $(CASES_OUT)/scan_faults.odb $(CASES_OUT)/scan_faults > $(CASES_OUT)/scan_faults.log 2>&1
 	grep -E '^chain 0: .* but no delay fits' $(CASES_OUT)/scan_faults.log
 	grep -E '^SCAN FAIL' $(CASES_OUT)/scan_faults.log
+	@echo "--- port buffers: an input into an AND2 and one whose buffer is 28 um away"
+	! KIT_DIR=$(CHECKS_KIT) COHO_ROOT=$(CHECKS_ROOT) openroad -no_init -no_splash -exit \
+	  $(CHECKS_ROOT)/tests/cases/bare_input_port.tcl > $(CASES_OUT)/bare_input_port.log 2>&1
+	grep -E 'case: 2 inputs without a buffer within 20.0 um of the pin: far_in valid_in' $(CASES_OUT)/bare_input_port.log
 	@echo "--- targets: a chain over 1,500 flops, a chain on two clocks, SLVT over 25%"
 	! CHECK_DB=$(CASES_OUT)/scan_faults.odb CHECK_CHAINS=$(CASES_OUT)/scan_faults/chains.txt \
 	  openroad -no_init -no_splash -exit $(CHECKS_SCRIPT)/targets.tcl > $(CASES_OUT)/targets.log 2>&1

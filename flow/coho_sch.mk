@@ -118,7 +118,8 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan.tcl $(COHO_ROOT)/flow/common/scan_swap.tcl
 	$(call top_stage,scan,0)
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl \
+	$(TOP_FLOW)/eco_repairs.tcl $(COHO_ROOT)/flow/common/wire_slew.tcl
 	$(call top_stage,place,0)
 
 TOP_REPORT := $(TOP_FLOW)/stage_report.tcl
@@ -128,7 +129,8 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)
 	$(call top_stage,cts,1,ss ff)
 
 $(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/port_skew.tcl \
-	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY)
+	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
+	$(TOP_FLOW)/eco_repairs.tcl $(COHO_ROOT)/flow/common/wire_slew.tcl
 	$(call top_stage,grt,1,ss ff)
 
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_PORT_LIBERTY)
@@ -138,8 +140,8 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP
 # Liberty views afresh. The first round adds the port buffers and the
 # clock-slew buffers, whose nets have no parasitics until they are routed, so
 # a second round repairs timing again on their extracted wires.
-# New buffers are timed without wires in a round, so the last round only
-# resizes cells (and adds hold buffers), which keeps every net's parasitics.
+# New buffers are timed without wires in a round, so the last round mostly
+# resizes cells and adds hold buffers; its slew repair may still buffer a net.
 TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/clock_balance.tcl \
 	$(TOP_REPORT) $(TOP_PORT_LIBERTY) $(COHO_ROOT)/flow/common/extract.tcl $(COHO_ROOT)/flow/common/eco_route.tcl \
 	$(COHO_ROOT)/flow/common/wire_slew.tcl
@@ -156,10 +158,12 @@ $(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_3_2_eco.odb $(TOP_ECO_SCRIPTS)
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
 	$(call top_stage,eco,1,ss ff,,ECO_ROUND=3,eco_3)
 
-$(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_PORT_LIBERTY)
+$(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_PORT_LIBERTY) \
+	$(COHO_ROOT)/flow/common/eco_route.tcl
 	$(call top_stage,fill,1)
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY)
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
+	$(TOP_FLOW)/eco_repairs.tcl $(COHO_ROOT)/flow/common/wire_slew.tcl
 	$(call top_stage,final,0,ss ff)
 
 $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb ;

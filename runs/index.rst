@@ -274,3 +274,48 @@ Runs
      - 0
      - as the release runs
      - not measured
+   * - ``flat_view_error_s11``
+     - both levels (analysis of the clean build of 09e1d10)
+     - partition views against flat timing, per pin class
+     - not run
+     - not run
+     - view 27.1 ps optimistic at FF (``collect_data[5]``)
+     - not run
+     - not run
+     - not measured
+   * - ``top_route_drc_s11``
+     - top (copies of the clean build's databases, windows)
+     - placement to global route, DRC windows
+     - +0.1 (global route)
+     - not measured
+     - -34.4 (SS), -53.0 (FF) before the ECO
+     - 0
+     - 1 M3.S.6 in the window before, 0 after
+     - 59,481 cells
+   * - ``top_trunk_trial_s11``
+     - top (clean build's placement and partition views)
+     - clock tree and global route with the strip trunk
+     - -14.5 (after the tree's repair)
+     - not measured
+     - +23.5 (SS), +10.3 (FF) after the tree's repair
+     - not run
+     - not run
+     - 53,446 cells, 8,844 um2 after the tree
+   * - ``bench_workload_s11``
+     - both levels
+     - RTL bench (``--only lock,design,bench``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1000 permille, worst uncontended latency 13 cycles over 158 events
+   * - ``mutants_sch_s11``
+     - top
+     - mutants applied by hand to a copy of the RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3 and 100 caught; 14, 92 and 105 survive
