@@ -124,7 +124,8 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FL
 
 TOP_REPORT := $(TOP_FLOW)/stage_report.tcl
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/scan_chains.tcl \
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl \
+	$(TOP_FLOW)/scan_chains.tcl \
 	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY)
 	$(call top_stage,cts,1,ss ff)
 
