@@ -119,3 +119,106 @@ proc delay_early_registers {register_pins registers corner window step} {
   }
   puts [format "port skew %s: mean %.1f ps, %d delay buffers for %d early groups" $corner $mean $buffers [dict size $early]]
 }
+
+# Registers below a tap buffer, through the tree's buffers and the clock gates
+proc tap_group_registers {tap} {
+  set registers {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return $registers
+}
+
+# Port groups to the port registers' mean
+# The tree stage brings the tap groups to one insertion on the placement
+# estimate, and the routes then delay them by different amounts. On a trial's
+# global routes the port registers spread from -36.7 to +24.9 ps about their
+# mean at SS. Each tap group that holds port registers and whose port
+# registers stand more than half a stage off that mean gains delay stages in
+# front of its tap buffer, or loses stages of its own chain. With apply 0 the
+# groups are only reported.
+proc balance_port_groups {corner stage_ps label apply} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set ports {}
+  foreach name [port_registers] {
+    dict set ports $name 1
+  }
+  set groups {}
+  set all_pins {}
+  foreach tap [$block getInsts] {
+    if {![string match clkbuf_tap_* [$tap getName]]} continue
+    set pins {}
+    foreach register [tap_group_registers $tap] {
+      if {![dict exists $ports $register]} continue
+      set pin [get_pins -quiet $register/CLK]
+      if {![llength $pin] || [get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+      lappend pins $pin
+    }
+    if {[llength $pins]} {
+      dict set groups [$tap getName] $pins
+      lappend all_pins {*}$pins
+    }
+  }
+  set mean [port_register_mean $all_pins $corner]
+
+  set offsets {}
+  set added 0
+  set removed 0
+  set short 0
+  dict for {buffer pins} $groups {
+    set offset [expr {[port_register_mean $pins $corner] - $mean}]
+    lappend offsets $offset
+    set stages [expr {int(round(-$offset / $stage_ps))}]
+    if {!$apply || !$stages} continue
+    set input [get_pins $buffer/A]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set index [llength [get_cells -quiet clkdelay_routes_*]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+        -buffer_name clkdelay_routes_$index -net_name clkdelay_routes_net_$index
+      incr added
+    }
+
+    # Stages of the group's own chain only, since the row's chain feeds other groups
+    set chain {}
+    set inst [$block findInst $buffer]
+    while {[llength $chain] < -$stages} {
+      set driver NULL
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp "^clkdelay_(${buffer}|routes)_\\d+\$" [$driver getName]]} break
+      lappend chain [$driver getName]
+      set inst $driver
+    }
+    if {[llength $chain]} {
+      remove_buffers [get_cells $chain]
+    }
+    set left [llength [lmap name $chain {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
+    if {$stages < 0} {
+      incr removed [expr {[llength $chain] - $left}]
+      incr short [expr {-$stages - [llength $chain] + $left}]
+    }
+    puts [format "%s: %s %d port registers %+.1f ps, %+d stages" $label $buffer [llength $pins] $offset $stages]
+  }
+  puts [format "%s %s: port registers %.1f ps, %d groups from %+.1f to %+.1f ps, %d stages added, %d removed, %d short" \
+    $label $corner $mean [dict size $groups] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    $added $removed $short]
+  return [expr {$added + $removed}]
+}
