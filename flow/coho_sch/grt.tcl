@@ -103,19 +103,11 @@ elapsed "timing before repair"
 # took the buffers off two gnt_ready inputs, so it runs with the port buffers held.
 repair_design
 global_route -start_incremental
-
-# Tap groups again on the routes
-# The stages go in after a repair and inside the incremental route. Made
-# straight after estimate_parasitics, the edits left the parasitics in a state
-# that the next repair refused (EST-0104).
-balance_port_groups ss 24.0 "grt port groups" 1
-
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 elapsed "repair_design and reroute"
 
 estimate_parasitics -global_routing
-balance_port_groups ss 24.0 "grt port groups balanced" 0
 hold_port_buffers 1
 repair_timing -setup -skip_pin_swap -repair_tns 50
 hold_port_buffers 0
