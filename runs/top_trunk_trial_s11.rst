@@ -267,3 +267,88 @@ What was not run: detailed routing, the ECO rounds and ``signoff`` on this
 tree, and extraction, so every figure of the trial rests on the placement or
 global-route estimate, and the two columns' ``port_clocks`` figures come from
 different stages and parasitics. The partition views are the clean build's.
+
+Tap groups again on the global routes
+-------------------------------------
+
+Commit e0795ee had the global route stage balance the tap groups that hold
+port registers a second time, on its first global routes: after the
+electrical repair and inside its incremental route (edits straight after
+``estimate_parasitics`` make the next repair stop with EST-0104), each group
+whose port registers stood more than half a stage (12 ps) off their mean at SS
+got a BUFx4 stage in front of its tap buffer, or lost one of its own chain.
+We ran that stage, from an export of commit e0795ee with the one input-buffer
+check line left out, on the tree stage's database of this trial, as
+``flow/coho_sch.mk`` runs it (4 threads, nice 5). Unlike the run above, this
+copy also buffers the inputs again at the start of the stage (commit
+2f5f2d0). The stage ran without EST-0104 and its own figures looked right::
+
+   grt port groups: clkbuf_tap_strip_6_gates 8 port registers +29.7 ps, -1 stages
+   grt port groups: clkbuf_tap_strip_9_gates 4 port registers +28.6 ps, -1 stages
+   grt port groups: clkbuf_tap_channel_7_ports 1 port registers -15.9 ps, +1 stages
+   grt port groups ss: port registers 603.1 ps, 19 groups from -15.9 to +29.7 ps, 1 stages added, 2 removed, 0 short
+   grt port groups balanced ss: port registers 602.8 ps, 19 groups from -10.9 to +11.2 ps, 0 stages added, 0 removed, 0 short
+   [INFO RSZ-0032] Inserted 910 hold buffers.
+   port skew ss: mean 612.4 ps, 14 delay buffers for 10 early groups
+   grt ss: setup WNS 0.7 ps, TNS 0.0 ps, hold WNS 9.3 ps, TNS 0.0 ps
+   grt ff: setup WNS 318.3 ps, TNS 0.0 ps, hold WNS 0.7 ps, TNS 0.0 ps
+   port registers ss clk: 889, mean of all 12625 registers 612.6 ps, ports from -20.8 to +26.6, 0 beyond 30 ps
+
+``port_clocks`` on a fresh global route of the result, exported and checked
+as above, says otherwise::
+
+   FAIL port_clocks coho_sch ss clk: 889 port registers, insertion 651.2 ps, spread -73.1 to +37.4 ps (worst u_event_dist.gen_port[5].gen_slot[3].u_slot.gen_entry[0].stored_event[47]$_DFF_P_), 48 beyond 30 ps; mean of all 12625 registers 597.9 ps
+   FAIL port_clocks coho_sch ff clk: 889 port registers, insertion 411.2 ps, spread -57.7 to +16.4 ps (worst u_event_dist.gen_port[5].gen_slot[3].u_slot.gen_entry[0].stored_event[47]$_DFF_P_), 17 beyond 30 ps; mean of all 12625 registers 366.7 ps
+   FAIL port_clocks coho_sch tt clk: 889 port registers, insertion 499.7 ps, spread -64.0 to +23.6 ps (worst u_event_dist.gen_port[5].gen_slot[3].u_slot.gen_entry[0].stored_event[47]$_DFF_P_), 17 beyond 30 ps; mean of all 12625 registers 451.4 ps
+   PASS port_clocks coho_sch ss ring_clk: 81 port registers, insertion 201.8 ps, spread -8.0 to +3.5 ps (worst u_ring_endpoint.ring_out_data[5]$_DFF_P_), 0 beyond 30 ps; mean of all 120 registers 202.1 ps
+
+A probe with the check's own loading gave each group's port registers against
+their mean at SS, on the exported routes of both runs (ps)::
+
+   group                          port registers  without   with the balance
+   clkbuf_tap_strip_6_gates              8          -3.6       -60.2
+   clkbuf_tap_strip_9_gates              4          -6.4       -68.3
+   clkbuf_tap_strip_7_gates              2         -35.5       -66.7
+   clkbuf_tap_strip_4_registers          2         -34.0       -61.5
+   clkbuf_tap_channel_9_registers        1         -23.0       -52.8
+   clkbuf_tap_channel_7_ports            1         -36.7       -42.3
+   clkbuf_tap_strip_5_ports            163         -14.2        +8.8 (up to +37.4)
+   clkbuf_tap_strip_11_ports            76         +17.8        +9.2
+   port registers' mean                           621.4       651.2
+
+In absolute terms the three edits did what they were meant to (strip 6 gates
+-26.8 ps, strip 9 gates -32.1 ps, channel 7 ports +24.2 ps), but the port
+registers' mean came out 29.8 ps later, and the gated groups were already
+about 30 ps further from it on these routes than on the stage's first global
+routes (strip 6 gates +29.7 ps in the stage, -3.6 ps on the export of the run
+without the balance). So a group that the stage's routes showed late was early
+for the check, and taking its stage out made it worse. The 14 early-register
+buffers of the stage's later step, placed against the mean of all registers
+(612.4 ps), pushed part of strip 5's port group up to +37.4 ps. Why the port
+trunk comes out later on a fresh global route than on the stage's incremental
+routes was not found, so e0795ee was reverted (commit e4debe3) and the
+balance waits for that cause, or for a check on the routes that the sign-off
+itself reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without (run above)
+     - with the balance (e0795ee)
+   * - tap groups with port registers, stage's first global routes, SS
+     - not reported
+     - -15.9 to +29.7 ps, then -10.9 to +11.2 ps
+   * - global route stage after its repair: setup SS, hold SS / FF
+     - +1.0 ps, +22.6 / +8.8 ps, 1,240 hold buffers
+     - +0.7 ps, +9.3 / +0.7 ps, 910 hold buffers
+   * - ``port_clocks`` clk, beyond 30 ps at SS / FF / TT
+     - 5 / 1 / 2 (-36.7 to +24.9 ps at SS)
+     - 48 / 17 / 17 (-73.1 to +37.4 ps at SS)
+   * - ``port_clocks`` ring_clk, beyond 30 ps at SS / FF / TT
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+
+Not run: detailed routing and extraction of either result, so neither the
+stage's routes nor the fresh global route is known to be the one that the
+sign-off's extracted clock will follow.
