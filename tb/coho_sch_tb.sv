@@ -200,6 +200,10 @@ module coho_sch_tb;
   longint watch_left[$];
   bit [23:0] grant_log[PORTS][$];
   int gaps_shown[PORTS];
+  bit trace_on[PORTS];
+  longint trace_vis[PORTS][$];
+  int trace_bucket[PORTS][$];
+  longint trace_left[PORTS][$];
 
   // latency probes
   bit probe_open[PORTS];
@@ -710,6 +714,11 @@ module coho_sch_tb;
 
     if (log_grants[p])
       grant_log[p].push_back({empty, bytes[13:0], b[8:0]});
+    if (trace_on[p]) begin
+      trace_vis[p].push_back(vis);
+      trace_bucket[p].push_back(b);
+      trace_left[p].push_back(enq_total[p][b] - g_after);
+    end
     if (p == watch_port && b == watch_bucket) begin
       watch_vis.push_back(vis);
       watch_left.push_back(enq_total[p][b] - g_after);
@@ -2011,12 +2020,15 @@ module coho_sch_tb;
     longint earlier;
     longint fillers_done;
     longint held_done;
+    longint held_before;
 
     lane_of_port[p] = p;
     spend_credit(p, 1, "held wait");
 
     random_buckets(buckets, FILLERS + 1, 1, 1);
     held = buckets.pop_back();
+    // An earlier test of the run may have granted the same bucket
+    held_before = bucket_grants[p][held];
     foreach (buckets[i])
       push_packet(p, buckets[i], 64);
     while (lane_q[p].size() > 0)
@@ -2037,7 +2049,7 @@ module coho_sch_tb;
       wait_cycles(1);
       if (fillers_done < 0 && grants_taken[p] - earlier >= FILLERS)
         fillers_done = cycle;
-      if (bucket_grants[p][held] != 0)
+      if (bucket_grants[p][held] != held_before)
         held_done = cycle;
     end
     if (held_done < 0)
@@ -2134,6 +2146,9 @@ module coho_sch_tb;
     if (bucket_grants[p][probe] == 0)
       fail($sformatf("window readback: probe bucket %0d not granted after its credit", probe));
     drain(1000);
+
+    // later tests of the port take every bucket at weight 1
+    set_weight(p, probe, 1);
   endtask
 
   // A record written back since the last crossing has age 0, so its tag
@@ -3173,6 +3188,78 @@ module coho_sch_tb;
     lane_of_port[p] = -1;
   endtask
 
+  // A head that keeps bytes queued beyond its next grant is granted at
+  // least once in every 5 cycles. With the port's credit spent, three
+  // buckets of one packet and then bucket 0 enter the cache, and bucket 0
+  // takes a 64-byte packet every cycle from then on. Credit for all of them
+  // lets the three leave in three cycles, each emptying its entry, and
+  // bucket 0 follows as the head with bytes queued beyond its next grant.
+  // Bucket 0 is the head because a vacated cache entry reads as bucket 0.
+  task automatic head_after_emptied(int p);
+    localparam int EMPTIED = 3;
+    localparam int FEED = 120;
+    int buckets[$];
+    int burner;
+    int pairs;
+    longint longest;
+
+    lane_of_port[p] = p;
+    random_buckets(buckets, EMPTIED + 1, 1, 0);
+    burner = buckets.pop_back();
+    spend_credit(p, burner, "head after emptied entries");
+    foreach (buckets[i])
+      push_packet(p, buckets[i], 64);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    wait_cycles(4);
+
+    trace_vis[p].delete();
+    trace_bucket[p].delete();
+    trace_left[p].delete();
+    trace_on[p] = 1;
+    for (int i = 0; i < FEED; i++) begin
+      push_packet(p, 0, 64, i);
+      if (i == 24)
+        age_credit(p, 64 * (EMPTIED + FEED));
+      else
+        wait_cycles(1);
+    end
+    wait_cycles(20);
+    trace_on[p] = 0;
+
+    // The three go first, then pairs of grants of the head with four
+    // packets still queued after the first, so that bytes beyond its next
+    // grant had reached the partition at the pop
+    for (int i = 0; i < EMPTIED && i < trace_vis[p].size(); i++)
+      if (trace_bucket[p][i] == 0)
+        fail($sformatf("head after emptied entries: port %0d granted bucket 0 before the three smaller tags", p));
+    pairs = 0;
+    longest = 0;
+    for (int i = EMPTIED; i + 1 < trace_vis[p].size(); i++) begin
+      longint gap;
+      if (trace_bucket[p][i] != 0 || trace_bucket[p][i + 1] != 0) begin
+        fail($sformatf("head after emptied entries: port %0d granted bucket %0d after the head had taken over",
+                       p, trace_bucket[p][i] != 0 ? trace_bucket[p][i] : trace_bucket[p][i + 1]));
+        break;
+      end
+      if (trace_left[p][i] < 256)
+        continue;
+      gap = trace_vis[p][i + 1] - trace_vis[p][i];
+      pairs++;
+      if (gap > longest)
+        longest = gap;
+      if (gap > 5)
+        fail($sformatf("head after emptied entries: port %0d bucket 0 waited %0d cycles after its grant %0d with %0d bytes queued, at most 5",
+                       p, gap, i - EMPTIED + 1, trace_left[p][i]));
+    end
+    if (p == 0)
+      note($sformatf("head after emptied entries: port 0, %0d gaps of the head checked, longest %0d", pairs, longest));
+    if (pairs < 12)
+      fail($sformatf("head after emptied entries: port %0d gave %0d gaps of the head to check, 12 needed", p, pairs));
+    mac_hold[p] = 0;
+    lane_of_port[p] = -1;
+  endtask
+
   // One bucket alone per port at line rate with a deep backlog. 9,216-byte
   // packets with the reset quantum give one packet per grant.
   task automatic run_one_bucket();
@@ -3204,6 +3291,17 @@ module coho_sch_tb;
     drain(3000);
     for (int p = 0; p < PORTS; p++)
       lane_of_port[p] = -1;
+    fork
+      head_after_emptied(0);
+      head_after_emptied(1);
+      head_after_emptied(2);
+      head_after_emptied(3);
+      head_after_emptied(4);
+      head_after_emptied(5);
+      head_after_emptied(6);
+      head_after_emptied(7);
+    join
+    drain(2000);
     fork
       frozen_next(0);
       frozen_next(1);
