@@ -39,9 +39,13 @@ proc routed_net_count {block} {
 
 # The nets of every cell within reach (um) of the named pin's cell
 proc nets_around_pin {block pin reach} {
-  set name [string map {\\ ""} $pin]
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  # The database keeps the escapes of the router's message (entry\[15\])
+  set slash [string last / $pin]
+  set name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no cell for the pin $pin"
   }
