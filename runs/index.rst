@@ -319,3 +319,12 @@ Runs
      - not run
      - not run
      - 3 and 100 caught; 14, 92 and 105 survive
+   * - ``signoff_clean_s11``
+     - partition (clean clone, 09029f6)
+     - synthesis to final views and abstract, one repairing ECO round
+     - +7.2 (extracted, after the ECO)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router violations
+     - 78,365 cells, 59.5%

@@ -22,11 +22,22 @@ both are drawn by `scripts/unit_picture.py`.
 ## Status
 
 **Not signed off.** The RTL is frozen at 8ffc220 (the specification, RTL
-freeze). The last clean `make signoff` was made from 09e1d10
+freeze). The last complete clean `make signoff` was made from 09e1d10
 (`runs/signoff_clean_s9.rst`, `runs/signoff_clean_s10.rst`): the partition's
-`signoff` run ended in SIGNOFF OPEN and the top's in SIGNOFF FAIL. The flow
-has changed since, and no clean build has all of the changes yet. The table
-below holds that build's figures.
+`signoff` run ended in SIGNOFF OPEN and the top's in SIGNOFF FAIL. The table
+below holds that build's figures unless a row names a later run.
+
+A clean build of the closure flow (09029f6, `runs/signoff_clean_s11.rst`) has
+taken the partition to its final views: one ECO round repaired and the next
+two found nothing, and the flow's timer reads setup +7.2 ps and hold +6.8 ps
+on the extracted routes, no pin over the slew limit and port registers within
+-10.8 to +16.9 ps of their mean at SS. Its `signoff` run, the top's flow on
+its views, the top's `signoff` and the own checks had not finished when this
+was written. The top's flow now draws its clock trunk along the strip
+(`runs/top_trunk_trial_s11.rst`), buffers every input and routes the nets of
+the router's own markers again at fill (`runs/top_route_drc_s11.rst`), and the
+partition views no longer hide hold at the top (`runs/flat_view_error_s11.rst`);
+none of this has been through a top `signoff` run yet.
 
 ## Targets and results
 
@@ -34,9 +45,9 @@ Clean build of 09e1d10 unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup and hold, extracted | 1.176 ns, met | setup -8.5 ps at SS (2 of 15,846 endpoints), hold +8.3 ps at FF; `signoff` slack open | `runs/signoff_clean_s10.rst` |
-| partition slew | Liberty limit (320 ps) | 34 to 41 pins over it, all loads of one 96-load net; `signoff` electrical open | `runs/signoff_clean_s10.rst` |
-| partition port registers about their mean | within 30 ps | -11.3 to +33.9 ps at SS, one register beyond (`port_clocks`) | `runs/signoff_clean_s10.rst` |
+| partition setup and hold, extracted | 1.176 ns, met | 09e1d10: setup -8.5 ps at SS, hold +8.3 ps at FF, `signoff` slack open. 09029f6, flow's timer: setup +7.2 ps, hold +6.8 ps after one repairing ECO round | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
+| partition slew | Liberty limit (320 ps) | 09e1d10: 34 to 41 pins over it on one 96-load net, `signoff` electrical open. 09029f6: none over it | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
+| partition port registers about their mean | within 30 ps | 09e1d10: -11.3 to +33.9 ps at SS (`port_clocks`). 09029f6, flow's report: -10.8 to +16.9 ps at SS, -8.9 to +10.6 ps at FF | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
 | partition static IR drop | at most 0.8% | 0.508% | `runs/signoff_clean_s9.rst` |
 | top setup and hold, extracted | 1.176 ns, met | setup -10.7 ps at SS (2 of 26,615 endpoints), hold passes at every corner | `runs/signoff_clean_s10.rst` |
 | top routing and DRC | clean | one M3 corner spacing (M3.S.6) | `runs/signoff_clean_s10.rst` |
@@ -45,9 +56,9 @@ Clean build of 09e1d10 unless the row says otherwise.
 | top static IR drop, fed at the bumps | at most 1.7% | VSS 1.285%, VDD 1.078% | `runs/signoff_clean_s10.rst` |
 | IR drop of both levels | at most 2.5% | VDD 1.59%, VSS 1.78% | `runs/signoff_clean_s10.rst` |
 | flat timing, both modes, SS and FF | met | func SS setup -10.7 ps, func FF hold -7.2 ps, scan_shift FF hold -7.2 ps | `make check-flat` in `runs/signoff_clean_s10.rst` |
-| grant rate, sustained workload | 1000 permille | 1000 | `signoff` bench |
-| idle latency, enqueue to grant | at most 14 cycles | 13 | `signoff` bench |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30; top 23 of 30 and 16 of 20 without the proof step, which outgrows the machine | `runs/signoff_clean_s10.rst`, `runs/mutants_sch_s9.rst` |
+| grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
+| enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic) | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30; top 23 of 30 and 16 of 20 in the release run without the proof step, which outgrows the machine; with this session's bench, 24 of 30 and 18 of 20 counted by hand on that run's mutant netlist | `runs/signoff_clean_s10.rst`, `runs/mutants_sch_s11.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,983 um2, aspect 2.19) | floorplans |
 | cells | 206,000 placed in all (estimate) | 683,587 placed (partition 77,953, top 59,963); the specification, Sizes, derives the difference | `runs/signoff_clean_s10.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
