@@ -14,6 +14,9 @@ set reports $::env(PORT_BUILD)/reports
 set margin $::env(PORT_HOLD_MARGIN)
 
 # What extraction still shows
+# Sign-off's 60 ps on clock pins holds at TT. The loaded SS corner reads
+# slower, so 55 ps at SS keeps a margin.
+set clock_slew_limit 55.0
 proc violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -21,8 +24,10 @@ proc violations {} {
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d" \
     $setup $hold $slew $capacitance]
+  set clock_slew [dict size [clock_pins_over $::clock_slew_limit]]
+  puts [format "eco: %d clock nets with a register clock pin over %.0f ps" $clock_slew $::clock_slew_limit]
   # Hold under 4 ps would not survive flat timing at the top
-  return [expr {$setup < 0 || $hold < 4.0 || $slew > 0 || $capacitance > 0}]
+  return [expr {$setup < 0 || $hold < 4.0 || $slew > 0 || $capacitance > 0 || $clock_slew > 0}]
 }
 report_stage $block $reports/eco_before
 set buffers_off_straps [expr {[report_strap_distances $block] > $strap_reach}]
@@ -75,6 +80,7 @@ repair_design
 # every pin over 90% of its limit, the last only the pins over it.
 set slew_share [expr {$::env(ECO_ROUND) < 3 ? 0.9 : 1.0}]
 repair_wire_slew $slew_share 1 0 $reports/eco_$::env(ECO_ROUND)_slew.rpt
+repair_clock_pin_slew $clock_slew_limit BUFx8_ASAP7_75t_L
 # The last round repairs setup with a margin, since its reroute moved the
 # worst endpoint by a few tenths of a picosecond
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

@@ -290,3 +290,47 @@ proc repair_wire_slew {share allow_buffers clock report {full_coupling 0}} {
   puts "eco: slew over [expr {$share * 100}]% of the limit at SS: [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted"
   return [expr {$resized + $inserted}]
 }
+
+# Clock-pin slew
+# Sign-off holds a register's clock pin to 60 ps at TT, which the tree's own
+# repair doesn't see. In the partition's clean build of 09029f6 one gated leaf
+# (a BUFx12f whose 8 far flops sit on one long wire) read 62.2 ps at TT and
+# 65.1 ps at SS there. The wire, not the driver, sets that slew, so the far
+# pins of a leaf over the limit at the loaded corner get a buffer at their
+# centroid. Macro clock pins are left to the macro buffers.
+proc clock_pins_over {limit} {
+  set over {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $over
+}
+
+proc repair_clock_pin_slew {limit buffer_cell} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set index 0
+  dict for {name pins} [clock_pins_over $limit] {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [llength $pins]
+    set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    # insert_buffer appends a number to the names, so the buffer is taken from
+    # what it returns. Its net keeps the tree's routing layers.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location $location -buffer_name clock_slew_buffer_$::env(ECO_ROUND)_ -net_name clock_slew_net_$::env(ECO_ROUND)_]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts [format "eco: clock slew over %.0f ps at %d pins of %s, %s at (%.1f, %.1f)" $limit $count $name \
+      [$buffer getName] {*}$location]
+    incr index
+  }
+  return $index
+}
