@@ -321,7 +321,7 @@ Runs
      - 3 and 100 caught; 14, 92 and 105 survive
    * - ``signoff_clean_s11``
      - partition (clean clone, 09029f6)
-     - synthesis to final views and abstract, one repairing ECO round
+     - synthesis to final views, one repairing ECO round, partition ``signoff`` (FAIL: clocks on 8 pins at TT)
      - +7.2 (extracted, after the ECO)
      - 0
      - +6.8 (FF)

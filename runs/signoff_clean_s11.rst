@@ -152,3 +152,43 @@ Not yet run on this build when this record was written: the partition's
 its clock tree (the partition's new Liberty restarts it there; synthesis to
 placement had run at 14:39 on a copy of the first views, whose ports and LEF
 are the same), the top's ``signoff`` and the own checks.
+
+Partition sign-off
+------------------
+
+``make signoff`` from the same clone (09029f6, 16:11 UTC) found the
+partition's final views up to date and ran ``signoff`` on them beside the
+top's flow (``build/signoff/release_coho_port``, 28 minutes)::
+
+   FAIL  electrical   13 of 14 items passed, 438 s
+           fail pending/*: nothing fails under the pending row coho_port:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 440 s
+           fail pending/*: nothing fails under the pending row coho_port:slack: remove the row
+   FAIL  clocks       8 of 10 items passed, 802 s
+           fail slew/func/TT: 62.191 ps (at most 60), u_backlog.u_buffer.g_entry[0].entry_bucket[1]$_DFF_P_/CLK; 8 of 7651 pins over
+   SIGNOFF FAIL coho_port (not signed off): 26 passed; failed: slack, clocks, electrical
+   figures: ... setup_slack_ns=0.007231 hold_slack_ns=0.006778 ...
+
+Slack and electrical pass on the design and failed only on their pending
+rows, which the record of the previous build still held; they are removed
+since. ir, drc, routing, lvs, equiv, bench, gatesim, coverage, mutants, goals
+(die area 20,864 um2) and record pass.
+
+The clocks miss is new with this build's tree: 8 of the 9 flops of one gated
+leaf (``clknet_2_0__leaf_u_backlog.u_buffer.g_entry[0].entry_clk``, driven by
+a BUFx12f) sit on one long wire at 62.2 ps at TT (65.1 ps at SS), over the
+60 ps that sign-off holds clock pins to at TT. The tree's repair and the ECO
+load only SS and FF and judge slew against Liberty's 320 ps, so nothing in the
+flow saw it. The ECO now buffers the far pins of any register leaf over 55 ps
+at SS (``repair_clock_pin_slew`` in ``flow/common/wire_slew.tcl``, 21717b6);
+on this build's final database it inserts one BUFx8 at the 8 pins' centroid,
+which brings them to 16 ps by the placement estimate. A trial of the three
+ECO rounds with it, on a copy of this build's databases, was started at 16:44
+and had not ended when this record was written.
+
+The top's flow went on from its clock tree on the new views (the Liberty
+changed, the ports and LEF did not): the tree's repair ended at setup +3.5
+ps, hold +12.6 / +8.3 ps, with every port register of both clocks within 30
+ps of the mean of all registers. Its route, ECO rounds, ``signoff`` and the
+own checks had not run when this was written; with the partition's ECO
+changed they run again from the top's clock tree in the next build.

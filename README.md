@@ -31,9 +31,12 @@ A clean build of the closure flow (09029f6, `runs/signoff_clean_s11.rst`) has
 taken the partition to its final views: one ECO round repaired and the next
 two found nothing, and the flow's timer reads setup +7.2 ps and hold +6.8 ps
 on the extracted routes, no pin over the slew limit and port registers within
--10.8 to +16.9 ps of their mean at SS. Its `signoff` run, the top's flow on
-its views, the top's `signoff` and the own checks had not finished when this
-was written. The top's flow now draws its clock trunk along the strip
+-10.8 to +16.9 ps of their mean at SS. Its `signoff` run passed 26
+checks and failed three: slack and electrical only on pending rows that were
+no longer needed (removed since), and clocks on 8 clock pins of one gated leaf
+at 62.2 ps against 60 ps at TT, which the ECO now repairs (not yet through a
+clean build). The top's flow on these views, the top's `signoff` and the own
+checks had not finished when this was written. The top's flow now draws its clock trunk along the strip
 (`runs/top_trunk_trial_s11.rst`), buffers every input and routes the nets of
 the router's own markers again at fill (`runs/top_route_drc_s11.rst`), and the
 partition views no longer hide hold at the top (`runs/flat_view_error_s11.rst`);
@@ -47,6 +50,7 @@ Clean build of 09e1d10 unless the row says otherwise.
 |---|---|---|---|
 | partition setup and hold, extracted | 1.176 ns, met | 09e1d10: setup -8.5 ps at SS, hold +8.3 ps at FF, `signoff` slack open. 09029f6, flow's timer: setup +7.2 ps, hold +6.8 ps after one repairing ECO round | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
 | partition slew | Liberty limit (320 ps) | 09e1d10: 34 to 41 pins over it on one 96-load net, `signoff` electrical open. 09029f6: none over it | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
+| partition sign-off | SIGNOFF PASS | 09029f6: SIGNOFF FAIL, 26 checks passed; clocks fails on 8 pins at 62.2 ps (60 ps at TT), slack and electrical only on stale pending rows | `runs/signoff_clean_s11.rst` |
 | partition port registers about their mean | within 30 ps | 09e1d10: -11.3 to +33.9 ps at SS (`port_clocks`). 09029f6, flow's report: -10.8 to +16.9 ps at SS, -8.9 to +10.6 ps at FF | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
 | partition static IR drop | at most 0.8% | 0.508% | `runs/signoff_clean_s9.rst` |
 | top setup and hold, extracted | 1.176 ns, met | setup -10.7 ps at SS (2 of 26,615 endpoints), hold passes at every corner | `runs/signoff_clean_s10.rst` |
@@ -80,14 +84,27 @@ Closed:
   withdrawn macro (`make check-withdrawn`).
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- Partition setup, slew and port-register spread of the clean build. The flow
-  since splits wide fanouts at placement, repairs setup at global route with a
-  25 ps margin measured against extraction (`runs/port_rc_correlation_s11.rst`)
-  and moves late port registers at global route.
-- Top setup at the slot clock-gate enables, the M3 corner spacing, the slew pin
-  and the unbuffered port, the port registers of both clocks, flat FF hold and
-  the record file.
-- The top's mutant proof outgrows the machine (a `tool:` row).
+- Partition clock-pin slew at TT (8 pins at 62.2 ps against 60 ps in
+  `runs/signoff_clean_s11.rst`). Setup, slew and port-register spread of the
+  partition pass there. The ECO's clock-pin slew repair is not yet through a
+  clean build.
+- The top on the closure flow: setup at the slot clock-gate enables, the M3
+  corner spacing, the slew pin and the unbuffered port, the port registers of
+  both clocks, flat FF hold and the record file. Each has a cause and a fix in
+  the flow from trials (`runs/top_trunk_trial_s11.rst`,
+  `runs/top_route_drc_s11.rst`, `runs/flat_view_error_s11.rst`), and none has
+  a `signoff` verdict yet. On global routes of a trial, 5 clk port registers
+  at SS still lay beyond 30 ps of their mean, and a rebalance of the tap groups
+  made it worse and was reverted.
+- The top's mutants: the proof step outgrows the machine (a `tool:` row), and
+  of the bench's survivors 14 still passes every run; 4, 5, 10 and 11 are
+  argued unobservable by reading, which is not a proof.
+- The partition views written for top trials from global route
+  (`flow/coho_sch/partition_views.tcl`) still have the load and late-arrival
+  faults that the final views no longer have.
+- Release 1.0 waits for a clean `make signoff` of the closure flow. The
+  hand-off views have so far been built only from the clean build of 09e1d10
+  (`runs/handoff_trial.rst`), which is not signed off.
 
 ## Use
 
