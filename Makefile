@@ -64,7 +64,8 @@ $(PORT_EARLY_VIEWS)/READY: $(PORT_BUILD)/5_1_global_place.odb $(PORT_FLOW)/abstr
 	echo "coho_port views from global placement, for early sign-off of the top" > $@
 
 early-sch: $(PORT_EARLY_VIEWS)/READY
-	$(MAKE) --no-print-directory top-netlist TOP_BUILD=$(TOP_EARLY_BUILD) PORT_VIEW_DIR=$(PORT_EARLY_VIEWS)
+	$(MAKE) --no-print-directory top-netlist TOP_BUILD=$(TOP_EARLY_BUILD) PORT_VIEW_DIR=$(PORT_EARLY_VIEWS) \
+	  TOP_PLACE_VIEW_DIR=$(PORT_EARLY_VIEWS)
 	signoff run signoff/coho_sch.toml -D views=abstract_early --early $(TOP_EARLY_BUILD)/orfs/results/asap7/coho_sch/base/1_2_yosys.v \
 	  -j $(SIGNOFF_CORES) --out build/signoff/early_coho_sch
 

@@ -85,7 +85,7 @@ in_build = $(patsubst $(CHECKS_ROOT)/build/%,$(BUILD)/%,$(1))
 
 # LEF set of each level's ORFS stages, as the ORFS makefile resolves it
 orfs_lefs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) COHO_ROOT=$(CHECKS_ROOT) \
-	WORK_HOME=$(BUILD)/orfs_lefs PLATFORM_DIR=$(BUILD)/kit/asap7 PORT_VIEW_DIR=$(BUILD)/coho_port/abstract \
+	WORK_HOME=$(BUILD)/orfs_lefs PLATFORM_DIR=$(BUILD)/kit/asap7 PORT_VIEW_DIR=$(call in_build,$(TOP_PLACE_VIEW_DIR)) \
 	print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>&1 | sed -n 's/^[A-Z_]*: //p')
 # A LEF set that ORFS did not resolve stands in the list as a missing file
 orfs_lef_set = $(or $(call orfs_lefs,$(1)/config.mk),$(BUILD)/unresolved-orfs-lef-set-of-$(notdir $(1)))
@@ -222,8 +222,16 @@ endef
 .PHONY: signoff
 signoff:
 	@failed=""; mkdir -p $(CHECKS_ROOT)/build/signoff; \
-	echo "=== port-final"; \
-	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-final || failed="$$failed port-final"; \
+	echo "=== port-grt"; \
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-grt || failed="$$failed port-grt"; \
+	if [ -z "$$failed" ]; then \
+	  echo "=== port-final, beside top-place"; \
+	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-final > $(CHECKS_ROOT)/build/signoff/port-final.log 2>&1 & port_flow=$$!; \
+	  echo "=== top-place"; \
+	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) top-place || failed="$$failed top-place"; \
+	  wait $$port_flow || failed="$$failed port-final"; \
+	  echo "=== port-final (its log)"; cat $(CHECKS_ROOT)/build/signoff/port-final.log; \
+	fi; \
 	if [ -z "$$failed" ]; then \
 	  echo "=== signoff coho_port, beside top-final"; \
 	  $(call release_signoff,coho_port) & port_run=$$!; \
@@ -231,10 +239,12 @@ signoff:
 	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) top-final || failed="$$failed top-final"; \
 	  wait $$port_run; \
 	else \
-	  echo "=== top-final not started, since it would build the partition again beside its sign-off"; \
+	  echo "=== top-final not started:$$failed"; \
 	  failed="$$failed top-final"; \
-	  echo "=== signoff coho_port"; \
-	  $(call release_signoff,coho_port); \
+	  case "$$failed" in *port-*) ;; *) \
+	    echo "=== signoff coho_port"; \
+	    $(call release_signoff,coho_port);; \
+	  esac; \
 	fi; \
 	echo "=== signoff coho_sch"; \
 	$(call release_signoff,coho_sch); \

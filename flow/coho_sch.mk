@@ -14,15 +14,21 @@ PORT_VIEWS  := $(PORT_VIEW_DIR)/coho_port.lef $(PORT_VIEW_DIR)/coho_port_SS.lib 
 	$(PORT_VIEW_DIR)/coho_port_TT.lib
 
 # What the top reads of the partition
-# Each of these files is written only when its content changes, so a new set
-# of views reruns the top from the first stage that reads what changed: the
-# netlist for the ports, synthesis's database for the LEF, and the clock tree
-# for the Liberty. A rewrite with the same content reruns nothing. The recipe
-# runs under make -n too (+), and make reads the files' dates again after it,
-# so a dry run shows what a real make would rerun.
-# The floorplan to placement also load the SS Liberty for their repairs, but a
-# new Liberty alone restarts the top at the clock tree, which repairs again on
-# it. The placement keeps the repairs it made against the older views.
+# Synthesis to placement read the partition views written from the partition's
+# global route (TOP_PLACE_VIEW_DIR, below), so that they can run beside the
+# partition's detailed route and ECO. The clock tree and every later stage read
+# the final views (PORT_VIEW_DIR). Both sets have the same ports and LEF, which
+# the clock tree's stage checks.
+# For each set, scripts/port_interface.sh writes three files, each only when
+# its content changes, so a new set of views reruns the top from the first
+# stage that reads what changed: the netlist for the ports, synthesis's
+# database for the LEF, and the clock tree for the final Liberty. A rewrite
+# with the same content reruns nothing. The recipe runs under make -n too (+),
+# and make reads the files' dates again after it, so a dry run shows what a
+# real make would rerun.
+# The floorplan to placement also load the SS Liberty of the global-route
+# views for their repairs, but a new Liberty alone does not rerun them: the
+# clock tree repairs again on the final views.
 TOP_PORT_CONTENT := $(TOP_BUILD)/port_interface
 TOP_PORT_PORTS   := $(TOP_PORT_CONTENT)/ports.txt
 TOP_PORT_LEF     := $(TOP_PORT_CONTENT)/lef.sha1
@@ -31,6 +37,55 @@ TOP_PORT_LIBERTY := $(TOP_PORT_CONTENT)/liberty.sha1
 $(TOP_PORT_PORTS) $(TOP_PORT_LEF) $(TOP_PORT_LIBERTY) &: $(PORT_VIEWS) $(PORT_VIEW_DIR)/READY $(COHO_ROOT)/scripts/port_interface.sh
 	+@DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) $(COHO_ROOT)/scripts/port_interface.sh $(PORT_VIEW_DIR) $(TOP_PORT_CONTENT)
 
+# Partition views from the partition's global route
+# They carry the partition's own clock tree and global-route parasitics, and
+# are written by the partition's abstract stage (unloaded outputs, early
+# clock-to-output twins, derated input checks), each corner in a session of its
+# own, because with several loaded every view gets the slow clock-to-output.
+PORT_GRT_DB    ?= $(COHO_ROOT)/build/coho_port/7_1_grt.odb
+PORT_GRT_VIEWS := $(TOP_BUILD)/port_views_grt
+TOP_PLACE_VIEW_DIR ?= $(PORT_GRT_VIEWS)
+TOP_PLACE_VIEWS := $(TOP_PLACE_VIEW_DIR)/coho_port.lef $(TOP_PLACE_VIEW_DIR)/coho_port_SS.lib \
+	$(TOP_PLACE_VIEW_DIR)/coho_port_FF.lib $(TOP_PLACE_VIEW_DIR)/coho_port_TT.lib
+
+$(PORT_GRT_VIEWS)/READY: $(PORT_GRT_DB) $(COHO_ROOT)/flow/coho_port/abstract.tcl
+	mkdir -p $(PORT_GRT_VIEWS) $(TOP_BUILD)/logs
+	rm -f $@
+	for corner in ss ff tt; do \
+	  COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
+	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc WRITE_TIMING_VIEW=1 \
+	  FLOW_CORNERS=$$corner STAGE_IN=$< STAGE_TREE=1 ABSTRACT_DIR=$(PORT_GRT_VIEWS) \
+	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(COHO_ROOT)/flow/coho_port/abstract.tcl \
+	    > $(TOP_BUILD)/logs/port_views_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/port_views_$$corner.log; exit 1; }; \
+	  grep '^abstract:' $(TOP_BUILD)/logs/port_views_$$corner.log; \
+	done
+	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_GRT_VIEWS)/coho_port.lef $(PORT_GRT_VIEWS)/coho_port_*.lib
+	echo "coho_port views from $<: clock tree, global-route parasitics, SS FF TT in sessions of their own" > $@
+
+$(addprefix $(PORT_GRT_VIEWS)/,coho_port.lef coho_port_SS.lib coho_port_FF.lib coho_port_TT.lib): $(PORT_GRT_VIEWS)/READY ;
+
+.PHONY: top-port-views
+top-port-views: $(PORT_GRT_VIEWS)/READY
+
+TOP_PLACE_CONTENT := $(TOP_BUILD)/port_interface_place
+TOP_PLACE_PORTS   := $(TOP_PLACE_CONTENT)/ports.txt
+TOP_PLACE_LEF     := $(TOP_PLACE_CONTENT)/lef.sha1
+TOP_PLACE_LIBERTY := $(TOP_PLACE_CONTENT)/liberty.sha1
+
+$(TOP_PLACE_PORTS) $(TOP_PLACE_LEF) $(TOP_PLACE_LIBERTY) &: $(TOP_PLACE_VIEWS) $(TOP_PLACE_VIEW_DIR)/READY \
+	$(COHO_ROOT)/scripts/port_interface.sh
+	+@DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) $(COHO_ROOT)/scripts/port_interface.sh $(TOP_PLACE_VIEW_DIR) $(TOP_PLACE_CONTENT)
+
+# The final views must bring the ports and the LEF that the top was placed
+# with, since the database holds the partition's master from synthesis on.
+TOP_VIEWS_MATCH := $(TOP_PORT_CONTENT)/matches_place
+$(TOP_VIEWS_MATCH): $(TOP_PORT_PORTS) $(TOP_PORT_LEF) $(TOP_PLACE_PORTS) $(TOP_PLACE_LEF)
+	@for file in ports.txt lef.sha1; do \
+	  cmp -s $(TOP_PORT_CONTENT)/$$file $(TOP_PLACE_CONTENT)/$$file || \
+	    { echo "top: the final partition views differ from the placement's in $$file; the top must be built again from synthesis" >&2; exit 1; }; \
+	done
+	touch $@
+
 # Synthesis
 # DONT_USE_CELLS goes on the command line because the platform sets it after the
 # design's config. DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH.
@@ -38,14 +93,14 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk COHO_ROOT=$(COHO_ROOT) \
 	WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) \
-	TOP_RTL="$(TOP_RTL)" PORT_VIEW_DIR=$(PORT_VIEW_DIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
+	TOP_RTL="$(TOP_RTL)" PORT_VIEW_DIR=$(TOP_PLACE_VIEW_DIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # The netlist reads only the partition's ports. Without partition views it
 # reads the partition's RTL as a black box (config.mk), so early sign-off needs
 # no abstract. Each ORFS step is called by its do- target, which runs it
 # whatever the dates, since ORFS would otherwise synthesize again for any
 # Liberty newer than its netlist.
-TOP_NETLIST_PORTS := $(if $(wildcard $(PORT_VIEW_DIR)/coho_port_SS.lib),$(TOP_PORT_PORTS))
+TOP_NETLIST_PORTS := $(if $(wildcard $(TOP_PLACE_VIEW_DIR)/coho_port_SS.lib),$(TOP_PLACE_PORTS))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(KIT_STAMP) $(TOP_RTL) $(TOP_FLOW)/config.mk $(COHO_ROOT)/flow/sdc/coho_sch.sdc $(TOP_NETLIST_PORTS)
 	TMPDIR=/tmp $(TOP_ORFS) do-yosys-canonicalize
@@ -56,37 +111,13 @@ $(TOP_RESULTS)/1_2_yosys.v: $(KIT_STAMP) $(TOP_RTL) $(TOP_FLOW)/config.mk $(COHO
 # netlist as it stands (seconds) and reruns the floorplan on. The LEF comes
 # first, so that a make that builds the partition too has its views before
 # the netlist is synthesized.
-$(TOP_RESULTS)/1_synth.odb: $(TOP_PORT_LEF) $(TOP_RESULTS)/1_2_yosys.v
+$(TOP_RESULTS)/1_synth.odb: $(TOP_PLACE_LEF) $(TOP_RESULTS)/1_2_yosys.v
 	TMPDIR=/tmp $(TOP_ORFS) do-1_synth
 
 .PHONY: top-synth top-netlist
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-netlist: $(TOP_RESULTS)/1_2_yosys.v
 
-# Partition views from the partition's global route
-# They carry the partition's own clock tree, so the top can balance its tree
-# and close its routing before the routed views exist. Build the top with
-# PORT_VIEW_DIR=$(PORT_GRT_VIEWS) to use them. Each corner is written in a
-# session of its own, because with several loaded every view gets the slow
-# clock-to-output.
-PORT_GRT_DB    ?= $(COHO_ROOT)/build/coho_port/7_1_grt.odb
-PORT_GRT_VIEWS := $(TOP_BUILD)/port_views_grt
-
-$(PORT_GRT_VIEWS)/READY: $(PORT_GRT_DB) $(TOP_FLOW)/partition_views.tcl
-	mkdir -p $(PORT_GRT_VIEWS) $(TOP_BUILD)/logs
-	rm -f $@
-	for corner in ss ff tt; do \
-	  COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
-	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc WRITE_TIMING_VIEW=1 \
-	  FLOW_CORNERS=$$corner STAGE_IN=$< ABSTRACT_DIR=$(PORT_GRT_VIEWS) \
-	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/partition_views.tcl \
-	    > $(TOP_BUILD)/logs/port_views_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/port_views_$$corner.log; exit 1; }; \
-	done
-	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_GRT_VIEWS)/coho_port.lef $(PORT_GRT_VIEWS)/coho_port_*.lib
-	echo "coho_port views from $<: clock tree, global-route parasitics, SS FF TT in sessions of their own" > $@
-
-.PHONY: top-port-views
-top-port-views: $(PORT_GRT_VIEWS)/READY
 
 # Own stages
 # The stages read the sign-off constraints of the functional mode. Placement
@@ -97,7 +128,7 @@ define top_stage
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(TOP_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
 	  FLOW_SDC=$(or $(4),$(COHO_ROOT)/flow/sdc/coho_sch.sdc) FLOW_TEST_PINS_FREE=$(2) \
-	  FLOW_CORNERS="$(or $(3),ss)" PORT_VIEW_DIR=$(PORT_VIEW_DIR) \
+	  FLOW_CORNERS="$(or $(3),ss)" PORT_VIEW_DIR=$(or $(STAGE_VIEW_DIR),$(PORT_VIEW_DIR)) \
 	  TOP_BUILD=$(TOP_BUILD) SPEF_DIR=$(TOP_BUILD)/eco_spef STAGE_IN=$< STAGE_OUT=$@ $(5) \
 	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/$(1).tcl \
 	  > $(TOP_BUILD)/logs/$(or $(6),$(1)).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(or $(6),$(1)).log; exit 1; }
@@ -108,6 +139,11 @@ TOP_SETUP := $(COHO_ROOT)/flow/sdc/coho_sch.sdc $(COHO_ROOT)/flow/common/setup.t
 
 $(COHO_ROOT)/doc/pin_order.csv: $(COHO_ROOT)/doc/interface.rst $(COHO_ROOT)/scripts/pin_order.tcl
 	tclsh $(COHO_ROOT)/scripts/pin_order.tcl $< $@
+
+# Synthesis to placement read the global-route views (above)
+TOP_PLACE_STAGES := $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_place.odb \
+	$(TOP_BUILD)/reports/place_summary.txt
+$(TOP_PLACE_STAGES): STAGE_VIEW_DIR := $(TOP_PLACE_VIEW_DIR)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/floorplan.tcl $(COHO_ROOT)/doc/pin_order.csv $(TOP_SETUP)
 	$(call top_stage,floorplan,0)
@@ -126,7 +162,7 @@ TOP_REPORT := $(TOP_FLOW)/stage_report.tcl
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl \
 	$(TOP_FLOW)/scan_chains.tcl \
-	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY)
+	$(COHO_ROOT)/flow/common/clock_nets.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) $(TOP_VIEWS_MATCH)
 	$(call top_stage,cts,1,ss ff)
 
 $(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/port_skew.tcl \
@@ -218,7 +254,7 @@ TOP_SIGNOFF_OUT ?= $(COHO_ROOT)/build/signoff/top_final
 top-signoff: top-final
 	cd $(COHO_ROOT) && signoff run signoff/coho_sch.toml -j $(TOP_CORES) --out $(TOP_SIGNOFF_OUT)
 
-$(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/report.tcl $(TOP_PORT_LIBERTY)
+$(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/report.tcl $(TOP_PLACE_LIBERTY)
 	$(call top_stage,report,0)
 	grep -h -E '^(WNS|TNS|cells|slvt)' $(TOP_BUILD)/logs/report.log > $@
 

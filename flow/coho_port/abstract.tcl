@@ -8,7 +8,22 @@ source $::env(COHO_ROOT)/flow/common/setup.tcl
 # counted it into every clock-to-output arc on top of the load that the top
 # puts on the pin (gnt_data[5] 19 ps late at FF and 44 ps at SS), which hid
 # hold misses at the top.
-if {[info exists ::env(STAGE_IN)]} {
+# The top's placement reads views from the partition's global route, with its
+# clock tree propagated and the global route's parasitics (STAGE_TREE=1).
+if {[info exists ::env(STAGE_IN)] && [info exists ::env(STAGE_TREE)] && $::env(STAGE_TREE)} {
+  read_db $::env(STAGE_IN)
+  placement_padding
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  flow_fanout_limit
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_load 0 [all_outputs]
+  if {![grt::have_routes]} {
+    error "abstract: [file tail $::env(STAGE_IN)] holds no global route"
+  }
+  estimate_parasitics -global_routing
+} elseif {[info exists ::env(STAGE_IN)]} {
   read_stage $::env(STAGE_IN)
   set_routing_layers -signal M2-M6 -clock M4-M6
   set_load 0 [all_outputs]

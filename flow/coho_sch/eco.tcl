@@ -14,6 +14,7 @@ source $::env(COHO_ROOT)/flow/coho_sch/clock_balance.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
 source $::env(COHO_ROOT)/flow/common/eco_route.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/eco_repairs.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/port_skew.tcl
 read_built_stage $::env(STAGE_IN) spef
 leave_out_placed_view_paths
 set block [ord::get_db_block]
@@ -62,6 +63,13 @@ if {!$balanced} {
   puts "eco: $stages delay stages at the $side' root"
 }
 
+# Port registers about their mean, on the extracted wires, in the rounds that
+# reroute; 22 ps leaves 8 ps of the check's 30 ps for the reroute
+set port_edits 0
+if {$round < 3} {
+  set port_edits [center_port_registers {ss ff} 22.0 40.0 15.0]
+}
+
 # Ports, clock slew and slew
 # Every leaf of the small ring_clk tree gets its buffers, so that its port
 # registers keep their place about the mean.
@@ -107,8 +115,8 @@ foreach inst [$block getInsts] {
     dict set changed_names $name 1
   }
 }
-puts "eco: [llength $changed] new or resized cells"
-if {![llength $changed]} {
+puts "eco: [llength $changed] new or resized cells, $port_edits port register edits"
+if {![llength $changed] && !$port_edits} {
   puts "eco: nothing to repair"
   check_port_buffers eco
   write_stage $::env(STAGE_OUT)

@@ -119,3 +119,55 @@ proc delay_early_registers {register_pins registers corner window step} {
   }
   puts [format "port skew %s: mean %.1f ps, %d delay buffers for %d early groups" $corner $mean $buffers [dict size $early]]
 }
+
+# Port registers about their own mean on the extracted wires (ECO)
+# The own check (scripts/checks/port_clocks.tcl) holds every port register of
+# clk within 30 ps of the port registers' mean at every corner. The tree's
+# balance works on estimates: in the clean build of 09029f6 the global route
+# left 14 port registers up to +33.8 ps at SS and 30 up to +34.4 ps at FF, and
+# the routes move a tap group by up to 30 ps against the placement estimate
+# (runs/top_trunk_trial_s11.rst). So the ECO rounds that reroute measure the
+# port registers on the extracted wires, at each loaded corner in turn. A
+# register later than the window on an ungated leaf moves to an ungated leaf
+# within reach that is at least the window earlier and nearest the mean, at
+# most four to a leaf; the early registers of a leaf net get delay buffers
+# (delay_early_registers). A late register behind a clock gate is reported and
+# left. Returns the number of edits.
+proc center_port_registers {corners window reach_um step} {
+  set names [port_registers]
+  set edits 0
+  foreach corner $corners {
+    sta::worst_slack_cmd max
+    set pins {}
+    set sinks {}
+    foreach name $names {
+      set pin [get_pins -quiet $name/CLK]
+      if {![llength $pin] || [get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+      set arrival [arrival_at $pin $corner]
+      if {$arrival eq ""} {
+        error "port skew: no $corner arrival at $name/CLK"
+      }
+      lappend pins $pin
+      dict set sinks [sta::sta_to_db_pin $pin] $arrival
+    }
+    if {![llength $pins]} {
+      error "port skew: no port register of clk found"
+    }
+    set times [dict values $sinks]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set late [llength [lmap time $times {expr {$time > $mean + $window ? 1 : [continue]}}]]
+    set early [llength [lmap time $times {expr {$time < $mean - $window ? 1 : [continue]}}]]
+    puts [format "eco port skew %s: %d port registers, mean %.1f ps, spread %+.1f to %+.1f ps, %d late and %d early beyond %.0f ps" \
+      $corner [llength $pins] $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$times] - $mean}] $late $early $window]
+    if {$late} {
+      incr edits [move_late_sinks $sinks $corner $mean $window $reach_um 4 "eco port skew $corner"]
+    }
+    if {$early} {
+      set before [llength [get_cells -quiet clkskew_*]]
+      delay_early_registers $pins $names $corner $window $step
+      incr edits [expr {[llength [get_cells -quiet clkskew_*]] - $before}]
+    }
+  }
+  return $edits
+}
