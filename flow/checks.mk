@@ -213,9 +213,15 @@ checks-cases:
 # an address-space limit, since the top's mutant proofs outgrow the machine and
 # would take the other runs down with them.
 SIGNOFF_MEMORY_KB ?= 33554432
+# The top's mutants check prepares its two proof netlists in Yosys side by
+# side at any -j above 1, each to about 32 GB (runs/mutants_sch_s12.rst),
+# which the 48 GB machine does not hold. The top's run comes last, alone, at
+# one job and with the memory that one such step needs.
+SIGNOFF_TOP_CORES     ?= 1
+SIGNOFF_TOP_MEMORY_KB ?= 46137344
 
 define release_signoff
-	(cd $(CHECKS_ROOT) && ulimit -v $(SIGNOFF_MEMORY_KB) && signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) \
+	(cd $(CHECKS_ROOT) && ulimit -v $(or $(2),$(SIGNOFF_MEMORY_KB)) && signoff run signoff/$(1).toml -j $(or $(3),$(SIGNOFF_CORES)) \
 	  --out build/signoff/release_$(1) > build/signoff/release_$(1).log 2>&1)
 endef
 
@@ -247,7 +253,7 @@ signoff:
 	  esac; \
 	fi; \
 	echo "=== signoff coho_sch"; \
-	$(call release_signoff,coho_sch); \
+	$(call release_signoff,coho_sch,$(SIGNOFF_TOP_MEMORY_KB),$(SIGNOFF_TOP_CORES)); \
 	for level in coho_port coho_sch; do \
 	  tail -1 $(CHECKS_ROOT)/build/signoff/release_$$level.log; \
 	  tail -1 $(CHECKS_ROOT)/build/signoff/release_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \

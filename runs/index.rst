@@ -328,3 +328,12 @@ Runs
      - 0
      - 0 router violations
      - 78,365 cells, 59.5%
+   * - ``mutants_sch_s12``
+     - top
+     - ``signoff --only mutants`` at ``-j 4`` and ``-j 1``, stopped in the proof step for memory
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - spread step alone: 1,836 s, 31,953 MB peak
