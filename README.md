@@ -79,7 +79,9 @@ Closed:
 - Both levels from a clean `build/` to GDS, ECO rounds included, with both
   `signoff` runs, scan shift through every chain, the four-state reset check,
   flat timing and the targets that `signoff` does not measure
-  (`make signoff`, about 10 hours).
+  (`make signoff`, about 10 hours with the levels one after the other; the
+  top now runs through placement beside the partition's detailed route, on
+  views from the partition's global route).
 - Hand-off views (`make handoff`) and the check that no view references the
   withdrawn macro (`make check-withdrawn`).
 
@@ -95,13 +97,14 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   `runs/top_route_drc_s11.rst`, `runs/flat_view_error_s11.rst`), and none has
   a `signoff` verdict yet. On global routes of a trial, 5 clk port registers
   at SS still lay beyond 30 ps of their mean, and a rebalance of the tap groups
-  made it worse and was reverted.
-- The top's mutants: the proof step outgrows the machine (a `tool:` row), and
-  of the bench's survivors 14 still passes every run; 4, 5, 10 and 11 are
-  argued unobservable by reading, which is not a proof.
-- The partition views written for top trials from global route
-  (`flow/coho_sch/partition_views.tcl`) still have the load and late-arrival
-  faults that the final views no longer have.
+  made it worse and was reverted; the top's first two ECO rounds now draw the
+  clk port registers to their mean on the extracted wires, not yet run on a
+  routed top.
+- The top's mutants: the check has not run to its end with its proof step.
+  One proof step fits the machine when it runs alone (31,953 MB peak,
+  `runs/mutants_sch_s12.rst`), so `make signoff` now runs the top's `signoff`
+  last at one job. Of the bench's survivors 14 still passes every run; 4, 5,
+  10 and 11 are argued unobservable by reading, which is not a proof.
 - Release 1.0 waits for a clean `make signoff` of the closure flow. The
   hand-off views have so far been built only from the clean build of 09e1d10
   (`runs/handoff_trial.rst`), which is not signed off.
