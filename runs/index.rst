@@ -337,3 +337,12 @@ Runs
      - not run
      - not run
      - spread step alone: 1,836 s, 31,953 MB peak
+   * - ``top_port_centering_s12``
+     - top (trial, views from the partition's global route)
+     - clock tree and global route; port-register centering on the global routes
+     - +0.2 (global route, SS)
+     - 0
+     - +10.9 (SS), +2.1 (FF)
+     - none reported
+     - not run
+     - 54,227 cells, 8,820 um2

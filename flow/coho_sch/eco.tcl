@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 # The chain is made by insert_buffer, since buffers made by hand in the
 # database left the parasitics inconsistent (EST-0104) for the repairs below.
 global_route -start_incremental
+init_detailed_placer
 if {!$balanced} {
   set stages [expr {min(10, int(round(abs($difference) / 22.0)))}]
   set root_pin [get_pins clkbuf_partitions/A]
@@ -64,10 +65,12 @@ if {!$balanced} {
 }
 
 # Port registers about their mean, on the extracted wires, in the rounds that
-# reroute; 22 ps leaves 8 ps of the check's 30 ps for the reroute
+# reroute; 22 ps leaves 8 ps of the check's 30 ps for the reroute. A BUFx2
+# stage in front of a group delayed it by 21 ps at SS on a trial's global
+# routes (runs/top_port_centering_s12.rst).
 set port_edits 0
 if {$round < 3} {
-  set port_edits [center_port_registers {ss ff} 22.0 40.0 15.0]
+  set port_edits [center_port_registers {ss ff} 22.0 40.0 21.0]
 }
 
 # Ports, clock slew and slew

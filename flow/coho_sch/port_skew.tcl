@@ -171,3 +171,20 @@ proc center_port_registers {corners window reach_um step} {
   }
   return $edits
 }
+
+# insert_buffer legalises its buffer with the detailed placer, which crashes
+# (SIGFPE in dpl::Opendp::pointOffMacro) until detailed_placement has run in
+# the session. A run with every cell locked sets the placer up and moves none.
+proc init_detailed_placer {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
