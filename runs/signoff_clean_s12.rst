@@ -1,0 +1,132 @@
+Clean build of the closure flow: partition signed off, top under way
+=====================================================================
+
+The machine's build folder did not survive into this working session, so a
+clean clone of 0bed935 with an empty ``build/`` (a link to a new folder under
+``/var/cache``) ran ``make signoff PORT_CORES=10 TOP_CORES=8
+SIGNOFF_CORES=6`` from 17:25 UTC. Flow changes reached the clone while it
+ran, each before the first stage that reads it:
+
+- 419d7b7, pulled at 18:32 while the partition routed: the top's synthesis to
+  placement read partition views from the partition's global route, written
+  by the partition's own abstract stage, and ``make signoff`` runs the top
+  through placement beside the partition's detailed route and ECO. The
+  running make still had the old recipe, so the new recipe's ``top-place``
+  step was started by hand beside it (``make top-place`` with the same
+  settings, 18:32 to 18:52), and the old recipe's ``top-final`` then found
+  it up to date and began at the clock tree on the final views.
+- 9775431 and 66d8d03, pulled at 19:42 and 20:40: the top's ECO (not yet
+  reached) and the partition's pending row for the clock-pin slew, taken out
+  before the partition's ``signoff`` run.
+
+Partition
+---------
+
+Every stage up to the ECO gave the figures of the clean build of 09029f6
+(``runs/signoff_clean_s11.rst``) to the tenth of a picosecond: placement
+71,955 cells and +0.1 ps, global route +25.1 ps, detailed route 0
+violations (65 minutes, 26.3 GB), extraction -10.6 ps and hold +4.0 ps. ECO
+round 1 now also buffered the one clock leaf with register clock pins over
+55 ps at SS::
+
+   eco: 1 clock nets with a register clock pin over 55 ps
+   eco: clock slew over 55 ps at 8 pins of clknet_2_0__leaf_u_backlog.u_buffer.g_entry[0].entry_clk, clock_slew_buffer_1_15054 at (81.3, 105.1)
+   eco: 366 nets rerouted
+   eco: no access point at u_cache.entry\[15\]$_DFFE_PP_/SE
+   eco: 395 nets around the pin to be routed again over the other wires, in a session of its own (...)
+   eco: 0 routing violations after the route
+
+Rounds 2 and 3 found nothing to repair (``eco: setup WNS 7.3 ps, hold WNS
+4.9 ps, slew 0, capacitance 0``, ``0 clock nets with a register clock pin
+over 55 ps``). The flow's final report after the ECO::
+
+   WNS 7.3 ps
+   hold WNS 4.9 ps, TNS 0.0 ps
+   cells 78366 (logic 66709, buffers 11273, ties 384), flops 7707, taps 2695, macros 6
+   SLVT 9736 of 78366 cells (12.4%)
+   utilization 59.5% (cells and taps 10349 um2, macros 1685 um2, core 20241 um2)
+   port registers ss: 166, insertion mean 300.4 ps, spread -10.9 to +16.9 ps
+   port registers ff: 166, insertion mean 175.6 ps, spread -8.9 to +10.7 ps
+
+ECO round 1 with its reroute session ran from 19:37 to 20:58, rounds 2 and 3
+to 21:03, and the views (three corners, one session each) to about 21:10.
+
+``release_coho_port`` (from 21:13, beside the top's clock tree and global
+route, 2,036 s)::
+
+   SIGNOFF PASS coho_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``report.json``)
+     - value
+   * - setup slack, func SS / TT / FF
+     - +7.3 / +240.4 / +292.7 ps
+   * - hold slack, func SS / TT / FF (scan_shift the same)
+     - +21.7 / +15.4 / +4.9 ps
+   * - clock latency (SS), port skew, clock skew, clock slew
+     - 303.1 ps, 14.2 ps, 77.2 ps, 46.7 ps
+   * - IR drop
+     - 0.508% (3.56 mV)
+   * - DRC, router violations
+     - 0, 0
+   * - mutants, in control
+     - 90%, 95%
+   * - coverage, lines and branches
+     - 98.6%, 96.8%
+   * - placed cells, cell area, utilisation
+     - 78,366, 10,270 um2, 59.5%
+   * - wire, vias
+     - 588,770 um, 942,555
+   * - power (workload)
+     - 54.9 mW, 46.2 mW of it in the macros
+
+Before and after, against the clean build of 09029f6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 09029f6 (``runs/signoff_clean_s11.rst``)
+     - this build
+   * - partition ``signoff``
+     - FAIL, 26 passed: clocks (8 pins at 62.2 ps against 60 ps at TT),
+       slack and electrical on stale pending rows
+     - PASS, 29 passed
+   * - clock slew (worst register clock pin)
+     - 65.1 ps at SS, 62.2 ps at TT
+     - 46.7 ps
+   * - setup / hold after the ECO (flow's report)
+     - +7.2 / +6.8 ps
+     - +7.3 / +4.9 ps
+
+The partition's hold at FF came out 1.9 ps closer than in 09029f6 (+4.9
+ps). Flat timing has read hold inside a block 4 to 6 ps worse than the block
+alone, so the flat check may fail here; it has not run on this build yet.
+
+Top
+---
+
+``top-place`` on the global-route views (18:32 to 18:52, 8 threads)::
+
+   place: every input with a load has its buffer within 20.0 um of the pin
+   WNS: 19.1 ps
+
+When the final views arrived, ``matches_place`` found the same ports and LEF
+as the placement's views, and ``top-final`` began at the clock tree (21:13).
+Clock tree and global route on the final views (the flow's report, port
+registers against the mean of all registers)::
+
+   cts ss: setup WNS 3.4 ps, TNS 0.0 ps, hold WNS 12.9 ps, TNS 0.0 ps
+   cts ff: setup WNS 343.4 ps, TNS 0.0 ps, hold WNS 8.9 ps, TNS 0.0 ps
+   cts taps after repair ss: 51 groups, insertion 576.3 to 602.1 ps, spread 25.8 ps
+   grt ss: setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 17.9 ps, TNS 0.0 ps
+   grt ff: setup WNS 319.8 ps, TNS 0.0 ps, hold WNS 9.7 ps, TNS 0.0 ps
+   port registers ss clk: 891, mean of all 12625 registers 620.7 ps, ports from -18.0 (u_credit_acct.gen_port[6].u_credit.return_bytes[1]$_DFF_P_) to +31.4 (u_event_dist.gen_lane[3].u_lane.enq_ready$_SDFF_PN0_), 23 beyond 30 ps
+   port registers ff clk: 891, mean of all 12625 registers 378.3 ps, ports from -12.2 (...) to +25.5 (...), 0 beyond 30 ps
+   cells 53982, 8803 um2, SLVT 0.0%
+
+The global route stage took 696 s. ``port_clocks`` measures the spread about
+the port registers' own mean, which the ECO rounds 1 and 2 now draw in on the
+extracted wires (``runs/top_port_centering_s12.rst``).

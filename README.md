@@ -21,38 +21,34 @@ both are drawn by `scripts/unit_picture.py`.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at 8ffc220 (the specification, RTL
-freeze). The last complete clean `make signoff` was made from 09e1d10
-(`runs/signoff_clean_s9.rst`, `runs/signoff_clean_s10.rst`): the partition's
-`signoff` run ended in SIGNOFF OPEN and the top's in SIGNOFF FAIL. The table
-below holds that build's figures unless a row names a later run.
+**The partition `coho_port` is signed off; the top `coho_sch` is not.** The
+RTL is frozen at 8ffc220 (the specification, RTL freeze).
 
-A clean build of the closure flow (09029f6, `runs/signoff_clean_s11.rst`) has
-taken the partition to its final views: one ECO round repaired and the next
-two found nothing, and the flow's timer reads setup +7.2 ps and hold +6.8 ps
-on the extracted routes, no pin over the slew limit and port registers within
--10.8 to +16.9 ps of their mean at SS. Its `signoff` run passed 26
-checks and failed three: slack and electrical only on pending rows that were
-no longer needed (removed since), and clocks on 8 clock pins of one gated leaf
-at 62.2 ps against 60 ps at TT, which the ECO now repairs (not yet through a
-clean build). The top's flow on these views, the top's `signoff` and the own
-checks had not finished when this was written. The top's flow now draws its clock trunk along the strip
-(`runs/top_trunk_trial_s11.rst`), buffers every input and routes the nets of
-the router's own markers again at fill (`runs/top_route_drc_s11.rst`), and the
-partition views no longer hide hold at the top (`runs/flat_view_error_s11.rst`);
-none of this has been through a top `signoff` run yet.
+A clean build of the closure flow (clone of 0bed935, flow changes of 419d7b7
+to 66d8d03 pulled in before the stages that read them,
+`runs/signoff_clean_s12.rst`) took the partition from synthesis to its final
+views with one repairing ECO round, and its `signoff` run gave **SIGNOFF
+PASS coho_port** (29 checks passed, 5 not applicable): setup +7.3 ps at SS,
+hold +4.9 ps at FF, clock slew 46.7 ps, port skew 14.2 ps, IR drop 0.508%.
+The top of that build was placed beside the partition's route on views from
+the partition's global route and had reached its global route (setup +0.4
+ps, hold +17.9 / +9.7 ps at SS / FF) when this was written; its detailed
+route, ECO rounds, `signoff` and the own checks had not run. The last top
+`signoff` verdict is still SIGNOFF FAIL, from the clean build of 09e1d10
+(`runs/signoff_clean_s10.rst`), and the table below holds that build's top
+figures unless a row names a later run.
 
 ## Targets and results
 
-Clean build of 09e1d10 unless the row says otherwise.
+Partition rows: clean build of this session (`runs/signoff_clean_s12.rst`). Top rows: clean build of 09e1d10 unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup and hold, extracted | 1.176 ns, met | 09e1d10: setup -8.5 ps at SS, hold +8.3 ps at FF, `signoff` slack open. 09029f6, flow's timer: setup +7.2 ps, hold +6.8 ps after one repairing ECO round | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
-| partition slew | Liberty limit (320 ps) | 09e1d10: 34 to 41 pins over it on one 96-load net, `signoff` electrical open. 09029f6: none over it | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
-| partition sign-off | SIGNOFF PASS | 09029f6: SIGNOFF FAIL, 26 checks passed; clocks fails on 8 pins at 62.2 ps (60 ps at TT), slack and electrical only on stale pending rows | `runs/signoff_clean_s11.rst` |
-| partition port registers about their mean | within 30 ps | 09e1d10: -11.3 to +33.9 ps at SS (`port_clocks`). 09029f6, flow's report: -10.8 to +16.9 ps at SS, -8.9 to +10.6 ps at FF | `runs/signoff_clean_s10.rst`, `runs/signoff_clean_s11.rst` |
-| partition static IR drop | at most 0.8% | 0.508% | `runs/signoff_clean_s9.rst` |
+| partition setup and hold, extracted | 1.176 ns, met | setup +7.3 ps at SS, hold +4.9 ps at FF (`signoff`) | `runs/signoff_clean_s12.rst` |
+| partition slew | Liberty limit (320 ps), clock pins 60 ps | none over either; clock slew 46.7 ps (`signoff` electrical and clocks pass) | `runs/signoff_clean_s12.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `runs/signoff_clean_s12.rst` |
+| partition port registers about their mean | within 30 ps | flow's report: -10.9 to +16.9 ps at SS, -8.9 to +10.7 ps at FF; `port_clocks` not yet run on this build | `runs/signoff_clean_s12.rst` |
+| partition static IR drop | at most 0.8% | 0.508% | `runs/signoff_clean_s12.rst` |
 | top setup and hold, extracted | 1.176 ns, met | setup -10.7 ps at SS (2 of 26,615 endpoints), hold passes at every corner | `runs/signoff_clean_s10.rst` |
 | top routing and DRC | clean | one M3 corner spacing (M3.S.6) | `runs/signoff_clean_s10.rst` |
 | top slew and port buffers | Liberty limit, every port buffered | one pin at 359 ps, `crd_valid[7]` without a buffer | `runs/signoff_clean_s10.rst` |
@@ -82,14 +78,12 @@ Closed:
   (`make signoff`, about 10 hours with the levels one after the other; the
   top now runs through placement beside the partition's detailed route, on
   views from the partition's global route).
+- The partition `coho_port`: SIGNOFF PASS from a clean build
+  (`runs/signoff_clean_s12.rst`).
 - Hand-off views (`make handoff`) and the check that no view references the
   withdrawn macro (`make check-withdrawn`).
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- Partition clock-pin slew at TT (8 pins at 62.2 ps against 60 ps in
-  `runs/signoff_clean_s11.rst`). Setup, slew and port-register spread of the
-  partition pass there. The ECO's clock-pin slew repair is not yet through a
-  clean build.
 - The top on the closure flow: setup at the slot clock-gate enables, the M3
   corner spacing, the slew pin and the unbuffered port, the port registers of
   both clocks, flat FF hold and the record file. Each has a cause and a fix in
