@@ -101,6 +101,17 @@ Before and after, against the clean build of 09029f6:
      - +7.2 / +6.8 ps
      - +7.3 / +4.9 ps
 
+The partition's own checks on this run's netlist and parasitics, run by hand
+from the clone (``scripts/checks/port_clocks.tcl`` as
+``scripts/checks/targets.sh`` runs it, one corner a session; ``make
+check-scan-port``)::
+
+   PASS port_clocks coho_port ss clk: 165 port registers, insertion 300.4 ps, spread -10.8 to +16.9 ps (worst u_cache.entry[1305]$_DFFE_PP_), 0 beyond 30 ps; mean of all 7651 registers 303.1 ps
+   PASS port_clocks coho_port ff clk: 165 port registers, insertion 175.6 ps, spread -8.9 to +10.6 ps (worst u_cache.entry[1305]$_DFFE_PP_), 0 beyond 30 ps; mean of all 7651 registers 176.7 ps
+   PASS port_clocks coho_port tt clk: 165 port registers, insertion 220.5 ps, spread -8.4 to +12.5 ps (worst u_cache.entry[1305]$_DFFE_PP_), 0 beyond 30 ps; mean of all 7651 registers 222.0 ps
+   SHIFT PASS: 8 chains, longest 957 flops
+   SCAN PASS: coho_port, 8 chains shift as traced
+
 The partition's hold at FF came out 1.9 ps closer than in 09029f6 (+4.9
 ps). Flat timing has read hold inside a block 4 to 6 ps worse than the block
 alone, so the flat check may fail here; it has not run on this build yet.

@@ -47,7 +47,7 @@ Partition rows: clean build of this session (`runs/signoff_clean_s12.rst`). Top 
 | partition setup and hold, extracted | 1.176 ns, met | setup +7.3 ps at SS, hold +4.9 ps at FF (`signoff`) | `runs/signoff_clean_s12.rst` |
 | partition slew | Liberty limit (320 ps), clock pins 60 ps | none over either; clock slew 46.7 ps (`signoff` electrical and clocks pass) | `runs/signoff_clean_s12.rst` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `runs/signoff_clean_s12.rst` |
-| partition port registers about their mean | within 30 ps | flow's report: -10.9 to +16.9 ps at SS, -8.9 to +10.7 ps at FF; `port_clocks` not yet run on this build | `runs/signoff_clean_s12.rst` |
+| partition port registers about their mean | within 30 ps | `port_clocks`: -10.8 to +16.9 ps at SS, -8.9 to +10.6 ps at FF, -8.4 to +12.5 ps at TT | `runs/signoff_clean_s12.rst` |
 | partition static IR drop | at most 0.8% | 0.508% | `runs/signoff_clean_s12.rst` |
 | top setup and hold, extracted | 1.176 ns, met | setup -10.7 ps at SS (2 of 26,615 endpoints), hold passes at every corner | `runs/signoff_clean_s10.rst` |
 | top routing and DRC | clean | one M3 corner spacing (M3.S.6) | `runs/signoff_clean_s10.rst` |
