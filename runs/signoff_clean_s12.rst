@@ -141,3 +141,24 @@ registers against the mean of all registers)::
 The global route stage took 696 s. ``port_clocks`` measures the spread about
 the port registers' own mean, which the ECO rounds 1 and 2 now draw in on the
 extracted wires (``runs/top_port_centering_s12.rst``).
+
+Detailed route (21:37 to 22:22, 8 threads): 0 violations, 0 antenna
+violations. ECO round 1 on the extracted wires (from 22:23)::
+
+   eco 1 before ss: setup WNS -52.4 ps, TNS -1145.7 ps, hold WNS -36.9 ps, TNS -749.2 ps
+   eco 1 before ff: setup WNS 329.9 ps, TNS 0.0 ps, hold WNS -27.5 ps, TNS -870.8 ps
+   eco: top registers 616.6 ps, partition pins 307.8 ps plus 263.3 ps inside, difference -45.5 ps
+   eco: 2 delay stages at the partitions' root
+   eco port skew ss: 891 port registers, mean 621.1 ps, spread -44.6 to +21.3 ps, 0 late and 53 early beyond 22 ps
+   port skew ss: mean 621.1 ps, 12 delay buffers for 10 early groups
+   eco port skew ff: 891 port registers, mean 385.8 ps, spread -20.2 to +17.1 ps, 0 late and 0 early beyond 22 ps
+   eco: 64 outputs buffered: scan_out[12] ... 
+   eco: clock slew over 60.0 ps at SS: 2 drivers resized, 3 buffers inserted
+   eco: slew over 90.0% of the limit at SS: 144 nets, 58 drivers resized, 127 buffers inserted
+   eco: 2370 new or resized cells, 12 port register edits
+   eco: 2370 new or resized cells, all 53202 routed nets routed again from their guides
+
+The global route read +0.4 ps of setup and the extracted wires -52.4 ps, a
+loss of 52.8 ps, where the partition lost 35.7 ps; so on the extracted
+wires 53 clk port registers lay more than 22 ps early of their mean (down to
+-44.6 ps at SS, at FF all within 22 ps).
