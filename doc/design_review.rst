@@ -9,8 +9,9 @@ it, and where that stands now. Bench runs are named by their plusargs
 (``test=NAME``) in the top-level testbench. Rows M1 and up come from the
 Murphi models (see the Coho-SCH models document).
 
-The state is that of the last clean build, one ``make signoff`` of commit
-09e1d10 (runs ``signoff_clean_s9`` and ``signoff_clean_s10``). In its
+The state is that of the last complete clean build, one ``make signoff`` of
+commit 09e1d10 (runs ``signoff_clean_s9`` and ``signoff_clean_s10``), except
+where a row names the later clean build ``signoff_clean_s12``. In its
 release sign-off runs all 12 bench runs passed at both levels, on the RTL and
 on the synthesized and final netlists, and ``make check-xprop`` passed. The
 models, unchanged since commit 8ffc220, were run again by ``make model``
@@ -136,12 +137,14 @@ medium means a missed rate, latency or timing target; low means a margin.
        in the strip
      - ``signoff`` slack and clocks at both levels, ``make check-flat``,
        ``port_clocks`` in ``make check-targets``
-     - open. The top meets hold at every corner and misses setup by
-       10.7 ps at SS, the partition misses setup by 8.5 ps at SS, and flat
-       timing misses hold at FF by 7.2 ps. ``port_clocks`` in
-       ``make check-targets`` finds 4 ``clk`` and 2 ``ring_clk`` port
-       registers of the top and 1 of the partition beyond 30 ps at SS.
-       ``signoff`` clocks passes at both levels
+     - open. Partition closed in run ``signoff_clean_s12``: ``signoff``
+       passes (setup +7.3 ps at SS, hold +4.9 ps at FF) and ``port_clocks``
+       passes at SS, FF and TT (-10.8 to +16.9 ps at SS). Top, from the
+       clean build of 09e1d10: it meets hold at every corner and misses
+       setup by 10.7 ps at SS, flat timing misses hold at FF by 7.2 ps, and
+       ``port_clocks`` finds 4 ``clk`` and 2 ``ring_clk`` port registers
+       beyond 30 ps at SS. The top of ``signoff_clean_s12`` had not reached
+       ``signoff`` when this was written
    * - S1
      - Per-bucket remainders kept by the buffer manager hold credit that no
        MAC returns. With 24 buckets of 5,000-byte packets and Q = 9,216 a
