@@ -162,3 +162,29 @@ The global route read +0.4 ps of setup and the extracted wires -52.4 ps, a
 loss of 52.8 ps, where the partition lost 35.7 ps; so on the extracted
 wires 53 clk port registers lay more than 22 ps early of their mean (down to
 -44.6 ps at SS, at FF all within 22 ps).
+
+Round 1 routed every net again from the guides (22:27 to 23:00) and read on
+its new extraction::
+
+   eco 1 ss: setup WNS -108.7 ps, TNS -168.4 ps, hold WNS 5.9 ps, TNS 0.0 ps
+   eco 1 ff: setup WNS 329.7 ps, TNS 0.0 ps, hold WNS -2.8 ps, TNS -4.7 ps
+
+The report of the worst 40 groups lists partition 1's inputs as the worst it
+shows (``u_port1/vtime[2]`` -30.8 ps, ``u_port1/reg_req_data[10]`` -18.7
+ps); the path behind the -108.7 ps was not read before this was written.
+Round 2 (from 23:01) found the partitions' clock 30.0 ps behind the top's
+registers, and on the new wires 8 port registers late: round 1's clock-slew
+buffers (``clkslew_net_120902`` and ``clkslew_net_220903``) had put them
++29.4 to +34.3 ps after the port registers' mean, beyond ``port_clocks``'s
+30 ps. The centering moved all 8 to earlier leaves of the same strip taps::
+
+   eco port skew ss: 891 port registers, mean 624.2 ps, spread -26.7 to +34.3 ps, 8 late and 9 early beyond 22 ps
+   eco port skew ss: u_grant_collect.gen_port\[3\].u_skid.write_index\[1\]$_SDFF_PN0_ +34.3 ps moved from clkslew_net_220903 to clknet_2_0__leaf_clktap_strip_7_ports (+0.3 ps)
+   eco port skew ss: mean 624.2 ps at ss, 8 late sinks moved, 0 left without an earlier leaf within 40 um
+   eco port skew ff: 891 port registers, mean 386.5 ps, spread -15.5 to +10.0 ps, 0 late and 0 early beyond 22 ps
+
+Not run when this was written: the rest of rounds 2 and 3, fill, the final
+views, the top's ``signoff``, and ``make check-flat``, ``check-scan-sch``
+and ``check-targets`` on this build. The make goes on in the clone's build
+folder, which a later session can take up with ``make signoff`` again:
+stages rerun only where their inputs' content changed.
