@@ -171,7 +171,10 @@ its new extraction::
 
 The report of the worst 40 groups lists partition 1's inputs as the worst it
 shows (``u_port1/vtime[2]`` -30.8 ps, ``u_port1/reg_req_data[10]`` -18.7
-ps); the path behind the -108.7 ps was not read before this was written.
+ps); the -108.7 ps is one endpoint,
+``u_event_dist.gen_port[1].u_arbiter.port_enq_event[1]$_DFF_P_/D``
+(arrival 1,764.4 ps against 1,655.7 ps required), whose path was not read
+before this was written.
 Round 2 (from 23:01) found the partitions' clock 30.0 ps behind the top's
 registers, and on the new wires 8 port registers late: round 1's clock-slew
 buffers (``clkslew_net_120902`` and ``clkslew_net_220903``) had put them
