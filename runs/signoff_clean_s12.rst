@@ -186,7 +186,19 @@ buffers (``clkslew_net_120902`` and ``clkslew_net_220903``) had put them
    eco port skew ss: mean 624.2 ps at ss, 8 late sinks moved, 0 left without an earlier leaf within 40 um
    eco port skew ff: 891 port registers, mean 386.5 ps, spread -15.5 to +10.0 ps, 0 late and 0 early beyond 22 ps
 
-Not run when this was written: the rest of rounds 2 and 3, fill, the final
+Round 2 repaired 163 cells and made 11 port-register edits, routed every
+net again (23:05 to 23:40) and read::
+
+   eco 2 ss: setup WNS -28.2 ps, TNS -28.2 ps, hold WNS 8.7 ps, TNS 0.0 ps
+   eco 2 ff: setup WNS 327.6 ps, TNS 0.0 ps, hold WNS -3.0 ps, TNS -13.9 ps
+
+Setup fails at one endpoint again in port 1's arbiter
+(``u_event_dist.gen_port[1].u_arbiter.port_enq_event[33]$_DFF_P_/D``,
+-28.2 ps), and hold at FF on the shift and skid paths of
+``u_event_dist.gen_lane[4]`` and port 7's slots (-3.0 to -2.5 ps). Round 3
+(from 23:41) started on 58 new or resized cells and no port-register edit.
+
+Not run when this was written: the end of round 3, fill, the final
 views, the top's ``signoff``, and ``make check-flat``, ``check-scan-sch``
 and ``check-targets`` on this build. The make goes on in the clone's build
 folder, which a later session can take up with ``make signoff`` again:
