@@ -196,9 +196,13 @@ Setup fails at one endpoint again in port 1's arbiter
 (``u_event_dist.gen_port[1].u_arbiter.port_enq_event[33]$_DFF_P_/D``,
 -28.2 ps), and hold at FF on the shift and skid paths of
 ``u_event_dist.gen_lane[4]`` and port 7's slots (-3.0 to -2.5 ps). Round 3
-(from 23:41) started on 58 new or resized cells and no port-register edit.
+(23:41 to about 00:18) repaired 58 cells, made no port-register edit, routed
+every net again and met both corners on its extraction::
 
-Not run when this was written: the end of round 3, fill, the final
+   eco 3 ss: setup WNS 11.5 ps, TNS 0.0 ps, hold WNS 8.8 ps, TNS 0.0 ps
+   eco 3 ff: setup WNS 328.9 ps, TNS 0.0 ps, hold WNS 2.6 ps, TNS 0.0 ps
+
+Not run when this was written: fill, the final
 views, the top's ``signoff``, and ``make check-flat``, ``check-scan-sch``
 and ``check-targets`` on this build. The make goes on in the clone's build
 folder, which a later session can take up with ``make signoff`` again:
