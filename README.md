@@ -31,8 +31,9 @@ views with one repairing ECO round, and its `signoff` run gave **SIGNOFF
 PASS coho_port** (29 checks passed, 5 not applicable): setup +7.3 ps at SS,
 hold +4.9 ps at FF, clock slew 46.7 ps, port skew 14.2 ps, IR drop 0.508%.
 The top of that build was placed beside the partition's route on views from
-the partition's global route, routed with no violation, and after its third ECO round met timing on its own extraction (setup +11.5 ps
-at SS, hold +8.8 / +2.6 ps at SS / FF) when this was written; its fill,
+the partition's global route and routed with no violation, and its third
+ECO round had met timing on its own extraction (setup +11.5 ps at SS, hold
++8.8 / +2.6 ps at SS / FF) when this was written; its fill,
 final views, `signoff` and the own checks had not run. The last top
 `signoff` verdict is still SIGNOFF FAIL, from the clean build of 09e1d10
 (`runs/signoff_clean_s10.rst`), and the table below holds that build's top
