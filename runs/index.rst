@@ -348,10 +348,10 @@ Runs
      - 54,227 cells, 8,820 um2
    * - ``signoff_clean_s12``
      - partition and top (clean clone, 0bed935 with 419d7b7 to 66d8d03)
-     - partition to ``signoff`` (PASS); top through global route so far
-     - partition +7.3 (signoff, SS); top +0.4 (global route)
+     - partition to ``signoff`` (PASS); top through three ECO rounds, fill stopped on ``DRT-1231``
+     - partition +7.3 (signoff, SS); top +11.5 (ECO round 3, extracted)
      - 0
-     - partition +4.9 (FF); top +17.9 / +9.7 (global route)
+     - partition +4.9 (FF); top +8.8 / +2.6 (ECO round 3)
      - none reported
      - partition 0
      - partition 78,366 cells, 59.5%; top 53,982 cells at global route

@@ -202,8 +202,23 @@ every net again and met both corners on its extraction::
    eco 3 ss: setup WNS 11.5 ps, TNS 0.0 ps, hold WNS 8.8 ps, TNS 0.0 ps
    eco 3 ff: setup WNS 328.9 ps, TNS 0.0 ps, hold WNS 2.6 ps, TNS 0.0 ps
 
-Not run when this was written: fill, the final
-views, the top's ``signoff``, and ``make check-flat``, ``check-scan-sch``
-and ``check-targets`` on this build. The make goes on in the clone's build
-folder, which a later session can take up with ``make signoff`` again:
-stages rerun only where their inputs' content changed.
+The fill stage then stopped. Its check of the last route over the die found
+router markers that the route's own count had not reported, and its reroute
+of their nets stopped in the router on a pin without an access point::
+
+   drc: 299 markers over the die, 256 within one net, 83 nets in markers between two
+   [ERROR DRT-1231] Pin u_event_dist.gen_port\[3\].gen_slot\[5\].u_slot.gen_entry\[0\].stored_event\[12\]$_DFF_P_/SE does not have access point
+   Error: fill.tcl, 14 DRT-1231
+
+The partition's ECO meets the same router stop with a second session that
+routes again the nets of every cell within 3 um of the pin
+(``flow/coho_port/eco_reroute.tcl``); the top's fill stage has no such step
+yet. ``top-final`` failed there at 00:31, the make's top ``signoff`` then
+stopped on the missing final database, and the make was stopped by hand.
+
+Not run: the rest of the fill stage, the final views, the top's
+``signoff``, and ``make check-flat``, ``check-scan-sch`` and
+``check-targets`` on this build. The clone's build folder keeps every
+database up to the third ECO round; once the fill stage can route past
+``DRT-1231``, ``make signoff`` in it reruns only the stages whose inputs'
+content changed.

@@ -33,8 +33,10 @@ hold +4.9 ps at FF, clock slew 46.7 ps, port skew 14.2 ps, IR drop 0.508%.
 The top of that build was placed beside the partition's route on views from
 the partition's global route and routed with no violation, and its third
 ECO round had met timing on its own extraction (setup +11.5 ps at SS, hold
-+8.8 / +2.6 ps at SS / FF) when this was written; its fill,
-final views, `signoff` and the own checks had not run. The last top
++8.8 / +2.6 ps at SS / FF) when this was written. Its fill stage then stopped in the router
+(`DRT-1231`, a pin without an access point, while it routed again the nets
+of 83 markers that its check over the die had found), so its final views,
+`signoff` and the own checks have not run. The last top
 `signoff` verdict is still SIGNOFF FAIL, from the clean build of 09e1d10
 (`runs/signoff_clean_s10.rst`), and the table below holds that build's top
 figures unless a row names a later run.
@@ -85,6 +87,9 @@ Closed:
   withdrawn macro (`make check-withdrawn`).
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
+- The top's fill stage needs the partition ECO's second route session for
+  `DRT-1231` (`runs/signoff_clean_s12.rst`); the clean build's top stopped
+  there after its ECO rounds met timing.
 - The top on the closure flow: setup at the slot clock-gate enables, the M3
   corner spacing, the slew pin and the unbuffered port, the port registers of
   both clocks, flat FF hold and the record file. Each has a cause and a fix in
