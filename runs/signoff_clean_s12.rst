@@ -222,3 +222,26 @@ Not run: the rest of the fill stage, the final views, the top's
 database up to the third ECO round; once the fill stage can route past
 ``DRT-1231``, ``make signoff`` in it reruns only the stages whose inputs'
 content changed.
+
+Fill trial after the stop
+-------------------------
+
+Two sessions run by hand (scripts not in the repository) on a copy of the
+clean build's ``7_3_eco.odb``, 12 threads, with ``flow/common/eco_route.tcl``
+as it stands: the first took the wires of the 83 nets of the markers between
+two nets, routed, met the same ``DRT-1231`` and, as the partition ECO does,
+took the wires of the 432 nets within 3 um of the pin's cell and wrote the
+database; the second routed them over the other wires (18 minutes) and
+checked the die again::
+
+   trial: 299 markers, 83 nets
+   eco: 432 nets around the pin to be routed again over the other wires, in a session of its own (...)
+   trial: session 2, 56414 routed nets kept
+   trial: session 2 violations 0
+   trial: after session 2, 253 markers, 9 between two nets
+
+So the second session gets past the router's stop, and markers between two
+nets remain (9 of 253), which the fill stage's further passes would take up.
+The fill stage does not yet run a second session; that, and the passes after
+it, are the next change. Not run: filler placement, the final views and
+timing on this trial's database.
