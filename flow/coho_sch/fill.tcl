@@ -1,4 +1,9 @@
-# coho_sch router markers and filler cells
+# coho_sch router markers and filler cells, in one or more sessions
+#
+# STAGE_IN is the last ECO round's database, or in a later session
+# (REROUTE_ATTEMPT 1 and up) the database that the session before wrote when
+# the router stopped (flow/common/eco_route.tcl). Such a session first routes
+# the nets that were left without wires, then checks the die again.
 
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
@@ -6,12 +11,26 @@ source $::env(COHO_ROOT)/flow/common/eco_route.tcl
 read_built_stage $::env(STAGE_IN) placement
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
+set session [expr {[info exists ::env(REROUTE_ATTEMPT)] ? $::env(REROUTE_ATTEMPT) : 0}]
+set reroute $::env(STAGE_OUT).reroute.odb
+set log $::env(REROUTE_LOG)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+if {$session > 0} {
+  puts "drc: session $session of the fill route, [routed_net_count $block] routed nets kept"
+  set violations [eco_detailed_route $block $log $reports/fill_session_$session.rpt $reroute -verbose 1]
+  if {$violations < 0} {
+    exit
+  }
+  puts "drc: $violations routing violations after the route of session $session"
+}
 
 # Router markers
 # The last ECO round's route is checked over the die by the router's own rules,
 # and the nets of any marker between two nets are routed again.
-set_routing_layers -signal M2-M7 -clock M4-M7
-repair_die_markers $block $reports/fill_drc.rpt 3 -verbose 1
+if {[repair_die_markers $block $reports/fill_drc_$session.rpt 3 $log $reroute -verbose 1] < 0} {
+  exit
+}
 
 # Fillers only: decap cells placed after routing can break the spacing to wires
 # Both thresholds' fillers, since the ECO swaps some cells to the other one and
