@@ -26,10 +26,43 @@ if {$session > 0} {
 }
 
 # Router markers
-# The last ECO round's route is checked over the die by the router's own rules,
-# and the nets of any marker between two nets are routed again.
-if {[repair_die_markers $block $reports/fill_drc_$session.rpt 3 $log $reroute -verbose 1] < 0} {
-  exit
+# The last ECO round's route is checked over the die by the router's own rules
+# (die_markers), and the nets of any marker between two nets lose their wires
+# and are routed again over the other wires, up to three times a session. The
+# clean build's top stopped here on DRT-1231 at a pin beside the rerouted nets;
+# a second session over the kept wires then routed with 0 violations, so each
+# route goes through eco_detailed_route, which hands on to the next session.
+for {set pass 1} {1} {incr pass} {
+  set markers [die_markers $block $reports/fill_drc_${session}_$pass.rpt]
+  set nets {}
+  set own 0
+  foreach marker $markers {
+    lassign $marker type names
+    if {[llength $names] > 1} {
+      lappend nets {*}$names
+    } else {
+      incr own
+    }
+  }
+  set nets [lsort -unique $nets]
+  puts "drc: [llength $markers] markers over the die, $own within one net, [llength $nets] nets in markers between two"
+  if {![llength $nets]} {
+    break
+  }
+  if {$pass > 3} {
+    error "drc: markers between [llength $nets] nets left after 3 routes: [join $nets { }]"
+  }
+  destroy_net_wires [lmap name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "drc: no net $name in the database"
+    }
+    set net
+  }]
+  puts "drc: [join $nets { }] routed again over the other wires"
+  if {[eco_detailed_route $block $log $reports/fill_route_${session}_$pass.rpt $reroute -verbose 1] < 0} {
+    exit
+  }
 }
 
 # Fillers only: decap cells placed after routing can break the spacing to wires

@@ -157,11 +157,7 @@ proc die_markers {block report} {
   return $markers
 }
 
-# Returns 0 once no marker lies between two nets, or -1 where the route goes on
-# in a session of its own (eco_detailed_route). The clean build's top stopped
-# here on DRT-1231 at a pin beside the rerouted nets; a second session over the
-# kept wires then routed with 0 violations.
-proc repair_die_markers {block report attempts log reroute args} {
+proc repair_die_markers {block report attempts args} {
   for {set attempt 1} {1} {incr attempt} {
     set markers [die_markers $block $report]
     set nets {}
@@ -191,9 +187,6 @@ proc repair_die_markers {block report attempts log reroute args} {
     }]
     destroy_net_wires $dbnets
     puts "drc: [join $nets { }] routed again over the other wires"
-    set violations [eco_detailed_route $block $log [file rootname $report]_route_$attempt.rpt $reroute {*}$args]
-    if {$violations < 0} {
-      return -1
-    }
+    detailed_route -output_drc [file rootname $report]_route_$attempt.rpt {*}$args
   }
 }
