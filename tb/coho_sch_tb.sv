@@ -2815,6 +2815,56 @@ module coho_sch_tb;
     lane_of_port[p] = -1;
   endtask
 
+  // Flow-state write bursts on a port whose grants are held. 40 even
+  // buckets of class 4 fill its cache and the tables, and bucket 21, which
+  // the full cache does not admit, is the one odd bucket in the tables, so
+  // the picker's odd offer rests on row 5 while even events pass the
+  // lookup. One lane alone then sends one 64-byte packet a cycle to fresh
+  // even buckets: bucket 20 (bank 0, row 5) first, then buckets of bank 2.
+  // None is admitted, so each writes one flow-state word, and nothing reads
+  // the tables while the cache is full. A drain waits only for a read of
+  // its own row, so bucket 20 drains at once, the buffer drains one write
+  // a cycle and stays far from its mark, and every event must be taken in
+  // the cycle after the one before it.
+  task automatic flow_burst(int p);
+    int lane;
+    int gaps;
+    longint first;
+    int sent;
+
+    lane = p;
+    stall_permille[p] = 1000;
+    lane_of_port[p] = lane;
+    for (int i = 0; i < 40; i++)
+      push_packet(p, 256 + 2 * i, 64);
+    push_packet(p, 21, 64);
+    while (lane_q[lane].size() > 0)
+      wait_cycles(1);
+    wait_cycles(40);
+
+    push_packet(p, 20, 64);
+    sent = 1;
+    for (int k = 12; sent < 32; k = (k + 7) % 64) begin
+      push_packet(p, 4 * k + 2, 64, sent % 16);
+      sent++;
+    end
+    first = -1;
+    gaps = 0;
+    while (lane_q[lane].size() > 0) begin
+      wait_cycles(1);
+      if (first < 0 && lane_last_accept[lane] == cycle - 1)
+        first = cycle;
+      else if (first >= 0 && lane_q[lane].size() > 0 && lane_last_accept[lane] != cycle - 1)
+        gaps++;
+    end
+    if (gaps != 0)
+      fail($sformatf("flow burst: lane %0d alone feeding port %0d missed %0d cycles of %0d events",
+                     lane, p, gaps, sent));
+    wait_cycles(20);
+    stall_permille[p] = 0;
+    lane_of_port[p] = -1;
+  endtask
+
   // Mixed events on even buckets of macro 0: chained activations whose
   // lookups hold back the drains of their partners' rows, then updates,
   // activations and zero-length events (the negative entries). We took the
@@ -2858,6 +2908,17 @@ module coho_sch_tb;
       backlog_burst(5, 0, mixed, 0);
       backlog_burst(6, 1, rounds, 0);
       backlog_burst(7, 0, mixed, 0);
+    join
+    drain(3000);
+    fork
+      flow_burst(0);
+      flow_burst(1);
+      flow_burst(2);
+      flow_burst(3);
+      flow_burst(4);
+      flow_burst(5);
+      flow_burst(6);
+      flow_burst(7);
     join
     drain(3000);
     fork
