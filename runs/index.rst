@@ -355,3 +355,12 @@ Runs
      - none reported
      - partition 0
      - partition 78,366 cells, 59.5%; top 53,982 cells at global route
+   * - ``mutants_sch_s13``
+     - top
+     - bench runs on ``signoff``'s mutant netlist, mutants 14 and 105 by select
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - mutant 14 caught by ``backlog_burst``; 105 survives
