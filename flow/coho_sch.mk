@@ -195,31 +195,44 @@ $(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_3_2_eco.odb $(TOP_ECO_SCRIPTS)
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
 	$(call top_stage,eco,1,ss ff,,ECO_ROUND=3,eco_3)
 
-# Where the router stops (DRT-1231), fill.tcl writes the database to route on in
-# a session of its own; up to four such sessions follow.
-$(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_PORT_LIBERTY) \
-	$(COHO_ROOT)/flow/common/eco_route.tcl
-	rm -f $@.reroute.odb $@.reroute_in.odb
-	$(call top_stage,fill,1,,,REROUTE_LOG=$(TOP_BUILD)/logs/fill.log)
-	grep -E '^(drc|eco):' $(TOP_BUILD)/logs/fill.log || true
+# Where the router stops (DRT-1231), the fill and slew stages write the
+# database to route on in a session of their own; up to four such sessions
+# follow (1: script, 2: log name).
+define top_route_sessions
 	attempt=0; \
 	while [ -f $@.reroute.odb ]; do \
 	  attempt=$$((attempt + 1)); \
-	  [ $$attempt -le 4 ] || { echo "drc: fill not routed in 4 sessions"; exit 1; }; \
+	  [ $$attempt -le 4 ] || { echo "$(2): not routed in 4 sessions"; exit 1; }; \
 	  mv $@.reroute.odb $@.reroute_in.odb; \
-	  log=$(TOP_BUILD)/logs/fill_$$attempt.log; \
+	  log=$(TOP_BUILD)/logs/$(2)_$$attempt.log; \
 	  ( cd $(TOP_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
 	    FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_sch.sdc FLOW_TEST_PINS_FREE=1 FLOW_CORNERS=ss \
-	    PORT_VIEW_DIR=$(PORT_VIEW_DIR) TOP_BUILD=$(TOP_BUILD) STAGE_IN=$@.reroute_in.odb STAGE_OUT=$@ \
-	    REROUTE_ATTEMPT=$$attempt REROUTE_LOG=$$log \
-	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/fill.tcl \
+	    PORT_VIEW_DIR=$(PORT_VIEW_DIR) TOP_BUILD=$(TOP_BUILD) SPEF_DIR=$(TOP_BUILD)/eco_spef \
+	    STAGE_IN=$@.reroute_in.odb STAGE_OUT=$@ REROUTE_ATTEMPT=$$attempt REROUTE_LOG=$$log \
+	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/$(1).tcl \
 	    > $$log 2>&1 ) || { tail -30 $$log; exit 1; }; \
 	  grep -E '^(drc|eco):' $$log || true; \
 	done; \
 	rm -f $@.reroute_in.odb
 	test -f $@
+endef
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
+$(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_PORT_LIBERTY) \
+	$(COHO_ROOT)/flow/common/eco_route.tcl
+	rm -f $@.reroute.odb $@.reroute_in.odb
+	$(call top_stage,fill,1,,,REROUTE_LOG=$(TOP_BUILD)/logs/fill.log)
+	grep -E '^(drc|eco):' $(TOP_BUILD)/logs/fill.log || true
+	$(call top_route_sessions,fill,fill)
+
+# Slew on the final wires, repaired where the ECO rounds' reroutes left it over
+$(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_repairs.tcl \
+	$(COHO_ROOT)/flow/common/wire_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
+	rm -f $@.reroute.odb $@.reroute_in.odb
+	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
+	$(call top_stage,eco_slew,1,ss ff,,REROUTE_LOG=$(TOP_BUILD)/logs/eco_slew.log)
+	$(call top_route_sessions,eco_slew,eco_slew)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_5_slew.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
 	$(TOP_FLOW)/eco_repairs.tcl $(COHO_ROOT)/flow/common/wire_slew.tcl
 	$(call top_stage,final,0,ss ff)
 
