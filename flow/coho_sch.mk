@@ -225,7 +225,7 @@ $(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_P
 	$(call top_route_sessions,fill,fill)
 
 # Slew on the final wires, repaired where the ECO rounds' reroutes left it over
-$(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_repairs.tcl \
+$(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/port_skew.tcl \
 	$(COHO_ROOT)/flow/common/wire_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
 	rm -f $@.reroute.odb $@.reroute_in.odb
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))

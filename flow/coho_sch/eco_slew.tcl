@@ -15,6 +15,7 @@ source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
 source $::env(COHO_ROOT)/flow/common/eco_route.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/eco_repairs.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/port_skew.tcl
 set session [expr {[info exists ::env(REROUTE_ATTEMPT)] ? $::env(REROUTE_ATTEMPT) : 0}]
 set reports $::env(TOP_BUILD)/reports
 set reroute $::env(STAGE_OUT).reroute.odb
