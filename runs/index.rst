@@ -364,3 +364,12 @@ Runs
      - not run
      - not run
      - mutant 14 caught by ``backlog_burst``; 105 survives
+   * - ``signoff_clean_s13``
+     - partition and top (clean clone of 0bed935, flow up to 624581c)
+     - top fill in two sessions, final views, both ``signoff`` runs, own checks; slew stage after fill
+     - top +11.5 (signoff, SS); partition +7.3
+     - 0
+     - top +2.6 (FF), +11.2 (SS); partition +4.9 (FF)
+     - 0 router violations
+     - 0 in 448 windows (top), 0 (partition)
+     - top 56,347 cells, 8,996.5 um2; partition 78,366 cells
