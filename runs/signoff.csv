@@ -17,16 +17,17 @@ coho_port,wire_length_um,585042
 coho_sch,bench_accepted_events_permille,843
 coho_sch,bench_grant_rate_permille,1000
 coho_sch,bench_idle_latency_cycles,13
-coho_sch,cell_area_um2,9136.89
+coho_sch,cell_area_um2,8996.52
 coho_sch,core_area_um2,220791
 coho_sch,die_area_um2,222984
+coho_sch,die_aspect_ratio,2.18563
 coho_sch,excepted_endpoints,354
-coho_sch,exceptions,22
-coho_sch,hold_slack_ns,-0.377044
+coho_sch,exceptions,23
+coho_sch,hold_slack_ns,0.00257
 coho_sch,max_delays_ns,1.176
 coho_sch,period_ns,1.176
-coho_sch,power_mw,17.8413
-coho_sch,setup_slack_ns,-0.008406
+coho_sch,power_mw,18.1117
+coho_sch,setup_slack_ns,0.011474
 coho_sch,synth_cells,42986
 coho_sch,timed_endpoints,53836
-coho_sch,wire_length_um,701331
+coho_sch,wire_length_um,683782
