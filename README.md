@@ -10,8 +10,8 @@ six `fakeregfile_128x64` two-port macros (48 in all).
 
 ![Top coho_sch by unit](runs/coho_sch_units.png)
 
-The top's placement by unit in the last clean build (09e1d10,
-`runs/signoff_clean_s10.rst`). The eight partitions `u_port0` to `u_port7`
+The top's placement by unit in the clean build of
+`runs/signoff_clean_s13.rst` (its final database after the slew stage). The eight partitions `u_port0` to `u_port7`
 stand in two rows of four with 10.4 um channels between them. The 40 um strip
 along the south edge holds the event distributor in its middle, the credit
 accounting on either side and the grant collection's skid buffers under the
@@ -22,48 +22,47 @@ both are drawn by `scripts/unit_picture.py`.
 ## Status
 
 **The partition `coho_port` is signed off; the top `coho_sch` is not.** The
-RTL is frozen at 8ffc220 (the specification, RTL freeze).
+RTL is frozen at 8ffc220 (the specification, RTL freeze). Figures below come
+from one clean build (a clone of 0bed935 with the flow commits up to 624581c
+pulled in before the stages that read them, `runs/signoff_clean_s12.rst` and
+`runs/signoff_clean_s13.rst`).
 
-A clean build of the closure flow (clone of 0bed935, flow changes of 419d7b7
-to 66d8d03 pulled in before the stages that read them,
-`runs/signoff_clean_s12.rst`) took the partition from synthesis to its final
-views with one repairing ECO round, and its `signoff` run gave **SIGNOFF
-PASS coho_port** (29 checks passed, 5 not applicable): setup +7.3 ps at SS,
-hold +4.9 ps at FF, clock slew 46.7 ps, port skew 14.2 ps, IR drop 0.508%.
-The top of that build was placed beside the partition's route on views from
-the partition's global route and routed with no violation, and its third
-ECO round had met timing on its own extraction (setup +11.5 ps at SS, hold
-+8.8 / +2.6 ps at SS / FF) when this was written. Its fill stage then stopped in the router
-(`DRT-1231`, a pin without an access point, while it routed again the nets
-of 83 markers that its check over the die had found), so its final views,
-`signoff` and the own checks have not run. The last top
-`signoff` verdict is still SIGNOFF FAIL, from the clean build of 09e1d10
-(`runs/signoff_clean_s10.rst`), and the table below holds that build's top
-figures unless a row names a later run.
+- Partition: **SIGNOFF PASS coho_port** (29 passed, 5 not applicable), also
+  with `--release` at 1ad9fb8.
+- Top: its `signoff` run at 1ad9fb8 passed timing, routing, the deck, LVS,
+  clocks, IR drop, power and gate-level simulation. It ended
+  `SIGNOFF FAIL` only on rows of `signoff/pending` that had nothing left under
+  them (now removed), with two items open: 106 scan-enable pins over the
+  320 ps slew limit, and mutants at 25 of 30 because the proof steps could not
+  run beside the rest of the run in the machine's memory. A new slew stage
+  after the fill repaired the scan-enable nets on the same build (the flow's
+  final report lists no pin over the limit), and the top's `signoff` run on
+  those views was under way when this was written.
+- Own checks on the build: scan shift and four-state reset pass at both
+  levels, `port_clocks` passes at every corner, and flat timing fails hold at
+  SS by 3.7 ps on top input ports (the same paths meet +11.2 ps in the top's
+  own sign-off).
 
 ## Targets and results
 
-Partition rows: clean build of this session (`runs/signoff_clean_s12.rst`). Top rows: clean build of 09e1d10 unless the row says otherwise.
+Clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`
+(partition `signoff` PASS, top `signoff` run at 1ad9fb8 before the slew
+stage), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup and hold, extracted | 1.176 ns, met | setup +7.3 ps at SS, hold +4.9 ps at FF (`signoff`) | `runs/signoff_clean_s12.rst` |
-| partition slew | Liberty limit (320 ps), clock pins 60 ps | none over either; clock slew 46.7 ps (`signoff` electrical and clocks pass) | `runs/signoff_clean_s12.rst` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `runs/signoff_clean_s12.rst` |
-| partition port registers about their mean | within 30 ps | `port_clocks`: -10.8 to +16.9 ps at SS, -8.9 to +10.6 ps at FF, -8.4 to +12.5 ps at TT | `runs/signoff_clean_s12.rst` |
-| partition static IR drop | at most 0.8% | 0.508% | `runs/signoff_clean_s12.rst` |
-| top setup and hold, extracted | 1.176 ns, met | setup -10.7 ps at SS (2 of 26,615 endpoints), hold passes at every corner | `runs/signoff_clean_s10.rst` |
-| top routing and DRC | clean | one M3 corner spacing (M3.S.6) | `runs/signoff_clean_s10.rst` |
-| top slew and port buffers | Liberty limit, every port buffered | one pin at 359 ps, `crd_valid[7]` without a buffer | `runs/signoff_clean_s10.rst` |
-| top port registers about their mean | within 30 ps at every corner | clk -44.5 to +21.0 ps at SS (4 beyond), ring_clk up to +72.8 ps (2 beyond at every corner) | `runs/signoff_clean_s10.rst` |
-| top static IR drop, fed at the bumps | at most 1.7% | VSS 1.285%, VDD 1.078% | `runs/signoff_clean_s10.rst` |
-| IR drop of both levels | at most 2.5% | VDD 1.59%, VSS 1.78% | `runs/signoff_clean_s10.rst` |
-| flat timing, both modes, SS and FF | met | func SS setup -10.7 ps, func FF hold -7.2 ps, scan_shift FF hold -7.2 ps | `make check-flat` in `runs/signoff_clean_s10.rst` |
+| setup and hold, extracted | 1.176 ns, met | partition setup +7.3 ps at SS, hold +4.9 ps at FF; top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/signoff_clean_s12.rst`, `runs/signoff_clean_s13.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (also `--release`); top FAIL, open: slew, mutants | `runs/signoff_clean_s13.rst` |
+| slew | Liberty limit (320 ps), clock pins 60 ps | partition none over; top 106 scan-enable pins up to 383.7 ps at SS before the slew stage, none in the flow's report after it; clock slew 46.7 / 47.4 ps | `runs/signoff_clean_s13.rst` |
+| routing and DRC | clean | 0 router violations and 0 deck violations at both levels | `runs/signoff_clean_s13.rst` |
+| port registers about their mean | within 30 ps at every corner | partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
+| static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV) | `runs/signoff_clean_s13.rst` |
+| flat timing, both modes, SS and FF | met | setup met; hold SS -3.7 ps (func), -2.6 ps (scan_shift); hold FF +2.6 ps | `make check-flat`, `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic) | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30; top 23 of 30 and 16 of 20 in the release run without the proof step, which outgrows the machine; with this session's bench, 24 of 30 and 18 of 20 counted by hand on that run's mutant netlist | `runs/signoff_clean_s10.rst`, `runs/mutants_sch_s11.rst` |
-| outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,983 um2, aspect 2.19) | floorplans |
-| cells | 206,000 placed in all (estimate) | 683,587 placed (partition 77,953, top 59,963); the specification, Sizes, derives the difference | `runs/signoff_clean_s10.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 19 of 20; top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/signoff_clean_s13.rst`, `runs/mutants_sch_s13.rst` |
+| outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
+| cells | 206,000 placed in all (estimate) | 683,275 placed (partition 78,366, top 56,347); the specification, Sizes, derives the difference | `runs/signoff_clean_s13.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
 
 The history of earlier builds and the longer table are in `runs/history.md`,
@@ -75,39 +74,29 @@ Closed:
 - Specification, interface, integration notes and the review table (doc/).
 - Full-size RTL of both levels and a self-checking testbench with a reference
   model; every bench run passes and coverage is above 90% at both levels.
-- Both levels from a clean `build/` to GDS, ECO rounds included, with both
-  `signoff` runs, scan shift through every chain, the four-state reset check,
-  flat timing and the targets that `signoff` does not measure
-  (`make signoff`, about 10 hours with the levels one after the other; the
-  top now runs through placement beside the partition's detailed route, on
-  views from the partition's global route).
-- The partition `coho_port`: SIGNOFF PASS from a clean build
-  (`runs/signoff_clean_s12.rst`).
+- Both levels from a clean `build/` to GDS with `make signoff`, ECO rounds,
+  the fill's marker passes and the slew stage included.
+- The partition `coho_port`: SIGNOFF PASS from a clean build, also with
+  `--release`.
+- The top's timing, routing, deck, clocks, port registers and IR drop on the
+  clean build (`runs/signoff_clean_s13.rst`).
 - Hand-off views (`make handoff`) and the check that no view references the
   withdrawn macro (`make check-withdrawn`).
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- The top's fill stage needs the partition ECO's second route session for
-  `DRT-1231` (`runs/signoff_clean_s12.rst`); the clean build's top stopped
-  there after its ECO rounds met timing.
-- The top on the closure flow: setup at the slot clock-gate enables, the M3
-  corner spacing, the slew pin and the unbuffered port, the port registers of
-  both clocks, flat FF hold and the record file. Each has a cause and a fix in
-  the flow from trials (`runs/top_trunk_trial_s11.rst`,
-  `runs/top_route_drc_s11.rst`, `runs/flat_view_error_s11.rst`), and none has
-  a `signoff` verdict yet. On global routes of a trial, 5 clk port registers
-  at SS still lay beyond 30 ps of their mean, and a rebalance of the tap groups
-  made it worse and was reverted; the top's first two ECO rounds now draw the
-  clk port registers to their mean on the extracted wires, not yet run on a
-  routed top.
-- The top's mutants: the check has not run to its end with its proof step.
-  One proof step fits the machine when it runs alone (31,953 MB peak,
-  `runs/mutants_sch_s12.rst`), so `make signoff` now runs the top's `signoff`
-  last at one job. Of the bench's survivors 14 still passes every run; 4, 5,
-  10 and 11 are argued unobservable by reading, which is not a proof.
-- Release 1.0 waits for a clean `make signoff` of the closure flow. The
-  hand-off views have so far been built only from the clean build of 09e1d10
-  (`runs/handoff_trial.rst`), which is not signed off.
+- Top slew: the slew stage's result has no `signoff` verdict yet.
+- Top mutants: 25 of 30 with the bench's new test; the check's proof steps
+  need about 32 GB each and do not fit beside a whole top run on this
+  machine, so no survivor has been tried for equivalence (4, 5, 10 and 11
+  are argued unobservable by reading, 9 changes nothing in simulation).
+- Flat hold at SS, -3.7 ps on top input ports of the credit accounting; the
+  cause is being traced to the clock tree of the strip as loaded flat.
+- `check-targets` ran `ir_total` before the top's report existed.
+- `flow/common/eco_route.tcl` keeps `repair_die_markers`, which no stage
+  calls since the top's fill has its own loop; it goes with the next full
+  clean build, so that the signed-off partition's inputs stay unchanged.
+- Release 1.0 is not signed off: no top SIGNOFF PASS yet, and the hand-off
+  views have been built only from the older build (`runs/handoff_trial.rst`).
 
 ## Use
 
