@@ -113,14 +113,10 @@ margin across the interface, and hold on the 528 buffer-manager inputs is
 timed with a minimum input delay of 0.
 
 The insertion was measured by the project's port register check
-(``port_clocks`` in ``make check-targets``) on the release runs' final
-netlists and extracted parasitics of ``signoff_clean_s10``, each level and
-corner in a timer run of its own, with the partitions timed by their Liberty
-views. The
-record of that run gives every figure but the ``ring_clk`` insertion at FF and
-TT, which comes from the same check run again on the same netlists and
-parasitics at commit 920f7fe. That second run repeated the recorded figures of
-the top to the digit.
+(``port_clocks`` in ``make check-targets``) on the final netlists and
+extracted parasitics of the clean build in ``runs/signoff_clean_s13.rst``,
+each level and corner in a timer run of its own, with the partitions timed by
+their Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -133,37 +129,31 @@ the top to the digit.
      - spread about the mean, SS
      - mean of all registers, SS / FF / TT
    * - ``coho_sch``, ``clk``
-     - 892
-     - 683.1 ps
-     - 405.6 ps
-     - 507.4 ps
-     - -44.5 to +21.0 ps
-     - 659.8 / 398.0 / 494.0 ps (12,625 registers)
+     - 891
+     - 624.6 ps
+     - 387.0 ps
+     - 474.4 ps
+     - -21.9 to +22.5 ps
+     - 618.7 / 379.0 / 466.8 ps (12,625 registers)
    * - ``coho_sch``, ``ring_clk``
      - 81
-     - 212.4 ps
-     - 127.8 ps
-     - 158.3 ps
-     - -12.7 to +72.8 ps
-     - 210.6 / 126.5 / 156.8 ps (120 registers)
+     - 183.1 ps
+     - 114.8 ps
+     - 140.0 ps
+     - -8.7 to +1.8 ps
+     - 182.5 / 115.1 / 139.9 ps (120 registers)
    * - ``coho_port``, ``clk``
      - 165
-     - 299.4 ps
-     - 175.1 ps
-     - 219.8 ps
-     - -11.3 to +33.9 ps
-     - 301.7 ps at SS (7,651 registers)
+     - 300.4 ps
+     - 175.6 ps
+     - 220.5 ps
+     - -10.8 to +16.9 ps
+     - 303.1 / 176.7 / 222.0 ps (7,651 registers)
 
-The specification keeps the port registers within 30 ps of their mean at
-every corner, and this build misses that. At the top, 4 ``clk`` port
-registers lie 40 to 45 ps early at SS (two of lane 5's skid buffer and two of
-port 7's grant skid), 4 are beyond 30 ps at TT and none at FF, where the
-spread is -28.9 to +18.9 ps. Two ``ring_clk`` registers lie beyond it at
-every corner, the worst (``ring_out_data[3]``) at +72.8 ps at SS, +60.4 ps at
-FF and +65.6 ps at TT. In the partition one register (``u_prefetch.owned[109]``)
-is at +33.9 ps at SS, +30.1 ps at FF and +30.6 ps at TT. Until a build meets
-the 30 ps, the chip's timing of these interfaces should take the measured
-spread rather than the specification's.
+Every port register lies within the specification's 30 ps of the mean at
+every corner (the widest spread is the top's ``clk`` at SS). The chip's
+clock plan should deliver ``clk`` to the neighbouring interface registers
+with the insertion above, at each corner.
 
 The partition row matters only to a user of the partition abstract. Inside
 the block, the top's clock tree is balanced so that the partitions' port
