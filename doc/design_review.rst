@@ -11,7 +11,8 @@ Murphi models (see the Coho-SCH models document).
 
 The state is that of the last complete clean build, one ``make signoff`` of
 commit 09e1d10 (runs ``signoff_clean_s9`` and ``signoff_clean_s10``), except
-where a row names the later clean build ``signoff_clean_s12``. In its
+where a row names the later clean build of runs ``signoff_clean_s12`` and
+``signoff_clean_s13``. In its
 release sign-off runs all 12 bench runs passed at both levels, on the RTL and
 on the synthesized and final netlists, and ``make check-xprop`` passed. The
 models, unchanged since commit 8ffc220, were run again by ``make model``
@@ -139,12 +140,13 @@ medium means a missed rate, latency or timing target; low means a margin.
        ``port_clocks`` in ``make check-targets``
      - open. Partition closed in run ``signoff_clean_s12``: ``signoff``
        passes (setup +7.3 ps at SS, hold +4.9 ps at FF) and ``port_clocks``
-       passes at SS, FF and TT (-10.8 to +16.9 ps at SS). Top, from the
-       clean build of 09e1d10: it meets hold at every corner and misses
-       setup by 10.7 ps at SS, flat timing misses hold at FF by 7.2 ps, and
-       ``port_clocks`` finds 4 ``clk`` and 2 ``ring_clk`` port registers
-       beyond 30 ps at SS. The top of ``signoff_clean_s12`` had not reached
-       ``signoff`` when this was written
+       passes at SS, FF and TT (-10.8 to +16.9 ps at SS). Top, from run
+       ``signoff_clean_s13``: ``signoff`` meets setup (+11.5 ps at SS) and
+       hold at every corner (+2.6 ps at FF, +11.2 ps at SS), its port skew
+       check passes (28.5 ps at SS), and ``port_clocks`` passes at every
+       corner (``clk`` -21.9 to +22.5 ps, ``ring_clk`` -8.7 to +1.8 ps at
+       SS). Flat timing misses hold at SS by 3.7 ps on top input ports of
+       the credit accounting, which the top's own timing meets by 11.2 ps
    * - S1
      - Per-bucket remainders kept by the buffer manager hold credit that no
        MAC returns. With 24 buckets of 5,000-byte packets and Q = 9,216 a
