@@ -85,10 +85,13 @@ Closed:
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
 - Top slew: the slew stage's result has no `signoff` verdict yet.
-- Top mutants: 25 of 30 with the bench's new test; the check's proof steps
-  need about 32 GB each and do not fit beside a whole top run on this
-  machine, so no survivor has been tried for equivalence (4, 5, 10 and 11
-  are argued unobservable by reading, 9 changes nothing in simulation).
+- Top mutants (a tool limit, marked `tool:` in `signoff/pending`): 25 of 30
+  with the bench's new test. The check's two proof steps need about 32 GB
+  each and do not fit within a whole top run on this 47 GB machine, and at
+  one job the run's deck alone would take about 12 hours. The same check run
+  alone (`signoff run signoff/coho_sch.toml --only mutants -j 1`) stands in;
+  it has not yet run to its end. Survivors 4, 5, 10 and 11 are argued
+  unobservable by reading, and 9 changes nothing in simulation.
 - Flat hold at SS, -3.7 ps on top input ports of the credit accounting; the
   cause is being traced to the clock tree of the strip as loaded flat.
 - `check-targets` ran `ir_total` before the top's report existed.
