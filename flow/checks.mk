@@ -57,9 +57,19 @@ check-xprop: $(KIT_STAMP)
 
 # Flat timing across the hierarchy, both modes at SS and FF
 .PHONY: check-flat
+# The top's port delays count from the reference registers that its own timing
+# resolved, as in the hand-off constraints of each mode. Read flat with the
+# flow's SDC, the register nearest the mean clock arrival is taken over every
+# register of the eight partitions too: in the clean build of
+# runs/signoff_clean_s13.rst that was u_port3/u_prefetch.queue[0][39], 15 ps
+# earlier than the top's own reference, and hold at the top's credit inputs
+# read -3.7 ps where the top's sign-off meets them by +11.2 ps.
+TOP_MODE_SDC := $(CHECKS_ROOT)/build/coho_sch/8_final
 check-flat:
 	mkdir -p $(CHECKS_OUT)/logs
-	$(CHECKS_SCRIPT)/flat_timing.sh $(FLAT_LEVELS) $(CHECKS_OUT)/flat 2>&1 | tee $(CHECKS_OUT)/logs/flat.log
+	$(if $(wildcard $(TOP_MODE_SDC).func.sdc),FLAT_FUNC_SDC=$(TOP_MODE_SDC).func.sdc) \
+	$(if $(wildcard $(TOP_MODE_SDC).scan_shift.sdc),FLAT_SCAN_SDC=$(TOP_MODE_SDC).scan_shift.sdc) \
+	  $(CHECKS_SCRIPT)/flat_timing.sh $(FLAT_LEVELS) $(CHECKS_OUT)/flat 2>&1 | tee $(CHECKS_OUT)/logs/flat.log
 	grep -q '^FLAT PASS' $(CHECKS_OUT)/logs/flat.log
 
 # Targets that signoff does not measure

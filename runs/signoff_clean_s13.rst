@@ -215,3 +215,27 @@ The router's detailed route took 29 minutes for the 31 nets. ``make
 top-final`` then gave setup +11.5 ps and hold +14.7 ps at SS, hold +2.6 ps at
 FF, and an empty electrical report. The top's ``signoff`` run on these final
 views was started at 06:33 with the pending rows of 624581c.
+
+Flat timing's port reference
+----------------------------
+
+The flat check read the flow's SDC, whose port delays count from the
+register nearest the mean clock arrival of all registers (``signoff``'s
+``at_mean_arrival``). Read flat, that mean takes in the partitions' 61,208
+registers too, and a session stopped after its constraints printed the
+register chosen::
+
+   chosen clk,u_port3/u_prefetch.queue[0][39]$_DFF_P_/CLK ...
+   chosen ring_clk,u_ring_endpoint.request_data[11]$_DFFE_PP_/CLK ...
+
+So flat timing counted the top's input delays from a partition register,
+where the top's own sign-off counts them from a top register
+(``u_reg_bus.request_word[5]``) and the hand-off constraints from the one
+that the flow resolved (``8_final.func.sdc``). ``check-flat`` now reads the
+top's resolved mode constraints where they exist (``flow/checks.mk``,
+``scripts/checks/flat_timing.sh``). One session at func SS on the release
+runs' netlists and parasitics after the slew stage (06:58 to 07:17)::
+
+   PASS func ss setup WNS 7.3 TNS 0.0 hold WNS 14.7 TNS 0.0 ps
+
+Not yet run with the change: func FF and both scan_shift corners.

@@ -80,14 +80,15 @@ read -r top_netlist top_ss top_ff top_routed <<< "$top_views"
 [ "$port_routed" = "$top_routed" ] || fail "one level is routed and the other is not"
 
 # One session for each mode and corner, FLAT_JOBS of them at a time (FLAT_RUNS
-# may pick some, FLAT_FUNC_SDC may stand in for the functional constraints).
+# may pick some, FLAT_FUNC_SDC and FLAT_SCAN_SDC may stand in for each mode's
+# constraints).
 # A session of the routed design takes about 20 minutes and 11 GB.
 runs=${FLAT_RUNS:-func:ss func:ff scan_shift:ss scan_shift:ff}
 jobs=${FLAT_JOBS:-1}
 session() {
   local mode=$1 corner=$2
   local sdc=${FLAT_FUNC_SDC:-$root/flow/sdc/coho_sch.sdc}
-  [ $mode = scan_shift ] && sdc=$root/flow/sdc/coho_sch_scan.sdc
+  [ $mode = scan_shift ] && sdc=${FLAT_SCAN_SDC:-$root/flow/sdc/coho_sch_scan.sdc}
   local top_spef port_spef
   top_spef=$([ $corner = ss ] && echo "$top_ss" || echo "$top_ff")
   port_spef=$([ $corner = ss ] && echo "$port_ss" || echo "$port_ff")
