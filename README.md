@@ -39,9 +39,9 @@ pulled in before the stages that read them, `runs/signoff_clean_s12.rst` and
   final report lists no pin over the limit), and the top's `signoff` run on
   those views was under way when this was written.
 - Own checks on the build: scan shift and four-state reset pass at both
-  levels, `port_clocks` passes at every corner, and flat timing fails hold at
-  SS by 3.7 ps on top input ports (the same paths meet +11.2 ps in the top's
-  own sign-off).
+  levels, `port_clocks` passes at every corner, and flat timing failed hold
+  at SS by 3.7 ps on top input ports, counted from a partition register
+  (with the top's own references one session passes, see below).
 
 ## Targets and results
 
@@ -92,8 +92,11 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   alone (`signoff run signoff/coho_sch.toml --only mutants -j 1`) stands in;
   it has not yet run to its end. Survivors 4, 5, 10 and 11 are argued
   unobservable by reading, and 9 changes nothing in simulation.
-- Flat hold at SS, -3.7 ps on top input ports of the credit accounting; the
-  cause is being traced to the clock tree of the strip as loaded flat.
+- Flat timing: on the build before the slew stage it missed hold at SS by
+  3.7 ps on top input ports, because read flat the flow's SDC counted the
+  top's port delays from a partition register. `check-flat` now reads the
+  top's resolved mode constraints; one func SS session with them passes
+  (hold +14.7 ps), and the other three mode and corner runs are still to run.
 - `check-targets` ran `ir_total` before the top's report existed.
 - `flow/common/eco_route.tcl` keeps `repair_die_markers`, which no stage
   calls since the top's fill has its own loop; it goes with the next full
