@@ -239,3 +239,26 @@ runs' netlists and parasitics after the slew stage (06:58 to 07:17)::
    PASS func ss setup WNS 7.3 TNS 0.0 hold WNS 14.7 TNS 0.0 ps
 
 Not yet run with the change: func FF and both scan_shift corners.
+
+``make -f flow/checks.mk check-flat`` with the change, on the release runs'
+netlists and parasitics after the slew stage (07:18 to 07:52, two sessions
+at a time)::
+
+   PASS func ss setup WNS 7.3 TNS 0.0 hold WNS 14.7 TNS 0.0 ps
+   PASS func ff setup WNS 322.6 TNS 0.0 hold WNS 2.6 TNS 0.0 ps
+   FAIL scan_shift ss setup WNS 883.1 TNS 0.0 hold WNS -11.8 TNS -38.7 ps
+   FAIL scan_shift ff setup WNS 1013.4 TNS 0.0 hold WNS -7.3 TNS -159.4 ps
+   FLAT FAIL: 2 of 4 mode and corner runs
+
+The scan_shift constraints were resolved in a session of their own and took
+another reference register (``u_event_dist.gen_port[6].u_arbiter.port_enq_event[12]``
+against ``u_event_dist.gen_port[2].u_arbiter.port_enq_event[29]`` in func),
+and the same credit inputs now miss hold by up to 11.8 ps. ``signoff``'s own
+runs chose other registers again (``u_reg_bus.request_word[5]`` before the
+slew stage, a register of ``u_credit_acct.gen_port[2]`` after it, in func
+at SS). So the register nearest the mean moves by 15 ps or more between
+sessions, while the top's ECO keeps only 5 ps of hold margin at its inputs.
+Both figures miss: the fix belongs in the design's margin (hold repair at
+the input ports with a margin that covers the spread of candidate
+references, or one named reference register in the top's SDC), not in the
+check. Not run: that fix.

@@ -39,9 +39,8 @@ pulled in before the stages that read them, `runs/signoff_clean_s12.rst` and
   final report lists no pin over the limit), and the top's `signoff` run on
   those views was under way when this was written.
 - Own checks on the build: scan shift and four-state reset pass at both
-  levels, `port_clocks` passes at every corner, and flat timing failed hold
-  at SS by 3.7 ps on top input ports, counted from a partition register
-  (with the top's own references one session passes, see below).
+  levels, `port_clocks` passes at every corner, and flat timing misses hold
+  on top input ports in scan_shift (see below).
 
 ## Targets and results
 
@@ -57,7 +56,7 @@ stage), unless a row names another run.
 | routing and DRC | clean | 0 router violations and 0 deck violations at both levels | `runs/signoff_clean_s13.rst` |
 | port registers about their mean | within 30 ps at every corner | partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
 | static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV) | `runs/signoff_clean_s13.rst` |
-| flat timing, both modes, SS and FF | met | setup met; hold SS -3.7 ps (func), -2.6 ps (scan_shift); hold FF +2.6 ps | `make check-flat`, `runs/signoff_clean_s13.rst` |
+| flat timing, both modes, SS and FF | met | setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic) | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 19 of 20; top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/signoff_clean_s13.rst`, `runs/mutants_sch_s13.rst` |
@@ -92,11 +91,12 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   alone (`signoff run signoff/coho_sch.toml --only mutants -j 1`) stands in;
   it has not yet run to its end. Survivors 4, 5, 10 and 11 are argued
   unobservable by reading, and 9 changes nothing in simulation.
-- Flat timing: on the build before the slew stage it missed hold at SS by
-  3.7 ps on top input ports, because read flat the flow's SDC counted the
-  top's port delays from a partition register. `check-flat` now reads the
-  top's resolved mode constraints; one func SS session with them passes
-  (hold +14.7 ps), and the other three mode and corner runs are still to run.
+- Flat timing: `check-flat` reads the top's resolved mode constraints and
+  passes func at SS and FF, but misses hold in scan_shift by 11.8 ps at SS
+  and 7.3 ps at FF on the top's credit inputs. The port delays' reference
+  register moves by 15 ps or more between sessions, against 5 ps of hold
+  margin at the inputs; the fix is margin at the input ports or one named
+  reference register (`runs/signoff_clean_s13.rst`).
 - `check-targets` ran `ir_total` before the top's report existed.
 - `flow/common/eco_route.tcl` keeps `repair_die_markers`, which no stage
   calls since the top's fill has its own loop; it goes with the next full
