@@ -366,7 +366,7 @@ Runs
      - mutant 14 caught by ``backlog_burst``; 105 survives
    * - ``signoff_clean_s13``
      - partition and top (clean clone of 0bed935, flow up to 624581c)
-     - top fill in two sessions, final views, both ``signoff`` runs, own checks; slew stage after fill
+     - top fill in two sessions, slew stage, final views, ``signoff`` OPEN (mutants only), partition ``--release`` PASS, own checks
      - top +11.5 (signoff, SS); partition +7.3
      - 0
      - top +2.6 (FF), +11.2 (SS); partition +4.9 (FF)

@@ -262,3 +262,46 @@ Both figures miss: the fix belongs in the design's margin (hold repair at
 the input ports with a margin that covers the spread of candidate
 references, or one named reference register in the top's SDC), not in the
 check. Not run: that fix.
+
+Top sign-off run after the slew stage
+-------------------------------------
+
+``signoff run signoff/coho_sch.toml -j 6 --record`` at 624581c on the slew
+stage's final views, 06:30 to 08:11, its proof steps stopped as they started
+(a watch on the run's own folder)::
+
+   SIGNOFF OPEN coho_sch (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed but the mutants, whose row in ``signoff/pending`` names
+the tool's limit. Electrical now passes at every mode and corner (worst
+slew a partition pin at 69.6 ps of its 80 ps limit, every port buffered).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the slew stage (run of 04:26)
+     - after it (run of 06:30)
+   * - verdict
+     - FAIL (four stale pending rows), open: mutants, electrical
+     - OPEN, open: mutants
+   * - pins over the slew limit at SS
+     - 106
+     - 0
+   * - setup at SS, hold at FF / SS
+     - +11.5 ps, +2.6 / +11.2 ps
+     - +11.5 ps, +2.6 / +11.2 ps
+   * - port skew, clock slew, IR drop
+     - 28.5 ps, 47.4 ps, 1.313%
+     - 28.5 ps, 47.4 ps, 1.313%
+   * - cells, cell area, wire
+     - 56,347, 8,996.5 um2, 683,782 um
+     - 56,369, 8,999.7 um2, 683,878 um
+   * - deck, router
+     - 0, 0
+     - 0, 0
+   * - mutants
+     - 25 of 30, 18 of 20
+     - 25 of 30, 18 of 20
+
+``runs/signoff.csv`` holds this run's figures.

@@ -29,15 +29,11 @@ pulled in before the stages that read them, `runs/signoff_clean_s12.rst` and
 
 - Partition: **SIGNOFF PASS coho_port** (29 passed, 5 not applicable), also
   with `--release` at 1ad9fb8.
-- Top: its `signoff` run at 1ad9fb8 passed timing, routing, the deck, LVS,
-  clocks, IR drop, power and gate-level simulation. It ended
-  `SIGNOFF FAIL` only on rows of `signoff/pending` that had nothing left under
-  them (now removed), with two items open: 106 scan-enable pins over the
-  320 ps slew limit, and mutants at 25 of 30 because the proof steps could not
-  run beside the rest of the run in the machine's memory. A new slew stage
-  after the fill repaired the scan-enable nets on the same build (the flow's
-  final report lists no pin over the limit), and the top's `signoff` run on
-  those views was under way when this was written.
+- Top: **SIGNOFF OPEN coho_sch** (27 passed; open: mutants) on the final
+  views after the new slew stage, at 624581c. Timing, routing, the deck,
+  LVS, electrical, clocks, IR drop, power and gate-level simulation pass.
+  The mutants check reads 25 of 30 without its proof steps, which cannot run
+  within a whole top run on this machine (a tool limit, below).
 - Own checks on the build: scan shift and four-state reset pass at both
   levels, `port_clocks` passes at every corner, and flat timing misses hold
   on top input ports in scan_shift (see below).
@@ -45,14 +41,14 @@ pulled in before the stages that read them, `runs/signoff_clean_s12.rst` and
 ## Targets and results
 
 Clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`
-(partition `signoff` PASS, top `signoff` run at 1ad9fb8 before the slew
+(partition `signoff` PASS, top `signoff` OPEN at 624581c after the slew
 stage), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup and hold, extracted | 1.176 ns, met | partition setup +7.3 ps at SS, hold +4.9 ps at FF; top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/signoff_clean_s12.rst`, `runs/signoff_clean_s13.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (also `--release`); top FAIL, open: slew, mutants | `runs/signoff_clean_s13.rst` |
-| slew | Liberty limit (320 ps), clock pins 60 ps | partition none over; top 106 scan-enable pins up to 383.7 ps at SS before the slew stage, none in the flow's report after it; clock slew 46.7 / 47.4 ps | `runs/signoff_clean_s13.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (also `--release`); top OPEN, open: mutants | `runs/signoff_clean_s13.rst` |
+| slew | Liberty limit (320 ps), clock pins 60 ps | none over at either level (top: 106 scan-enable pins before the slew stage, 0 after); clock slew 46.7 / 47.4 ps | `runs/signoff_clean_s13.rst` |
 | routing and DRC | clean | 0 router violations and 0 deck violations at both levels | `runs/signoff_clean_s13.rst` |
 | port registers about their mean | within 30 ps at every corner | partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
 | static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV) | `runs/signoff_clean_s13.rst` |
@@ -61,7 +57,7 @@ stage), unless a row names another run.
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic) | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 19 of 20; top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/signoff_clean_s13.rst`, `runs/mutants_sch_s13.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
-| cells | 206,000 placed in all (estimate) | 683,275 placed (partition 78,366, top 56,347); the specification, Sizes, derives the difference | `runs/signoff_clean_s13.rst` |
+| cells | 206,000 placed in all (estimate) | 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/signoff_clean_s13.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
 
 The history of earlier builds and the longer table are in `runs/history.md`,
@@ -77,13 +73,12 @@ Closed:
   the fill's marker passes and the slew stage included.
 - The partition `coho_port`: SIGNOFF PASS from a clean build, also with
   `--release`.
-- The top's timing, routing, deck, clocks, port registers and IR drop on the
-  clean build (`runs/signoff_clean_s13.rst`).
+- The top: every `signoff` check but the mutants passes on the clean build
+  (SIGNOFF OPEN, `runs/signoff_clean_s13.rst`).
 - Hand-off views (`make handoff`) and the check that no view references the
   withdrawn macro (`make check-withdrawn`).
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- Top slew: the slew stage's result has no `signoff` verdict yet.
 - Top mutants (a tool limit, marked `tool:` in `signoff/pending`): 25 of 30
   with the bench's new test. The check's two proof steps need about 32 GB
   each and do not fit within a whole top run on this 47 GB machine, and at
