@@ -93,9 +93,12 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   margin at the inputs; the fix is margin at the input ports or one named
   reference register (`runs/signoff_clean_s13.rst`).
 - `check-targets` ran `ir_total` before the top's report existed.
-- `flow/common/eco_route.tcl` keeps `repair_die_markers`, which no stage
-  calls since the top's fill has its own loop; it goes with the next full
-  clean build, so that the signed-off partition's inputs stay unchanged.
+- Tidying held back so that the signed-off partition's inputs stay
+  unchanged in this build: `flow/common/eco_route.tcl` keeps
+  `repair_die_markers`, which no stage calls since the top's fill has its own
+  loop, and the top's slew stage repeats the partition ECO's net signatures
+  and placement locking (`flow/coho_port/eco.tcl`) instead of sharing them.
+  Both go with the next full clean build.
 - Release 1.0 is not signed off: no top SIGNOFF PASS yet, and the hand-off
   views have been built only from the older build (`runs/handoff_trial.rst`).
 
