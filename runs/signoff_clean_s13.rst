@@ -305,3 +305,15 @@ slew a partition pin at 69.6 ps of its 80 ps limit, every port buffered).
      - 25 of 30, 18 of 20
 
 ``runs/signoff.csv`` holds this run's figures.
+
+Targets after the slew stage
+----------------------------
+
+``make -f flow/checks.mk check-targets`` once the second run had written its
+report (08:11 to 08:16)::
+
+   PASS VDD  partition 0.51% + top 0.87% = 1.38%, at most 2.5%
+   PASS VSS  partition 0.49% + top 1.31% = 1.81%, at most 2.5%
+   PASS slvt_whole       top and 8 partitions: 683297 cells, 11.4% SLVT, at most 25%
+   PASS port_clocks coho_sch ff clk: 891 port registers, insertion 386.9 ps, spread -14.4 to +10.1 ps (...), 0 beyond 30 ps
+   TARGETS PASS

@@ -51,7 +51,7 @@ stage), unless a row names another run.
 | slew | Liberty limit (320 ps), clock pins 60 ps | none over at either level (top: 106 scan-enable pins before the slew stage, 0 after); clock slew 46.7 / 47.4 ps | `runs/signoff_clean_s13.rst` |
 | routing and DRC | clean | 0 router violations and 0 deck violations at both levels | `runs/signoff_clean_s13.rst` |
 | port registers about their mean | within 30 ps at every corner | partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
-| static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV) | `runs/signoff_clean_s13.rst` |
+| static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV); both VDD 1.38%, VSS 1.81% | `runs/signoff_clean_s13.rst`, `make check-targets` |
 | flat timing, both modes, SS and FF | met | setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic) | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
@@ -92,7 +92,6 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   register moves by 15 ps or more between sessions, against 5 ps of hold
   margin at the inputs; the fix is margin at the input ports or one named
   reference register (`runs/signoff_clean_s13.rst`).
-- `check-targets` ran `ir_total` before the top's report existed.
 - Tidying held back so that the signed-off partition's inputs stay
   unchanged in this build: `flow/common/eco_route.tcl` keeps
   `repair_die_markers`, which no stage calls since the top's fill has its own
