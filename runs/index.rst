@@ -373,3 +373,12 @@ Runs
      - 0 router violations
      - 0 in 448 windows (top), 0 (partition)
      - top 56,347 cells, 8,996.5 um2; partition 78,366 cells
+   * - ``handoff_s13``
+     - partition and top
+     - ``make handoff`` on the clean build of ``signoff_clean_s13``: HANDOFF PASS, 47 files
+     - as ``signoff_clean_s13``
+     - 0
+     - as ``signoff_clean_s13``
+     - not run
+     - not run
+     - not run

@@ -98,8 +98,10 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   loop, and the top's slew stage repeats the partition ECO's net signatures
   and placement locking (`flow/coho_port/eco.tcl`) instead of sharing them.
   Both go with the next full clean build.
-- Release 1.0 is not signed off: no top SIGNOFF PASS yet, and the hand-off
-  views have been built only from the older build (`runs/handoff_trial.rst`).
+- Release 1.0 is not signed off: the top is at SIGNOFF OPEN and its
+  `--release` run has not been made. `make handoff` passes on the clean
+  build (47 files, `runs/handoff_s13.rst`), with the partition's `--release`
+  run (SIGNOFF PASS) and the top's run at SIGNOFF OPEN.
 
 ## Use
 
