@@ -21,10 +21,14 @@ package coho_ref;
   localparam int unsigned SEED1_RESET = 32'h9E3779B9;
 
   // Flow hash shared with the buffer manager
+  localparam bit [3:0] SUBSTITUTION [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
+                                            4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+
   function automatic bit [5:0] flow_hash(bit [31:0] key, bit [31:0] seed);
     bit [31:0] x;
     bit [31:0] y;
-    x = key ^ seed;
+    for (int i = 0; i < 8; i++)
+      x[4 * i +: 4] = SUBSTITUTION[key[4 * i +: 4] ^ seed[4 * i +: 4]];
     y = x ^ {x[24:0], x[31:25]} ^ {x[12:0], x[31:13]};
     return y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'b0, y[31:30]};
   endfunction

@@ -14,15 +14,15 @@ module backlog_table (
   input  logic        p0_read_valid,
   input  logic [8:0]  p0_bucket,
 
-  output logic [23:0] e2_backlog,
-  output logic [23:0] p1_backlog,
+  output logic [31:0] e2_backlog,
+  output logic [31:0] p1_backlog,
 
   input  logic        writeback_valid,
   input  logic [8:0]  writeback_bucket,
-  input  logic [23:0] writeback_backlog,
+  input  logic [31:0] writeback_backlog,
   input  logic        update_valid,
   input  logic [8:0]  update_bucket,
-  input  logic [23:0] update_backlog,
+  input  logic [31:0] update_backlog,
 
   output logic [4:0]  free_count
 );
@@ -38,10 +38,10 @@ module backlog_table (
 
   logic [1:0]       drain_valid;
   logic [1:0][8:0]  drain_bucket;
-  logic [1:0][23:0] drain_data;
+  logic [1:0][31:0] drain_data;
   logic [1:0]       drain_written;
   logic [1:0]       lookup_hit;
-  logic [1:0][23:0] lookup_data;
+  logic [1:0][31:0] lookup_data;
   logic [8:0]       e2_bucket;
   logic [8:0]       p1_bucket;
 
@@ -53,7 +53,7 @@ module backlog_table (
 
   write_buffer #(
     .CHANNEL_BITS(1),
-    .DATA_WIDTH(24),
+    .DATA_WIDTH(32),
     .DEPTH(16)
   ) u_buffer (
     .clk          (clk),
@@ -110,10 +110,10 @@ module backlog_table (
         write_enable[macro] = drain_written[macro];
         write_address[macro] = drain_bucket[macro][8:2];
         if (drain_bucket[macro][1]) begin
-          write_data[macro] = {8'd0, drain_data[macro], 32'd0};
+          write_data[macro] = {drain_data[macro], 32'd0};
           write_mask[macro] = {{32{1'b1}}, 32'd0};
         end else begin
-          write_data[macro] = {32'd0, 8'd0, drain_data[macro]};
+          write_data[macro] = {32'd0, drain_data[macro]};
           write_mask[macro] = {32'd0, {32{1'b1}}};
         end
       end
@@ -150,7 +150,7 @@ module backlog_table (
   assign e2_row = read_data[e2_bucket[0]];
   assign p1_row = read_data[p1_bucket[0]];
 
-  assign e2_backlog = lookup_hit[0] ? lookup_data[0] : (e2_bucket[1] ? e2_row[55:32] : e2_row[23:0]);
-  assign p1_backlog = lookup_hit[1] ? lookup_data[1] : (p1_bucket[1] ? p1_row[55:32] : p1_row[23:0]);
+  assign e2_backlog = lookup_hit[0] ? lookup_data[0] : (e2_bucket[1] ? e2_row[63:32] : e2_row[31:0]);
+  assign p1_backlog = lookup_hit[1] ? lookup_data[1] : (p1_bucket[1] ? p1_row[63:32] : p1_row[31:0]);
 
 endmodule

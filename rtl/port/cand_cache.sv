@@ -46,7 +46,7 @@ module cand_cache
   output logic [8:0]       writeback_bucket,
   output logic [19:0]      writeback_tag,
   output logic [41:0]      writeback_word,
-  output logic [23:0]      writeback_backlog,
+  output logic [31:0]      writeback_backlog,
 
   output logic             restart_valid,
   output lane_input_t      restart_record
@@ -61,7 +61,7 @@ module cand_cache
   logic [DEPTH-1:0] owner_match;
   logic [DEPTH:0]   owner_match_next;
   logic             insert_hit;
-  logic [23:0]      added_backlog;
+  logic [31:0]      added_backlog;
 
   always_comb begin
     owner_view = '0;
@@ -87,10 +87,10 @@ module cand_cache
 
   // The sum is formed from the match bits alone and used only where a hit
   // lands, so the valid of the enqueue stage stays off the adder.
-  logic [23:0] matched_backlog;
+  logic [31:0] matched_backlog;
 
   always_comb begin
-    matched_backlog = (insert_match && insert.valid) ? insert.rec.backlog : 24'd0;
+    matched_backlog = (insert_match && insert.valid) ? insert.rec.backlog : 32'd0;
     for (int i = 0; i < DEPTH; i++) begin
       entry_t item;
       item = entry[i];
@@ -99,7 +99,7 @@ module cand_cache
     end
   end
 
-  assign added_backlog = fast_add(matched_backlog, 24'(owner_op.length));
+  assign added_backlog = wide_add(matched_backlog, 32'(owner_op.length));
 
   // Returned bytes grow the pending grant of the matched record up to the
   // quantum. The room under the quantum comes registered with the event,
@@ -163,7 +163,7 @@ module cand_cache
         item.quantum_weight = next_result.quantum_weight;
         item.stale = next_result.stale;
         item.busy = 1'b0;
-        item.settled = !(next_result.next_size == 14'd0 && item.rec.backlog != 24'(item.rec.size));
+        item.settled = !(next_result.next_size == 14'd0 && item.rec.backlog != 32'(item.rec.size));
       end
       if (hit[i] && owner_op.set_weight) begin
         item.rec.weight = owner_op.weight;
@@ -181,7 +181,7 @@ module cand_cache
       incoming.rec.weight = owner_op.weight;
       incoming.quantum_weight = owner_op.quantum_weight;
     end
-    incoming.settled = !(insert.next_size == 14'd0 && incoming.rec.backlog != 24'(insert.rec.size));
+    incoming.settled = !(insert.next_size == 14'd0 && incoming.rec.backlog != 32'(insert.rec.size));
     if (quantum_write)
       incoming.stale = 1'b1;
   end
@@ -192,7 +192,7 @@ module cand_cache
   // subtraction sits in front of them. A popped head is settled and so has
   // no result arriving, which lets them start from the registered entry.
   entry_t      head;
-  logic [23:0] head_remaining;
+  logic [31:0] head_remaining;
   logic [15:0] next_total;
   logic [21:0] quantum_sum;
   logic [21:0] quantum_carry;
@@ -205,7 +205,7 @@ module cand_cache
   logic        returning_valid;
   logic        emptied;
   logic        head_added;
-  logic [23:0] added_remaining;
+  logic [31:0] added_remaining;
 
   entry_t first;
 
@@ -220,17 +220,17 @@ module cand_cache
   assign head_size = first.rec.size;
   assign head_tag = first.rec.tag;
   assign head_held = first.rec.held;
-  assign head_remaining = fast_subtract(first.rec.backlog, 24'(first.rec.size));
+  assign head_remaining = wide_subtract(first.rec.backlog, 32'(first.rec.size));
   assign head_added = hit[0] && owner_op.add;
-  assign added_remaining = fast_add(head_remaining, 24'(owner_op.length));
-  assign head_empty = first.rec.backlog == 24'(first.rec.size) && !head_added;
+  assign added_remaining = wide_add(head_remaining, 32'(owner_op.length));
+  assign head_empty = first.rec.backlog == 32'(first.rec.size) && !head_added;
   assign has_next = first.next_size != 14'd0;
   assign head_quantum = quantum[first.rec.bucket[8:6]];
   assign next_total = 16'(first.rec.size) + 16'(first.next_size);
   assign {quantum_sum, quantum_carry} = carry_save(22'(first.rec.size), 22'(first.next_size), 22'(head_quantum));
   assign quantum_total = fast_add(24'(quantum_sum), 24'(quantum_carry));
-  assign beyond_zero = first.rec.backlog == 24'(next_total);
-  assign beyond_quantum = fast_at_least(first.rec.backlog, quantum_total);
+  assign beyond_zero = first.rec.backlog == 32'(next_total);
+  assign beyond_quantum = wide_at_least(first.rec.backlog, 32'(quantum_total));
 
   assign returning_valid = pop && has_next;
   assign emptied = pop && !has_next && head_empty;

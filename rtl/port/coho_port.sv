@@ -100,11 +100,11 @@ module coho_port
   logic        e2_owned;
   logic [1:0]  e2_age;
   logic [41:0] e2_word;
-  logic [23:0] e2_backlog;
+  logic [31:0] e2_backlog;
   logic        p0_read_valid;
   logic [8:0]  p0_bucket;
   logic [41:0] p1_word;
-  logic [23:0] p1_backlog;
+  logic [31:0] p1_backlog;
   logic [4:0]  flow_free;
   logic [4:0]  backlog_free;
 
@@ -115,7 +115,7 @@ module coho_port
   owner_view_t lane_view;
   owner_view_t prefetch_view;
   logic        update_valid;
-  logic [23:0] update_backlog;
+  logic [31:0] update_backlog;
   logic        flow_update_valid;
   logic [41:0] flow_update_word;
   logic        return_valid;
@@ -147,7 +147,7 @@ module coho_port
   logic [8:0]  writeback_bucket;
   logic [19:0] writeback_tag;
   logic [41:0] writeback_word;
-  logic [23:0] writeback_backlog;
+  logic [31:0] writeback_backlog;
   logic [23:0] allowance;
 
   port_regs u_regs (

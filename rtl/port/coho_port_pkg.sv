@@ -13,7 +13,7 @@ package coho_port_pkg;
     logic [19:0] tag;
     logic [13:0] size;
     logic [7:0]  weight;
-    logic [23:0] backlog;
+    logic [31:0] backlog;
     logic        held;
   } record_t;
 
@@ -53,7 +53,7 @@ package coho_port_pkg;
     logic        hit;
     logic [19:0] tag;
     logic [7:0]  weight;
-    logic [23:0] backlog;
+    logic [31:0] backlog;
   } owner_view_t;
 
   typedef struct packed {
@@ -62,7 +62,7 @@ package coho_port_pkg;
     logic [19:0] tag;
     logic [13:0] size;
     logic [7:0]  weight;
-    logic [23:0] backlog;
+    logic [31:0] backlog;
   } next_request_t;
 
   typedef struct packed {
@@ -75,36 +75,46 @@ package coho_port_pkg;
   } next_result_t;
 
   // Arithmetic in the one-cycle loops uses a Kogge-Stone carry tree, so a
-  // 24-bit carry takes five levels. Synthesis maps a plain + to a ripple
+  // 32-bit carry takes five levels. Synthesis maps a plain + to a ripple
   // chain here, which alone takes most of a cycle at the slow corner.
-  function automatic logic [24:0] fast_sum(input logic [23:0] a,
-                                           input logic [23:0] b,
+  function automatic logic [32:0] wide_sum(input logic [31:0] a,
+                                           input logic [31:0] b,
                                            input logic        carry_in);
-    logic [23:0] generate_bits;
-    logic [23:0] propagate_bits;
-    logic [23:0] group_generate;
-    logic [23:0] group_propagate;
-    logic [23:0] next_generate;
-    logic [23:0] next_propagate;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    logic [31:0] next_generate;
+    logic [31:0] next_propagate;
     generate_bits = a & b;
     propagate_bits = a ^ b;
     group_generate = generate_bits;
     group_propagate = propagate_bits;
     group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int span = 1; span < 24; span = span * 2) begin
+    for (int span = 1; span < 32; span = span * 2) begin
       next_generate = group_generate;
       next_propagate = group_propagate;
-      for (int i = span; i < 24; i++) begin
+      for (int i = span; i < 32; i++) begin
         next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
         next_propagate[i] = group_propagate[i] & group_propagate[i - span];
       end
       group_generate = next_generate;
       group_propagate = next_propagate;
     end
-    fast_sum[0] = propagate_bits[0] ^ carry_in;
-    for (int i = 1; i < 24; i++)
-      fast_sum[i] = propagate_bits[i] ^ group_generate[i - 1];
-    fast_sum[24] = group_generate[23];
+    wide_sum[0] = propagate_bits[0] ^ carry_in;
+    for (int i = 1; i < 32; i++)
+      wide_sum[i] = propagate_bits[i] ^ group_generate[i - 1];
+    wide_sum[32] = group_generate[31];
+  endfunction
+
+  // 24 bits with the carry out. The upper columns see zeros and are swept
+  // by synthesis, so the tree is the same as a 24-bit one.
+  function automatic logic [24:0] fast_sum(input logic [23:0] a,
+                                           input logic [23:0] b,
+                                           input logic        carry_in);
+    logic [32:0] total;
+    total = wide_sum(32'(a), 32'(b), carry_in);
+    fast_sum = total[24:0];
   endfunction
 
   function automatic logic [23:0] fast_add(input logic [23:0] a, input logic [23:0] b);
@@ -124,6 +134,25 @@ package coho_port_pkg;
     logic [24:0] total;
     total = fast_sum(a, ~b, 1'b1);
     fast_at_least = total[24];
+  endfunction
+
+  // Backlog arithmetic
+  function automatic logic [31:0] wide_add(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] total;
+    total = wide_sum(a, b, 1'b0);
+    wide_add = total[31:0];
+  endfunction
+
+  function automatic logic [31:0] wide_subtract(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] total;
+    total = wide_sum(a, ~b, 1'b1);
+    wide_subtract = total[31:0];
+  endfunction
+
+  function automatic logic wide_at_least(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] total;
+    total = wide_sum(a, ~b, 1'b1);
+    wide_at_least = total[32];
   endfunction
 
   // 14 x 8 product: eight partial products reduced by two ranks of 4:2
@@ -260,8 +289,8 @@ package coho_port_pkg;
     saturated_sum = total[14] ? 14'h3FFF : total[13:0];
   endfunction
 
-  function automatic logic [13:0] min_size(input logic [23:0] bytes, input logic [13:0] quantum);
-    if (!fast_at_least(24'(quantum), bytes))
+  function automatic logic [13:0] min_size(input logic [31:0] bytes, input logic [13:0] quantum);
+    if (!wide_at_least(32'(quantum), bytes))
       min_size = quantum;
     else
       min_size = bytes[13:0];

@@ -42,7 +42,7 @@ module enq_path
   input  logic        e2_owned,
   input  logic [1:0]  e2_age,
   input  logic [41:0] e2_word,
-  input  logic [23:0] e2_backlog,
+  input  logic [31:0] e2_backlog,
 
   output logic        activate_valid,
   output lane_input_t activate_record,
@@ -52,7 +52,7 @@ module enq_path
   input  owner_view_t prefetch_view,
 
   output logic        update_valid,
-  output logic [23:0] update_backlog,
+  output logic [31:0] update_backlog,
   output logic        flow_update_valid,
   output logic [41:0] flow_update_word,
 
@@ -64,7 +64,7 @@ module enq_path
   input  logic [8:0]  writeback_bucket,
   input  logic [19:0] writeback_tag,
   input  logic [41:0] writeback_word,
-  input  logic [23:0] writeback_backlog
+  input  logic [31:0] writeback_backlog
 );
 
   localparam int SKID_DEPTH = 8;
@@ -89,19 +89,38 @@ module enq_path
     unpack_event.ret = data[53];
   endfunction
 
-  // The hash is linear over XOR, so hash(key ^ seed) is hash(key) ^
-  // hash(seed), and the seeds' halves come straight from their registers.
-  function automatic logic [5:0] fold_hash(input logic [31:0] x);
-    logic [31:0] y;
-    y = x ^ {x[24:0], x[31:25]} ^ {x[12:0], x[31:13]};
-    fold_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
+  // Keyed flow hash. The seed enters ahead of the substitution step, so a
+  // new seed parts keys that shared a bucket under the old one. Both seeds'
+  // hashes are formed side by side and the epoch picks one at the end.
+  function automatic logic [3:0] substitute(input logic [3:0] nibble);
+    case (nibble)
+      4'h0: substitute = 4'hC;
+      4'h1: substitute = 4'h5;
+      4'h2: substitute = 4'h6;
+      4'h3: substitute = 4'hB;
+      4'h4: substitute = 4'h9;
+      4'h5: substitute = 4'h0;
+      4'h6: substitute = 4'hA;
+      4'h7: substitute = 4'hD;
+      4'h8: substitute = 4'h3;
+      4'h9: substitute = 4'hE;
+      4'hA: substitute = 4'hF;
+      4'hB: substitute = 4'h8;
+      4'hC: substitute = 4'h4;
+      4'hD: substitute = 4'h7;
+      4'hE: substitute = 4'h1;
+      default: substitute = 4'h2;
+    endcase
   endfunction
 
-  logic [5:0] seed0_hash;
-  logic [5:0] seed1_hash;
-
-  assign seed0_hash = fold_hash(seed0);
-  assign seed1_hash = fold_hash(seed1);
+  function automatic logic [5:0] flow_hash(input logic [31:0] key, input logic [31:0] seed);
+    logic [31:0] x;
+    logic [31:0] y;
+    for (int i = 0; i < 8; i++)
+      x[4 * i +: 4] = substitute(key[4 * i +: 4] ^ seed[4 * i +: 4]);
+    y = x ^ {x[24:0], x[31:25]} ^ {x[12:0], x[31:13]};
+    flow_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
+  endfunction
 
   // Skid buffer behind the pin register. Events are hashed as they leave
   // the pin register, so the lookup stage only selects a bucket number.
@@ -123,7 +142,7 @@ module enq_path
     if (pin_event.ret)
       pin_bucket = pin_event.key[8:0];
     else
-      pin_bucket = {pin_event.class_id, fold_hash(pin_event.key) ^ (pin_event.epoch ? seed1_hash : seed0_hash)};
+      pin_bucket = {pin_event.class_id, pin_event.epoch ? flow_hash(pin_event.key, seed1) : flow_hash(pin_event.key, seed0)};
   end
   assign stall = clear_busy || flow_free < 5'd6 || backlog_free < 5'd6;
   assign take_access = !stall && access_valid;
@@ -237,7 +256,7 @@ module enq_path
   logic        owned_now;
   logic        active_now;
   logic [41:0] word_now;
-  logic [23:0] backlog_now;
+  logic [31:0] backlog_now;
 
   assign e2_event = e2_valid && !e2_access;
   assign writeback_hit = writeback_valid && writeback_bucket == e2_bucket;
@@ -252,7 +271,7 @@ module enq_path
     activate_record.rec.tag = writeback_hit ? writeback_tag : window_tag(e2_word[19:0], base, e2_age);
     activate_record.rec.size = word_now[33:20];
     activate_record.rec.weight = word_now[41:34];
-    activate_record.rec.backlog = 24'(e2_length);
+    activate_record.rec.backlog = 32'(e2_length);
     activate_record.rec.held = e2_return;
     activate_record.fresh = 1'b1;
     activate_record.use_local = 1'b1;
@@ -273,11 +292,11 @@ module enq_path
 
   assign update_valid = e2_event && active_now && !owned_now;
   // Both sums are formed while the write-back compare settles
-  logic [23:0] table_sum;
-  logic [23:0] writeback_sum;
+  logic [31:0] table_sum;
+  logic [31:0] writeback_sum;
 
-  assign table_sum = fast_add(e2_backlog, 24'(e2_length));
-  assign writeback_sum = fast_add(writeback_backlog, 24'(e2_length));
+  assign table_sum = wide_add(e2_backlog, 32'(e2_length));
+  assign writeback_sum = wide_add(writeback_backlog, 32'(e2_length));
   assign update_backlog = writeback_hit ? writeback_sum : table_sum;
 
   // A weight write or a return to a record in the tables rewrites its

@@ -40,7 +40,7 @@ module prefetch
   output logic        p0_read_valid,
   output logic [8:0]  p0_bucket,
   input  logic [41:0] p1_word,
-  input  logic [23:0] p1_backlog,
+  input  logic [31:0] p1_backlog,
 
   output logic        record_valid,
   output lane_input_t record,
@@ -273,7 +273,7 @@ module prefetch
   function automatic lane_input_t apply_op(input lane_input_t in, input logic hit, input owner_op_t op);
     apply_op = in;
     if (hit && op.add)
-      apply_op.rec.backlog = fast_add(in.rec.backlog, 24'(op.length));
+      apply_op.rec.backlog = wide_add(in.rec.backlog, 32'(op.length));
     if (hit && op.grow)
       apply_op.rec.size = grown_in_room(in.rec.size, op.length, op.quantum, op.room);
     if (hit && op.set_weight)

@@ -92,13 +92,13 @@ module tag_update
   // both found from compares of B with Q and 2Q side by side.
   logic        over_quantum;
   logic        over_two_quanta;
-  logic [23:0] beyond_quantum;
-  logic [23:0] beyond_size;
+  logic [31:0] beyond_quantum;
+  logic [31:0] beyond_size;
 
-  assign over_quantum = !fast_at_least(24'(a1_quantum), a1.rec.backlog);
-  assign over_two_quanta = !fast_at_least({9'd0, a1_quantum, 1'b0}, a1.rec.backlog);
-  assign beyond_quantum = fast_subtract(a1.rec.backlog, 24'(a1_quantum));
-  assign beyond_size = fast_subtract(a1.rec.backlog, 24'(a1.rec.size));
+  assign over_quantum = !wide_at_least(32'(a1_quantum), a1.rec.backlog);
+  assign over_two_quanta = !wide_at_least(32'({a1_quantum, 1'b0}), a1.rec.backlog);
+  assign beyond_quantum = wide_subtract(a1.rec.backlog, 32'(a1_quantum));
+  assign beyond_size = wide_subtract(a1.rec.backlog, 32'(a1.rec.size));
 
   always_comb begin
     if (!a1.fresh) begin
@@ -125,7 +125,7 @@ module tag_update
   logic [13:0] a2_size;
   logic [13:0] a2_next_size;
   logic [7:0]  a2_weight;
-  logic [23:0] a2_backlog;
+  logic [31:0] a2_backlog;
   logic [13:0] a2_quantum;
   logic [13:0] a2_extra;
   logic        a2_fresh;
@@ -152,7 +152,7 @@ module tag_update
     a2_size <= a1_size;
     a2_next_size <= a1_next_size;
     a2_weight <= (a1_hit && owner_op.set_weight) ? owner_op.weight : a1.rec.weight;
-    a2_backlog <= (a1_hit && owner_op.add) ? fast_add(a1.rec.backlog, 24'(owner_op.length)) : a1.rec.backlog;
+    a2_backlog <= (a1_hit && owner_op.add) ? wide_add(a1.rec.backlog, 32'(owner_op.length)) : a1.rec.backlog;
     a2_quantum <= a1_quantum;
     a2_extra <= (a1_hit && owner_op.grow) ? owner_op.length : 14'd0;
     a2_fresh <= a1.fresh;
@@ -179,7 +179,7 @@ module tag_update
   logic [13:0] a3_size;
   logic [13:0] a3_next_size;
   logic [7:0]  a3_weight;
-  logic [23:0] a3_backlog;
+  logic [31:0] a3_backlog;
   logic [21:0] a3_size_product;
   logic [21:0] a3_next_product;
   logic        a3_fresh;
@@ -214,7 +214,7 @@ module tag_update
     a3_size_extra <= fast_add(24'(a2_size), 24'(a2_grow));
     a3_next_size <= a2_next_size;
     a3_weight <= (a2_hit && owner_op.set_weight) ? owner_op.weight : a2_weight;
-    a3_backlog <= (a2_hit && owner_op.add) ? fast_add(a2_backlog, 24'(owner_op.length)) : a2_backlog;
+    a3_backlog <= (a2_hit && owner_op.add) ? wide_add(a2_backlog, 32'(owner_op.length)) : a2_backlog;
     a3_size_product <= a2_size_product;
     a3_next_product <= a2_next_product;
     a3_fresh <= a2_fresh;
@@ -294,7 +294,7 @@ module tag_update
     insert_body.rec.tag <= crossing ? floor_tag(a3_tag) : a3_tag;
     insert_body.rec.size <= a3_grown;
     insert_body.rec.weight <= (a3_hit && owner_op.set_weight) ? owner_op.weight : a3_weight;
-    insert_body.rec.backlog <= (a3_hit && owner_op.add) ? fast_add(a3_backlog, 24'(owner_op.length)) : a3_backlog;
+    insert_body.rec.backlog <= (a3_hit && owner_op.add) ? wide_add(a3_backlog, 32'(owner_op.length)) : a3_backlog;
     insert_body.rec.held <= a3_held && !(a3_hit && owner_op.grow);
     insert_body.next_size <= a3_next_size;
     insert_body.next_tag <= crossing ? floor_tag(a3_next_tag) : a3_next_tag;
@@ -363,7 +363,7 @@ module tag_update
   logic [13:0] b1_next_size;
 
   assign b1_quantum = quantum[b1.bucket[8:6]];
-  assign b1_next_size = min_size(fast_subtract(b1.backlog, 24'(b1.size)), b1_quantum);
+  assign b1_next_size = min_size(wide_subtract(b1.backlog, 32'(b1.size)), b1_quantum);
 
   // Lane B, stage two
   logic        b2_valid;
