@@ -41,23 +41,6 @@ if {![violations] && !$buffers_off_straps && !$late_ports} {
   exit
 }
 
-# Connectivity and place of every pin, to find the nets that the repair touches
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Repair
 # Only new and resized cells may move, and the macro clock buffers that go onto
 # the straps with their neighbours, so the rest of the routing stays.

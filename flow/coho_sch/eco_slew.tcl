@@ -46,23 +46,6 @@ set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
 top_global_route_layers
 
-# Connectivity and place of every pin
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Repair
 # Pins over 90% of the limit on the final wires, which stay as they are
 remove_fillers

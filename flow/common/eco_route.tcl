@@ -120,14 +120,7 @@ proc eco_detailed_route {block log report reroute args} {
 
 # Router markers over the die
 # The router's count at the end of a route covers only the tiles of its last
-# passes. The clean build's last ECO round ended at 0 violations, and
-# drt::check_drc over the same database found 373 markers, 41 of them corner
-# spacing between two nets; sign-off's deck found one of those (M3.S.6 between
-# clknet_leaf_211_clk_regs and net15360 at 311.46, 1.68 um). Routed again over
-# kept wires, the router leaves a marker between two kept nets alone, since both
-# are fixed to it. So the nets of every marker between two nets lose their
-# wires and are routed again over the other wires, with their neighbours fixed,
-# until the check finds none. Markers within one net are counted only.
+# passes, so a check over the whole die lists every marker with its nets.
 proc die_markers {block report} {
   set die [$block getDieArea]
   drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
@@ -157,36 +150,19 @@ proc die_markers {block report} {
   return $markers
 }
 
-proc repair_die_markers {block report attempts args} {
-  for {set attempt 1} {1} {incr attempt} {
-    set markers [die_markers $block $report]
-    set nets {}
-    set own 0
-    foreach marker $markers {
-      lassign $marker type names
-      if {[llength $names] > 1} {
-        lappend nets {*}$names
-      } else {
-        incr own
-      }
+# Connectivity and place of every pin, to find the nets that a repair touches
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    set nets [lsort -unique $nets]
-    puts "drc: [llength $markers] markers over the die, $own within one net, [llength $nets] nets in markers between two"
-    if {![llength $nets]} {
-      return 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
     }
-    if {$attempt > $attempts} {
-      error "drc: markers between [llength $nets] nets left after $attempts routes: [join $nets { }]"
-    }
-    set dbnets [lmap name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "drc: no net $name in the database"
-      }
-      set net
-    }]
-    destroy_net_wires $dbnets
-    puts "drc: [join $nets { }] routed again over the other wires"
-    detailed_route -output_drc [file rootname $report]_route_$attempt.rpt {*}$args
+    dict set signatures [$net getName] [lsort $pins]
   }
+  return $signatures
 }
