@@ -75,46 +75,36 @@ package coho_port_pkg;
   } next_result_t;
 
   // Arithmetic in the one-cycle loops uses a Kogge-Stone carry tree, so a
-  // 32-bit carry takes five levels. Synthesis maps a plain + to a ripple
+  // 24-bit carry takes five levels. Synthesis maps a plain + to a ripple
   // chain here, which alone takes most of a cycle at the slow corner.
-  function automatic logic [32:0] wide_sum(input logic [31:0] a,
-                                           input logic [31:0] b,
+  function automatic logic [24:0] fast_sum(input logic [23:0] a,
+                                           input logic [23:0] b,
                                            input logic        carry_in);
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-    logic [31:0] group_generate;
-    logic [31:0] group_propagate;
-    logic [31:0] next_generate;
-    logic [31:0] next_propagate;
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    logic [23:0] group_generate;
+    logic [23:0] group_propagate;
+    logic [23:0] next_generate;
+    logic [23:0] next_propagate;
     generate_bits = a & b;
     propagate_bits = a ^ b;
     group_generate = generate_bits;
     group_propagate = propagate_bits;
     group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int span = 1; span < 32; span = span * 2) begin
+    for (int span = 1; span < 24; span = span * 2) begin
       next_generate = group_generate;
       next_propagate = group_propagate;
-      for (int i = span; i < 32; i++) begin
+      for (int i = span; i < 24; i++) begin
         next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
         next_propagate[i] = group_propagate[i] & group_propagate[i - span];
       end
       group_generate = next_generate;
       group_propagate = next_propagate;
     end
-    wide_sum[0] = propagate_bits[0] ^ carry_in;
-    for (int i = 1; i < 32; i++)
-      wide_sum[i] = propagate_bits[i] ^ group_generate[i - 1];
-    wide_sum[32] = group_generate[31];
-  endfunction
-
-  // 24 bits with the carry out. The upper columns see zeros and are swept
-  // by synthesis, so the tree is the same as a 24-bit one.
-  function automatic logic [24:0] fast_sum(input logic [23:0] a,
-                                           input logic [23:0] b,
-                                           input logic        carry_in);
-    logic [32:0] total;
-    total = wide_sum(32'(a), 32'(b), carry_in);
-    fast_sum = total[24:0];
+    fast_sum[0] = propagate_bits[0] ^ carry_in;
+    for (int i = 1; i < 24; i++)
+      fast_sum[i] = propagate_bits[i] ^ group_generate[i - 1];
+    fast_sum[24] = group_generate[23];
   endfunction
 
   function automatic logic [23:0] fast_add(input logic [23:0] a, input logic [23:0] b);
@@ -134,6 +124,20 @@ package coho_port_pkg;
     logic [24:0] total;
     total = fast_sum(a, ~b, 1'b1);
     fast_at_least = total[24];
+  endfunction
+
+  // 32 bits as a carry select: the 24-bit tree for the low part, and the
+  // top byte summed for both carries beside it
+  function automatic logic [32:0] wide_sum(input logic [31:0] a,
+                                           input logic [31:0] b,
+                                           input logic        carry_in);
+    logic [24:0] low;
+    logic [24:0] high_without;
+    logic [24:0] high_with;
+    low = fast_sum(a[23:0], b[23:0], carry_in);
+    high_without = fast_sum(24'(a[31:24]), 24'(b[31:24]), 1'b0);
+    high_with = fast_sum(24'(a[31:24]), 24'(b[31:24]), 1'b1);
+    wide_sum = low[24] ? {high_with[8:0], low[23:0]} : {high_without[8:0], low[23:0]};
   endfunction
 
   // Backlog arithmetic
