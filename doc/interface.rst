@@ -220,7 +220,8 @@ Grant word
 The buffer manager sends whole packets from the bucket's queue until the next
 packet does not fit in what is left of ``bytes``, and returns the rest with a
 return event. The quantum of every class is at least the largest packet, so
-each grant sends at least one packet.
+a grant of a full quantum sends at least one packet. A smaller grant can
+send none, and all of its bytes then come back in the return event.
 
 Credit word
 -----------

@@ -191,11 +191,6 @@ other return joins the held piece whenever the buffer manager sends it within
 nothing else to return for it (its last grant sent packets and left nothing)
 costs the port one wait of 32 cycles.
 
-Bound: when every return event is accepted at the top within 32 cycles of
-its grant leaving the top, and the bucket's record stays in the cache, a
-bucket whose packets are all of one size never makes more than two grants in
-a row that send no packet.
-
 Tags are compared in a window that moves with local time. Let the quarter of
 ``L`` be ``L[19:18]`` and let the base be the start of that quarter less
 2^18. Every live tag lies in ``[base, base + 3 x 2^18)``, so tags are
@@ -275,9 +270,10 @@ The buffer manager sends whole packets against each grant and returns what
 is left with a return event. Without this, a bucket whose next packet does
 not fit would hold the remainder as credit that no MAC ever returns. With
 24 buckets each holding 4,216 bytes of a 9,216-byte grant, 101 KB of a 64 KB
-pool would be held and the port would stop. Since ``Q`` is at least the
-largest packet, every grant sends at least one packet, so every grant
-returns credit and the port cannot stop while it has backlog.
+pool would be held and the port would stop. With the return events, every
+granted byte comes back to the port's credit, from the MAC for the packets
+sent or in the return event for the rest, so the port cannot stop while it
+has backlog.
 
 Partition
 ---------
