@@ -22,8 +22,9 @@ rises once the 128-cycle macro clear has finished and the last pool has been
 written. ``STATUS`` at 0x0003 shows both conditions.
 
 Each class's quantum must be at least the largest packet the buffer manager
-can queue, and ``Q x W`` must stay below 2^18 for every bucket. With the
-reset quantum of 9,216 bytes that allows weights up to 28.
+can queue, and ``Q x W`` must stay within the limit of the interface's
+register map for every bucket. With the reset quantum of 9,216 bytes that
+allows weights up to 9.
 
 Resets
 ------

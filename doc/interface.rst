@@ -387,8 +387,10 @@ Partition registers, at ``0x8000 + 0x1000 p + offset`` for port ``p``:
      - 0
      - [19:0] finish tag F of bucket ``b``
 
-Software must keep Q x W below 2^18 for every bucket. The block saturates the
-product at 2^18 - 1 if it is larger.
+Software must keep Q x W at or below 87,381 (a third of 2^18) for every
+bucket, so that no computed tag reaches the top of the comparison window (see
+the specification, Tag rules). The block saturates the product at
+2^18 - 1.
 
 Where requests meet
 -------------------

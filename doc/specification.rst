@@ -120,8 +120,8 @@ grant of ``C`` bytes. A bucket is active while ``B`` is above 0. Each class
 has a quantum ``Q`` of at most 16,383 bytes and at least the largest packet.
 
 The grant size ``C`` is ``min(B, Q)``, and the tag advance of a grant is
-``C x W``, saturated at 2^18 - 1. Software keeps ``Q x W`` below 2^18, so the
-saturation does not act in normal use.
+``C x W``, saturated at 2^18 - 1, which the limit on ``Q x W`` in the
+interface's register map keeps from acting.
 
 Local virtual time
 ~~~~~~~~~~~~~~~~~~
@@ -214,9 +214,15 @@ crossings later in ``[-2^19, 2^18)``, both inside the signed range, and after
 three it is below the base. At age 0 the distance can reach
 ``3 x 2^18 - 1``, which a signed test would read as negative.
 
-A computed tag is clamped to ``base + 3 x 2^18 - 1``. The clamp keeps the
-window, and it does not act while ``Q x W`` is below 2^18 and the local time
-is within its quarter.
+A computed tag is clamped to ``base + 3 x 2^18 - 1``, which keeps the
+window. A bucket's pending tag is at most ``Q x W`` above ``L``, because
+``L`` has reached every granted tag, and a computation adds at most two more
+quanta (the cache's step in the pop cycle adds ``C' x W + Q x W`` to the
+popped tag). Under the limit on ``Q x W`` in the interface's register map,
+no computed tag therefore reaches the clamp while ``L`` is within the quarter
+that the quarter register holds. In the cycle in which ``L`` enters a new
+quarter, before the quarter register follows, a computed tag can be clamped
+to the old window.
 
 Grants and credit
 ~~~~~~~~~~~~~~~~~
