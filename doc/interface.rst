@@ -126,7 +126,9 @@ events for any port, since the event names its port.
 
 Every input is registered before use and every output comes from a register,
 except ``rst_n``, ``ring_rst_n``, the clocks and the scan ports. In functional
-mode ``scan_en`` and ``test_mode`` must be 0 and ``scan_out`` is 0.
+mode ``scan_en`` and ``test_mode`` must be 0. Each ``scan_out`` pin is the
+output of the last flop of its chain, so in functional mode it follows that
+flop's state and its value is free.
 
 Handshakes
 ----------
