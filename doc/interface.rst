@@ -271,10 +271,20 @@ takes, the node performs the access on the core side and then sends a response
 frame with the same tag and address, hop count 0, and the read data (or the
 written data for a write). A request that arrives while the node is still busy
 with the previous one is dropped. A frame cut short by a ring reset is dropped.
-``ring_in_valid`` must be 0 while ``ring_rst_n`` is low. The node's frame
-decoder has no reset and finds the frame start again after any cycle without
-a beat, so it needs no reset of its own and sees a frame that starts in the
-first ``ring_clk`` cycle after the reset.
+
+Forwarding has no reset, so a beat that is not for this node leaves one cycle
+after it arrived even while ``ring_rst_n`` is low. The node's own beats stop
+with the reset: a response beat can still leave at the first ``ring_clk``
+edge after ``ring_rst_n`` falls, and none leaves from the second edge on.
+``ring_out_valid`` is therefore 0 from the second edge as long as
+``ring_in_valid`` is 0 from the first, and in a ring whose nodes share the
+reset the beats already on the ring move on as usual. A request for this node
+whose last beat arrives while ``ring_rst_n`` is low, or at the first
+``ring_clk`` edge after it rises, is dropped without a response, and one whose
+last beat arrives at the second edge can be, depending on the edge at which
+the reset synchronizer sees the release. The node's frame decoder has no
+reset and finds the frame start again after any cycle without a beat, so it
+sees a frame that starts in the first ``ring_clk`` cycle after the reset.
 
 A read response leaves at most 40 ``ring_clk`` cycles after the request's last
 beat when the port behind the register is under full traffic (see Register

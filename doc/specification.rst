@@ -79,16 +79,22 @@ outstanding credit survives, so the buffer manager's queues for these ports
 and the MACs' credit must be reset with the block (see the integration notes).
 
 On the ring side, a core reset cancels a request that is waiting for the core
-and the ring endpoint answers nothing for it. The ring side keeps forwarding
-frames. It starts no new core request until it sees the acknowledge low and
-the core out of reset.
+and the ring endpoint answers nothing for it. A request whose last beat
+arrives while ``rst_n`` is low, or at the first ``ring_clk`` edge after it
+rises, is dropped the same way, and one whose last beat arrives at the second
+edge can be, because the ring side's copy of the core reset is released
+through a two-flop synchronizer on ``ring_clk``. A later request goes to the
+core once the ring side sees the acknowledge low. The ring side keeps
+forwarding frames throughout.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset clears the ring node, drops a frame in progress and cancels the
-request to the core. A core access already started completes inside the core,
-and its response is discarded. Traffic and scheduling go on untouched.
+A ring reset drops the request or response frame that the ring node is
+handling and cancels the request to the core, while the node goes on
+forwarding beats for other nodes (see the interface, Register ring). A core
+access already started completes inside the core, and its response is
+discarded. Traffic and scheduling go on untouched.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
