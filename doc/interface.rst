@@ -231,6 +231,128 @@ Credit word
 ``crd_data`` lane ``i`` is the number of bytes that port ``i``'s MAC has sent
 and frees, 0 to 65,535.
 
+Partition ports
+---------------
+
+A partition ``coho_port`` serves one port. Every input except ``clk`` and the
+test pins is registered at its pin inside the partition, and every output
+comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, synchronous to ``clk``. The top drives it with its staged copy of the synchronized core reset
+   * - ``enq_valid``
+     - in
+     - 1
+     - enqueue event is valid
+   * - ``enq_data``
+     - in
+     - 64
+     - enqueue event, laid out as in Enqueue event. The top writes the partition's own number in ``port``
+   * - ``enq_ready``
+     - out
+     - 1
+     - low asks the sender to stop
+   * - ``gnt_valid``
+     - out
+     - 1
+     - grant is valid, for one cycle per grant
+   * - ``gnt_data``
+     - out
+     - 32
+     - grant word, laid out as in Grant word
+   * - ``gnt_ready``
+     - in
+     - 1
+     - low stops the grants
+   * - ``crd_valid``
+     - in
+     - 1
+     - credit is valid (no ready)
+   * - ``crd_bytes``
+     - in
+     - 16
+     - bytes added to the allowance, both MAC credit and ``CREDIT_POOL`` writes
+   * - ``vtime``
+     - in
+     - 20
+     - global virtual time ``V``
+   * - ``reg_req_valid``
+     - in
+     - 1
+     - register request beat is valid
+   * - ``reg_req_data``
+     - in
+     - 16
+     - register request beat
+   * - ``reg_rsp_valid``
+     - out
+     - 1
+     - register response beat is valid
+   * - ``reg_rsp_data``
+     - out
+     - 16
+     - register response beat
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 during test. The partition has no reset synchronizer, so no partition logic reads it
+   * - ``scan_in``
+     - in
+     - 8
+     - chain inputs, chain ``k`` on bit ``k``
+   * - ``scan_out``
+     - out
+     - 8
+     - chain outputs, free in functional mode as at the top
+
+Events, grants and credit are pushes with a stop. Every cycle with
+``enq_valid``, ``gnt_valid`` or ``crd_valid`` high is a transfer, whatever the
+ready in the other direction shows, and nothing is held. After ``enq_ready``
+falls the partition takes up to four more events until it rises again, and
+the sender must stop there. A grant can still leave in the cycle in which
+``gnt_ready`` falls and in the next, and none leaves after that while it
+stays low.
+
+Credit that arrives with ``crd_valid`` high in cycle ``n`` is in the
+allowance for the credit check of cycle ``n + 3``, so a grant that needs it
+has ``gnt_valid`` high in cycle ``n + 4`` at the earliest. The partition's
+local time moves with ``vtime``, by its change from one cycle to the next
+(see the specification, Local virtual time), and is loaded from ``vtime``
+during a reset.
+
+A register request is three beats with ``reg_req_valid`` high, which need not
+be in consecutive cycles: the operation and offset (``[15:14]`` = 1 write, 2
+read, ``[11:0]`` the offset in the partition register map), then data [31:16]
+and data [15:0]. A read carries the two data beats too, and they are ignored.
+A request with another operation code changes nothing and is answered like a
+write. The response is two beats in consecutive cycles with
+``reg_rsp_valid`` high, data [31:16] and then data [15:0], which hold the
+data read or, for a write, the data written. Request beats that arrive
+before the first response beat of the previous request are ignored.
+
+The partition is in reset in every cycle that follows a cycle with ``rst_n``
+low. Transfers at its pins while ``rst_n`` is low, and in the cycle in which it
+rises, are dropped. ``gnt_valid`` and ``enq_ready`` can still be high in the
+first cycle after ``rst_n`` falls. After the reset the partition clears its
+macros for 128 cycles with ``enq_ready`` low.
+
 Register ring
 -------------
 

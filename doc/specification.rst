@@ -564,11 +564,9 @@ cycle, which holds a port fed by one lane to 425 M events/s, below the 595 M
 of 64-byte packets. Two slots cover the two-cycle loop (review case on the
 distributor).
 
-A partition register request is three beats on ``reg_req_data``: the
-operation and offset (``[15:14]`` = 1 write, 2 read, ``[11:0]`` offset), then
-data [31:16] and data [15:0]. The response is two beats on
-``reg_rsp_data``: data [31:16] and data [15:0]. One request per partition is
-outstanding at a time.
+The register requests and responses of a partition, and its other ports, are
+given in the interface document (Partition ports). The top has one request
+per partition outstanding at a time.
 
 The upper row (the odd ports) is reached through a second register between
 the rows, for ``V`` and for the request beats, so its copy of ``V`` is one
