@@ -453,7 +453,7 @@ Top registers:
      - ``CREDIT_POOL``
      - RW
      - 0
-     - [23:0] a write adds the value to port ``p``'s credit and marks the pool written. Reads give the sum of writes since reset
+     - [23:0] a write adds the value to port ``p``'s credit and marks the pool written. Reads give the sum of writes since reset, modulo 2^24. Software must keep the port's credit below 2^24 bytes, because the allowance saturates at 2^24 - 1 and the credit beyond is lost
    * - 0x0020 + p
      - ``CREDIT_RETURNED``
      - RO

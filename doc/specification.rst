@@ -285,7 +285,8 @@ not fit would hold the remainder as credit that no MAC ever returns. With
 pool would be held and the port would stop. With the return events, every
 granted byte comes back to the port's credit, from the MAC for the packets
 sent or in the return event for the rest, so the port cannot stop while it
-has backlog.
+has backlog, given a pool of at least its largest quantum (see the
+integration notes, Bring-up).
 
 Partition
 ---------
