@@ -23,7 +23,7 @@ written. ``STATUS`` at 0x0003 shows both conditions.
 
 Each class's quantum must be at least the largest packet the buffer manager
 can queue, and ``Q x W`` must stay within the limit of the interface's
-register map for every bucket. With the reset quantum of 9,216 bytes that
+Register map for every bucket. With the reset quantum of 9,216 bytes that
 allows weights up to 9. Each port's pool must be at least the largest
 quantum of its classes, because a head whose grant exceeds all the credit
 that the port can hold waits for ever.

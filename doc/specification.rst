@@ -127,7 +127,7 @@ has a quantum ``Q`` of at most 16,383 bytes and at least the largest packet.
 
 The grant size ``C`` is ``min(B, Q)``, and the tag advance of a grant is
 ``C x W``, saturated at 2^18 - 1, which the limit on ``Q x W`` in the
-interface's register map keeps from acting.
+interface's Register map keeps from acting.
 
 Local virtual time
 ~~~~~~~~~~~~~~~~~~
@@ -224,7 +224,7 @@ A computed tag is clamped to ``base + 3 x 2^18 - 1``, which keeps the
 window. A bucket's pending tag is at most ``Q x W`` above ``L``, because
 ``L`` has reached every granted tag, and a computation adds at most two more
 quanta (the cache's step in the pop cycle adds ``C' x W + Q x W`` to the
-popped tag). Under the limit on ``Q x W`` in the interface's register map,
+popped tag). Under the limit on ``Q x W`` in the interface's Register map,
 no computed tag therefore reaches the clamp while ``L`` is within the quarter
 that the quarter register holds. In the cycle in which ``L`` enters a new
 quarter, before the quarter register follows, a computed tag can be clamped
