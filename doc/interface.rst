@@ -126,7 +126,9 @@ events for any port, since the event names its port.
 
 Every input is registered before use and every output comes from a register,
 except ``rst_n``, ``ring_rst_n``, the clocks and the scan ports. In functional
-mode ``scan_en`` and ``test_mode`` must be 0 and ``scan_out`` is 0.
+mode ``scan_en`` and ``test_mode`` must be 0. Each ``scan_out`` pin is the
+output of the last flop of its chain, so in functional mode it follows that
+flop's state and its value is free.
 
 Handshakes
 ----------
@@ -220,13 +222,136 @@ Grant word
 The buffer manager sends whole packets from the bucket's queue until the next
 packet does not fit in what is left of ``bytes``, and returns the rest with a
 return event. The quantum of every class is at least the largest packet, so
-each grant sends at least one packet.
+a grant of a full quantum sends at least one packet. A smaller grant can
+send none, and all of its bytes then come back in the return event.
 
 Credit word
 -----------
 
 ``crd_data`` lane ``i`` is the number of bytes that port ``i``'s MAC has sent
 and frees, 0 to 65,535.
+
+Partition ports
+---------------
+
+A partition ``coho_port`` serves one port. Every input except ``clk`` and the
+test pins is registered at its pin inside the partition, and every output
+comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, synchronous to ``clk``. The top drives it with its staged copy of the synchronized core reset
+   * - ``enq_valid``
+     - in
+     - 1
+     - enqueue event is valid
+   * - ``enq_data``
+     - in
+     - 64
+     - enqueue event, laid out as in Enqueue event. The top writes the partition's own number in ``port``
+   * - ``enq_ready``
+     - out
+     - 1
+     - low asks the sender to stop
+   * - ``gnt_valid``
+     - out
+     - 1
+     - grant is valid, for one cycle per grant
+   * - ``gnt_data``
+     - out
+     - 32
+     - grant word, laid out as in Grant word
+   * - ``gnt_ready``
+     - in
+     - 1
+     - low stops the grants
+   * - ``crd_valid``
+     - in
+     - 1
+     - credit is valid (no ready)
+   * - ``crd_bytes``
+     - in
+     - 16
+     - bytes added to the allowance, both MAC credit and ``CREDIT_POOL`` writes
+   * - ``vtime``
+     - in
+     - 20
+     - global virtual time ``V``
+   * - ``reg_req_valid``
+     - in
+     - 1
+     - register request beat is valid
+   * - ``reg_req_data``
+     - in
+     - 16
+     - register request beat
+   * - ``reg_rsp_valid``
+     - out
+     - 1
+     - register response beat is valid
+   * - ``reg_rsp_data``
+     - out
+     - 16
+     - register response beat
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 during test. The partition has no reset synchronizer, so no partition logic reads it
+   * - ``scan_in``
+     - in
+     - 8
+     - chain inputs, chain ``k`` on bit ``k``
+   * - ``scan_out``
+     - out
+     - 8
+     - chain outputs, free in functional mode as at the top
+
+Events, grants and credit are pushes with a stop. Every cycle with
+``enq_valid``, ``gnt_valid`` or ``crd_valid`` high is a transfer, whatever the
+ready in the other direction shows, and nothing is held. After ``enq_ready``
+falls the partition takes up to four more events until it rises again, and
+the sender must stop there. A grant can still leave in the cycle in which
+``gnt_ready`` falls and in the next, and none leaves after that while it
+stays low.
+
+Credit that arrives with ``crd_valid`` high in cycle ``n`` is in the
+allowance for the credit check of cycle ``n + 3``, so a grant that needs it
+has ``gnt_valid`` high in cycle ``n + 4`` at the earliest. The partition's
+local time moves with ``vtime``, by its change from one cycle to the next
+(see the specification, Local virtual time), and is loaded from ``vtime``
+during a reset.
+
+A register request is three beats with ``reg_req_valid`` high, which need not
+be in consecutive cycles: the operation and offset (``[15:14]`` = 1 write, 2
+read, ``[11:0]`` the offset in the partition register map), then data [31:16]
+and data [15:0]. A read carries the two data beats too, and they are ignored.
+A request with another operation code changes nothing and is answered like a
+write. The response is two beats in consecutive cycles with
+``reg_rsp_valid`` high, data [31:16] and then data [15:0], which hold the
+data read or, for a write, the data written. Request beats that arrive
+before the first response beat of the previous request are ignored.
+
+The partition is in reset in every cycle that follows a cycle with ``rst_n``
+low. Transfers at its pins while ``rst_n`` is low, and in the cycle in which it
+rises, are dropped. ``gnt_valid`` and ``enq_ready`` can still be high in the
+first cycle after ``rst_n`` falls. After the reset the partition clears its
+macros for 128 cycles with ``enq_ready`` low.
 
 Register ring
 -------------
@@ -268,10 +393,20 @@ takes, the node performs the access on the core side and then sends a response
 frame with the same tag and address, hop count 0, and the read data (or the
 written data for a write). A request that arrives while the node is still busy
 with the previous one is dropped. A frame cut short by a ring reset is dropped.
-``ring_in_valid`` must be 0 while ``ring_rst_n`` is low. The node's frame
-decoder has no reset and finds the frame start again after any cycle without
-a beat, so it needs no reset of its own and sees a frame that starts in the
-first ``ring_clk`` cycle after the reset.
+
+Forwarding has no reset, so a beat that is not for this node leaves one cycle
+after it arrived even while ``ring_rst_n`` is low. The node's own beats stop
+with the reset: a response beat can still leave at the first ``ring_clk``
+edge after ``ring_rst_n`` falls, and none leaves from the second edge on.
+``ring_out_valid`` is therefore 0 from the second edge as long as
+``ring_in_valid`` is 0 from the first, and in a ring whose nodes share the
+reset the beats already on the ring move on as usual. A request for this node
+whose last beat arrives while ``ring_rst_n`` is low, or at the first
+``ring_clk`` edge after it rises, is dropped without a response, and one whose
+last beat arrives at the second edge can be, depending on the edge at which
+the reset synchronizer sees the release. The node's frame decoder has no
+reset and finds the frame start again after any cycle without a beat, so it
+sees a frame that starts in the first ``ring_clk`` cycle after the reset.
 
 A read response leaves at most 40 ``ring_clk`` cycles after the request's last
 beat when the port behind the register is under full traffic (see Register
@@ -318,7 +453,7 @@ Top registers:
      - ``CREDIT_POOL``
      - RW
      - 0
-     - [23:0] a write adds the value to port ``p``'s credit and marks the pool written. Reads give the sum of writes since reset
+     - [23:0] a write adds the value to port ``p``'s credit and marks the pool written. Reads give the sum of writes since reset, modulo 2^24. Software must keep the port's credit below 2^24 bytes, because the allowance saturates at 2^24 - 1 and the credit beyond is lost
    * - 0x0020 + p
      - ``CREDIT_RETURNED``
      - RO
@@ -386,8 +521,10 @@ Partition registers, at ``0x8000 + 0x1000 p + offset`` for port ``p``:
      - 0
      - [19:0] finish tag F of bucket ``b``
 
-Software must keep Q x W below 2^18 for every bucket. The block saturates the
-product at 2^18 - 1 if it is larger.
+Software must keep Q x W at or below 87,381 (a third of 2^18) for every
+bucket, so that no computed tag reaches the top of the comparison window (see
+the specification, Tag rules). The block saturates the product at
+2^18 - 1.
 
 Where requests meet
 -------------------

@@ -79,16 +79,22 @@ outstanding credit survives, so the buffer manager's queues for these ports
 and the MACs' credit must be reset with the block (see the integration notes).
 
 On the ring side, a core reset cancels a request that is waiting for the core
-and the ring endpoint answers nothing for it. The ring side keeps forwarding
-frames. It starts no new core request until it sees the acknowledge low and
-the core out of reset.
+and the ring endpoint answers nothing for it. A request whose last beat
+arrives while ``rst_n`` is low, or at the first ``ring_clk`` edge after it
+rises, is dropped the same way, and one whose last beat arrives at the second
+edge can be, because the ring side's copy of the core reset is released
+through a two-flop synchronizer on ``ring_clk``. A later request goes to the
+core once the ring side sees the acknowledge low. The ring side keeps
+forwarding frames throughout.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset clears the ring node, drops a frame in progress and cancels the
-request to the core. A core access already started completes inside the core,
-and its response is discarded. Traffic and scheduling go on untouched.
+A ring reset drops the request or response frame that the ring node is
+handling and cancels the request to the core, while the node goes on
+forwarding beats for other nodes (see the interface, Register ring). A core
+access already started completes inside the core, and its response is
+discarded. Traffic and scheduling go on untouched.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -120,8 +126,8 @@ grant of ``C`` bytes. A bucket is active while ``B`` is above 0. Each class
 has a quantum ``Q`` of at most 16,383 bytes and at least the largest packet.
 
 The grant size ``C`` is ``min(B, Q)``, and the tag advance of a grant is
-``C x W``, saturated at 2^18 - 1. Software keeps ``Q x W`` below 2^18, so the
-saturation does not act in normal use.
+``C x W``, saturated at 2^18 - 1, which the limit on ``Q x W`` in the
+interface's Register map keeps from acting.
 
 Local virtual time
 ~~~~~~~~~~~~~~~~~~
@@ -191,11 +197,6 @@ other return joins the held piece whenever the buffer manager sends it within
 nothing else to return for it (its last grant sent packets and left nothing)
 costs the port one wait of 32 cycles.
 
-Bound: when every return event is accepted at the top within 32 cycles of
-its grant leaving the top, and the bucket's record stays in the cache, a
-bucket whose packets are all of one size never makes more than two grants in
-a row that send no packet.
-
 Tags are compared in a window that moves with local time. Let the quarter of
 ``L`` be ``L[19:18]`` and let the base be the start of that quarter less
 2^18. Every live tag lies in ``[base, base + 3 x 2^18)``, so tags are
@@ -219,9 +220,15 @@ crossings later in ``[-2^19, 2^18)``, both inside the signed range, and after
 three it is below the base. At age 0 the distance can reach
 ``3 x 2^18 - 1``, which a signed test would read as negative.
 
-A computed tag is clamped to ``base + 3 x 2^18 - 1``. The clamp keeps the
-window, and it does not act while ``Q x W`` is below 2^18 and the local time
-is within its quarter.
+A computed tag is clamped to ``base + 3 x 2^18 - 1``, which keeps the
+window. A bucket's pending tag is at most ``Q x W`` above ``L``, because
+``L`` has reached every granted tag, and a computation adds at most two more
+quanta (the cache's step in the pop cycle adds ``C' x W + Q x W`` to the
+popped tag). Under the limit on ``Q x W`` in the interface's Register map,
+no computed tag therefore reaches the clamp while ``L`` is within the quarter
+that the quarter register holds. In the cycle in which ``L`` enters a new
+quarter, before the quarter register follows, a computed tag can be clamped
+to the old window.
 
 Grants and credit
 ~~~~~~~~~~~~~~~~~
@@ -275,9 +282,11 @@ The buffer manager sends whole packets against each grant and returns what
 is left with a return event. Without this, a bucket whose next packet does
 not fit would hold the remainder as credit that no MAC ever returns. With
 24 buckets each holding 4,216 bytes of a 9,216-byte grant, 101 KB of a 64 KB
-pool would be held and the port would stop. Since ``Q`` is at least the
-largest packet, every grant sends at least one packet, so every grant
-returns credit and the port cannot stop while it has backlog.
+pool would be held and the port would stop. With the return events, every
+granted byte comes back to the port's credit, from the MAC for the packets
+sent or in the return event for the rest, so the port cannot stop while it
+has backlog, given a pool of at least its largest quantum (see the
+integration notes, Bring-up).
 
 Partition
 ---------
@@ -556,11 +565,9 @@ cycle, which holds a port fed by one lane to 425 M events/s, below the 595 M
 of 64-byte packets. Two slots cover the two-cycle loop (review case on the
 distributor).
 
-A partition register request is three beats on ``reg_req_data``: the
-operation and offset (``[15:14]`` = 1 write, 2 read, ``[11:0]`` offset), then
-data [31:16] and data [15:0]. The response is two beats on
-``reg_rsp_data``: data [31:16] and data [15:0]. One request per partition is
-outstanding at a time.
+The register requests and responses of a partition, and its other ports, are
+given in the interface document (Partition ports). The top has one request
+per partition outstanding at a time.
 
 The upper row (the odd ports) is reached through a second register between
 the rows, for ``V`` and for the request beats, so its copy of ``V`` is one
