@@ -184,10 +184,15 @@ Enqueue event
 
 An event with ``length`` equal to 0 is accepted and has no effect.
 
-The bucket of an ordinary event is ``{class, hash(key ^ seed)}``, nine bits,
+The bucket of an ordinary event is ``{class, hash(key, seed)}``, nine bits,
 where ``seed`` is ``SEED0`` or ``SEED1`` of the event's port and ``hash`` folds
-32 bits to 6. With ``x = key ^ seed``, ``y = x ^ rotl(x, 7) ^ rotl(x, 19)``
-and ``hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'b0, y[31:30]}``.
+32 bits to 6. Each nibble of ``key ^ seed`` first passes the substitution
+``S`` = (C, 5, 6, B, 9, 0, A, D, 3, E, F, 8, 4, 7, 1, 2), listed for inputs 0
+to F, giving ``x``. Then ``y = x ^ rotl(x, 7) ^ rotl(x, 19)`` and
+``hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'b0, y[31:30]}``.
+Because the seed enters ahead of the substitution, two keys that share a
+bucket under one seed are parted by a new random seed with a probability
+close to 63/64.
 The buffer manager applies the same function, so both sides agree on the
 bucket of every packet and change seeds on the same packet.
 
@@ -514,7 +519,7 @@ Partition registers, at ``0x8000 + 0x1000 p + offset`` for port ``p``:
      - ``BACKLOG``
      - RO
      - 0
-     - [23:0] bytes queued in bucket ``b`` and not yet granted
+     - [31:0] bytes queued in bucket ``b`` and not yet granted
    * - 0x600 + b
      - ``TAG``
      - RO

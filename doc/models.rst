@@ -136,7 +136,7 @@ and has the same drain property as the message model.
      - 1 cycle in 16 at least
    * - backlog per bucket
      - 0 to 3 bytes, 1-byte quantum
-     - 24 bits
+     - 32 bits
    * - flow-state versions
      - 3
      - F, C and W

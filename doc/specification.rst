@@ -322,7 +322,7 @@ Records
 ~~~~~~~
 
 A flow-state word holds ``F`` [19:0], ``C`` [33:20] and ``W`` [41:34], with
-[63:42] zero. A backlog half-word holds ``B`` [23:0] with [31:24] zero.
+[63:42] zero. A backlog half-word holds ``B`` [31:0].
 Tags in the table are absolute. Tags in the cache are held relative to the
 base, so the floor at a crossing is a subtract-and-saturate on every entry.
 
@@ -638,7 +638,7 @@ The estimate left out four things that the units must hold:
 
 * the active and owned bitmaps and the two-bit age counts of 512 buckets,
   2,048 flops in ``prefetch``, and the picker that searches them,
-* the width of a cache entry, 132 bits (the bucket, ``F``, ``C``, ``W``,
+* the width of a cache entry, 140 bits (the bucket, ``F``, ``C``, ``W``,
   ``Q x W``, ``B``, the next grant's ``C`` and ``F``, and five flags), which
   every compare, shift and floor of the cache works on,
 * the two pending-write buffers, 16 entries each, with a compare of every
@@ -684,7 +684,7 @@ clock tree on its own row.
      - 7,691
      - 8,165
    * - ``backlog_table``
-     - pending-write buffer 16 x (24-bit half-word + 9-bit bucket), entry
+     - pending-write buffer 16 x (32-bit half-word + 9-bit bucket), entry
        flags 80, drain and read registers 34
      - 642
      - 6,818
