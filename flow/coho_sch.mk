@@ -124,10 +124,15 @@ top-netlist: $(TOP_RESULTS)/1_2_yosys.v
 # lifts the test pins' case analysis only while it buffers their nets. From the
 # clock tree on, the test pins stay free (argument 2), so that the scan shift
 # paths get their hold repair too, and both corners are loaded (argument 3).
+# Those stages also repair input hold with a margin (ps) over the reference
+# register's move between sessions (flow/sdc/coho_sch.sdc).
+TOP_INPUT_HOLD_MARGIN := 25
+
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(TOP_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
 	  FLOW_SDC=$(or $(4),$(COHO_ROOT)/flow/sdc/coho_sch.sdc) FLOW_TEST_PINS_FREE=$(2) \
+	  FLOW_INPUT_HOLD_MARGIN=$(if $(filter 1,$(2)),$(TOP_INPUT_HOLD_MARGIN),0) \
 	  FLOW_CORNERS="$(or $(3),ss)" PORT_VIEW_DIR=$(or $(STAGE_VIEW_DIR),$(PORT_VIEW_DIR)) \
 	  TOP_BUILD=$(TOP_BUILD) SPEF_DIR=$(TOP_BUILD)/eco_spef STAGE_IN=$< STAGE_OUT=$@ $(5) \
 	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/$(1).tcl \
@@ -207,6 +212,7 @@ define top_route_sessions
 	  log=$(TOP_BUILD)/logs/$(2)_$$attempt.log; \
 	  ( cd $(TOP_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(TOP_CORES) \
 	    FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_sch.sdc FLOW_TEST_PINS_FREE=1 FLOW_CORNERS=ss \
+	    FLOW_INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) \
 	    PORT_VIEW_DIR=$(PORT_VIEW_DIR) TOP_BUILD=$(TOP_BUILD) SPEF_DIR=$(TOP_BUILD)/eco_spef \
 	    STAGE_IN=$@.reroute_in.odb STAGE_OUT=$@ REROUTE_ATTEMPT=$$attempt REROUTE_LOG=$$log \
 	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/$(1).tcl \

@@ -34,21 +34,28 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Input hold margin of the flow
+# The register nearest the mean arrival moves by 15 ps or more between
+# sessions, modes and the flat view, so a delay counted from it in one session
+# can be early in another. Stages that repair hold (FLOW_INPUT_HOLD_MARGIN)
+# move the inputs' minimum delay later by that margin. Sign-off reads 0.
+set input_hold [expr {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)] ? $::env(FLOW_INPUT_HOLD_MARGIN) : 0}]
+
 # Buffer-manager interfaces
 set bm_inputs [get_ports {enq_valid* enq_data* gnt_ready*}]
 set bm_outputs [get_ports {enq_ready* gnt_valid* gnt_data*}]
 set_input_delay {*}$core -max 470 $bm_inputs
-set_input_delay {*}$core -min 0 $bm_inputs
+set_input_delay {*}$core -min $input_hold $bm_inputs
 set_output_delay {*}$core -max 470 $bm_outputs
 set_output_delay {*}$core -min 0 $bm_outputs
 
 # MAC credit returns
 set_input_delay {*}$core -max 590 [get_ports crd_*]
-set_input_delay {*}$core -min 0 [get_ports crd_*]
+set_input_delay {*}$core -min $input_hold [get_ports crd_*]
 
 # Register ring
 set_input_delay {*}$ring -max 4500 [get_ports ring_in_*]
-set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_input_delay {*}$ring -min $input_hold [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
@@ -72,11 +79,11 @@ if {$test_pins_free} {
   set core_scan_in [concat $core_scan_in [get_ports {scan_en test_mode}]]
 }
 set_input_delay {*}$core -max 118 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min $input_hold $core_scan_in
 set_output_delay {*}$core -max 118 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max 1000 $ring_scan_in
-set_input_delay {*}$ring -min 0 $ring_scan_in
+set_input_delay {*}$ring -min $input_hold $ring_scan_in
 set_output_delay {*}$ring -max 1000 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
