@@ -423,7 +423,7 @@ only in the cases below. Each row gives the outcome that the testbench checks.
    * - return event and a grant of the same port in one cycle
      - as for a credit return
    * - ``CREDIT_POOL`` write and a credit return of the same port
-     - both are added. The credit return goes first and the pool is added in 16-bit parts in cycles without a return
+     - both are added. The older credit reaches the partition first, at up to 65,535 bytes a cycle, so the pool is in the credit within the bound that the specification gives (Grants and credit) whatever the MAC returns
    * - ``QUANTUM`` write and traffic of that class
      - grant sizes computed after the write completes use the new quantum. Sizes already computed stand
    * - ``SEED0`` or ``SEED1`` write and traffic with that epoch

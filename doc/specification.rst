@@ -234,6 +234,20 @@ its next grant is settled (computed, or known to be empty) and it is not
 held by the return rule above. Every cycle in which the head can leave and
 the grant path is free, one grant leaves.
 
+The partition takes credit from the top on a 16-bit input that it adds once
+per cycle. The top therefore keeps pool writes and accepted MAC returns in
+one 24-bit count per port, which saturates like the allowance, and sends up
+to 65,535 bytes of it in every cycle, the older bytes first. A pool write
+joins the count two cycles after the write completes at the register bus,
+and a part reaches the allowance four cycles after it is sent. The count
+never holds more than 2^24 - 1 bytes, so a pool write has been sent within
+257 cycles of joining it, whatever the MAC returns meanwhile.
+
+Bound: a ``CREDIT_POOL`` write is in the allowance at most 262 cycles after
+it completes. For example, a pool of 100,000 bytes written while the count
+is empty and the MAC returns 0 bytes in every cycle goes out as 65,535 and
+34,465 bytes and is in the allowance 7 cycles after the write.
+
 A popped head with bytes left goes straight back into the cache in the same
 cycle, with ``F'`` and ``C'``. If the bytes beyond ``C'`` are at least a
 quantum, the following next grant is ``Q`` with tag ``F' + Q x W``, and the
@@ -731,7 +745,7 @@ clock tree on its own row.
      - 8,253
      - 10,509
    * - ``credit_acct``
-     - per port three 24-bit pool registers, 16-bit credit and return
+     - per port three 24-bit pool and credit registers, 16-bit credit and return
        registers, ``CREDIT_RETURNED`` 32, flags 5 (8 x 141)
      - 1,128
      - 9,901

@@ -54,22 +54,40 @@ module credit_port (
 
   assign return_accept = return_valid && pool_written;
 
-  // Pool in 16-bit parts. The pending amount fits 24 bits because software
-  // keeps a port's credit within the partition's 24-bit allowance.
-  logic [23:0] pool_pending;
-  logic        part_send;
-  logic [15:0] part_bytes;
+  // Credit on its way to the partition. Pool writes and accepted returns
+  // join one count, which sends up to 65,535 bytes a cycle with the older
+  // bytes first, so returns in every cycle cannot hold a pool write back.
+  // The count saturates at 24 bits like the partition's allowance.
+  logic [23:0] credit_pending;
+  logic [15:0] return_add;
+  logic [23:0] pool_add;
+  logic        low_carry;
+  logic [15:0] low_sum;
+  logic        credit_over;
+  logic [15:0] credit_send;
+  logic [24:0] credit_left;
+  logic [23:0] credit_next;
 
-  assign part_send = !return_accept && (pool_pending != 24'd0);
-  assign part_bytes = (pool_pending[23:16] != 8'd0) ? 16'hffff : pool_pending[15:0];
+  assign return_add = return_accept ? return_bytes : 16'd0;
+  assign pool_add = pool_load ? pool_load_value : 24'd0;
+
+  // Sent this cycle
+  assign {low_carry, low_sum} = {1'b0, credit_pending[15:0]} + {1'b0, return_add};
+  assign credit_over = low_carry || credit_pending[23:16] != 8'd0;
+  assign credit_send = credit_over ? 16'hffff : low_sum;
+
+  // Left in the count, computed beside the send decision. It is used only
+  // when 65,535 bytes are sent, so it is never negative.
+  assign credit_left = {1'b0, credit_pending} + {9'b0, return_add} + {1'b0, pool_add} - 25'd65535;
+  assign credit_next = !credit_over ? pool_add : credit_left[24] ? 24'hffffff : credit_left[23:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pool_pending <= '0;
+      credit_pending <= '0;
       pool_written <= 1'b0;
       pool_total <= '0;
     end else begin
-      pool_pending <= pool_pending - (part_send ? {8'b0, part_bytes} : 24'd0) + (pool_load ? pool_load_value : 24'd0);
+      credit_pending <= credit_next;
       pool_written <= pool_written || pool_load;
       pool_total <= pool_total + (pool_load ? pool_load_value : 24'd0);
     end
@@ -100,12 +118,12 @@ module credit_port (
     if (!rst_n) begin
       port_crd_valid <= 1'b0;
     end else begin
-      port_crd_valid <= return_accept || part_send;
+      port_crd_valid <= return_accept || credit_pending != 24'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_crd_bytes <= return_accept ? return_bytes : part_bytes;
+    port_crd_bytes <= credit_send;
   end
 
 endmodule
