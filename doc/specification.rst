@@ -64,6 +64,13 @@ only clock-domain crossing is the request and acknowledge handshake between
 the ring endpoint and the core register bus, plus the two resets, each of
 which is synchronized into the other domain.
 
+A reset synchronizer's output falls as soon as its pin does, at any moment
+of the clock, so flops that took it as data could see it on different edges.
+Each domain therefore takes each reset from a register behind its
+synchronizer, and every flop of the domain sees both edges of the reset on
+the same clock edge. The core reset register also stages the partitions'
+reset.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -96,16 +103,17 @@ Minimum reset lengths
 Each reset must stay low for at least 60 ns with both clocks running. The
 figure covers the slowest chain that a reset must clear. For the core reset,
 a ring request that was high at the reset must be cleared by the ring side
-and seen low by the core before the core leaves reset: the core reset reaches
-the ring side through an asynchronously asserting synchronizer, the request
-flop clears on the next ``ring_clk`` edge (up to 10 ns), and the core's
-two-flop synchronizer needs three ``clk`` cycles to show it low. The release
-then runs through the core's reset synchronizer (two cycles), the top's
-staging register and the partition's pin register (two cycles), while the
-ring side leaves its copy of the core reset two ``ring_clk`` cycles after
-release. We allow five ``ring_clk`` periods (50 ns) for the ring side and
-eight ``clk`` periods (9.4 ns) for the core chain, so 60 ns. The ring reset
-has the same chain in the other direction and the same minimum.
+and seen low by the core before the core leaves reset: the core reset
+reaches the ring side through its synchronizer and the reset register behind
+it, the request flop clears within two ``ring_clk`` edges (up to 20 ns), and
+the core's two-flop synchronizer needs three ``clk`` cycles to show it low.
+The release then runs through the core's reset synchronizer (two cycles),
+the top's core reset register and the partition's pin register (two cycles),
+while the ring side leaves its copy of the core reset three ``ring_clk``
+cycles after release. We allow five ``ring_clk`` periods (50 ns) for the
+ring side and eight ``clk`` periods (9.4 ns) for the core chain, so 60 ns.
+The ring reset has the same chain in the other direction and the same
+minimum.
 
 Scheduling
 ----------
@@ -623,13 +631,14 @@ Every chain holds at most 1,500 flops and the flops of one clock only, so no
 chain needs a lockup latch. No chain ends on a synchronizer's first stage.
 
 Every clock gate (``clk_gate``) takes ``scan_en`` as its test enable, so
-every gated flop shifts. ``test_mode`` is held at 1 during test, and it makes
-each reset synchronizer (``rst_sync``) pass ``rst_n`` and ``ring_rst_n``
-straight through, so the tester controls both resets directly. The partition
-has no reset synchronizer of its own, since its reset pin register takes the
-top's staged reset and is an ordinary scan flop. Shift runs at 100 MHz on
-both clocks with ``scan_en`` at 1, and capture runs at the ``func`` clock.
-In functional mode ``scan_en`` and ``test_mode`` are 0.
+every gated flop shifts. ``test_mode`` is held at 1 during test, and it
+makes each reset synchronizer (``rst_sync``) pass ``rst_n`` and
+``ring_rst_n`` straight through to the reset registers, which are ordinary
+scan flops, so the tester controls both resets. The partition has no reset
+synchronizer of its own, since its reset pin register takes the top's staged
+reset and is an ordinary scan flop. Shift runs at 100 MHz on both clocks
+with ``scan_en`` at 1, and capture runs at the ``func`` clock. In functional
+mode ``scan_en`` and ``test_mode`` are 0.
 
 Sizes
 -----

@@ -90,14 +90,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_rst.stage1", "u_core_rst.stage2", "u_core_rst_ring.stage1", "u_core_rst_ring.stage2"]
-reason = "the core reset asserts asynchronously and is released through a reset synchronizer in each domain"
+reason = "the core reset asserts asynchronously and is released through a reset synchronizer in each domain, and the logic takes it from a register behind each synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_ring_rst.stage1", "u_ring_rst.stage2", "u_ring_rst_core.stage1", "u_ring_rst_core.stage2"]
-reason = "the ring reset asserts asynchronously and is released through a reset synchronizer in each domain"
+reason = "the ring reset asserts asynchronously and is released through a reset synchronizer in each domain, and the logic takes it from a register behind each synchronizer"
 
 # The top's own scan chains are stitched after synthesis: chains 0 to 10 on clk
 # and chain 11 on ring_clk. The partitions' chains stand in the RTL.

@@ -81,13 +81,16 @@ set_output_delay {*}$ring -max 1000 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # Asynchronous resets
-# rst_n and ring_rst_n assert the reset synchronizers of both domains
-# asynchronously, and the synchronizers resolve the release.
+# rst_n and ring_rst_n clear the reset synchronizers of both domains
+# asynchronously and reach nothing else. The logic takes each reset from a
+# register behind its synchronizer, which puts the synchronizer's
+# asynchronous fall onto a clock edge, as the second stage does the release.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # Assertion reaches every reset synchronizer within one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Removal at the synchronizers is resolved by their second stage
+# Hold is not defined for pins asynchronous to both clocks, and removal at
+# the synchronizers is resolved by their second stage
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core handshake

@@ -12,11 +12,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test pins
 # Every scan flop takes its scan input during shift
 set_case_analysis 1 [get_ports scan_en]
-# Test mode drives every flop reset straight from rst_n and ring_rst_n
+# Test mode passes rst_n and ring_rst_n straight through the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets released for the whole shift. In test mode they
-# reach every flop's reset directly, so left free, ring_rst_n would be timed on
-# ring_clk into the core domain's flops.
+# reach the reset registers directly, so left free, ring_rst_n would be timed
+# on ring_clk into the core domain's ring reset register.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # On-chip variation

@@ -24,16 +24,16 @@ module coho_sch (
 );
 
   // Resets, each synchronized into both domains
-  logic core_rst_n;
+  logic core_rst_sync_n;
   logic ring_rst_sync_n;
-  logic core_rst_ring_n;
-  logic ring_rst_core_n;
+  logic core_rst_ring_sync_n;
+  logic ring_rst_core_sync_n;
 
   rst_sync u_core_rst (
     .clk      (clk),
     .rst_n_in (rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_sync_n)
   );
 
   rst_sync u_ring_rst (
@@ -47,21 +47,33 @@ module coho_sch (
     .clk      (ring_clk),
     .rst_n_in (rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_ring_n)
+    .rst_n_out(core_rst_ring_sync_n)
   );
 
   rst_sync u_ring_rst_core (
     .clk      (clk),
     .rst_n_in (ring_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(ring_rst_core_n)
+    .rst_n_out(ring_rst_core_sync_n)
   );
 
-  // Staged partition reset
-  logic port_rst_n;
+  // Reset registers. A synchronizer output falls with its pin, and flops
+  // that took it as data could see it on different edges, so the logic of
+  // each domain takes every reset from a register behind its synchronizer.
+  // The core reset register also stages the partitions' reset.
+  logic core_rst_n;
+  logic ring_rst_core_n;
+  logic ring_rst_ring_n;
+  logic core_rst_ring_n;
 
   always_ff @(posedge clk) begin
-    port_rst_n <= core_rst_n;
+    core_rst_n <= core_rst_sync_n;
+    ring_rst_core_n <= ring_rst_core_sync_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst_ring_n <= ring_rst_sync_n;
+    core_rst_ring_n <= core_rst_ring_sync_n;
   end
 
   // Enqueue distribution
@@ -167,7 +179,7 @@ module coho_sch (
 
   ring_endpoint u_ring_endpoint (
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_sync_n),
+    .ring_rst_n     (ring_rst_ring_n),
     .core_rst_n     (core_rst_ring_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -218,7 +230,7 @@ module coho_sch (
   // Port partitions
   coho_port u_port0 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[0]),
     .enq_data     (port_enq_data[0]),
     .enq_ready    (port_enq_ready[0]),
@@ -240,7 +252,7 @@ module coho_sch (
 
   coho_port u_port1 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[1]),
     .enq_data     (port_enq_data[1]),
     .enq_ready    (port_enq_ready[1]),
@@ -262,7 +274,7 @@ module coho_sch (
 
   coho_port u_port2 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[2]),
     .enq_data     (port_enq_data[2]),
     .enq_ready    (port_enq_ready[2]),
@@ -284,7 +296,7 @@ module coho_sch (
 
   coho_port u_port3 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[3]),
     .enq_data     (port_enq_data[3]),
     .enq_ready    (port_enq_ready[3]),
@@ -306,7 +318,7 @@ module coho_sch (
 
   coho_port u_port4 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[4]),
     .enq_data     (port_enq_data[4]),
     .enq_ready    (port_enq_ready[4]),
@@ -328,7 +340,7 @@ module coho_sch (
 
   coho_port u_port5 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[5]),
     .enq_data     (port_enq_data[5]),
     .enq_ready    (port_enq_ready[5]),
@@ -350,7 +362,7 @@ module coho_sch (
 
   coho_port u_port6 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[6]),
     .enq_data     (port_enq_data[6]),
     .enq_ready    (port_enq_ready[6]),
@@ -372,7 +384,7 @@ module coho_sch (
 
   coho_port u_port7 (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (core_rst_n),
     .enq_valid    (port_enq_valid[7]),
     .enq_data     (port_enq_data[7]),
     .enq_ready    (port_enq_ready[7]),
