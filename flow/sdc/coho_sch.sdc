@@ -54,7 +54,7 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Scan ports
 # They carry nothing in the functional mode, where scan_en is low and scan_out
-# is held at 0. They keep a timed path, with a tenth of the period outside.
+# is free. They keep a timed path, with a tenth of the period outside.
 # Chain 11 holds the ring-clock flops, so its ports are timed on ring_clk.
 set ring_scan_in [get_ports {scan_in[11]}]
 set ring_scan_out [get_ports {scan_out[11]}]
