@@ -75,8 +75,8 @@ early-sch: $(PORT_EARLY_VIEWS)/READY
 # afterwards, in the order of CI_STEPS.
 CI_LANES := "ci-place port-check-cases early-port early-sch" \
             "mutants-port BENCH_CORES=6" \
-            "bench-port bench-sch coverage-sch check-xprop"
-CI_STEPS := ci-place port-check-cases early-port early-sch mutants-port bench-port bench-sch coverage-sch check-xprop
+            "bench-port bench-sch coverage-sch check-xprop check-reset-data"
+CI_STEPS := ci-place port-check-cases early-port early-sch mutants-port bench-port bench-sch coverage-sch check-xprop check-reset-data
 CI_OUT   := $(ROOT)/build/ci
 
 .PHONY: ci

@@ -55,6 +55,16 @@ check-xprop: $(KIT_STAMP)
 	$(CHECKS_SCRIPT)/xprop.sh $(CHECKS_OUT)/xprop 2>&1 | tee $(CHECKS_OUT)/logs/xprop.log
 	grep -q '^XPROP PASS' $(CHECKS_OUT)/logs/xprop.log
 
+# Reset copies that assert asynchronously, read as data
+# A flop may take such a copy only as a synchronizer stage or where the
+# asserted reset holds its next state constant. A flop that misses the first
+# edge of the reset then takes the same value on the next one.
+.PHONY: check-reset-data
+check-reset-data:
+	mkdir -p $(CHECKS_OUT)/logs
+	$(CHECKS_SCRIPT)/reset_data.py $(CHECKS_OUT)/reset_data 2>&1 | tee $(CHECKS_OUT)/logs/reset_data.log
+	grep -q '^RESET DATA PASS' $(CHECKS_OUT)/logs/reset_data.log
+
 # Flat timing across the hierarchy, both modes at SS and FF
 .PHONY: check-flat
 # The top's port delays count from the reference registers that its own timing
@@ -131,7 +141,7 @@ check-withdrawn:
 	test "$$(tail -1 $(WITHDRAWN_LOG) | cut -d: -f1)" = "WITHDRAWN PASS"
 
 # Every check, each run to its end
-CHECKS := check-scan-port check-scan-sch check-xprop check-flat check-targets check-withdrawn
+CHECKS := check-scan-port check-scan-sch check-xprop check-reset-data check-flat check-targets check-withdrawn
 
 .PHONY: checks
 checks:
@@ -177,6 +187,17 @@ checks-cases:
 	patch -s -d $(CASES_OUT)/xprop_rtl -p1 < $(CHECKS_ROOT)/tests/cases/xprop_lost_reset.patch
 	! $(CHECKS_SCRIPT)/xprop.sh $(CASES_OUT)/xprop $(CASES_OUT)/xprop_rtl > $(CASES_OUT)/xprop.log 2>&1
 	grep -E '^(unknown|XPROP FAIL)' $(CASES_OUT)/xprop.log
+	@echo "--- reset data: virtual time held through a core reset"
+	rm -rf $(CASES_OUT)/reset_data_rtl
+	mkdir -p $(CASES_OUT)/reset_data_rtl
+	cp -r $(CHECKS_ROOT)/rtl $(CASES_OUT)/reset_data_rtl/
+	patch -s -d $(CASES_OUT)/reset_data_rtl -p1 < $(CHECKS_ROOT)/tests/cases/reset_data_hold.patch
+	! $(CHECKS_SCRIPT)/reset_data.py $(CASES_OUT)/reset_data $(CASES_OUT)/reset_data_rtl > $(CASES_OUT)/reset_data.log 2>&1
+	grep -E '^coho_sch: u_vtime_gen\.vtime\[0,1,.*,19\] reads u_core_rst \(rst_sync\) through D$$' $(CASES_OUT)/reset_data.log
+	grep '^RESET DATA FAIL' $(CASES_OUT)/reset_data.log
+	@echo "--- reset data: a source folder without the RTL"
+	! $(CHECKS_SCRIPT)/reset_data.py $(CASES_OUT)/reset_data_none $(CASES_OUT)/no_build > $(CASES_OUT)/reset_data_none.log 2>&1
+	grep '^RESET DATA FAIL: no .*/rtl/port/coho_port_pkg.sv' $(CASES_OUT)/reset_data_none.log
 	@echo "--- flat timing: the core clock at 600 ps"
 	! FLAT_RUNS=func:ss FLAT_FUNC_SDC=$(CHECKS_ROOT)/tests/cases/flat_fast_clock.sdc \
 	  $(CHECKS_SCRIPT)/flat_timing.sh $(FLAT_LEVELS) $(CASES_OUT)/flat > $(CASES_OUT)/flat.log 2>&1
