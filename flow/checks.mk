@@ -65,6 +65,21 @@ check-reset-data:
 	$(CHECKS_SCRIPT)/reset_data.py $(CHECKS_OUT)/reset_data 2>&1 | tee $(CHECKS_OUT)/logs/reset_data.log
 	grep -q '^RESET DATA PASS' $(CHECKS_OUT)/logs/reset_data.log
 
+# Ring reset at the register bus, in RTL simulation
+# A register access waits in ACKNOWLEDGE when the ring reset falls. Where
+# reg_bus reads a copy that asserts asynchronously, some of its flops are
+# made to miss the reset for one edge, as they can in silicon. A copy
+# synchronous to clk can't split, so the bench then takes the reset whole.
+# REG_BUS_RING_RESET names the signal that reg_bus's flops read, for example
+# SPLIT_OPTIONS=+define+REG_BUS_RING_RESET=dut.u_reg_bus.ring_reset.
+SPLIT_OPTIONS ?=
+
+.PHONY: check-reset-split
+check-reset-split: $(KIT_STAMP)
+	mkdir -p $(CHECKS_OUT)/logs
+	$(CHECKS_SCRIPT)/reset_split.sh $(CHECKS_OUT)/reset_split $(CHECKS_ROOT) $(SPLIT_OPTIONS) 2>&1 | tee $(CHECKS_OUT)/logs/reset_split.log
+	grep -q '^SPLIT PASS' $(CHECKS_OUT)/logs/reset_split.log
+
 # Flat timing across the hierarchy, both modes at SS and FF
 .PHONY: check-flat
 # The top's port delays count from the reference registers that its own timing
@@ -141,7 +156,7 @@ check-withdrawn:
 	test "$$(tail -1 $(WITHDRAWN_LOG) | cut -d: -f1)" = "WITHDRAWN PASS"
 
 # Every check, each run to its end
-CHECKS := check-scan-port check-scan-sch check-xprop check-reset-data check-flat check-targets check-withdrawn
+CHECKS := check-scan-port check-scan-sch check-xprop check-reset-data check-reset-split check-flat check-targets check-withdrawn
 
 .PHONY: checks
 checks:
@@ -198,6 +213,10 @@ checks-cases:
 	@echo "--- reset data: a source folder without the RTL"
 	! $(CHECKS_SCRIPT)/reset_data.py $(CASES_OUT)/reset_data_none $(CASES_OUT)/no_build > $(CASES_OUT)/reset_data_none.log 2>&1
 	grep '^RESET DATA FAIL: no .*/rtl/port/coho_port_pkg.sv' $(CASES_OUT)/reset_data_none.log
+	@echo "--- reset split: the bench told that reg_bus reads u_ring_rst_core's output"
+	! $(CHECKS_SCRIPT)/reset_split.sh $(CASES_OUT)/reset_split $(CHECKS_ROOT) \
+	  +define+REG_BUS_RING_RESET=dut.u_ring_rst_core.rst_n_out > $(CASES_OUT)/reset_split.log 2>&1
+	grep -E '^SPLIT FAIL [0-9]+ errors' $(CASES_OUT)/reset_split.log
 	@echo "--- flat timing: the core clock at 600 ps"
 	! FLAT_RUNS=func:ss FLAT_FUNC_SDC=$(CHECKS_ROOT)/tests/cases/flat_fast_clock.sdc \
 	  $(CHECKS_SCRIPT)/flat_timing.sh $(FLAT_LEVELS) $(CASES_OUT)/flat > $(CASES_OUT)/flat.log 2>&1

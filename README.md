@@ -117,7 +117,7 @@ Icarus Verilog and `rumur` (Debian package) for the models.
 | `make port-place`, `make top-place` | each level through placement (`build/coho_port/`, `build/coho_sch/`) |
 | `make port-final`, `make top-final` | each level to its final views and GDS, ECO rounds included |
 | `make port-signoff`, `make top-signoff` | `signoff run` on a level's final views |
-| `make check-scan`, `check-xprop`, `check-reset-data`, `check-flat`, `check-targets`, `check-withdrawn`, `checks-cases` | the project's own checks (scan shift through every chain, four-state reset, reset copies that assert asynchronously and are read as data, flat timing, targets that `signoff` does not measure, the withdrawn macro) and each one failing on its bad input |
+| `make check-scan`, `check-xprop`, `check-reset-data`, `check-reset-split`, `check-flat`, `check-targets`, `check-withdrawn`, `checks-cases` | the project's own checks (scan shift through every chain, four-state reset, reset copies that assert asynchronously and are read as data, a ring reset split at the register bus, flat timing, targets that `signoff` does not measure, the withdrawn macro) and each one failing on its bad input |
 | `make signoff` | both levels to GDS, `signoff run` on both and the own checks |
 | `make handoff` | the hand-off views of both levels with a manifest, in `build/handoff/` |
 | `make model` | both Murphi models and their counterexample switches |
