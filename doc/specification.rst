@@ -449,9 +449,9 @@ the top, for an idle port with credit.
    * - 3
      - port arbitration into the top's register at the partition pins
    * - 4
-     - partition input register
+     - hash into the partition input register
    * - 5
-     - hash and ownership lookup, macro address sampled
+     - ownership lookup, macro address sampled
    * - 6
      - macro read, bank mux, forward from pending writes
    * - 7 to 9
@@ -853,10 +853,11 @@ Partition:
   forwards from the buffer. This gives the same outcome as keeping the last
   write in the compare set (R3), and the hold-back does not wait for the
   stall decision.
-* An event is hashed in the cycle it leaves the partition's pin register,
-  with the seeds of that cycle. An event that then waits in the skid keeps
-  its bucket, so a ``SEED0`` or ``SEED1`` write applies to the events that
-  reach the partition after the write completes.
+* An event is hashed at the partition pins, in the cycle it enters the pin
+  register, with the seeds of that cycle, and its bucket is registered beside
+  it. An event that then waits in the skid keeps its bucket, so a ``SEED0`` or
+  ``SEED1`` write applies to the events that reach the partition after the
+  write completes.
 * The lookup stage reads both tables for every event and ownership is
   decided one stage later.
 * A register access to a record takes an enqueue slot. Events wait in an

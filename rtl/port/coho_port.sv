@@ -186,6 +186,7 @@ module coho_port
     .base                 (base),
     .event_valid          (enq_valid_pin),
     .event_data           (enq_data_pin),
+    .port_data            (enq_data),
     .ready_next           (enq_ready_next),
     .seed0                (seed0),
     .seed1                (seed1),

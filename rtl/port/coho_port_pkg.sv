@@ -126,18 +126,19 @@ package coho_port_pkg;
     fast_at_least = total[24];
   endfunction
 
-  // 32 bits as a carry select: the 24-bit tree for the low part, and the
-  // top byte summed for both carries beside it
+  // 32 bits as a carry select at bit 14. The backlog's operands are sizes
+  // and lengths of 14 bits, so the upper 18 bits are an increment or a
+  // decrement formed beside the low sum, and only a select waits on its carry.
   function automatic logic [32:0] wide_sum(input logic [31:0] a,
                                            input logic [31:0] b,
                                            input logic        carry_in);
     logic [24:0] low;
     logic [24:0] high_without;
     logic [24:0] high_with;
-    low = fast_sum(a[23:0], b[23:0], carry_in);
-    high_without = fast_sum(24'(a[31:24]), 24'(b[31:24]), 1'b0);
-    high_with = fast_sum(24'(a[31:24]), 24'(b[31:24]), 1'b1);
-    wide_sum = low[24] ? {high_with[8:0], low[23:0]} : {high_without[8:0], low[23:0]};
+    low = fast_sum(24'(a[13:0]), 24'(b[13:0]), carry_in);
+    high_without = fast_sum(24'(a[31:14]), 24'(b[31:14]), 1'b0);
+    high_with = fast_sum(24'(a[31:14]), 24'(b[31:14]), 1'b1);
+    wide_sum = low[14] ? {high_with[18:0], low[13:0]} : {high_without[18:0], low[13:0]};
   endfunction
 
   // Backlog arithmetic

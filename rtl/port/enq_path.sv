@@ -1,5 +1,6 @@
 // Enqueue path: hash, ownership lookup, activation and backlog update.
-// Events are hashed as they leave the pin register. Events and register
+// Events are hashed at the partition pins, and the bucket is registered
+// beside the pin register. Events and register
 // record accesses then share two stages. The first reads both tables for
 // the bucket whatever its state, and the second decides from the bitmaps:
 // an idle bucket is activated from the flow-state read, an owned one is
@@ -16,6 +17,7 @@ module enq_path
 
   input  logic        event_valid,
   input  logic [63:0] event_data,
+  input  logic [63:0] port_data,
   output logic        ready_next,
 
   input  logic [31:0] seed0,
@@ -122,8 +124,8 @@ module enq_path
     flow_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
   endfunction
 
-  // Skid buffer behind the pin register. Events are hashed as they leave
-  // the pin register, so the lookup stage only selects a bucket number.
+  // Skid buffer behind the pin register. The lookup stage only selects a
+  // bucket number, since the hash is done before the pin register.
   event_t                  skid [SKID_DEPTH];
   logic [8:0]              skid_bucket [SKID_DEPTH];
   logic [3:0]              skid_count;
@@ -138,11 +140,16 @@ module enq_path
 
   assign pin_event = unpack_event(event_data);
 
-  always_comb begin
-    if (pin_event.ret)
-      pin_bucket = pin_event.key[8:0];
+  // Hash at the pins
+  event_t port_event;
+
+  assign port_event = unpack_event(port_data);
+
+  always_ff @(posedge clk) begin
+    if (port_event.ret)
+      pin_bucket <= port_event.key[8:0];
     else
-      pin_bucket = {pin_event.class_id, pin_event.epoch ? flow_hash(pin_event.key, seed1) : flow_hash(pin_event.key, seed0)};
+      pin_bucket <= {port_event.class_id, port_event.epoch ? flow_hash(port_event.key, seed1) : flow_hash(port_event.key, seed0)};
   end
   assign stall = clear_busy || flow_free < 5'd6 || backlog_free < 5'd6;
   assign take_access = !stall && access_valid;
