@@ -273,38 +273,34 @@ module coho_sch_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Keys for chosen buckets. The hash is linear over GF(2), so a key for
-  // any bucket follows from one key per hash value and the seed's hash.
+  // Keys for chosen buckets. The hash depends only on key ^ seed, so 64
+  // keys per hash value under seed 0, XORed with the seed, serve any seed.
 
-  bit [31:0] key_of_hash[64];
-  bit [31:0] null_keys[$];
+  bit [31:0] key_of_hash[64][64];
 
   function automatic void build_key_tables();
-    bit seen[64];
-    int found;
-    foreach (seen[h])
-      seen[h] = 0;
-    seen[0] = 1;
-    key_of_hash[0] = 0;
-    found = 1;
-    null_keys.delete();
-    for (bit [31:0] k = 1; found < 64 || null_keys.size() < 64; k++) begin
+    int found[64];
+    int total;
+    foreach (found[h])
+      found[h] = 0;
+    total = 0;
+    for (bit [31:0] k = 0; total < 64 * 64; k++) begin
       bit [5:0] h;
       h = flow_hash(k, 0);
-      if (h == 0 && null_keys.size() < 64)
-        null_keys.push_back(k);
-      if (!seen[h]) begin
-        seen[h] = 1;
-        key_of_hash[h] = k;
-        found++;
+      if (found[h] < 64) begin
+        key_of_hash[h][found[h]] = k;
+        found[h]++;
+        total++;
       end
     end
   endfunction
 
   function automatic bit [31:0] key_for(int p, int b, int variant);
-    bit [5:0] h;
-    h = b[5:0] ^ flow_hash(seed_reg[p][epoch[p]], 0);
-    return key_of_hash[h] ^ null_keys[variant % 64];
+    bit [31:0] key;
+    key = key_of_hash[b[5:0]][variant % 64] ^ seed_reg[p][epoch[p]];
+    if (bucket_of_key(p, key, 3'(b >> 6)) != b)
+      fail($sformatf("bench: key %08h for port %0d bucket %0d hashes to bucket %0d", key, p, b, bucket_of_key(p, key, 3'(b >> 6))));
+    return key;
   endfunction
 
   function automatic int bucket_of_key(int p, bit [31:0] key, bit [2:0] class_id);
