@@ -273,8 +273,9 @@ module coho_sch_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Keys for chosen buckets. The hash is linear over GF(2), so a key for
+  // Keys for chosen buckets. While the hash is linear over GF(2), a key for
   // any bucket follows from one key per hash value and the seed's hash.
+  // Where that key misses, key_for searches with the interface hash.
 
   bit [31:0] key_of_hash[64];
   bit [31:0] null_keys[$];
@@ -302,9 +303,22 @@ module coho_sch_tb;
   endfunction
 
   function automatic bit [31:0] key_for(int p, int b, int variant);
-    bit [5:0] h;
-    h = b[5:0] ^ flow_hash(seed_reg[p][epoch[p]], 0);
-    return key_of_hash[h] ^ null_keys[variant % 64];
+    bit [31:0] seed;
+    bit [31:0] key;
+    seed = seed_reg[p][epoch[p]];
+    key = key_of_hash[b[5:0] ^ flow_hash(seed, 0)] ^ null_keys[variant % 64];
+    if (flow_hash(key, seed) == b[5:0])
+      return key;
+    return search_key(b[5:0], seed, variant);
+  endfunction
+
+  // The first key of a variant's own range that hashes to h under seed
+  function automatic bit [31:0] search_key(bit [5:0] h, bit [31:0] seed, int variant);
+    bit [31:0] key;
+    key = {8'(variant), 24'h0};
+    while (flow_hash(key, seed) != h)
+      key++;
+    return key;
   endfunction
 
   function automatic int bucket_of_key(int p, bit [31:0] key, bit [2:0] class_id);
