@@ -55,14 +55,14 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=line_rate",
+   "+test=line_rate +then=seed_rotation",
    "+test=reset_core",
    "+test=reset_ring",
    "+test=reset_both +seed=7 +verilator+rand+reset+2",
    "+test=credit_stall",
    "+test=weights",
-   "+test=reg_saturation",
-   "+test=even_buckets",
+   "+test=reg_saturation +then=pool_with_returns",
+   "+test=even_buckets +then=deep_backlog",
    "+test=collisions",
    "+test=one_bucket",
    "+test=backlog_burst"

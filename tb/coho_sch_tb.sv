@@ -86,6 +86,7 @@ module coho_sch_tb;
   // Run state
 
   string test_name;
+  string then_name;
   int seed;
   int errors;
   longint cycle;
@@ -176,6 +177,11 @@ module coho_sch_tb;
   longint mac_sent[PORTS];
   bit mac_hold[PORTS];
   int mac_delay[PORTS];
+
+  // A MAC that holds crd_valid high in every cycle, with 0 to steady_most
+  // bytes while it has nothing of its own to return
+  bit steady_return[PORTS];
+  int unsigned steady_most[PORTS];
 
   // grant path
   int unsigned stall_bits[PORTS][64];
@@ -986,6 +992,17 @@ module coho_sch_tb;
         mac_pending[p] -= amount;
         mac_sent[p] += amount;
         credit_in[p] += amount;
+      end
+      if (steady_return[p] && !crd_valid[p]) begin
+        int unsigned bytes;
+        bytes = $urandom_range(0, steady_most[p]);
+        crd_valid[p] = 1;
+        crd_data[16 * p +: 16] = 16'(bytes);
+        // a return before the pool is written is dropped
+        if (pool_started[p]) begin
+          credit_in[p] += bytes;
+          injected_sum[p] += bytes;
+        end
       end
       credit_in_hist[p][cycle % 64] = credit_in[p];
     end
@@ -3391,6 +3408,326 @@ module coho_sch_tb;
     final_registers(1);
   endtask
 
+  // Seed rotation on port 0. Sixteen pairs of keys of class 5 share a
+  // bucket under the SEED1 in force after reset. Each of eight rounds
+  // writes a random SEED1 while no epoch-1 packet is queued, then sends each
+  // pair's two 100-byte packets, the second after the first one's grant,
+  // and reads the pair's buckets from the grants. A seed that enters the
+  // hash non-linearly parts a pair with probability 63/64, so about 2 of the
+  // 128 pair-rounds share a bucket. We allow 12, which a hash whose buckets
+  // under independent seeds are independent exceeds with a chance near
+  // 1e-7, and no pair may share its bucket under all eight seeds. A hash
+  // that is linear over XOR keeps all 128 together.
+  localparam int SEED_PAIRS = 16;
+  localparam int SEED_ROUNDS = 8;
+  localparam int SHARED_MOST = 12;
+  localparam int SEED_PORT = 0;
+  localparam bit [2:0] SEED_CLASS = 5;
+
+  task automatic seed_grant(int p, bit [31:0] key, bit [2:0] class_id, output int bucket);
+    int expected;
+    longint taken;
+    longint start;
+    bit [23:0] last;
+    expected = flow_bucket(key, class_id, seed_reg[p][1]);
+    taken = grants_taken[p];
+    lane_q[p].push_back(make_event(p, key, class_id, 100));
+    start = cycle;
+    while (grants_taken[p] == taken && cycle - start < 200)
+      wait_cycles(1);
+    bucket = -1;
+    if (grants_taken[p] == taken) begin
+      fail($sformatf("seed rotation: no grant for key %08h on port %0d in 200 cycles", key, p));
+      return;
+    end
+    last = grant_log[p][$];
+    bucket = last[8:0];
+    if (bucket != expected)
+      fail($sformatf("seed rotation: key %08h of class %0d under SEED1 %08h was granted as bucket %0d, the interface hash gives %0d",
+                     key, class_id, seed_reg[p][1], bucket, expected));
+  endtask
+
+  task automatic run_seed_rotation();
+    bit [31:0] key_a[SEED_PAIRS];
+    bit [31:0] key_b[SEED_PAIRS];
+    int rounds_shared[SEED_PAIRS];
+    int shared_total;
+    int always_shared;
+
+    bring_up(32'h100000, -1);
+    lane_of_port[SEED_PORT] = SEED_PORT;
+    epoch[SEED_PORT] = 1;
+    log_grants[SEED_PORT] = 1;
+
+    // pairs that collide under the seed in force
+    for (int i = 0; i < SEED_PAIRS; i++) begin
+      key_a[i] = $urandom;
+      do
+        key_b[i] = $urandom;
+      while (key_b[i] == key_a[i] || flow_hash(key_b[i], seed_reg[SEED_PORT][1]) != flow_hash(key_a[i], seed_reg[SEED_PORT][1]));
+      rounds_shared[i] = 0;
+    end
+
+    // round 0 keeps the seed, later rounds write a new one
+    shared_total = 0;
+    for (int round = 0; round <= SEED_ROUNDS; round++) begin
+      int shared;
+      if (round > 0)
+        set_seed(SEED_PORT, 1, $urandom);
+      shared = 0;
+      for (int i = 0; i < SEED_PAIRS; i++) begin
+        int bucket_a;
+        int bucket_b;
+        seed_grant(SEED_PORT, key_a[i], SEED_CLASS, bucket_a);
+        seed_grant(SEED_PORT, key_b[i], SEED_CLASS, bucket_b);
+        if (bucket_a < 0 || bucket_b < 0 || bucket_a != bucket_b)
+          continue;
+        shared++;
+        if (round > 0)
+          rounds_shared[i]++;
+      end
+      note($sformatf("seed rotation: SEED1 %08h, %0d of %0d pairs share a bucket", seed_reg[SEED_PORT][1], shared, SEED_PAIRS));
+      if (round == 0 && shared != SEED_PAIRS)
+        fail($sformatf("seed rotation: %0d of %0d pairs chosen to collide under SEED1 %08h share a bucket", shared, SEED_PAIRS, seed_reg[SEED_PORT][1]));
+      if (round > 0)
+        shared_total += shared;
+    end
+
+    always_shared = 0;
+    foreach (rounds_shared[i])
+      always_shared += rounds_shared[i] == SEED_ROUNDS;
+    if (shared_total > SHARED_MOST)
+      fail($sformatf("seed rotation: %0d of %0d pairs kept a shared bucket under new seeds, at most %0d allowed (about 2 expected)",
+                     shared_total, SEED_PAIRS * SEED_ROUNDS, SHARED_MOST));
+    if (always_shared > 0)
+      fail($sformatf("seed rotation: %0d of %0d pairs shared a bucket under all %0d new seeds", always_shared, SEED_PAIRS, SEED_ROUNDS));
+    log_grants[SEED_PORT] = 0;
+    drain(1000);
+    final_registers(SEED_PORT);
+  endtask
+
+  // CREDIT_POOL under a MAC that returns in every cycle. From the reset on,
+  // every port's MAC holds crd_valid high, with 0 bytes while it has
+  // nothing to return. After pools of 100,000 bytes every port must grant
+  // its one 1,000-byte packet within 200 cycles of taking it, and CREDIT
+  // must read the pool once the MAC has returned the grant. The MACs then
+  // return 0 to 7 bytes in every cycle, and a second pool of 100,000 bytes
+  // written to each port in turn must be in CREDIT 200 cycles after the
+  // write.
+  localparam int POOL_CYCLES = 200;
+  localparam int unsigned STEADY_POOL = 100000;
+
+  task automatic steady_first_grant(int p, output bit granted);
+    longint start;
+    push_packet(p, $urandom_range(0, BUCKETS - 1), 1000);
+    while (lane_q[p].size() > 0)
+      wait_cycles(1);
+    start = cycle;
+    while (grants_taken[p] == 0 && cycle - start < POOL_CYCLES)
+      wait_cycles(1);
+    granted = grants_taken[p] != 0;
+  endtask
+
+  // CREDIT is read while returns go on, so it lies between the books at
+  // the request, less the returns still on their way, and at the response.
+  task automatic pool_under_returns(int p);
+    bit [31:0] value;
+    longint low;
+    longint high;
+    write_pool(p, STEADY_POOL);
+    wait_cycles(POOL_CYCLES);
+    low = credit_in[p] - credit_out[p] - 32 * steady_most[p];
+    reg_read(part_addr(p, 'hA), value);
+    high = credit_in[p] - credit_out[p];
+    if (value < low || value > high)
+      fail($sformatf("credit pool: CREDIT of port %0d reads %0d, %0d cycles after a pool write of %0d under returns in every cycle, expected %0d to %0d",
+                     p, value, POOL_CYCLES, STEADY_POOL, low, high));
+  endtask
+
+  task automatic run_pool_with_returns();
+    bit granted[PORTS];
+    string missed;
+    longint start;
+
+    for (int p = 0; p < PORTS; p++) begin
+      steady_return[p] = 1;
+      lane_of_port[p] = p;
+    end
+    bring_up(STEADY_POOL, -1);
+    fork
+      steady_first_grant(0, granted[0]);
+      steady_first_grant(1, granted[1]);
+      steady_first_grant(2, granted[2]);
+      steady_first_grant(3, granted[3]);
+      steady_first_grant(4, granted[4]);
+      steady_first_grant(5, granted[5]);
+      steady_first_grant(6, granted[6]);
+      steady_first_grant(7, granted[7]);
+    join
+    missed = "";
+    foreach (granted[p])
+      if (!granted[p])
+        missed = {missed, $sformatf(" %0d", p)};
+    if (missed != "")
+      fail($sformatf("credit pool: ports%s made no grant in %0d cycles after taking a 1,000-byte packet, with pools of %0d written and crd_valid held high",
+                     missed, POOL_CYCLES, STEADY_POOL));
+
+    start = cycle;
+    for (int p = 0; p < PORTS; p++)
+      while ((port_backlog[p] != 0 || mac_in_flight(p) != 0) && cycle - start < 400)
+        wait_cycles(4);
+    wait_cycles(16);
+    missed = "";
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] value;
+      reg_read(part_addr(p, 'hA), value);
+      if (value != credit_in[p] - credit_out[p])
+        missed = {missed, $sformatf(" port %0d reads %0d of %0d,", p, value, credit_in[p] - credit_out[p])};
+    end
+    if (missed != "")
+      fail({"credit pool: CREDIT with crd_valid held high:", missed.substr(0, missed.len() - 2)});
+
+    for (int p = 0; p < PORTS; p++)
+      steady_most[p] = 7;
+    for (int p = 0; p < PORTS; p++)
+      pool_under_returns(p);
+
+    for (int p = 0; p < PORTS; p++)
+      steady_return[p] = 0;
+    drain(2000);
+    final_registers(5);
+  endtask
+
+  // A bucket's backlog beyond 2^24 bytes. Port 0 takes 1,100 packets of
+  // 16,383 bytes for one bucket with Q = 16,383 while gnt_ready is low, and
+  // then the buffer manager takes the grants with a pool of 16,000,000 and
+  // the MAC returning each grant's bytes 10 to 17 cycles later. Port 3
+  // takes the same packets with a pool of 0 and its MAC stopped, and then
+  // gets its credit in CREDIT_POOL writes of at most 8,000,000 bytes, each
+  // once the last is spent, so that its allowance stays within 24 bits.
+  // Each port must grant all 18,021,300 bytes, and only its last grant may
+  // carry empty = 1.
+  localparam int DEEP_PACKETS = 1100;
+  localparam int unsigned DEEP_BYTES = 16383;
+  localparam int unsigned DEEP_PART = 8000000;
+  localparam longint DEEP_TOTAL = longint'(DEEP_PACKETS) * DEEP_BYTES;
+
+  task automatic deep_fill(int p, int b);
+    lane_of_port[p] = p;
+    for (int i = 0; i < DEEP_PACKETS; i++)
+      push_packet(p, b, DEEP_BYTES);
+    while (lane_q[p].size() > 0)
+      wait_cycles(8);
+    wait_cycles(16);
+  endtask
+
+  // Bytes granted and not given back by return events, which count the
+  // bytes that went out in packets
+  function automatic longint deep_sent(int p, int b);
+    return gnt_total[p][b] - ret_total[p][b];
+  endfunction
+
+  // until every byte is sent or sending stops
+  task automatic deep_wait(int p, int b, int quiet);
+    longint last;
+    longint since;
+    last = deep_sent(p, b);
+    since = cycle;
+    while (deep_sent(p, b) < DEEP_TOTAL && cycle - since < quiet) begin
+      wait_cycles(4);
+      if (deep_sent(p, b) != last) begin
+        last = deep_sent(p, b);
+        since = cycle;
+      end
+    end
+  endtask
+
+  task automatic deep_check(int p, int b);
+    int grants;
+    int empties;
+    int first_empty;
+    grants = 0;
+    empties = 0;
+    first_empty = -1;
+    foreach (grant_log[p][i])
+      if (grant_log[p][i][8:0] == 9'(b)) begin
+        grants++;
+        if (grant_log[p][i][23]) begin
+          empties++;
+          if (first_empty < 0)
+            first_empty = grants;
+        end
+      end
+    if (deep_sent(p, b) != DEEP_TOTAL || packets[p][b].size() != 0)
+      fail($sformatf("deep backlog: port %0d bucket %0d sent %0d of %0d bytes in %0d grants, %0d of %0d packets left",
+                     p, b, deep_sent(p, b), DEEP_TOTAL, grants, packets[p][b].size(), DEEP_PACKETS));
+    if (empties != 1 || first_empty != grants)
+      fail($sformatf("deep backlog: port %0d bucket %0d carried empty = 1 on %0d of its %0d grants, first on grant %0d, only on the last expected",
+                     p, b, empties, grants, first_empty));
+  endtask
+
+  task automatic deep_stalled(int p, int b);
+    log_grants[p] = 1;
+    mac_delay[p] = 10;
+    stall_permille[p] = 1000;
+    deep_fill(p, b);
+    stall_permille[p] = 0;
+    deep_wait(p, b, 100);
+    deep_check(p, b);
+    log_grants[p] = 0;
+  endtask
+
+  task automatic deep_parted(int p, int b);
+    longint given;
+    bit stopped;
+    log_grants[p] = 1;
+    mac_hold[p] = 1;
+    deep_fill(p, b);
+    // The next part goes in once less than a grant is left, and none
+    // while sending has stopped with credit left.
+    given = 0;
+    stopped = 0;
+    while (given < DEEP_TOTAL && !stopped) begin
+      int unsigned part;
+      part = DEEP_TOTAL - given > DEEP_PART ? DEEP_PART : int'(DEEP_TOTAL - given);
+      write_pool(p, part);
+      given += part;
+      while (credit_in[p] - credit_out[p] >= DEEP_BYTES && !stopped) begin
+        longint earlier;
+        earlier = deep_sent(p, b);
+        wait_cycles(100);
+        stopped = deep_sent(p, b) == earlier;
+      end
+    end
+    deep_wait(p, b, 100);
+    deep_check(p, b);
+    log_grants[p] = 0;
+
+    // The MAC keeps the granted bytes, so the allowance ends at what is left.
+    mac_pending[p] = 0;
+    for (int i = 0; i < 1024; i++)
+      mac_due[p][i] = 0;
+    mac_hold[p] = 0;
+  endtask
+
+  task automatic run_deep_backlog();
+    int bucket_stalled;
+    int bucket_parted;
+
+    bring_up(32'h100000, -1, 0, 16000000, 3, 0);
+    bucket_stalled = $urandom_range(0, BUCKETS - 1);
+    bucket_parted = $urandom_range(0, BUCKETS - 1);
+    set_quantum(0, bucket_stalled >> 6, DEEP_BYTES);
+    set_quantum(3, bucket_parted >> 6, DEEP_BYTES);
+    fork
+      deep_stalled(0, bucket_stalled);
+      deep_parted(3, bucket_parted);
+    join
+    drain(2000);
+    expect_reg(part_addr(3, 'hA), 32'(credit_in[3] - credit_out[3]), "CREDIT of port 3 after its pool was spent");
+    final_registers(0);
+  endtask
+
   // One 64-byte packet to every idle port that holds credit, each round on
   // other lanes, and more rounds until four probes were timed, so that
   // every run checks the idle latency
@@ -3422,6 +3759,9 @@ module coho_sch_tb;
       "collisions": run_collisions();
       "one_bucket": run_one_bucket();
       "backlog_burst": run_backlog_burst();
+      "seed_rotation": run_seed_rotation();
+      "pool_with_returns": run_pool_with_returns();
+      "deep_backlog": run_deep_backlog();
       default: fail($sformatf("unknown run %s", name));
     endcase
     idle_probes(1);
@@ -3438,6 +3778,35 @@ module coho_sch_tb;
       note(text);
     end
   endtask
+
+  // Per-port settings that runs change
+  function automatic void default_settings();
+    gap_watch = 0;
+    count_accepts = 0;
+    lane_depth = 8;
+    ring_checks_on = 1;
+    watch_port = -1;
+    watch_bucket = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      order_on[p] = 1;
+      gen_on[p] = 0;
+      gen_permille[p] = 0;
+      burst_max[p] = 1;
+      mac_hold[p] = 0;
+      log_grants[p] = 0;
+      mac_delay[p] = 40 + 4 * p;
+      stall_permille[p] = 0;
+      lane_of_port[p] = -1;
+      injected_credit[p] = 0;
+      steady_return[p] = 0;
+      steady_most[p] = 0;
+      in_lag[p] = 64;
+      empty_lag[p] = 64;
+      return_lag[p] = 64;
+      trace_on[p] = 0;
+      flows[p].delete();
+    end
+  endfunction
 
   function automatic longint order_clears();
     longint total;
@@ -3456,36 +3825,29 @@ module coho_sch_tb;
   endfunction
 
   // watchdog
+  longint watchdog_limit;
+
   initial begin
-    longint limit;
-    limit = 16000;
-    void'($value$plusargs("watchdog=%d", limit));
+    watchdog_limit = 16000;
+    void'($value$plusargs("watchdog=%d", watchdog_limit));
     wait (running);
-    while (cycle < limit)
+    while (cycle < watchdog_limit)
       #1000;
-    $display("BENCH FAIL watchdog: run %s still going at cycle %0d", test_name, cycle);
+    $display("BENCH FAIL watchdog: run %s%s still going at cycle %0d", test_name, then_name == "" ? "" : {" then ", then_name}, cycle);
     $finish;
   end
 
   initial begin
     running = 0;
-    gap_watch = 0;
     errors = 0;
     cycle = 0;
     ring_cycle = 0;
     release_cycle = 1 << 30;
     reset_assert_cycle = 0;
     core_reset_seen = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      in_lag[p] = 64;
-      empty_lag[p] = 64;
-      return_lag[p] = 64;
-    end
-    lane_depth = 8;
     no_packet_grants = 0;
     accepted_events = 0;
     offered_cycles = 0;
-    count_accepts = 0;
     worst_latency = 0;
     latency_samples = 0;
     probes_dropped = 0;
@@ -3494,26 +3856,11 @@ module coho_sch_tb;
     next_tag = 0;
     tx_busy = 0;
     rx_count = 0;
-    ring_checks_on = 1;
     ring_abandon = 0;
     ring_busy = 0;
     first_done = 0;
     vtime_rate = 'h10;
-    for (int p = 0; p < PORTS; p++) begin
-      order_on[p] = 1;
-      gen_on[p] = 0;
-      gen_permille[p] = 0;
-      burst_max[p] = 1;
-      mac_hold[p] = 0;
-      log_grants[p] = 0;
-      mac_delay[p] = 40 + 4 * p;
-      stall_permille[p] = 0;
-      lane_of_port[p] = -1;
-      injected_credit[p] = 0;
-      flows[p].delete();
-    end
-    watch_port = -1;
-    watch_bucket = -1;
+    default_settings();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -3532,6 +3879,16 @@ module coho_sch_tb;
     wait_cycles(2);
 
     run_test(test_name);
+
+    // A second run after both resets, with the bench's settings back at
+    // their defaults and the watchdog counting from here
+    if ($value$plusargs("then=%s", then_name)) begin
+      default_settings();
+      watchdog_limit += cycle;
+      pulse_resets(1, 1, RESET_NS);
+      wait_cycles(2);
+      run_test(then_name);
+    end
 
     if (errors == 0)
       $display("BENCH PASS");
