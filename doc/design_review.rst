@@ -3,7 +3,8 @@ Coho-SCH design review
 
 The plan was reviewed twice before design work by readers who had only the
 requirements and the plan. The first review gave R1 to R12 and the second
-gave S1 to S6. Each row keeps the failing case in short, its severity, the
+gave S1 to S6. Rows D1 to D4 are defects found in the RTL after its freeze,
+and T1 is a timing change that followed them. Each row keeps the failing case in short, its severity, the
 fix now in the specification, the bench run, model or flow run that covers
 it, and where that stands now. Bench runs are named by their plusargs
 (``test=NAME``) in the top-level testbench. Rows M1 and up come from the
@@ -249,3 +250,54 @@ medium means a missed rate, latency or timing target; low means a margin.
        above the base, read back, TAG and grant order), and the
        ``test=collisions`` sweep of packet sizes and seeds
      - both pass
+   * - D1
+     - Sixteen pairs of flow keys that share a bucket under ``SEED1`` still
+       share it after eight random ``SEED1`` writes. The hash folded
+       ``key ^ seed`` through XOR and rotations only, so a new seed moved
+       every bucket by one constant.
+     - medium
+     - each nibble of ``key ^ seed`` passes a 4-bit substitution before the
+       fold (interface, Enqueue event)
+     - ``test=line_rate,then=seed_rotation``
+     - failed on the earlier RTL (128 of 128 pair-rounds kept their bucket) and passes (run ``defects_s14``)
+   * - D2
+     - A MAC that holds ``crd_valid`` high in every cycle, with 0 bytes or a
+       few, keeps a ``CREDIT_POOL`` write out of the allowance, so the port
+       never grants at bring-up. The pool was sent only in cycles without
+       an accepted return.
+     - high
+     - pool writes and returns join one count that sends up to 65,535 bytes
+       a cycle, older bytes first, so a pool write reaches the allowance
+       within 262 cycles (specification, Grants and credit)
+     - ``test=reg_saturation,then=pool_with_returns``
+     - failed on the earlier RTL (no grant in 200 cycles on any port) and passes (run ``defects_s14``)
+   * - D3
+     - A ring reset during a register access in ACKNOWLEDGE falls inside the
+       aperture of some of ``reg_bus``'s flops and not others. ack stays
+       high in IDLE, or the access runs again (a ``CREDIT_POOL`` write added
+       twice). Every synchronizer output fed logic as data in the same way.
+     - high
+     - each domain takes every reset from a register behind its
+       synchronizer
+     - ``make check-reset-data`` (structural), ``make check-reset-split``
+       (forced split at the register bus)
+     - both failed on the earlier RTL and pass (run ``defects_s14``)
+   * - D4
+     - 1,100 events of 16,383 bytes to one bucket are granted as 1,244,084
+       bytes, with empty set on the last grant. The backlog was 24 bits in
+       the records, the cache and the table's half-words.
+     - high
+     - ``B`` is 32 bits wherever it is held, added or compared
+       (specification, Records)
+     - ``test=even_buckets,then=deep_backlog``
+     - failed on the earlier RTL (16,777,216 bytes never granted) and passes (run ``defects_s14``)
+   * - T1
+     - With the keyed hash and the 32-bit backlog, the partition's global
+       route read -53.7 ps before repair, worst on the hash of the pin
+       register through the lookup stage, and the backlog's read, add and
+       pending write missed by 23.1 ps after the clock tree.
+     - medium
+     - the bucket is hashed at the partition pins into a register beside
+       the pin register, and the backlog arithmetic splits at bit 14
+     - ``signoff`` slack at the partition
+     - see the README for the build that carries it

@@ -832,9 +832,9 @@ a third to those tracks and keeps the outline near 2.2 to 1.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 8ffc220 on, and both levels are laid out from
-it. A later change needs a reason from a report, a review finding or a
-failing test, and is recorded in the review table.
+The RTL was frozen at commit 8ffc220. Later changes each have a reason from
+a report or a failing test, and a row in the review table (D1 to D4, T1).
+A change is made to both levels in one layout round.
 
 Details settled in the implementation
 -------------------------------------

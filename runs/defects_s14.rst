@@ -1,0 +1,91 @@
+Four RTL defects and the layout round that carries them
+=======================================================
+
+Four defects of the frozen RTL were mended in one round, each with a test
+that fails on the RTL before the mend and passes after it (review table, D1
+to D4). The tests run inside existing bench runs, because the bench already
+has the twelve runs that ``signoff`` allows: a ``+then=NAME`` plusarg runs a
+second test in the same simulation after both resets.
+
+Tests before and after
+----------------------
+
+Before: the RTL of commit e181f04 with the new testbench, ``signoff run
+--only lock,design,bench`` at both levels (13 of 16 bench items at the top,
+12 of 15 at the partition; the nine untouched runs and the first halves of
+the carrying runs passed). After: commit b0c714f, ``make bench
+SIGNOFF_CORES=3`` (``PASS bench 15 of 15`` at the partition, ``16 of 16`` at
+the top; grant rate 1000 permille, idle latency 13 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - test
+     - before the mend
+     - after
+   * - D1 seed rotation
+     - ``test=line_rate,then=seed_rotation``
+     - ``128 of 128 pairs kept a shared bucket under new seeds, at most 12
+       allowed (about 2 expected)``
+     - 0 of 16 pairs share a bucket in each of the eight rounds
+   * - D2 pool under steady returns
+     - ``test=reg_saturation,then=pool_with_returns``
+     - ``ports 0 1 2 3 4 5 6 7 made no grant in 200 cycles after taking a
+       1,000-byte packet``; ``CREDIT of port 0 reads 1259, 200 cycles after
+       a pool write of 100000 under returns in every cycle``
+     - BENCH PASS
+   * - D3 ring reset as data
+     - ``make check-reset-data``
+     - ``u_reg_bus.state[0,1,2] reads u_ring_rst_core (rst_sync) through
+       D``, the same for ``ack`` and ``cancelled``, and four lines for
+       ``u_ring_endpoint`` on the ring side's copies; ``RESET DATA FAIL: 7
+       registers or cell inputs read an asynchronously asserting reset as
+       data``
+     - ``RESET DATA PASS: 4 rst_sync outputs and the reset pins of
+       coho_sch, coho_port`` (57 s)
+   * - D3, forced split
+     - ``make check-reset-split``
+     - ``register bus left in state 0 with ack 1 after the ring reset``;
+       ``the CREDIT_POOL write was applied 2 times``; ``no answer to a read
+       of ID``; ``SPLIT FAIL 10 errors``
+     - ``SPLIT PASS``; the register bus reads the ring reset on a clock
+       edge, so no split can be forced there and the rounds apply the reset
+       whole
+   * - D4 24-bit backlog
+     - ``test=even_buckets,then=deep_backlog``
+     - ``port 0 bucket 330 empty=1 but 16777216 bytes accepted by cycle
+       6107 are not granted``; ``sent 1228725 of 18021300 bytes in 78
+       grants``
+     - BENCH PASS (both forms: ``gnt_ready`` held low, and credit given in
+       parts of 8,000,000)
+
+The forced-split bench proves nothing once the register bus reads a
+synchronous copy; the structural check carries the guarantee. The
+structural check accepts, besides a pure synchronizer stage, a reader whose
+input is constant while the reset is asserted (a plain synchronous reset),
+since ``core_rst_n`` is the design-wide synchronous reset.
+
+Timing of the mended RTL
+------------------------
+
+A first partition run of the keyed hash and the 32-bit backlog (carry select
+at bit 24, hash from the pin register, commit 6f71f10 with the SDC change,
+8 threads) read after its clock tree::
+
+   -23.1    24  u_backlog  u_backlog   u_backlog.g_macro[0].u_macro.u_macro/rdata_out[32] -> u_backlog.u_buffer.g_entry[15].entry_data[31]$_DFF_P_/D
+   -18.3    20  u_tag      u_cache     u_tag.insert[109]$_DFF_P_/QN -> u_cache.g_entry[6].u_gate.u_icg/ENA
+   WNS -23.1 ps
+   cells 82473 (logic 69699, buffers 12422, ties 352), flops 8035, taps 2695, macros 6
+
+The backlog path ran the macro's read data through a 14-bit carry chain,
+then four OR levels for the top byte's carry and the select. At global route
+the repair started from -53.7 ps on 1,738 endpoints, with the worst on the
+keyed hash of the pin register through the lookup stage
+(``u_prefetch.e2_age``, -6.5 ps after 2,100 iterations), and ended at +0.5
+ps, against +25.1 ps in the last clean build. That run was stopped at its
+detailed route. The RTL then took two timing changes (review table, T1): the
+bucket is hashed at the partition pins into a register beside the pin
+register, inside the 470 ps that the partition keeps of each port path, and
+the backlog arithmetic splits at bit 14, the width of every operand it adds
+to the backlog. The layout round runs on that RTL (commit 11697ab).
