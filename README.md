@@ -21,28 +21,36 @@ both are drawn by `scripts/unit_picture.py`.
 
 ## Status
 
-**The partition `coho_port` is signed off; the top `coho_sch` is not.** The
-RTL is frozen at 8ffc220 (the specification, RTL freeze). Figures below come
-from one clean build (a clone of 0bed935 with the flow commits up to 624581c
-pulled in before the stages that read them, `runs/signoff_clean_s12.rst` and
-`runs/signoff_clean_s13.rst`).
+**Neither level is signed off on the current RTL.** Four RTL defects were
+mended after the freeze (the design review, rows D1 to D4: the rotating seed
+never parted colliding flows, a MAC returning credit in every cycle kept
+`CREDIT_POOL` out, a ring reset could split the register bus's flops, and a
+bucket's backlog wrapped at 2^24 bytes), followed by a timing change (row
+T1). Each defect's test fails on the earlier RTL and passes now
+(`runs/defects_s14.rst`): the bench passes at both levels on the RTL of
+b0c714f. Both levels are being laid out again from this RTL in one round,
+starting with the partition.
+
+The earlier RTL (frozen at 8ffc220) was signed off as follows, in one clean
+build (a clone of 0bed935 with the flow commits up to 624581c,
+`runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`). These
+figures describe that layout, not the current RTL:
 
 - Partition: **SIGNOFF PASS coho_port** (29 passed, 5 not applicable), also
   with `--release` at 1ad9fb8.
 - Top: **SIGNOFF OPEN coho_sch** (27 passed; open: mutants) on the final
-  views after the new slew stage, at 624581c. Timing, routing, the deck,
-  LVS, electrical, clocks, IR drop, power and gate-level simulation pass.
-  The mutants check reads 25 of 30 without its proof steps, which cannot run
-  within a whole top run on this machine (a tool limit, below).
-- Own checks on the build: scan shift and four-state reset pass at both
-  levels, `port_clocks` passes at every corner, and flat timing misses hold
-  on top input ports in scan_shift (see below).
+  views after the slew stage, at 624581c. The mutants check read 25 of 30
+  without its proof steps, which cannot run within a whole top run on this
+  machine (a tool limit, below).
+- Own checks on that build: scan shift and four-state reset passed at both
+  levels, `port_clocks` passed at every corner, and flat timing missed hold
+  on top input ports in scan_shift by 11.8 ps (see below).
 
 ## Targets and results
 
 Clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`
-(partition `signoff` PASS, top `signoff` OPEN at 624581c after the slew
-stage), unless a row names another run.
+(the earlier RTL; partition `signoff` PASS, top `signoff` OPEN at 624581c
+after the slew stage), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,40 +76,34 @@ and every run is listed in `runs/index.rst`.
 Closed:
 - Specification, interface, integration notes and the review table (doc/).
 - Full-size RTL of both levels and a self-checking testbench with a reference
-  model; every bench run passes and coverage is above 90% at both levels.
+  model; every bench run passes at both levels on the current RTL
+  (`runs/defects_s14.rst`).
+- The four defects of review rows D1 to D4, each with a test that failed
+  before the mend, and the structural check of reset copies read as data
+  (`make check-reset-data`).
 - Both levels from a clean `build/` to GDS with `make signoff`, ECO rounds,
-  the fill's marker passes and the slew stage included.
-- The partition `coho_port`: SIGNOFF PASS from a clean build, also with
-  `--release`.
-- The top: every `signoff` check but the mutants passes on the clean build
-  (SIGNOFF OPEN, `runs/signoff_clean_s13.rst`).
+  the fill's marker passes and the slew stage included (on the earlier RTL).
 - Hand-off views (`make handoff`) and the check that no view references the
-  withdrawn macro (`make check-withdrawn`).
+  withdrawn macro (`make check-withdrawn`), on the earlier RTL's build.
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- Top mutants (a tool limit, marked `tool:` in `signoff/pending`): 25 of 30
-  with the bench's new test. The check's two proof steps need about 32 GB
-  each and do not fit within a whole top run on this 47 GB machine, and at
-  one job the run's deck alone would take about 12 hours. The same check run
+- The layout round of the current RTL at both levels, with `signoff` and the
+  own checks on it. Until it lands, no figure of this README describes the
+  current RTL's layout.
+- Top mutants (a tool limit, marked `tool:` in `signoff/pending`): on the
+  earlier RTL, 25 of 30. The check's two proof steps need about 32 GB each
+  and do not fit within a whole top run on this 47 GB machine, and at one
+  job the run's deck alone would take about 12 hours. The same check run
   alone (`signoff run signoff/coho_sch.toml --only mutants -j 1`) stands in;
-  it has not yet run to its end. Survivors 4, 5, 10 and 11 are argued
-  unobservable by reading, and 9 changes nothing in simulation.
-- Flat timing: `check-flat` reads the top's resolved mode constraints and
-  passes func at SS and FF, but misses hold in scan_shift by 11.8 ps at SS
-  and 7.3 ps at FF on the top's credit inputs. The port delays' reference
-  register moves by 15 ps or more between sessions, against 5 ps of hold
-  margin at the inputs; the fix is margin at the input ports or one named
-  reference register (`runs/signoff_clean_s13.rst`).
-- Tidying held back so that the signed-off partition's inputs stay
-  unchanged in this build: `flow/common/eco_route.tcl` keeps
-  `repair_die_markers`, which no stage calls since the top's fill has its own
-  loop, and the top's slew stage repeats the partition ECO's net signatures
-  and placement locking (`flow/coho_port/eco.tcl`) instead of sharing them.
-  Both go with the next full clean build.
-- Release 1.0 is not signed off: the top is at SIGNOFF OPEN and its
-  `--release` run has not been made. `make handoff` passes on the clean
-  build (47 files, `runs/handoff_s13.rst`), with the partition's `--release`
-  run (SIGNOFF PASS) and the top's run at SIGNOFF OPEN.
+  it has not yet run to its end.
+- Flat timing: on the earlier build, `check-flat` missed hold in scan_shift
+  by 11.8 ps at SS and 7.3 ps at FF on the top's credit inputs, because the
+  port delays' reference register moves by 15 ps or more between sessions
+  against 5 ps of hold margin at the inputs. The flow's stages from the clock
+  tree on now repair input hold 25 ps beyond the budget
+  (`FLOW_INPUT_HOLD_MARGIN`, `flow/sdc/coho_sch.sdc`); the new build will
+  show whether that closes it.
+- Release 1.0 is not signed off.
 
 ## Use
 
