@@ -449,9 +449,9 @@ the top, for an idle port with credit.
    * - 3
      - port arbitration into the top's register at the partition pins
    * - 4
-     - hash into the partition input register
+     - partition input register, with the hash's substitution
    * - 5
-     - ownership lookup, macro address sampled
+     - hash fold and ownership lookup, macro address sampled
    * - 6
      - macro read, bank mux, forward from pending writes
    * - 7 to 9
@@ -853,9 +853,9 @@ Partition:
   forwards from the buffer. This gives the same outcome as keeping the last
   write in the compare set (R3), and the hold-back does not wait for the
   stall decision.
-* An event is hashed at the partition pins, in the cycle it enters the pin
-  register, with the seeds of that cycle, and its bucket is registered beside
-  it. An event that then waits in the skid keeps its bucket, so a ``SEED0`` or
+* The substitution of an event's key and seed is done at the partition
+  pins, in the cycle it enters the pin register, with the seeds of that
+  cycle, and registered beside it. The fold follows the register. An event that then waits in the skid keeps its bucket, so a ``SEED0`` or
   ``SEED1`` write applies to the events that reach the partition after the
   write completes.
 * The lookup stage reads both tables for every event and ownership is

@@ -1,6 +1,6 @@
 // Enqueue path: hash, ownership lookup, activation and backlog update.
-// Events are hashed at the partition pins, and the bucket is registered
-// beside the pin register. Events and register
+// Events are hashed as they leave the pin register, from a substitution
+// of key and seed registered beside it. Events and register
 // record accesses then share two stages. The first reads both tables for
 // the bucket whatever its state, and the second decides from the bitmaps:
 // an idle bucket is activated from the flow-state read, an owned one is
@@ -92,8 +92,10 @@ module enq_path
   endfunction
 
   // Keyed flow hash. The seed enters ahead of the substitution step, so a
-  // new seed parts keys that shared a bucket under the old one. Both seeds'
-  // hashes are formed side by side and the epoch picks one at the end.
+  // new seed parts keys that shared a bucket under the old one. The
+  // substitution is done at the partition pins and registered beside the
+  // pin register, and the linear fold follows the register, so neither the
+  // port path nor the lookup stage carries the whole hash.
   function automatic logic [3:0] substitute(input logic [3:0] nibble);
     case (nibble)
       4'h0: substitute = 4'hC;
@@ -115,17 +117,14 @@ module enq_path
     endcase
   endfunction
 
-  function automatic logic [5:0] flow_hash(input logic [31:0] key, input logic [31:0] seed);
-    logic [31:0] x;
+  function automatic logic [5:0] fold(input logic [31:0] x);
     logic [31:0] y;
-    for (int i = 0; i < 8; i++)
-      x[4 * i +: 4] = substitute(key[4 * i +: 4] ^ seed[4 * i +: 4]);
     y = x ^ {x[24:0], x[31:25]} ^ {x[12:0], x[31:13]};
-    flow_hash = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
+    fold = y[5:0] ^ y[11:6] ^ y[17:12] ^ y[23:18] ^ y[29:24] ^ {4'd0, y[31:30]};
   endfunction
 
-  // Skid buffer behind the pin register. The lookup stage only selects a
-  // bucket number, since the hash is done before the pin register.
+  // Skid buffer behind the pin register. Events are hashed as they leave
+  // the pin register, so the lookup stage only selects a bucket number.
   event_t                  skid [SKID_DEPTH];
   logic [8:0]              skid_bucket [SKID_DEPTH];
   logic [3:0]              skid_count;
@@ -140,17 +139,26 @@ module enq_path
 
   assign pin_event = unpack_event(event_data);
 
-  // Hash at the pins
-  event_t port_event;
+  // Substitution at the pins
+  event_t      port_event;
+  logic [31:0] port_seed;
+  logic [31:0] pin_mixed;
 
   assign port_event = unpack_event(port_data);
+  assign port_seed = port_event.epoch ? seed1 : seed0;
 
   always_ff @(posedge clk) begin
-    if (port_event.ret)
-      pin_bucket <= port_event.key[8:0];
-    else
-      pin_bucket <= {port_event.class_id, port_event.epoch ? flow_hash(port_event.key, seed1) : flow_hash(port_event.key, seed0)};
+    for (int i = 0; i < 8; i++)
+      pin_mixed[4 * i +: 4] <= substitute(port_event.key[4 * i +: 4] ^ port_seed[4 * i +: 4]);
   end
+
+  always_comb begin
+    if (pin_event.ret)
+      pin_bucket = pin_event.key[8:0];
+    else
+      pin_bucket = {pin_event.class_id, fold(pin_mixed)};
+  end
+
   assign stall = clear_busy || flow_free < 5'd6 || backlog_free < 5'd6;
   assign take_access = !stall && access_valid;
   assign take_skid = !stall && !access_valid && skid_count != 4'd0;
