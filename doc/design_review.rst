@@ -297,7 +297,8 @@ medium means a missed rate, latency or timing target; low means a margin.
        register through the lookup stage, and the backlog's read, add and
        pending write missed by 23.1 ps after the clock tree.
      - medium
-     - the bucket is hashed at the partition pins into a register beside
-       the pin register, and the backlog arithmetic splits at bit 14
+     - the hash's substitution of key and seed is done at the partition pins
+       into a register beside the pin register, and its linear fold follows
+       the register. The backlog arithmetic splits at bit 14
      - ``signoff`` slack at the partition
      - see the README for the build that carries it

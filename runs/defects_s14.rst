@@ -84,8 +84,23 @@ the repair started from -53.7 ps on 1,738 endpoints, with the worst on the
 keyed hash of the pin register through the lookup stage
 (``u_prefetch.e2_age``, -6.5 ps after 2,100 iterations), and ended at +0.5
 ps, against +25.1 ps in the last clean build. That run was stopped at its
-detailed route. The RTL then took two timing changes (review table, T1): the
-bucket is hashed at the partition pins into a register beside the pin
-register, inside the 470 ps that the partition keeps of each port path, and
-the backlog arithmetic splits at bit 14, the width of every operand it adds
-to the backlog. The layout round runs on that RTL (commit 11697ab).
+detailed route.
+
+A second run (commit 11697ab, 10 threads from global placement) moved the
+whole hash ahead of the pin register, into a register of the bucket, and
+split the backlog arithmetic at bit 14, the width of every operand it adds
+to the backlog. The backlog paths then met after the clock tree (+0.4 ps),
+but the port paths from ``enq_data`` through 12 levels of hash did not fit
+the 470 ps that the partition keeps of each port path::
+
+   -29.3    12  coho_port  u_enq       enq_data[12] -> u_enq.pin_bucket[2]$_DFF_P_/D
+   -22.3    10  coho_port  u_enq       enq_data[25] -> u_enq.pin_bucket[3]$_DFF_P_/D
+   -2.3     31  u_cache    u_cache     u_cache.head_bucket[7]$_DFFE_PP_/QN -> u_cache.entry[278]$_SDFF_PN0_/D
+   WNS -29.3 ps
+   cells 82041 (logic 70305, buffers 11384, ties 352), flops 8008, taps 2695, macros 6
+
+That run was stopped after its clock tree. The hash is now split at its
+nonlinear step (review table, T1): the substitution of key and seed, about
+four levels, goes into a 32-bit register beside the pin register, and the
+linear fold follows it, as deep as the fold and the seed-hash XOR of the RTL
+before the keyed hash. The layout round runs on that RTL (commit af748ed).
