@@ -382,3 +382,12 @@ Runs
      - not run
      - not run
      - not run
+   * - ``defects_s14``
+     - partition (trials of the mended RTL) and both benches
+     - defect tests before and after their mends; partition trials stopped at detailed route (6f71f10) and after the clock tree (11697ab)
+     - -23.1 after the tree, +0.5 at global route (6f71f10); -29.3 after the tree (11697ab)
+     - -0.197 (6f71f10, tree); -0.128 (11697ab, tree)
+     - +9.8 (6f71f10, tree)
+     - not read
+     - not run
+     - 82,473 and 82,041 cells after the tree
