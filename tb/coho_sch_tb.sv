@@ -166,6 +166,10 @@ module coho_sch_tb;
   longint lane_last_accept[LANES];
   int returns_queued[PORTS];
 
+  // returns that the buffer manager keeps back for a while
+  bit return_hold[PORTS];
+  event_t held_returns[PORTS][$];
+
   // credit
   longint credit_in[PORTS];
   longint credit_out[PORTS];
@@ -355,6 +359,7 @@ module coho_sch_tb;
       active_count[p] = 0;
       over_time[p] = -1000;
       returns_queued[p] = 0;
+      held_returns[p].delete();
       credit_in[p] = 0;
       credit_out[p] = 0;
       for (int i = 0; i < 64; i++) begin
@@ -834,8 +839,20 @@ module coho_sch_tb;
     ev.word = {$urandom_range(0, 1023), 1'b1, 1'($urandom), 3'(p), 3'($urandom), 14'(bytes), 23'($urandom), 9'(b)};
     ev.port = p;
     ev.bucket = b;
-    lane_q[lane_for(p, b)].push_back(ev);
+    if (return_hold[p])
+      held_returns[p].push_back(ev);
+    else
+      lane_q[lane_for(p, b)].push_back(ev);
     returns_queued[p]++;
+  endfunction
+
+  function automatic void release_returns(int p);
+    return_hold[p] = 0;
+    while (held_returns[p].size() > 0) begin
+      event_t ev;
+      ev = held_returns[p].pop_front();
+      lane_q[lane_for(p, ev.bucket)].push_back(ev);
+    end
   endfunction
 
   function automatic event_t make_event(int p, bit [31:0] key, bit [2:0] class_id, int unsigned bytes);
@@ -3387,7 +3404,56 @@ module coho_sch_tb;
       frozen_next(7);
     join
     drain(2000);
+    quantum_below_packet(0, 1000, 1500);
+    quantum_below_packet(0, 700, 1400);
+    drain(2000);
     final_registers(1);
+  endtask
+
+  // A record enters tag_update with more than a quantum queued only when a
+  // packet is longer than its class's quantum, which the interface rules
+  // out. Here the quantum is lowered below one packet of Q < L <= 2Q, so
+  // the packet is granted as Q and then L - Q. The buffer manager sends
+  // nothing for either grant and keeps both returns back until the quantum
+  // is restored, and they then join into one grant of L.
+  task automatic quantum_below_packet(int p, int unsigned low, int unsigned bytes);
+    int class_id;
+    int b;
+    int unsigned normal;
+    int unsigned sizes[$];
+    bit empties[$];
+    int unsigned expected[3];
+    longint start;
+
+    class_id = $urandom_range(0, 7);
+    b = 64 * class_id + $urandom_range(0, 63);
+    normal = quantum[p][class_id];
+    expected = '{low, bytes - low, bytes};
+    set_quantum(p, class_id, low);
+    grant_log[p].delete();
+    log_grants[p] = 1;
+    return_hold[p] = 1;
+    push_packet(p, b, bytes);
+    start = cycle;
+    while (held_returns[p].size() < 2 && cycle - start < 400)
+      wait_cycles(4);
+    wait_cycles(8);
+    set_quantum(p, class_id, normal);
+    release_returns(p);
+    start = cycle;
+    while ((port_backlog[p] != 0 || returns_queued[p] != 0) && cycle - start < 600)
+      wait_cycles(4);
+    log_grants[p] = 0;
+
+    foreach (grant_log[p][i])
+      if (grant_log[p][i][8:0] == 9'(b)) begin
+        sizes.push_back(grant_log[p][i][22:9]);
+        empties.push_back(grant_log[p][i][23]);
+      end
+    if (sizes.size() != 3 || sizes[0] != expected[0] || sizes[1] != expected[1] || sizes[2] != expected[2]
+        || empties[0] != 0 || empties[1] != 1 || empties[2] != 1)
+      fail($sformatf("quantum below packet: port %0d bucket %0d with Q = %0d and one %0d-byte packet granted %p with empty flags %p, expected %p with 0, 1, 1",
+                     p, b, low, bytes, sizes, empties, expected));
   endtask
 
   // Seed rotation on port 0. Sixteen pairs of keys of class 5 share a
@@ -3780,6 +3846,7 @@ module coho_sch_tb;
       stall_permille[p] = 0;
       lane_of_port[p] = -1;
       injected_credit[p] = 0;
+      return_hold[p] = 0;
       steady_return[p] = 0;
       steady_most[p] = 0;
       in_lag[p] = 64;
