@@ -1,6 +1,8 @@
 // Backlog table on two macros, two buckets per word
 
-module backlog_table (
+module backlog_table
+  import coho_port_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -22,7 +24,7 @@ module backlog_table (
   input  logic [31:0] writeback_backlog,
   input  logic        update_valid,
   input  logic [8:0]  update_bucket,
-  input  logic [31:0] update_backlog,
+  input  deferred_backlog_t update_backlog,
 
   output logic [4:0]  free_count
 );
@@ -38,10 +40,10 @@ module backlog_table (
 
   logic [1:0]       drain_valid;
   logic [1:0][8:0]  drain_bucket;
-  logic [1:0][31:0] drain_data;
+  deferred_backlog_t [1:0] drain_data;
   logic [1:0]       drain_written;
   logic [1:0]       lookup_hit;
-  logic [1:0][31:0] lookup_data;
+  deferred_backlog_t [1:0] lookup_data;
   logic [8:0]       e2_bucket;
   logic [8:0]       p1_bucket;
 
@@ -53,7 +55,7 @@ module backlog_table (
 
   write_buffer #(
     .CHANNEL_BITS(1),
-    .DATA_WIDTH(32),
+    .DATA_WIDTH(33),
     .DEPTH(16)
   ) u_buffer (
     .clk          (clk),
@@ -61,7 +63,7 @@ module backlog_table (
     .scan_en      (scan_en),
     .insert_valid ({update_valid, writeback_valid && !writeback_replaced}),
     .insert_bucket({update_bucket, writeback_bucket}),
-    .insert_data  ({update_backlog, writeback_backlog}),
+    .insert_data  ({update_backlog, defer(writeback_backlog)}),
     .lookup_load  ({p0_read_valid, e1_read_valid}),
     .lookup_next_bucket({p0_bucket, e1_bucket}),
     .lookup_bucket({p1_bucket, e2_bucket}),
@@ -110,10 +112,10 @@ module backlog_table (
         write_enable[macro] = drain_written[macro];
         write_address[macro] = drain_bucket[macro][8:2];
         if (drain_bucket[macro][1]) begin
-          write_data[macro] = {drain_data[macro], 32'd0};
+          write_data[macro] = {settle(drain_data[macro]), 32'd0};
           write_mask[macro] = {{32{1'b1}}, 32'd0};
         end else begin
-          write_data[macro] = {32'd0, drain_data[macro]};
+          write_data[macro] = {32'd0, settle(drain_data[macro])};
           write_mask[macro] = {32'd0, {32{1'b1}}};
         end
       end
@@ -150,7 +152,7 @@ module backlog_table (
   assign e2_row = read_data[e2_bucket[0]];
   assign p1_row = read_data[p1_bucket[0]];
 
-  assign e2_backlog = lookup_hit[0] ? lookup_data[0] : (e2_bucket[1] ? e2_row[63:32] : e2_row[31:0]);
-  assign p1_backlog = lookup_hit[1] ? lookup_data[1] : (p1_bucket[1] ? p1_row[63:32] : p1_row[31:0]);
+  assign e2_backlog = lookup_hit[0] ? settle(lookup_data[0]) : (e2_bucket[1] ? e2_row[63:32] : e2_row[31:0]);
+  assign p1_backlog = lookup_hit[1] ? settle(lookup_data[1]) : (p1_bucket[1] ? p1_row[63:32] : p1_row[31:0]);
 
 endmodule

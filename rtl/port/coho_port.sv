@@ -115,7 +115,7 @@ module coho_port
   owner_view_t lane_view;
   owner_view_t prefetch_view;
   logic        update_valid;
-  logic [31:0] update_backlog;
+  deferred_backlog_t update_backlog;
   logic        flow_update_valid;
   logic [41:0] flow_update_word;
   logic        return_valid;

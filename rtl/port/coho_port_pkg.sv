@@ -141,6 +141,36 @@ package coho_port_pkg;
     wide_sum = low[14] ? {high_with[18:0], low[13:0]} : {high_without[18:0], low[13:0]};
   endfunction
 
+  // A backlog whose carry into bit 14 is not added yet. The backlog table's
+  // read, add and pending write then needs only a 14-bit carry in the cycle
+  // of the macro read, and the increment of the upper bits waits for the
+  // drain or a forward.
+  typedef struct packed {
+    logic [17:0] high;
+    logic        carry;
+    logic [13:0] low;
+  } deferred_backlog_t;
+
+  function automatic deferred_backlog_t add_deferred(input logic [31:0] backlog, input logic [13:0] length);
+    logic [24:0] low;
+    low = fast_sum(24'(backlog[13:0]), 24'(length), 1'b0);
+    add_deferred.high = backlog[31:14];
+    add_deferred.carry = low[14];
+    add_deferred.low = low[13:0];
+  endfunction
+
+  function automatic deferred_backlog_t defer(input logic [31:0] backlog);
+    defer.high = backlog[31:14];
+    defer.carry = 1'b0;
+    defer.low = backlog[13:0];
+  endfunction
+
+  function automatic logic [31:0] settle(input deferred_backlog_t value);
+    logic [24:0] high;
+    high = fast_sum(24'(value.high), 24'd0, value.carry);
+    settle = {high[17:0], value.low};
+  endfunction
+
   // Backlog arithmetic
   function automatic logic [31:0] wide_add(input logic [31:0] a, input logic [31:0] b);
     logic [32:0] total;

@@ -54,7 +54,7 @@ module enq_path
   input  owner_view_t prefetch_view,
 
   output logic        update_valid,
-  output logic [31:0] update_backlog,
+  output deferred_backlog_t update_backlog,
   output logic        flow_update_valid,
   output logic [41:0] flow_update_word,
 
@@ -307,11 +307,11 @@ module enq_path
 
   assign update_valid = e2_event && active_now && !owned_now;
   // Both sums are formed while the write-back compare settles
-  logic [31:0] table_sum;
-  logic [31:0] writeback_sum;
+  deferred_backlog_t table_sum;
+  deferred_backlog_t writeback_sum;
 
-  assign table_sum = wide_add(e2_backlog, 32'(e2_length));
-  assign writeback_sum = wide_add(writeback_backlog, 32'(e2_length));
+  assign table_sum = add_deferred(e2_backlog, e2_length);
+  assign writeback_sum = add_deferred(writeback_backlog, e2_length);
   assign update_backlog = writeback_hit ? writeback_sum : table_sum;
 
   // A weight write or a return to a record in the tables rewrites its
