@@ -299,6 +299,8 @@ medium means a missed rate, latency or timing target; low means a margin.
      - medium
      - the hash's substitution of key and seed is done at the partition pins
        into a register beside the pin register, and its linear fold follows
-       the register. The backlog arithmetic splits at bit 14
+       the register. The backlog arithmetic splits at bit 14, and the backlog
+       table's pending writes keep the carry into bit 14 unadded until they
+       drain or forward
      - ``signoff`` slack at the partition
      - see the README for the build that carries it

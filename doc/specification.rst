@@ -707,7 +707,7 @@ clock tree on its own row.
      - 7,691
      - 8,165
    * - ``backlog_table``
-     - pending-write buffer 16 x (32-bit half-word + 9-bit bucket), entry
+     - pending-write buffer 16 x (33-bit half-word + 9-bit bucket), entry
        flags 80, drain and read registers 34
      - 642
      - 6,818
@@ -860,6 +860,10 @@ Partition:
   write completes.
 * The lookup stage reads both tables for every event and ownership is
   decided one stage later.
+* The backlog update of a table-resident bucket adds the length to the low
+  14 bits of ``B`` in the cycle of the macro read. Its pending write holds
+  the upper 18 bits as read and the carry into bit 14, and the carry is
+  added when the write drains to the macro or is forwarded to a read.
 * A register access to a record takes an enqueue slot. Events wait in an
   8-entry skid meanwhile.
 * ``tag_update`` takes activations first, then restarts of emptied heads that

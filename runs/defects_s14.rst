@@ -103,4 +103,24 @@ That run was stopped after its clock tree. The hash is now split at its
 nonlinear step (review table, T1): the substitution of key and seed, about
 four levels, goes into a 32-bit register beside the pin register, and the
 linear fold follows it, as deep as the fold and the seed-hash XOR of the RTL
-before the keyed hash. The layout round runs on that RTL (commit af748ed).
+before the keyed hash.
+
+A third run (commit af748ed, 10 threads) met the port paths, but the backlog
+path now missed by 71.8 ps after the clock tree (TNS -6.6 ns), and global
+route began its repair at -86.2 ps and stood at -57.3 ps after 2,400
+iterations, when the run was stopped::
+
+   -71.8    23  u_backlog  u_backlog   u_backlog.g_macro[0].u_macro.u_macro/rdata_out[32] -> u_backlog.u_buffer.g_entry[15].entry_data[31]$_DFF_P_/D
+
+The path starts at the macro's read data 131 ps after the flops' clock (365
+against 234 ps of insertion) and 240 ps of clock-to-output later. Synthesis
+had built the 14-bit carry as a chain of majority gates and then the upper
+18 bits' increment as a further chain of five OR gates behind that carry,
+because, seen from synthesis, the macro's outputs arrive with the flops'
+and the path fits the period. The carry select written in the RTL is not
+kept through that mapping. So the increment left the cycle (review table,
+T1): the read cycle adds the length to the low 14 bits only, the pending
+write holds the carry into bit 14 beside the upper bits as read, and the
+increment is done on the drain to the macro and on a forward, which both
+start from the buffer's registers. The layout round runs on that RTL
+(commit efcfae6).
