@@ -25,11 +25,14 @@ both are drawn by `scripts/unit_picture.py`.
 mended after the freeze (the design review, rows D1 to D4: the rotating seed
 never parted colliding flows, a MAC returning credit in every cycle kept
 `CREDIT_POOL` out, a ring reset could split the register bus's flops, and a
-bucket's backlog wrapped at 2^24 bytes), followed by a timing change (row
-T1). Each defect's test fails on the earlier RTL and passes now
-(`runs/defects_s14.rst`): the bench passes at both levels on the RTL of
-b0c714f. Both levels are being laid out again from this RTL in one round,
-starting with the partition.
+bucket's backlog wrapped at 2^24 bytes), followed by timing changes in the
+partition (row T1: the hash split at its substitution step around the pin
+register, and the backlog's carry into bit 14 deferred to the pending
+write). Each defect's test fails on the earlier RTL and passes now
+(`runs/defects_s14.rst`), and the bench passes at both levels. Three
+partition trials on the way to the current RTL were stopped at the clock
+tree or global route (same record). The layout round of the current RTL
+(efcfae6) is under way, starting with the partition.
 
 The earlier RTL (frozen at 8ffc220) was signed off as follows, in one clean
 build (a clone of 0bed935 with the flow commits up to 624581c,
