@@ -124,3 +124,35 @@ write holds the carry into bit 14 beside the upper bits as read, and the
 increment is done on the drain to the macro and on a forward, which both
 start from the buffer's registers. The layout round runs on that RTL
 (commit efcfae6).
+
+Mutants of the partition
+------------------------
+
+On the RTL of the keyed hash and the 32-bit backlog (before the timing
+changes), ``make mutants-port`` drew a new set and read 25 of 30 (83.3%,
+at least 85% needed) and 19 of 20 in control. Survivor 13 (bit 0 of the
+propagate term in ``u_tag.beyond_quantum``) changes the second grant size
+of a fresh record whose backlog lies between ``Q`` and ``2Q``. Records
+read back by the prefetch are not fresh, so such a record only arises when
+software lowers a class's quantum below a queued packet, which the
+interface asks software not to do. The ``one_bucket`` run now ends with
+that case (``Q`` = 1,000 with one 1,500-byte packet, and ``Q`` = 700 with
+1,400 bytes), and the explicit grant list must read 1,000 then 500, and
+700 then 700. With the mutant it fails (``conservation: port 0 bucket 277
+granted 501 bytes with at most 500 queued``). The test lies outside the
+interface's quantum rule, so it checks conservation and the grant-size rule
+under a software error, not a case of normal operation.
+
+On efcfae6 with that test (``make mutants-port BENCH_CORES=3``, 698 s)::
+
+   PASS  mutants      2 of 2 items passed, 698 s
+   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Survivors: 11 (an extra read enable on backlog macro 0, whose data nothing
+takes), 12 (backlog macro 1's write clock inverted, no change in a
+zero-delay simulation), 16 (a carry term of the prefetch's add for a record
+met in its read stage, which the prefetch's bank choice keeps from ever
+happening: a probe counted 0 such meetings over all twelve runs at every
+port) and 90 (a propagate term that matters only with a backlog above
+2^29 bytes).
