@@ -202,13 +202,13 @@ checks-cases:
 	patch -s -d $(CASES_OUT)/xprop_rtl -p1 < $(CHECKS_ROOT)/tests/cases/xprop_lost_reset.patch
 	! $(CHECKS_SCRIPT)/xprop.sh $(CASES_OUT)/xprop $(CASES_OUT)/xprop_rtl > $(CASES_OUT)/xprop.log 2>&1
 	grep -E '^(unknown|XPROP FAIL)' $(CASES_OUT)/xprop.log
-	@echo "--- reset data: virtual time held through a core reset"
+	@echo "--- reset data: the register bus fed the ring reset synchronizer's output"
 	rm -rf $(CASES_OUT)/reset_data_rtl
 	mkdir -p $(CASES_OUT)/reset_data_rtl
 	cp -r $(CHECKS_ROOT)/rtl $(CASES_OUT)/reset_data_rtl/
-	patch -s -d $(CASES_OUT)/reset_data_rtl -p1 < $(CHECKS_ROOT)/tests/cases/reset_data_hold.patch
+	patch -s -d $(CASES_OUT)/reset_data_rtl -p1 < $(CHECKS_ROOT)/tests/cases/reset_data_async.patch
 	! $(CHECKS_SCRIPT)/reset_data.py $(CASES_OUT)/reset_data $(CASES_OUT)/reset_data_rtl > $(CASES_OUT)/reset_data.log 2>&1
-	grep -E '^coho_sch: u_vtime_gen\.vtime\[0,1,.*,19\] reads u_core_rst \(rst_sync\) through D$$' $(CASES_OUT)/reset_data.log
+	grep -E '^coho_sch: u_reg_bus\.state\[0,1,2\] reads u_ring_rst_core \(rst_sync\) through D$$' $(CASES_OUT)/reset_data.log
 	grep '^RESET DATA FAIL' $(CASES_OUT)/reset_data.log
 	@echo "--- reset data: a source folder without the RTL"
 	! $(CHECKS_SCRIPT)/reset_data.py $(CASES_OUT)/reset_data_none $(CASES_OUT)/no_build > $(CASES_OUT)/reset_data_none.log 2>&1
