@@ -1,0 +1,41 @@
+Layout round of the mended RTL: partition stages
+================================================
+
+The build folder of the earlier clean build did not survive into this
+working session, so the round starts from an empty ``build/``: a clone of
+efcfae6 (the RTL of review rows D1 to D4 and T1) ran ``make port-final
+PORT_CORES=10``, with synthesis to the scan stage taken from a run at 6
+threads of the same commit's partition inputs (those stages do not depend
+on the thread count). ``make top-place TOP_CORES=8`` ran beside the
+partition's detailed route on the partition's global-route views.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (end, UTC)
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - other
+   * - placement (19:32)
+     - +1.0
+     - +8.8
+     - 76,074 cells, 8,059 flops, 57.8%
+   * - clock tree (19:41)
+     - +0.3 (TNS 0)
+     - +7.4
+     - port registers -28.9 to +17.6 ps at SS (174 registers)
+   * - global route (19:55)
+     - -53.3 before repair, +24.3 after
+     - +9.1
+     - no overflow (M2 70.0%, M3 63.5%); port registers -11.0 to +16.2 ps
+       at SS; 82,446 cells, 61.8%
+
+The clean build of the earlier RTL read +25.1 ps at global route
+(``runs/signoff_clean_s11.rst``), so the timing changes of row T1 bring the
+widened backlog and the keyed hash back to where the block stood. The worst
+endpoints after the clock tree are now the lookup stage's age reads
+(``u_flow.clear_busy`` to ``u_prefetch.e2_age[1]``, +0.3 ps) and the
+cache's write-back register, not the backlog table.
