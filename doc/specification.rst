@@ -671,10 +671,12 @@ The estimate left out four things that the units must hold:
 
 The table gives the corrected size unit by unit. Its second column shows how
 the main terms of each unit's state follow from the RTL parameters, and the
-flop counts are those of the synthesized netlist. The cell counts are those of
-the last clean build, one ``make signoff`` of commit 09e1d10 in the runs
+flop counts are those of the synthesized netlist of the current RTL (commit
+efcfae6, run ``layout_s14``). The cell counts are those of the last complete
+clean build, one ``make signoff`` of commit 09e1d10 in the runs
 ``signoff_clean_s9`` (partition) and ``signoff_clean_s10`` (top), after
-synthesis and in the final database. Synthesis flattens each level, so only
+synthesis and in the final database, before the changes of review rows D1
+to D4 and T1. Synthesis flattens each level, so only
 the flops keep their unit in their names. A logic cell is counted with the
 unit of the nearest named cell through its signal nets. The final counts
 include the timing repair and hold buffers, counted the same way, and the
@@ -689,15 +691,15 @@ clock tree on its own row.
      - cells after synthesis
      - cells placed, final
    * - ``cand_cache``
-     - ``CACHE_DEPTH`` = 16 entries of 132 bits (2,112, of which synthesis
-       keeps 2,067), head and write-back registers 145
-     - 2,212
+     - ``CACHE_DEPTH`` = 16 entries of 140 bits (2,240, of which synthesis
+       keeps 2,195), head and write-back registers 153
+     - 2,348
      - 25,390
      - 26,521
    * - ``prefetch``
      - active and owned bitmaps 2 x 512, age counts 512 x 2, record queue
-       3 x 75, picker 44
-     - 2,317
+       3 x 83, picker 44
+     - 2,341
      - 19,493
      - 19,519
    * - ``flow_table``
@@ -709,13 +711,13 @@ clock tree on its own row.
    * - ``backlog_table``
      - pending-write buffer 16 x (33-bit half-word + 9-bit bucket), entry
        flags 80, drain and read registers 34
-     - 642
+     - 786
      - 6,818
      - 7,645
    * - ``tag_update``
      - two three-stage pipelines (new records and next grants), insert
-       register 129
-     - 741
+       register 137
+     - 781
      - 7,514
      - 6,940
    * - ``port_regs``
@@ -724,8 +726,9 @@ clock tree on its own row.
      - 3,486
      - 3,423
    * - ``enq_path``
-     - 8-entry skid x (15 + 9 bits), lookup stage 88
-     - 280
+     - 8-entry skid x (15 + 9 bits), substitution register 32, lookup
+       stage 88
+     - 312
      - 2,594
      - 2,637
    * - ``grant_stage``
@@ -734,8 +737,8 @@ clock tree on its own row.
      - 506
      - 600
    * - pin registers
-     - every input bit in use (108) and ``enq_ready``
-     - 109
+     - every input bit in use (84) and ``enq_ready``
+     - 85
      - 693
      - 997
    * - clock tree, tie cells
@@ -744,14 +747,14 @@ clock tree on its own row.
      - 18
      - 1,506
    * - partition
-     - 7,651 flops, 56 clock gates, 6 macros
-     - 7,651
+     - 8,003 flops, 56 clock gates, 6 macros
+     - 8,003
      - 74,203
      - 77,953
    * - ``event_dist``
      - 128 slots x 51 bits, lane input registers and skids 8 x 3 x 51,
        registers at the partition pins 8 x 51, counts, indices and flags 658
-     - 8,818
+     - 8,817
      - 22,570
      - 30,404
    * - ``grant_collect``
@@ -767,8 +770,9 @@ clock tree on its own row.
      - 9,901
      - 12,714
    * - ``reg_bus``, ``ring_endpoint``, ``vtime_gen``, reset synchronizers
-     - register bus and ring node, ``V`` and its two staged copies
-     - 503
+     - register bus and ring node, ``V`` and its two staged copies, a reset
+       register behind each synchronizer
+     - 507
      - 2,185
      - 3,827
    * - clock tree, tie cells
@@ -777,8 +781,8 @@ clock tree on its own row.
      - 77
      - 2,509
    * - top
-     - 12,745 flops, 208 clock gates, 8 partitions
-     - 12,745
+     - 12,748 flops, 208 clock gates, 8 partitions
+     - 12,748
      - 42,986
      - 59,963
 
