@@ -119,7 +119,9 @@ The insertion was measured by the project's port register check
 (``port_clocks`` in ``make check-targets``) on the final netlists and
 extracted parasitics of the clean build in ``runs/signoff_clean_s13.rst``,
 each level and corner in a timer run of its own, with the partitions timed by
-their Liberty views.
+their Liberty views. That build is of the RTL before review rows D1 to D4 and
+T1, so the figures are estimates for the current RTL until its layout round
+is measured the same way.
 
 .. list-table::
    :header-rows: 1
