@@ -64,9 +64,9 @@ after the slew stage), unless a row names another run.
 | port registers about their mean | within 30 ps at every corner | partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
 | static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV); both VDD 1.38%, VSS 1.81% | `runs/signoff_clean_s13.rst`, `make check-targets` |
 | flat timing, both modes, SS and FF | met | setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
-| grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
-| enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic) | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694) |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 19 of 20; top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/signoff_clean_s13.rst`, `runs/mutants_sch_s13.rst` |
+| grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window, also on the current RTL; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
+| enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic); 13 on the current RTL | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw); top not run. Earlier RTL: top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/defects_s14.rst`, `runs/mutants_sch_s13.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
 | cells | 206,000 placed in all (estimate) | 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/signoff_clean_s13.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
