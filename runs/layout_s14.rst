@@ -39,3 +39,14 @@ widened backlog and the keyed hash back to where the block stood. The worst
 endpoints after the clock tree are now the lookup stage's age reads
 (``u_flow.clear_busy`` to ``u_prefetch.e2_age[1]``, +0.3 ps) and the
 cache's write-back register, not the backlog table.
+
+Top through placement
+---------------------
+
+``make top-place TOP_CORES=8`` ran from 19:58 beside the partition's
+detailed route, on the views written from the partition's global route:
+synthesis, floorplan (channels 10.368 um across, 10.530 um between rows),
+grid, scan (chains 0 to 10 of 1,141 to 1,148 flops on ``clk``, chain 11 of
+117 on ``ring_clk``) and placement, which ended at 20:12 with every loaded
+input's buffer within 20 um of its pin and ``WNS: 10.9 ps``. The clock tree
+and the later stages wait for the partition's final views.
