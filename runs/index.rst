@@ -391,3 +391,12 @@ Runs
      - not read
      - not run
      - 82,473 and 82,041 cells after the tree
+   * - ``layout_s14``
+     - partition and top (efcfae6, empty ``build/``)
+     - partition through detailed route, top through placement (round under way)
+     - partition +0.3 after the tree, +24.3 at global route; top +10.9 at placement
+     - 0
+     - partition +9.1 at global route
+     - partition 0 at global route
+     - not run
+     - partition 82,446 cells, 61.8%
