@@ -32,6 +32,15 @@ Partition
      - +9.1
      - no overflow (M2 70.0%, M3 63.5%); port registers -11.0 to +16.2 ps
        at SS; 82,446 cells, 61.8%
+   * - detailed route (21:02, 66 minutes)
+     - not timed
+     - not timed
+     - 0 violations, peak 28.1 GB
+   * - final, extracted (21:05)
+     - -2.3 (TNS -4.1)
+     - +0.3
+     - port registers -10.1 to +18.0 ps at SS, -9.0 to +11.9 ps at FF;
+       10.3% SLVT
 
 The clean build of the earlier RTL read +25.1 ps at global route
 (``runs/signoff_clean_s11.rst``), so the timing changes of row T1 bring the
@@ -39,6 +48,15 @@ widened backlog and the keyed hash back to where the block stood. The worst
 endpoints after the clock tree are now the lookup stage's age reads
 (``u_flow.clear_busy`` to ``u_prefetch.e2_age[1]``, +0.3 ps) and the
 cache's write-back register, not the backlog table.
+
+Extraction took 26.6 ps from the global route's +24.3 ps, near the median
+of the correlation record, and left five endpoints within 2.3 ps of the
+limit, all from the backlog buffer's free count to the prefetch's owned
+bits::
+
+   -2.3    19  u_backlog  u_prefetch  u_backlog.u_buffer.free_count[4]$_SDFF_PN1_/QN -> u_prefetch.owned[86]$_SDFF_PN0_/D
+
+The ECO rounds follow on the extracted wires.
 
 Top through placement
 ---------------------
