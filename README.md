@@ -32,7 +32,10 @@ write). Each defect's test fails on the earlier RTL and passes now
 (`runs/defects_s14.rst`), and the bench passes at both levels. Three
 partition trials on the way to the current RTL were stopped at the clock
 tree or global route (same record). The layout round of the current RTL
-(efcfae6) is under way, starting with the partition.
+(efcfae6, `runs/layout_s14.rst`) has the partition routed with 0 violations
+and -2.3 ps of setup (hold +0.3 ps) on extracted wires before its ECO
+rounds, and the top through placement (+10.9 ps). No `signoff` run has been
+made on the current RTL.
 
 The earlier RTL (frozen at 8ffc220) was signed off as follows, in one clean
 build (a clone of 0bed935 with the flow commits up to 624581c,
@@ -91,8 +94,9 @@ Closed:
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
 - The layout round of the current RTL at both levels, with `signoff` and the
-  own checks on it. Until it lands, no figure of this README describes the
-  current RTL's layout.
+  own checks on it: the partition's ECO rounds, views and `signoff`, then
+  the top from its clock tree. Until it lands, only `runs/layout_s14.rst`
+  and the bench and mutant figures describe the current RTL.
 - Top mutants (a tool limit, marked `tool:` in `signoff/pending`): on the
   earlier RTL, 25 of 30. The check's two proof steps need about 32 GB each
   and do not fit within a whole top run on this 47 GB machine, and at one
