@@ -68,3 +68,15 @@ grid, scan (chains 0 to 10 of 1,141 to 1,148 flops on ``clk``, chain 11 of
 117 on ``ring_clk``) and placement, which ended at 20:12 with every loaded
 input's buffer within 20 um of its pin and ``WNS: 10.9 ps``. The clock tree
 and the later stages wait for the partition's final views.
+
+ECO round 1 (from 21:14) read the extracted database as the final report
+did and repaired the slew and the clock leaves, then began to route the
+touched nets again::
+
+   eco: setup WNS -2.3 ps, hold WNS 0.3 ps, slew 0, capacitance 0
+   eco: 5 clock nets with a register clock pin over 55 ps
+   eco: slew over 90.0% of the limit at SS: 1 nets, 0 drivers resized, 1 buffers inserted
+   eco: 418 nets rerouted
+
+The round's route, the later rounds, the views and ``signoff`` at both
+levels had not run when this record was written.
