@@ -825,7 +825,10 @@ The top die is 698.112 x 319.410 um (0.223 mm2, 2.19 to 1). The eight
 partitions stand in two rows of four above a strip of 40 um along the south
 edge, with channels of 10.368 um between the columns and 10.530 um between the
 rows. Each partition is 162.000 x 128.790 um, with a core of 159.840 x
-126.630 um sized for 53% utilization at the first placement.
+126.630 um sized for 53% utilization at the first placement. The current
+RTL's synthesized cells and macros (11,108 um2) fill 54.9% of that core,
+since the 32-bit backlog widened the cache, the prefetch and the backlog
+table's pending writes; the target of 53% is missed by 1.9 points.
 
 The plan's strip was about 30 um. A 30 um strip left the global router with
 12,260 of horizontal overflow after the clock tree, nearly all of it in the

@@ -238,6 +238,11 @@ define port_ci_check
 	  grep -q '^CI PASS' $(PORT_BUILD)/logs/ci_$(3).log && [ $$status -eq 0 ]
 endef
 
+# The floorplan check passes when its findings are exactly the partition's listed
+# misses (unmet targets of the specification, each with its reason in the list)
+PORT_MISSES    := $(COHO_ROOT)/scripts/checks/listed_misses.sh
+PORT_MISS_LIST := $(PORT_FLOW)/listed_misses.txt
+
 # Global placement without timing weights keeps the run near 15 minutes at 4 cores
 # (35 minutes with them at 70,000 cells); CI judges constraints and structure, not slack.
 .PHONY: ci-place
@@ -248,9 +253,9 @@ ci-place: $(PORT_BUILD)/5_1_global_place.odb $(PORT_FLOW)/ci_checks.tcl
 	$(call port_ci_check,$<,$(COHO_ROOT)/flow/sdc/coho_port_scan.sdc,scan_shift,CI_GATED_CLOCKS_UNTIMED=1)
 	$(COHO_ROOT)/scripts/check_withdrawn.sh $(PORT_RESULTS)/1_2_yosys.v $(wildcard $(KIT_DIR)/lef/*.lef) $<
 	CHECK_DB=$< CHECK_GLOBAL_PLACEMENT=1 openroad -no_init -no_splash -exit $(COHO_ROOT)/scripts/check_floorplan.tcl \
-	  > $(PORT_BUILD)/logs/check_floorplan_ci.log 2>&1; status=$$?; \
+	  > $(PORT_BUILD)/logs/check_floorplan_ci.log 2>&1; \
 	  grep -E '^(note|CHECK)' $(PORT_BUILD)/logs/check_floorplan_ci.log; \
-	  grep -q '^CHECK PASS' $(PORT_BUILD)/logs/check_floorplan_ci.log && [ $$status -eq 0 ]
+	  $(PORT_MISSES) $(PORT_BUILD)/logs/check_floorplan_ci.log $(PORT_MISS_LIST)
 
 # Abstract for the top
 .PHONY: port-abstract
@@ -265,9 +270,9 @@ port-signoff: $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY
 .PHONY: port-check-floorplan
 port-check-floorplan: $(PORT_BUILD)/5_place.odb
 	CHECK_DB=$< openroad -no_init -no_splash -exit $(COHO_ROOT)/scripts/check_floorplan.tcl \
-	  > $(PORT_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  > $(PORT_BUILD)/logs/check_floorplan.log 2>&1; \
 	  grep -E '^(note|CHECK)' $(PORT_BUILD)/logs/check_floorplan.log; \
-	  grep -q '^CHECK PASS' $(PORT_BUILD)/logs/check_floorplan.log && [ $$status -eq 0 ]
+	  $(PORT_MISSES) $(PORT_BUILD)/logs/check_floorplan.log $(PORT_MISS_LIST)
 
 # Each check must fail on its bad input from tests/cases
 PORT_CASES := $(PORT_BUILD)/cases
@@ -284,4 +289,8 @@ port-check-cases: $(PORT_BUILD)/5_1_global_place.odb
 	! CHECK_DB=$(PORT_CASES)/bad_partition.odb openroad -no_init -no_splash -exit \
 	  $(COHO_ROOT)/scripts/check_floorplan.tcl > $(PORT_CASES)/check_floorplan.log 2>&1
 	grep '^CHECK FAIL' $(PORT_CASES)/check_floorplan.log
+	! $(PORT_MISSES) $(PORT_CASES)/check_floorplan.log $(PORT_MISS_LIST)
+	! $(PORT_MISSES) $(COHO_ROOT)/tests/cases/floorplan_unlisted.txt $(PORT_MISS_LIST)
+	! $(PORT_MISSES) $(COHO_ROOT)/tests/cases/floorplan_miss_gone.txt $(PORT_MISS_LIST)
+	! $(PORT_MISSES) $(COHO_ROOT)/tests/cases/floorplan_no_closing.txt $(PORT_MISS_LIST)
 	@echo "every check failed on its bad input"

@@ -400,3 +400,12 @@ Runs
      - partition 0 at global route
      - not run
      - partition 82,446 cells, 61.8%
+   * - ``port_utilization_s15``
+     - partition (synthesis of 8ffc220 and efcfae6, outside the build)
+     - the floorplan check's starting utilization after the RTL mends; area by unit; area script and buffer removal measured
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 11,108.0 um2 of cells and macros, 54.88% of the core (8ffc220: 10,676.6 um2, 52.75%)

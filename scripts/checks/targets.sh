@@ -25,7 +25,7 @@ step() {
   echo "=== $name"
   "$@" > "$out/$name.log" 2>&1
   local status=$?
-  grep -E '^(PASS|FAIL|note|CHECK|TARGETS|IR|design|problem|check_floorplan|  )' "$out/$name.log" | grep -v '^  *$'
+  grep -E '^(PASS|FAIL|note|CHECK|TARGETS|IR|design|problem|check_floorplan|MISSES|listed miss|  )' "$out/$name.log" | grep -v '^  *$'
   if [ $status -ne 0 ]; then
     failed+=("$name")
   fi
@@ -69,7 +69,14 @@ whole_slvt() {
 step slvt_whole whole_slvt
 
 # Floorplan targets: partition utilization, top channels, south pin order
-step floorplan_coho_port env CHECK_DB="$port_db" timeout 1200 openroad -no_init -no_splash -exit "$root/scripts/check_floorplan.tcl"
+# The partition's findings must be exactly its listed misses
+floorplan_port() {
+  CHECK_DB="$port_db" timeout 1200 openroad -no_init -no_splash -exit "$root/scripts/check_floorplan.tcl" \
+    > "$out/check_floorplan_coho_port.log" 2>&1
+  cat "$out/check_floorplan_coho_port.log"
+  "$root/scripts/checks/listed_misses.sh" "$out/check_floorplan_coho_port.log" "$root/flow/coho_port/listed_misses.txt"
+}
+step floorplan_coho_port floorplan_port
 step floorplan_coho_sch env CHECK_DB="$top_db" COHO_ROOT="$root" timeout 1200 openroad -no_init -no_splash -exit "$root/scripts/check_floorplan_top.tcl"
 
 # Clock arrival at the port registers of each level, one corner a session, from

@@ -70,6 +70,7 @@ after the slew stage), unless a row names another run.
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window, also on the current RTL; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic); 13 on the current RTL | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw); top not run. Earlier RTL: top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/defects_s14.rst`, `runs/mutants_sch_s13.rst` |
+| starting utilization, partition | 53% | 54.9% on the current RTL (efcfae6), a listed miss of the floorplan check; 52.8% on the frozen RTL | `runs/port_utilization_s15.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
 | cells | 206,000 placed in all (estimate) | 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/signoff_clean_s13.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
@@ -110,6 +111,12 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   tree on now repair input hold 25 ps beyond the budget
   (`FLOW_INPUT_HOLD_MARGIN`, `flow/sdc/coho_sch.sdc`); the new build will
   show whether that closes it.
+- Partition starting utilization: 54.9% against the 53% target. The
+  outline was fixed at RTL freeze and is at its die-area limit; the 32-bit
+  backlog of row D4 grew the synthesized partition by 431 um2. The floorplan
+  check reports it, and passes only while its findings are exactly the
+  misses listed in `flow/coho_port/listed_misses.txt`
+  (`runs/port_utilization_s15.rst`).
 - Release 1.0 is not signed off.
 
 ## Use
