@@ -409,3 +409,12 @@ Runs
      - not run
      - not run
      - 11,108.0 um2 of cells and macros, 54.88% of the core (8ffc220: 10,676.6 um2, 52.75%)
+   * - ``mutant90_s15``
+     - partition and both benches
+     - partition mutants (27 of 30, 19 of 20); survivor 90 proved equivalent by hand; ``lock,design,bench`` at both levels
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - mutants 970 s; bench 681 s (top), 668 s (partition)
