@@ -154,5 +154,5 @@ takes), 12 (backlog macro 1's write clock inverted, no change in a
 zero-delay simulation), 16 (a carry term of the prefetch's add for a record
 met in its read stage, which the prefetch's bank choice keeps from ever
 happening: a probe counted 0 such meetings over all twelve runs at every
-port) and 90 (a propagate term that matters only with a backlog above
-2^29 bytes).
+port) and 90 (a propagate term of the pop's credit compare, which a SAT
+proof shows equivalent, ``runs/mutant90_s15.rst``).

@@ -69,7 +69,7 @@ after the slew stage), unless a row names another run.
 | flat timing, both modes, SS and FF | met | setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window, also on the current RTL; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic); 13 on the current RTL | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw); top not run. Earlier RTL: top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/defects_s14.rst`, `runs/mutants_sch_s13.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw; survivor 90 shown equivalent by a SAT proof outside the check, `runs/mutant90_s15.rst`); top not run. Earlier RTL: top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/defects_s14.rst`, `runs/mutants_sch_s13.rst` |
 | starting utilization, partition | 53% | 54.9% on the current RTL (efcfae6), a listed miss of the floorplan check; 52.8% on the frozen RTL | `runs/port_utilization_s15.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
 | cells | 206,000 placed in all (estimate) | 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/signoff_clean_s13.rst` |
@@ -118,6 +118,23 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   misses listed in `flow/coho_port/listed_misses.txt`
   (`runs/port_utilization_s15.rst`).
 - Release 1.0 is not signed off.
+
+Known weaknesses of the verification:
+- No bench run takes a bucket's backlog above 2^25 bytes (`deep_backlog`
+  reaches 18,021,300), so backlog bits 25 to 31 are held, added and compared
+  only in runs that leave them at zero. Such a run needs over 32,000 events
+  of the largest packet at one port (`runs/mutant90_s15.rst`).
+- Partition survivors 11, 12 and 16 have no test: an extra read enable whose
+  data is never taken, a macro write clock inverted (no change in a
+  zero-delay simulation), and a prefetch carry term for a case that the bank
+  choice never lets happen (`runs/defects_s14.rst`).
+- The test that catches partition mutant 13 lowers a quantum below a queued
+  packet, outside the interface's quantum rule.
+- The forced-split reset bench proves nothing once the register bus reads a
+  synchronous copy; the structural check (`make check-reset-data`) carries
+  that guarantee.
+- The top's twelve bench runs took 41.3 s together on a loaded machine,
+  above the 40 s that the bench asks for (the check still passed).
 
 ## Use
 
