@@ -147,9 +147,11 @@ endef
 
 # ECO rounds on the routed database for what extraction still shows
 # A round's reroute moves some clock and signal wires, so the next round takes
-# what the one before left, and the last one repairs setup with a 3 ps margin.
-# A clean database passes through a round unchanged. The views are written
-# again only when a round changed the database.
+# what the one before left, and the last two repair setup with a 3 ps margin.
+# The last round inserts no clock buffer and so repairs the hold that the
+# earlier rounds' clock buffers leave once routed. A clean database passes
+# through a round unchanged. The views are written again only when a round
+# changed the database.
 define port_eco_round
 	mkdir -p $(PORT_BUILD)/logs
 	rm -f $(2).reroute.odb $(2).reroute_in.odb
@@ -160,6 +162,7 @@ define port_eco_round
 	  FLOW_SDC=$(COHO_ROOT)/flow/sdc/coho_port.sdc FLOW_CORNERS="ss ff" SPEF_DIR=$(PORT_BUILD)/eco_spef \
 	  PORT_BUILD=$(PORT_BUILD) PORT_DONT_USE="$(PORT_DONT_USE)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
 	  PAD_SITES=$(PORT_PAD_SITES) STAGE_IN=$(1) STAGE_OUT=$(2) ECO_ROUND=$(3) ECO_SETUP_MARGIN=$(4) \
+	  ECO_CLOCK_BUFFERS=$(or $(5),1) \
 	  openroad -no_init -no_splash -threads $(PORT_CORES) -exit $(PORT_FLOW)/eco.tcl \
 	  > $(PORT_BUILD)/logs/eco_$(3).log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_$(3).log; exit 1; }
 	grep -E '^(eco|strap_buffers):' $(PORT_BUILD)/logs/eco_$(3).log || true
@@ -188,10 +191,14 @@ $(PORT_BUILD)/9_1_eco.odb: $(PORT_BUILD)/8_final.odb $(PORT_ECO_SCRIPTS)
 $(PORT_BUILD)/9_2_eco.odb: $(PORT_BUILD)/9_1_eco.odb $(PORT_ECO_SCRIPTS)
 	$(call port_eco_round,$<,$@,2,0)
 
-$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/9_2_eco.odb $(PORT_ECO_SCRIPTS)
+$(PORT_BUILD)/9_3_eco.odb: $(PORT_BUILD)/9_2_eco.odb $(PORT_ECO_SCRIPTS)
 	$(call port_eco_round,$<,$@,3,3)
-	if grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_1.log && grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_2.log \
-	    && grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_3.log; then \
+
+PORT_ECO_LOGS := $(foreach round,1 2 3 4,$(PORT_BUILD)/logs/eco_$(round).log)
+
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/9_3_eco.odb $(PORT_ECO_SCRIPTS)
+	$(call port_eco_round,$<,$@,4,3,0)
+	if [ $$(grep -l '^eco: nothing to repair' $(PORT_ECO_LOGS) | wc -l) -eq 4 ]; then \
 	  touch $(PORT_FINAL)/READY $(PORT_ABSTRACT)/READY; \
 	else \
 	  cd $(PORT_BUILD) && COHO_ROOT=$(COHO_ROOT) PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(PORT_CORES) \
@@ -201,8 +208,7 @@ $(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/9_2_eco.odb $(PORT_ECO_SCRIPTS)
 	    > $(PORT_BUILD)/logs/eco_final.log 2>&1 || { tail -30 $(PORT_BUILD)/logs/eco_final.log; exit 1; }; \
 	  grep -E '^(WNS|TNS|hold|cells|SLVT|utilization|port registers)' $(PORT_BUILD)/logs/eco_final.log; \
 	fi
-	if ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_3.log || ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_2.log \
-	    || ! grep -q '^eco: nothing to repair' $(PORT_BUILD)/logs/eco_1.log; then \
+	if [ $$(grep -l '^eco: nothing to repair' $(PORT_ECO_LOGS) | wc -l) -ne 4 ]; then \
 	  $(MAKE) -C $(COHO_ROOT) -f $(firstword $(MAKEFILE_LIST)) port-views-after-eco; \
 	fi
 

@@ -63,7 +63,11 @@ repair_design
 # every pin over 90% of its limit, the last only the pins over it.
 set slew_share [expr {$::env(ECO_ROUND) < 3 ? 0.9 : 1.0}]
 repair_wire_slew $slew_share 1 0 $reports/eco_$::env(ECO_ROUND)_slew.rpt
-repair_clock_pin_slew $clock_slew_limit BUFx8_ASAP7_75t_L
+# A clock buffer adds its routed delay to the pins it takes (about 55 ps), which
+# this round's hold repair cannot see, so the last round inserts none.
+if {$::env(ECO_CLOCK_BUFFERS)} {
+  repair_clock_pin_slew $clock_slew_limit BUFx8_ASAP7_75t_L
+}
 # The last round repairs setup with a margin, since its reroute moved the
 # worst endpoint by a few tenths of a picosecond
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
