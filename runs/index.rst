@@ -418,3 +418,12 @@ Runs
      - not run
      - not run
      - mutants 970 s; bench 681 s (top), 668 s (partition)
+   * - ``layout_s15``
+     - partition (efcfae6 RTL, build of ``layout_s14``)
+     - four ECO rounds on the routed partition, final views; sign-off and the top's flow started
+     - partition +4.3 after the ECO rounds (-2.3 before)
+     - 0
+     - partition +9.5 (FF) after the ECO rounds
+     - not read
+     - 0 after each round's route
+     - partition 82,690 cells, 61.9%
