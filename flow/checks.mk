@@ -136,7 +136,7 @@ WITHDRAWN_LEFS = $(BUILD)/kit/asap7 $(sort $(call orfs_lef_set,$(PORT_FLOW)) $(c
 	$(call in_build,$(PORT_LEF_FILES) $(TOP_LEFS) $(PORT_ABSTRACT)/coho_port.lef $(PORT_ABSTRACT)/coho_port_SS.lib \
 	$(PORT_ABSTRACT)/coho_port_FF.lib $(PORT_ABSTRACT)/coho_port_TT.lib)) \
 	$(wildcard $(foreach views,$(WITHDRAWN_VIEWS),$(views)/*.lef $(views)/*.lib))
-WITHDRAWN_VIEWS = $(call in_build,$(PORT_GRT_VIEWS)) $(wildcard $(call in_build,$(PORT_BUILD))/abstract_*)
+WITHDRAWN_VIEWS = $(wildcard $(call in_build,$(PORT_GRT_VIEWS)) $(call in_build,$(PORT_BUILD))/abstract_*)
 
 # Floorplans and databases: every stage of each level, synthesis and final first
 WITHDRAWN_DATABASES = $(sort $(call in_build,$(PORT_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.odb \
@@ -281,12 +281,8 @@ signoff:
 	echo "=== port-grt"; \
 	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-grt || failed="$$failed port-grt"; \
 	if [ -z "$$failed" ]; then \
-	  echo "=== port-final, beside top-place"; \
-	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-final > $(CHECKS_ROOT)/build/signoff/port-final.log 2>&1 & port_flow=$$!; \
-	  echo "=== top-place"; \
-	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) top-place || failed="$$failed top-place"; \
-	  wait $$port_flow || failed="$$failed port-final"; \
-	  echo "=== port-final (its log)"; cat $(CHECKS_ROOT)/build/signoff/port-final.log; \
+	  echo "=== port-final"; \
+	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) port-final || failed="$$failed port-final"; \
 	fi; \
 	if [ -z "$$failed" ]; then \
 	  echo "=== signoff coho_port, beside top-final"; \

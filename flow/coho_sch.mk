@@ -14,11 +14,12 @@ PORT_VIEWS  := $(PORT_VIEW_DIR)/coho_port.lef $(PORT_VIEW_DIR)/coho_port_SS.lib 
 	$(PORT_VIEW_DIR)/coho_port_TT.lib
 
 # What the top reads of the partition
-# Synthesis to placement read the partition views written from the partition's
-# global route (TOP_PLACE_VIEW_DIR, below), so that they can run beside the
-# partition's detailed route and ECO. The clock tree and every later stage read
-# the final views (PORT_VIEW_DIR). Both sets have the same ports and LEF, which
-# the clock tree's stage checks.
+# Synthesis to placement read the views of TOP_PLACE_VIEW_DIR (below), and the
+# clock tree and every later stage the final views (PORT_VIEW_DIR). Both must
+# have the same ports and LEF, which the clock tree's stage checks. By default
+# both are the final views: the partition's detailed route can leave wires in
+# its die margin, which widens the abstract's obstructions after global route,
+# so a top placed on the global-route views may have to start again.
 # For each set, scripts/port_interface.sh writes three files, each only when
 # its content changes, so a new set of views reruns the top from the first
 # stage that reads what changed: the netlist for the ports, synthesis's
@@ -37,14 +38,14 @@ TOP_PORT_LIBERTY := $(TOP_PORT_CONTENT)/liberty.sha1
 $(TOP_PORT_PORTS) $(TOP_PORT_LEF) $(TOP_PORT_LIBERTY) &: $(PORT_VIEWS) $(PORT_VIEW_DIR)/READY $(COHO_ROOT)/scripts/port_interface.sh
 	+@DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) $(COHO_ROOT)/scripts/port_interface.sh $(PORT_VIEW_DIR) $(TOP_PORT_CONTENT)
 
-# Partition views from the partition's global route
+# Partition views from the partition's global route, for early top runs
 # They carry the partition's own clock tree and global-route parasitics, and
 # are written by the partition's abstract stage (unloaded outputs, early
 # clock-to-output twins, derated input checks), each corner in a session of its
 # own, because with several loaded every view gets the slow clock-to-output.
 PORT_GRT_DB    ?= $(COHO_ROOT)/build/coho_port/7_1_grt.odb
 PORT_GRT_VIEWS := $(TOP_BUILD)/port_views_grt
-TOP_PLACE_VIEW_DIR ?= $(PORT_GRT_VIEWS)
+TOP_PLACE_VIEW_DIR ?= $(PORT_VIEW_DIR)
 TOP_PLACE_VIEWS := $(TOP_PLACE_VIEW_DIR)/coho_port.lef $(TOP_PLACE_VIEW_DIR)/coho_port_SS.lib \
 	$(TOP_PLACE_VIEW_DIR)/coho_port_FF.lib $(TOP_PLACE_VIEW_DIR)/coho_port_TT.lib
 
@@ -145,7 +146,7 @@ TOP_SETUP := $(COHO_ROOT)/flow/sdc/coho_sch.sdc $(COHO_ROOT)/flow/common/setup.t
 $(COHO_ROOT)/doc/pin_order.csv: $(COHO_ROOT)/doc/interface.rst $(COHO_ROOT)/scripts/pin_order.tcl
 	tclsh $(COHO_ROOT)/scripts/pin_order.tcl $< $@
 
-# Synthesis to placement read the global-route views (above)
+# Synthesis to placement read the views of TOP_PLACE_VIEW_DIR (above)
 TOP_PLACE_STAGES := $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_place.odb \
 	$(TOP_BUILD)/reports/place_summary.txt
 $(TOP_PLACE_STAGES): STAGE_VIEW_DIR := $(TOP_PLACE_VIEW_DIR)
