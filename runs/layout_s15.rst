@@ -79,3 +79,62 @@ its clock tree (``make top-final TOP_CORES=8``) started side by side.
 The detailed route of every round is slow for the few nets it redoes (37
 to 56 minutes, 29 to 34 GB): each of the router's passes took about ten
 minutes at 10 threads, whether it had 2,000 or 14 violations left.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/coho_port.toml -j 6`` on the final views (02:31 to
+03:10, beside the top's flow) passed every check but the record, whose
+figures were those of the earlier RTL's build::
+
+   FAIL  record       12 of 17 items passed, 0 s
+           fail bench_accepted_events_permille: 816, recorded as 843 (within 16.9)
+           fail cell_area_um2: 10768, recorded as 10221 (within 204)
+           fail synth_cells: 78169, recorded as 74203 (within 1.48e+03)
+           fail timed_endpoints: 33266, recorded as 31794 (within 636)
+           fail wire_length_um: 6.435e+05, recorded as 5.8504e+05 (within 1.17e+04)
+   SIGNOFF FAIL coho_port (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mended RTL moved them: the 32-bit backlog and the keyed hash add cells,
+endpoints and wire, and the chained bench runs accept a different share of
+events. The same run with ``--record`` followed, to write the new figures
+to ``runs/signoff.csv``.
+
+The first run's figures::
+
+   bench_grant_rate_permille=1000 bench_idle_latency_cycles=13 bench_accepted_events_permille=816
+   synth_cells=78169 die_area_um2=20864 core_area_um2=20241 cell_area_um2=10768 wire_length_um=6.435e+05
+   power_mw=55.004 period_ns=1.176 setup_slack_ns=0.004323 hold_slack_ns=0.009473 timed_endpoints=33266
+
+Top
+---
+
+The top placed on the global-route views stopped at its clock tree::
+
+   top: the final partition views differ from the placement's in lef.sha1; the top must be built again from synthesis
+
+The partition's detailed route had left wires of 18 nets (macro read data
+of ``u_backlog.g_macro[0]`` among them) in its west die margin, already in
+``8_final.odb``, so the final abstract's obstructions start at x = 0.085 um
+where the global-route views' start at 1.08 um. A top routed against the
+older master could use that strip on M1 to M6 over the partition's wires.
+The top's synthesis to placement take about 15 minutes, so the flow now
+places the top on the final views by default, and ``make signoff`` runs the
+two levels' flows one after the other. On the final views the top read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - other
+   * - placement (02:55)
+     - +4.8
+     - not read
+     -
+   * - clock tree (03:03)
+     - +3.2 (SS)
+     - +11.2 (SS), +10.2 (FF)
+     - 51,662 cells, 8,636 um2; clk port registers -10.9 to +15.9 ps at SS,
+       ring_clk -5.6 to +2.3 ps
