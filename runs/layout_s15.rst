@@ -138,3 +138,10 @@ two levels' flows one after the other. On the final views the top read:
      - +11.2 (SS), +10.2 (FF)
      - 51,662 cells, 8,636 um2; clk port registers -10.9 to +15.9 ps at SS,
        ring_clk -5.6 to +2.3 ps
+
+The run with ``--record`` (03:10 to 03:51, ``-j 6``, beside the top's
+route) wrote the new figures to ``runs/signoff.csv``::
+
+   SIGNOFF PASS coho_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A run without ``--record`` against the new figures has not been made.

@@ -1,19 +1,19 @@
 name,figure,value
-coho_port,bench_accepted_events_permille,843
+coho_port,bench_accepted_events_permille,816
 coho_port,bench_grant_rate_permille,1000
 coho_port,bench_idle_latency_cycles,13
-coho_port,cell_area_um2,10221.3
+coho_port,cell_area_um2,10767.7
 coho_port,core_area_um2,20240.5
 coho_port,die_area_um2,20864
 coho_port,excepted_endpoints,0
 coho_port,exceptions,2
-coho_port,hold_slack_ns,0.006809
+coho_port,hold_slack_ns,0.009473
 coho_port,period_ns,1.176
-coho_port,power_mw,55.257
-coho_port,setup_slack_ns,0.004408
-coho_port,synth_cells,74203
-coho_port,timed_endpoints,31794
-coho_port,wire_length_um,585042
+coho_port,power_mw,55.0043
+coho_port,setup_slack_ns,0.004323
+coho_port,synth_cells,78169
+coho_port,timed_endpoints,33266
+coho_port,wire_length_um,643504
 coho_sch,bench_accepted_events_permille,843
 coho_sch,bench_grant_rate_permille,1000
 coho_sch,bench_idle_latency_cycles,13

@@ -21,21 +21,28 @@ both are drawn by `scripts/unit_picture.py`.
 
 ## Status
 
-**Neither level is signed off on the current RTL.** Four RTL defects were
-mended after the freeze (the design review, rows D1 to D4: the rotating seed
-never parted colliding flows, a MAC returning credit in every cycle kept
-`CREDIT_POOL` out, a ring reset could split the register bus's flops, and a
-bucket's backlog wrapped at 2^24 bytes), followed by timing changes in the
-partition (row T1: the hash split at its substitution step around the pin
-register, and the backlog's carry into bit 14 deferred to the pending
-write). Each defect's test fails on the earlier RTL and passes now
-(`runs/defects_s14.rst`), and the bench passes at both levels. Three
-partition trials on the way to the current RTL were stopped at the clock
-tree or global route (same record). The layout round of the current RTL
-(efcfae6, `runs/layout_s14.rst`) has the partition routed with 0 violations
-and -2.3 ps of setup (hold +0.3 ps) on extracted wires before its ECO
-rounds, and the top through placement (+10.9 ps). No `signoff` run has been
-made on the current RTL.
+**The partition is signed off on the current RTL; the top is not yet.** Four
+RTL defects were mended after the freeze (the design review, rows D1 to D4:
+the rotating seed never parted colliding flows, a MAC returning credit in
+every cycle kept `CREDIT_POOL` out, a ring reset could split the register
+bus's flops, and a bucket's backlog wrapped at 2^24 bytes), followed by
+timing changes in the partition (row T1: the hash split at its substitution
+step around the pin register, and the backlog's carry into bit 14 deferred
+to the pending write). Each defect's test fails on the earlier RTL and
+passes now (`runs/defects_s14.rst`), and the bench passes at both levels.
+
+The layout round of the current RTL (efcfae6, `runs/layout_s14.rst` and
+`runs/layout_s15.rst`, one build folder):
+
+- Partition: **SIGNOFF PASS coho_port** on the final views after four ECO rounds
+  (setup +4.3 ps, hold +9.5 ps on extracted wires, 0 routing and deck
+  violations), with its figures recorded in `runs/signoff.csv`. Its starting
+  utilization is 54.9% against the 53% target (below).
+- Top: rebuilt from synthesis on the partition's final views, through its
+  clock tree (setup +3.2 ps, hold +11.2 ps at SS) and global route (no
+  overflow, setup 0.0 ps, hold +10.3 ps); its detailed route and ECO rounds
+  were running at the last commit. No top `signoff` run has been made on the
+  current RTL.
 
 The earlier RTL (frozen at 8ffc220) was signed off as follows, in one clean
 build (a clone of 0bed935 with the flow commits up to 624581c,
@@ -60,11 +67,11 @@ after the slew stage), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, extracted | 1.176 ns, met | partition setup +7.3 ps at SS, hold +4.9 ps at FF; top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/signoff_clean_s12.rst`, `runs/signoff_clean_s13.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (also `--release`); top OPEN, open: mutants | `runs/signoff_clean_s13.rst` |
+| setup and hold, extracted | 1.176 ns, met | current RTL: partition setup +4.3 ps, hold +9.5 ps; top not routed yet. Earlier RTL: partition +7.3 / +4.9 ps, top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/layout_s15.rst`, `runs/signoff_clean_s12.rst`, `runs/signoff_clean_s13.rst` |
+| sign-off | SIGNOFF PASS at both levels | current RTL: partition SIGNOFF PASS (with --record; the run before it failed only the record), top not run. Earlier RTL: partition PASS (also `--release`); top OPEN, open: mutants | `runs/layout_s15.rst`, `runs/signoff_clean_s13.rst` |
 | slew | Liberty limit (320 ps), clock pins 60 ps | none over at either level (top: 106 scan-enable pins before the slew stage, 0 after); clock slew 46.7 / 47.4 ps | `runs/signoff_clean_s13.rst` |
 | routing and DRC | clean | 0 router violations and 0 deck violations at both levels | `runs/signoff_clean_s13.rst` |
-| port registers about their mean | within 30 ps at every corner | partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
+| port registers about their mean | within 30 ps at every corner | current RTL: partition -10.0 to +18.1 ps at SS, -9.0 to +11.9 ps at FF. Earlier RTL: partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
 | static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV); both VDD 1.38%, VSS 1.81% | `runs/signoff_clean_s13.rst`, `make check-targets` |
 | flat timing, both modes, SS and FF | met | setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window, also on the current RTL; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
@@ -94,10 +101,10 @@ Closed:
   withdrawn macro (`make check-withdrawn`), on the earlier RTL's build.
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- The layout round of the current RTL at both levels, with `signoff` and the
-  own checks on it: the partition's ECO rounds, views and `signoff`, then
-  the top from its clock tree. Until it lands, only `runs/layout_s14.rst`
-  and the bench and mutant figures describe the current RTL.
+- The top's layout round on the current RTL: its detailed route, ECO rounds
+  and `signoff`, then the own checks on both levels (flat timing, targets,
+  scan, hand-off). Only the partition's figures above describe the current
+  RTL's layout.
 - Top mutants (a tool limit, marked `tool:` in `signoff/pending`): on the
   earlier RTL, 25 of 30. The check's two proof steps need about 32 GB each
   and do not fit within a whole top run on this 47 GB machine, and at one
