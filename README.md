@@ -34,7 +34,7 @@ passes now (`runs/defects_s14.rst`), and the bench passes at both levels.
 The layout round of the current RTL (efcfae6, `runs/layout_s14.rst` and
 `runs/layout_s15.rst`, one build folder):
 
-- Partition: **SIGNOFF PASS coho_port** on the final views after four ECO rounds
+- Partition: **SIGNOFF PASS coho_port** at c681a7d, on the final views after four ECO rounds
   (setup +4.3 ps, hold +9.5 ps on extracted wires, 0 routing and deck
   violations), with its figures recorded in `runs/signoff.csv`. Its starting
   utilization is 54.9% against the 53% target (below).
