@@ -145,10 +145,11 @@ the order the scheduler made them.
 ``crd_valid`` has no ready: every cycle with ``crd_valid[i]`` high adds the
 byte count of lane ``i`` to port ``i``'s credit.
 
-While the core reset is asserted, during the 128-cycle macro clear after it,
-and until all eight credit pools have been written, every ``enq_ready`` is 0.
-``gnt_valid[i]`` is 0 until port ``i``'s pool has been written, because the
-port has no credit before then. Credit returns of a port whose pool has not
+From the second ``clk`` edge after ``rst_n`` falls, while the core reset is
+asserted, during the 128-cycle macro clear after it, and until all eight credit
+pools have been written, every ``enq_ready`` is 0. ``gnt_valid[i]`` is 0 from
+that edge until port ``i``'s pool has been written, because the port has no
+credit before then. Credit returns of a port whose pool has not
 been written since the reset are dropped.
 
 Enqueue event
@@ -401,10 +402,10 @@ with the previous one is dropped. A frame cut short by a ring reset is dropped.
 
 Forwarding has no reset, so a beat that is not for this node leaves one cycle
 after it arrived even while ``ring_rst_n`` is low. The node's own beats stop
-with the reset: a response beat can still leave at the first ``ring_clk``
-edge after ``ring_rst_n`` falls, and none leaves from the second edge on.
-``ring_out_valid`` is therefore 0 from the second edge as long as
-``ring_in_valid`` is 0 from the first, and in a ring whose nodes share the
+with the reset: a response beat can still leave at the first and the second
+``ring_clk`` edge after ``ring_rst_n`` falls, and none leaves from the third
+edge on. ``ring_out_valid`` is therefore 0 from the third edge as long as
+``ring_in_valid`` is 0 from the second, and in a ring whose nodes share the
 reset the beats already on the ring move on as usual. A request for this node
 whose last beat arrives while ``ring_rst_n`` is low, or at the first
 ``ring_clk`` edge after it rises, is dropped without a response, and one whose
