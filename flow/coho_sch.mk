@@ -143,8 +143,11 @@ endef
 
 TOP_SETUP := $(COHO_ROOT)/flow/sdc/coho_sch.sdc $(COHO_ROOT)/flow/common/setup.tcl $(TOP_FLOW)/port_views.tcl
 
+# The table is replaced only when its content changes, so that an edit of the
+# interface's prose leaves it, and the top's stages after it, as they are.
 $(COHO_ROOT)/doc/pin_order.csv: $(COHO_ROOT)/doc/interface.rst $(COHO_ROOT)/scripts/pin_order.tcl
-	tclsh $(COHO_ROOT)/scripts/pin_order.tcl $< $@
+	tclsh $(COHO_ROOT)/scripts/pin_order.tcl $< $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # Synthesis to placement read the views of TOP_PLACE_VIEW_DIR (above)
 TOP_PLACE_STAGES := $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_place.odb \
@@ -233,7 +236,7 @@ $(TOP_BUILD)/7_4_fill.odb: $(TOP_BUILD)/7_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_P
 
 # Slew on the final wires, repaired where the ECO rounds' reroutes left it over
 $(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_repairs.tcl $(TOP_FLOW)/port_skew.tcl \
-	$(COHO_ROOT)/flow/common/wire_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
+	$(TOP_FLOW)/stage_report.tcl $(COHO_ROOT)/flow/common/clock_nets.tcl $(COHO_ROOT)/flow/common/wire_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
 	rm -f $@.reroute.odb $@.reroute_in.odb
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
 	$(call top_stage,eco_slew,1,ss ff,,REROUTE_LOG=$(TOP_BUILD)/logs/eco_slew.log)

@@ -6,7 +6,11 @@
 # under 315 ps, and its reroute left the far loads at 383 ps at SS in sign-off,
 # with 106 pins over the 320 ps limit. This stage judges the final wires and
 # buffers only the nets over the limit, and routes only the nets that it
-# touches, so the rest of the wiring stays as extracted. A later session
+# touches, so the rest of the wiring stays as extracted. It also draws late
+# port registers back to the mean, since the rounds' clock-slew buffers come
+# after their centering: round 2 buffered a leaf that round 1 had filled with
+# moved port registers, and its 12 sinks read +34.5 to +37.9 ps at SS after
+# the fill (runs/layout_s16.rst). A later session
 # (REROUTE_ATTEMPT 1 and up) routes on from the database that the one before
 # wrote where the router stopped (flow/common/eco_route.tcl).
 
@@ -16,6 +20,7 @@ source $::env(COHO_ROOT)/flow/coho_sch/routing_layers.tcl
 source $::env(COHO_ROOT)/flow/common/eco_route.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/eco_repairs.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_skew.tcl
+source $::env(COHO_ROOT)/flow/coho_sch/stage_report.tcl
 set session [expr {[info exists ::env(REROUTE_ATTEMPT)] ? $::env(REROUTE_ATTEMPT) : 0}]
 set reports $::env(TOP_BUILD)/reports
 set reroute $::env(STAGE_OUT).reroute.odb
@@ -57,6 +62,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 init_detailed_placer
 set edits [repair_wire_slew 0.9 1 0 $reports/slew_eco.rpt]
+# Port registers beyond 22 ps of the mean move to an earlier leaf within 40 um,
+# as in the ECO rounds; no clock buffer follows them here
+incr edits [center_port_registers {ss ff} 22.0 40.0 21.0]
 if {!$edits} {
   puts "eco: nothing to repair"
   global_route -end_incremental
