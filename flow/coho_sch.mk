@@ -242,7 +242,14 @@ $(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(
 	$(call top_stage,eco_slew,1,ss ff,,REROUTE_LOG=$(TOP_BUILD)/logs/eco_slew.log)
 	$(call top_route_sessions,eco_slew,eco_slew)
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_5_slew.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
+# Hold on the final wires, after the slew stage's port register moves
+$(TOP_BUILD)/7_6_hold.odb: $(TOP_BUILD)/7_5_slew.odb $(TOP_FLOW)/eco_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
+	rm -f $@.reroute.odb $@.reroute_in.odb
+	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
+	$(call top_stage,eco_slew,1,ss ff,,ECO_HOLD=1 REROUTE_LOG=$(TOP_BUILD)/logs/eco_hold.log,eco_hold)
+	$(call top_route_sessions,eco_slew,eco_hold)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_6_hold.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
 	$(TOP_FLOW)/eco_repairs.tcl $(COHO_ROOT)/flow/common/wire_slew.tcl
 	$(call top_stage,final,0,ss ff)
 

@@ -13,6 +13,12 @@
 # the fill (runs/layout_s16.rst). A later session
 # (REROUTE_ATTEMPT 1 and up) routes on from the database that the one before
 # wrote where the router stopped (flow/common/eco_route.tcl).
+#
+# With ECO_HOLD=1 the same script is the hold stage: a moved port register
+# clocks earlier and so launches earlier into the next flop of its scan chain
+# (-29.6 ps at FF on a shift path after the slew stage, runs/layout_s16.rst),
+# so hold is repaired once more on the slew stage's extracted wires, and only
+# the touched nets are routed again.
 
 source $::env(COHO_ROOT)/flow/common/setup.tcl
 source $::env(COHO_ROOT)/flow/coho_sch/port_views.tcl
@@ -61,10 +67,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 init_detailed_placer
-set edits [repair_wire_slew 0.9 1 0 $reports/slew_eco.rpt]
-# Port registers beyond 22 ps of the mean move to an earlier leaf within 40 um,
-# as in the ECO rounds; no clock buffer follows them here
-incr edits [center_port_registers {ss ff} 22.0 40.0 21.0]
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD)} {
+  # Hold on the final wires (the hold stage), with the ECO rounds' margins
+  set_timing_derate -cell_check -early 1.1 [get_cells u_port*]
+  report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/hold_eco_before.rpt
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  set edits 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr edits
+    }
+  }
+  puts "eco: $edits new or resized cells for hold"
+} else {
+  set edits [repair_wire_slew 0.9 1 0 $reports/slew_eco.rpt]
+  # Port registers beyond 22 ps of the mean move to an earlier leaf within 40 um,
+  # as in the ECO rounds; no clock buffer follows them here
+  incr edits [center_port_registers {ss ff} 22.0 40.0 21.0]
+}
 if {!$edits} {
   puts "eco: nothing to repair"
   global_route -end_incremental
