@@ -243,17 +243,22 @@ $(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(
 	$(call top_route_sessions,eco_slew,eco_slew)
 
 # Hold on the final wires, after the slew stage's port register moves
-# Only the fast corner is loaded, as in sign-off's own session for it: the
-# input delays count from the register nearest the mean of the loaded corners,
-# and with both loaded that register (a lane skid entry) let the input paths
-# pass here while sign-off, from a lane input register 22 ps earlier at FF,
-# missed them by up to 17.4 ps (runs/layout_s16.rst). The buffers that repair
-# FF delay those paths more at SS and TT, whose input paths have over 0.5 ns of
-# setup slack.
+# The session is sign-off's functional one at the fast corner: the fast corner
+# alone, the test pins held. The input delays count from the register nearest
+# the mean arrival of the loaded corner; with both corners loaded, or the test
+# pins free, the flow took another register than sign-off (a lane skid entry
+# against a lane input register), whose common clock path with the lane input
+# registers differs, and passed input paths that sign-off missed by up to
+# 17.4 ps (runs/layout_s16.rst). With the fast corner alone and the pins held,
+# the flow takes sign-off's register and reads its -17.4 ps. The input hold
+# margin (25 ps) covers a later pick of a register whose clock path leaves the
+# lane inputs' at the root. Scan shift checks at the flops are timed in this
+# session too. Buffers that repair FF delay the same paths more at SS and TT,
+# whose input paths have over 0.5 ns of setup slack.
 $(TOP_BUILD)/7_6_hold.odb: $(TOP_BUILD)/7_5_slew.odb $(TOP_FLOW)/eco_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
 	rm -f $@.reroute.odb $@.reroute_in.odb
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
-	$(call top_stage,eco_slew,1,ff,,ECO_HOLD=1 REROUTE_LOG=$(TOP_BUILD)/logs/eco_hold.log,eco_hold)
+	$(call top_stage,eco_slew,0,ff,,ECO_HOLD=1 FLOW_INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) REROUTE_LOG=$(TOP_BUILD)/logs/eco_hold.log,eco_hold)
 	$(call top_route_sessions,eco_slew,eco_hold)
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_6_hold.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
