@@ -244,21 +244,18 @@ $(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(
 
 # Hold on the final wires, after the slew stage's port register moves
 # The session is sign-off's functional one at the fast corner: the fast corner
-# alone, the test pins held. The input delays count from the register nearest
-# the mean arrival of the loaded corner; with both corners loaded, or the test
-# pins free, the flow took another register than sign-off (a lane skid entry
-# against a lane input register), whose common clock path with the lane input
-# registers differs, and passed input paths that sign-off missed by up to
-# 17.4 ps (runs/layout_s16.rst). With the fast corner alone and the pins held,
-# the flow takes sign-off's register and reads its -17.4 ps. The input hold
-# margin (25 ps) covers a later pick of a register whose clock path leaves the
-# lane inputs' at the root. Scan shift checks at the flops are timed in this
-# session too. Buffers that repair FF delay the same paths more at SS and TT,
-# whose input paths have over 0.5 ns of setup slack.
+# alone and the test pins held, so that the input delays count from the
+# register that sign-off takes. The input paths' minimum delay is put 25 ps
+# earlier (a margin of -25 in flow/sdc/coho_sch.sdc's formula): that SDC moves
+# it later by the margin, which eases hold, and the stages before this one
+# repaired input hold so eased; sign-off then missed 371 input paths by up to
+# 17.4 ps at FF (runs/layout_s16.rst). Scan shift checks at the flops are timed
+# in this session too. Buffers that repair FF delay the same paths more at SS
+# and TT, whose input paths have over 0.5 ns of setup slack.
 $(TOP_BUILD)/7_6_hold.odb: $(TOP_BUILD)/7_5_slew.odb $(TOP_FLOW)/eco_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
 	rm -f $@.reroute.odb $@.reroute_in.odb
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
-	$(call top_stage,eco_slew,0,ff,,ECO_HOLD=1 FLOW_INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) REROUTE_LOG=$(TOP_BUILD)/logs/eco_hold.log,eco_hold)
+	$(call top_stage,eco_slew,0,ff,,ECO_HOLD=1 FLOW_INPUT_HOLD_MARGIN=-$(TOP_INPUT_HOLD_MARGIN) REROUTE_LOG=$(TOP_BUILD)/logs/eco_hold.log,eco_hold)
 	$(call top_route_sessions,eco_slew,eco_hold)
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_6_hold.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
