@@ -243,19 +243,19 @@ $(TOP_BUILD)/7_5_slew.odb: $(TOP_BUILD)/7_4_fill.odb $(TOP_FLOW)/eco_slew.tcl $(
 	$(call top_route_sessions,eco_slew,eco_slew)
 
 # Hold on the final wires, after the slew stage's port register moves
-# The session is sign-off's functional one at the fast corner: the fast corner
-# alone and the test pins held, so that the input delays count from the
-# register that sign-off takes. The input paths' minimum delay is put 25 ps
-# earlier (a margin of -25 in flow/sdc/coho_sch.sdc's formula): that SDC moves
-# it later by the margin, which eases hold, and the stages before this one
-# repaired input hold so eased; sign-off then missed 371 input paths by up to
-# 17.4 ps at FF (runs/layout_s16.rst). Scan shift checks at the flops are timed
-# in this session too. Buffers that repair FF delay the same paths more at SS
-# and TT, whose input paths have over 0.5 ns of setup slack.
+# The input paths' minimum delay is put 25 ps earlier (a margin of -25 in
+# flow/sdc/coho_sch.sdc's formula): that SDC moves it later by the margin,
+# which eases hold, and the stages before this one repaired input hold so
+# eased; sign-off then missed 371 input paths by up to 17.4 ps at FF
+# (runs/layout_s16.rst). Both corners are loaded, so that the hold buffers
+# keep setup at SS: a trial with the fast corner alone put buffers on
+# gnt_ready paths into the grant skids' clock-gate enables and left them
+# 19.4 ps short at SS. The test pins are held, as in sign-off's functional
+# mode; the scan shift checks at the flops are timed all the same.
 $(TOP_BUILD)/7_6_hold.odb: $(TOP_BUILD)/7_5_slew.odb $(TOP_FLOW)/eco_slew.tcl $(COHO_ROOT)/flow/common/extract.tcl $(TOP_PORT_LIBERTY)
 	rm -f $@.reroute.odb $@.reroute_in.odb
 	$(call extract_spef,$(TOP_BUILD),$(TOP_CORES))
-	$(call top_stage,eco_slew,0,ff,,ECO_HOLD=1 FLOW_INPUT_HOLD_MARGIN=-$(TOP_INPUT_HOLD_MARGIN) REROUTE_LOG=$(TOP_BUILD)/logs/eco_hold.log,eco_hold)
+	$(call top_stage,eco_slew,0,ss ff,,ECO_HOLD=1 FLOW_INPUT_HOLD_MARGIN=-$(TOP_INPUT_HOLD_MARGIN) REROUTE_LOG=$(TOP_BUILD)/logs/eco_hold.log,eco_hold)
 	$(call top_route_sessions,eco_slew,eco_hold)
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_6_hold.odb $(TOP_FLOW)/final.tcl $(TOP_REPORT) $(TOP_PORT_LIBERTY) \
