@@ -427,3 +427,12 @@ Runs
      - not read
      - 0 after each round's route
      - partition 82,690 cells, 61.9%
+   * - ``layout_s16``
+     - both (efcfae6 RTL, build of ``layout_s14``)
+     - partition sign-off PASS; top routed, three ECO rounds, fill, slew and hold stages, sign-off before the hold stage's present form
+     - top +11.9 at SS (sign-off)
+     - 0
+     - top -17.4 (FF) at inputs (sign-off), before the hold stage's present form
+     - not read
+     - 0 router, 0 deck (top)
+     - top 54,500 placed cells, 8,871.6 um2

@@ -73,8 +73,8 @@ The fill stage's marker passes (07:00 to 07:35)::
    drc: left for sign-off: net21310 net22386 at 377.0460 178.4030 377.0640 178.4110
 
 The slew stage buffered 7 nets (14 buffers, 21 nets routed again). The final
-report at 08:01 read (its input hold includes the flow's 25 ps margin, which
-sign-off does not)::
+report at 08:01, with sign-off's input delays (no flow margin) and both
+corners loaded in one session, read::
 
    final ss: setup WNS 2.6 ps, TNS 0.0 ps, hold WNS -5.2 ps, TNS -31.8 ps
    final ff: setup WNS 307.2 ps, TNS 0.0 ps, hold WNS -12.5 ps, TNS -721.3 ps
@@ -82,8 +82,8 @@ sign-off does not)::
    cells 54492, 8871 um2, SLVT 0.0%
 
 Every hold miss of that report ends at an input register (lane events,
-credit returns), whose minimum input delay the flow moves 25 ps later; with
-sign-off's input delays they pass by 12.5 ps or more.
+credit returns). They were not read as misses at this point, wrongly; see
+the sign-off run below.
 
 Twelve port registers read +34.5 to +37.9 ps against the 30 ps limit at SS.
 Cause: round 2 buffered the clock leaf ``clknet_4_12_0_clktap_strip_10_ports``
@@ -158,3 +158,130 @@ In control logic 18 of 20 were caught (at least 14 needed). The survivors:
 So the proof step fits the machine when run alone, but it proved no survivor
 equivalent, and the check misses its bar by one mutant: the bench has to
 catch one more. That is open.
+
+Hold stage
+----------
+
+The slew stage's moves clock the 12 registers up to 35 ps earlier, so they
+launch earlier into the next flop of their scan chains. The final report then
+read a shift path into ``u_credit_acct.gen_port[4].u_credit.return_bytes[13]``
+(SI) at -29.6 ps at FF. A hold stage (``eco_slew.tcl`` with ``ECO_HOLD=1``,
+ecaad57 and later) repairs hold on the slew stage's extracted wires and routes
+only the touched nets again. Its first form, in the flow's usual session
+(both corners, test pins free, the flow's input margin), found 6 endpoints
+and inserted 8 buffers (14 nets routed again, 09:00 to 09:10).
+
+A sign-off run with ``--only slack,clocks`` on that database (09:12 to
+09:27, ``build/signoff/top_timing_s16``) then failed hold at every corner and
+in both modes, at input registers only::
+
+   fail hold/func/SS: -0.016587 ns (at least 0), enq_data[489] to u_event_dist.gen_lane[7].u_lane.in_event[41]$_DFF_P_/D; 62 of 26616 endpoints miss, by 0.4312 ns in all
+   fail hold/func/TT: -0.014609 ns (at least 0), enq_data[489] to u_event_dist.gen_lane[7].u_lane.in_event[41]$_DFF_P_/D; 70 of 26616 endpoints miss, by 0.3624 ns in all
+   fail hold/func/FF: -0.017394 ns (at least 0), enq_data[489] to u_event_dist.gen_lane[7].u_lane.in_event[41]$_DFF_P_/D; 371 of 26616 endpoints miss, by 2.113 ns in all
+
+Setup passed at every corner and mode. The input delays count from
+``u_event_dist.gen_lane[3].u_lane.in_event[21]`` (lane 3's branch of the
+port strip), whose early arrival at FF is 352.3 ps, against 404.1 ps late at
+the capture register of lane 7; the two clock paths share only 106 ps.
+
+Cause, found by reading the top SDC: its input hold margin
+(``FLOW_INPUT_HOLD_MARGIN``, 25 ps in every stage from the clock tree on)
+sets the inputs' minimum delay to +25 ps, which makes the data arrive later
+and so eases hold by 25 ps instead of tightening it. Every stage since the
+clock tree repaired input hold 25 ps short, which the flow's own reports
+could not show. An analysis session in sign-off's form (fast corner alone,
+test pins held, no margin) on the slew stage's database took sign-off's
+reference register and read the same -17.39 ps, with 368 input endpoints
+below 0 ps, 599 below 20 ps and 736 below 30 ps of 928.
+
+Fix in this round (4466cd8): the hold stage runs in that form and passes a
+margin of -25 ps to the SDC's formula, which puts the inputs' minimum delay
+25 ps earlier. The SDC and the stages before the hold stage are unchanged; a
+build from the start would still repair input hold 25 ps short until the
+hold stage, which is open (the SDC's sign to be corrected and the top run
+again from the clock tree). The hold stage in this form (09:47)::
+
+   [INFO RSZ-0046] Found 618 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -42.394 | -14581.646 | u_event_dist.gen_lane[7].u_lane.in_event[41]$_DFF_P_/D
+      final |       0 |     122 |            0 |    +0.1% |   5.013 |   0.000 | u_credit_acct.gen_port[1].u_credit.return_bytes[10]$_DFF_P_/D
+   eco: 1706 new or resized cells for hold
+   eco: 3363 nets routed again
+
+After the route (10:26; the router stopped once on ``DRT-1231`` at
+``u_event_dist.gen_lane[0].u_lane.in_event[18]`` and routed on in a session
+of its own, 0 violations), the flow's final report, written to a scratch
+folder while the sign-off run below still read the build's final views::
+
+   final ss: setup WNS -19.4 ps, TNS -111.5 ps, hold WNS 25.8 ps, TNS 0.0 ps
+   final ff: setup WNS 307.3 ps, TNS 0.0 ps, hold WNS 4.6 ps, TNS 0.0 ps
+   port registers ss clk: 891, mean of all 12626 registers 610.1 ps, ports from -18.7 (...) to +20.1 (...), 0 beyond 30 ps
+   port registers ff clk: 891, mean of all 12626 registers 374.4 ps, ports from -10.4 (...) to +22.7 (...), 0 beyond 30 ps
+   cells 56198, 8995 um2, SLVT 0.0%
+
+Hold was met, but setup at SS missed by 19.4 ps at the grant skids' clock-gate
+enables of ports 7 and 4 (``u_grant_collect.gen_port[7].u_skid.gen_entry[7].u_gate.u_icg/ENA``):
+with the slow corner not loaded, the repair put delay on ``gnt_ready`` paths
+into those enables. The stage now loads both corners (7110aa0) and was run
+again from the slew stage's database at 10:38.
+
+The second run of the stage, with both corners loaded (10:38)::
+
+   [INFO RSZ-0046] Found 624 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -44.074 | -15558.903 | u_event_dist.gen_lane[7].u_lane.in_event[41]$_DFF_P_/D
+      final |       0 |      31 |            0 |    +0.1% |   5.006 |   0.000 | u_event_dist.gen_lane[4].u_lane.in_event[29]$_DFF_P_/D
+   eco: 1774 new or resized cells for hold
+   eco: 3514 nets routed again
+
+Its detailed route was running at the last commit of this record; no final
+report or sign-off run has been made on its result.
+
+Top sign-off run
+----------------
+
+``signoff run signoff/coho_sch.toml -j 6 --record`` at 469c30e (09:12 to
+10:52) on the final views of 09:10 (the slew stage's port register moves and
+the hold stage's first form), under a 44 GB limit a process, with a watch
+that stopped the mutants check's Yosys steps. The watch's pattern also
+caught the step that writes the mutated netlist, so the check stopped
+without a count (``yosys exited with -15``) and stands as open under its
+pending row::
+
+   SIGNOFF FAIL coho_sch (not signed off): 26 passed; failed: slack; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (SS, TT, FF, func)
+     - +11.9, +205.8, +314.4 ps
+   * - hold slack (SS, TT, FF, both modes)
+     - -16.6, -14.6, -17.4 ps (62, 70 and 371 input endpoints)
+   * - port skew, clock slew, clock latency (SS)
+     - 22.6 ps, 51.5 ps, 610.0 ps
+   * - router and deck violations
+     - 0 and 0
+   * - IR drop, power
+     - 1.159% (8.1 mV), 17.9 mW
+   * - cells, cell area, wire
+     - 54,500 placed (39,959 logic), 8,871.6 um2, 680,250 um
+   * - bench, coverage
+     - 16 runs in 34.4 s, lines 98.8%, branches 97.4%
+
+``--record`` wrote these figures to ``runs/signoff.csv``, the failing hold
+slack among them; a later run on the hold stage's result will move them.
+
+Own checks
+----------
+
+On the build of this record (partition final views; top final views of
+09:10), each passed::
+
+   SCAN PASS: coho_port, 8 chains shift as traced
+   SCAN PASS: coho_sch, 76 chains shift as traced
+   XPROP PASS: 76 control signals known in each of 400 cycles after a 60 ns reset
+   RESET DATA PASS: 4 rst_sync outputs and the reset pins of coho_sch, coho_port
+   SPLIT PASS
+   WITHDRAWN PASS: 269 files, none references fakeram_256x128
+
+Not run on it: ``check-flat``, ``check-targets`` and the hand-off.

@@ -14,20 +14,20 @@ coho_port,setup_slack_ns,0.004323
 coho_port,synth_cells,78169
 coho_port,timed_endpoints,33266
 coho_port,wire_length_um,643504
-coho_sch,bench_accepted_events_permille,843
+coho_sch,bench_accepted_events_permille,816
 coho_sch,bench_grant_rate_permille,1000
 coho_sch,bench_idle_latency_cycles,13
-coho_sch,cell_area_um2,8999.72
+coho_sch,cell_area_um2,8871.61
 coho_sch,core_area_um2,220791
 coho_sch,die_area_um2,222984
 coho_sch,die_aspect_ratio,2.18563
-coho_sch,excepted_endpoints,354
+coho_sch,excepted_endpoints,352
 coho_sch,exceptions,23
-coho_sch,hold_slack_ns,0.00257
+coho_sch,hold_slack_ns,-0.017394
 coho_sch,max_delays_ns,1.176
 coho_sch,period_ns,1.176
-coho_sch,power_mw,18.1121
-coho_sch,setup_slack_ns,0.011476
-coho_sch,synth_cells,42986
-coho_sch,timed_endpoints,53836
-coho_sch,wire_length_um,683878
+coho_sch,power_mw,17.9025
+coho_sch,setup_slack_ns,0.011948
+coho_sch,synth_cells,42470
+coho_sch,timed_endpoints,53844
+coho_sch,wire_length_um,680250

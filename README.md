@@ -10,8 +10,9 @@ six `fakeregfile_128x64` two-port macros (48 in all).
 
 ![Top coho_sch by unit](runs/coho_sch_units.png)
 
-The top's placement by unit in the clean build of
-`runs/signoff_clean_s13.rst` (its final database after the slew stage). The eight partitions `u_port0` to `u_port7`
+The top's placement by unit in the current RTL's build of
+`runs/layout_s16.rst` (the final database of 09:10, before the hold stage's
+present form; `runs/coho_sch_route.png` shows its wiring). The eight partitions `u_port0` to `u_port7`
 stand in two rows of four with 10.4 um channels between them. The 40 um strip
 along the south edge holds the event distributor in its middle, the credit
 accounting on either side and the grant collection's skid buffers under the
@@ -21,7 +22,7 @@ both are drawn by `scripts/unit_picture.py`.
 
 ## Status
 
-**The partition is signed off on the current RTL; the top is not yet.** Four
+**The partition is signed off on the current RTL; the top is not.** Four
 RTL defects were mended after the freeze (the design review, rows D1 to D4:
 the rotating seed never parted colliding flows, a MAC returning credit in
 every cycle kept `CREDIT_POOL` out, a ring reset could split the register
@@ -31,55 +32,58 @@ step around the pin register, and the backlog's carry into bit 14 deferred
 to the pending write). Each defect's test fails on the earlier RTL and
 passes now (`runs/defects_s14.rst`), and the bench passes at both levels.
 
-The layout round of the current RTL (efcfae6, `runs/layout_s14.rst` and
-`runs/layout_s15.rst`, one build folder):
+The layout round of the current RTL (efcfae6; `runs/layout_s14.rst`,
+`runs/layout_s15.rst` and `runs/layout_s16.rst`, one build folder):
 
-- Partition: **SIGNOFF PASS coho_port** at c681a7d, on the final views after four ECO rounds
-  (setup +4.3 ps, hold +9.5 ps on extracted wires, 0 routing and deck
-  violations), with its figures recorded in `runs/signoff.csv`. Its starting
-  utilization is 54.9% against the 53% target (below).
-- Top: rebuilt from synthesis on the partition's final views, through its
-  clock tree (setup +3.2 ps, hold +11.2 ps at SS) and global route (no
-  overflow, setup 0.0 ps, hold +10.3 ps); its detailed route and ECO rounds
-  were running at the last commit. No top `signoff` run has been made on the
-  current RTL.
+- Partition: **SIGNOFF PASS coho_port** (29 passed, the record check
+  included) at 2b663a0, on the final views after four ECO rounds (setup
+  +4.3 ps, hold +9.5 ps on extracted wires, 0 routing and deck violations).
+  Its starting utilization is 54.9% against the 53% target (below).
+- Top: routed, three ECO rounds, fill, slew and hold stages.
+  Its sign-off run on the database before the hold stage's present form
+  (`signoff run signoff/coho_sch.toml -j 6 --record`, 09:12 to 10:52, at
+  469c30e): **SIGNOFF FAIL coho_sch**, 26 passed; failed: slack; open:
+  mutants. Setup was met at every corner (+11.9 ps at SS); hold missed at
+  371 input endpoints by up to 17.4 ps at FF (16.6 ps at SS), because the
+  top SDC's input hold margin eased hold in the flow instead of tightening
+  it. Routing, deck (0 violations), LVS, electrical, clocks (port registers
+  within 22.6 ps of their mean, clock slew 51.5 ps), IR drop (1.159%), power
+  (17.9 mW) and the bench (34.4 s) passed. The hold stage now repairs input
+  hold with the inputs' minimum delay 25 ps earlier; that form was in
+  its detailed route at this commit (started 10:38 on the slew stage's
+  database: 624 endpoints repaired to +5 ps with that margin, both corners
+  loaded), and neither the flow's final report nor sign-off has been run on
+  its result.
+- Top mutants: the check run alone at one job, proof steps included, read
+  25 of 30 (26 needed) and 18 of 20 in control, with no survivor proved
+  equivalent: the bench has to catch one more (below).
 
 The earlier RTL (frozen at 8ffc220) was signed off as follows, in one clean
-build (a clone of 0bed935 with the flow commits up to 624581c,
-`runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`). These
-figures describe that layout, not the current RTL:
-
-- Partition: **SIGNOFF PASS coho_port** (29 passed, 5 not applicable), also
-  with `--release` at 1ad9fb8.
-- Top: **SIGNOFF OPEN coho_sch** (27 passed; open: mutants) on the final
-  views after the slew stage, at 624581c. The mutants check read 25 of 30
-  without its proof steps, which cannot run within a whole top run on this
-  machine (a tool limit, below).
-- Own checks on that build: scan shift and four-state reset passed at both
-  levels, `port_clocks` passed at every corner, and flat timing missed hold
-  on top input ports in scan_shift by 11.8 ps (see below).
+build (`runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`):
+partition **SIGNOFF PASS**, top **SIGNOFF OPEN** (27 passed; open: mutants)
+at 624581c. Those figures describe that layout, not the current RTL.
 
 ## Targets and results
 
-Clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`
-(the earlier RTL; partition `signoff` PASS, top `signoff` OPEN at 624581c
-after the slew stage), unless a row names another run.
+Rows name their run. "Current RTL" figures come from the layout round of
+`runs/layout_s15.rst` and `runs/layout_s16.rst`; "earlier RTL" figures from the
+clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, extracted | 1.176 ns, met | current RTL: partition setup +4.3 ps, hold +9.5 ps; top not routed yet. Earlier RTL: partition +7.3 / +4.9 ps, top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/layout_s15.rst`, `runs/signoff_clean_s12.rst`, `runs/signoff_clean_s13.rst` |
-| sign-off | SIGNOFF PASS at both levels | current RTL: partition SIGNOFF PASS (with --record; the run before it failed only the record), top not run. Earlier RTL: partition PASS (also `--release`); top OPEN, open: mutants | `runs/layout_s15.rst`, `runs/signoff_clean_s13.rst` |
-| slew | Liberty limit (320 ps), clock pins 60 ps | none over at either level (top: 106 scan-enable pins before the slew stage, 0 after); clock slew 46.7 / 47.4 ps | `runs/signoff_clean_s13.rst` |
-| routing and DRC | clean | 0 router violations and 0 deck violations at both levels | `runs/signoff_clean_s13.rst` |
-| port registers about their mean | within 30 ps at every corner | current RTL: partition -10.0 to +18.1 ps at SS, -9.0 to +11.9 ps at FF. Earlier RTL: partition -10.8 to +16.9 ps at SS; top clk -21.9 to +22.5 ps at SS (within 30 ps at FF and TT), ring_clk -8.7 to +1.8 ps | `port_clocks`, `runs/signoff_clean_s13.rst` |
-| static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | partition 0.508%; top 1.313% (9.19 mV); both VDD 1.38%, VSS 1.81% | `runs/signoff_clean_s13.rst`, `make check-targets` |
-| flat timing, both modes, SS and FF | met | setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
+| setup and hold, extracted | 1.176 ns, met | current RTL: partition setup +4.3 ps, hold +9.5 ps (sign-off); top before its hold stage: setup met at every corner, hold -17.4 ps at FF at 371 input endpoints (sign-off). Earlier RTL: partition +7.3 / +4.9 ps, top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
+| sign-off | SIGNOFF PASS at both levels | current RTL: partition SIGNOFF PASS, 29 passed, record included (2b663a0); top SIGNOFF FAIL before its hold stage's present form (26 passed; failed: slack, hold -17.4 ps at inputs; open: mutants), not yet run after it. Earlier RTL: partition PASS (also `--release`); top OPEN, open: mutants | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
+| slew | Liberty limit (320 ps), clock pins 60 ps | current RTL: electrical passed at both levels, top clock slew 51.5 ps (before the hold stage's present form). Earlier RTL: none over (top: 106 scan-enable pins before the slew stage, 0 after) | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
+| routing and DRC | clean | current RTL: 0 router and 0 deck violations at both levels (top before the hold stage's present form). Earlier RTL: the same | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
+| port registers about their mean | within 30 ps at every corner | current RTL: partition -10.0 to +18.1 ps at SS, -9.0 to +11.9 ps at FF; top clk -18.7 to +20.1 ps at SS, -10.4 to +22.7 ps at FF after the slew stage's moves (+37.9 ps before them), ring_clk -7.5 to +3.3 ps (flow's final report). Earlier RTL: top clk -21.9 to +22.5 ps at SS | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
+| static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | current RTL: top 1.159% (8.1 mV), partition passed. Earlier RTL: partition 0.508%; top 1.313%; both VDD 1.38%, VSS 1.81% | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst`, `make check-targets` |
+| flat timing, both modes, SS and FF | met | not run on the current RTL's build. Earlier RTL: setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window, also on the current RTL; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic); 13 on the current RTL | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw; survivor 90 shown equivalent by a SAT proof outside the check, `runs/mutant90_s15.rst`); top not run. Earlier RTL: top 25 of 30, 18 of 20, with no survivor tried for equivalence | `runs/defects_s14.rst`, `runs/mutants_sch_s13.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw; survivor 90 shown equivalent by a SAT proof outside the check, `runs/mutant90_s15.rst`), passed again in its sign-off run; top 25 of 30 (missed by one), 18 of 20, run alone with its proof steps, none proved equivalent. Earlier RTL: top 25 of 30, 18 of 20 | `runs/defects_s14.rst`, `runs/layout_s16.rst` |
 | starting utilization, partition | 53% | 54.9% on the current RTL (efcfae6), a listed miss of the floorplan check; 52.8% on the frozen RTL | `runs/port_utilization_s15.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
-| cells | 206,000 placed in all (estimate) | 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/signoff_clean_s13.rst` |
+| cells | 206,000 placed in all (estimate) | current RTL: top 54,500 placed before the hold stage's present form, partition 82,690 in the flow's final report. Earlier RTL: 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
 
 The history of earlier builds and the longer table are in `runs/history.md`,
@@ -96,28 +100,41 @@ Closed:
   before the mend, and the structural check of reset copies read as data
   (`make check-reset-data`).
 - Both levels from a clean `build/` to GDS with `make signoff`, ECO rounds,
-  the fill's marker passes and the slew stage included (on the earlier RTL).
+  the fill's marker passes and the slew stage included (on the earlier RTL;
+  the hold stage was added in the current RTL's round, on its database).
 - Hand-off views (`make handoff`) and the check that no view references the
   withdrawn macro (`make check-withdrawn`), on the earlier RTL's build.
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- The top's layout round on the current RTL: its detailed route, ECO rounds
-  and `signoff`, then the own checks on both levels (flat timing, targets,
-  scan, hand-off). Only the partition's figures above describe the current
-  RTL's layout.
-- Top mutants (a tool limit, marked `tool:` in `signoff/pending`): on the
-  earlier RTL, 25 of 30. The check's two proof steps need about 32 GB each
-  and do not fit within a whole top run on this 47 GB machine, and at one
-  job the run's deck alone would take about 12 hours. The same check run
-  alone (`signoff run signoff/coho_sch.toml --only mutants -j 1`) stands in;
-  it has not yet run to its end.
-- Flat timing: on the earlier build, `check-flat` missed hold in scan_shift
-  by 11.8 ps at SS and 7.3 ps at FF on the top's credit inputs, because the
-  port delays' reference register moves by 15 ps or more between sessions
-  against 5 ps of hold margin at the inputs. The flow's stages from the clock
-  tree on now repair input hold 25 ps beyond the budget
-  (`FLOW_INPUT_HOLD_MARGIN`, `flow/sdc/coho_sch.sdc`); the new build will
-  show whether that closes it.
+- Top sign-off on the current RTL: the run on the database before the hold
+  stage's present form failed hold at its inputs (above); the hold stage's
+  result has not been signed off.
+- Top input hold margin: `flow/sdc/coho_sch.sdc` moves the inputs' minimum
+  delay later by `FLOW_INPUT_HOLD_MARGIN`, which eases hold instead of
+  tightening it, so the top's stages from the clock tree to the slew stage
+  repair input hold 25 ps short. The hold stage passes -25 to that formula.
+  The SDC's sign is not yet corrected, since that reruns the top from its
+  clock tree (`runs/layout_s16.rst`).
+- Top mutants: the top bench catches 25 of 30 (26 needed) and 18 of 20 in
+  control. Run alone at one job with its proof steps
+  (`signoff run signoff/coho_sch.toml --only mutants -j 1`), the check
+  proved no survivor equivalent, so the bench has to catch one more.
+  Survivor 1 (a propagate term of port 1's backlog write-data adder at bits
+  25 and 26) needs a bucket backlog of about 436,000,000 bytes; 10 and 11
+  read as unobservable, 9 shows no change in a zero-delay simulation, and 5
+  has not been analysed. In a whole top run the check's two proof steps
+  (about 32 GB each) start side by side and do not fit this 47 GB machine
+  beside the run's other tools, so they are stopped there and the check
+  fails without a count.
+- Flat timing (`make check-flat`) has not been run on the current build. On
+  the earlier build it missed hold in scan_shift by 11.8 ps at SS and 7.3 ps
+  at FF on the top's credit inputs; the input hold margin that was to cover
+  it had the wrong sign (above).
+- Own checks on the current build: scan shift at both levels, four-state
+  reset, reset data, the forced ring-reset split and the withdrawn macro
+  passed (`make check-scan-port check-scan-sch check-xprop check-reset-data
+  check-reset-split check-withdrawn`, on the top before its hold stage);
+  `check-targets` and the hand-off have not been run on it.
 - Partition starting utilization: 54.9% against the 53% target. The
   outline was fixed at RTL freeze and is at its die-area limit; the 32-bit
   backlog of row D4 grew the synthesized partition by 431 um2. The floorplan
@@ -140,8 +157,9 @@ Known weaknesses of the verification:
 - The forced-split reset bench proves nothing once the register bus reads a
   synchronous copy; the structural check (`make check-reset-data`) carries
   that guarantee.
-- The top's twelve bench runs took 41.3 s together on a loaded machine,
-  above the 40 s that the bench asks for (the check still passed).
+- The top's bench runs took 41.3 s together on a loaded machine in an
+  earlier run, above the 40 s that the bench asks for (the check still
+  passed); 34.4 s in the current RTL's top sign-off run.
 
 ## Use
 
