@@ -76,7 +76,7 @@
    "+test=even_buckets +then=deep_backlog",
    "+test=collisions",
    "+test=one_bucket",
-   "+test=backlog_burst"
+   "+test=backlog_burst +then=backlog_carry +watchdog=30000"
   ],
   "timescale": "1ns/1ps"
  },

@@ -3776,6 +3776,75 @@ module coho_sch_tb;
     final_registers(0);
   endtask
 
+  // A long carry in the upper part of a table-resident backlog. Each port
+  // fills a bucket of its own with 13,312 packets of 16,383 bytes while its
+  // pool is 0, so nothing is granted and the backlog stands at 0x0CFFCC00,
+  // with bits 14 to 23, 26 and 27 set. Virtual time stands still, and 20
+  // buckets of other classes then take a 64-byte packet each, so that their
+  // smaller tags fill the cache and the large bucket goes back to the
+  // tables. Its next packets come one at a time, far enough apart that each
+  // read, add and write ends before the next, and the first of them carries
+  // from bit 14 into bit 24. Odd ports take an odd bucket, so both backlog
+  // macros are used. A core reset then clears the backlog, since granting
+  // it would take far too long.
+  localparam int CARRY_PACKETS = 13312;
+  localparam int CARRY_SMALL_BUCKETS = CACHE_MIN + 4;
+  localparam int CARRY_STEPS = 3;
+
+  task automatic run_backlog_carry();
+    int bucket[PORTS];
+    int small_buckets[PORTS][$];
+    longint expected;
+
+    bring_up(0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      bucket[p] = 2 * $urandom_range(0, BUCKETS / 2 - 1) + p % 2;
+      set_quantum(p, bucket[p] >> 6, DEEP_BYTES);
+      lane_of_port[p] = p;
+      for (int i = 0; i < CARRY_PACKETS; i++)
+        push_packet(p, bucket[p], DEEP_BYTES);
+    end
+    while (lanes_busy())
+      wait_cycles(8);
+    wait_cycles(32);
+
+    for (int p = 0; p < PORTS; p++) begin
+      while (small_buckets[p].size() < CARRY_SMALL_BUCKETS) begin
+        int b;
+        bit seen;
+        b = $urandom_range(0, BUCKETS - 1);
+        seen = b >> 6 == bucket[p] >> 6;
+        foreach (small_buckets[p][i])
+          seen |= small_buckets[p][i] == b;
+        if (!seen)
+          small_buckets[p].push_back(b);
+      end
+      foreach (small_buckets[p][i])
+        push_packet(p, small_buckets[p][i], 64);
+    end
+    while (lanes_busy())
+      wait_cycles(8);
+    wait_cycles(32);
+
+    for (int step = 0; step < CARRY_STEPS; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        push_packet(p, bucket[p], DEEP_BYTES);
+      wait_cycles(32);
+    end
+    expected = longint'(CARRY_PACKETS + CARRY_STEPS) * DEEP_BYTES;
+    for (int p = 0; p < PORTS; p++) begin
+      if (enq_total[p][bucket[p]] != expected)
+        fail($sformatf("bench: port %0d bucket %0d took %0d bytes, %0d meant", p, bucket[p], enq_total[p][bucket[p]], expected));
+      expect_reg(part_addr(p, 'h400 + bucket[p]), 32'(expected),
+                 $sformatf("BACKLOG of port %0d bucket %0d after a carry into bit 24", p, bucket[p]));
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      lane_of_port[p] = -1;
+    pulse_resets(1, 0, RESET_NS);
+    bring_up(32'h100000, -1);
+  endtask
+
   // One 64-byte packet to every idle port that holds credit, each round on
   // other lanes, and more rounds until four probes were timed, so that
   // every run checks the idle latency
@@ -3810,6 +3879,7 @@ module coho_sch_tb;
       "seed_rotation": run_seed_rotation();
       "pool_with_returns": run_pool_with_returns();
       "deep_backlog": run_deep_backlog();
+      "backlog_carry": run_backlog_carry();
       default: fail($sformatf("unknown run %s", name));
     endcase
     idle_probes(1);
