@@ -3784,9 +3784,10 @@ module coho_sch_tb;
   // smaller tags fill the cache and the large bucket goes back to the
   // tables. Its next packets come one at a time, far enough apart that each
   // read, add and write ends before the next, and the first of them carries
-  // from bit 14 into bit 24. Odd ports take an odd bucket, so both backlog
-  // macros are used. A core reset then clears the backlog, since granting
-  // it would take far too long.
+  // from bit 14 into bit 24. Bucket bits 1 and 0 are 3 x p modulo 4 at port
+  // p, so ports 0 to 3, and again 4 to 7, use both half-words of both
+  // backlog macros. A core reset then clears the backlog, since granting it
+  // would take far too long.
   localparam int CARRY_PACKETS = 13312;
   localparam int CARRY_SMALL_BUCKETS = CACHE_MIN + 4;
   localparam int CARRY_STEPS = 3;
@@ -3798,7 +3799,7 @@ module coho_sch_tb;
 
     bring_up(0, 0);
     for (int p = 0; p < PORTS; p++) begin
-      bucket[p] = 2 * $urandom_range(0, BUCKETS / 2 - 1) + p % 2;
+      bucket[p] = 4 * $urandom_range(0, BUCKETS / 4 - 1) + 3 * p % 4;
       set_quantum(p, bucket[p] >> 6, DEEP_BYTES);
       lane_of_port[p] = p;
       for (int i = 0; i < CARRY_PACKETS; i++)
