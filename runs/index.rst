@@ -436,3 +436,12 @@ Runs
      - not read
      - 0 router, 0 deck (top)
      - top 54,500 placed cells, 8,871.6 um2
+   * - ``layout_s17``
+     - top (efcfae6 RTL, build of ``layout_s14``)
+     - hold stage routed, final views, top sign-off
+     - top +8.7 at SS (sign-off)
+     - 0
+     - top +4.6 (FF), +25.8 (SS) (sign-off)
+     - not read
+     - 0 router, 0 deck (top)
+     - top 9,000.4 um2 of cells

@@ -10,9 +10,8 @@ six `fakeregfile_128x64` two-port macros (48 in all).
 
 ![Top coho_sch by unit](runs/coho_sch_units.png)
 
-The top's placement by unit in the current RTL's build of
-`runs/layout_s16.rst` (the final database of 09:10, before the hold stage's
-present form; `runs/coho_sch_route.png` shows its wiring). The eight partitions `u_port0` to `u_port7`
+The top's placement by unit in the current RTL's build, after its hold
+stage (`runs/layout_s17.rst`; `runs/coho_sch_route.png` shows its wiring). The eight partitions `u_port0` to `u_port7`
 stand in two rows of four with 10.4 um channels between them. The 40 um strip
 along the south edge holds the event distributor in its middle, the credit
 accounting on either side and the grant collection's skid buffers under the
