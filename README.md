@@ -21,7 +21,7 @@ both are drawn by `scripts/unit_picture.py`.
 
 ## Status
 
-**The partition is signed off on the current RTL; the top is not.** Four
+**The partition is signed off on the current RTL; the top is not yet.** Four
 RTL defects were mended after the freeze (the design review, rows D1 to D4:
 the rotating seed never parted colliding flows, a MAC returning credit in
 every cycle kept `CREDIT_POOL` out, a ring reset could split the register
@@ -31,31 +31,27 @@ step around the pin register, and the backlog's carry into bit 14 deferred
 to the pending write). Each defect's test fails on the earlier RTL and
 passes now (`runs/defects_s14.rst`), and the bench passes at both levels.
 
-The layout round of the current RTL (efcfae6; `runs/layout_s14.rst`,
-`runs/layout_s15.rst` and `runs/layout_s16.rst`, one build folder):
+The layout round of the current RTL (efcfae6; `runs/layout_s14.rst` to
+`runs/layout_s17.rst`, one build folder):
 
 - Partition: **SIGNOFF PASS coho_port** (29 passed, the record check
   included) at 2b663a0, on the final views after four ECO rounds (setup
   +4.3 ps, hold +9.5 ps on extracted wires, 0 routing and deck violations).
   Its starting utilization is 54.9% against the 53% target (below).
-- Top: routed, three ECO rounds, fill, slew and hold stages.
-  Its sign-off run on the database before the hold stage's present form
-  (`signoff run signoff/coho_sch.toml -j 6 --record`, 09:12 to 10:52, at
-  469c30e): **SIGNOFF FAIL coho_sch**, 26 passed; failed: slack; open:
-  mutants. Setup was met at every corner (+11.9 ps at SS); hold missed at
-  371 input endpoints by up to 17.4 ps at FF (16.6 ps at SS), because the
-  top SDC's input hold margin eased hold in the flow instead of tightening
-  it. Routing, deck (0 violations), LVS, electrical, clocks (port registers
-  within 22.6 ps of their mean, clock slew 51.5 ps), IR drop (1.159%), power
-  (17.9 mW) and the bench (34.4 s) passed. The hold stage now repairs input
-  hold with the inputs' minimum delay 25 ps earlier; that form was in
-  its detailed route at this commit (started 10:38 on the slew stage's
-  database: 624 endpoints repaired to +5 ps with that margin, both corners
-  loaded), and neither the flow's final report nor sign-off has been run on
-  its result.
-- Top mutants: the check run alone at one job, proof steps included, read
-  25 of 30 (26 needed) and 18 of 20 in control, with no survivor proved
-  equivalent: the bench has to catch one more (below).
+- Top: routed, three ECO rounds, fill, slew and hold stages. The whole
+  sign-off run on the final views after the hold stage
+  (`signoff run signoff/coho_sch.toml -j 6 --record`, 13:26 to 15:12, at
+  bb59a40): **SIGNOFF OPEN coho_sch**, 27 passed; open: mutants. Setup
+  +8.7 ps at SS, hold +4.6 ps at FF (+25.8 ps at SS), port registers within
+  22.7 ps of their mean, clock slew 51.3 ps, 0 router and deck violations,
+  LVS, electrical, IR drop 1.193% and power 18.3 mW passed
+  (`runs/layout_s17.rst`).
+- Top mutants: a new bench run (`backlog_carry`) catches survivor 1, a
+  carry term of the adder that settles a pending backlog write. With it, the
+  whole run at 4a62d54 passed both of the check's bars (30 over all modules,
+  20 in control; its counts were not kept) and failed the check only
+  because its pending list still held the mutants row, which is removed. That run was stopped after the check,
+  and the whole run at b802d58 was under way at this commit.
 
 The earlier RTL (frozen at 8ffc220) was signed off as follows, in one clean
 build (`runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`):
@@ -65,24 +61,24 @@ at 624581c. Those figures describe that layout, not the current RTL.
 ## Targets and results
 
 Rows name their run. "Current RTL" figures come from the layout round of
-`runs/layout_s15.rst` and `runs/layout_s16.rst`; "earlier RTL" figures from the
+`runs/layout_s15.rst` to `runs/layout_s17.rst`; "earlier RTL" figures from the
 clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, extracted | 1.176 ns, met | current RTL: partition setup +4.3 ps, hold +9.5 ps (sign-off); top before its hold stage: setup met at every corner, hold -17.4 ps at FF at 371 input endpoints (sign-off). Earlier RTL: partition +7.3 / +4.9 ps, top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
-| sign-off | SIGNOFF PASS at both levels | current RTL: partition SIGNOFF PASS, 29 passed, record included (2b663a0); top SIGNOFF FAIL before its hold stage's present form (26 passed; failed: slack, hold -17.4 ps at inputs; open: mutants), not yet run after it. Earlier RTL: partition PASS (also `--release`); top OPEN, open: mutants | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
-| slew | Liberty limit (320 ps), clock pins 60 ps | current RTL: electrical passed at both levels, top clock slew 51.5 ps (before the hold stage's present form). Earlier RTL: none over (top: 106 scan-enable pins before the slew stage, 0 after) | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
-| routing and DRC | clean | current RTL: 0 router and 0 deck violations at both levels (top before the hold stage's present form). Earlier RTL: the same | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
-| port registers about their mean | within 30 ps at every corner | current RTL: partition -10.0 to +18.1 ps at SS, -9.0 to +11.9 ps at FF; top clk -18.7 to +20.1 ps at SS, -10.4 to +22.7 ps at FF after the slew stage's moves (+37.9 ps before them), ring_clk -7.5 to +3.3 ps (flow's final report). Earlier RTL: top clk -21.9 to +22.5 ps at SS | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
-| static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | current RTL: top 1.159% (8.1 mV), partition passed. Earlier RTL: partition 0.508%; top 1.313%; both VDD 1.38%, VSS 1.81% | `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst`, `make check-targets` |
-| flat timing, both modes, SS and FF | met | not run on the current RTL's build. Earlier RTL: setup met; func hold +14.7 ps (SS), +2.6 ps (FF); scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` after the slew stage, `runs/signoff_clean_s13.rst` |
+| setup and hold, extracted | 1.176 ns, met | current RTL: partition setup +4.3 ps, hold +9.5 ps; top setup +8.7 ps at SS, hold +4.6 ps at FF and +25.8 ps at SS, both modes (sign-off, after the hold stage; -17.4 ps at inputs before it). Earlier RTL: partition +7.3 / +4.9 ps, top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/layout_s15.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
+| sign-off | SIGNOFF PASS at both levels | current RTL: partition SIGNOFF PASS, 29 passed, record included (2b663a0); top SIGNOFF OPEN at bb59a40 (27 passed; open: mutants, 25 of 30 before the new bench run); at 4a62d54 every check that ended passed but for the stale mutants row (run stopped); the whole run at b802d58 under way. Earlier RTL: partition PASS (also `--release`); top OPEN, open: mutants | `runs/layout_s16.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
+| slew | Liberty limit (320 ps), clock pins 60 ps | current RTL: electrical passed at both levels, top clock slew 51.3 ps. Earlier RTL: none over (top: 106 scan-enable pins before the slew stage, 0 after) | `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
+| routing and DRC | clean | current RTL: 0 router and 0 deck violations at both levels, LVS passed. Earlier RTL: the same | `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
+| port registers about their mean | within 30 ps at every corner | current RTL: partition -10.0 to +18.1 ps at SS, -9.0 to +11.9 ps at FF; top clk within 20.1 ps at SS, 20.9 ps at TT, 22.7 ps at FF (sign-off; +37.9 ps before the slew stage's moves), ring_clk within 7.5 ps. Earlier RTL: top clk -21.9 to +22.5 ps at SS | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
+| static IR drop | partition at most 0.8%, top at most 1.7%, both at most 2.5% | current RTL: top VSS 1.193% (8.35 mV), VDD 0.857%; partition 0.51%; both VDD 1.36%, VSS 1.68%. Earlier RTL: partition 0.508%; top 1.313%; both VDD 1.38%, VSS 1.81% | `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst`, `make check-targets` |
+| flat timing, both modes, SS and FF | met | current RTL: met; func setup +2.6 ps at SS, hold +23.9 ps (SS), +4.6 ps (FF); scan_shift hold +27.2 ps (SS), +4.6 ps (FF). Earlier RTL: scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` on the final views after the hold stage (`runs/layout_s17.rst`), `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window, also on the current RTL; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic); 13 on the current RTL | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw; survivor 90 shown equivalent by a SAT proof outside the check, `runs/mutant90_s15.rst`), passed again in its sign-off run; top 25 of 30 (missed by one), 18 of 20, run alone with its proof steps, none proved equivalent. Earlier RTL: top 25 of 30, 18 of 20 | `runs/defects_s14.rst`, `runs/layout_s16.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw; survivor 90 shown equivalent by a SAT proof outside the check, `runs/mutant90_s15.rst`), passed again in its sign-off run; top 25 of 30 and 18 of 20 before `backlog_carry`, both bars met with it (whole run at 4a62d54, counts not kept). Earlier RTL: top 25 of 30, 18 of 20 | `runs/defects_s14.rst`, `runs/layout_s16.rst`, `runs/layout_s17.rst` |
 | starting utilization, partition | 53% | 54.9% on the current RTL (efcfae6), a listed miss of the floorplan check; 52.8% on the frozen RTL | `runs/port_utilization_s15.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
-| cells | 206,000 placed in all (estimate) | current RTL: top 54,500 placed before the hold stage's present form, partition 82,690 in the flow's final report. Earlier RTL: 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/signoff_clean_s13.rst` |
+| cells | 206,000 placed in all (estimate) | current RTL: top 56,266 cells (9,000 um2) in the flow's final report after the hold stage, 39,959 logic cells at sign-off; partition 82,690 in the flow's final report, 717,786 in all. Earlier RTL: 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/layout_s15.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
 | withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
 
 The history of earlier builds and the longer table are in `runs/history.md`,
@@ -103,37 +99,27 @@ Closed:
   the hold stage was added in the current RTL's round, on its database).
 - Hand-off views (`make handoff`) and the check that no view references the
   withdrawn macro (`make check-withdrawn`), on the earlier RTL's build.
+- Own checks on the current RTL's final views after the top's hold stage:
+  flat timing in both modes at SS and FF (`make check-flat`), the targets
+  that `signoff` does not measure, IR drop of both levels together
+  included (`make check-targets`), and scan shift through the top's 76
+  chains (`make check-scan-sch`), all passed (`runs/layout_s17.rst`).
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- Top sign-off on the current RTL: the run on the database before the hold
-  stage's present form failed hold at its inputs (above); the hold stage's
-  result has not been signed off.
+- Top sign-off on the current RTL: the whole run at b802d58, the first
+  with the new bench run and without the mutants row, was under way at this
+  commit. Every check of it has passed in one of the two earlier whole runs
+  on the same final views (`runs/layout_s17.rst`).
 - Top input hold margin: `flow/sdc/coho_sch.sdc` moves the inputs' minimum
   delay later by `FLOW_INPUT_HOLD_MARGIN`, which eases hold instead of
   tightening it, so the top's stages from the clock tree to the slew stage
-  repair input hold 25 ps short. The hold stage passes -25 to that formula.
-  The SDC's sign is not yet corrected, since that reruns the top from its
-  clock tree (`runs/layout_s16.rst`).
-- Top mutants: the top bench catches 25 of 30 (26 needed) and 18 of 20 in
-  control. Run alone at one job with its proof steps
-  (`signoff run signoff/coho_sch.toml --only mutants -j 1`), the check
-  proved no survivor equivalent, so the bench has to catch one more.
-  Survivor 1 (a propagate term of port 1's backlog write-data adder at bits
-  25 and 26) needs a bucket backlog of about 436,000,000 bytes; 10 and 11
-  read as unobservable, 9 shows no change in a zero-delay simulation, and 5
-  has not been analysed. In a whole top run the check's two proof steps
-  (about 32 GB each) start side by side and do not fit this 47 GB machine
-  beside the run's other tools, so they are stopped there and the check
-  fails without a count.
-- Flat timing (`make check-flat`) has not been run on the current build. On
-  the earlier build it missed hold in scan_shift by 11.8 ps at SS and 7.3 ps
-  at FF on the top's credit inputs; the input hold margin that was to cover
-  it had the wrong sign (above).
-- Own checks on the current build: scan shift at both levels, four-state
-  reset, reset data, the forced ring-reset split and the withdrawn macro
-  passed (`make check-scan-port check-scan-sch check-xprop check-reset-data
-  check-reset-split check-withdrawn`, on the top before its hold stage);
-  `check-targets` and the hand-off have not been run on it.
+  repair input hold 25 ps short, and the hold stage makes up for it by
+  passing -25 to that formula. The SDC's sign is not yet corrected, since
+  that reruns the top from its clock tree (`runs/layout_s16.rst`).
+- The hand-off (`make handoff`) has not been run on the current build. The
+  partition's scan shift, four-state reset, reset-data, ring-reset split
+  and withdrawn-macro checks passed on it before the top's hold stage
+  (`runs/layout_s16.rst`), which changes only the top.
 - Partition starting utilization: 54.9% against the 53% target. The
   outline was fixed at RTL freeze and is at its die-area limit; the 32-bit
   backlog of row D4 grew the synthesized partition by 431 um2. The floorplan
@@ -143,10 +129,25 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
 - Release 1.0 is not signed off.
 
 Known weaknesses of the verification:
-- No bench run takes a bucket's backlog above 2^25 bytes (`deep_backlog`
-  reaches 18,021,300), so backlog bits 25 to 31 are held, added and compared
-  only in runs that leave them at zero. Such a run needs over 32,000 events
-  of the largest packet at one port (`runs/mutant90_s15.rst`).
+- The top's whole sign-off runs of this round ran at six jobs, where the
+  mutants check starts two proof steps side by side (Yosys memory_map of the
+  whole top, about 32 GB each) that this 47 GB machine does not hold. A
+  watch outside the flow stopped those steps, and the check then counted
+  without trying survivors for equivalence, as its note says. A proof can
+  only replace a survivor, so such a count is never higher than the full
+  check's. `make signoff` runs the top's sign-off at one job instead, where
+  the steps fit, which takes many hours (`runs/layout_s17.rst`).
+- The largest bucket backlog in any bench run is 218,139,645 bytes
+  (`backlog_carry`, 0x0D008BFD), so backlog bits 28 to 31 are held, added and
+  compared only in runs that leave them at zero. Reaching bit 31 needs over
+  131,000 events of the largest packet at one port.
+- Top survivors 5, 9, 10 and 11 have no test: a pending-write forward of an
+  entry that drains in the same cycle (it forwards the data that the macro
+  then holds), a slot entry's clock gate with its clock inverted (no change
+  in a zero-delay simulation), a register-state compare read as equivalent,
+  and a skid entry's clock-gate enable during reset (its data reaches the
+  output only after a push has loaded it). None was proved equivalent
+  (`runs/layout_s16.rst`, `runs/layout_s17.rst`).
 - Partition survivors 11, 12 and 16 have no test: an extra read enable whose
   data is never taken, a macro write clock inverted (no change in a
   zero-delay simulation), and a prefetch carry term for a case that the bank
@@ -156,9 +157,10 @@ Known weaknesses of the verification:
 - The forced-split reset bench proves nothing once the register bus reads a
   synchronous copy; the structural check (`make check-reset-data`) carries
   that guarantee.
-- The top's bench runs took 41.3 s together on a loaded machine in an
-  earlier run, above the 40 s that the bench asks for (the check still
-  passed); 34.4 s in the current RTL's top sign-off run.
+- The top's bench runs take longer than the 40 s together that the bench
+  asks for: 49 s in the whole run at bb59a40 and 65 s beside other runs at
+  4a62d54 (34.4 s before `backlog_carry`, which adds about 17,500 cycles).
+  The check notes it and passes.
 
 ## Use
 
