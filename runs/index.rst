@@ -438,7 +438,7 @@ Runs
      - top 54,500 placed cells, 8,871.6 um2
    * - ``layout_s17``
      - top (efcfae6 RTL, build of ``layout_s14``)
-     - hold stage routed, final views, top sign-off
+     - hold stage routed, final views; sign-off PASS at both levels
      - top +8.7 at SS (sign-off)
      - 0
      - top +4.6 (FF), +25.8 (SS) (sign-off)

@@ -184,3 +184,26 @@ every Yosys process whose folder was the run's ``mutants/proofs``. The
 check's two proof netlists (``read_json proof.json; ... memory_map``, about
 32 GB each) would otherwise start side by side. ``make signoff`` runs the
 top at one job with the same limit, where one such step fits.
+
+Sign-off at both levels
+-----------------------
+
+``signoff run signoff/coho_sch.toml -j 6 --record`` at b802d58 (15:57 to
+17:28, ``build/signoff/final_coho_sch``), with the watch::
+
+   PASS  mutants      2 of 2 items passed, 3210 s
+           note: survivors were not tried for equivalence: yosys exited with -15: ...
+   PASS  slack        33 of 33 items passed, 2258 s
+   SIGNOFF PASS coho_sch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutants check caught 26 of 30 over all modules and 18 of 20 in control.
+The survivors are 5, 9, 10 and 11 (analysed in ``runs/layout_s16.rst``) and
+105 and 109 in control. The figures equal those of the run at bb59a40 in
+the table above (``runs/signoff.csv`` did not change).
+
+The partition's sign-off inputs include the top bench, which changed, so
+it was run again: ``signoff run signoff/coho_port.toml -j 3`` at cbcce3d
+(16:24 to 17:29, ``build/signoff/release_coho_port``, without ``--record``)::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS coho_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

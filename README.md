@@ -21,7 +21,7 @@ both are drawn by `scripts/unit_picture.py`.
 
 ## Status
 
-**The partition is signed off on the current RTL; the top is not yet.** Four
+**Both levels are signed off on the current RTL.** Four
 RTL defects were mended after the freeze (the design review, rows D1 to D4:
 the rotating seed never parted colliding flows, a MAC returning credit in
 every cycle kept `CREDIT_POOL` out, a ring reset could split the register
@@ -35,23 +35,22 @@ The layout round of the current RTL (efcfae6; `runs/layout_s14.rst` to
 `runs/layout_s17.rst`, one build folder):
 
 - Partition: **SIGNOFF PASS coho_port** (29 passed, the record check
-  included) at 2b663a0, on the final views after four ECO rounds (setup
+  included) at cbcce3d (`signoff run signoff/coho_port.toml -j 3`, 16:24 to
+  17:29), as at 2b663a0, on the final views after four ECO rounds (setup
   +4.3 ps, hold +9.5 ps on extracted wires, 0 routing and deck violations).
   Its starting utilization is 54.9% against the 53% target (below).
-- Top: routed, three ECO rounds, fill, slew and hold stages. The whole
-  sign-off run on the final views after the hold stage
-  (`signoff run signoff/coho_sch.toml -j 6 --record`, 13:26 to 15:12, at
-  bb59a40): **SIGNOFF OPEN coho_sch**, 27 passed; open: mutants. Setup
-  +8.7 ps at SS, hold +4.6 ps at FF (+25.8 ps at SS), port registers within
-  22.7 ps of their mean, clock slew 51.3 ps, 0 router and deck violations,
-  LVS, electrical, IR drop 1.193% and power 18.3 mW passed
-  (`runs/layout_s17.rst`).
-- Top mutants: a new bench run (`backlog_carry`) catches survivor 1, a
-  carry term of the adder that settles a pending backlog write. With it, the
-  whole run at 4a62d54 passed both of the check's bars (30 over all modules,
-  20 in control; its counts were not kept) and failed the check only
-  because its pending list still held the mutants row, which is removed. That run was stopped after the check,
-  and the whole run at b802d58 was under way at this commit.
+- Top: **SIGNOFF PASS coho_sch** (28 passed) at b802d58
+  (`signoff run signoff/coho_sch.toml -j 6 --record`, 15:57 to 17:28), on
+  the final views after three ECO rounds and the fill, slew and hold
+  stages. Setup +8.7 ps at SS, hold +4.6 ps at FF (+25.8 ps at SS), port
+  registers within 22.7 ps of their mean, clock slew 51.3 ps, 0 router and
+  deck violations, LVS, electrical, IR drop 1.193% and power 18.3 mW; the
+  bench catches 26 of 30 mutants and 18 of 20 in control, with the new run
+  `backlog_carry`. The run stopped the mutants check's proof steps, which do
+  not fit this machine at six jobs (below), so no survivor was tried for
+  equivalence (`runs/layout_s17.rst`).
+- Flat timing, the targets that `signoff` does not measure and scan shift
+  at the top pass on the same final views (below).
 
 The earlier RTL (frozen at 8ffc220) was signed off as follows, in one clean
 build (`runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`):
@@ -67,7 +66,7 @@ clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`.
 | target | specification | measured | run |
 |---|---|---|---|
 | setup and hold, extracted | 1.176 ns, met | current RTL: partition setup +4.3 ps, hold +9.5 ps; top setup +8.7 ps at SS, hold +4.6 ps at FF and +25.8 ps at SS, both modes (sign-off, after the hold stage; -17.4 ps at inputs before it). Earlier RTL: partition +7.3 / +4.9 ps, top setup +11.5 ps at SS, hold +2.6 ps at FF | `runs/layout_s15.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
-| sign-off | SIGNOFF PASS at both levels | current RTL: partition SIGNOFF PASS, 29 passed, record included (2b663a0); top SIGNOFF OPEN at bb59a40 (27 passed; open: mutants, 25 of 30 before the new bench run); at 4a62d54 every check that ended passed but for the stale mutants row (run stopped); the whole run at b802d58 under way. Earlier RTL: partition PASS (also `--release`); top OPEN, open: mutants | `runs/layout_s16.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
+| sign-off | SIGNOFF PASS at both levels | current RTL: partition SIGNOFF PASS, 29 passed, record included (cbcce3d, and 2b663a0); top SIGNOFF PASS, 28 passed (b802d58; OPEN at bb59a40, before `backlog_carry`). Earlier RTL: partition PASS (also `--release`); top OPEN, open: mutants | `runs/layout_s16.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
 | slew | Liberty limit (320 ps), clock pins 60 ps | current RTL: electrical passed at both levels, top clock slew 51.3 ps. Earlier RTL: none over (top: 106 scan-enable pins before the slew stage, 0 after) | `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
 | routing and DRC | clean | current RTL: 0 router and 0 deck violations at both levels, LVS passed. Earlier RTL: the same | `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
 | port registers about their mean | within 30 ps at every corner | current RTL: partition -10.0 to +18.1 ps at SS, -9.0 to +11.9 ps at FF; top clk within 20.1 ps at SS, 20.9 ps at TT, 22.7 ps at FF (sign-off; +37.9 ps before the slew stage's moves), ring_clk within 7.5 ps. Earlier RTL: top clk -21.9 to +22.5 ps at SS | `runs/layout_s15.rst`, `runs/layout_s16.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
@@ -75,7 +74,7 @@ clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`.
 | flat timing, both modes, SS and FF | met | current RTL: met; func setup +2.6 ps at SS, hold +23.9 ps (SS), +4.6 ps (FF); scan_shift hold +27.2 ps (SS), +4.6 ps (FF). Earlier RTL: scan_shift hold -11.8 ps (SS), -7.3 ps (FF) | `make check-flat` on the final views after the hold stage (`runs/layout_s17.rst`), `runs/signoff_clean_s13.rst` |
 | grant rate, sustained workload | one grant per port per cycle (1000 permille) | 1000 over the saturated window, also on the current RTL; the run fails below it | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
 | enqueue to grant without contention | at most 14 cycles | 13, the worst over 158 uncontended events of the workload run (94 under traffic); 13 on the current RTL | `signoff` bench, `runs/bench_workload_s11.rst` (b53f694), `runs/defects_s14.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw; survivor 90 shown equivalent by a SAT proof outside the check, `runs/mutant90_s15.rst`), passed again in its sign-off run; top 25 of 30 and 18 of 20 before `backlog_carry`, both bars met with it (whole run at 4a62d54, counts not kept). Earlier RTL: top 25 of 30, 18 of 20 | `runs/defects_s14.rst`, `runs/layout_s16.rst`, `runs/layout_s17.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control | current RTL: partition 27 of 30, 19 of 20 (a new draw; survivor 90 shown equivalent by a SAT proof outside the check, `runs/mutant90_s15.rst`), passed again in its sign-off run; top 26 of 30 and 18 of 20 with `backlog_carry` (whole run at b802d58, proof steps stopped), 25 of 30 before it. Earlier RTL: top 25 of 30, 18 of 20 | `runs/defects_s14.rst`, `runs/layout_s16.rst`, `runs/layout_s17.rst` |
 | starting utilization, partition | 53% | 54.9% on the current RTL (efcfae6), a listed miss of the floorplan check; 52.8% on the frozen RTL | `runs/port_utilization_s15.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
 | cells | 206,000 placed in all (estimate) | current RTL: top 56,266 cells (9,000 um2) in the flow's final report after the hold stage, 39,959 logic cells at sign-off; partition 82,690 in the flow's final report, 717,786 in all. Earlier RTL: 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/layout_s15.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
@@ -106,10 +105,6 @@ Closed:
   chains (`make check-scan-sch`), all passed (`runs/layout_s17.rst`).
 
 Open (each miss that `signoff` judges stands in `signoff/pending`):
-- Top sign-off on the current RTL: the whole run at b802d58, the first
-  with the new bench run and without the mutants row, was under way at this
-  commit. Every check of it has passed in one of the two earlier whole runs
-  on the same final views (`runs/layout_s17.rst`).
 - Top input hold margin: `flow/sdc/coho_sch.sdc` moves the inputs' minimum
   delay later by `FLOW_INPUT_HOLD_MARGIN`, which eases hold instead of
   tightening it, so the top's stages from the clock tree to the slew stage
