@@ -207,3 +207,18 @@ it was run again: ``signoff run signoff/coho_port.toml -j 3`` at cbcce3d
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS coho_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hand-off
+--------
+
+``make handoff RELEASE_TOP=build/signoff/final_coho_sch`` (17:30 to 17:35),
+which first compares each level's sign-off inputs with the build::
+
+   inputs: 37 of coho_port's sign-off inputs match (PASS)
+   inputs: 41 of coho_sch's sign-off inputs match (PASS)
+   PIN ORDER PASS: 1128 pins placed on their edges in the order of the pin order, 1128 signal pins in the design
+   WITHDRAWN PASS: 47 files, none references fakeram_256x128
+   HANDOFF PASS: 47 files and MANIFEST.txt in /work/hF/build/handoff
+
+The run of the top at bb59a40 in ``build/signoff/release_coho_sch`` judged
+the bench before its last change, so the hand-off names the run at b802d58.

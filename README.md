@@ -78,7 +78,7 @@ clean build of `runs/signoff_clean_s12.rst` and `runs/signoff_clean_s13.rst`.
 | starting utilization, partition | 53% | 54.9% on the current RTL (efcfae6), a listed miss of the floorplan check; 52.8% on the frozen RTL | `runs/port_utilization_s15.rst` |
 | outline | partition 162.000 x 128.790 um, top 698.112 x 319.410 um | as specified (die 20,864 um2 and 222,984 um2, aspect 2.19) | `runs/signoff_clean_s13.rst` |
 | cells | 206,000 placed in all (estimate) | current RTL: top 56,266 cells (9,000 um2) in the flow's final report after the hold stage, 39,959 logic cells at sign-off; partition 82,690 in the flow's final report, 717,786 in all. Earlier RTL: 683,297 placed (partition 78,366, top 56,369); the specification, Sizes, derives the difference | `runs/layout_s15.rst`, `runs/layout_s17.rst`, `runs/signoff_clean_s13.rst` |
-| withdrawn macro fakeram_256x128 | no reference | none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
+| withdrawn macro fakeram_256x128 | no reference | current RTL: none in the 47 hand-off files (`runs/layout_s17.rst`) and in 269 files of the build before the top's hold stage (`runs/layout_s16.rst`). Earlier RTL: none in 301 files: netlists of both levels, every stage's LEF set, the partition abstract, every database and the hand-off set | `make check-withdrawn`, `runs/handoff_trial.rst` |
 
 The history of earlier builds and the longer table are in `runs/history.md`,
 and every run is listed in `runs/index.rst`.
@@ -96,8 +96,9 @@ Closed:
 - Both levels from a clean `build/` to GDS with `make signoff`, ECO rounds,
   the fill's marker passes and the slew stage included (on the earlier RTL;
   the hold stage was added in the current RTL's round, on its database).
-- Hand-off views (`make handoff`) and the check that no view references the
-  withdrawn macro (`make check-withdrawn`), on the earlier RTL's build.
+- Hand-off views with their manifest, on the current RTL's signed-off build
+  (`make handoff RELEASE_TOP=build/signoff/final_coho_sch`: 47 files, pin
+  order and withdrawn macro checked, `runs/layout_s17.rst`).
 - Own checks on the current RTL's final views after the top's hold stage:
   flat timing in both modes at SS and FF (`make check-flat`), the targets
   that `signoff` does not measure, IR drop of both levels together
@@ -111,10 +112,9 @@ Open (each miss that `signoff` judges stands in `signoff/pending`):
   repair input hold 25 ps short, and the hold stage makes up for it by
   passing -25 to that formula. The SDC's sign is not yet corrected, since
   that reruns the top from its clock tree (`runs/layout_s16.rst`).
-- The hand-off (`make handoff`) has not been run on the current build. The
-  partition's scan shift, four-state reset, reset-data, ring-reset split
-  and withdrawn-macro checks passed on it before the top's hold stage
-  (`runs/layout_s16.rst`), which changes only the top.
+- The partition's scan shift, four-state reset, reset-data, ring-reset
+  split and withdrawn-macro checks were last run before the top's hold
+  stage (`runs/layout_s16.rst`), which changes only the top; they passed.
 - Partition starting utilization: 54.9% against the 53% target. The
   outline was fixed at RTL freeze and is at its die-area limit; the 32-bit
   backlog of row D4 grew the synthesized partition by 431 um2. The floorplan
