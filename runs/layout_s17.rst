@@ -93,8 +93,8 @@ and 25), and it changes the carry into backlog bit 28 when the deferred
 carry and backlog bits 14 to 23 are set, bits 26 and 27 are set and bits 24
 and 25 are not both set. Synthesis gives each half-word of the write data an
 adder of its own, and the mutant sits in the upper half-word of macro 1
-(bucket bits 1 and 0 both set). The run record of the earlier session read
-the case as bits 27, 28 and 14 to 24, which was wrong.
+(bucket bits 1 and 0 both set). ``runs/layout_s16.rst`` read the case as
+bits 27, 28 and 14 to 24, which was wrong.
 
 The case needs three things that no run had: a bucket backlog of about
 218,000,000 bytes, the bucket's record in the backlog table rather than the
